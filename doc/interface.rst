@@ -1,0 +1,393 @@
+=====================================
+Basslet-PRACH detector: interface
+=====================================
+
+The detector has a tone input stream and a result output stream on ``clk``,
+an AXI4-Lite control slave on ``axi_clk``, and scan ports. This document gives
+everything that is seen at the ports and registers. The arithmetic behind
+each result word is in the specification's Function section.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - datapath clock, 1.125 GHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - control clock, ``clk`` divided by two, rising edges aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - datapath reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - control reset, active low
+   * - ``s_axis_tone_tdata``
+     - in
+     - 64
+     - clk
+     - two tones, lower tone in 31:0 (I 15:0, Q 31:16)
+   * - ``s_axis_tone_tuser``
+     - in
+     - 8
+     - clk
+     - {occasion, stream[2:0], context[3:0]}
+   * - ``s_axis_tone_tlast``
+     - in
+     - 1
+     - clk
+     - last (70th) beat of a stream
+   * - ``s_axis_tone_tvalid``
+     - in
+     - 1
+     - clk
+     -
+   * - ``s_axis_tone_tready``
+     - out
+     - 1
+     - clk
+     - driven by a flop
+   * - ``m_axis_result_tdata``
+     - out
+     - 64
+     - clk
+     - result word
+   * - ``m_axis_result_tlast``
+     - out
+     - 1
+     - clk
+     - last word of a root's list
+   * - ``m_axis_result_tvalid``
+     - out
+     - 1
+     - clk
+     -
+   * - ``m_axis_result_tready``
+     - in
+     - 1
+     - clk
+     -
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - axi_clk
+     - byte address, bits 1:0 ignored
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - axi_clk
+     -
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - axi_clk
+     - no strobes: every write writes the whole word
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - axi_clk
+     -
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - axi_clk
+     - OKAY, or SLVERR for an unmapped address
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - axi_clk
+     -
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - axi_clk
+     - byte address, bits 1:0 ignored
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - axi_clk
+     -
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - axi_clk
+     -
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - axi_clk
+     - OKAY, or SLVERR for an unmapped address
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - axi_clk
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - chain outputs, low until chains are stitched
+
+Tone stream
+===========
+
+A stream is the 70 beats of one receive stream of one occasion. Beat ``n``
+carries tones ``2n`` (bits 31:0) and ``2n+1`` (bits 63:32), so beat 69
+carries tone 138 and a padding tone, which is ignored. ``tuser`` is constant
+over a stream and ``tlast`` is high on beat 69 only. An occasion is streams 0
+to 7 of one {context, occasion}, in order, each stream's beats together.
+
+The ingress takes the first beat after ``rst_n`` ends, and the beat after
+every ``tlast``, as a stream's first beat. It then checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``tlast`` before beat 69
+     - stream dropped, one dropped stream counted; the next beat starts a
+       stream
+   * - no ``tlast`` on beat 69
+     - stream dropped, one dropped stream counted; beats are discarded up to
+       and including the next ``tlast``
+   * - ``tuser`` changes inside a stream
+     - as no ``tlast`` on beat 69, from the beat that changed
+   * - first beat of stream 0
+     - starts an occasion; an occasion in progress is dropped and counted
+   * - first beat of stream ``s`` > 0, same {context, occasion}, ``s`` the
+       next stream
+     - continues the occasion
+   * - any other first beat
+     - an occasion in progress is dropped and counted; the stream is
+       discarded, counted as nothing more
+   * - a stream dropped while an occasion is in progress
+     - the occasion is dropped too, and counted
+
+A dropped stream or occasion is counted once each. Discarded beats are still
+accepted (``tready`` high). An occasion is complete at the ``tlast`` of its
+stream 7, and only complete occasions are processed.
+
+The ingress fills one of two slots. ``tready`` is low while the slot it would
+fill next still holds an occasion that has not been released. A slot is
+released after the last root of its occasion has read it. ``tready`` is low
+while ``rst_n`` (synchronized) is asserted, and rises in the cycle after.
+
+Result stream
+=============
+
+One 64-bit word for each detection, in root order and, within a root, in
+window order, with ``tlast`` on the last word of each root. A root with no
+detection sends no word. The word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - context
+   * - 4
+     - occasion bit of the tone stream
+   * - 7:5
+     - zero
+   * - 15:8
+     - preamble index
+   * - 23:16
+     - timing offset in bins from the window's first bin
+   * - 39:24
+     - metric, in 1/16 of the noise floor, saturated
+   * - 63:40
+     - mean noise floor of the eight streams, saturated
+
+``tvalid`` stays high until the word is taken, and ``tdata`` and ``tlast``
+hold while ``tvalid`` is high and ``tready`` low. ``tready`` may be held low
+for any time. The detector then stops, and in turn ``s_axis_tone_tready``
+falls once both slots are full. No word is lost or repeated.
+
+Registers
+=========
+
+All registers are 32 bits. Reads and writes of unmapped addresses return
+SLVERR, read data 0, and change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x00 + 8c
+     - ``CTX_LO[c]``
+     - RW
+     - context c, low word (c = 0 to 15)
+   * - 0x04 + 8c
+     - ``CTX_HI[c]``
+     - RW
+     - context c, high word
+   * - 0x80
+     - ``STATUS``
+     - RO, read clears
+     - counters and flags
+
+Context entry
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - meaning
+   * - LO
+     - 7:0
+     - ``root``
+     - first logical root index ``i0``
+   * - LO
+     - 15:8
+     - ``ncs``
+     - cyclic shift (0, or 139 and above, for one window)
+   * - LO
+     - 22:16
+     - ``roots``
+     - roots per occasion ``K``; 0 disables the context
+   * - LO
+     - 31:23
+     - reserved
+     - read as 0
+   * - HI
+     - 15:0
+     - ``threshold``
+     - in 1/16 of the noise floor
+   * - HI
+     - 31:16
+     - ``min_floor``
+     - minimum noise floor, in power units
+
+Every entry resets to 0, so every context is disabled until it is written.
+A write to any ``CTX_LO`` address puts the data in one staging register
+shared by all contexts. A write to ``CTX_HI[c]`` writes the staging register
+and the high word into entry c together. A read returns the entry, never the
+staging register. So writing ``CTX_LO[a]``, ``CTX_LO[b]`` and then
+``CTX_HI[a]`` gives entry a the low word written for b.
+
+An occasion uses the entry as it stands when the sequencer starts the
+occasion's first root, and the whole entry, old or new, never a mix. An entry
+written while an occasion of that context is being processed changes only
+later occasions. An occasion whose copied entry has ``roots = 0`` is dropped
+and counted as a dropped occasion, and its slot is freed at once.
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``stream_drops``
+     - dropped streams, saturating at 255
+   * - 15:8
+     - ``occasion_drops``
+     - dropped occasions, saturating at 255
+   * - 23:16
+     - ``overflows``
+     - detections dropped from full lists, saturating at 255
+   * - 24
+     - reserved
+     - 0 in A0; the sticky overflow flag in A1
+   * - 30:25
+     - reserved
+     - 0
+   * - 31
+     - ``datapath_reset``
+     - 1 while ``rst_n`` (synchronized) holds the datapath in reset
+
+A read of STATUS returns the counters and clears them. The clear takes effect
+in the ``axi_clk`` cycle in which the read address is accepted. An event
+that reaches the register in that same cycle is not lost: it is counted
+after the clear, so it shows in the next read. Events reach the register one
+to three ``clk`` cycles after they happen.
+
+In A1, bit 24 is set by any overflow event and cleared by a read of STATUS.
+An event in the cycle of the clearing read leaves it set.
+
+Ordering
+--------
+
+The write and read channels are independent. A write is done once both its
+address and data have been accepted. A read and a write accepted in the same
+cycle to one address: the read returns the value before the write. Responses
+on each channel come back in request order. ``awready``, ``wready`` and
+``arready`` come from flops. ``bvalid`` and ``rvalid`` hold with their
+response until taken.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The datapath returns to idle: the occasion being received, the
+       occasions in the slots, the roots in flight and the results not yet
+       taken are discarded, and the noise map's valid bits clear.
+       ``s_axis_tone_tready`` and ``m_axis_result_tvalid`` are low during the
+       reset. STATUS bit 31 is 1. Events in flight to STATUS are lost. The
+       context table and the counters keep their values. After the reset the
+       first beat starts a stream.
+   * - ``axi_rst_n`` alone
+     - The AXI4-Lite ready and valid outputs are low during the reset; a
+       transfer in progress is lost. The context table, the staging register
+       and STATUS return to 0. Occasions already started keep their copied
+       entries. An occasion started after the reset copies a disabled entry
+       and is dropped, unless the entry has been written again.
+   * - both
+     - Both of the above.
+
+A transfer presented in the first cycle after a reset ends waits for its
+ready, which rises within two cycles.
+
+Scan
+====
+
+``scan_en`` and ``test_mode`` are 0 in functional use. In test, the chains
+run from ``scan_in[i]`` to ``scan_out[i]``, and with ``test_mode`` high both
+resets come straight from their pins.

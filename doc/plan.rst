@@ -1,0 +1,507 @@
+=====================================
+Basslet-PRACH detector: specification
+=====================================
+
+The PRACH detector takes the tones of short preambles (139 tones) from eight
+receive streams, correlates each stream against a Zadoff-Chu root, turns each
+product into a 256-bin power delay profile, and searches the noise-normalized
+sum of the eight profiles for preambles. One instance serves 16 cell contexts.
+It is one flat block, ``prach_detector``, in ASAP7 at 1.125 GHz. The SoC
+carries two instances.
+
+The ports and registers are specified in the interface specification. This
+document gives the function, bit for bit, the pipeline, the schedule and the
+physical plan. The reference model (``model/prach_model.py``) implements the
+arithmetic of the Function section exactly, and the testbench predicts every
+result word from it.
+
+Function
+========
+
+Roots of an occasion
+--------------------
+
+An occasion is the 139 tones of each of the eight streams for one context.
+Its context entry gives the first logical root index ``i0``, the cyclic shift
+``ncs``, the number of roots ``K``, the threshold and the minimum noise floor.
+Root ``k`` (0 to K-1) uses the logical index ``i = (i0 + k) mod 138`` and the
+physical root
+
+.. code-block:: text
+
+   u(i) = i/2 + 1          for even i
+   u(i) = 138 - (i-1)/2    for odd i
+
+so that logical indices 0, 1, 2, 3 give roots 1, 138, 2, 137. A context with
+``K = 0`` is disabled.
+
+Each root holds ``n_per`` preambles:
+
+.. code-block:: text
+
+   n_per = 1                   if ncs = 0 or ncs >= 139
+   n_per = floor(139 / ncs)    otherwise
+
+and preamble ``v`` of root ``k`` has the index ``k * n_per + v`` (modulo 256
+in the result word). ``ncs`` values of 139 and above act as 0.
+
+Reference sequence and correlation
+----------------------------------
+
+The reference of root ``u`` in the tone domain is
+``z_u(n) = exp(-j pi u n (n+1) / 139)``, n = 0 to 138. Its phase in units of
+2 pi / 139 is ``phi(n) = u n (n+1) / 2 mod 139``, which the generator steps
+by recursion:
+
+.. code-block:: text
+
+   phi(0) = 0,  step(0) = u mod 139
+   phi(n+1) = (phi(n) + step(n)) mod 139
+   step(n+1) = (step(n) + u) mod 139
+
+The 139-entry table holds ``C(m) = round(16384 cos(2 pi m / 139))`` and
+``S(m) = round(16384 sin(2 pi m / 139))`` as 16-bit signed values (round half
+away from zero). A tone ``x = xi + j xq`` (16-bit signed each) is multiplied
+by the conjugate reference ``C(phi) + j S(phi)``:
+
+.. code-block:: text
+
+   yi = (xi*C - xq*S) >>> 14
+   yq = (xi*S + xq*C) >>> 14
+
+where ``>>>`` is an arithmetic shift (floor). ``yi`` and ``yq`` are held as
+32-bit signed values. With this convention a preamble of cyclic shift
+position ``d`` (in samples) arrives as ``z_u(n) exp(-j 2 pi n d / 139)`` and
+its correlation peaks at bin ``256 d / 139`` of the profile.
+
+Transform
+---------
+
+The 139 products ``Y(n)`` are zero-padded to 256 points and transformed by an
+inverse DFT without the 1/N factor, ``y(t) = sum Y(n) exp(+j 2 pi n t / 256)``,
+in four radix-4 decimation-in-frequency stages, in place. Stage ``s`` (0 to 3)
+has the span ``L = 4^(3-s)`` (64, 16, 4, 1). For every group base ``g`` (a
+multiple of 4L) and offset ``j`` (0 to L-1) the butterfly reads the points at
+``a_m = g + j + m L`` (m = 0 to 3) and writes back to the same addresses:
+
+.. code-block:: text
+
+   t0 = x0 + x2        t1 = x0 - x2
+   t2 = x1 + x3        t3 = j (x1 - x3)
+   z0 = t0 + t2        z1 = t1 + t3
+   z2 = t0 - t2        z3 = t1 - t3
+   y0 = z0
+   y1 = tw(z1, 1 j 4^s)
+   y2 = tw(z2, 2 j 4^s)
+   y3 = tw(z3, 3 j 4^s)
+
+with ``j (a + jb) = -b + ja``. The twiddle ``tw(z, e)`` multiplies by
+``W(e mod 256) = Wc + j Ws`` with ``Wc = round(16384 cos(2 pi e / 256))`` and
+``Ws = round(16384 sin(2 pi e / 256))``:
+
+.. code-block:: text
+
+   re = (zr*Wc - zi*Ws) >>> 14
+   im = (zr*Ws + zi*Wc) >>> 14
+
+For ``e = 0`` the twiddle is exactly 16384 + j0 and changes nothing, so stage
+3 needs no multiplier. After stage 3 the output ``y(t)`` stands at the base-4
+digit-reversed address of ``t``. No stage shift is applied: the correlator's
+output is below 2^15.6 in magnitude, so a full-scale preamble grows to at most
+139 x 2^15.6 < 2^23 and every intermediate value fits the 32-bit word with
+eight bits to spare.
+
+Addresses 139 to 255 read as zero in stage 0 and are never loaded.
+
+Bin power
+---------
+
+For each bin ``b`` (0 to 255), with ``I`` and ``Q`` the real and imaginary
+parts of ``y(b)``, each clamped to [-2^23, 2^23-1]:
+
+.. code-block:: text
+
+   P(b) = min((I*I + Q*Q) >> 12, 2^32 - 1)
+
+The clamp never acts on data from the transform, so a squarer of 24 bits is
+exact.
+
+Windows
+-------
+
+Bin ``b`` lies at the delay position ``q(b) = floor(139 b / 256)`` (0 to 138).
+For ``ncs`` of 1 to 138, window ``v`` (0 to n_per-1) holds the bins with
+``v ncs <= q(b) < (v+1) ncs``, and the bins with ``q(b) >= n_per ncs`` are
+unassigned. For ``ncs = 0`` there is one window, holding every bin, and no bin
+is unassigned. ``B(v)`` is the lowest bin of window v and ``U`` is the number
+of unassigned bins.
+
+Noise sets
+----------
+
+The first test of a root measures each stream's noise over set N1: the
+unassigned bins if ``U >= 16``, else all 256 bins. Set N1 is the same for the
+eight streams and its count is ``C1``.
+
+When any window detects in the first test, the root is measured again over set
+N2 and tested a second time. Set N2 holds every bin that is not in a detecting
+window. With ``ncs = 0``, set N2 holds every bin whose cyclic distance from
+the first test's peak bin ``p`` exceeds 8, that is, all but the 17 bins
+``p-8`` to ``p+8`` modulo 256. ``C2`` is its count.
+
+For a set with sum ``S`` of one stream's powers and count ``C``:
+
+.. code-block:: text
+
+   measured = floor(S / C)             only where C >= 16
+   floor    = measured                 if C >= 16
+            = map(ctx, s)              else, if that map entry is valid
+            = min_floor                else
+   F        = max(floor, min_floor, 1)
+
+Reciprocal
+----------
+
+For each stream the clamped floor ``F`` (32 bits, at least 1) is normalized:
+``e`` is the position of its leading one (0 to 31), and
+``d = F >> (e - 15)`` for ``e >= 15``, else ``d = F << (15 - e)``, so that
+2^15 <= d < 2^16. The quotient is
+
+.. code-block:: text
+
+   q = floor(2^27 / d)                   A0 (truncates)
+   q = floor((2^27 + floor(d/2)) / d)    A1 (rounds to nearest)
+
+so 2049 <= q <= 4096. If ``q = 4096`` the reciprocal is ``mant = 2048`` with
+``sh = e + 3``, otherwise ``mant = q`` with ``sh = e + 4``. ``q = 4096`` comes
+from ``d = 32768`` in A0, and also from ``d = 32769`` in A1, which is why the
+quotient keeps 13 bits in both revisions.
+
+Metric, detection and peak
+--------------------------
+
+Each stream's power is normalized and the eight are summed:
+
+.. code-block:: text
+
+   term_s(b) = min((P_s(b) * mant_s) >> sh_s, 2^24 - 1)
+   M(b)      = sum over s of term_s(b)
+
+``M`` is in units of 1/256 of the noise floor (27 bits). In each window the
+peak is the largest ``M(b)``, the lowest bin winning a tie. A window detects
+when its peak is greater than ``threshold * 16`` (the threshold is in units of
+1/16 of the floor).
+
+The first test only decides whether the root is tested again. If no window
+detects, the root reports nothing. If any window detects, the second test
+(floors from N2) gives the root's detection list, in window order. The list
+holds at most 16 detections. A 17th and later detection is dropped and each
+dropped detection counts one overflow event.
+
+Result word
+-----------
+
+.. code-block:: text
+
+   [3:0]    context
+   [4]      occasion
+   [7:5]    zero
+   [15:8]   preamble index, (k * n_per + v) mod 256
+   [23:16]  timing offset, peak bin - B(v)
+   [39:24]  metric, min(peak >> 4, 65535), in 1/16 of the floor
+   [63:40]  noise, min(floor((F_0 + ... + F_7) / 8), 2^24 - 1)
+
+``F_s`` are the clamped floors of the second test. The last word of a root's
+list carries ``tlast``. A root without detections sends no word.
+
+Noise map
+---------
+
+The noise map holds one smoothed floor per context and stream, at address
+``ctx * 8 + s``, bits 31:0 of the word (the upper bits are written as zero).
+Its valid bits are flops, cleared by ``rst_n``. At the end of every root, for
+each stream whose last set (N2 if the root was tested again, else N1) counts
+at least 16 bins, with ``m`` that set's measured floor:
+
+.. code-block:: text
+
+   map(ctx, s) = m                                   if the entry is not valid
+               = map + ((m - map) >>> 3)             if it is (signed, floor)
+
+and the entry becomes valid. The map is read for the root's context before its
+first test.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - memories
+   * - ``tone_ingress``
+     - beat decode, tag and length checks, two-beat write assembly, slot
+       allocation
+     -
+   * - ``tone_buffer``
+     - two occasion slots
+     - 4 x fakeram_256x128
+   * - ``root_sequencer``
+     - context copy, root and stream jobs, profile half flags, slot release
+     -
+   * - ``zc_generator``, ``correlator``
+     - reference phase and table, complex multiply, one product a cycle
+     -
+   * - ``transform``
+     - radix-4 engine on two bank sets, load and drain ports
+     - 2 x 4 fakeregfile_64x64
+   * - ``bin_power``
+     - power of two bins a cycle, N1 sums, profile writes
+     -
+   * - ``profile_store``
+     - one macro per stream, halves by root parity, write priority
+     - 8 x fakeram_256x64
+   * - ``noise_estimator``
+     - N2 sums, floors, reciprocals, noise map
+     - fakeram7_128x64
+   * - ``combiner``
+     - normalization of eight streams per lane, sum
+     -
+   * - ``cfar_detector``
+     - windows, peaks, threshold, detection list, second-test control
+     -
+   * - ``result_egress``
+     - result register slice
+     -
+   * - ``axil_regs``
+     - AXI4-Lite slave, context table, status (``axi_clk``)
+     -
+
+Tone buffer
+-----------
+
+Each 128-bit word holds four tones: tone ``4w`` in bits 31:0 (I in 15:0, Q in
+31:16), then ``4w+1``, ``4w+2`` and ``4w+3``. Beat ``2w`` fills the lower half
+and beat ``2w+1`` the upper half, so a stream of 70 beats takes 35 words.
+Slot ``t`` (0 or 1) is macros ``2t`` and ``2t+1``, with streams 0 to 3 in the
+first and 4 to 7 in the second, stream ``s`` at words ``35 (s mod 4)`` to
+``35 (s mod 4) + 34``. The ingress fills one slot while the correlator reads
+the other, so the single ports never conflict. Slots are filled and processed
+alternately, starting with slot 0 after reset.
+
+Root sequencing
+---------------
+
+When a slot is full the sequencer copies its context entry (this is the only
+read of the context table for the occasion) and computes ``n_per``. A
+disabled context releases the slot at once and counts a dropped occasion.
+Otherwise, for each root, the sequencer waits until the profile half of the
+root's parity is free, marks it busy, and issues one job per stream, 0 to 7,
+to the correlator. The root parity toggles with every root the sequencer
+starts, across occasions, and is 0 after reset. A slot is released when the
+correlator has read the last stream of its last root.
+
+Transform schedule
+------------------
+
+Each bank set holds one stream: 256 points in four 64x64 banks, point ``a`` in
+bank ``(d3 + d2 + d1 + d0) mod 4`` (its base-4 digits) at word ``a >> 2``. The
+four points of a butterfly differ in one digit, so they lie in four banks, and
+the drain's two bins ``2w`` and ``2w+1`` differ in the lowest digit of ``t``,
+which is the highest digit of their address, so they lie in two banks.
+
+A set cycles through load (139 cycles), compute and drain (128 cycles). The
+engine computes one set while the other drains and loads. A stage takes 64
+cycles at one butterfly per cycle, and the next stage starts once the last
+write-back of this stage is done, so compute takes ``4 x 64 + 3 x L`` cycles,
+with ``L <= 10`` the read-to-write-back latency (SRAM read included). At
+``L = 10`` that is 286 cycles, against 128 + 139 = 267 for drain and load, so
+the engine sets the pace at about 290 cycles a stream and 2,320 a root, under
+the 2,400 that the specification allows.
+
+Profiles and detector
+---------------------
+
+``bin_power`` writes stream ``s`` of root ``r`` to macro ``s``, half
+``r mod 2``, word ``128 (r mod 2) + w`` holding bins ``2w`` (bits 31:0) and
+``2w+1`` (bits 63:32). Writes come in bursts of 128 words, one a cycle, and
+always win the port. The detector reads all eight macros at one address and
+pauses while any macro is written, about 1,024 of each root's 2,400 cycles.
+
+A root's detection starts once its eighth stream is written. The detector
+needs, per root: floors and reciprocals for N1 (about 50 cycles with one
+divider per stream), a test pass of ``256 / DETECTOR_LANES`` cycles, and when
+anything detects, an N2 pass, new reciprocals and a second test pass. At one
+lane the three passes take 768 of the 1,376 cycles that the writes leave free,
+and at two lanes 384. When the detector has handed its list to the egress,
+the root's profile half is free again. A stalled result stream therefore
+backs up through the profile halves and the tone slots to
+``s_axis_tone_tready``, and never overwrites a profile in use.
+
+``DETECTOR_LANES`` is 1 or 2. At one lane the detector takes bin ``2w`` and
+then ``2w+1`` from one read.
+
+Unit interfaces
+---------------
+
+All are on ``clk``. ``valid``/``ready`` pairs transfer when both are high.
+
+``tone_ingress`` to ``root_sequencer``: ``slot_full[1:0]`` (level, set when an
+occasion completes in that slot), ``slot_context[1:0][3:0]``,
+``slot_occasion[1:0]``; back, ``slot_release`` (pulse) with
+``slot_release_id``. ``tone_ingress`` to ``tone_buffer``: ``wr_en``,
+``wr_macro[1:0]``, ``wr_addr[7:0]``, ``wr_data[127:0]``. ``correlator`` to
+``tone_buffer``: ``rd_en``, ``rd_macro[1:0]``, ``rd_addr[7:0]``, data
+``rd_data[127:0]`` two cycles after the request.
+
+``root_sequencer`` to ``correlator``: a job (``valid``/``ready``) with slot,
+stream, root ``u`` and a root tag; ``correlator`` to ``transform``: 139 loads
+(``valid``/``ready``) with index, 64-bit point (I in 31:0, Q in 63:32), first
+and last flags and the tag. ``transform`` to ``bin_power``: 128 drain words
+(``valid``/``ready``) of two points, bins ``2w`` and ``2w+1``, with ``w``,
+the tag and the stream. The tag carries the context, occasion, root index
+``k``, root parity, ``ncs``, ``n_per``, the unassigned boundary
+``n_per * ncs`` (139 for ``ncs = 0``), the threshold and the minimum floor.
+
+``bin_power`` to ``profile_store``: ``pw_en``, ``pw_stream[2:0]``,
+``pw_addr[7:0]``, ``pw_data[63:0]``. ``bin_power`` to ``noise_estimator``:
+per stream, the N1 sum (40 bits) and count at the stream's last word, and
+``root_written`` with the tag after stream 7. Detector to ``profile_store``:
+``rd_req`` and ``rd_addr[7:0]``, granted when no write is in that cycle; data
+for all eight macros two cycles after a grant. Detector to ``result_egress``:
+result words (``valid``/``ready``) with ``last``. Detector to
+``root_sequencer``: ``half_free`` (pulse) with the half.
+
+Clocks and resets
+=================
+
+``clk`` (888.9 ps) clocks everything but ``axil_regs``, which runs on
+``axi_clk`` (1777.8 ps). Both come from one source at the SoC top, ``axi_clk``
+divided by two with rising edges aligned, so every path between them is an
+ordinary single-cycle path timed by the related clocks.
+
+A one-cycle event on the ``clk`` side (a dropped stream, a dropped occasion,
+an overflow) must be seen by exactly one ``axi_clk`` edge. ``axil_regs`` keeps
+a toggle flop that flips on every ``axi_clk`` edge. The ``clk`` side samples
+it, and in the ``clk`` cycle that begins with an ``axi_clk`` edge the two
+differ. Events are counted on the ``clk`` side and the count is moved, in
+that cycle, into a transfer register that holds for two ``clk`` cycles, so the
+next ``axi_clk`` edge adds it exactly once.
+
+``rst_n`` and ``axi_rst_n`` are asynchronous at the pins and each is
+synchronized by two flops in its own domain (``reset_sync``). Inside, resets
+act synchronously, so every flop can be a scan flop without an asynchronous
+reset. With ``test_mode`` high the synchronizer passes the pin through, so
+scan controls the reset. What a reset of one domain alone does at the ports is
+specified in the interface specification.
+
+Modes and test
+==============
+
+Two modes are signed off. ``func`` holds ``scan_en`` and ``test_mode`` at 0.
+``shift`` holds both at 1 and runs both clocks at 10 ns. Capture uses the
+functional clocks, so ``func`` covers it. Every flop is a scan flop in one of
+16 chains stitched by location, with lockup latches where a chain passes
+between ``clk`` and ``axi_clk``. Every unit has a ``clock_gate`` (an ICG with
+``scan_en`` on its test enable) on its datapath registers.
+
+Timing plan
+===========
+
+At SS with 5% OCV and 25 ps of setup uncertainty a ``clk`` path has about
+800 ps. Every SRAM output (218 ps clock-to-output in its typical-only view,
+plus the 10% derate, 240 ps) goes straight to a flop at the macro's pin edge,
+and every SRAM input comes from a flop. Multipliers of 32 x 16 (twiddles) and
+32 x 12 (normalization) are split into two stages, and adder trees into stages
+of at most four inputs.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - left inside at SS
+   * - tone stream in
+     - 355 ps
+     - about 500 ps to the first flop
+   * - results out
+     - 490 ps
+     - about 370 ps from the last flop
+   * - AXI4-Lite
+     - 890 ps
+     - about 860 ps of the 1777.8 ps period
+
+Every port is a flop at the boundary. The output interfaces end in register
+slices with a skid register, and the incoming ready of each drives only the
+load enables of its slice.
+
+Floorplan
+=========
+
+Data flows west to east in pipeline order. Macros cover 13,516 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - 5,618
+   * - fakeregfile_64x64
+     - 8
+     - 8.36 x 28.0
+     - 1,873
+   * - fakeram_256x64
+     - 8
+     - 16.72 x 42.0
+     - 5,618
+   * - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6
+     - 361
+
+The plan takes about 10,400 um2 of standard cells at routing (12,000 scan
+flops at 0.36 um2, 38,000 other cells at 0.1 um2, up to 24% growth from the
+scan netlist, hold buffers on about 2,350 SRAM inputs). At 52% utilization of
+the core, (13,516 + 10,400) / 0.52 = 46,000 um2, a core near 263 x 175 um at
+1.5:1. The outline is fixed at RTL freeze from the measured areas.
+
+- West third: the four tone macros in a row on the south edge, two facing
+  pairs across a channel, with ingress, generator and correlator above them
+  and the tone pins on the west edge.
+- Centre: the bank sets in two columns, set A facing east and set B facing
+  west, with the engine between them.
+- East-centre: the profile macros in two rows of four on the north and south
+  edges, with ``bin_power``, combiner and detector in the band between, and
+  the noise map at the band's west end.
+- East strip: result egress and ``axil_regs`` with their pins on the east
+  edge. Clock, reset and scan pins in the middle of the south edge.
+
+fakeram pins are on one vertical edge (M4), so macros are placed R0 or MY with
+that edge toward their logic, with halos of at least 2 um. A macro is flush
+with a core edge or has at least 14 um of rows beside it, so every row keeps
+its taps.
+
+Power and layers
+================
+
+The grid is M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with M7
+used only for vias. Signals use M2 to M7. One third of the M7 tracks is kept
+for the SoC's buses by evenly spaced north-south routing blockages over the
+whole block. Static drop is at most 2% per rail, fed at the bump points of the
+integration notes, with SRAM power of 4 mW per 256x128, 2.5 mW per 256x64
+and 1.5 mW for the others.
+
+A1 revision
+===========
+
+A1 is a metal-only change of A0, built from spare cells. Its two changes are
+the rounding of the noise reciprocal (above) and a sticky overflow flag in
+status bit 24, set by any overflow event, cleared by a status read, with the
+set winning. Each change is at most 30 gates. A0's placement, clock tree and
+base layers stay as they are.

@@ -87,7 +87,7 @@ Ports
      - in
      - 8
      - axi_clk
-     - byte address, bits 1:0 ignored
+     - byte address; an address that is not a multiple of 4 is unmapped
    * - ``s_axil_awvalid``, ``s_axil_awready``
      - in, out
      - 1
@@ -117,7 +117,7 @@ Ports
      - in
      - 8
      - axi_clk
-     - byte address, bits 1:0 ignored
+     - byte address; an address that is not a multiple of 4 is unmapped
    * - ``s_axil_arvalid``, ``s_axil_arready``
      - in, out
      - 1
@@ -240,7 +240,8 @@ Registers
 =========
 
 All registers are 32 bits. Reads and writes of unmapped addresses return
-SLVERR, read data 0, and change nothing.
+SLVERR, read data 0, and change nothing. STATUS is read-only, so a write to
+it returns SLVERR too.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +351,13 @@ An event in the cycle of the clearing read leaves it set.
 Ordering
 --------
 
-The write and read channels are independent. A write is done once both its
-address and data have been accepted. A read and a write accepted in the same
-cycle to one address: the read returns the value before the write. Responses
+The write and read channels are independent. A write takes effect at the
+end of the ``axi_clk`` cycle after the later of its address and data is
+accepted (later still if its response cannot yet be queued). A read samples
+the registers in the cycle its address is accepted. So a read accepted in the
+same cycle as the later half of a write, or in the cycle after, returns the
+value before the write, and a read accepted two or more cycles later returns
+the new value. Responses
 on each channel come back in request order. ``awready``, ``wready`` and
 ``arready`` come from flops. ``bvalid`` and ``rvalid`` hold with their
 response until taken.

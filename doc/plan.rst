@@ -172,7 +172,7 @@ For each stream the clamped floor ``F`` (32 bits, at least 1) is normalized:
    q = floor(2^27 / d)                   A0 (truncates)
    q = floor((2^27 + floor(d/2)) / d)    A1 (rounds to nearest)
 
-so 2049 <= q <= 4096. If ``q = 4096`` the reciprocal is ``mant = 2048`` with
+so 2048 <= q <= 4096. If ``q = 4096`` the reciprocal is ``mant = 2048`` with
 ``sh = e + 3``, otherwise ``mant = q`` with ``sh = e + 4``. ``q = 4096`` comes
 from ``d = 32768`` in A0, and also from ``d = 32769`` in A1, which is why the
 quotient keeps 13 bits in both revisions.

@@ -1,0 +1,150 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each row is a failing
+case they showed, what the specification now says, and the bench run or
+flow run that covers it. Rows C1 to C5 come from a second reading of the plan
+and the requirements, in which nothing was run. "Bench run" names a run of
+the top-level testbench (``+test=NAME``); those runs are written, and their
+results are in the README's table once the RTL passes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - ``ncs = 0`` leaves no unassigned bin, so the noise count is 0 and
+       the reciprocal divides by zero; an all-zero stream does the same.
+     - high
+     - A stream with fewer than 16 noise bins takes its floor from the noise
+       map, or the context's minimum. Every floor is clamped to the minimum
+       and to one LSB. Valid bits are flops cleared by reset.
+     - bench run ``noise``
+   * - R2
+     - At one lane the profile writer got every other cycle, so eight
+       streams needed about 2,900 cycles against 2,400.
+     - medium
+     - The writer keeps 128-word bursts at full rate at both lane settings
+       and the detector pauses while any macro is written.
+     - bench run ``workload`` (``FIGURE root_cycles``)
+   * - R3
+     - With the result stream held off, the writer starts a root in a
+       profile half that the detector's second test still reads.
+     - medium
+     - A busy flag per half, cleared when the detector has handed over its
+       list; the sequencer waits for it and the stall reaches
+       ``s_axis_tone_tready``.
+     - bench run ``backpressure`` (``+ready=stall``)
+   * - R4
+     - A context entry written as two words mid-occasion gives a root half an
+       entry; a lowered root count or an ``axi_rst_n`` alone leaves a slot
+       busy for good.
+     - medium
+     - Shared staging register, entry committed by the high word. The
+       sequencer copies the entry at the occasion's first root and counts
+       roots against the copy.
+     - bench run ``ctx_rewrite``
+   * - R5
+     - Beats of two streams interleaved get packed into one 128-bit word.
+     - medium
+     - A stream's 70 beats arrive together. The ingress checks the tag and
+       the ``tlast`` position, drops a bad stream and its occasion, and
+       counts both.
+     - bench run ``malformed``
+   * - R6
+     - A registered ready on an output interface takes a word twice.
+     - high
+     - Each output interface ends in a register slice with a skid register,
+       and the incoming ready drives only load enables.
+     - bench runs ``random_ready`` and ``overflow`` (``+ready=random``)
+   * - R7
+     - ``rst_n`` alone mid-stream: the rest of the stream is taken as a new
+       one and wrong preambles are reported.
+     - high
+     - The first beat after a reset starts a stream; the length, tag and
+       order checks drop the remainder of a cut stream.
+     - bench run ``clk_reset``
+   * - R8
+     - The A1 sticky flag on a gated leaf is never clocked, a per-root level
+       sets it again after a clearing read, and the nets it taps are
+       optimized out of A0.
+     - high
+     - Overflow is a per-detection event that A0 counts in STATUS. The flag
+       uses spare flops on ungated leaves, set wins over clear, and both A1
+       patches are mapped to named spares before RTL freeze.
+     - bench run ``overflow``; the A1 patches are not drafted yet
+   * - R9
+     - Standard-cell area was taken as 8,000 um2; with scan, growth and hold
+       buffers it is 9,800 to 11,100 um2.
+     - high
+     - The plan is sized from 10,400 um2 and the outline is fixed at RTL
+       freeze from measured areas.
+     - first synthesis and placement, utilization by the floorplan check
+   * - R10
+     - The normalization and twiddle multipliers alone exceed the unit
+       estimates; the block is about 60,000 cells at two lanes.
+     - medium
+     - Estimates raised; the lane setting nearest 50,000 cells is kept after
+       the first synthesis.
+     - first synthesis cell count per unit
+   * - R11
+     - Static IR fed along every M9 strap reads under 1% and shows nothing.
+     - medium
+     - The analysis is fed at the bump points of the integration notes, and
+       the 2% is the block's whole on-die budget.
+     - sign-off ``ir`` with ``power.sources`` (not run yet)
+   * - R12
+     - Spare groups either side of a back-to-back macro pair are 41 um apart.
+     - low
+     - No two macros stand back to back without a channel of at least 14 um
+       of rows.
+     - floorplan check on the placed design
+   * - C1
+     - With ``ncs = 17`` (and 34, 69, 0) fewer than 16 bins are unassigned,
+       so no root ever measures noise and every floor stays at the minimum;
+       noise 10 dB above it is reported as preambles.
+     - high
+     - The first test measures over all 256 bins when fewer than 16 are
+       unassigned, and the second test over every bin outside the detecting
+       windows (for ``ncs = 0``, outside 8 bins either side of the peak). So
+       every root measures its floor and updates the map.
+     - bench runs ``basic`` (``ncs = 17``) and ``noise`` (``ncs`` 0, 34, 69)
+   * - C2
+     - A result word does not say which occasion it belongs to, and a root
+       with no detection sends nothing, so the scheduler cannot tell two
+       occasions of one context apart.
+     - medium
+     - The occasion bit is carried with every root and put in bit 4 of the
+       result word. The interface states that a root with no detection
+       sends no word.
+     - every bench run compares whole result words
+   * - C3
+     - Rounding the reciprocal gives 4096 for ``d = 32769``, which does not
+       fit a 12-bit mantissa.
+     - high
+     - The quotient keeps 13 bits in A0. A quotient of 4096 becomes mantissa
+       2048 with the shift one smaller, so A1 inherits the correction.
+     - bench run ``noise`` (a floor of 32768 gives ``q = 4096`` in A0)
+   * - C4
+     - After ``axi_rst_n`` alone an occasion copies an unconfigured entry,
+       and a root count of 0 can run roots until the counter wraps or block
+       the input.
+     - high
+     - Root count 0 disables a context and is the reset value. Such an
+       occasion starts no root, frees its slot at once and is counted as
+       dropped.
+     - bench runs ``disabled`` and ``ctx_rewrite``
+   * - C5
+     - The first complete occasion after every ``clk`` reset is dropped,
+       because the ingress waited for a ``tlast`` before taking a stream.
+     - medium
+     - The first beat after reset starts a stream; the existing checks drop
+       whatever a reset cut.
+     - bench run ``clk_reset``

@@ -1,0 +1,180 @@
+=================================
+Basslet-PRACH detector: the model
+=================================
+
+The reference model (``model/prach_model.py``) computes every result word of
+the detector bit for bit. Its arithmetic follows the Function section of the
+specification, and a ``Detector`` class wraps it in the behaviour seen at the
+ports: tone beats, AXI4-Lite accesses, the two resets and the STATUS
+counters. The test cases under ``tests/cases`` are written from it by
+``tests/gen_cases.py``, so the testbench never computes anything itself.
+
+Transaction-level model
+=======================
+
+The model works on whole transactions and knows no clock. An occasion is
+processed at the ``tlast`` of its stream 7, with the context entry as it
+stands at that moment, and all its result words are appended to
+``Detector.results`` at once. The block copies the entry later, when the
+sequencer starts the occasion's first root, so the case generator places
+context writes, resets and STATUS reads only where the two agree (see
+below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - method
+     - models
+   * - ``beat(tdata, tuser, tlast)``
+     - one accepted tone beat, with the ingress checks and drop counting
+   * - ``axi_write(address, data)``
+     - a write, returns ``bresp``
+   * - ``axi_read(address)``
+     - a read, returns ``(rdata, rresp)``; a read of STATUS clears it
+   * - ``rst()``
+     - ``rst_n``: ingress, slots and noise-map valid bits cleared
+   * - ``axi_rst()``
+     - ``axi_rst_n``: context table, staging register and STATUS cleared
+   * - ``results``
+     - expected result words as ``(tlast, data)``
+   * - ``root_log``
+     - one report per processed root: floors, their source, quotients,
+       peaks and detecting windows of both tests
+
+``Detector(revision="A1")`` rounds the reciprocal and sets STATUS bit 24 on
+an overflow. A write to STATUS and any address that is not a multiple of 4
+return SLVERR. A stream that is discarded because of its first beat is
+never counted as a dropped stream, whatever its length. Note that the
+reciprocal quotient can reach 2048 (for a normalized floor of 65505 and
+above), one below the range the specification quotes, which is harmless
+because the mantissa stays within 12 bits.
+
+Fixed point
+===========
+
+The transform works without stage shifts. A 16-bit tone times the 14-bit
+reference gives a product below 2^15.6, and the 139 products add up to at
+most 139 x 2^15.6 < 2^23 at any point of the four stages. We keep the full
+growth because every value then fits the 32-bit word with eight bits to
+spare, and because shifting inside the transform would throw away the weak
+noise that the floors are measured on.
+
+The bin power is ``(I*I + Q*Q) >> 12``, clamped to 32 bits. The shift of 12
+puts a 32 LSB rms noise (per I and Q) at a mean power near 70, enough
+resolution for the floor, while a preamble at full scale reaches
+``|y| = 2^22.1`` and the clamp at 2^32 - 1 in its peak bin. The clamp of I and
+Q to 2^23 never acts on transform data, so a 24-bit squarer is exact.
+
+Check figures
+=============
+
+``python3 model/check_fixed_point.py`` compares the fixed-point correlation,
+transform and bin power with a double-precision IDFT of the exact products,
+for a full-scale preamble (amplitude 32767, root 25) at five delays, for
+the corner tones that give the largest possible bin, and for 64 streams of
+Gaussian noise at 32 LSB rms per I and Q. It exits with 1 when a figure
+misses its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - limit
+   * - largest value in the transform
+     - 2^22.46 (corner tones)
+     - below 2^31
+   * - largest output ``|I|``, ``|Q|``
+     - 2^22.46
+     - below 2^23
+   * - preamble SQNR of ``y``
+     - 85.5 to 87.0 dB
+     - at least 60 dB
+   * - preamble peak magnitude error
+     - 1.8e-5 at most
+     - 1e-4
+   * - preamble maximum error
+     - 110 LSB at ``|y|`` near 2^22
+     -
+   * - preamble bins in the power clamp
+     - 1 (0 at delay 91.5)
+     -
+   * - noise SQNR of ``y``
+     - 33.4 dB
+     - at least 30 dB
+   * - noise mean power error
+     - -0.66 % (mean power 68.7)
+     - within 2 %
+
+The noise error comes mostly from the floor of the correlator's ``>>> 14``
+and the power's ``>> 12``. It shrinks as the noise grows, and for weaker
+noise the minimum floor of the context entry takes over.
+
+To show that the check can fail, ``--stage-shift 2`` shifts every stage
+output right by two bits. The noise SQNR drops to 6.9 dB, the mean noise
+power is truncated to 0 and the script reports FAIL with exit code 1.
+
+Test cases
+==========
+
+``python3 tests/gen_cases.py`` writes every case with fixed seeds, and
+``--revision A1`` writes them for A1. Preambles are built in the tone domain
+as ``z_u(n) exp(-j 2 pi n d / 139)`` with a random complex gain per stream,
+Gaussian noise and rounding to 16 bits, and the padding tone is random. The
+generator follows three rules so that the model and the block agree:
+
+- A context is written only before an occasion of it completes, after one of
+  its result words has been waited for, or when the block is idle.
+- ``RST`` comes only after every result word so far has been waited for, so
+  only roots that detect nothing can still be in flight.
+- STATUS is read after waiting for every result word and an idle of
+  3000 cycles plus 2600 for each trailing root without detections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - roots
+     - words
+     - covers
+   * - ``basic``
+     - 8
+     - 10
+     - ncs 13 (16 unassigned bins) and ncs 17 (floors over all bins)
+   * - ``workload``
+     - 12
+     - 13
+     - three occasions of four roots, every root detects, root period
+   * - ``noise``
+     - 9
+     - 12
+     - ncs 0 peak guard, power and term clamps, zero stream, q = 4096,
+       ncs 69 and 34, noise field clamp
+   * - ``backpressure``
+     - 9
+     - 14
+     - run with ``+ready=stall``
+   * - ``random_ready``
+     - 8
+     - 9
+     - AXI accesses between streams, run with ``+ready=random +gaps``
+   * - ``ctx_rewrite``
+     - 8
+     - 9
+     - rewrites during and after an occasion, shared staging, ``AXI_RST``
+   * - ``malformed``
+     - 8
+     - 8
+     - interleaved, short, long and out-of-order streams, STATUS 0x0403
+   * - ``clk_reset``
+     - 8
+     - 28
+     - ``RST`` inside a stream, noise map valid bits cleared
+   * - ``overflow``
+     - 2
+     - 18
+     - 20 detecting windows, four overflows
+   * - ``disabled``
+     - 2
+     - 2
+     - occasion of a context never written

@@ -1,0 +1,207 @@
+// AXI4-Lite slave on axi_clk with the context table and STATUS. Address and
+// data of a write are buffered separately and the write is done once both
+// are in; a read is done in the cycle its address is accepted. Both
+// responses leave through register slices.
+module axil_regs
+  import prach_pkg::*;
+(
+  input  logic        axi_clk,
+  input  logic        axi_rst_n,
+  input  logic [7:0]  awaddr,
+  input  logic        awvalid,
+  output logic        awready,
+  input  logic [31:0] wdata,
+  input  logic        wvalid,
+  output logic        wready,
+  output logic [1:0]  bresp,
+  output logic        bvalid,
+  input  logic        bready,
+  input  logic [7:0]  araddr,
+  input  logic        arvalid,
+  output logic        arready,
+  output logic [31:0] rdata,
+  output logic [1:0]  rresp,
+  output logic        rvalid,
+  input  logic        rready,
+  output ctx_entry_t  ctx_table [16],
+  output logic        axi_toggle,
+  input  logic [2:0]  stream_drop_count,
+  input  logic [2:0]  occasion_drop_count,
+  input  logic [2:0]  overflow_count,
+  input  logic        datapath_reset
+);
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [7:0] STATUS_ADDR = 8'h80;
+
+  // Phase toggle for the clk side
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axi_toggle <= 1'b0;
+    end else begin
+      axi_toggle <= ~axi_toggle;
+    end
+  end
+
+  // Write address and data buffers
+  logic       aw_full;
+  logic [7:0] aw_addr;
+  logic       w_full;
+  logic [31:0] w_data;
+  logic       b_in_ready;
+  logic       write_do;
+
+  assign write_do = aw_full & w_full & b_in_ready;
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      aw_full <= 1'b0;
+      w_full <= 1'b0;
+      awready <= 1'b0;
+      wready <= 1'b0;
+    end else begin
+      if (awvalid && awready) begin
+        aw_full <= 1'b1;
+        awready <= 1'b0;
+      end else if (write_do) begin
+        aw_full <= 1'b0;
+        awready <= 1'b1;
+      end else begin
+        awready <= ~aw_full;
+      end
+      if (wvalid && wready) begin
+        w_full <= 1'b1;
+        wready <= 1'b0;
+      end else if (write_do) begin
+        w_full <= 1'b0;
+        wready <= 1'b1;
+      end else begin
+        wready <= ~w_full;
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (awvalid && awready) begin
+      aw_addr <= awaddr;
+    end
+    if (wvalid && wready) begin
+      w_data <= wdata;
+    end
+  end
+
+  // Context table and staging
+  logic        write_context;
+  logic [3:0]  write_index;
+  logic        write_high;
+  logic [22:0] staging;
+
+  assign write_context = ~aw_addr[7] & (aw_addr[1:0] == 2'b00);
+  assign write_index = aw_addr[6:3];
+  assign write_high = aw_addr[2];
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      staging <= 23'd0;
+      for (int index = 0; index < 16; index++) begin
+        ctx_table[index] <= '0;
+      end
+    end else if (write_do && write_context) begin
+      if (write_high) begin
+        ctx_table[write_index] <= {w_data, staging};
+      end else begin
+        staging <= w_data[22:0];
+      end
+    end
+  end
+
+  // Write response
+  logic [1:0] b_resp_next;
+
+  assign b_resp_next = write_context ? RESP_OKAY : RESP_SLVERR;
+
+  register_slice #(.WIDTH(2)) u_b_slice (
+    .clk       (axi_clk),
+    .rst_n     (axi_rst_n),
+    .in_valid  (write_do),
+    .in_ready  (b_in_ready),
+    .in_data   (b_resp_next),
+    .out_valid (bvalid),
+    .out_ready (bready),
+    .out_data  (bresp)
+  );
+
+  // Read decode
+  logic        read_do;
+  logic        read_status;
+  logic        read_context;
+  ctx_entry_t  read_entry;
+  logic [31:0] read_word;
+  logic [1:0]  read_resp;
+  logic [7:0]  stream_drops;
+  logic [7:0]  occasion_drops;
+  logic [7:0]  overflows;
+
+  assign read_do = arvalid & arready;
+  assign read_status = (araddr == STATUS_ADDR);
+  assign read_context = ~araddr[7] & (araddr[1:0] == 2'b00);
+  assign read_entry = ctx_table[araddr[6:3]];
+
+  always_comb begin
+    read_word = 32'd0;
+    read_resp = RESP_SLVERR;
+    if (read_context) begin
+      read_resp = RESP_OKAY;
+      if (araddr[2]) begin
+        read_word = {read_entry.min_floor, read_entry.threshold};
+      end else begin
+        read_word = {9'd0, read_entry.roots, read_entry.ncs, read_entry.root};
+      end
+    end else if (read_status) begin
+      read_resp = RESP_OKAY;
+      read_word = {datapath_reset, 7'd0, overflows, occasion_drops, stream_drops};
+    end
+  end
+
+  register_slice #(.WIDTH(34)) u_r_slice (
+    .clk       (axi_clk),
+    .rst_n     (axi_rst_n),
+    .in_valid  (arvalid),
+    .in_ready  (arready),
+    .in_data   ({read_resp, read_word}),
+    .out_valid (rvalid),
+    .out_ready (rready),
+    .out_data  ({rresp, rdata})
+  );
+
+  // Status counters, cleared by a read; new events count after the clear
+  logic status_clear;
+
+  assign status_clear = read_do & read_status;
+
+  status_counter u_stream_drops (
+    .clk    (axi_clk),
+    .rst_n  (axi_rst_n),
+    .clear  (status_clear),
+    .add    (stream_drop_count),
+    .count  (stream_drops)
+  );
+
+  status_counter u_occasion_drops (
+    .clk    (axi_clk),
+    .rst_n  (axi_rst_n),
+    .clear  (status_clear),
+    .add    (occasion_drop_count),
+    .count  (occasion_drops)
+  );
+
+  status_counter u_overflows (
+    .clk    (axi_clk),
+    .rst_n  (axi_rst_n),
+    .clear  (status_clear),
+    .add    (overflow_count),
+    .count  (overflows)
+  );
+
+endmodule

@@ -1,0 +1,686 @@
+// Self-checking testbench of prach_detector, run from tests/cases/NAME.cmd.hex and NAME.res.hex
+`timescale 1ns / 1ps
+
+module prach_detector_tb;
+
+  localparam int CASE_DEPTH = 65536;
+  localparam longint WATCHDOG_CYCLES = 200_000;
+  localparam longint CYCLE_LIMIT = 50_000_000;
+  localparam int ERROR_LIMIT = 10;
+  localparam int DRAIN_CYCLES = 2000;
+  localparam int RESET_CYCLES = 20;
+
+  // Resets reach the ports through a two-flop synchronizer and the output
+  // flop. Their levels are checked once the pin has been low for this many
+  // edges, and the hold rules are waived until it has been high as long, since
+  // a short pulse still clears the outputs after the pin rises.
+  localparam int RESET_SETTLE = 4;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_BEAT = 8'h01;
+  localparam logic [7:0] OP_AXI_WRITE = 8'h02;
+  localparam logic [7:0] OP_AXI_READ = 8'h03;
+  localparam logic [7:0] OP_WAIT_RESULTS = 8'h04;
+  localparam logic [7:0] OP_RST = 8'h05;
+  localparam logic [7:0] OP_AXI_RST = 8'h06;
+  localparam logic [7:0] OP_IDLE = 8'h07;
+  localparam logic [7:0] OP_MEASURE = 8'h08;
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_STALL
+  } ready_mode_t;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  // tone stream
+  logic [63:0] s_axis_tone_tdata = '0;
+  logic [7:0] s_axis_tone_tuser = '0;
+  logic s_axis_tone_tlast = 1'b0;
+  logic s_axis_tone_tvalid = 1'b0;
+  logic s_axis_tone_tready;
+
+  // result stream
+  logic [63:0] m_axis_result_tdata;
+  logic m_axis_result_tlast;
+  logic m_axis_result_tvalid;
+  logic m_axis_result_tready = 1'b0;
+
+  // control slave
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+
+  // scan, functional mode
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  prach_detector dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .s_axis_tone_tdata(s_axis_tone_tdata),
+    .s_axis_tone_tuser(s_axis_tone_tuser),
+    .s_axis_tone_tlast(s_axis_tone_tlast),
+    .s_axis_tone_tvalid(s_axis_tone_tvalid),
+    .s_axis_tone_tready(s_axis_tone_tready),
+    .m_axis_result_tdata(m_axis_result_tdata),
+    .m_axis_result_tlast(m_axis_result_tlast),
+    .m_axis_result_tvalid(m_axis_result_tvalid),
+    .m_axis_result_tready(m_axis_result_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  logic [95:0] commands [0:CASE_DEPTH-1];
+  logic [67:0] expected [0:CASE_DEPTH-1];
+
+  // run options
+  string test_name = "";
+  string ready_text = "always";
+  int unsigned seed = 1;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  bit gaps = 1'b0;
+
+  // Every variable starts from a stated value, because gate-level runs fill
+  // uninitialised bench variables with random bits.
+  bit checks_on = 1'b0;
+  bit draining = 1'b0;
+  bit measuring = 1'b0;
+  longint unsigned cycle = 0;
+  int errors = 0;
+  int expected_count = 0;
+  int command_index = 0;
+  logic [7:0] command_opcode = OP_END;
+  longint unsigned command_progress = 0;
+  logic [31:0] tone_random = 32'h1;
+
+  // port monitors
+  int results_received = 0;
+  longint unsigned result_progress = 0;
+  int beats_accepted = 0;
+  int aw_accepted = 0;
+  int w_accepted = 0;
+  int ar_accepted = 0;
+  int b_received = 0;
+  int r_received = 0;
+  logic [1:0] expected_bresp = 2'b00;
+  logic [31:0] expected_rdata = '0;
+  logic [1:0] expected_rresp = 2'b00;
+  int measure_count = 0;
+  longint unsigned measure_first = 0;
+  longint unsigned measure_last = 0;
+
+  // reset history
+  int rst_low_run = 0;
+  int rst_high_run = 0;
+  int axi_rst_low_run = 0;
+  int axi_rst_high_run = 0;
+
+  // ready generator
+  logic [31:0] result_random = 32'h1;
+  logic [31:0] control_random = 32'h1;
+  bit result_hold = 1'b0;
+  bit control_hold = 1'b0;
+  int result_stretch = 0;
+  int control_stretch = 0;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] seeded(input int unsigned base, input int unsigned stream);
+    logic [31:0] value;
+    value = base * 32'h9e37_79b9 ^ stream * 32'h85eb_ca6b ^ 32'h5bd1_e995;
+    value = (value == 0) ? 32'h1 : value;
+    return next_random(next_random(value));
+  endfunction
+
+  function automatic string describe(input logic [63:0] data, input logic last);
+    return $sformatf("%016h last %0d (context %0d occasion %0d preamble %0d offset %0d metric %0d noise %0d)",
+                     data, last, data[3:0], data[4], data[15:8], data[23:16], data[39:24], data[63:40]);
+  endfunction
+
+  task automatic fail(input string text);
+    errors++;
+    $display("BENCH FAIL %s (cycle %0d)", text, cycle);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  // The simulator completes the time step after $finish, so the caller is
+  // held here to keep it from printing more.
+  task automatic abort(input string text);
+    $display("BENCH FAIL %s", text);
+    $finish;
+    @(posedge clk);
+  endtask
+
+  // clocks
+  // axi_clk toggles on every clk rise, so its rising edges fall on every
+  // other clk rise. The high time is rounded to the 1 ps step and the low
+  // time takes the rest, to keep the period.
+  initial begin : clocks
+    real period_ns;
+    real high_ns;
+    real low_ns;
+    period_ns = 0.8889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    #(low_ns);
+    forever begin
+      clk = 1'b1;
+      axi_clk = !axi_clk;
+      #(high_ns);
+      clk = 1'b0;
+      #(low_ns);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // reset history
+  always @(posedge clk) begin
+    rst_low_run <= rst_n ? 0 : rst_low_run + 1;
+    rst_high_run <= rst_n ? rst_high_run + 1 : 0;
+  end
+
+  always @(posedge axi_clk) begin
+    axi_rst_low_run <= axi_rst_n ? 0 : axi_rst_low_run + 1;
+    axi_rst_high_run <= axi_rst_n ? axi_rst_high_run + 1 : 0;
+  end
+
+  // ready generator
+  always @(negedge clk) begin
+    if (draining || ready_mode == READY_ALWAYS) begin
+      m_axis_result_tready = 1'b1;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+    end else if (ready_mode == READY_RANDOM) begin
+      result_random = next_random(result_random);
+      control_random = next_random(control_random);
+      m_axis_result_tready = result_random[16];
+      s_axil_bready = control_random[8];
+      s_axil_rready = control_random[24];
+    end else begin
+      if (result_stretch == 0) begin
+        result_random = next_random(result_random);
+        result_hold = !result_hold;
+        result_stretch = result_hold ? 100 + int'(result_random % 901) : 2000 + int'(result_random % 6001);
+      end
+      if (control_stretch == 0) begin
+        control_random = next_random(control_random);
+        control_hold = !control_hold;
+        control_stretch = control_hold ? 100 + int'(control_random % 901) : 2000 + int'(control_random % 6001);
+      end
+      result_stretch--;
+      control_stretch--;
+      m_axis_result_tready = result_hold;
+      s_axil_bready = control_hold;
+      s_axil_rready = control_hold;
+    end
+  end
+
+  // result monitor
+  always @(posedge clk) begin
+    if (!measuring) begin
+      measure_count <= 0;
+    end
+    if (checks_on && m_axis_result_tvalid && m_axis_result_tready) begin
+      results_received <= results_received + 1;
+      result_progress <= cycle;
+      if (results_received >= expected_count) begin
+        fail($sformatf("result word %0d beyond the %0d expected: %s", results_received + 1, expected_count,
+                       describe(m_axis_result_tdata, m_axis_result_tlast)));
+      end else if (m_axis_result_tdata !== expected[results_received + 1][63:0]
+                   || m_axis_result_tlast !== expected[results_received + 1][64]) begin
+        fail($sformatf("result word %0d: got %s, expected %s", results_received + 1,
+                       describe(m_axis_result_tdata, m_axis_result_tlast),
+                       describe(expected[results_received + 1][63:0], expected[results_received + 1][64])));
+      end
+      if (measuring && m_axis_result_tlast) begin
+        if (measure_count == 0) begin
+          measure_first <= cycle;
+        end
+        measure_last <= cycle;
+        measure_count <= measure_count + 1;
+      end
+    end
+  end
+
+  // tone monitor
+  always @(posedge clk) begin
+    if (checks_on && s_axis_tone_tvalid && s_axis_tone_tready) begin
+      beats_accepted <= beats_accepted + 1;
+    end
+  end
+
+  // control monitor
+  always @(posedge axi_clk) begin
+    if (checks_on) begin
+      if (s_axil_awvalid && s_axil_awready) begin
+        aw_accepted <= aw_accepted + 1;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        w_accepted <= w_accepted + 1;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        ar_accepted <= ar_accepted + 1;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        b_received <= b_received + 1;
+        if (b_received >= aw_accepted || b_received >= w_accepted) begin
+          fail("write response without an accepted write");
+        end else if (s_axil_bresp !== expected_bresp) begin
+          fail($sformatf("write %0d: bresp %0d, expected %0d", b_received + 1, s_axil_bresp, expected_bresp));
+        end
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        r_received <= r_received + 1;
+        if (r_received >= ar_accepted) begin
+          fail("read response without an accepted read");
+        end else if (s_axil_rdata !== expected_rdata || s_axil_rresp !== expected_rresp) begin
+          fail($sformatf("read %0d: rdata %08h rresp %0d, expected %08h rresp %0d", r_received + 1,
+                         s_axil_rdata, s_axil_rresp, expected_rdata, expected_rresp));
+        end
+      end
+    end
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (cycle - ((command_progress > result_progress) ? command_progress : result_progress) > WATCHDOG_CYCLES) begin
+        $display("BENCH FAIL watchdog: no progress for %0d cycles in command %0d (opcode %02h), %0d of %0d result words received",
+                 WATCHDOG_CYCLES, command_index, command_opcode, results_received, expected_count);
+        $finish;
+      end
+      if (cycle > CYCLE_LIMIT) begin
+        $display("BENCH FAIL watchdog: case still running after %0d cycles", CYCLE_LIMIT);
+        $finish;
+      end
+    end
+  end
+
+  // reset levels
+  always @(posedge clk) begin
+    if (!rst_n && rst_low_run >= RESET_SETTLE) begin
+      tone_ready_in_reset: assert (!s_axis_tone_tready)
+        else fail("s_axis_tone_tready high while rst_n is low");
+      result_valid_in_reset: assert (!m_axis_result_tvalid)
+        else fail("m_axis_result_tvalid high while rst_n is low");
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n && axi_rst_low_run >= RESET_SETTLE) begin
+      control_quiet_in_reset: assert (!(s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+        else fail("AXI4-Lite ready or valid output high while axi_rst_n is low");
+    end
+  end
+
+  // known control outputs
+  always @(posedge clk) begin
+    if (checks_on) begin
+      stream_controls_known: assert (!$isunknown({s_axis_tone_tready, m_axis_result_tvalid}))
+        else fail("s_axis_tone_tready or m_axis_result_tvalid unknown");
+      if (m_axis_result_tvalid) begin
+        result_word_known: assert (!$isunknown({m_axis_result_tdata, m_axis_result_tlast}))
+          else fail("m_axis_result_tdata or tlast unknown while tvalid is high");
+      end
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (checks_on) begin
+      control_outputs_known: assert (!$isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+        else fail("AXI4-Lite ready or valid output unknown");
+      if (s_axil_bvalid) begin
+        write_response_known: assert (!$isunknown(s_axil_bresp))
+          else fail("s_axil_bresp unknown while bvalid is high");
+      end
+      if (s_axil_rvalid) begin
+        read_response_known: assert (!$isunknown({s_axil_rdata, s_axil_rresp}))
+          else fail("s_axil_rdata or rresp unknown while rvalid is high");
+      end
+    end
+  end
+
+  // handshake rules
+  result_word_holds: assert property (@(posedge clk) disable iff (!checks_on || !rst_n || rst_high_run < RESET_SETTLE)
+      m_axis_result_tvalid && !m_axis_result_tready
+      |=> m_axis_result_tvalid && $stable(m_axis_result_tdata) && $stable(m_axis_result_tlast))
+    else fail("m_axis_result word dropped or changed before it was taken");
+
+  write_response_holds: assert property (@(posedge axi_clk) disable iff (!checks_on || !axi_rst_n || axi_rst_high_run < RESET_SETTLE)
+      s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid && $stable(s_axil_bresp))
+    else fail("s_axil write response dropped or changed before it was taken");
+
+  read_response_holds: assert property (@(posedge axi_clk) disable iff (!checks_on || !axi_rst_n || axi_rst_high_run < RESET_SETTLE)
+      s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp))
+    else fail("s_axil read response dropped or changed before it was taken");
+
+  // Idle bus lines carry random values, so that nothing is taken without its valid.
+  task automatic scramble_tone;
+    tone_random = next_random(tone_random);
+    s_axis_tone_tdata[31:0] = tone_random;
+    tone_random = next_random(tone_random);
+    s_axis_tone_tdata[63:32] = tone_random;
+    s_axis_tone_tuser = tone_random[7:0];
+    s_axis_tone_tlast = tone_random[8];
+    s_axis_tone_tvalid = 1'b0;
+  endtask
+
+  task automatic scramble_write_address;
+    tone_random = next_random(tone_random);
+    s_axil_awaddr = tone_random[7:0];
+    s_axil_awvalid = 1'b0;
+  endtask
+
+  task automatic scramble_write_data;
+    tone_random = next_random(tone_random);
+    s_axil_wdata = tone_random;
+    s_axil_wvalid = 1'b0;
+  endtask
+
+  task automatic scramble_read_address;
+    tone_random = next_random(tone_random);
+    s_axil_araddr = tone_random[7:0];
+    s_axil_arvalid = 1'b0;
+  endtask
+
+  // With +gaps, a quarter of the transfers wait one to four cycles first.
+  function automatic int gap_length();
+    if (!gaps) begin
+      return 0;
+    end
+    tone_random = next_random(tone_random);
+    return (tone_random[1:0] == 2'b00) ? 1 + int'(tone_random[5:4]) : 0;
+  endfunction
+
+  // commands
+  task automatic send_beat(input logic last, input logic [7:0] user, input logic [63:0] data);
+    int target;
+    repeat (gap_length()) begin
+      scramble_tone();
+      @(negedge clk);
+    end
+    s_axis_tone_tdata = data;
+    s_axis_tone_tuser = user;
+    s_axis_tone_tlast = last;
+    s_axis_tone_tvalid = 1'b1;
+    target = beats_accepted + 1;
+    do begin
+      @(negedge clk);
+    end while (beats_accepted < target);
+    scramble_tone();
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [1:0] response);
+    int address_wait;
+    int data_wait;
+    int address_target;
+    int data_target;
+    int response_target;
+    address_wait = gap_length();
+    data_wait = gap_length();
+    address_target = aw_accepted + 1;
+    data_target = w_accepted + 1;
+    response_target = b_received + 1;
+    expected_bresp = response;
+    forever begin
+      if (address_wait == 0 && !s_axil_awvalid && aw_accepted < address_target) begin
+        s_axil_awaddr = address;
+        s_axil_awvalid = 1'b1;
+      end
+      if (data_wait == 0 && !s_axil_wvalid && w_accepted < data_target) begin
+        s_axil_wdata = data;
+        s_axil_wvalid = 1'b1;
+      end
+      if (aw_accepted >= address_target && w_accepted >= data_target) begin
+        break;
+      end
+      @(negedge clk);
+      if (address_wait > 0) begin
+        address_wait--;
+      end
+      if (data_wait > 0) begin
+        data_wait--;
+      end
+      if (s_axil_awvalid && aw_accepted >= address_target) begin
+        scramble_write_address();
+      end
+      if (s_axil_wvalid && w_accepted >= data_target) begin
+        scramble_write_data();
+      end
+    end
+    while (b_received < response_target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, input logic [31:0] data, input logic [1:0] response);
+    int address_target;
+    int response_target;
+    repeat (gap_length()) begin
+      @(negedge clk);
+    end
+    address_target = ar_accepted + 1;
+    response_target = r_received + 1;
+    expected_rdata = data;
+    expected_rresp = response;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    do begin
+      @(negedge clk);
+    end while (ar_accepted < address_target);
+    scramble_read_address();
+    while (r_received < response_target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic stop_measuring;
+    measuring = 1'b0;
+    if (measure_count < 2) begin
+      fail($sformatf("MEASURE saw %0d root completions, needs at least two", measure_count));
+    end else begin
+      $display("FIGURE root_cycles %0d", (measure_last - measure_first) / (measure_count - 1));
+    end
+  endtask
+
+  task automatic finish_case;
+    while (results_received < expected_count) begin
+      @(negedge clk);
+    end
+
+    // Keep taking words for a while, so that a spare one shows.
+    draining = 1'b1;
+    repeat (DRAIN_CYCLES) begin
+      @(negedge clk);
+      command_progress = cycle;
+    end
+
+    if (results_received != expected_count) begin
+      fail($sformatf("%0d result words received, %0d expected", results_received, expected_count));
+    end
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors in case %s", errors, test_name);
+    end else begin
+      $display("case %s: %0d commands, %0d beats, %0d result words, %0d cycles",
+               test_name, command_index, beats_accepted, results_received, cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+    @(posedge clk);
+  endtask
+
+  // main
+  initial begin : main
+    string command_file;
+    string result_file;
+    int file;
+    logic [95:0] command;
+    int count;
+
+    for (int index = 0; index < CASE_DEPTH; index++) begin
+      commands[index] = '0;
+      expected[index] = '0;
+    end
+
+    // options
+    if (!$value$plusargs("test=%s", test_name)) begin
+      abort("no +test=NAME given");
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ready=%s", ready_text));
+    gaps = $test$plusargs("gaps");
+    case (ready_text)
+      "always": ready_mode = READY_ALWAYS;
+      "random": ready_mode = READY_RANDOM;
+      "stall": ready_mode = READY_STALL;
+      default: begin
+        abort($sformatf("+ready=%s is not always, random or stall", ready_text));
+      end
+    endcase
+    tone_random = seeded(seed, 1);
+    result_random = seeded(seed, 2);
+    control_random = seeded(seed, 3);
+
+    // case files
+    command_file = {"tests/cases/", test_name, ".cmd.hex"};
+    result_file = {"tests/cases/", test_name, ".res.hex"};
+    file = $fopen(command_file, "r");
+    if (file == 0) begin
+      abort($sformatf("cannot open %s", command_file));
+    end
+    $fclose(file);
+    file = $fopen(result_file, "r");
+    if (file == 0) begin
+      abort($sformatf("cannot open %s", result_file));
+    end
+    $fclose(file);
+    $readmemh(command_file, commands);
+    $readmemh(result_file, expected);
+    count = int'(expected[0][31:0]);
+    if (count > CASE_DEPTH - 1) begin
+      abort($sformatf("%s lists %0d result words", result_file, count));
+    end
+    expected_count = count;
+    $display("case %s: %0d result words expected, ready %s, gaps %0d, seed %0d", test_name, expected_count, ready_text, gaps, seed);
+
+    // initial reset
+    scramble_tone();
+    scramble_write_address();
+    scramble_write_data();
+    scramble_read_address();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge axi_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    checks_on = 1'b1;
+    command_progress = cycle;
+
+    // command interpreter
+    for (command_index = 0; command_index < CASE_DEPTH; command_index++) begin
+      command = commands[command_index];
+      command_opcode = command[95:88];
+      command_progress = cycle;
+      case (command_opcode)
+        OP_END: finish_case();
+        OP_BEAT: send_beat(command[72], command[71:64], command[63:0]);
+        OP_AXI_WRITE: axi_write(command[39:32], command[31:0], command[41:40]);
+        OP_AXI_READ: axi_read(command[39:32], command[31:0], command[73:72]);
+        OP_WAIT_RESULTS: begin
+          while (results_received < int'(command[31:0])) begin
+            @(negedge clk);
+          end
+        end
+        OP_RST: begin
+          rst_n = 1'b0;
+          repeat (command[31:0]) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        OP_AXI_RST: begin
+          axi_rst_n = 1'b0;
+          repeat (command[31:0]) @(posedge axi_clk);
+          @(negedge clk);
+          axi_rst_n = 1'b1;
+        end
+        OP_IDLE: begin
+          repeat (command[31:0]) begin
+            @(negedge clk);
+            command_progress = cycle;
+          end
+        end
+        OP_MEASURE: begin
+          if (command[0]) begin
+            measuring = 1'b1;
+          end else begin
+            stop_measuring();
+          end
+        end
+        default: begin
+          abort($sformatf("command %0d has the unknown opcode %02h", command_index, command_opcode));
+        end
+      endcase
+    end
+    abort("command list has no END");
+  end
+
+endmodule

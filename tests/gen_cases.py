@@ -1,0 +1,480 @@
+#!/usr/bin/env python3
+# Generates tests/cases/NAME.cmd.hex and NAME.res.hex from the reference model.
+# The files are outputs of this script: edit the cases here and run it again.
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import prach_model as model  # noqa: E402
+
+MAX_LINES = 65536
+NOISE_RMS = 300.0
+THRESHOLD = 448
+QUIET_CYCLES = 3000
+ROOT_CYCLES = 2600
+
+OP_END = 0x00
+OP_BEAT = 0x01
+OP_AXI_WRITE = 0x02
+OP_AXI_READ = 0x03
+OP_WAIT_RESULTS = 0x04
+OP_RST = 0x05
+OP_AXI_RST = 0x06
+OP_IDLE = 0x07
+OP_MEASURE = 0x08
+
+
+# Stimulus
+
+def preamble_tones(u, delay):
+    n = np.arange(model.TONES)
+    return (np.exp(-1j * np.pi * u * n * (n + 1) / model.TONES)
+            * np.exp(-2j * np.pi * n * delay / model.TONES))
+
+
+def occasion_tones(rng, entry, preambles, noise_rms=NOISE_RMS, zero_streams=(),
+                   uniform_noise=False, gain_range=(0.5, 1.2)):
+    """Tones (8 x 140 x I/Q) with preambles given as (k, delay, amplitude)."""
+    tones = np.zeros((model.STREAMS, 2 * model.BEATS, 2), dtype=np.int64)
+    sequences = [(model.physical_root((entry.root + k) % 138), delay, amplitude)
+                 for k, delay, amplitude in preambles]
+    for s in range(model.STREAMS):
+        signal = np.zeros(model.TONES, dtype=complex)
+        for u, delay, amplitude in sequences:
+            gain = rng.uniform(*gain_range) * np.exp(2j * np.pi * rng.uniform())
+            signal += amplitude * gain * preamble_tones(u, delay)
+        if uniform_noise:
+            signal += rng.uniform(-32768, 32767, model.TONES) + 1j * rng.uniform(-32768, 32767,
+                                                                                  model.TONES)
+        else:
+            level = noise_rms * rng.uniform(0.8, 1.25)
+            signal += level * (rng.standard_normal(model.TONES)
+                               + 1j * rng.standard_normal(model.TONES))
+        tones[s, :model.TONES, 0] = np.clip(np.round(signal.real), -32768, 32767)
+        tones[s, :model.TONES, 1] = np.clip(np.round(signal.imag), -32768, 32767)
+        tones[s, model.TONES, :] = rng.integers(-32768, 32768, 2)
+        if s in zero_streams:
+            tones[s] = 0
+    return tones
+
+
+def occasion_beats(context, occasion, tones):
+    return [model.stream_beats(context, occasion, s, tones[s, :, 0], tones[s, :, 1])
+            for s in range(model.STREAMS)]
+
+
+def flat(streams):
+    return [beat for stream in streams for beat in stream]
+
+
+# Command list built against the model
+
+class Case:
+    def __init__(self, name, seed, revision):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.model = model.Detector(revision)
+        self.commands = []
+
+    def _command(self, opcode, payload=0):
+        self.commands.append((opcode << 88) | payload)
+
+    def write(self, address, data):
+        response = self.model.axi_write(address, data)
+        self._command(OP_AXI_WRITE, (response << 40) | ((address & 0xFF) << 32) | (data & 0xFFFFFFFF))
+        return response
+
+    def read(self, address):
+        data, response = self.model.axi_read(address)
+        self._command(OP_AXI_READ, (response << 72) | ((address & 0xFF) << 32) | data)
+        return data
+
+    def context(self, index, root, ncs, roots, threshold=THRESHOLD, min_floor=500, check=False):
+        entry = model.ContextEntry(root, ncs, roots, threshold, min_floor)
+        self.write(8 * index, entry.low_word())
+        self.write(8 * index + 4, entry.high_word())
+        if check:
+            self.read(8 * index)
+            self.read(8 * index + 4)
+        return entry
+
+    def send(self, beats):
+        """Beats in order; returns the reports of the roots they completed."""
+        start = len(self.model.root_log)
+        for tdata, tuser, tlast in beats:
+            self.model.beat(tdata, tuser, tlast)
+            self._command(OP_BEAT, (tlast << 72) | (tuser << 64) | tdata)
+        return self.model.root_log[start:]
+
+    def occasion(self, context, occasion, preambles, entry=None, **options):
+        """A complete occasion; returns its root reports."""
+        entry = entry or self.model.entry(context)
+        tones = occasion_tones(self.rng, entry, preambles, **options)
+        reports = self.send(flat(occasion_beats(context, occasion, tones)))
+        if entry.roots:
+            assert self.model.occasion_log[-1][2] == entry, "occasion used another entry"
+        return reports
+
+    def wait_results(self, count=None):
+        count = len(self.model.results) if count is None else count
+        self._command(OP_WAIT_RESULTS, count)
+
+    def idle(self, cycles):
+        self._command(OP_IDLE, cycles)
+
+    def rst(self, cycles):
+        self.wait_results()
+        self.model.rst()
+        self._command(OP_RST, cycles)
+
+    def axi_rst(self, cycles):
+        self.model.axi_rst()
+        self._command(OP_AXI_RST, cycles)
+
+    def measure(self, on):
+        self._command(OP_MEASURE, int(on))
+
+    def quiet(self):
+        """Wait until no event can still reach STATUS."""
+        self.wait_results()
+        silent = 0
+        for report in reversed(self.model.root_log):
+            if report.words:
+                break
+            silent += 1
+        self.idle(QUIET_CYCLES + ROOT_CYCLES * silent)
+
+    def status(self):
+        self.quiet()
+        return self.read(model.STATUS_ADDRESS)
+
+    def end(self):
+        self._command(OP_END)
+
+    def save(self, folder):
+        assert len(self.commands) <= MAX_LINES and len(self.model.results) < MAX_LINES
+        with open(os.path.join(folder, f"{self.name}.cmd.hex"), "w") as handle:
+            for command in self.commands:
+                handle.write(f"{command:024x}\n")
+        with open(os.path.join(folder, f"{self.name}.res.hex"), "w") as handle:
+            handle.write(f"{len(self.model.results):017x}\n")
+            for tlast, data in self.model.results:
+                handle.write(f"{(tlast << 64) | data:017x}\n")
+
+    def summary(self):
+        totals = self.model.totals
+        return (f"{self.name:13s} roots {len(self.model.root_log):3d}"
+                f"  results {len(self.model.results):3d}"
+                f"  stream drops {totals['stream_drops']}"
+                f"  occasion drops {totals['occasion_drops']}"
+                f"  overflows {totals['overflows']}"
+                f"  commands {len(self.commands)}")
+
+
+def detections(reports):
+    return [len(report.words) for report in reports]
+
+
+def sources(report):
+    passes = [report.first] + ([report.second] if report.second else [])
+    return {source for test in passes for source in test.source}
+
+
+# Cases
+
+def case_basic(case):
+    case.context(2, root=5, ncs=13, roots=3, min_floor=500, check=True)
+    case.context(5, root=20, ncs=17, roots=2, min_floor=300, check=True)
+
+    first = case.occasion(2, 0, [(0, 13 + 2, 300), (0, 6 * 13 + 7.5, 200), (1, 11, 400),
+                                 (2, 9 * 13 + 4, 250)])
+    second = case.occasion(5, 1, [(0, 3 * 17 + 4, 300), (1, 7 * 17 + 10, 350),
+                                  (1, 17 + 0.5, 200)])
+    third = case.occasion(2, 1, [(1, 4 * 13 + 6, 300), (2, 2 * 13 + 1, 600)])
+    case.end()
+
+    assert model.window_plan(13).unassigned == 16 and model.window_plan(17).unassigned == 5
+    assert all(detections(first + second + third)[i] for i in (0, 1, 2, 3, 4, 6, 7))
+    for report in second:
+        assert report.first.count == model.BINS and sources(report) == {"measured"}
+        assert min(report.second.floors) > 10 * report.entry.min_floor
+
+
+def case_workload(case):
+    case.context(0, root=0, ncs=13, roots=4)
+    case.context(1, root=40, ncs=34, roots=4)
+
+    reports = case.occasion(0, 0, [(0, 2 * 13 + 3, 350), (1, 7 * 13 + 1, 300), (2, 5, 400),
+                                   (3, 9 * 13 + 8, 300), (3, 3 * 13 + 2, 250)])
+    reports += case.occasion(1, 0, [(0, 34 + 10, 300), (1, 3 * 34 + 20, 350), (2, 2 * 34 + 5, 300),
+                                    (3, 15, 400)])
+    case.wait_results(sum(detections(reports[:2])))
+    case.measure(True)
+    reports += case.occasion(0, 1, [(0, 6 * 13 + 4, 300), (1, 13 + 9, 350), (2, 8 * 13 + 2, 300),
+                                    (3, 4 * 13 + 5, 400)])
+    case.wait_results()
+    case.measure(False)
+    case.end()
+    assert len(reports) == 12 and all(detections(reports))
+
+
+def case_noise(case):
+    case.context(3, root=60, ncs=0, roots=2)
+    case.context(4, root=7, ncs=20, roots=1, min_floor=0)
+    case.context(6, root=90, ncs=13, roots=1, min_floor=32768)
+    case.context(7, root=100, ncs=69, roots=2)
+    case.context(8, root=110, ncs=34, roots=1)
+    case.context(9, root=3, ncs=0, roots=1, threshold=0, min_floor=0)
+    case.context(10, root=77, ncs=34, roots=1, threshold=0, min_floor=0)
+
+    strong = case.occasion(3, 0, [(0, 139 * 74 / 256, 31500)], noise_rms=100,
+                           gain_range=(0.94, 1.0))
+    zero = case.occasion(4, 1, [(0, 2 * 20 + 5, 400)], zero_streams=(5,))
+    high_floor = case.occasion(6, 0, [(0, 3 * 13 + 4, 1500)])
+    wide = case.occasion(7, 0, [(0, 30, 300), (1, 69 + 50, 350)])
+    mid = case.occasion(8, 1, [(0, 34 + 7, 300), (0, 3 * 34 + 20, 300)])
+    full = case.occasion(9, 0, [], uniform_noise=True)
+    unit = case.occasion(10, 1, [(0, 2 * 34 + 9, 2000)], noise_rms=30)
+    case.end()
+
+    peak = strong[0]
+    assert detections(strong)[0] == 1 and peak.second.count == model.BINS - 17
+    assert model.POWER_MAX in peak.peak_power
+    assert any(q == 4096 for q in zero[0].first.quotients) and zero[0].first.floors[5] == 1
+    assert high_floor[0].words and all(q == 4096 for q in high_floor[0].second.quotients)
+    assert all(f == 32768 for f in high_floor[0].second.floors)
+    assert all(detections(wide)) and detections(mid)[0] == 2
+    assert model.unpack_result(full[0].words[0])["noise"] == model.NOISE_MAX
+    assert unit[0].second.floors == [1] * 8 and len(unit[0].words) == 4
+    assert max(unit[0].second.metric) > model.TERM_MAX
+
+
+def case_backpressure(case):
+    case.context(0, root=12, ncs=13, roots=3)
+    case.context(1, root=70, ncs=23, roots=3)
+
+    reports = case.occasion(0, 0, [(0, 13 + 4, 300), (0, 8 * 13 + 2, 350), (1, 5 * 13 + 6, 300),
+                                   (2, 3, 400), (2, 9 * 13 + 10, 300)])
+    reports += case.occasion(1, 1, [(0, 2 * 23 + 7, 300), (1, 4 * 23 + 1, 350), (1, 10, 300),
+                                    (2, 5 * 23 + 15, 400)])
+    reports += case.occasion(0, 1, [(0, 7 * 13 + 3, 300), (1, 2 * 13 + 8, 350), (2, 6 * 13, 300),
+                                    (2, 4 * 13 + 11, 300)])
+    case.end()
+    assert all(detections(reports))
+
+
+def case_random_ready(case):
+    case.context(0, root=30, ncs=17, roots=3)
+    case.context(1, root=80, ncs=11, roots=2)
+
+    first = occasion_tones(case.rng, case.model.entry(0),
+                           [(0, 2 * 17 + 3, 300), (1, 6 * 17 + 9, 350), (2, 11, 300)])
+    streams = occasion_beats(0, 0, first)
+    reports = case.send(flat(streams[:3]))
+    case.read(0x00)
+    case.write(0x78, 0x00031005)
+    case.write(0x7C, 0x02000190)
+    reports += case.send(flat(streams[3:5]))
+    case.read(0x7C)
+    case.read(0x04)
+    case.write(0x84, 0x12345678)
+    reports += case.send(flat(streams[5:]))
+    case.read(0xFC)
+
+    second = occasion_tones(case.rng, case.model.entry(1), [(0, 3 * 11 + 4, 300),
+                                                            (1, 9 * 11 + 2, 350)])
+    streams = occasion_beats(1, 1, second)
+    reports += case.send(flat(streams[:4]))
+    case.read(0x08)
+    case.read(0x78)
+    reports += case.send(flat(streams[4:]))
+    case.read(0x0C)
+    case.write(0x06, 0x0000FFFF)
+    case.read(0x81)
+    case.read(0x04)
+    reports += case.occasion(0, 1, [(0, 17 + 6, 300), (1, 4 * 17 + 2, 300), (2, 7 * 17 + 12, 350)])
+    case.read(0x74)
+    assert case.status() == 0
+    case.end()
+    assert all(detections(reports)) and len(reports) == 8
+
+
+def case_ctx_rewrite(case):
+    case.context(1, root=10, ncs=13, roots=3)
+    case.context(2, root=50, ncs=17, roots=2)
+
+    # Entry rewritten while the occasion comes in: the new one applies
+    received = model.ContextEntry(root=30, ncs=23, roots=2, threshold=THRESHOLD, min_floor=800)
+    tones = occasion_tones(case.rng, received, [(0, 23 + 5, 300), (0, 4 * 23 + 12, 300),
+                                                (1, 2 * 23 + 3, 350)])
+    streams = occasion_beats(1, 0, tones)
+    case.send(flat(streams[:4]))
+    case.context(1, received.root, received.ncs, received.roots, received.threshold,
+                 received.min_floor)
+    reports = case.send(flat(streams[4:]))
+    assert case.model.occasion_log[-1][2] == received and len(reports) == 2
+
+    # Rewritten after its first results: the rest keeps the copied entry
+    case.wait_results(len(reports[0].words))
+    later = case.context(1, root=90, ncs=13, roots=2, threshold=640, min_floor=2000, check=True)
+    reports += case.occasion(1, 1, [(0, 5 * 13 + 2, 350), (1, 8 * 13 + 9, 300)], entry=later)
+
+    # One staging register for every CTX_LO
+    staged = model.ContextEntry(root=120, ncs=34, roots=2, threshold=THRESHOLD, min_floor=500)
+    case.write(0x18, model.ContextEntry(root=4, ncs=13, roots=3).low_word())
+    case.write(0x20, staged.low_word())
+    case.write(0x1C, staged.high_word())
+    case.read(0x18)
+    case.read(0x1C)
+    case.read(0x20)
+    case.read(0x24)
+    reports += case.occasion(3, 0, [(0, 2 * 34 + 8, 300), (1, 10, 350)], entry=staged)
+
+    # Control reset while a later occasion streams in
+    assert reports[-2].words
+    case.wait_results(len(case.model.results) - len(reports[-1].words))
+    dropped = occasion_tones(case.rng, case.model.entry(2), [(0, 17 + 3, 300)])
+    streams = occasion_beats(2, 0, dropped)
+    case.send(flat(streams[:4]) + streams[4][:35])
+    case.axi_rst(4)
+    assert case.read(0x10) == 0
+    case.send(streams[4][35:] + flat(streams[5:]))
+    assert case.model.occasion_log[-1][2].roots == 0
+
+    case.context(2, root=66, ncs=17, roots=2, min_floor=400)
+    reports += case.occasion(2, 1, [(0, 3 * 17 + 6, 300), (1, 5 * 17 + 2, 350)])
+    assert case.status() == 0x0100
+    case.end()
+    assert len(reports) == 8 and all(reports[i].words for i in (0, 2, 4, 6))
+
+
+def case_malformed(case):
+    case.context(1, root=15, ncs=13, roots=2)
+    case.context(2, root=25, ncs=13, roots=2)
+    good = [(0, 3 * 13 + 4, 350), (1, 7 * 13 + 2, 300)]
+    reports = []
+
+    # Another stream cuts in
+    own = occasion_beats(1, 0, occasion_tones(case.rng, case.model.entry(1), good))
+    other = occasion_beats(2, 0, occasion_tones(case.rng, case.model.entry(2), good))
+    case.send(own[0][:30] + other[0])
+    reports += case.occasion(1, 1, good)
+
+    # Short stream 3
+    streams = occasion_beats(1, 0, occasion_tones(case.rng, case.model.entry(1), good))
+    short = streams[3][:50] + [(streams[3][50][0], streams[3][50][1], 1)]
+    case.send(flat(streams[:3]) + short + flat(streams[4:]))
+    reports += case.occasion(1, 1, good)
+
+    # Long stream 2, no tlast on beat 69
+    streams = occasion_beats(1, 0, occasion_tones(case.rng, case.model.entry(1), good))
+    long = [(tdata, tuser, 0) for tdata, tuser, _ in streams[2]]
+    extra = case.rng.integers(0, 1 << 32, (5, 2))
+    long += [((int(high) << 32) | int(low), streams[2][0][1], int(n == 4))
+             for n, (high, low) in enumerate(extra)]
+    case.send(flat(streams[:2]) + long + flat(streams[3:]))
+    reports += case.occasion(1, 1, good)
+
+    # Stream 2 skipped
+    streams = occasion_beats(1, 0, occasion_tones(case.rng, case.model.entry(1), good))
+    case.send(flat(streams[:2]) + flat(streams[3:]))
+    reports += case.occasion(1, 1, good)
+
+    assert case.write(model.STATUS_ADDRESS, 0) == model.RESP_SLVERR
+    assert case.status() == 0x0403
+    assert case.status() == 0
+    case.end()
+    assert len(reports) == 8 and all(detections(reports))
+
+
+def case_clk_reset(case):
+    case.context(5, root=44, ncs=17, roots=2, min_floor=400)
+    every_window = [(1, 17 * v + 3 + (v % 3) * 4, 300) for v in range(8)]
+    pair = [(0, 2 * 17 + 5, 300), (0, 6 * 17 + 9, 250)]
+
+    # First occasion straight after the initial reset
+    reports = case.occasion(5, 0, pair + every_window)
+    assert sources(reports[1]) >= {"map"}
+
+    # Reset while the next occasion streams in
+    case.wait_results()
+    quiet = case.occasion(5, 1, [])
+    assert not any(detections(quiet))
+    streams = occasion_beats(5, 0, occasion_tones(case.rng, case.model.entry(5), pair))
+    case.send(streams[0][:30])
+    case.rst(20)
+    case.send(streams[0][30:])
+
+    # Map entries invalid again
+    after = case.occasion(5, 1, [(0, 17 * v + 2 + (v % 4) * 3, 300) for v in range(8)]
+                          + [(1, 2 * 17 + 5, 300), (1, 6 * 17 + 9, 250)])
+    assert "min_floor" in sources(after[0]) and "map" not in sources(after[0])
+    assert detections(after)[0] == 8
+    final = case.occasion(5, 0, every_window)
+    assert sources(final[1]) >= {"map"}
+    reports += quiet + after + final
+    assert case.status() == 0x0101
+    case.end()
+
+
+def case_overflow(case):
+    case.context(0, root=9, ncs=3, roots=2)
+    crowded = [(0, 3 * v + 1, 700) for v in range(0, 40, 2)]
+    reports = case.occasion(0, 1, crowded + [(1, 3 * 10 + 1, 1500), (1, 3 * 30 + 2, 1500)])
+    overflow = reports[0].overflow
+    assert overflow > 0 and detections(reports)[0] == 16 and reports[1].words
+    flag = 1 << 24 if case.model.revision == "A1" else 0
+    assert case.status() == flag | (overflow << 16)
+    assert case.status() == 0
+    case.end()
+
+
+def case_disabled(case):
+    case.context(3, root=33, ncs=13, roots=2)
+    case.read(0x48)
+    case.read(0x4C)
+    dropped = case.occasion(9, 0, [(0, 20, 400)], entry=model.ContextEntry(root=0))
+    assert not dropped and case.model.occasion_log[-1][2].roots == 0
+    reports = case.occasion(3, 1, [(0, 4 * 13 + 3, 300), (1, 2 * 13 + 7, 350)])
+    assert case.status() == 0x0100
+    case.end()
+    assert all(detections(reports))
+
+
+CASES = [
+    ("basic", 101, case_basic),
+    ("workload", 202, case_workload),
+    ("noise", 303, case_noise),
+    ("backpressure", 404, case_backpressure),
+    ("random_ready", 505, case_random_ready),
+    ("ctx_rewrite", 606, case_ctx_rewrite),
+    ("malformed", 707, case_malformed),
+    ("clk_reset", 808, case_clk_reset),
+    ("overflow", 909, case_overflow),
+    ("disabled", 1010, case_disabled),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--revision", default="A0", choices=["A0", "A1"])
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name, seed, build in CASES:
+        if args.names and name not in args.names:
+            continue
+        case = Case(name, seed, args.revision)
+        build(case)
+        case.save(args.out)
+        print(case.summary())
+
+
+if __name__ == "__main__":
+    main()

@@ -14,13 +14,21 @@
     "rtl/tone_ingress.sv",
     "rtl/tone_buffer.sv",
     "rtl/root_sequencer.sv",
+    "rtl/zc_table.sv",
     "rtl/zc_generator.sv",
     "rtl/correlator.sv",
+    "rtl/twiddle_rom.sv",
+    "rtl/complex_multiplier.sv",
+    "rtl/radix4_butterfly.sv",
+    "rtl/bank_set.sv",
     "rtl/transform.sv",
     "rtl/bin_power.sv",
     "rtl/profile_store.sv",
+    "rtl/floor_divider.sv",
+    "rtl/reciprocal.sv",
     "rtl/noise_estimator.sv",
     "rtl/combiner.sv",
+    "rtl/window_tracker.sv",
     "rtl/cfar_detector.sv",
     "rtl/result_egress.sv",
     "rtl/axil_regs.sv",
@@ -28,16 +36,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "axi_clk", "period_ns": 1.7778, "target_ns": 1.7778}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "prach_detector_tb",
-    "files": ["tb/prach_detector_tb.sv"],
+    "files": [
+      "tb/prach_detector_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -55,9 +85,25 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/prach_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_root_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_root_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,3 +1,9 @@
+// Power of the two bins of every drain word, written to the profile store, and
+// the per-stream N1 sums. The squarers take two stages (partial products, then
+// one four-input sum per bin). The N1 accumulator restarts at word 0 of each
+// stream and is presented the cycle after word 127 is written. The tag of
+// root_written is captured at stream 7's last word and holds until the next
+// root's stream 7 ends.
 module bin_power
   import prach_pkg::*;
 (
@@ -22,4 +28,167 @@ module bin_power
   output logic         root_written,
   output root_tag_t    root_written_tag
 );
+
+  logic        gclk;
+  logic        busy;
+
+  logic        valid_1;
+  logic        valid_2;
+  logic        valid_3;
+  logic        member_mode_1;
+
+  // Per stage: two points, real and imaginary parts
+  logic signed [23:0] part_1 [4];
+  logic [6:0]  word_1;
+  logic [2:0]  stream_1;
+  logic        parity_1;
+  logic [7:0]  boundary_1;
+
+  logic signed [36:0] product_high_2 [4];
+  logic signed [36:0] product_low_2 [4];
+  logic [6:0]  word_2;
+  logic [2:0]  stream_2;
+  logic        parity_2;
+  logic [1:0]  member_2;
+
+  logic [1:0][47:0] total_3;
+  logic [6:0]  word_3;
+  logic [2:0]  stream_3;
+  logic        parity_3;
+  logic [1:0]  member_3;
+
+  logic [1:0]  member_4;
+  logic        first_4;
+  logic        last_4;
+
+  logic [31:0] part_in [4];
+  logic signed [23:0] part_clamped [4];
+  logic [15:0] position_even;
+  logic [15:0] position_odd;
+  logic [1:0]  member_1;
+  logic [31:0] power_even;
+  logic [31:0] power_odd;
+  logic [39:0] sum_base;
+  logic [8:0]  count_base;
+
+  assign drain_ready = 1'b1;
+
+  // Clock gate
+  assign busy = drain_valid | valid_1 | valid_2 | valid_3 | pw_en | !rst_n;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gclk        (gclk)
+  );
+
+  // Valid chain
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      pw_en <= 1'b0;
+      n1_valid <= 1'b0;
+      root_written <= 1'b0;
+    end else begin
+      valid_1 <= drain_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      pw_en <= valid_3;
+      n1_valid <= pw_en & last_4;
+      root_written <= pw_en & last_4 & (pw_stream == 3'd7);
+    end
+  end
+
+  // Input clamp to 24 bits
+  assign part_in[0] = drain_point0[31:0];
+  assign part_in[1] = drain_point0[63:32];
+  assign part_in[2] = drain_point1[31:0];
+  assign part_in[3] = drain_point1[63:32];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (part_in[i][31:23] == 9'h000 || part_in[i][31:23] == 9'h1FF) begin
+        part_clamped[i] = part_in[i][23:0];
+      end else if (part_in[i][31]) begin
+        part_clamped[i] = 24'h800000;
+      end else begin
+        part_clamped[i] = 24'h7FFFFF;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    part_1 <= part_clamped;
+    word_1 <= drain_word;
+    stream_1 <= drain_stream;
+    parity_1 <= drain_tag.parity;
+    boundary_1 <= drain_tag.boundary;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (drain_valid && drain_stream == 3'd7 && drain_word == 7'd127) begin
+      root_written_tag <= drain_tag;
+    end
+  end
+
+  // N1 membership
+  // With fewer than 16 unassigned bins (boundary above 130) the set is every bin.
+  assign member_mode_1 = boundary_1 > 8'd130;
+  assign position_even = {1'b0, word_1, 8'd0} + {5'd0, word_1, 4'd0} + {7'd0, word_1, 2'd0} + {8'd0, word_1, 1'b0};
+  assign position_odd = position_even + 16'd139;
+  assign member_1[0] = member_mode_1 | (position_even[15:8] >= boundary_1);
+  assign member_1[1] = member_mode_1 | (position_odd[15:8] >= boundary_1);
+
+  // Partial products
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < 4; i++) begin
+      product_high_2[i] <= part_1[i] * $signed(part_1[i][23:12]);
+      product_low_2[i] <= part_1[i] * $signed({1'b0, part_1[i][11:0]});
+    end
+    word_2 <= word_1;
+    stream_2 <= stream_1;
+    parity_2 <= parity_1;
+    member_2 <= member_1;
+  end
+
+  // Square sums
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < 2; j++) begin
+      total_3[j] <= (48'(product_high_2[2 * j]) <<< 12) + 48'(product_low_2[2 * j])
+                  + (48'(product_high_2[2 * j + 1]) <<< 12) + 48'(product_low_2[2 * j + 1]);
+    end
+    word_3 <= word_2;
+    stream_3 <= stream_2;
+    parity_3 <= parity_2;
+    member_3 <= member_2;
+  end
+
+  // Saturated power, profile write
+  assign power_even = (total_3[0][47:44] != 4'd0) ? 32'hFFFFFFFF : total_3[0][43:12];
+  assign power_odd = (total_3[1][47:44] != 4'd0) ? 32'hFFFFFFFF : total_3[1][43:12];
+
+  always_ff @(posedge gclk) begin
+    pw_data <= {power_odd, power_even};
+    pw_stream <= stream_3;
+    pw_addr <= {parity_3, word_3};
+    member_4 <= member_3;
+    first_4 <= word_3 == 7'd0;
+    last_4 <= word_3 == 7'd127;
+  end
+
+  // N1 sum and count
+  assign sum_base = first_4 ? 40'd0 : n1_sum;
+  assign count_base = first_4 ? 9'd0 : n1_count;
+
+  always_ff @(posedge gclk) begin
+    if (pw_en) begin
+      n1_sum <= sum_base + (member_4[0] ? {8'd0, pw_data[31:0]} : 40'd0) + (member_4[1] ? {8'd0, pw_data[63:32]} : 40'd0);
+      n1_count <= count_base + {8'd0, member_4[0]} + {8'd0, member_4[1]};
+      n1_stream <= pw_stream;
+    end
+  end
+
 endmodule

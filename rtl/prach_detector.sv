@@ -280,7 +280,90 @@ module prach_detector
   logic        res_last;
   logic [1:0]  overflow_events;
 
-  // DETECTOR_INSTANCES
+  logic [3:0]        root_ctx;
+  logic [15:0]       root_min_floor;
+  logic              floor_start;
+  logic              floor_second;
+  logic              floor_done;
+  logic              set_clear;
+  logic              set_valid;
+  logic [1:0]        set_member;
+  logic              map_update;
+  logic              map_done;
+  logic [7:0][11:0]  reciprocal_mantissa;
+  logic [7:0][5:0]   reciprocal_shift;
+  logic [23:0]       noise_mean;
+  logic              combine_valid;
+  logic              metric_valid;
+  logic [DETECTOR_LANES-1:0][26:0] metric;
+
+  noise_estimator u_noise_estimator (
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .test_enable         (scan_en),
+    .n1_valid            (n1_valid),
+    .n1_stream           (n1_stream),
+    .n1_sum              (n1_sum),
+    .n1_count            (n1_count),
+    .root_ctx            (root_ctx),
+    .root_min_floor      (root_min_floor),
+    .floor_start         (floor_start),
+    .floor_second        (floor_second),
+    .floor_done          (floor_done),
+    .set_clear           (set_clear),
+    .set_valid           (set_valid),
+    .set_member          (set_member),
+    .rd_data             (profile_rd_data),
+    .map_update          (map_update),
+    .map_done            (map_done),
+    .reciprocal_mantissa (reciprocal_mantissa),
+    .reciprocal_shift    (reciprocal_shift),
+    .noise_mean          (noise_mean)
+  );
+
+  combiner #(.DETECTOR_LANES(DETECTOR_LANES)) u_combiner (
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .test_enable         (scan_en),
+    .in_valid            (combine_valid),
+    .rd_data             (profile_rd_data),
+    .reciprocal_mantissa (reciprocal_mantissa),
+    .reciprocal_shift    (reciprocal_shift),
+    .out_valid           (metric_valid),
+    .out_metric          (metric)
+  );
+
+  cfar_detector #(.DETECTOR_LANES(DETECTOR_LANES)) u_cfar_detector (
+    .clk              (clk),
+    .rst_n            (clk_rst_n),
+    .test_enable      (scan_en),
+    .root_written     (root_written),
+    .root_written_tag (root_written_tag),
+    .rd_req           (profile_rd_req),
+    .rd_addr          (profile_rd_addr),
+    .rd_grant         (profile_rd_grant),
+    .combine_valid    (combine_valid),
+    .metric_valid     (metric_valid),
+    .metric           (metric),
+    .root_ctx         (root_ctx),
+    .root_min_floor   (root_min_floor),
+    .floor_start      (floor_start),
+    .floor_second     (floor_second),
+    .floor_done       (floor_done),
+    .set_clear        (set_clear),
+    .set_valid        (set_valid),
+    .set_member       (set_member),
+    .map_update       (map_update),
+    .map_done         (map_done),
+    .noise_mean       (noise_mean),
+    .res_valid        (res_valid),
+    .res_ready        (res_ready),
+    .res_data         (res_data),
+    .res_last         (res_last),
+    .half_free        (half_free),
+    .half_free_id     (half_free_id),
+    .overflow_events  (overflow_events)
+  );
 
   // Results
   result_egress u_result_egress (
@@ -297,6 +380,10 @@ module prach_detector
   );
 
   // Status events to axi_clk
+  logic [1:0] occasion_drop_events;
+
+  assign occasion_drop_events = {1'b0, sequencer_occasion_drop} + {1'b0, ingress_occasion_drop};
+
   logic       axi_toggle;
   logic [2:0] stream_drop_count;
   logic [2:0] occasion_drop_count;
@@ -308,7 +395,7 @@ module prach_detector
     .rst_n               (clk_rst_n),
     .axi_toggle          (axi_toggle),
     .stream_drop         (stream_drop),
-    .occasion_drops      ({sequencer_occasion_drop, ingress_occasion_drop}),
+    .occasion_drops      (occasion_drop_events),
     .overflow_events     (overflow_events),
     .stream_drop_count   (stream_drop_count),
     .occasion_drop_count (occasion_drop_count),

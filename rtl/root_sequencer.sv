@@ -1,3 +1,9 @@
+// Root sequencer. Full slots are taken in turn from slot 0; the context entry
+// is copied once per occasion and n_per is found by an 8-step restoring
+// division of 139 by ncs, whose remainder also gives the boundary. Each root
+// then waits for the profile half of its parity and issues one correlator job
+// per stream, and the slot is released when the correlator has finished the
+// slot's last job, or at once for a disabled context.
 module root_sequencer
   import prach_pkg::*;
 (
@@ -22,4 +28,226 @@ module root_sequencer
   input  logic        half_free_id,
   output logic        occasion_drop
 );
+
+  localparam logic [7:0] TONES = 8'd139;
+  localparam logic [7:0] LOGICAL_ROOTS = 8'd138;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DIVIDE,
+    ROOT,
+    ISSUE,
+    DROP
+  } state_t;
+
+  state_t      state;
+  logic        slot;
+  logic [1:0]  finished;
+  logic        done_slot;
+  logic        parity;
+  logic [1:0]  busy;
+
+  logic [3:0]  ctx;
+  logic        occasion;
+  logic [7:0]  logical;
+  logic [7:0]  ncs;
+  logic [6:0]  roots;
+  logic [15:0] threshold;
+  logic [15:0] min_floor;
+  logic [6:0]  root_k;
+  logic [7:0]  n_per;
+  logic [7:0]  boundary;
+
+  logic [3:0]  divide_step;
+  logic [7:0]  remainder;
+  logic [7:0]  quotient;
+  logic [8:0]  shifted;
+  logic        fits;
+
+  logic [3:0]  start_ctx;
+  ctx_entry_t  entry;
+  logic        start;
+  logic        last_root;
+  logic        root_begin;
+  logic        root_end;
+  logic        drop_go;
+  logic [7:0]  root_u;
+
+  // Occasion start
+  assign start_ctx = slot ? slot1_ctx : slot0_ctx;
+  assign entry = ctx_table[start_ctx];
+  assign start = (state == IDLE) && slot_full[slot] && !finished[slot];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      ctx <= start_ctx;
+      occasion <= slot_occasion[slot];
+      ncs <= (entry.ncs >= TONES) ? 8'd0 : entry.ncs;
+      roots <= entry.roots;
+      threshold <= entry.threshold;
+      min_floor <= entry.min_floor;
+    end
+  end
+
+  // Preambles per root
+  // 139 is shifted in from its top bit, one bit a step.
+  assign shifted = {remainder, TONES[3'd7 - divide_step[2:0]]};
+  assign fits = shifted >= {1'b0, ncs};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      divide_step <= 4'd0;
+      remainder <= 8'd0;
+    end else if (state == DIVIDE) begin
+      divide_step <= divide_step + 4'd1;
+      remainder <= fits ? 8'(shifted - {1'b0, ncs}) : shifted[7:0];
+      quotient <= {quotient[6:0], fits};
+      if (divide_step == 4'd8) begin
+        n_per <= (ncs == 8'd0) ? 8'd1 : quotient;
+        boundary <= (ncs == 8'd0) ? TONES : TONES - remainder;
+      end
+    end
+  end
+
+  // Root index and physical root
+  assign root_u = logical[0] ? LOGICAL_ROOTS - {1'b0, logical[7:1]} : {1'b0, logical[7:1]} + 8'd1;
+  assign last_root = (root_k == roots - 7'd1);
+  assign root_begin = (state == ROOT) && !busy[parity];
+  assign root_end = (state == ISSUE) && job_ready && (job_stream == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      logical <= (entry.root >= LOGICAL_ROOTS) ? entry.root - LOGICAL_ROOTS : entry.root;
+    end
+    if (state == DIVIDE) begin
+      root_k <= 7'd0;
+    end else if (root_end) begin
+      root_k <= root_k + 7'd1;
+      logical <= (logical == LOGICAL_ROOTS - 8'd1) ? 8'd0 : logical + 8'd1;
+    end
+  end
+
+  // Sequencing
+  assign drop_go = (state == DROP) && !corr_slot_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      slot <= 1'b0;
+      finished <= 2'b00;
+      parity <= 1'b0;
+      job_valid <= 1'b0;
+    end else begin
+      finished <= finished & slot_full;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= DIVIDE;
+          end
+        end
+        DIVIDE: begin
+          if (roots == 7'd0) begin
+            state <= DROP;
+          end else if (divide_step == 4'd8) begin
+            state <= ROOT;
+          end
+        end
+        ROOT: begin
+          if (root_begin) begin
+            job_valid <= 1'b1;
+            state <= ISSUE;
+          end
+        end
+        ISSUE: begin
+          if (root_end) begin
+            job_valid <= 1'b0;
+            parity <= !parity;
+            if (last_root) begin
+              finished[slot] <= 1'b1;
+              slot <= !slot;
+              state <= IDLE;
+            end else begin
+              state <= ROOT;
+            end
+          end
+        end
+        DROP: begin
+          if (drop_go) begin
+            finished[slot] <= 1'b1;
+            slot <= !slot;
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Job fields
+  always_ff @(posedge clk) begin
+    if (root_begin) begin
+      job_stream <= 3'd0;
+      job_root_u <= root_u;
+      job_last <= 1'b0;
+    end else if (state == ISSUE && job_ready) begin
+      job_stream <= job_stream + 3'd1;
+      job_last <= last_root && (job_stream == 3'd6);
+    end
+  end
+
+  assign job_slot = slot;
+
+  assign job_tag = '{
+    ctx:       ctx,
+    occasion:  occasion,
+    root_k:    root_k,
+    parity:    parity,
+    ncs:       ncs,
+    n_per:     n_per,
+    boundary:  boundary,
+    threshold: threshold,
+    min_floor: min_floor
+  };
+
+  // Profile halves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 2'b00;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (half_free && half_free_id == 1'(h)) begin
+          busy[h] <= 1'b0;
+        end
+        if (root_begin && parity == 1'(h)) begin
+          busy[h] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Slot release
+  // The correlator finishes slots in job order, and at most one slot's last
+  // job is in flight, so its slot is the one recorded at that job.
+  always_ff @(posedge clk) begin
+    if (root_end && last_root) begin
+      done_slot <= slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_release <= 1'b0;
+      occasion_drop <= 1'b0;
+    end else begin
+      slot_release <= corr_slot_done | drop_go;
+      occasion_drop <= drop_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_release_id <= corr_slot_done ? done_slot : slot;
+  end
+
 endmodule

@@ -1,3 +1,8 @@
+// Tone stream ingress. Every beat is taken into a port register, checked
+// against the stream and occasion rules, and the beats of accepted streams are
+// paired into 128-bit words for the slot being filled. The port register also
+// holds a beat while the next slot is full, and tready is computed from the
+// next state of the slot flags, so a beat is never taken into a full slot.
 module tone_ingress (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,4 +25,196 @@ module tone_ingress (
   output logic         stream_drop,
   output logic         occasion_drop
 );
+
+  localparam logic [6:0] FINAL_BEAT = 7'd69;
+
+  logic         port_valid;
+  logic [63:0]  port_data;
+  logic [7:0]   port_user;
+  logic         port_last;
+
+  logic         fill_slot;
+  logic         stall;
+  logic         take;
+
+  logic         stream_start;
+  logic         collecting;
+  logic [6:0]   beat;
+  logic [7:0]   stream_user;
+  logic         occasion_open;
+  logic [4:0]   occasion_tag;
+  logic [2:0]   next_stream;
+
+  logic [2:0]   beat_stream;
+  logic [4:0]   beat_tag;
+  logic         continues;
+  logic         accepted;
+  logic         changed;
+  logic         final_beat;
+  logic         odd_beat;
+  logic         broken;
+  logic         stream_done;
+  logic         complete;
+  logic         abandon;
+  logic         drop_pending;
+
+  logic [1:0]   full_next;
+  logic         fill_next;
+  logic [7:0]   stream_base;
+  logic         gated_clk;
+
+  // Port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= (port_valid & stall) | (tone_tvalid & tone_tready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tone_tready) begin
+      port_data <= tone_tdata;
+      port_user <= tone_tuser;
+      port_last <= tone_tlast;
+    end
+  end
+
+  assign stall = slot_full[fill_slot];
+  assign take = port_valid & !stall;
+
+  // Beat checks
+  assign beat_stream = port_user[6:4];
+  assign beat_tag = {port_user[7], port_user[3:0]};
+  assign continues = occasion_open && (beat_stream == next_stream) && (beat_tag == occasion_tag);
+  assign accepted = stream_start ? ((beat_stream == 3'd0) | continues) : collecting;
+  assign changed = !stream_start && (port_user != stream_user);
+  assign final_beat = !stream_start && (beat == FINAL_BEAT);
+  assign odd_beat = !stream_start & beat[0];
+  assign broken = accepted & (changed | (port_last != final_beat));
+  assign stream_done = accepted & !broken & port_last;
+  assign complete = stream_done && (beat_stream == 3'd7);
+  assign abandon = stream_start & occasion_open & !continues;
+
+  // Stream and occasion state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_start <= 1'b1;
+      collecting <= 1'b0;
+      occasion_open <= 1'b0;
+    end else if (take) begin
+      stream_start <= port_last;
+      collecting <= accepted & !broken & !port_last;
+      occasion_open <= accepted & !broken & !complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat <= stream_start ? 7'd1 : beat + 7'd1;
+      if (stream_start) begin
+        stream_user <= port_user;
+      end
+      if (stream_start && beat_stream == 3'd0) begin
+        occasion_tag <= beat_tag;
+      end
+      if (stream_done) begin
+        next_stream <= beat_stream + 3'd1;
+      end
+    end
+  end
+
+  // Drop pulses
+  // A one-beat stream 0 can end an open occasion and its own in one beat, so
+  // the second occasion drop is held back for a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_drop <= 1'b0;
+      occasion_drop <= 1'b0;
+      drop_pending <= 1'b0;
+    end else begin
+      stream_drop <= take & broken;
+      occasion_drop <= (take & (abandon | broken)) | drop_pending;
+      drop_pending <= (take & abandon & broken) | (drop_pending & take & (abandon | broken));
+    end
+  end
+
+  // Word assembly
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (port_valid | !rst_n),
+    .test_enable (test_enable),
+    .gclk        (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (take && accepted && !odd_beat) begin
+      wr_data[63:0] <= port_data;
+    end
+    if (take && accepted && odd_beat) begin
+      wr_data[127:64] <= port_data;
+    end
+  end
+
+  // Buffer write
+  always_comb begin
+    case (stream_user[5:4])
+      2'd0: stream_base = 8'd0;
+      2'd1: stream_base = 8'd35;
+      2'd2: stream_base = 8'd70;
+      default: stream_base = 8'd105;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_en <= 1'b0;
+    end else begin
+      wr_en <= take & accepted & odd_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && accepted && odd_beat) begin
+      wr_macro <= {fill_slot, stream_user[6]};
+      wr_addr <= stream_base + {2'b00, beat[6:1]};
+    end
+  end
+
+  // Slot flags
+  always_comb begin
+    full_next = slot_full;
+    fill_next = fill_slot;
+    if (slot_release) begin
+      full_next[slot_release_id] = 1'b0;
+    end
+    if (take && complete) begin
+      full_next[fill_slot] = 1'b1;
+      fill_next = !fill_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_full <= 2'b00;
+      fill_slot <= 1'b0;
+      tone_tready <= 1'b0;
+    end else begin
+      slot_full <= full_next;
+      fill_slot <= fill_next;
+      tone_tready <= !full_next[fill_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && complete && !fill_slot) begin
+      slot0_ctx <= occasion_tag[3:0];
+      slot_occasion[0] <= occasion_tag[4];
+    end
+    if (take && complete && fill_slot) begin
+      slot1_ctx <= occasion_tag[3:0];
+      slot_occasion[1] <= occasion_tag[4];
+    end
+  end
+
 endmodule

@@ -1,0 +1,524 @@
+// Root control of the detector, window search and detection list. Roots are
+// taken in order of root_written. Each root gets N1 floors, a first test that
+// only marks detecting windows, and, if any window detects, a pass that sums
+// the N2 set, new floors and a second test that fills the list. The list is
+// then handed to the egress while the noise map is updated, and the root's
+// profile half is released. Profile reads pause whenever bin_power writes.
+module cfar_detector
+  import prach_pkg::*;
+#(
+  parameter int DETECTOR_LANES = 1
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            test_enable,
+  input  logic                            root_written,
+  input  root_tag_t                       root_written_tag,
+  output logic                            rd_req,
+  output logic [7:0]                      rd_addr,
+  input  logic                            rd_grant,
+  output logic                            combine_valid,
+  input  logic                            metric_valid,
+  input  logic [DETECTOR_LANES-1:0][26:0] metric,
+  output logic [3:0]                      root_ctx,
+  output logic [15:0]                     root_min_floor,
+  output logic                            floor_start,
+  output logic                            floor_second,
+  input  logic                            floor_done,
+  output logic                            set_clear,
+  output logic                            set_valid,
+  output logic [1:0]                      set_member,
+  output logic                            map_update,
+  input  logic                            map_done,
+  input  logic [23:0]                     noise_mean,
+  output logic                            res_valid,
+  input  logic                            res_ready,
+  output logic [63:0]                     res_data,
+  output logic                            res_last,
+  output logic                            half_free,
+  output logic                            half_free_id,
+  output logic [1:0]                      overflow_events
+);
+
+  localparam int LANES = DETECTOR_LANES;
+  localparam int ListLength = 16;
+
+  typedef enum logic [2:0] {
+    Idle,
+    FloorFirst,
+    TestFirst,
+    SecondSums,
+    FloorSecond,
+    TestSecond,
+    Report
+  } state_t;
+
+  logic   gclk;
+  logic   busy;
+  state_t state;
+  logic   pending;
+  logic   map_pending;
+  logic   testing;
+  logic   summing;
+  logic   pace;
+
+  // Active root
+  logic        occasion;
+  logic [6:0]  root_k;
+  logic        parity;
+  logic [7:0]  ncs;
+  logic [7:0]  n_per;
+  logic [15:0] threshold;
+  logic        single_window;
+  logic [7:0]  index_base;
+
+  // Reads
+  logic       pass_start;
+  logic [7:0] read_word;
+  logic       grant_1;
+  logic       sums_done;
+
+  // Window tracker
+  logic            track_advance;
+  logic [6:0]      track_word;
+  logic [1:0]      track_assigned;
+  logic [1:0]      track_first;
+  logic [1:0]      track_last;
+  logic [1:0][7:0] track_window;
+  logic [1:0][7:0] track_start;
+
+  // Second pass membership
+  logic [138:0]    window_detect;
+  logic [7:0]      center_bin;
+  logic [1:0]      far;
+  logic [1:0]      member;
+
+  // Peak search: segments of one step
+  logic        half;
+  logic        step_valid;
+  logic        step_final;
+  logic        segment_a_valid;
+  logic        segment_a_start;
+  logic        segment_a_close;
+  logic [26:0] segment_a_peak;
+  logic [7:0]  segment_a_bin;
+  logic [7:0]  segment_a_window;
+  logic [7:0]  segment_a_first;
+  logic        segment_b_valid;
+  logic        segment_b_close;
+  logic [26:0] segment_b_peak;
+  logic [7:0]  segment_b_bin;
+  logic [7:0]  segment_b_window;
+  logic [7:0]  segment_b_first;
+
+  logic        valid_1;
+  logic        final_1;
+  logic        a_valid_1;
+  logic        a_start_1;
+  logic        a_close_1;
+  logic [26:0] a_peak_1;
+  logic [7:0]  a_bin_1;
+  logic [7:0]  a_window_1;
+  logic [7:0]  a_first_1;
+  logic        b_valid_1;
+  logic        b_close_1;
+  logic [26:0] b_peak_1;
+  logic [7:0]  b_bin_1;
+  logic [7:0]  b_window_1;
+  logic [7:0]  b_first_1;
+
+  // Running peak and closed windows
+  logic [26:0]      run_peak;
+  logic [7:0]       run_bin;
+  logic             a_take;
+  logic [26:0]      a_peak_final;
+  logic [7:0]       a_bin_final;
+  logic [1:0]       close_valid;
+  logic [1:0][26:0] close_peak;
+  logic [1:0][7:0]  close_bin;
+  logic [1:0][7:0]  close_window;
+  logic [1:0][7:0]  close_first;
+  logic             final_2;
+  logic             pass_done;
+
+  // Detection and list
+  logic [19:0]      threshold_scaled;
+  logic [1:0]       detect;
+  logic [1:0][31:0] entry;
+  logic             any_detect;
+  logic [4:0]       list_count;
+  logic [4:0]       slot_second;
+  logic [1:0]       dropped;
+  logic [31:0]      list [ListLength];
+  logic [4:0]       report_index;
+  logic [31:0]      report_entry;
+  logic             list_sent;
+
+  assign testing = (state == TestFirst) | (state == TestSecond);
+  assign summing = state == SecondSums;
+  assign pace = (LANES == 1) & testing;
+
+  // Clock gate
+  assign busy = (state != Idle) | pending | !rst_n;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gclk        (gclk)
+  );
+
+  // Root sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= Idle;
+      pending <= 1'b0;
+      map_pending <= 1'b0;
+      floor_start <= 1'b0;
+      floor_second <= 1'b0;
+      set_clear <= 1'b0;
+      map_update <= 1'b0;
+      half_free <= 1'b0;
+      pass_start <= 1'b0;
+    end else begin
+      floor_start <= 1'b0;
+      set_clear <= 1'b0;
+      map_update <= 1'b0;
+      half_free <= 1'b0;
+      pass_start <= 1'b0;
+      case (state)
+        Idle: begin
+          if (pending) begin
+            state <= FloorFirst;
+            pending <= 1'b0;
+            floor_start <= 1'b1;
+            floor_second <= 1'b0;
+          end
+        end
+        FloorFirst: begin
+          if (floor_done) begin
+            state <= TestFirst;
+            pass_start <= 1'b1;
+          end
+        end
+        TestFirst: begin
+          if (pass_done && any_detect) begin
+            state <= SecondSums;
+            set_clear <= 1'b1;
+            pass_start <= 1'b1;
+          end else if (pass_done) begin
+            state <= Report;
+            map_update <= 1'b1;
+            map_pending <= 1'b1;
+          end
+        end
+        SecondSums: begin
+          if (sums_done) begin
+            state <= FloorSecond;
+            floor_start <= 1'b1;
+            floor_second <= 1'b1;
+          end
+        end
+        FloorSecond: begin
+          if (floor_done) begin
+            state <= TestSecond;
+            pass_start <= 1'b1;
+          end
+        end
+        TestSecond: begin
+          if (pass_done) begin
+            state <= Report;
+            map_update <= 1'b1;
+            map_pending <= 1'b1;
+          end
+        end
+        Report: begin
+          if (list_sent && !map_pending) begin
+            state <= Idle;
+            half_free <= 1'b1;
+          end
+        end
+        default: begin
+          state <= Idle;
+        end
+      endcase
+      if (map_done) begin
+        map_pending <= 1'b0;
+      end
+      if (root_written) begin
+        pending <= 1'b1;
+      end
+    end
+  end
+
+  // Root capture
+  always_ff @(posedge gclk) begin
+    if (state == Idle && pending) begin
+      root_ctx <= root_written_tag.ctx;
+      occasion <= root_written_tag.occasion;
+      root_k <= root_written_tag.root_k;
+      parity <= root_written_tag.parity;
+      ncs <= root_written_tag.ncs;
+      n_per <= root_written_tag.n_per;
+      threshold <= root_written_tag.threshold;
+      root_min_floor <= root_written_tag.min_floor;
+      single_window <= (root_written_tag.ncs == 8'd0) | (root_written_tag.ncs >= 8'd139);
+    end
+    if (state == FloorFirst) begin
+      index_base <= 8'(root_k * n_per);
+    end
+    if (state == Report && list_sent && !map_pending) begin
+      half_free_id <= parity;
+    end
+  end
+
+  // Profile reads
+  // With one lane a read is followed by a free cycle, so that the profile
+  // store holds the word while the combiner takes its second bin.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req <= 1'b0;
+      read_word <= 8'h80;
+      grant_1 <= 1'b0;
+      combine_valid <= 1'b0;
+      set_valid <= 1'b0;
+      sums_done <= 1'b0;
+    end else begin
+      if (pass_start) begin
+        rd_req <= 1'b1;
+        read_word <= 8'd0;
+      end else if (rd_grant) begin
+        rd_req <= ~pace & (read_word != 8'd127);
+        read_word <= read_word + 8'd1;
+      end else if (pace && !read_word[7]) begin
+        rd_req <= 1'b1;
+      end
+      grant_1 <= rd_grant;
+      combine_valid <= grant_1 & testing;
+      set_valid <= grant_1 & summing;
+      sums_done <= grant_1 & summing & (track_word == 7'd127);
+    end
+  end
+
+  assign rd_addr = {parity, read_word[6:0]};
+
+  // Window position
+  assign track_advance = summing ? grant_1 : step_valid & (LANES == 2 || half);
+
+  window_tracker u_window_tracker (
+    .clk           (gclk),
+    .clear         (pass_start),
+    .advance       (track_advance),
+    .single_window (single_window),
+    .ncs           (ncs),
+    .n_per         (n_per),
+    .word          (track_word),
+    .assigned      (track_assigned),
+    .first         (track_first),
+    .last          (track_last),
+    .window        (track_window),
+    .window_start  (track_start)
+  );
+
+  // N2 membership of the word read two cycles earlier
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      far[j] = 8'({track_word, 1'(j)} - center_bin + 8'd8) > 8'd16;
+      if (single_window) begin
+        member[j] = far[j];
+      end else begin
+        member[j] = ~(track_assigned[j] & window_detect[track_window[j]]);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    set_member <= member;
+  end
+
+  // Segments of one step
+  assign step_valid = metric_valid & testing;
+  assign step_final = track_advance & (track_word == 7'd127);
+
+  if (LANES == 2) begin : g_pair
+    logic joined;
+
+    assign joined = track_assigned[1] & ~track_first[1];
+    assign segment_a_valid = track_assigned[0];
+    assign segment_a_start = track_first[0];
+    assign segment_a_close = joined ? track_last[1] : track_last[0];
+    assign segment_a_window = track_window[0];
+    assign segment_a_first = track_start[0];
+    assign segment_a_peak = (joined && metric[1] > metric[0]) ? metric[1] : metric[0];
+    assign segment_a_bin = {track_word, joined && metric[1] > metric[0]};
+    assign segment_b_valid = track_first[1];
+    assign segment_b_close = track_last[1];
+    assign segment_b_window = track_window[1];
+    assign segment_b_first = track_start[1];
+    assign segment_b_peak = metric[1];
+    assign segment_b_bin = {track_word, 1'b1};
+  end else begin : g_single
+    assign segment_a_valid = track_assigned[half];
+    assign segment_a_start = track_first[half];
+    assign segment_a_close = track_last[half];
+    assign segment_a_window = track_window[half];
+    assign segment_a_first = track_start[half];
+    assign segment_a_peak = metric[0];
+    assign segment_a_bin = {track_word, half};
+    assign segment_b_valid = 1'b0;
+    assign segment_b_close = 1'b0;
+    assign segment_b_window = 8'd0;
+    assign segment_b_first = 8'd0;
+    assign segment_b_peak = 27'd0;
+    assign segment_b_bin = 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half <= 1'b0;
+      valid_1 <= 1'b0;
+      final_1 <= 1'b0;
+    end else begin
+      if (pass_start) begin
+        half <= 1'b0;
+      end else if (step_valid) begin
+        half <= ~half;
+      end
+      valid_1 <= step_valid;
+      final_1 <= step_final;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    a_valid_1 <= segment_a_valid;
+    a_start_1 <= segment_a_start;
+    a_close_1 <= segment_a_close;
+    a_peak_1 <= segment_a_peak;
+    a_bin_1 <= segment_a_bin;
+    a_window_1 <= segment_a_window;
+    a_first_1 <= segment_a_first;
+    b_valid_1 <= segment_b_valid;
+    b_close_1 <= segment_b_close;
+    b_peak_1 <= segment_b_peak;
+    b_bin_1 <= segment_b_bin;
+    b_window_1 <= segment_b_window;
+    b_first_1 <= segment_b_first;
+  end
+
+  // Running peak, lowest bin on ties
+  assign a_take = a_start_1 | (a_peak_1 > run_peak);
+  assign a_peak_final = a_take ? a_peak_1 : run_peak;
+  assign a_bin_final = a_take ? a_bin_1 : run_bin;
+
+  always_ff @(posedge gclk) begin
+    if (valid_1 && b_valid_1) begin
+      run_peak <= b_peak_1;
+      run_bin <= b_bin_1;
+    end else if (valid_1 && a_valid_1) begin
+      run_peak <= a_peak_final;
+      run_bin <= a_bin_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_valid <= 2'b00;
+      final_2 <= 1'b0;
+      pass_done <= 1'b0;
+    end else begin
+      close_valid[0] <= valid_1 & a_valid_1 & a_close_1;
+      close_valid[1] <= valid_1 & b_valid_1 & b_close_1;
+      final_2 <= valid_1 & final_1;
+      pass_done <= final_2;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    close_peak[0] <= a_peak_final;
+    close_bin[0] <= a_bin_final;
+    close_window[0] <= a_window_1;
+    close_first[0] <= a_first_1;
+    close_peak[1] <= b_peak_1;
+    close_bin[1] <= b_bin_1;
+    close_window[1] <= b_window_1;
+    close_first[1] <= b_first_1;
+  end
+
+  // Detection
+  assign threshold_scaled = {threshold, 4'd0};
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      detect[j] = close_valid[j] & (close_peak[j] > {7'd0, threshold_scaled});
+      entry[j][31:24] = close_window[j];
+      entry[j][23:16] = close_bin[j] - close_first[j];
+      entry[j][15:0] = (close_peak[j][26:20] != 7'd0) ? 16'hFFFF : close_peak[j][19:4];
+    end
+  end
+
+  // First test: window flags and the peak of a single window
+  always_ff @(posedge gclk) begin
+    if (state == Idle) begin
+      window_detect <= 139'd0;
+      any_detect <= 1'b0;
+    end else if (state == TestFirst) begin
+      for (int j = 0; j < 2; j++) begin
+        if (detect[j]) begin
+          window_detect[close_window[j]] <= 1'b1;
+        end
+      end
+      if (detect != 2'b00) begin
+        any_detect <= 1'b1;
+      end
+      if (close_valid[0]) begin
+        center_bin <= close_bin[0];
+      end
+    end
+  end
+
+  // Second test: list
+  assign slot_second = list_count + {4'd0, detect[0]};
+  assign dropped[0] = detect[0] & (list_count == 5'(ListLength));
+  assign dropped[1] = detect[1] & (slot_second >= 5'(ListLength));
+
+  always_ff @(posedge gclk) begin
+    if (state == Idle) begin
+      list_count <= 5'd0;
+    end else if (state == TestSecond) begin
+      for (int i = 0; i < ListLength; i++) begin
+        if (detect[0] && list_count == 5'(i)) begin
+          list[i] <= entry[0];
+        end else if (detect[1] && slot_second == 5'(i)) begin
+          list[i] <= entry[1];
+        end
+      end
+      list_count <= list_count + {4'd0, detect[0] & ~dropped[0]} + {4'd0, detect[1] & ~dropped[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_events <= 2'd0;
+    end else if (state == TestSecond) begin
+      overflow_events <= {1'b0, dropped[0]} + {1'b0, dropped[1]};
+    end else begin
+      overflow_events <= 2'd0;
+    end
+  end
+
+  // Result words
+  assign report_entry = list[report_index[3:0]];
+  assign list_sent = report_index == list_count;
+  assign res_valid = (state == Report) & ~list_sent;
+  assign res_last = report_index + 5'd1 == list_count;
+  assign res_data = {noise_mean, report_entry[15:0], report_entry[23:16], index_base + report_entry[31:24], 3'd0, occasion, root_ctx};
+
+  always_ff @(posedge gclk) begin
+    if (state == Idle) begin
+      report_index <= 5'd0;
+    end else if (res_valid && res_ready) begin
+      report_index <= report_index + 5'd1;
+    end
+  end
+
+endmodule

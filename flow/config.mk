@@ -1,0 +1,67 @@
+# prach_detector: ORFS synthesis and the project's own stages
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = prach_detector
+export DESIGN_NICKNAME = prach_detector
+export PLATFORM        = asap7
+
+# Sources
+ifneq ($(wildcard $(PROJECT_ROOT)/design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+else
+RTL_FILES := rtl/prach_pkg.sv $(filter-out rtl/prach_pkg.sv,$(patsubst $(PROJECT_ROOT)/%,%,$(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+endif
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/shift.sdc
+
+# Macros
+MACRO_NAMES = fakeram_256x128 fakeregfile_64x64 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+# The register files have no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# Synthesis maps at the slow corner. LVT comes first, so flops and clock
+# buffers are LVT, with RVT and SLVT left to the mapper.
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+# The stock full- and half-adder map is too slow at this clock: leave adders
+# to Yosys's own lowering and ABC.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+# The largest table is a constant 256 x 32 ROM, which maps to gates.
+export SYNTH_MEMORY_MAX_BITS = 8192
+# The platform assigns DONT_USE_CELLS with '=', so the Makefile passes this
+# list on make's command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Floorplan
+# CELL_GROWTH takes the synthesized standard-cell area to the routed one:
+# flops to scan flops, repair and tree buffers, hold buffers on the macro
+# inputs (about 7,300 um2 synthesized to 10,400 um2 routed in the estimate).
+export CORE_UTILIZATION = 52
+export CORE_ASPECT      = 1.5
+export CELL_GROWTH      = 1.43
+export MACRO_HALO       = 2.0
+# Channel between facing pin edges: halos and at least 14 um of rows.
+export MACRO_CHANNEL    = 20.0
+export SITE_NAME        = asap7sc7p5t
+export TAP_CELL         = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     = 25
+# One third of M7 in north-south bands.
+export M7_BAND_PITCH    = 12.0
+export M7_RESERVED      = 0.3333
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SPARE_PITCH   = 25

@@ -1,0 +1,36 @@
+# Power grid: M1/M2 rails, M5/M6 and M8/M9 straps, M7 for vias only
+
+source flow/setup.tcl
+load_stage $::env(FLOW_DIR)/2_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The stock via arrays break the V6 and V7 spacing rules, so the cuts from M6
+# through M7 to M8 go at 78 nm, and those from M8 to M9 at 114 nm.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros
+# Their supply pins are M4 bars, reached from the core grid's M5 straps.
+define_pdn_grid -name macros -macro -voltage_domains CORE \
+  -cells {fakeram_256x128 fakeregfile_64x64 fakeram_256x64 fakeram7_128x64} \
+  -orient {R0 MY} -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+write_db $::env(FLOW_DIR)/2_pdn.odb

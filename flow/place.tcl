@@ -1,0 +1,176 @@
+# Placement: scan flops, global placement, repair, spare groups, legalization
+
+source flow/setup.tcl
+load_stage $::env(FLOW_DIR)/2_pdn.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc port_net {name} {
+  return [[[ord::get_db_block] findBTerm $name] getNet]
+}
+
+# Scan flops
+# Yosys maps every flop to DFFHQN, and SDFH is its scan twin. Until the
+# chains are stitched, SI takes the flop's own D, so the swap changes no
+# function whatever scan_en does.
+set scan_enable [port_net scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $scan_master $name]
+  foreach pin {D CLK QN} {
+    if {[dict get $nets $pin] ne "NULL"} {
+      [$scan findITerm $pin] connect [dict get $nets $pin]
+    }
+  }
+  [$scan findITerm SI] connect [dict get $nets D]
+  [$scan findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "Place: $swapped flops swapped to SDFH"
+global_connect
+
+# Global placement
+global_placement -density $::env(PLACE_DENSITY)
+
+# Ports and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Spare groups
+# A group on every point of a grid no coarser than SPARE_PITCH, moved to the
+# nearest free rows where the point falls on a macro. AO22 with its own
+# inverter stands for a MUX2.
+set flavour [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+set suffix _ASAP7_75t_$flavour
+set spare_cells [list \
+  nand2 NAND2x1 nor2 NOR2x1 inv INVx1 xor2 XOR2x1 aoi22 AOI22x1 \
+  ao22 AO22x1 mux_inv INVx1 flop0 SDFHx1 flop1 SDFHx1 tie TIELOx1]
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc rows_free {x y width} {
+  global row_segments row_height
+  foreach row_y [list $y [expr {$y + $row_height}]] {
+    if {![dict exists $row_segments $row_y]} { return 0 }
+    set fits 0
+    foreach segment [dict get $row_segments $row_y] {
+      if {$x >= [lindex $segment 0] && $x + $width <= [lindex $segment 1]} {
+        set fits 1
+        break
+      }
+    }
+    if {!$fits} { return 0 }
+  }
+  return 1
+}
+
+set group_width [micron 6.0]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set pitch [micron $::env(SPARE_PITCH)]
+set columns [expr {int(ceil(double($core_width) / $pitch))}]
+set rows [expr {int(ceil(double($core_height) / $pitch))}]
+set step_x [expr {double($core_width) / $columns}]
+set step_y [expr {double($core_height) / $rows}]
+set clock_net [port_net clk]
+set groups 0
+
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set grid_x [expr {[$core xMin] + ($column + 0.5) * $step_x - $group_width / 2}]
+    set grid_y [expr {[$core yMin] + ($row + 0.5) * $step_y}]
+
+    # nearest free spot inside the grid cell
+    set spot {}
+    set best 0
+    set reach_x [expr {int($step_x / 2 / $site_width)}]
+    set reach_y [expr {int($step_y / 2 / $row_height)}]
+    for {set dy -$reach_y} {$dy <= $reach_y} {incr dy} {
+      for {set dx -$reach_x} {$dx <= $reach_x} {incr dx 10} {
+        set x [expr {[$core xMin] + int(($grid_x - [$core xMin]) / $site_width + $dx) * $site_width}]
+        set y [expr {[$core yMin] + int(($grid_y - [$core yMin]) / $row_height + $dy) * $row_height}]
+        set distance [expr {hypot($x - $grid_x, $y - $grid_y)}]
+        if {($spot eq "" || $distance < $best) && [rows_free $x $y $group_width]} {
+          set spot [list $x $y]
+          set best $distance
+        }
+      }
+    }
+    if {$spot eq ""} continue
+    lassign $spot x y
+
+    set prefix spare_${column}_${row}
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
+    set offset 0
+    set line 0
+    foreach {role cell} $spare_cells {
+      set inst [odb::dbInst_create $block [$db findMaster $cell$suffix] ${prefix}_$role]
+      set width [[$inst getMaster] getWidth]
+      if {$offset + $width > $group_width} {
+        set offset 0
+        incr line
+      }
+      $inst setLocation [expr {$x + $offset}] [expr {$y + $line * $row_height}]
+      $inst setPlacementStatus PLACED
+      incr offset $width
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            $iterm connect $clock_net
+          } else {
+            $iterm connect $tie_net
+          }
+        }
+      }
+      if {$role eq "tie"} {
+        [$inst findITerm L] connect $tie_net
+      }
+      # The tree builder stops on a dont_touch flop, so flops stay free.
+      if {![string match flop* $role]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    incr groups
+  }
+}
+puts "Place: $groups spare groups on a ${columns} x ${rows} grid"
+global_connect
+
+# Legalization
+detailed_placement
+check_placement -verbose
+
+# Timing at the slow corner
+file mkdir $::env(FLOW_DIR)/reports
+estimate_parasitics -placement
+set report $::env(FLOW_DIR)/reports/3_place_timing.rpt
+report_wns > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_wns
+report_tns
+report_worst_slack -min
+
+write_db $::env(FLOW_DIR)/3_place.odb

@@ -583,7 +583,7 @@ def _signed16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-# Beat helpers shared with the case generator
+# Beat packing, also used by the case generator
 
 def tuser_of(context, occasion, stream):
     return (context & 0xF) | ((stream & 7) << 4) | ((occasion & 1) << 7)

@@ -16,6 +16,7 @@
     "rtl/root_sequencer.sv",
     "rtl/zc_table.sv",
     "rtl/zc_generator.sv",
+    "rtl/tone_multiplier.sv",
     "rtl/correlator.sv",
     "rtl/twiddle_rom.sv",
     "rtl/complex_multiplier.sv",

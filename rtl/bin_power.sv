@@ -1,9 +1,9 @@
-// Power of the two bins of every drain word, written to the profile store, and
-// the per-stream N1 sums. The squarers take two stages (partial products, then
-// one four-input sum per bin). The N1 accumulator restarts at word 0 of each
-// stream and is presented the cycle after word 127 is written. The tag of
-// root_written is captured at stream 7's last word and holds until the next
-// root's stream 7 ends.
+// Power of the two bins of every drain word, written to the profile store,
+// and the per-stream N1 sums. Each part x = 4096 h + l is squared as
+// {h h, l l} + 8192 h l, with the three 12-bit products in one stage and one
+// four-input sum per bin in the next. The N1 sum and count of a stream are
+// presented the cycle after its word 127 is written, and the root_written tag
+// holds until stream 7 of the next root ends.
 module bin_power
   import prach_pkg::*;
 (
@@ -44,8 +44,9 @@ module bin_power
   logic        parity_1;
   logic [7:0]  boundary_1;
 
-  logic signed [36:0] product_high_2 [4];
-  logic signed [36:0] product_low_2 [4];
+  logic [22:0] square_high_2 [4];
+  logic [23:0] square_low_2 [4];
+  logic signed [23:0] cross_2 [4];
   logic [6:0]  word_2;
   logic [2:0]  stream_2;
   logic        parity_2;
@@ -137,16 +138,18 @@ module bin_power
   // N1 membership
   // With fewer than 16 unassigned bins (boundary above 130) the set is every bin.
   assign member_mode_1 = boundary_1 > 8'd130;
-  assign position_even = {1'b0, word_1, 8'd0} + {5'd0, word_1, 4'd0} + {7'd0, word_1, 2'd0} + {8'd0, word_1, 1'b0};
+  assign position_even = {1'b0, word_1, 8'd0} + {5'd0, word_1, 4'd0}
+                       + {7'd0, word_1, 2'd0} + {8'd0, word_1, 1'b0};
   assign position_odd = position_even + 16'd139;
   assign member_1[0] = member_mode_1 | (position_even[15:8] >= boundary_1);
   assign member_1[1] = member_mode_1 | (position_odd[15:8] >= boundary_1);
 
-  // Partial products
+  // Partial squares
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 4; i++) begin
-      product_high_2[i] <= part_1[i] * $signed(part_1[i][23:12]);
-      product_low_2[i] <= part_1[i] * $signed({1'b0, part_1[i][11:0]});
+      square_high_2[i] <= 23'($signed(part_1[i][23:12]) * $signed(part_1[i][23:12]));
+      square_low_2[i] <= part_1[i][11:0] * part_1[i][11:0];
+      cross_2[i] <= $signed(part_1[i][23:12]) * $signed({1'b0, part_1[i][11:0]});
     end
     word_2 <= word_1;
     stream_2 <= stream_1;
@@ -157,8 +160,10 @@ module bin_power
   // Square sums
   always_ff @(posedge gclk) begin
     for (int j = 0; j < 2; j++) begin
-      total_3[j] <= (48'(product_high_2[2 * j]) <<< 12) + 48'(product_low_2[2 * j])
-                  + (48'(product_high_2[2 * j + 1]) <<< 12) + 48'(product_low_2[2 * j + 1]);
+      total_3[j] <= {1'b0, square_high_2[2 * j], square_low_2[2 * j]}
+                  + {1'b0, square_high_2[2 * j + 1], square_low_2[2 * j + 1]}
+                  + (48'(cross_2[2 * j]) <<< 13)
+                  + (48'(cross_2[2 * j + 1]) <<< 13);
     end
     word_3 <= word_2;
     stream_3 <= stream_2;
@@ -185,7 +190,8 @@ module bin_power
 
   always_ff @(posedge gclk) begin
     if (pw_en) begin
-      n1_sum <= sum_base + (member_4[0] ? {8'd0, pw_data[31:0]} : 40'd0) + (member_4[1] ? {8'd0, pw_data[63:32]} : 40'd0);
+      n1_sum <= sum_base + (member_4[0] ? {8'd0, pw_data[31:0]} : 40'd0)
+              + (member_4[1] ? {8'd0, pw_data[63:32]} : 40'd0);
       n1_count <= count_base + {8'd0, member_4[0]} + {8'd0, member_4[1]};
       n1_stream <= pw_stream;
     end

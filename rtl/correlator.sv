@@ -61,30 +61,11 @@ module correlator
 
   logic                tone_valid;
   logic [7:0]          tone_index;
-  logic [31:0]         tone;
   logic [15:0]         ref_cos;
   logic [15:0]         ref_sin;
 
-  logic signed [15:0]  tone_i;
-  logic signed [15:0]  tone_q;
-  logic signed [7:0]   cos_high;
-  logic signed [8:0]   cos_low;
-  logic signed [7:0]   sin_high;
-  logic signed [8:0]   sin_low;
-
   logic                partial_valid;
   logic [7:0]          partial_index;
-  logic signed [23:0]  ic_high;
-  logic signed [23:0]  ic_low;
-  logic signed [23:0]  qs_high;
-  logic signed [23:0]  qs_low;
-  logic signed [23:0]  is_high;
-  logic signed [23:0]  is_low;
-  logic signed [23:0]  qc_high;
-  logic signed [23:0]  qc_low;
-
-  logic [31:0]         sum_i;
-  logic [31:0]         sum_q;
   logic [16:0]         product_i;
   logic [16:0]         product_q;
   logic                taken_last;
@@ -203,7 +184,7 @@ module correlator
     .ref_sin (ref_sin)
   );
 
-  // Tone register
+  // Tone stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tone_valid <= 1'b0;
@@ -218,21 +199,18 @@ module correlator
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (issue) begin
-      tone <= word[32 * tone_count[1:0] +: 32];
-    end
-  end
-
-  // Partial products
-  // Each 16x16 product is split on the reference byte boundary, the high
-  // byte signed and the low byte unsigned, and summed in the next stage.
-  assign tone_i = tone[15:0];
-  assign tone_q = tone[31:16];
-  assign cos_high = ref_cos[15:8];
-  assign cos_low = {1'b0, ref_cos[7:0]};
-  assign sin_high = ref_sin[15:8];
-  assign sin_low = {1'b0, ref_sin[7:0]};
+  // Products
+  tone_multiplier u_multiplier (
+    .clk          (gated_clk),
+    .load_tone    (issue),
+    .tone         (word[32 * tone_count[1:0] +: 32]),
+    .load_partial (advance & tone_valid),
+    .ref_cos      (ref_cos),
+    .ref_sin      (ref_sin),
+    .load_product (advance & partial_valid),
+    .product_i    (product_i),
+    .product_q    (product_q)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,23 +226,7 @@ module correlator
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (advance && tone_valid) begin
-      ic_high <= tone_i * cos_high;
-      ic_low <= tone_i * cos_low;
-      qs_high <= tone_q * sin_high;
-      qs_low <= tone_q * sin_low;
-      is_high <= tone_i * sin_high;
-      is_low <= tone_i * sin_low;
-      qc_high <= tone_q * cos_high;
-      qc_low <= tone_q * cos_low;
-    end
-  end
-
-  // Sums and output register
-  assign sum_i = {ic_high, 8'd0} - {qs_high, 8'd0} + {{8{ic_low[23]}}, ic_low} - {{8{qs_low[23]}}, qs_low};
-  assign sum_q = {is_high, 8'd0} + {qc_high, 8'd0} + {{8{is_low[23]}}, is_low} + {{8{qc_low[23]}}, qc_low};
-
+  // Output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
@@ -278,13 +240,6 @@ module correlator
       load_index <= partial_index;
       load_first <= (partial_index == 8'd0);
       load_last <= (partial_index == LAST_TONE);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (advance && partial_valid) begin
-      product_i <= sum_i[30:14];
-      product_q <= sum_q[30:14];
     end
   end
 

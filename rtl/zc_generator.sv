@@ -1,5 +1,5 @@
 // Reference generator for one Zadoff-Chu root. The phase phi(n) = u n (n+1) / 2
-// mod 139 is stepped by two modular additions, and the cosine and sine of the
+// mod 139 is stepped by modular additions, and the cosine and sine of the
 // current phase are taken into the output register on every advance, so the
 // output holds the reference of the tone just issued until the next advance.
 module zc_generator (
@@ -12,34 +12,57 @@ module zc_generator (
   output logic [15:0] ref_sin
 );
 
+  localparam logic [8:0] TONES = 9'd139;
+
   logic [7:0]  root;
+  logic [8:0]  root_wrap;
   logic [7:0]  phase;
   logic [7:0]  step;
-  logic [7:0]  root_reduced;
-  logic [8:0]  phase_sum;
-  logic [8:0]  step_sum;
-  logic [7:0]  phase_next;
-  logic [7:0]  step_next;
+  logic [8:0]  step_wrap;
+
+  logic [8:0]  root_minus;
+  logic [8:0]  root_minus_twice;
+  logic [7:0]  phase_sum;
+  logic [8:0]  phase_wrapped;
+  logic [7:0]  step_sum;
+  logic [8:0]  step_wrapped;
+  logic [8:0]  step_wrapped_twice;
+  logic        step_wraps;
   logic [15:0] table_cos;
   logic [15:0] table_sin;
 
   // Root modulo 139
-  assign root_reduced = (root_u >= 8'd139) ? root_u - 8'd139 : root_u;
+  // The wrap values (x - 139, negative, in 9 bits) are kept beside root and
+  // step, so each modular add is two parallel adds and a select.
+  assign root_minus = {1'b0, root_u} - TONES;
+  assign root_minus_twice = {1'b0, root_u} - 2 * TONES;
 
   // Phase recursion
-  assign phase_sum = {1'b0, phase} + {1'b0, step};
-  assign step_sum = {1'b0, step} + {1'b0, root};
-  assign phase_next = (phase_sum >= 9'd139) ? 8'(phase_sum - 9'd139) : phase_sum[7:0];
-  assign step_next = (step_sum >= 9'd139) ? 8'(step_sum - 9'd139) : step_sum[7:0];
+  assign phase_sum = phase + step;
+  assign phase_wrapped = {1'b0, phase} + step_wrap;
+  assign step_sum = step + root;
+  assign step_wrapped = {1'b0, step} + root_wrap;
+  assign step_wrapped_twice = step_wrap + root_wrap;
+  assign step_wraps = !step_wrapped[8];
 
   always_ff @(posedge clk) begin
     if (start) begin
-      root <= root_reduced;
+      if (root_minus[8]) begin
+        root <= root_u;
+        root_wrap <= root_minus;
+        step <= root_u;
+        step_wrap <= root_minus;
+      end else begin
+        root <= root_minus[7:0];
+        root_wrap <= root_minus_twice;
+        step <= root_minus[7:0];
+        step_wrap <= root_minus_twice;
+      end
       phase <= 8'd0;
-      step <= root_reduced;
     end else if (advance) begin
-      phase <= phase_next;
-      step <= step_next;
+      phase <= phase_wrapped[8] ? phase_sum : phase_wrapped[7:0];
+      step <= step_wraps ? step_wrapped[7:0] : step_sum;
+      step_wrap <= step_wraps ? step_wrapped_twice : step_wrapped;
     end
   end
 

@@ -19,6 +19,8 @@
     "rtl/tone_multiplier.sv",
     "rtl/correlator.sv",
     "rtl/twiddle_rom.sv",
+    "rtl/carry_save_adder.sv",
+    "rtl/booth_multiplier.sv",
     "rtl/complex_multiplier.sv",
     "rtl/radix4_butterfly.sv",
     "rtl/bank_set.sv",

@@ -1,62 +1,94 @@
-// Multiplies a 32-bit complex point by a 16-bit twiddle and keeps bits 45:14
-// of each sum, which is the floor shift by 14. Every real product is split at
-// the twiddle's byte boundary: the first stage forms the two 32x8 partial
-// products, the second adds the four terms of each output part.
+// Multiplies a 32-bit complex point by a 16-bit twiddle, given as Booth
+// digits, and keeps bits 45:14 of each sum, which is the floor shift by 14.
+// The first stage forms the four real products in carry-save form, the second
+// adds the four words of each output part in two carry-save levels and one
+// adder.
 module complex_multiplier (
-  input  logic               clk,
-  input  logic [63:0]        operand,
-  input  logic signed [15:0] cosine,
-  input  logic signed [15:0] sine,
-  output logic [63:0]        product
+  input  logic            clk,
+  input  logic [63:0]     operand,
+  input  logic [7:0][2:0] cosine_digits,
+  input  logic [7:0][2:0] sine_digits,
+  output logic [63:0]     product
 );
 
-  logic signed [31:0] operand_real;
-  logic signed [31:0] operand_imag;
+  // Real products: real cos, imag sin, real sin, imag cos
+  logic [3:0][31:0]     product_operand;
+  logic [3:0][7:0][2:0] product_digits;
 
-  assign operand_real = operand[31:0];
-  assign operand_imag = operand[63:32];
+  assign product_operand = {operand[63:32], operand[31:0], operand[63:32], operand[31:0]};
+  assign product_digits = {cosine_digits, sine_digits, sine_digits, cosine_digits};
 
-  // Twiddle bytes, low byte unsigned
-  logic signed [8:0] cosine_low;
-  logic signed [7:0] cosine_high;
-  logic signed [8:0] sine_low;
-  logic signed [7:0] sine_high;
+  logic [3:0][45:0] partial_sum_next;
+  logic [3:0][45:0] partial_carry_next;
+  logic [3:0][45:0] partial_sum;
+  logic [3:0][45:0] partial_carry;
 
-  assign cosine_low = {1'b0, cosine[7:0]};
-  assign cosine_high = cosine[15:8];
-  assign sine_low = {1'b0, sine[7:0]};
-  assign sine_high = sine[15:8];
-
-  // Partial products
-  logic signed [39:0] real_cosine_low;
-  logic signed [39:0] real_cosine_high;
-  logic signed [39:0] real_sine_low;
-  logic signed [39:0] real_sine_high;
-  logic signed [39:0] imag_cosine_low;
-  logic signed [39:0] imag_cosine_high;
-  logic signed [39:0] imag_sine_low;
-  logic signed [39:0] imag_sine_high;
-
-  always_ff @(posedge clk) begin
-    real_cosine_low <= operand_real * cosine_low;
-    real_cosine_high <= operand_real * cosine_high;
-    real_sine_low <= operand_real * sine_low;
-    real_sine_high <= operand_real * sine_high;
-    imag_cosine_low <= operand_imag * cosine_low;
-    imag_cosine_high <= operand_imag * cosine_high;
-    imag_sine_low <= operand_imag * sine_low;
-    imag_sine_high <= operand_imag * sine_high;
+  for (genvar p = 0; p < 4; p++) begin : g_product
+    booth_multiplier u_multiplier (
+      .operand (product_operand[p]),
+      .digits  (product_digits[p]),
+      .sum     (partial_sum_next[p]),
+      .carry   (partial_carry_next[p])
+    );
   end
 
-  // Sums of four terms, kept modulo 2^46 because only bits 45:14 are used
-  logic signed [45:0] real_sum;
-  logic signed [45:0] imag_sum;
+  always_ff @(posedge clk) begin
+    partial_sum <= partial_sum_next;
+    partial_carry <= partial_carry_next;
+  end
 
-  assign real_sum = 46'(real_cosine_low) + (46'(real_cosine_high) <<< 8) - 46'(imag_sine_low) - (46'(imag_sine_high) <<< 8);
-  assign imag_sum = 46'(real_sine_low) + (46'(real_sine_high) <<< 8) + 46'(imag_cosine_low) + (46'(imag_cosine_high) <<< 8);
+  // Real part, imag sin subtracted as inverse plus one twice
+  logic [1:0][45:0] real_sum;
+  logic [1:0][45:0] real_carry;
+
+  carry_save_adder #(.WIDTH(46)) u_real_level_1 (
+    .a        (partial_sum[0]),
+    .b        (partial_carry[0]),
+    .c        (~partial_sum[1]),
+    .carry_in (1'b1),
+    .sum      (real_sum[0]),
+    .carry    (real_carry[0])
+  );
+
+  carry_save_adder #(.WIDTH(46)) u_real_level_2 (
+    .a        (real_sum[0]),
+    .b        (real_carry[0]),
+    .c        (~partial_carry[1]),
+    .carry_in (1'b1),
+    .sum      (real_sum[1]),
+    .carry    (real_carry[1])
+  );
+
+  // Imaginary part
+  logic [1:0][45:0] imag_sum;
+  logic [1:0][45:0] imag_carry;
+
+  carry_save_adder #(.WIDTH(46)) u_imag_level_1 (
+    .a        (partial_sum[2]),
+    .b        (partial_carry[2]),
+    .c        (partial_sum[3]),
+    .carry_in (1'b0),
+    .sum      (imag_sum[0]),
+    .carry    (imag_carry[0])
+  );
+
+  carry_save_adder #(.WIDTH(46)) u_imag_level_2 (
+    .a        (imag_sum[0]),
+    .b        (imag_carry[0]),
+    .c        (partial_carry[3]),
+    .carry_in (1'b0),
+    .sum      (imag_sum[1]),
+    .carry    (imag_carry[1])
+  );
+
+  logic [45:0] real_total;
+  logic [45:0] imag_total;
+
+  assign real_total = real_sum[1] + real_carry[1];
+  assign imag_total = imag_sum[1] + imag_carry[1];
 
   always_ff @(posedge clk) begin
-    product <= {imag_sum[45:14], real_sum[45:14]};
+    product <= {imag_total[45:14], real_total[45:14]};
   end
 
 endmodule

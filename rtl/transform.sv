@@ -26,9 +26,11 @@ module transform
   output root_tag_t    drain_tag
 );
 
-  // A butterfly is read at pipeline step 0 and written back from step 7, and
-  // the macro takes the write two edges later. The next stage waits this many
-  // cycles after its predecessor's last read so that it sees every write.
+  // A butterfly's read address is registered at step 0 and its write data
+  // eight edges later, and the macro writes on the edge after that. The first
+  // read of a stage waits this many idle cycles after the last read of the
+  // stage before, so the macro samples it one edge after the last write-back
+  // (a read on the write edge would return the old word).
   localparam int STAGE_GAP = 8;
 
   // Pipeline steps of the engine
@@ -310,9 +312,9 @@ module transform
   );
 
   // Twiddles of leg m, W(m j 4^s)
-  logic [5:0]         twiddle_index;
-  logic signed [15:0] cosine [1:3];
-  logic signed [15:0] sine [1:3];
+  logic [5:0]      twiddle_index;
+  logic [7:0][2:0] cosine_digits [1:3];
+  logic [7:0][2:0] sine_digits [1:3];
 
   always_comb begin
     case (pipe_stage[TWIDDLE])
@@ -324,24 +326,24 @@ module transform
   end
 
   twiddle_rom #(.MULTIPLE(1)) u_twiddle_1 (
-    .clk    (gated_clk),
-    .index  (twiddle_index),
-    .cosine (cosine[1]),
-    .sine   (sine[1])
+    .clk           (gated_clk),
+    .index         (twiddle_index),
+    .cosine_digits (cosine_digits[1]),
+    .sine_digits   (sine_digits[1])
   );
 
   twiddle_rom #(.MULTIPLE(2)) u_twiddle_2 (
-    .clk    (gated_clk),
-    .index  (twiddle_index),
-    .cosine (cosine[2]),
-    .sine   (sine[2])
+    .clk           (gated_clk),
+    .index         (twiddle_index),
+    .cosine_digits (cosine_digits[2]),
+    .sine_digits   (sine_digits[2])
   );
 
   twiddle_rom #(.MULTIPLE(3)) u_twiddle_3 (
-    .clk    (gated_clk),
-    .index  (twiddle_index),
-    .cosine (cosine[3]),
-    .sine   (sine[3])
+    .clk           (gated_clk),
+    .index         (twiddle_index),
+    .cosine_digits (cosine_digits[3]),
+    .sine_digits   (sine_digits[3])
   );
 
   // Twiddle multipliers, leg 0 delayed to match
@@ -353,37 +355,37 @@ module transform
   end
 
   complex_multiplier u_multiplier_1 (
-    .clk     (gated_clk),
-    .operand (butterfly_result[1]),
-    .cosine  (cosine[1]),
-    .sine    (sine[1]),
-    .product (engine_result[1])
+    .clk           (gated_clk),
+    .operand       (butterfly_result[1]),
+    .cosine_digits (cosine_digits[1]),
+    .sine_digits   (sine_digits[1]),
+    .product       (engine_result[1])
   );
 
   complex_multiplier u_multiplier_2 (
-    .clk     (gated_clk),
-    .operand (butterfly_result[2]),
-    .cosine  (cosine[2]),
-    .sine    (sine[2]),
-    .product (engine_result[2])
+    .clk           (gated_clk),
+    .operand       (butterfly_result[2]),
+    .cosine_digits (cosine_digits[2]),
+    .sine_digits   (sine_digits[2]),
+    .product       (engine_result[2])
   );
 
   complex_multiplier u_multiplier_3 (
-    .clk     (gated_clk),
-    .operand (butterfly_result[3]),
-    .cosine  (cosine[3]),
-    .sine    (sine[3]),
-    .product (engine_result[3])
+    .clk           (gated_clk),
+    .operand       (butterfly_result[3]),
+    .cosine_digits (cosine_digits[3]),
+    .sine_digits   (sine_digits[3]),
+    .product       (engine_result[3])
   );
 
   // Drain pipeline. A word that meets a stalled output is dropped together
   // with the words behind it, and reading resumes after the held word. The
   // set is not written until its drain ends, so rereading is safe and saves
   // a skid buffer as deep as the read latency.
-  logic [2:0]      drain_pipe_valid;
-  logic [2:0][6:0] drain_pipe_word;
+  logic [2:0]       drain_pipe_valid;
+  logic [2:0][6:0]  drain_pipe_word;
   logic [3:0][63:0] drain_data;
-  logic [1:0]      drain_capture_bank;
+  logic [1:0]       drain_capture_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,13 +1,14 @@
-// Twiddle factors W(MULTIPLE * index) of one butterfly leg, registered. The
-// leg m multiplies by W(m * j * 4^s), and j * 4^s never exceeds 63, so each
-// leg needs its own 64-entry table.
+// Twiddle factor W(MULTIPLE * index) of one butterfly leg, registered as
+// radix-4 Booth digits for the multiplier. The leg m multiplies by
+// W(m * j * 4^s), and j * 4^s never exceeds 63, so each leg has its own
+// 64-entry table. Recoding here keeps it out of the multiplier's first stage.
 module twiddle_rom #(
   parameter int MULTIPLE = 1
 ) (
-  input  logic               clk,
-  input  logic [5:0]         index,
-  output logic signed [15:0] cosine,
-  output logic signed [15:0] sine
+  input  logic            clk,
+  input  logic [5:0]      index,
+  output logic [7:0][2:0] cosine_digits,
+  output logic [7:0][2:0] sine_digits
 );
 
   // round(16384 cos) and round(16384 sin) of 2 pi MULTIPLE index / 256
@@ -77,21 +78,44 @@ module twiddle_rom #(
     -13623, -14256, -14811, -15286, -15679, -15986, -16207, -16340
   };
 
-  always_ff @(posedge clk) begin
+  // Digit i as {negative, double, single}, from factor bits 2i+1 to 2i-1
+  function automatic logic [7:0][2:0] booth_recode(logic [15:0] value);
+    logic [16:0] padded;
+    padded = {value, 1'b0};
+    for (int i = 0; i < 8; i++) begin
+      case (padded[2*i +: 3])
+        3'b001, 3'b010: booth_recode[i] = 3'b001;
+        3'b011: booth_recode[i] = 3'b010;
+        3'b100: booth_recode[i] = 3'b110;
+        3'b101, 3'b110: booth_recode[i] = 3'b101;
+        default: booth_recode[i] = 3'b000;
+      endcase
+    end
+  endfunction
+
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+
+  always_comb begin
     case (MULTIPLE)
       1: begin
-        cosine <= COSINE_1[index];
-        sine <= SINE_1[index];
+        cosine = COSINE_1[index];
+        sine = SINE_1[index];
       end
       2: begin
-        cosine <= COSINE_2[index];
-        sine <= SINE_2[index];
+        cosine = COSINE_2[index];
+        sine = SINE_2[index];
       end
       default: begin
-        cosine <= COSINE_3[index];
-        sine <= SINE_3[index];
+        cosine = COSINE_3[index];
+        sine = SINE_3[index];
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    cosine_digits <= booth_recode(cosine);
+    sine_digits <= booth_recode(sine);
   end
 
 endmodule

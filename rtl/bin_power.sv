@@ -71,8 +71,8 @@ module bin_power
   logic [1:0]  member_1;
   logic [31:0] power_even;
   logic [31:0] power_odd;
-  logic [39:0] sum_base;
-  logic [8:0]  count_base;
+  logic [39:0] sum_next;
+  logic [8:0]  count_next;
 
   assign drain_ready = 1'b1;
 
@@ -228,13 +228,15 @@ module bin_power
   end
 
   // N1 sum and count
-  assign sum_base = first_4 ? 40'd0 : n1_sum;
-  assign count_base = first_4 ? 9'd0 : n1_count;
+  // The first word selects after the adder, not ahead of it, so that the
+  // select's fan-out to all 40 bits is off the carry path.
+  assign sum_next = n1_sum + {7'd0, pair_4};
+  assign count_next = n1_count + {8'd0, member_4[0]} + {8'd0, member_4[1]};
 
   always_ff @(posedge gclk) begin
     if (pw_en) begin
-      n1_sum <= sum_base + {7'd0, pair_4};
-      n1_count <= count_base + {8'd0, member_4[0]} + {8'd0, member_4[1]};
+      n1_sum <= first_4 ? {7'd0, pair_4} : sum_next;
+      n1_count <= first_4 ? {8'd0, member_4[0]} + {8'd0, member_4[1]} : count_next;
       n1_stream <= pw_stream;
     end
   end

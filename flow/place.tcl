@@ -103,9 +103,36 @@ set columns [expr {int(ceil(double($core_width) / $pitch))}]
 set rows [expr {int(ceil(double($core_height) / $pitch))}]
 set step_x [expr {double($core_width) / $columns}]
 set step_y [expr {double($core_height) / $rows}]
-set clock_net [port_net clk]
 set groups 0
 set spares {}
+
+# Spare flops take the clock of the nearest flop, at its port, so that the
+# tree builder hangs them on an ungated leaf of that clock. The groups beside
+# the control registers are then on axi_clk, as the A1 status flag needs.
+set flop_points {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set domain [lindex [trace_to_port [$inst findITerm CLK]] 0]
+  if {$domain ni {clk axi_clk}} continue
+  set box [$inst getBBox]
+  lappend flop_points [list [$box xMin] [$box yMin] $domain]
+}
+
+proc nearest_domain {x y} {
+  global flop_points
+  set best {}
+  set domain clk
+  foreach point $flop_points {
+    lassign $point flop_x flop_y flop_domain
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set domain $flop_domain
+    }
+  }
+  return $domain
+}
+set spare_domains [dict create clk 0 axi_clk 0]
 
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
@@ -132,6 +159,9 @@ for {set column 0} {$column < $columns} {incr column} {
     lassign $spot x y
 
     set prefix spare_${column}_${row}
+    set domain [nearest_domain $x $y]
+    set clock_net [port_net $domain]
+    dict incr spare_domains $domain
     set tie_net [odb::dbNet_create $block ${prefix}_low]
     set offset 0
     set line 0
@@ -162,7 +192,8 @@ for {set column 0} {$column < $columns} {incr column} {
     incr groups
   }
 }
-puts "Place: $groups spare groups on a ${columns} x ${rows} grid"
+puts "Place: $groups spare groups on a ${columns} x ${rows} grid,\
+  [dict get $spare_domains clk] on clk and [dict get $spare_domains axi_clk] on axi_clk"
 
 # Supplies first: dont_touch cells are skipped by global_connect. The tree
 # builder stops on a dont_touch flop, so flops stay free.

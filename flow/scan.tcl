@@ -14,52 +14,6 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
-}
-
-# Follows a pin's net back through clock gates, buffers and inverters to a
-# port. Returns the port name and the number of inversions, or an empty
-# list where the path ends anywhere else.
-proc trace_to_port {iterm} {
-  set inversions 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return {} }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $inversions]
-      }
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-        break
-      }
-    }
-    if {$driver eq "NULL"} { return {} }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
-    } else {
-      set iterm [single_input $inst]
-      if {$iterm eq "NULL"} { return {} }
-      if {[string match INV* $master]} {
-        incr inversions
-      }
-    }
-  }
-  return {}
-}
-
 proc port_net {name} {
   return [[[ord::get_db_block] findBTerm $name] getNet]
 }

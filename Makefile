@@ -21,7 +21,7 @@ RUN_STAGE = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 export FLOW_HOME NUM_CORES SYNTH_ODB FLOW_DIR
 
-.PHONY: synth floorplan place check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan place cts check-floorplan check-constraints ci-flow clean-flow
 
 # ------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -98,6 +98,14 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_place.odb flow/scan.tcl $(FLOW_SCRIPTS)
 check-scan: $(FLOW_DIR)/3_scan.odb scripts/check_scan_shift.sh tb/scan_shift_tb.sv
 	scripts/check_scan_shift.sh $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/reports/scan_chains.txt \
 		2>&1 | tee $(FLOW_DIR)/logs/check_scan_shift.log
+
+# ------------------------------------------------------------------
+# Clock trees
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_scan.odb flow/cts.tcl $(FLOW_SCRIPTS)
+	$(RUN_STAGE) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -1,22 +1,38 @@
 # Libraries, database and constraints for a stage session
 
-proc read_libraries {corner} {
+proc read_libraries {corner {sta_corner ""}} {
   source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+  set corner_option {}
+  if {$sta_corner ne ""} {
+    set corner_option [list -corner $sta_corner]
+  }
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   foreach vt $::env(ASAP7_USE_VT) {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-        read_liberty $lib
+        read_liberty {*}$corner_option $lib
       }
     }
   }
   foreach lib $::env(ADDITIONAL_LIBS) {
-    read_liberty $lib
+    read_liberty {*}$corner_option $lib
   }
 }
 
 proc load_stage {db} {
   read_libraries SS
+  read_db $db
+  read_sdc $::env(SDC_FILE)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_dont_use $::env(STAGE_DONT_USE)
+}
+
+# From the clock tree on, timing is repaired at the slow and fast corners
+# together. The macros have a typical view only, which serves both.
+proc load_stage_corners {db} {
+  define_corners slow fast
+  read_libraries SS slow
+  read_libraries FF fast
   read_db $db
   read_sdc $::env(SDC_FILE)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

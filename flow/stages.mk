@@ -41,3 +41,15 @@ export REPAIR_TIMING  ?= 1
 export SETUP_MARGIN    = 0
 export REPAIR_TNS      = 100
 export REPAIR_SEQUENCE = vt_swap,sizeup,swap,buffer
+
+# Clock trees
+# Trunk buffers at most TRUNK_STEP apart on M5 keep the trunk's slew low.
+export TRUNK_BUFFER         = BUFx16f
+export TRUNK_STEP           = 50
+export CTS_BUFFERS          = BUFx4 BUFx8 BUFx12 BUFx16f
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 30
+export SRAM_CLOCK_BUFFER    = BUFx4
+# The fakeram inputs need about 50 ps of hold at every corner, and the
+# flow's timing reads a few ps kinder than sign-off's.
+export HOLD_MARGIN          = 10

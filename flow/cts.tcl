@@ -1,0 +1,247 @@
+# Clock trees: trunks from the south pins, register trees, SRAM clocks, repair
+
+source flow/setup.tcl
+load_stage_corners $::env(FLOW_DIR)/3_scan.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set flavour [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+set suffix _ASAP7_75t_$flavour
+
+proc port_net {name} {
+  return [[[ord::get_db_block] findBTerm $name] getNet]
+}
+
+proc port_location {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "CTS: port $name is not placed"
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM clock pins
+# The tree builder would put the macros on a tree of their own and clock
+# them early. They come off the clock here and are hung on the register
+# tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[lindex [trace_to_port $iterm] 0] ne "clk"} continue
+    if {$net ne [port_net clk]} {
+      error "CTS: [$inst getName]/[[$iterm getMTerm] getName] is clocked behind a gate or buffer"
+    }
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "CTS: [llength $sram_pins] SRAM clock pins taken off clk"
+
+# Trunks
+# Each clock runs from its pin on the south edge to the middle of its
+# registers as a chain of strong buffers no more than TRUNK_STEP apart, up
+# first and then across. The tree builder starts from the trunk's last net.
+set trunk_master [$db findMaster $::env(TRUNK_BUFFER)$suffix]
+set step [micron $::env(TRUNK_STEP)]
+set core [$block getCoreArea]
+set trunk_nets {}
+
+foreach clock {clk axi_clk} {
+  set net [port_net $clock]
+  set sinks {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set end_x [expr {round($sum_x / [llength $sinks])}]
+  set end_y [expr {round($sum_y / [llength $sinks])}]
+  lassign [port_location $clock] start_x start_y
+  set start_y [expr {max($start_y, [$core yMin])}]
+
+  # points along the path, up then across
+  set rise [expr {$end_y - $start_y}]
+  set run [expr {$end_x - $start_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set travel [expr {double($length) * $k / $count}]
+    if {$travel <= abs($rise)} {
+      set x $start_x
+      set y [expr {$start_y + ($rise < 0 ? -$travel : $travel)}]
+    } else {
+      set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($travel - abs($rise))}]
+      set y $end_y
+    }
+    lappend points [list [expr {round($x)}] [expr {round($y)}]]
+  }
+
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  set input_net $net
+  set index 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block $trunk_master ${clock}_trunk_$index]
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set input_net [odb::dbNet_create $block ${clock}_trunk_net_$index]
+    $input_net setSigType CLOCK
+    [$buffer findITerm Y] connect $input_net
+    incr index
+  }
+  foreach iterm $sinks {
+    $iterm connect $input_net
+  }
+  lappend trunk_nets [$input_net getName]
+  puts "CTS: $clock trunk of $count buffers over [format %.1f [expr {double($length) / [$block getDbUnitsPerMicron]}]] um to ([format %.1f [expr {double($end_x) / [$block getDbUnitsPerMicron]}]], [format %.1f [expr {double($end_y) / [$block getDbUnitsPerMicron]}]]) um, [llength $sinks] loads"
+}
+global_connect
+detailed_placement
+
+# Register trees
+# The clock wire is estimated on M5, where the tree's long wires run, in
+# place of the platform's mean clock layer value (51 ohm/um against 19).
+set_wire_rc -clock -layer M5
+set buffers [lmap name $::env(CTS_BUFFERS) {string cat $name $suffix}]
+clock_tree_synthesis \
+  -root_buf [lindex $buffers end] \
+  -buf_list $buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -balance_levels \
+  -apply_ndr none
+
+# SRAM clocks on the register tree
+# Each macro clock pin gets a buffer of its own beside the pin, driven from
+# the input of the nearest ungated leaf buffer, so the macro is clocked at
+# the same level as the registers around it.
+proc ungated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set iterm [single_input $inst]
+    if {$iterm eq "NULL"} { return 0 }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { return 1 }
+      return 0
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops && [ungated $inst]} {
+    lappend leaves [concat [iterm_location $output] [list $inst]]
+  }
+}
+puts "CTS: [llength $leaves] ungated clk leaf buffers"
+
+set sram_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)$suffix]
+foreach iterm $sram_pins {
+  lassign [iterm_location $iterm] pin_x pin_y
+  set nearest {}
+  set best 0
+  foreach leaf $leaves {
+    lassign $leaf x y inst
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  set macro [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $sram_master sram_clock_${macro}_$pin]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2
+               ? [$box xMin] - [micron [expr {$::env(MACRO_HALO) + 1.0}]]
+               : [$box xMax] + [micron $::env(MACRO_HALO)]}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block sram_clock_${macro}_$pin]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "CTS: $macro/$pin beside leaf [$nearest getName], [format %.1f [expr {double($best) / [$block getDbUnitsPerMicron]}]] um away"
+}
+global_connect
+detailed_placement
+
+# Port budgets follow the tree
+# The SDC reads the mean clock arrival at the registers once the tree is
+# built, so it is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $::env(FLOW_DIR)/4_1_tree.odb
+
+# Repair at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+  -sequence $::env(REPAIR_SEQUENCE)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+set problems [check_design_rules]
+if {$problems} {
+  error "CTS: $problems unplaced instances, unconnected supplies or illegal macros"
+}
+
+# Timing at both corners
+estimate_parasitics -placement
+set report $::env(FLOW_DIR)/reports/4_cts_timing.rpt
+report_wns > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 10 >> $report
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format summary \
+  > $::env(FLOW_DIR)/reports/4_cts_endpoints.rpt
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+
+write_db $::env(FLOW_DIR)/4_cts.odb

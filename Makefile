@@ -21,7 +21,7 @@ RUN_STAGE = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 export FLOW_HOME NUM_CORES SYNTH_ODB FLOW_DIR
 
-.PHONY: synth floorplan place cts check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan place cts route final check-floorplan check-constraints ci-flow clean-flow
 
 # ------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -106,6 +106,25 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_scan.odb flow/cts.tcl $(FLOW_SCRIPTS)
 	$(RUN_STAGE) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
+
+# ------------------------------------------------------------------
+# Routing, final database and stream-out
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_SCRIPTS)
+	$(RUN_STAGE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
+
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl $(FLOW_SCRIPTS)
+	$(RUN_STAGE) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
+
+# The platform's stream-out merges the cell layouts into the DEF with its
+# layer map. The register files have no layout (GDS_ALLOW_EMPTY).
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(ORFS_MAKE) RESULTS_DIR=$(abspath $(FLOW_DIR)) OBJECTS_DIR=$(abspath $(FLOW_DIR))/objects \
+		LOG_DIR=$(abspath $(FLOW_DIR))/logs REPORTS_DIR=$(abspath $(FLOW_DIR))/reports do-gds
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

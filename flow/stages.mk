@@ -53,3 +53,8 @@ export SRAM_CLOCK_BUFFER    = BUFx4
 # The fakeram inputs need about 50 ps of hold at every corner, and the
 # flow's timing reads a few ps kinder than sign-off's.
 export HOLD_MARGIN          = 10
+
+# Routing
+# Global-route capacity kept back per layer, more on the crowded low layers.
+export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.1
+export FILL_MASTERS      = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5

@@ -206,6 +206,136 @@ foreach iterm $sram_pins {
 global_connect
 detailed_placement
 
+# Latency balancing
+# The tree builder clocks the gates from a macro tree of their own and then
+# builds each gated tree below its gate, so the gated registers arrive about
+# 200 ps after the ungated ones, and small gated trees earlier than large
+# ones. Every group of registers behind one gate, and the ungated group of
+# each clock, gets a chain of buffers at its entry until its mean arrival is
+# within BALANCE_STEP of the latest group.
+estimate_parasitics -placement
+
+proc rise_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "CTS: no clock arrival at [[$iterm getInst] getName]"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# The gate or trunk end that a clock pin hangs from, through buffers
+proc group_entry {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[regexp {^(axi_)?clk_trunk_net_[0-9]+$} [$net getName]]} {
+      return [list [$net getName] $iterm]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [list [$inst getName] [$inst findITerm CLK]]
+    }
+    set iterm [single_input $inst]
+    set net [$iterm getNet]
+  }
+  return {}
+}
+
+set members [dict create]
+set entries [dict create]
+set clocks [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master]} continue
+  set clock_pin [$inst findITerm CLK]
+  lassign [group_entry $clock_pin] group entry
+  if {$group eq ""} {
+    error "CTS: the clock of [$inst getName] traces to no gate or trunk"
+  }
+  dict lappend members $group $clock_pin
+  # the ungated group enters where its tree leaves the trunk
+  if {[regexp {_trunk_net_[0-9]+$} $group]} {
+    dict lappend entries $group $entry
+  } else {
+    dict set entries $group [list $entry]
+  }
+  dict set clocks $group [lindex [trace_to_port $clock_pin] 0]
+}
+
+proc group_mean {group} {
+  global members
+  sta::find_timing
+  set sum 0.0
+  foreach iterm [dict get $members $group] {
+    set sum [expr {$sum + [rise_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength [dict get $members $group]]}]
+}
+
+# Ungated entries are the trunk end's loads that lead to registers
+dict for {group pins} $entries {
+  if {![regexp {_trunk_net_[0-9]+$} $group]} continue
+  set roots {}
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    while {[$net getName] ne $group} {
+      set driver "NULL"
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      set iterm [single_input [$driver getInst]]
+      set net [$iterm getNet]
+    }
+    if {$iterm ni $roots} {
+      lappend roots $iterm
+    }
+  }
+  dict set entries $group $roots
+}
+
+set delay_master $::env(BALANCE_BUFFER)$suffix
+# One target for both clocks, since the top aligns their rising edges at
+# the pins and the paths between them are single-cycle paths.
+set goal 0.0
+dict for {group clock} $clocks {
+  set mean [group_mean $group]
+  dict set means $group $mean
+  set goal [expr {max($goal, $mean)}]
+}
+set added 0
+dict for {group clock} $clocks {
+  set mean [dict get $means $group]
+  set before $mean
+  set chain 0
+  while {$goal - $mean > $::env(BALANCE_STEP) && $chain < 40} {
+    foreach iterm [dict get $entries $group] {
+      set net [$iterm getNet]
+      lassign [iterm_location $iterm] x y
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell $delay_master -net [$net getName] -load_pins [list $pin] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name balance_[incr added] -net_name balance_net_$added
+    }
+    incr chain
+    set mean [group_mean $group]
+  }
+  puts [format "CTS: %-46s %-7s %5d registers, mean arrival %6.1f -> %6.1f ps, %2d buffers" \
+    $group $clock [llength [dict get $members $group]] $before $mean $chain]
+}
+puts "CTS: $added balancing buffers"
+global_connect
+detailed_placement
+
 # Port budgets follow the tree
 # The SDC reads the mean clock arrival at the registers once the tree is
 # built, so it is read again.
@@ -217,9 +347,11 @@ write_db $::env(FLOW_DIR)/4_1_tree.odb
 
 # Repair at both corners
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
-  -sequence $::env(REPAIR_SEQUENCE)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+if {$::env(REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+    -sequence $::env(REPAIR_SEQUENCE)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+}
 detailed_placement
 optimize_mirroring
 global_connect

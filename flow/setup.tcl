@@ -6,12 +6,14 @@ proc read_libraries {corner {sta_corner ""}} {
   if {$sta_corner ne ""} {
     set corner_option [list -corner $sta_corner]
   }
+  # The releases that the platform's own configuration lists. Its FF SIMPLE
+  # RVT file holds a later library whose XOR, XNOR and half-adder arcs are
+  # split by unateness, which the timer reports (STA-1111) and keeps.
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
   foreach vt $::env(ASAP7_USE_VT) {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-        read_liberty {*}$corner_option $lib
-      }
+    dict for {group release} $releases {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
     }
   }
   foreach lib $::env(ADDITIONAL_LIBS) {

@@ -58,3 +58,7 @@ export HOLD_MARGIN          = 10
 # Global-route capacity kept back per layer, more on the crowded low layers.
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.1
 export FILL_MASTERS      = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+# Gated and ungated register groups are padded to the latest group's mean
+# arrival, to within one buffer's delay.
+export BALANCE_BUFFER = BUFx2
+export BALANCE_STEP   = 10

@@ -638,6 +638,39 @@ whole block. Static drop is at most 2% per rail, fed at the bump points of the
 integration notes, with SRAM power of 4 mW per 256x128, 2.5 mW per 256x64
 and 1.5 mW for the others.
 
+Clock trees
+===========
+
+Each clock enters at its pin on the south edge and runs as a trunk of
+BUFx16f buffers, no more than 50 um apart, north and then east to the middle
+of its registers: about 150 um for ``clk`` to the core's centre and about
+220 um for ``axi_clk`` to the east strip. The tree builder starts from the
+trunk's last net and builds the register trees below it, on clusters of at
+most 20 sinks within 30 um, with its wires estimated on M5.
+
+The SRAM clock pins are taken off the clock before the tree is built and
+hung on the register tree after it. Each macro clock pin gets a buffer of
+its own beside the pin, driven from the input net of the nearest ungated leaf
+buffer, so the macro is clocked at the same level as the registers around
+it and not early on a macro tree of its own.
+
+The tree builder clocks the unit clock gates from a small tree of their own
+and builds each gated tree below its gate, so the registers behind a gate
+arrive later than the ungated ones, and behind a small gate earlier than
+behind a large one. After the tree, every group of registers behind one gate
+and the ungated group of each clock is padded with BUFx2 buffers at its
+entry until its mean arrival is within 10 ps of the latest group. Both
+clocks take one target, because the top aligns their rising edges at the
+pins and the paths between them are single-cycle paths. The insertion delay
+is then about 710 ps, most of it common to every register, so path-based
+pessimism removal takes the on-chip variation of that part back out. Spare
+flops are clocked from the port of the nearest flop's clock, so the tree
+builder hangs them on an ungated leaf of that clock near them.
+
+Timing is then repaired at the slow and fast corners together, with the port
+budgets read again from the mean arrival of the built tree, and hold is
+repaired with a margin of 10 ps.
+
 A1 revision
 ===========
 

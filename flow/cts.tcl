@@ -346,7 +346,12 @@ estimate_parasitics -placement
 write_db $::env(FLOW_DIR)/4_1_tree.odb
 
 # Repair at both corners
+# Case analysis holds scan_en and test_mode in both modes, so repair_design
+# would leave their nets (10,700 scan enables) unbuffered. They are freed
+# for the electrical repair only.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$::env(REPAIR_TIMING)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -sequence $::env(REPAIR_SEQUENCE)

@@ -8,7 +8,7 @@ proc read_libraries {corner {sta_corner ""}} {
   }
   # The releases that the platform's own configuration lists. Its FF SIMPLE
   # RVT file holds a later library whose XOR, XNOR and half-adder arcs are
-  # split by unateness, which the timer reports (STA-1111) and keeps.
+  # split by unateness, which the timer reports (STA-1111).
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
   foreach vt $::env(ASAP7_USE_VT) {

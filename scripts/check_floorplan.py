@@ -116,10 +116,12 @@ print(f"planned utilization {planned:.1f}% (({cell_area:.0f} + {scan_area:.0f}) 
 if abs(planned - target) > UTILIZATION_TOLERANCE:
     fail(f"utilization: planned {planned:.1f}%, the target is {target:.0f}%")
 
+# Filler and decap fill what the logic leaves, so they are not counted
 placed_area = sum(
     inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu**2
     for inst in placed.getInsts()
-    if inst.getMaster().getType() != "CORE_WELLTAP"
+    if inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")
+    and not re.match(r"(DECAP|FILLER)", inst.getMaster().getName())
 )
 placed_utilization = 100 * placed_area / (core_width * core_height)
 print(f"placed utilization {placed_utilization:.1f}%")

@@ -21,7 +21,7 @@ RUN_STAGE = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 export FLOW_HOME NUM_CORES SYNTH_ODB FLOW_DIR
 
-.PHONY: synth floorplan place cts route final check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan place cts route final signoff own-checks check-power-sources check-final-scan check-final-slvt check-final-floorplan check-floorplan check-constraints ci-flow clean-flow
 
 # ------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -125,6 +125,39 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl $(FLOW_SCRIPTS)
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(ORFS_MAKE) RESULTS_DIR=$(abspath $(FLOW_DIR)) OBJECTS_DIR=$(abspath $(FLOW_DIR))/objects \
 		LOG_DIR=$(abspath $(FLOW_DIR))/logs REPORTS_DIR=$(abspath $(FLOW_DIR))/reports do-gds
+
+# ------------------------------------------------------------------
+# Sign-off: the flow from a clean checkout to GDS, the sign-off command and
+# the project's own checks on the final layout. A failing check does not
+# stop the others, and any failure fails the target.
+
+FINAL_ODB   = $(FLOW_DIR)/6_final.odb
+SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
+
+signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW_DIR)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-power-sources check-final-scan check-reset-x check-final-slvt check-final-floorplan
+
+# The IR feed points in the sign-off configuration are the ones that the
+# generator gives for this power grid.
+check-power-sources: $(FLOW_DIR)/2_pdn.odb
+	CHECK_DB=$< OUT=$(FLOW_DIR)/reports/power_sources.toml $(OPENROAD) -no_init -no_splash -exit scripts/bump_points.tcl
+	python3 -c 'import sys; points = open(sys.argv[1]).read().strip(); sys.exit(0 if points in open(sys.argv[2]).read() else "power.sources in " + sys.argv[2] + " differ from " + sys.argv[1])' \
+		$(FLOW_DIR)/reports/power_sources.toml $(SIGNOFF_CONFIG)
+
+check-final-scan: $(FINAL_ODB)
+	scripts/check_scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt \
+		2>&1 | tee $(FLOW_DIR)/logs/check_final_scan.log
+
+check-final-slvt: $(FINAL_ODB)
+	CHECK_DB=$(FINAL_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_slvt_share.tcl
+
+check-final-floorplan: $(FINAL_ODB)
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(FLOW_DIR)/2_floorplan.odb $(FINAL_ODB)
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

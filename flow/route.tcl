@@ -56,8 +56,15 @@ check_placement -verbose
 # Filler and decap
 # They go in before detailed routing, so the router sees them. Put in after
 # it, a decap can break the spacing to a wire.
-set flavour [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
-filler_placement [lmap name $::env(FILL_MASTERS) {string cat $name _ASAP7_75t_$flavour}]
+# Each flavour's cells need fillers of their own implant beside them.
+set fillers {}
+foreach vt $::env(ASAP7_USE_VT) {
+  set flavour [string map {VT ""} $vt]
+  foreach name $::env(FILL_MASTERS) {
+    lappend fillers ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_guides $::env(FLOW_DIR)/5_route.guide

@@ -21,7 +21,7 @@ RUN_STAGE = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 export FLOW_HOME NUM_CORES SYNTH_ODB FLOW_DIR
 
-.PHONY: synth floorplan place cts route final signoff own-checks check-power-sources check-final-scan check-final-slvt check-final-floorplan check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan place cts route final signoff own-checks check-power-sources check-final-scan check-final-slvt check-final-floorplan check-final-a1-map check-floorplan check-constraints ci-flow clean-flow
 
 # ------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -140,7 +140,7 @@ signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-power-sources check-final-scan check-reset-x check-final-slvt check-final-floorplan
+own-checks: check-power-sources check-final-scan check-reset-x check-final-slvt check-final-floorplan check-final-a1-map
 
 # The IR feed points in the sign-off configuration are the ones that the
 # generator gives for this power grid.
@@ -159,6 +159,9 @@ check-final-slvt: $(FINAL_ODB)
 check-final-floorplan: $(FINAL_ODB)
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(FLOW_DIR)/2_floorplan.odb $(FINAL_ODB)
 
+check-final-a1-map: $(FINAL_ODB)
+	CHECK_DB=$(FINAL_ODB) OUT=$(FLOW_DIR)/reports/a1_map_final.txt $(OPENROAD) -no_init -no_splash -exit scripts/a1_map.tcl
+
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
@@ -167,7 +170,7 @@ clean-flow:
 
 SIGNOFF_CONFIG = signoff/prach_detector.toml
 
-.PHONY: cases check-model bench mutants ci ci-signoff ci-flow check-reset-x check-slvt unit-cells scan check-scan signoff-early
+.PHONY: cases check-model bench mutants ci ci-signoff ci-flow check-reset-x check-slvt a1-map unit-cells scan check-scan signoff-early
 
 cases:
 	python3 tests/gen_cases.py
@@ -186,6 +189,10 @@ check-reset-x:
 
 check-slvt: $(PLACED_ODB)
 	CHECK_DB=$(PLACED_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_slvt_share.tcl
+
+# A1 patches on named spares of the placed database
+a1-map: $(PLACED_ODB)
+	CHECK_DB=$(PLACED_ODB) OUT=$(FLOW_DIR)/reports/a1_map.txt $(OPENROAD) -no_init -no_splash -exit scripts/a1_map.tcl
 
 # Cells per unit, from a synthesis that keeps the hierarchy
 UNIT_SYNTH_DIR = $(BUILD_DIR)/synth-units

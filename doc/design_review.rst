@@ -79,7 +79,7 @@ results are in the README's table once the RTL passes them.
      - Overflow is a per-detection event that A0 counts in STATUS. The flag
        uses spare flops on ungated leaves, set wins over clear, and both A1
        patches are mapped to named spares before RTL freeze.
-     - bench run ``overflow``; the A1 patches are not drafted yet
+     - bench run ``overflow``; ``make a1-map`` on the placed database
    * - R9
      - Standard-cell area was taken as 8,000 um2; with scan, growth and hold
        buffers it is 9,800 to 11,100 um2.

@@ -679,3 +679,125 @@ the rounding of the noise reciprocal (above) and a sticky overflow flag in
 status bit 24, set by any overflow event, cleared by a status read, with the
 set winning. Each change is at most 30 gates. A0's placement, clock tree and
 base layers stay as they are.
+
+A gate of a change is a spare cell brought into use or an existing cell with
+a pin moved. A spare group on the 25 um grid holds NAND2, NOR2, INV, XOR2,
+AOI22, AO22 with its own INV (the pair standing for a MUX2), two SDFH flops
+and a TIELO that ties every spare input.
+
+Rounding on spares
+------------------
+
+In A0 the remainder and quotient load constants, so synthesis folds ``load``
+into their next-state logic as a synchronous reset, and on the load cycle the
+A0 next state of every bit that A1 changes is 0. The new value can therefore
+be ORed in. It is already on the divisor's D pins, because the divisor loads
+``normalized[31:16]`` in the same cycle: while ``load`` is high, divisor bit
+``k``'s next value is ``normalized[16 + k]``.
+
+.. list-table:: Rounding, for each of the 15 bits
+   :header-rows: 1
+
+   * - bits
+     - A1 load value
+     - tapped from
+     - spare gate
+     - moved pin
+   * - ``remainder[1:0]``
+     - ``normalized[31:30]``
+     - divisor bits 15 and 14, D
+     - AO22 or XOR2
+     - the bit's flop D
+   * - ``quotient[12:0]``
+     - ``normalized[29:17]``
+     - divisor bits 13 to 1, D
+     - AO22 or XOR2
+     - the bit's flop D
+
+The AO22 takes ``load`` and the divisor bit's D on A1 and A2, and the A0 next
+state on both B inputs. Where synthesis built the divisor bit's own load mux
+as an AO21, one of its nets is exactly ``load & normalized``, and an XOR2 of
+that net and the A0 next state does the same with one tap less, because the
+two are never 1 together. Either way a bit takes one spare and
+one moved D pin, so the change is 15 + 15 = 30 gates, exactly the limit.
+No bit can do without its gate, since every one of the 15 loads a new value.
+``remainder[1]`` always loads 1 (``normalized[31]`` is the leading one), but
+a constant needs the same OR, so it is tapped from divisor bit 15 like the
+others and the A1 netlist stays combinationally equivalent to the A1 RTL.
+
+Sticky flag on spares
+---------------------
+
+The flag is set by the event input of the overflow status counter (the
+event transfer's ``overflow_count``, 3 bits) and cleared by the counters'
+own clear, a read accepted at the STATUS address. It resets with the
+counters. Its flop is ``flop0`` of the group nearest the taps whose two flops
+are both on ``axi_clk`` with no clock gate, and ``flop1`` stays spare. The
+read slice takes bit 24 of the read word only when a read is accepted, and
+then the STATUS decode and the clear are the same signal, so the flag is
+ANDed with the clear and ORed into the A0 bit 24 (0 for STATUS, ``min_floor``
+bit 8 for ``CTX_HI``).
+
+.. list-table:: Sticky flag, 9 spares and 1 moved pin
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output
+   * - NAND2
+     - ``overflow_count[0]`` and ``[1]`` (QN)
+     - either bit set
+   * - INV
+     - the NAND2
+     - neither bit set
+   * - AOI22
+     - the INV and ``overflow_count[2]`` (QN), B inputs tied
+     - set: any event bit
+   * - NOR2
+     - flag (QN) and the clear
+     - hold: flag and no clear
+   * - AO22
+     - reset (high runs) with set, reset with hold
+     - next flag
+   * - SDFH ``flop0``
+     - next flag on D
+     - flag (QN)
+   * - INV (``mux_inv``)
+     - flag (QN)
+     - flag
+   * - XOR2
+     - flag and hold
+     - flag and clear
+   * - AO22, next group
+     - flag and clear on A1 and A2, A0 bit 24 on B1 and B2
+     - read word bit 24
+
+The moved pin is the output of the A0 bit 24 driver, which goes to a new net
+that feeds the last AO22, and the AO22 drives the old net. The change is
+10 gates.
+
+Checking the mapping
+--------------------
+
+``make a1-map`` (``scripts/a1_map.tcl``) maps both changes on the placed
+database and writes the gate table to ``build/flow/reports/a1_map.txt``. The
+synthesized netlist renames internal nets but keeps register names, so every
+tap is found by tracing back from named registers and checked with the
+cells' Liberty functions. A control net such as ``load`` is checked on every
+combination of its own leaves, because synthesis may decode it once for each
+polarity. The script fails when a tap is not unique, when no group has both
+flops on ungated ``axi_clk``, when spares run out or when a change exceeds 30
+gates.
+
+On the current placement and on its clock-tree database the map passes, with
+the same spares. Rounding takes ten AO22s and five XOR2s from ten groups
+around the reciprocal, the farthest 64 um from a pin it joins, and adds ten
+loads to ``load``. The flag's group lies 0.5 um from the middle of its taps,
+and the last AO22 is 25 um away in the next group. On a database whose
+spare flops are all on ``clk`` the map fails, as it must.
+
+After the scan stage the flag's QN is also its chain's link to the next flop,
+so the flag joins that net, and the chain is unchanged.
+
+Not done yet: the ECO itself (rewiring and routing on metal only), timing of
+the A1 paths, and an equivalence check of the A1 netlist against the A1 RTL.

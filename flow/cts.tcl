@@ -132,8 +132,10 @@ clock_tree_synthesis \
 
 # SRAM clocks on the register tree
 # Each macro clock pin gets a buffer of its own beside the pin, driven from
-# the input of the nearest ungated leaf buffer, so the macro is clocked at
-# the same level as the registers around it.
+# the tree SRAM_HANG_LEVELS above the nearest ungated leaf buffer. Hung at
+# the leaves' own level, the macros came 40 to 80 ps after their registers,
+# which the fakeram inputs' 50 ps of hold then had to make up with buffers.
+# An earlier macro clock also gives its read data more time.
 proc ungated {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set iterm [single_input $inst]
@@ -187,6 +189,17 @@ foreach iterm $sram_pins {
       set best $distance
     }
   }
+  set tap $nearest
+  for {set level 0} {$level < $::env(SRAM_HANG_LEVELS)} {incr level} {
+    set driver "NULL"
+    foreach candidate [[[$tap findITerm A] getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set tap $driver
+  }
   set macro [[$iterm getInst] getName]
   set pin [[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block $sram_master sram_clock_${macro}_$pin]
@@ -196,12 +209,12 @@ foreach iterm $sram_pins {
                : [$box xMax] + [micron $::env(MACRO_HALO)]}]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect [[$tap findITerm A] getNet]
   set net [odb::dbNet_create $block sram_clock_${macro}_$pin]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "CTS: $macro/$pin beside leaf [$nearest getName], [format %.1f [expr {double($best) / [$block getDbUnitsPerMicron]}]] um away"
+  puts "CTS: $macro/$pin from the input of [$tap getName], above leaf [$nearest getName] [format %.1f [expr {double($best) / [$block getDbUnitsPerMicron]}]] um away"
 }
 global_connect
 detailed_placement
@@ -336,6 +349,184 @@ puts "CTS: $added balancing buffers"
 global_connect
 detailed_placement
 
+# Port registers
+# Port budgets count from the mean clock arrival, so a port register must be
+# clocked near it at every corner. The registers that a port reaches, or that
+# reach a port, move from their leaf to a buffer of their own driven from the
+# level above the leaf, which clocks them early, and the new buffer is then
+# padded up to the mean arrival of all registers.
+sta::find_timing
+# Found through the netlist: forward from the data inputs and back from the
+# data outputs, through logic, to the first flop.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDFH|DLL|ICG)} [$master getName]]}]
+}
+set port_registers {}
+set visited [dict create]
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(s_axis_tone_t|m_axis_result_tready|s_axil_)} [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+    lappend frontier [$bterm getNet]
+  }
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[sequential $inst]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $port_registers} {
+          lappend port_registers $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set visited [dict create]
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(s_axis_tone_t|m_axis_result_t|s_axil_)} [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    lappend frontier [$bterm getNet]
+  }
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[sequential $inst]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $port_registers} {
+          lappend port_registers $inst
+        }
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+set all_sum 0.0
+set all_count 0
+dict for {group clock_pins} $members {
+  foreach iterm $clock_pins {
+    set all_sum [expr {$all_sum + [rise_arrival $iterm]}]
+    incr all_count
+  }
+}
+set mean_arrival [expr {$all_sum / $all_count}]
+
+set leaf_groups [dict create]
+foreach inst $port_registers {
+  dict lappend leaf_groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set port_buffer_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)$suffix]
+set port_groups {}
+dict for {leaf_name insts} $leaf_groups {
+  set leaf [$block findNet $leaf_name]
+  set driver "NULL"
+  foreach candidate [$leaf getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set parent [[$driver findITerm A] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set index [llength $port_groups]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_clock_$index]
+  $buffer setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block port_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set pins {}
+  foreach inst $insts {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lappend pins $clock_pin
+  }
+  lappend port_groups [list $buffer $pins]
+}
+global_connect
+estimate_parasitics -placement
+
+set port_padding 0
+foreach port_group $port_groups {
+  lassign $port_group buffer pins
+  dict set members port_group $pins
+  set mean [group_mean port_group]
+  set before $mean
+
+  # up the tree while late
+  set levels 1
+  while {$mean - $mean_arrival > $::env(BALANCE_STEP) && $levels < 8} {
+    set input [$buffer findITerm A]
+    set driver "NULL"
+    foreach candidate [[$input getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    incr levels
+    set earlier [group_mean port_group]
+    if {$mean_arrival - $earlier > $mean - $mean_arrival} {
+      # one level too far; padding brings it back
+      set mean $earlier
+      break
+    }
+    set mean $earlier
+  }
+
+  set chain 0
+  while {$mean_arrival - $mean > $::env(BALANCE_STEP) && $chain < 40} {
+    set iterm [$buffer findITerm A]
+    lassign [iterm_location $iterm] x y
+    insert_buffer -buffer_cell $delay_master -net [[$iterm getNet] getName] -load_pins [list [$buffer getName]/A] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name balance_[incr added] -net_name balance_net_$added
+    incr chain
+    incr port_padding
+    set mean [group_mean port_group]
+  }
+  puts [format "CTS: port registers on %-16s %3d, mean arrival %6.1f -> %6.1f ps against %6.1f, %d levels up, %2d buffers" \
+    [$buffer getName] [llength $pins] $before $mean $mean_arrival $levels $chain]
+}
+puts "CTS: [llength $port_registers] port registers on [llength $port_groups] buffers of their own, $port_padding padding buffers"
+global_connect
+detailed_placement
+
 # Port budgets follow the tree
 # The SDC reads the mean clock arrival at the registers once the tree is
 # built, so it is read again.
@@ -356,6 +547,11 @@ if {$::env(REPAIR_TIMING)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -sequence $::env(REPAIR_SEQUENCE)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  for {set round 0} {$round < 3} {incr round} {
+    if {![pad_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $::env(HOLD_BUFFER) \
+            $::env(HOLD_FAST_DELAY) $::env(HOLD_SLOW_DELAY)]} break
+    estimate_parasitics -placement
+  }
 }
 detailed_placement
 optimize_mirroring

@@ -39,6 +39,11 @@ if {$::env(REPAIR_TIMING)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -sequence $::env(REPAIR_SEQUENCE)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  for {set round 0} {$round < 3} {incr round} {
+    if {![pad_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $::env(HOLD_BUFFER) \
+            $::env(HOLD_FAST_DELAY) $::env(HOLD_SLOW_DELAY)]} break
+    estimate_parasitics -placement
+  }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt

@@ -105,6 +105,57 @@ proc trace_to_port {iterm} {
   return {}
 }
 
+# Hold padding
+# repair_timing -hold stops on some endpoints (RSZ-0064) that still have
+# setup slack to give. Each endpoint under the hold margin gets a chain of
+# hold buffers at its own pin, as long as on its setup side it keeps
+# setup_margin. The chain length is counted from a buffer's delay at the fast
+# corner for hold and at the slow corner for setup.
+set ::hold_pad_index 0
+proc pad_hold {margin setup_margin buffer fast_delay slow_delay} {
+  sta::find_timing
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend endpoints [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
+  }
+  set padded 0
+  set added 0
+  set short 0
+  foreach endpoint $endpoints {
+    lassign $endpoint pin hold
+    # one path a group comes back, and the worst of them binds
+    set setup 1e6
+    foreach path_end [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1] {
+      set setup [expr {min($setup, [$path_end slack] * 1e12)}]
+    }
+    set wanted [expr {int(ceil(($margin - $hold) / $fast_delay))}]
+    set allowed [expr {int(floor(($setup - $setup_margin) / $slow_delay))}]
+    set count [expr {min($wanted, $allowed)}]
+    if {$count < $wanted} {
+      incr short
+    }
+    if {$count < 1} continue
+    # insert_buffer needs the escaped name, the net and a location
+    set inst_name [get_full_name [$pin instance]]
+    set escaped [string map {[ \\[ ] \\]} $inst_name]
+    set name $escaped/[string range [get_full_name $pin] [string length $inst_name]+1 end]
+    set inst [[ord::get_db_block] findInst $escaped]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+      incr ::hold_pad_index
+      insert_buffer -buffer_cell $buffer -net [get_full_name [$pin net]] -load_pins [list $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_pad_$::hold_pad_index -net_name hold_pad_net_$::hold_pad_index
+      incr added
+    }
+    incr padded
+  }
+  puts "Hold padding: [llength $endpoints] endpoints under $margin ps, $padded padded with $added buffers, $short limited by setup"
+  return $added
+}
+
 # Unplaced instances, unconnected supply pins and illegal macros
 proc check_design_rules {} {
   set block [ord::get_db_block]

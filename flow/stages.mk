@@ -62,3 +62,9 @@ export FILL_MASTERS      = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLE
 # arrival, to within one buffer's delay.
 export BALANCE_BUFFER = BUFx2
 export BALANCE_STEP   = 10
+export SRAM_HANG_LEVELS = 1
+# Hold padding after repair_timing -hold: the platform's hold buffer, with
+# its delay at the fast and the slow corner
+export HOLD_BUFFER     = BUFx2_ASAP7_75t_R
+export HOLD_FAST_DELAY = 12
+export HOLD_SLOW_DELAY = 30

@@ -15,7 +15,16 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 write_def $::env(FLOW_DIR)/6_final.def
-write_verilog $::env(FLOW_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+# taps, filler and decap have no function
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog $::env(FLOW_DIR)/6_final.v -remove_cells $physical
 
 # Extraction
 # The kit has one set of extraction rules, read for both corners.

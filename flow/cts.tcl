@@ -210,7 +210,7 @@ foreach iterm $sram_pins {
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$tap findITerm A] getNet]
-  set net [odb::dbNet_create $block sram_clock_${macro}_$pin]
+  set net [odb::dbNet_create $block sram_clock_net_${macro}_$pin]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net

@@ -27,8 +27,9 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
 Both are active low and asynchronous at the pins. Each enters a two-flop
 synchronizer whose flops have no asynchronous reset, so a reset pulse must
-stay low for at least two cycles of its own clock. Assertion reaches the logic
-at once through the synchronizer's output gate, and release is synchronous.
+stay low for at least two cycles of its own clock. Assertion and release
+both reach the logic two cycles of that clock after the pin changes, so the
+raw pin drives nothing but the synchronizer.
 Either reset may be applied alone, and the interface specification gives what
 each domain does while the other is in reset.
 

@@ -367,6 +367,10 @@ response until taken.
 Resets
 ======
 
+Each reset takes effect two cycles of its own clock after its pin falls and
+ends two cycles after the pin rises (the synchronizer's two stages). The
+table gives what a domain does while it is in reset.
+
 .. list-table::
    :header-rows: 1
 

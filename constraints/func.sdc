@@ -70,10 +70,10 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
 # Resets
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
-# Both reset pins are asynchronous and enter two-flop synchronizers, whose
-# last stage also gates the pin so that assertion acts at once. We bound the
-# pin to every register of its domain by one period of that domain's clock,
-# and drop the hold check, which has no meaning for an asynchronous edge.
+# Both reset pins are asynchronous and enter two-flop synchronizers, and the
+# pin reaches nothing else. We bound the pin to the first stage by one period
+# of its domain's clock, and drop the hold check, which has no meaning for an
+# asynchronous edge.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # axi_rst_n as rst_n, bounded by one axi_clk period.

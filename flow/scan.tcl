@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set chain_count 16
 set flavour [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_$flavour]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_$flavour]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -261,14 +262,20 @@ for {set strip_index 0} {$strip_index < $chain_count} {incr strip_index} {
   }
 
   # The RTL ties scan_out low, and buffer_ports may have put a buffer in
-  # between. The port moves to the last flop's output, and buffers left
-  # without a load go.
+  # between. The port gets a buffer of its own on the last flop's output,
+  # since that flop also drives logic, and buffers left without a load go.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$out_port getNet]
   $out_port disconnect
-  $out_port connect $previous_net
   remove_unloaded $old_net
   lassign [port_location "scan_out\[$chain\]"] out_x out_y
+  set out_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+  $out_buffer setLocation $out_x [expr {max($out_y, [[$block getCoreArea] yMin])}]
+  $out_buffer setPlacementStatus PLACED
+  [$out_buffer findITerm A] connect $previous_net
+  set out_net [odb::dbNet_create $block scan_out_net_$chain]
+  [$out_buffer findITerm Y] connect $out_net
+  $out_port connect $out_net
   incr chain_links [expr {abs($out_x - $previous_x) + abs($out_y - $previous_y)}]
   incr link_length $chain_links
 

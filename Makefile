@@ -21,7 +21,9 @@ RUN_STAGE = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 export FLOW_HOME NUM_CORES SYNTH_ODB FLOW_DIR
 
-.PHONY: synth floorplan place cts route final signoff own-checks check-power-sources check-final-scan check-final-slvt check-final-floorplan check-final-a1-map check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan place cts route final signoff own-checks check-power-sources check-final-scan \
+	check-final-slvt check-final-floorplan check-final-a1-map check-floorplan check-constraints ci-flow clean-flow \
+	check-spares check-m7 check-clock-tree check-scan-chains
 
 # ------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -76,6 +78,25 @@ check-constraints: $(PLACED_ODB)
 	@mkdir -p $(FLOW_DIR)/reports
 	CHECK_MODE=func CHECK_SDC=$(SDC_FILE) $(CHECK_STAGE) 2>&1 | tee $(FLOW_DIR)/logs/check_func.log
 	CHECK_MODE=shift CHECK_SDC=$(SHIFT_SDC_FILE) $(CHECK_STAGE) 2>&1 | tee $(FLOW_DIR)/logs/check_shift.log
+
+# Layout checks on any stage's database. The database is no prerequisite, so
+# a missing one fails the check rather than starting the flow.
+SPARES_ODB = $(FLOW_DIR)/4_cts.odb
+M7_ODB     = $(FLOW_DIR)/6_final.odb
+TREE_ODB   = $(FLOW_DIR)/4_cts.odb
+SCAN_ODB   = $(FLOW_DIR)/3_scan.odb
+
+check-spares:
+	CHECK_DB=$(SPARES_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl
+
+check-m7:
+	CHECK_DB=$(M7_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_m7.tcl
+
+check-clock-tree:
+	CHECK_DB=$(TREE_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_clock_tree.tcl
+
+check-scan-chains:
+	$(OPENROAD) -python -no_splash -exit scripts/check_scan_chains.py $(SCAN_ODB)
 
 signoff-early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_ODB) --out $(BUILD_DIR)/signoff/early
@@ -141,6 +162,9 @@ signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds
 	exit $$status
 
 own-checks: check-power-sources check-final-scan check-reset-x check-final-slvt check-final-floorplan check-final-a1-map
+	$(MAKE) --no-print-directory -k check-spares check-m7 check-clock-tree check-scan-chains \
+		SPARES_ODB=$(FINAL_ODB) M7_ODB=$(FINAL_ODB) TREE_ODB=$(FINAL_ODB) SCAN_ODB=$(FINAL_ODB) \
+		SPEF=$(abspath $(FLOW_DIR))/6_final.spef
 
 # The IR feed points in the sign-off configuration are the ones that the
 # generator gives for this power grid.

@@ -602,11 +602,11 @@ The first estimate took about 10,400 um2 of standard cells at routing, a
 core near 263 x 175 um. The floorplan stage now sizes the core from the
 synthesized netlist instead: every flop at its SDFH size, times a growth of
 1.25 for repair, tree and hold buffers, plus the macros, at 52%. For the
-current RTL that is (11,451 + 765) x 1.25 + 13,470 = 28,740 um2 and a core
-of 288.0 x 192.0 um, with a die of 292.3 x 196.3 um (57,376 um2) after a
+frozen RTL that is (11,552 + 765) x 1.25 + 13,470 = 28,866 um2 and a core
+of 288.6 x 192.5 um, with a die of 292.9 x 196.8 um (57,651 um2) after a
 margin of eight rows on each side. The macros' channels alone need a core
 304 um wide in a single tone row, which is why the tone macros stand in two
-columns. The outline is fixed at RTL freeze from the measured areas.
+columns.
 
 - West: the four tone macros as one facing pair of columns, two macros
   high, flush with the west and south edges, with ingress, generator and
@@ -637,6 +637,15 @@ for the SoC's buses by evenly spaced north-south routing blockages over the
 whole block. Static drop is at most 2% per rail, fed at the bump points of the
 integration notes, with SRAM power of 4 mW per 256x128, 2.5 mW per 256x64
 and 1.5 mW for the others.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 787e26e. Its synthesized netlist sizes the
+floorplan to a core of 288.576 x 192.510 um and a die of 292.896 x 196.830
+um (57,651 um2), at 52% utilization and 1.5:1, and that outline is fixed
+from here on. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded with it.
 
 Clock trees
 ===========

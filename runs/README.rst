@@ -174,3 +174,30 @@ Runs
      - not run
      - not run
      - not run
+   * - ci7 (``.ci/run`` in a new clone)
+     - 3222b18
+     - CI passes in 18 min 41 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - place4 (:doc:`place4`)
+     - RTL f6323cf, flow 9490891
+     - placed with timing repair, ideal clocks, SS
+     - -0.16 ps
+     - -0.16 ps
+     - +20.94 ps
+     - not run
+     - not run
+     - 26,470 um2 of cells (48% of the core)
+   * - route1 (:doc:`route1`)
+     - place4, then 8eca0d6, 84ab9c2, 9dd3cde, ead1c4a
+     - routed, extracted, GDS; signoff run (full1, net1, pwr1)
+     - -103.18 ps (signoff -96.7 ps)
+     - -4,897.81 ps
+     - -38.13 ps (signoff -36.3 ps at FF)
+     - 0 at global route
+     - 0 router violations
+     - 28,269 um2 of cells (51%)

@@ -1,4 +1,4 @@
-"""Small picture of a placed database: openroad -python scripts/layout_image.py DB PNG"""
+"""Small picture of a placed or routed database: openroad -python scripts/layout_image.py DB PNG"""
 
 import struct
 import sys
@@ -34,10 +34,6 @@ def fill(box, colour, blend=1.0):
 
 
 fill(block.getCoreArea(), CORE)
-for obstruction in block.getObstructions():
-    box = obstruction.getBBox()
-    if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
-        fill(box, BAND)
 
 # Standard cells as a density shade over bins of BIN pixels
 BIN = 4
@@ -49,6 +45,9 @@ for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or not inst.isPlaced():
         continue
+    # filler, decap and taps fill whatever the logic leaves
+    if master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+        continue
     box = inst.getBBox()
     x = int((0.5 * (box.xMin() + box.xMax()) - die.xMin()) * scale) // BIN
     y = int((die.yMax() - 0.5 * (box.yMin() + box.yMax())) * scale) // BIN
@@ -59,6 +58,12 @@ for y in range(height):
         if fraction > 0:
             shade = int(236 - 200 * min(1.0, fraction))
             pixels[y][x] = (shade, shade, shade)
+
+# Reserved M7 bands over the cells
+for obstruction in block.getObstructions():
+    box = obstruction.getBBox()
+    if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
+        fill(box, BAND, 0.45)
 
 for inst in block.getInsts():
     if inst.getMaster().isBlock():

@@ -201,3 +201,39 @@ Runs
      - 0 at global route
      - 0 router violations
      - 28,269 um2 of cells (51%)
+   * - ci8 (``.ci/run`` in a new clone)
+     - b1bd237
+     - CI passes in 20 min 49 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci9 (``.ci/run`` in a new clone)
+     - e6cc867
+     - CI passes in 19 min 32 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - irtest (``signoff --only power,ir`` on a copy of route1)
+     - route1 with M9 straps of 4 um every 10.8 um
+     - IR trial: VDD 4.87%, VSS 5.97% (route1: 10.86%, 15.35%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - rel1 (:doc:`rel1`, ``make signoff`` in a new clone)
+     - c626b96 (RTL 787e26e), scan stage 7d37e24
+     - GDS and signoff run with every check; IR, slack, DRC, slew, clock slew open
+     - -227.0 ps (signoff, SS)
+     - -6,164 ps (signoff, SS)
+     - -14.0 ps (signoff, SS)
+     - 0 at global route
+     - 0 router violations; DRC 255 markers in the grid's vias
+     - 28,453 um2 of cells (51%); die 57,651 um2

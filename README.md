@@ -9,78 +9,97 @@ contexts. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
-![Placed design, run place3](runs/place3.png)
+![Routed design, run rel1](runs/rel1.png)
 
-The placed design (run place3): tone buffer macros as two columns on the
-west edge, the transform's bank sets in the centre, the profile macros in
-rows on the north and south edges with the noise map between them, and the
-blocked M7 bands in yellow.
+The routed design (run rel1): tone buffer macros as two columns on the west
+edge, the transform's bank sets in the centre, the profile macros in rows on
+the north and south edges with the noise map between them, and the reserved
+M7 bands in yellow over the cells.
 
-**Status: not signed off.** The RTL is complete at full size and passes its
-bench, coverage and mutant checks. It synthesizes to 87,526 cells, over the
-planned 50,000 and under the specification's ceiling of 100,000. The design
-is placed on the 52% floorplan within 35 ps of the clock at the slow corner,
-and its scan chains are stitched. Clock trees, routing, GDS and the sign-off
-of the layout are open.
+**Status: not signed off.** The RTL is frozen at commit 787e26e and passes
+its bench, coverage and mutant checks. The whole flow runs from a clean
+checkout to a routed GDS with `make signoff` (run rel1), and the sign-off
+command has judged every check of that layout. Function, equivalence,
+crossings, structure, placement, routing, LVS, power and the grid pass. Open
+are static IR drop (15.2% against 2%), timing (setup -227 ps, hold -14 ps),
+DRC markers in the power grid's vias, slew on 23 pins, clock slew on two
+pins and the clock skew target of the project's own script. Each stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,179 | mut3, 768054f |
-| bench runs against the model | all pass | 12 of 12 | mut3, 768054f |
-| line and branch coverage | 90% | 98.8%, 98.2% | mut3, 768054f |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 85% (3 survivors) | mut3, 768054f |
-| no control output unknown after reset | none | none | `scripts/check_reset_x.sh`, 768054f |
-| cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 87,526 (6,310 of them ABC buffers) | place3, a45f111 |
-| cells, `DETECTOR_LANES` = 2 | for the lane choice | 144,098 | synth1, 6d6a578 |
-| clk 888.9 ps at SS, placed, ideal clocks | WNS no worse than -44 ps | WNS -34.87 ps, TNS -129.36 ps, 9 endpoints | place3, a45f111 |
-| hold at SS, placed, ideal clocks | 0 | +21.16 ps | place3, a45f111 |
-| setup / hold uncertainty, OCV | 25 / 8 ps, 5% | in constraints | `constraints/` |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | `signoff --early` passes sdc and constrained | ci5, 768054f |
-| utilization, aspect | 52%, 1.5:1 | 52.0% planned (48% placed), core 288.0 x 192.0 um | place3, a45f111 |
-| SLVT share | at most 35% | 6.3% of placed cells (`scripts/check_slvt_share.tcl`) | place3, a45f111 |
-| scan | 16 chains within 5% | 16 chains of 667 to 668 flops, 14 lockup latches, shift check passes | scan1, c090455 on place3 |
-| spare groups | 25 um grid | 94 groups on a 12 x 8 grid | place3, a45f111 |
-| static IR drop | 2% per rail | not run | |
-| clock trees, routing, DRC, LVS | sign-off | not run | |
+| throughput, cycles per root | 2,400 | 2,179 | rel1, c626b96 |
+| bench runs against the model | all pass | 16 of 16 on RTL; gatesim passes on both netlists | rel1, c626b96 |
+| line and branch coverage | 90% | 98.8%, 98.2% | mut3, 768054f; passes in rel1 and ci9 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 85% (3 survivors) | mut3, 768054f; passes in full1 and ci9 |
+| no control output unknown after reset | none | none | `scripts/check_reset_x.sh`, 787e26e |
+| cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized | rel1, c626b96 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -227.0 ps, 166 endpoints (AXI4-Lite read path) | rel1, c626b96 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | -14.0 ps at SS (16 scan inputs), -7.0 ps at FF | rel1, c626b96 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | port skew passes; sdc missed only the scan ports' budgets, added to the configuration after the run | rel1, c626b96 |
+| clock pin slew at TT | 60 ps | 88.2 ps on 2 of 10,695 pins | rel1, c626b96 |
+| register skew per clock (own script, extracted) | 5% of the period | clk 97.0 ps, axi_clk 52.5 ps; SRAM clocks -58.2 to +26.3 ps from the register mean | rel1, c626b96 |
+| static IR drop, bump points | 2% per rail | VDD 10.83%, VSS 15.23% | rel1, c626b96 |
+| routing | no overflow, no violation | 0 overflow (14.4% used), 0 router violations, routing check passes | rel1, c626b96 |
+| DRC | no class beyond a stock block's | M6.W.2 (205) and V7.M7.EN.1 (50), all in the grid's vias | rel1, c626b96 |
+| LVS, equivalence, crossings | pass | pass | rel1, c626b96 |
+| power at TT, workload run | none | 174.9 mW | rel1, c626b96 |
+| utilization, aspect | 52%, 1.5:1 | 52.0% planned, core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | rel1, c626b96 |
+| SLVT share | at most 35% | 6.3% of placed cells | place3, a45f111 |
+| scan | 16 chains within 5% | 16 chains of 667 to 668 flops, 12 lockup latches; shift flush on the final netlist | rel1, c626b96 |
+| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 groups, largest gap 24.1 um, every row site within 18.7 um | rel1, c626b96 |
+| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the width), no wire in them | rel1, c626b96 |
+| A1 changes | at most 30 gates each | rounding 30, sticky flag 10, mapped to named spares | place4 and its tree database |
 
-Run records are in `runs/`.
+Run records are in `runs/`; `runs/README.rst` has the table of runs.
 
 ## Closed and open
 
 Closed: specification, interface, integration notes and review table;
-bit-accurate reference model with its fixed-point check; all RTL units; the
-top-level bench with twelve runs, each checking every result word and
-register read against the model; coverage and mutants in CI; the four-state
-reset check; the lane setting (one lane, from the first synthesis count);
-the floorplan at 52% and 1.5:1 from the measured areas, power grid, SDFH
-swap, spare groups and timing-driven placement within the 44 ps bar; the
-scan stage and its shift check; CI through placement with the constraint,
-floorplan and `signoff --early` checks; drafts of both A1 patches in `eco/`.
+bit-accurate reference model; all RTL units, frozen; the top-level bench,
+coverage and mutants in CI; the four-state reset check; floorplan at 52% and
+1.5:1 from the measured areas; power grid; placement; scan stitching with
+its shift check; clock trees with trunks, SRAM clocks on the register tree,
+balanced gated groups and port registers near the mean arrival; global and
+detailed routing with no overflow and no router violation; the final
+database, netlist and GDS; `make signoff` from a clean checkout with the
+sign-off command and the project's own checks; the A1 patches drafted in
+`eco/` and mapped to named spares (`make a1-map`).
 
 Open:
-- The cell count is 87,526 against the planned 50,000. The remaining cells
-  are mostly arithmetic and flop inverters (`runs/area1.rst`).
-- Nine placed endpoints are negative, the worst bin_power's N1 sum at
-  -34.87 ps, and timing repair at placement takes about 40 minutes.
-- Three mutants survive: the N2 pass in `cfar_detector` read at half rate
-  (only the timing changes, within the specified budget), the bin_power
-  clock gate enable (no input can make it differ), and the end-word test of
-  bin_power's root tag capture (the tag is constant within a stream). No
-  test at the ports tells them apart.
-- Clock trees, hold repair, routing, GDS and the full sign-off run; the A1
-  spare mapping and its sign-off configuration; the skew and spare scripts
-  of the project's own.
+- Static IR drop is 15.2% on VSS and 10.8% on VDD against 2%. A trial with
+  M9 straps of 4 um every 10.8 um read 6.0% and 4.9%, so the upper grid and
+  the register files' connection need a redesign.
+- DRC: the stacked vias from M5 to M8 take the full 1.6 um width of the M8
+  strap, which breaks the M6 maximum width (205 markers) and the V7
+  enclosure (50).
+- Setup: the AXI4-Lite read path from `s_axil_araddr` through the
+  context-table read mux misses by up to 217 ps after hold buffers were put
+  on the address inputs, and `set_valid` into the noise set sums by 53 ps.
+  Hold repair at global route takes setup from -63 ps to -124 ps.
+- Slew on 23 pins at SS and clock slew on two pins; no repair runs after
+  detailed routing yet.
+- Clock skew inside the `clk` tree is 97 ps on the extracted layout against
+  the 44 ps that the project's script holds it to.
+- The cell count is 88,423 against the planned 50,000.
+- Three mutants survive (run mut3): the N2 pass in `cfar_detector` read at
+  half rate (only the timing changes, within the specified budget), the
+  bin_power clock gate enable (no input can make it differ), and the
+  end-word test of bin_power's root tag capture (the tag is constant within
+  a stream). No test at the ports tells them apart.
+- Not built yet: the A1 ECO itself, its sign-off configuration and
+  equivalence, and the hand-off views (LEF, Liberty) for the top.
 
 `signoff/pending` lists every sign-off check that has not passed, with its
-reason.
+figure and reason.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Verilator,
 Icarus Verilog, Yosys, OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform, and Python 3 with NumPy.
+platform, KLayout for the stream-out, and Python 3 with NumPy.
 
 ## Test command
 
@@ -90,9 +109,15 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 20 minutes (run ci6) on
-15 cores. `make place` runs the placement with timing repair, and
-`make check-scan` stitches the chains and flushes them.
+`signoff run --early` on the placed database. It took 19 min 32 s (run ci9)
+on 15 cores.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, runs
+`signoff run` with every check and then the project's own checks on the
+final layout: power feed points against their generator, scan flush on the
+final netlist, four-state reset, SLVT share, floorplan and pin sides, A1
+spare mapping, spare groups, M7 bands, clock skew and scan chains. It took
+about two hours on eight threads (run rel1).
 
 ## Layout of the repository
 

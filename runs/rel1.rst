@@ -106,7 +106,27 @@ bank set A. The drop beside a bump was about 40 mV in route1, so the M9
 spread is about half of it and the rest lies in M8, the stacked vias and
 the macros' connection.
 
-The project's own checks then ran on the final layout (``make own-checks``).
+The project's own checks then ran on the final layout. The power feed
+points matched their generator, all 16 chains flushed on the final netlist
+(``SCAN_SHIFT PASS``), the four-state reset check passed, the floorplan
+check passed (50.7% placed without filler, aspect 1.499, pins and macros),
+and the A1 map passed on the final database (sticky flag in group 10_3,
+rounding 30 gates). The SLVT script counted filler and decap too and read
+8.9%; it now leaves them out, and reads 10.2% of 107,080 cells on this
+database. The checks added after the clone were run on its final database
+from the working copy::
+
+   SPARES largest gap to the nearest group 24.1 um, group 5_5, at (133.6, 134.5) (limit 25.0 um)
+   SPARES PASS
+   M7 27 bands, 33.7% of the core width
+   M7 PASS
+   CLOCK_TREE clk: 9633 register clock pins, insertion 591.4 / 652.7 / 688.4 ps (min / mean / max), skew 97.0 ps (limit 44.4)
+   CLOCK_TREE FAIL register skew, macro arrival
+   SCAN_CHAINS 667 to 668 flops, 0.15% of the mean (limit 5.0%)
+   SCAN_CHAINS PASS
+
+``make signoff`` ended with an error, as it must while the sign-off run
+fails. It took 2 hours 12 minutes.
 
 Not run: an ECO stage on the routed database for the last setup, hold and
 slew misses; the A1 ECO.

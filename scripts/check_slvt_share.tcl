@@ -10,12 +10,12 @@ if {[info exists ::env(SLVT_LIMIT)]} {
 }
 read_db $::env(CHECK_DB)
 
-# Taps and endcaps have no function and are left out
+# Taps, endcaps, filler and decap have no function and are left out
 set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {

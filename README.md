@@ -33,7 +33,7 @@ pins and the clock skew target of the project's own script. Each stands in
 | throughput, cycles per root | 2,400 | 2,179 | rel1, c626b96 |
 | bench runs against the model | all pass | 16 of 16 on RTL; gatesim passes on both netlists | rel1, c626b96 |
 | line and branch coverage | 90% | 98.8%, 98.2% | mut3, 768054f; passes in rel1 and ci9 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 85% (3 survivors) | mut3, 768054f; passes in full1 and ci9 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 85% (3 survivors) | mut3, 768054f; passes in rel1 and ci9 |
 | no control output unknown after reset | none | none | `scripts/check_reset_x.sh`, 787e26e |
 | cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized | rel1, c626b96 |
 | clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -227.0 ps, 166 endpoints (AXI4-Lite read path) | rel1, c626b96 |
@@ -47,7 +47,7 @@ pins and the clock skew target of the project's own script. Each stands in
 | LVS, equivalence, crossings | pass | pass | rel1, c626b96 |
 | power at TT, workload run | none | 174.9 mW | rel1, c626b96 |
 | utilization, aspect | 52%, 1.5:1 | 52.0% planned, core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | rel1, c626b96 |
-| SLVT share | at most 35% | 6.3% of placed cells | place3, a45f111 |
+| SLVT share | at most 35% | 10.2% of 107,080 cells (filler, decap and taps left out) | rel1, c626b96 |
 | scan | 16 chains within 5% | 16 chains of 667 to 668 flops, 12 lockup latches; shift flush on the final netlist | rel1, c626b96 |
 | spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 groups, largest gap 24.1 um, every row site within 18.7 um | rel1, c626b96 |
 | M7 bands | no block wire in the reserved third | 27 bands (33.7% of the width), no wire in them | rel1, c626b96 |
@@ -117,7 +117,7 @@ on 15 cores.
 final layout: power feed points against their generator, scan flush on the
 final netlist, four-state reset, SLVT share, floorplan and pin sides, A1
 spare mapping, spare groups, M7 bands, clock skew and scan chains. It took
-about two hours on eight threads (run rel1).
+2 hours 12 minutes on eight threads (run rel1).
 
 ## Layout of the repository
 

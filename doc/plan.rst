@@ -659,9 +659,11 @@ most 20 sinks within 30 um, with its wires estimated on M5.
 
 The SRAM clock pins are taken off the clock before the tree is built and
 hung on the register tree after it. Each macro clock pin gets a buffer of
-its own beside the pin, driven from the input net of the nearest ungated leaf
-buffer, so the macro is clocked at the same level as the registers around
-it and not early on a macro tree of its own.
+its own beside the pin, driven from the tree one level above the nearest
+ungated leaf buffer. Hung at the leaves' own level, the macros came 40 to
+80 ps after their registers, which the fakeram inputs' 50 ps of hold then
+had to make up with buffers, and an earlier macro clock also gives the read
+data more time.
 
 The tree builder clocks the unit clock gates from a small tree of their own
 and builds each gated tree below its gate, so the registers behind a gate
@@ -670,15 +672,23 @@ behind a large one. After the tree, every group of registers behind one gate
 and the ungated group of each clock is padded with BUFx2 buffers at its
 entry until its mean arrival is within 10 ps of the latest group. Both
 clocks take one target, because the top aligns their rising edges at the
-pins and the paths between them are single-cycle paths. The insertion delay
-is then about 710 ps, most of it common to every register, so path-based
-pessimism removal takes the on-chip variation of that part back out. Spare
-flops are clocked from the port of the nearest flop's clock, so the tree
-builder hangs them on an ungated leaf of that clock near them.
+pins and the paths between them are single-cycle paths.
+
+Port budgets count from the mean clock arrival, so every register that a
+data port reaches, or that reaches one, moves from its leaf to a buffer of
+its own up the tree and is padded to the mean arrival of all registers.
+Spare flops are clocked from the port of the nearest flop's clock, so the
+tree builder hangs them on an ungated leaf of that clock near them.
 
 Timing is then repaired at the slow and fast corners together, with the port
 budgets read again from the mean arrival of the built tree, and hold is
-repaired with a margin of 10 ps.
+repaired with a margin of 10 ps. Where ``repair_timing -hold`` stops with
+endpoints left, each of them gets hold buffers at its own pin as far as its
+setup slack allows. On the extracted layout of run rel1 the ``clk``
+registers sit between 591 and 688 ps (97 ps of skew, against the 44 ps that
+the project's own check asks) and the ``axi_clk`` registers between 659 and
+711 ps. The balancing matches the groups' means, not the spread inside a
+group, which is the next thing to improve.
 
 A1 revision
 ===========

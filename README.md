@@ -34,7 +34,7 @@ pins and the clock skew target of the project's own script. Each stands in
 | bench runs against the model | all pass | 16 of 16 on RTL; gatesim passes on both netlists | rel1, c626b96 |
 | line and branch coverage | 90% | 98.8%, 98.2% | mut3, 768054f; passes in rel1 and ci9 |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 85% (3 survivors) | mut3, 768054f; passes in rel1 and ci9 |
-| no control output unknown after reset | none | none | `scripts/check_reset_x.sh`, 787e26e |
+| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | rel1, c626b96 |
 | cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized | rel1, c626b96 |
 | clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -227.0 ps, 166 endpoints (AXI4-Lite read path) | rel1, c626b96 |
 | hold at SS, TT and FF, 8 ps uncertainty | 0 | -14.0 ps at SS (16 scan inputs), -7.0 ps at FF | rel1, c626b96 |
@@ -42,7 +42,7 @@ pins and the clock skew target of the project's own script. Each stands in
 | clock pin slew at TT | 60 ps | 88.2 ps on 2 of 10,695 pins | rel1, c626b96 |
 | register skew per clock (own script, extracted) | 5% of the period | clk 97.0 ps, axi_clk 52.5 ps; SRAM clocks -58.2 to +26.3 ps from the register mean | rel1, c626b96 |
 | static IR drop, bump points | 2% per rail | VDD 10.83%, VSS 15.23% | rel1, c626b96 |
-| routing | no overflow, no violation | 0 overflow (14.4% used), 0 router violations, routing check passes | rel1, c626b96 |
+| routing | no overflow, no violation | 0 overflow (14.35% used), 0 router violations, routing check passes | rel1, c626b96 |
 | DRC | no class beyond a stock block's | M6.W.2 (205) and V7.M7.EN.1 (50), all in the grid's vias | rel1, c626b96 |
 | LVS, equivalence, crossings | pass | pass | rel1, c626b96 |
 | power at TT, workload run | none | 174.9 mW | rel1, c626b96 |
@@ -51,7 +51,7 @@ pins and the clock skew target of the project's own script. Each stands in
 | scan | 16 chains within 5% | 16 chains of 667 to 668 flops, 12 lockup latches; shift flush on the final netlist | rel1, c626b96 |
 | spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 groups, largest gap 24.1 um, every row site within 18.7 um | rel1, c626b96 |
 | M7 bands | no block wire in the reserved third | 27 bands (33.7% of the width), no wire in them | rel1, c626b96 |
-| A1 changes | at most 30 gates each | rounding 30, sticky flag 10, mapped to named spares | place4 and its tree database |
+| A1 changes | at most 30 gates each | rounding 30, sticky flag 10, mapped to named spares on the final database | rel1, c626b96 |
 
 Run records are in `runs/`; `runs/README.rst` has the table of runs.
 

@@ -2,6 +2,9 @@
 Runs
 ====
 
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off
+run. It is written by ``signoff run --record`` (run rec1) and not by hand.
+
 .. list-table::
    :header-rows: 1
 
@@ -237,3 +240,12 @@ Runs
      - 0 at global route
      - 0 router violations; DRC 255 markers in the grid's vias
      - 28,453 um2 of cells (51%); die 57,651 um2
+   * - rec1 (``signoff run --record`` on rel1's layout)
+     - 762ea1d
+     - 22 checks pass; IR, DRC, slack, clocks and electrical open as listed; wrote ``runs/signoff.csv``
+     - -227.0 ps
+     - -6,164 ps
+     - -14.0 ps
+     - not run
+     - DRC 255 markers in the grid's vias
+     - die 57,651 um2

@@ -24,7 +24,8 @@ crossings, structure, placement, routing, LVS, power and the grid pass. Open
 are static IR drop (15.2% against 2%), timing (setup -227 ps, hold -14 ps),
 DRC markers in the power grid's vias, slew on 23 pins, clock slew on two
 pins and the clock skew target of the project's own script. Each stands in
-`signoff/pending` with its figure and cause.
+`signoff/pending` with its figure and cause, and `signoff run` on that
+layout ends SIGNOFF OPEN (run rec1, which also wrote `runs/signoff.csv`).
 
 ## Targets and measured results
 
@@ -38,7 +39,7 @@ pins and the clock skew target of the project's own script. Each stands in
 | cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized | rel1, c626b96 |
 | clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -227.0 ps, 166 endpoints (AXI4-Lite read path) | rel1, c626b96 |
 | hold at SS, TT and FF, 8 ps uncertainty | 0 | -14.0 ps at SS (16 scan inputs), -7.0 ps at FF | rel1, c626b96 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | port skew passes; sdc missed only the scan ports' budgets, added to the configuration after the run | rel1, c626b96 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc and port skew pass | rec1, 762ea1d on rel1's layout |
 | clock pin slew at TT | 60 ps | 88.2 ps on 2 of 10,695 pins | rel1, c626b96 |
 | register skew per clock (own script, extracted) | 5% of the period | clk 97.0 ps, axi_clk 52.5 ps; SRAM clocks -58.2 to +26.3 ps from the register mean | rel1, c626b96 |
 | static IR drop, bump points | 2% per rail | VDD 10.83%, VSS 15.23% | rel1, c626b96 |

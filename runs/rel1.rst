@@ -130,3 +130,12 @@ fails. It took 2 hours 12 minutes.
 
 Not run: an ECO stage on the routed database for the last setup, hold and
 slew misses; the A1 ECO.
+
+Recorded run
+============
+
+With the open-items list brought up to date and the scan ports' budgets in
+the configuration, ``signoff run --record`` on the same layout (run rec1, at
+762ea1d) passed 22 checks, sdc among them, left IR, DRC, slack, clocks and
+electrical open as listed, and wrote ``runs/signoff.csv``. Its only other
+failure was the record row itself, which the run had just made stale.

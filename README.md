@@ -24,8 +24,9 @@ crossings, structure, placement, routing, LVS, power and the grid pass. Open
 are static IR drop (15.2% against 2%), timing (setup -227 ps, hold -14 ps),
 DRC markers in the power grid's vias, slew on 23 pins, clock slew on two
 pins and the clock skew target of the project's own script. Each stands in
-`signoff/pending` with its figure and cause, and `signoff run` on that
-layout ends SIGNOFF OPEN (run rec1, which also wrote `runs/signoff.csv`).
+`signoff/pending` with its figure and cause. In the recorded run on that
+layout (rec1) every failing check was a listed one, except the record row,
+which that run made stale by writing `runs/signoff.csv`; the row is gone.
 
 ## Targets and measured results
 

@@ -99,13 +99,15 @@ results are in the README's table once the RTL passes them.
      - medium
      - The analysis is fed at the bump points of the integration notes, and
        the 2% is the block's whole on-die budget.
-     - sign-off ``ir`` with ``power.sources`` (not run yet)
+     - sign-off ``ir`` with ``power.sources`` at the bump points (run rel1:
+       VDD 10.83%, VSS 15.23%, open)
    * - R12
      - Spare groups either side of a back-to-back macro pair are 41 um apart.
      - low
      - No two macros stand back to back without a channel of at least 14 um
        of rows.
-     - floorplan check on the placed design
+     - floorplan check on the placed design; ``scripts/check_spares.tcl``
+       on rel1 (largest gap 24.1 um)
    * - C1
      - With ``ncs = 17`` (and 34, 69, 0) fewer than 16 bins are unassigned,
        so no root ever measures noise and every floor stays at the minimum;

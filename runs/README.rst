@@ -249,3 +249,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - DRC 255 markers in the grid's vias
      - die 57,651 um2
+   * - ci10 (``.ci/run`` in a new clone)
+     - 05d5dfe
+     - CI passes in 20 min 29 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

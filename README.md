@@ -111,7 +111,7 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 19 min 32 s (run ci9)
+`signoff run --early` on the placed database. It took 20 min 29 s (run ci10)
 on 15 cores.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs

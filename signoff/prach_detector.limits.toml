@@ -63,3 +63,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_root_cycles"
 max = 2400
+
+# Outline fixed at RTL freeze: 52% utilization at 1.5:1 from the measured areas
+# (core 288.576 x 192.510 um, die 292.896 x 196.830 um)
+[[goal]]
+figure = "die_area_um2"
+min = 57650
+max = 57651

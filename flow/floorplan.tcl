@@ -30,10 +30,8 @@ foreach inst [$block getInsts] {
   }
 }
 set planned_area [expr {($cell_area + $scan_area) * $::env(CELL_GROWTH) + $macro_area}]
-set core_area [expr {$planned_area / ($::env(CORE_UTILIZATION) / 100.0)}]
-puts [format "Floorplan: cells %.0f um2, scan %+.0f um2 (%d flops), growth x%.2f, macros %.0f um2" \
-  $cell_area $scan_area $flops $::env(CELL_GROWTH) $macro_area]
-puts [format "Floorplan: planned %.0f um2, core %.0f um2 at %s%%" $planned_area $core_area $::env(CORE_UTILIZATION)]
+puts [format "Floorplan: cells %.0f um2, scan %+.0f um2 (%d flops), growth x%.2f, macros %.0f um2, planned %.0f um2" \
+  $cell_area $scan_area $flops $::env(CELL_GROWTH) $macro_area $planned_area]
 
 # Macros by role
 proc macro_size {inst} {
@@ -108,10 +106,15 @@ set tone_block [expr {$tone_pitch + $tone_width}]
 set stacked_width [expr {$tone_block + 3 * $channel + 2 * $bank_width + $profile_span + $east_strip}]
 set stacked_height [expr {max(2 * $tone_height + 2 * $halo, $bank_stack + 2 * $halo)}]
 
-# Core and die on the row and site grid
-set aspect $::env(CORE_ASPECT)
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {$core_height * $aspect}]
+# Core and die
+# The outline was fixed at RTL freeze from the measured areas above, so the
+# core is taken as stated and the measured utilization is only reported.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "Floorplan: the core $core_width x $core_height um is off the row and site grid"
+}
 
 if {$core_width >= $beside_width && $core_height >= $beside_height} {
   set arrangement beside
@@ -120,18 +123,8 @@ if {$core_width >= $beside_width && $core_height >= $beside_height} {
 } elseif {$core_width >= $stacked_width && $core_height >= $stacked_height} {
   set arrangement stacked
 } else {
-  # Neither fits: the core grows at the same aspect to the smaller of the
-  # two, and the floorplan check reports the utilization that results.
-  set beside_core [expr {max($beside_width, $beside_height * $aspect)}]
-  set above_core [expr {max($above_width, $above_height * $aspect)}]
-  set arrangement [expr {$beside_core <= $above_core ? "beside" : "above"}]
-  set core_width [expr {min($beside_core, $above_core)}]
-  set core_height [expr {$core_width / $aspect}]
-  puts [format "Floorplan: WARNING the macros need a core %.1f um wide, %s%% gives %.1f um" \
-    $core_width $::env(CORE_UTILIZATION) [expr {sqrt($core_area * $aspect)}]]
+  error "Floorplan: the macros fit in no arrangement in a core of $core_width x $core_height um"
 }
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -6,10 +6,13 @@
 export STAGE_DONT_USE = $(subst SDF*,SDFL*,$(DONT_USE))
 
 # Floorplan
-# The core is sized from the synthesized netlist: every flop at its SDFH
-# size, times CELL_GROWTH for repair, tree and hold buffers (8 to 24% from a
-# scan netlist to routing on ASAP7, and about five hold buffers on each SRAM
-# input), plus the macros, at CORE_UTILIZATION.
+# The outline was fixed at RTL freeze (RTL 787e26e) from the synthesized
+# netlist: every flop at its SDFH size, times CELL_GROWTH for repair, tree
+# and hold buffers (8 to 24% from a scan netlist to routing on ASAP7, and
+# about five hold buffers on each SRAM input), plus the macros, at
+# CORE_UTILIZATION and CORE_ASPECT. The die adds eight rows on every side.
+export CORE_WIDTH       = 288.576
+export CORE_HEIGHT      = 192.510
 export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 1.5
 export CELL_GROWTH      = 1.25

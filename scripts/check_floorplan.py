@@ -75,6 +75,16 @@ core = box_um(placed.getCoreArea(), dbu)
 die = box_um(placed.getDieArea(), dbu)
 core_width = core[2] - core[0]
 core_height = core[3] - core[1]
+
+# Outline as fixed at RTL freeze
+frozen_width = float(config["CORE_WIDTH"])
+frozen_height = float(config["CORE_HEIGHT"])
+print(f"core {core_width:.3f} x {core_height:.3f} um, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+if abs(core_width - frozen_width) > EPSILON or abs(core_height - frozen_height) > EPSILON:
+    fail(f"outline: the core is {core_width:.3f} x {core_height:.3f} um, the frozen outline {frozen_width:.3f} x {frozen_height:.3f} um")
+margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+if max(margins) - min(margins) > EPSILON:
+    fail(f"outline: the core is not centred in the die (margins {margins})")
 halo_minimum = float(config["MACRO_HALO"])
 row_minimum = float(config["MACRO_ROWS"])
 

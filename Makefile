@@ -23,7 +23,7 @@ export FLOW_HOME NUM_CORES SYNTH_ODB FLOW_DIR
 
 .PHONY: synth floorplan place cts route final signoff own-checks check-power-sources check-final-scan \
 	check-final-slvt check-final-floorplan check-final-a1-map check-floorplan check-constraints ci-flow clean-flow \
-	check-spares check-m7 check-clock-tree check-scan-chains
+	check-spares check-m7 check-clock-tree check-scan-chains spare-map
 
 # ------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -188,6 +188,48 @@ check-final-a1-map: $(FINAL_ODB)
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# Spare map of the final database, with the spares that its A1 map takes.
+# The map is run first, so that the table never comes from another database.
+SPARE_A1_MAP = $(FLOW_DIR)/reports/a1_map_final.txt
+
+spare-map:
+	CHECK_DB=$(FINAL_ODB) OUT=$(SPARE_A1_MAP) $(OPENROAD) -no_init -no_splash -exit scripts/a1_map.tcl
+	CHECK_DB=$(FINAL_ODB) A1_MAP=$(SPARE_A1_MAP) OUT=doc/spare_map.rst \
+		$(OPENROAD) -no_init -no_splash -exit scripts/spare_map.tcl
+
+# ------------------------------------------------------------------
+# Hand-off views of a final database: make views for A0, and for A1
+# make views VIEW_FLOW_DIR=build/flow_a1 VIEW_NAME=a1. As with the checks,
+# the database is no prerequisite, so a missing one fails here rather than
+# starting the flow. Each Liberty corner has a session of its own.
+
+VIEW_FLOW_DIR ?= $(FLOW_DIR)
+VIEW_NAME     ?= a0
+VIEW_DIR       = $(BUILD_DIR)/views/$(VIEW_NAME)
+VIEW_CORNERS   = SS TT FF
+VIEW_MODES     = func shift
+VIEW_SDC_STEPS = $(addprefix views-sdc-,$(VIEW_MODES))
+VIEW_LIB_STEPS = $(addprefix views-liberty-,$(VIEW_CORNERS))
+RUN_VIEW = VIEW_DB=$(VIEW_FLOW_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR) $(RUN_STAGE) flow/views.tcl
+
+.PHONY: views views-layout $(VIEW_SDC_STEPS) $(VIEW_LIB_STEPS)
+
+views: $(VIEW_SDC_STEPS) $(VIEW_LIB_STEPS)
+	rm -rf $(VIEW_DIR)/work
+	ls -l $(VIEW_DIR)
+
+views-layout:
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)/logs
+	cp $(VIEW_FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
+	VIEW_STEP=layout $(RUN_VIEW) 2>&1 | tee $(VIEW_DIR)/logs/layout.log
+
+$(VIEW_SDC_STEPS): views-sdc-%: views-layout
+	VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(RUN_VIEW) 2>&1 | tee $(VIEW_DIR)/logs/sdc_$*.log
+
+$(VIEW_LIB_STEPS): views-liberty-%: views-sdc-func
+	VIEW_STEP=liberty VIEW_CORNER=$* $(RUN_VIEW) 2>&1 | tee $(VIEW_DIR)/logs/liberty_$*.log
 
 # ------------------------------------------------------------------
 # Model, cases and sign-off

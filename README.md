@@ -121,6 +121,12 @@ final netlist, four-state reset, SLVT share, floorplan and pin sides, A1
 spare mapping, spare groups, M7 bands, clock skew and scan chains. It took
 2 hours 12 minutes on eight threads (run rel1).
 
+`make views` writes the hand-off views of the final database (GDS, LEF
+abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode)
+into `build/views/a0/`, and `make spare-map` generates the spare map from the
+final database and its A1 map. Both were run on rel1's database, the views in
+3 minutes with `make -j 4`.
+
 ## Layout of the repository
 
 `rtl/` RTL, `tb/` testbench and macro models, `model/` reference model,

@@ -271,3 +271,64 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/ci
 
 ci: check-model check-reset-x ci-flow ci-signoff
+
+# ------------------------------------------------------------------
+# A1 revision: A0's RTL with the patches in eco/, applied to a copy
+
+A1_DIR     = $(BUILD_DIR)/a1
+A1_RTL_DIR = $(A1_DIR)/rtl
+A1_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: a1-rtl a1-synth
+
+a1-rtl: $(A1_DIR)/rtl.stamp
+
+# A patch that needs fuzz to apply was written for other RTL, so it fails.
+$(A1_DIR)/rtl.stamp: $(RTL_FILES) $(A1_PATCHES)
+	rm -rf $(A1_RTL_DIR) $@
+	mkdir -p $(A1_DIR)
+	cp -r rtl $(A1_RTL_DIR)
+	for patch in $(A1_PATCHES); do \
+		patch -p1 -d $(A1_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesis of the patched copy with A0's settings: the functional reference
+# of the ECO
+A1_SYNTH_DIR = $(A1_DIR)/synth
+A1_SYNTH_ODB = $(A1_SYNTH_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_synth.odb
+
+a1-synth: $(A1_SYNTH_ODB)
+
+$(A1_SYNTH_ODB): $(A1_DIR)/rtl.stamp flow/config.mk
+	$(ORFS_MAKE) WORK_HOME=$(abspath $(A1_SYNTH_DIR)) \
+		VERILOG_FILES="$(addprefix $(CURDIR)/$(A1_DIR)/,$(RTL_FILES))" synth
+
+# ------------------------------------------------------------------
+# A1 ECO: spares rewired on A0's final database, in a flow folder of its own
+
+A0_FINAL_ODB ?= $(FINAL_ODB)
+A0_FINAL_GDS ?= $(FLOW_DIR)/6_final.gds
+A1_FLOW_DIR   = $(BUILD_DIR)/flow_a1
+PYTHON_EXE   ?= python3
+
+# A detailed route of the whole block takes about 20 GB, so routes on a
+# shared build machine wait for each other.
+ROUTE_LOCK ?= $(BUILD_DIR)/route.lock
+
+.PHONY: a1 check-a1-xor
+
+a1: $(A1_FLOW_DIR)/6_final.odb $(A1_FLOW_DIR)/6_final.gds
+
+$(A1_FLOW_DIR)/6_final.odb: $(A0_FINAL_ODB) flow/a1_eco.tcl scripts/a1_map.tcl $(FLOW_SCRIPTS)
+	@mkdir -p $(A1_FLOW_DIR)/logs
+	A0_DB=$(A0_FINAL_ODB) A1_FLOW_DIR=$(A1_FLOW_DIR) flock $(ROUTE_LOCK) $(RUN_STAGE) flow/a1_eco.tcl \
+		2>&1 | tee $(A1_FLOW_DIR)/logs/6_a1_eco.log
+
+$(A1_FLOW_DIR)/6_final.gds: $(A1_FLOW_DIR)/6_final.odb
+	$(ORFS_MAKE) RESULTS_DIR=$(abspath $(A1_FLOW_DIR)) OBJECTS_DIR=$(abspath $(A1_FLOW_DIR))/objects \
+		LOG_DIR=$(abspath $(A1_FLOW_DIR))/logs REPORTS_DIR=$(abspath $(A1_FLOW_DIR))/reports do-gds
+
+# Base layers of A1 against A0's
+check-a1-xor:
+	$(PYTHON_EXE) scripts/check_base_xor.py $(A0_FINAL_GDS) $(A1_FLOW_DIR)/6_final.gds

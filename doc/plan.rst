@@ -818,5 +818,27 @@ spare flops are all on ``clk`` the map fails, as it must.
 After the scan stage the flag's QN is also its chain's link to the next flop,
 so the flag joins that net, and the chain is unchanged.
 
-Not done yet: the ECO itself (rewiring and routing on metal only), timing of
-the A1 paths, and an equivalence check of the A1 netlist against the A1 RTL.
+ECO stage
+---------
+
+``make a1`` runs ``flow/a1_eco.tcl`` on A0's final database and writes A1's
+database, netlist, DEF, SPEF and GDS to ``build/flow_a1``. The stage reads
+the map above on that database and makes its edits by odb: spare inputs
+leave their TIELO for the tapped nets, each spare output gets a new net, and
+the moved pins change net. No cell is added, moved or resized. The wires of
+every touched net are removed, the incremental global route gives them new
+guides, and the detailed router routes them. Fillers stay, because the spare
+pins keep their access points.
+
+``make a1-rtl`` applies the patches in ``eco/`` to a copy of the RTL in
+``build/a1/rtl``, and ``make a1-synth`` synthesizes that copy with A0's
+settings. That netlist is A1's functional reference. The A1 sign-off
+configuration compares the layout with it (equiv), and its [frozen] table
+holds A0's placement, clock tree, base layers, ports, pins, outline and
+netlist, apart from the cells that the ECO rewires. ``make check-a1-xor``
+compares every GDS layer below V0 of A1 with A0's.
+
+On rel1's database (run a1eco1) both changes mapped as above, the router
+ended with no violation, equivalence and the frozen table passed, and the
+base-layer XOR was empty. Timing of the A1 paths and the rest of A1's
+sign-off have not been run yet.

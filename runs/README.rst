@@ -258,3 +258,13 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
      - not run
+   * - a1eco1 (:doc:`a1eco1`, ``make a1`` on a copy of rel1's database)
+     - f9e3abf with the A1 ECO stage
+     - A1 ECO routed and streamed; equiv and frozen pass, base-layer XOR
+       empty
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 router violations
+     - no cell added, moved or resized

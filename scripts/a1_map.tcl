@@ -514,12 +514,18 @@ proc nearest_spare {options loads {keys {}}} {
   return $best
 }
 
-proc use_spare {patch choice output rewire} {
+# Each use is also kept as an edit for the ECO stage: {patch inst {pin net
+# ...} output move}, where move is {iterm net} for a pin that changes net.
+set edits {}
+
+proc use_spare {patch choice output rewire {move {}}} {
   lassign $choice distance inst role pins names
   dict set ::taken $inst 1
   set cell [string toupper [string map {mux_inv inv flop0 sdfh flop1 sdfh} $role]]
-  set inputs [join [lmap pin $pins name [lrange $names 0 [llength $pins]-1] {set text $pin=$name}]]
+  set connections [concat {*}[lmap pin $pins name [lrange $names 0 [llength $pins]-1] {list $pin $name}]]
+  set inputs [join [lmap {pin name} $connections {set text $pin=$name}]]
   lappend ::rows [list $patch $cell [$inst getName] $inputs $output [format %.1f $distance] $rewire]
+  lappend ::edits [list $patch $inst $connections $output $move]
   return $inst
 }
 
@@ -674,12 +680,14 @@ if {$sticky_ready} {
       break
     }
     set rewire ""
+    set move {}
     if {$output eq [$word getName]} {
       set rewire "[driver_text $word]: [$word getName] -> a1_sticky_word_a0"
+      set move [list [driver $word] a1_sticky_word_a0]
       incr sticky_rewired
     }
     set shown [expr {$output eq "a1_sticky_n" ? $flag_name : $output}]
-    set inst [use_spare sticky $choice $shown $rewire]
+    set inst [use_spare sticky $choice $shown $rewire $move]
     dict set signals $output [list [list $shown {*}[center $inst]]]
     incr sticky_spares
   }
@@ -812,7 +820,7 @@ while {[llength $pending]} {
   }
   lassign [lindex $pending $best_index] prefix target target_inst old new_net options loads
   set inst [use_spare rounding [lindex $choices $best_index] $new_net \
-    "[$target_inst getName]/D: [$old getName] -> $new_net"]
+    "[$target_inst getName]/D: [$old getName] -> $new_net" [list [$target_inst findITerm D] $new_net]]
   incr rounding_spares
   incr rounding_rewired
   set pending [lreplace $pending $best_index $best_index]

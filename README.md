@@ -54,6 +54,8 @@ which that run made stale by writing `runs/signoff.csv`; the row is gone.
 | spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 groups, largest gap 24.1 um, every row site within 18.7 um | rel1, c626b96 |
 | M7 bands | no block wire in the reserved third | 27 bands (33.7% of the width), no wire in them | rel1, c626b96 |
 | A1 changes | at most 30 gates each | rounding 30, sticky flag 10, mapped to named spares on the final database | rel1, c626b96 |
+| A1 equivalence to the patched RTL | proved | equiv passes; frozen: no cell added, moved or resized, 73 nets rerouted | a1eco1, on rel1's database |
+| A1 base-layer XOR | empty | 16 layers below V0, no difference | a1eco1, on rel1's database |
 
 Run records are in `runs/`; `runs/README.rst` has the table of runs.
 
@@ -91,8 +93,9 @@ Open:
   bin_power clock gate enable (no input can make it differ), and the
   end-word test of bin_power's root tag capture (the tag is constant within
   a stream). No test at the ports tells them apart.
-- Not built yet: the A1 ECO itself, its sign-off configuration and
-  equivalence, and the hand-off views (LEF, Liberty) for the top.
+- The A1 ECO has run on rel1's database only (run a1eco1); A1 timing and its
+  other sign-off checks have not been run.
+- Not built yet: the hand-off views (LEF, Liberty) for the top.
 
 `signoff/pending` lists every sign-off check that has not passed, with its
 figure and reason.
@@ -126,6 +129,11 @@ abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode)
 into `build/views/a0/`, and `make spare-map` generates the spare map from the
 final database and its A1 map. Both were run on rel1's database, the views in
 3 minutes with `make -j 4`.
+
+`make a1` builds the A1 revision from A0's final database into
+`build/flow_a1` (about 24 minutes on four threads, run a1eco1), and
+`make check-a1-xor` compares its layers below V0 with A0's GDS. `make signoff`
+does not include them yet.
 
 ## Layout of the repository
 

@@ -342,27 +342,67 @@ STATUS
      - 1 while ``rst_n`` (synchronized) holds the datapath in reset
 
 A read of STATUS returns the counters and clears them. The clear takes effect
-in the ``axi_clk`` cycle in which the read address is accepted. An event
-that reaches the register in that same cycle is not lost: it is counted
-after the clear, so it shows in the next read. Events reach the register one
-to three ``clk`` cycles after they happen.
+in the ``axi_clk`` cycle in which the read is done (see Read timing). An
+event that reaches the register in that same cycle is not lost: it is
+counted after the clear, so it shows in the next read. Events reach the
+register one to three ``clk`` cycles after they happen.
 
 In A1, bit 24 is set by any overflow event and cleared by a read of STATUS.
 An event in the cycle of the clearing read leaves it set.
+
+Read timing
+-----------
+
+A read address is taken into a one-entry buffer, and the read is done from
+that buffer in a later cycle. Doing the read means that the registers are
+sampled, STATUS is cleared if it is the address, and the response enters the
+read data channel. For a read whose address is accepted in ``axi_clk`` cycle
+``n`` (``arvalid`` and ``arready`` both high) while the read data channel is
+empty, the cycles are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``arready``
+     - ``rvalid``
+     - the read
+   * - ``n``
+     - 1
+     - 0
+     - address accepted
+   * - ``n + 1``
+     - 0
+     - 0
+     - done
+   * - ``n + 2``
+     - 1
+     - 1
+     - response taken at the end of the cycle if ``rready`` is high
+
+The read latency is therefore two cycles from the address to ``rvalid``, and
+a master that keeps ``arvalid`` high gets one read every two cycles. The read
+data channel holds two responses. While it is full, the buffered read is not
+done and ``arready`` stays low, so at most three reads are outstanding (two
+responses and one buffered address). A read that waits is done in the cycle
+after a response is taken, and it samples the registers then, not when its
+address was accepted.
 
 Ordering
 --------
 
 The write and read channels are independent. A write takes effect at the
 end of the ``axi_clk`` cycle after the later of its address and data is
-accepted (later still if its response cannot yet be queued). A read samples
-the registers in the cycle its address is accepted. So a read accepted in the
-same cycle as the later half of a write, or in the cycle after, returns the
-value before the write, and a read accepted two or more cycles later returns
-the new value. Responses
-on each channel come back in request order. ``awready``, ``wready`` and
-``arready`` come from flops. ``bvalid`` and ``rvalid`` hold with their
-response until taken.
+accepted (later still if its response cannot yet be queued). A read returns
+the registers as they stand in the cycle in which it is done. So a read done
+in the cycle in which a write takes effect, or earlier, returns the value
+before the write, and a read done in any later cycle returns the new value.
+With both response channels free, a read accepted in the same cycle as the
+later half of a write returns the value before the write, and a read
+accepted one or more cycles later returns the new value. Responses on each
+channel come back in request order. ``awready``, ``wready`` and ``arready``
+come from flops. ``bvalid`` and ``rvalid`` hold with their response until
+taken.
 
 Resets
 ======

@@ -749,13 +749,13 @@ Sticky flag on spares
 
 The flag is set by the event input of the overflow status counter (the
 event transfer's ``overflow_count``, 3 bits) and cleared by the counters'
-own clear, a read accepted at the STATUS address. It resets with the
-counters. Its flop is ``flop0`` of the group nearest the taps whose two flops
-are both on ``axi_clk`` with no clock gate, and ``flop1`` stays spare. The
-read slice takes bit 24 of the read word only when a read is accepted, and
-then the STATUS decode and the clear are the same signal, so the flag is
-ANDed with the clear and ORed into the A0 bit 24 (0 for STATUS, ``min_floor``
-bit 8 for ``CTX_HI``).
+own clear, which is high in the cycle in which a read of STATUS is done. It
+resets with the counters. Its flop is ``flop0`` of the group nearest the taps
+whose two flops are both on ``axi_clk`` with no clock gate, and ``flop1``
+stays spare. The read slice takes bit 24 of the read word only in the cycle
+in which a read is done, and in that cycle the STATUS decode of the buffered
+address and the clear are equal, so the flag is ANDed with the clear and
+ORed into the A0 bit 24 (0 for STATUS, ``min_floor`` bit 8 for ``CTX_HI``).
 
 .. list-table:: Sticky flag, 9 spares and 1 moved pin
    :header-rows: 1

@@ -1,14 +1,14 @@
 --- a/rtl/axil_regs.sv
 +++ b/rtl/axil_regs.sv
-@@ -142,6 +142,7 @@
+@@ -187,6 +187,7 @@
    logic [7:0]  stream_drops;
    logic [7:0]  occasion_drops;
    logic [7:0]  overflows;
 +  logic        overflow_sticky;
  
-   assign read_do = arvalid & arready;
-   assign read_status = (araddr == STATUS_ADDR);
-@@ -160,7 +161,7 @@
+   assign read_status = (ar_addr == STATUS_ADDR);
+   assign read_context = ~ar_addr[7] & (ar_addr[1:0] == 2'b00);
+@@ -204,7 +205,7 @@
        end
      end else if (read_status) begin
        read_resp = RESP_OKAY;
@@ -17,7 +17,7 @@
      end
    end
  
-@@ -196,6 +197,17 @@
+@@ -240,6 +241,17 @@
      .count  (occasion_drops)
    );
  

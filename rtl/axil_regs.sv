@@ -1,6 +1,7 @@
 // AXI4-Lite slave on axi_clk with the context table and STATUS. Address and
 // data of a write are buffered separately and the write is done once both
-// are in; a read is done in the cycle its address is accepted. Both
+// are in. A read address is buffered too, and the read is done from the
+// buffer in the next cycle, so no port input reaches the read mux. Both
 // responses leave through register slices.
 module axil_regs
   import prach_pkg::*;
@@ -148,8 +149,36 @@ module axil_regs
     .out_data  (bresp)
   );
 
+  // Read address buffer
+  logic       ar_full;
+  logic [7:0] ar_addr;
+  logic       r_in_ready;
+  logic       read_do;
+
+  assign read_do = ar_full & r_in_ready;
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      ar_full <= 1'b0;
+      arready <= 1'b0;
+    end else if (arvalid && arready) begin
+      ar_full <= 1'b1;
+      arready <= 1'b0;
+    end else if (read_do) begin
+      ar_full <= 1'b0;
+      arready <= 1'b1;
+    end else begin
+      arready <= ~ar_full;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (arvalid && arready) begin
+      ar_addr <= araddr;
+    end
+  end
+
   // Read decode
-  logic        read_do;
   logic        read_status;
   logic        read_context;
   ctx_entry_t  read_entry;
@@ -159,17 +188,16 @@ module axil_regs
   logic [7:0]  occasion_drops;
   logic [7:0]  overflows;
 
-  assign read_do = arvalid & arready;
-  assign read_status = (araddr == STATUS_ADDR);
-  assign read_context = ~araddr[7] & (araddr[1:0] == 2'b00);
-  assign read_entry = ctx_table[araddr[6:3]];
+  assign read_status = (ar_addr == STATUS_ADDR);
+  assign read_context = ~ar_addr[7] & (ar_addr[1:0] == 2'b00);
+  assign read_entry = ctx_table[ar_addr[6:3]];
 
   always_comb begin
     read_word = 32'd0;
     read_resp = RESP_SLVERR;
     if (read_context) begin
       read_resp = RESP_OKAY;
-      if (araddr[2]) begin
+      if (ar_addr[2]) begin
         read_word = {read_entry.min_floor, read_entry.threshold};
       end else begin
         read_word = {9'd0, read_entry.roots, read_entry.ncs, read_entry.root};
@@ -183,8 +211,8 @@ module axil_regs
   register_slice #(.WIDTH(34), .RESET_MASK({2'b11, 32'd0})) u_r_slice (
     .clk       (axi_clk),
     .rst_n     (axi_rst_n),
-    .in_valid  (arvalid),
-    .in_ready  (arready),
+    .in_valid  (ar_full),
+    .in_ready  (r_in_ready),
     .in_data   ({read_resp, read_word}),
     .out_valid (rvalid),
     .out_ready (rready),

@@ -26,7 +26,7 @@ module cfar_detector
   input  logic                            floor_done,
   output logic                            set_clear,
   output logic                            set_valid,
-  output logic [1:0]                      set_member,
+  output logic [7:0][1:0]                 set_add,
   output logic                            map_update,
   input  logic                            map_done,
   input  logic [23:0]                     noise_mean,
@@ -346,8 +346,17 @@ module cfar_detector
     end
   end
 
-  always_ff @(posedge gclk) begin
-    set_member <= member;
+  // Set sum enables, one register per stream. Synthesis must keep the eight
+  // copies, because a single register would reach all 512 addend gates
+  // through a buffer tree that does not fit in front of the adders.
+  for (genvar s = 0; s < 8; s++) begin : g_set_add
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        set_add[s] <= 2'b00;
+      end else begin
+        set_add[s] <= {2{grant_1 & summing}} & member;
+      end
+    end
   end
 
   // Segments of one step

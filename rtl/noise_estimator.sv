@@ -19,7 +19,7 @@ module noise_estimator (
   output logic             floor_done,
   input  logic             set_clear,
   input  logic             set_valid,
-  input  logic [1:0]       set_member,
+  input  logic [7:0][1:0]  set_add,
   input  logic [511:0]     rd_data,
   input  logic             map_update,
   output logic             map_done,
@@ -123,7 +123,7 @@ module noise_estimator (
     end else if (set_clear) begin
       set_count <= 9'd0;
     end else if (set_valid) begin
-      set_count <= set_count + {8'd0, set_member[0]} + {8'd0, set_member[1]};
+      set_count <= set_count + {8'd0, set_add[0][0]} + {8'd0, set_add[0][1]};
     end
   end
 
@@ -192,8 +192,7 @@ module noise_estimator (
       .clear      (set_clear),
       .load       (floor_start & ~floor_second),
       .load_value (first_sum[s]),
-      .add        (set_valid),
-      .member     (set_member),
+      .add        (set_add[s]),
       .words      (rd_data[64 * s +: 64]),
       .shift      (divide & (divide_stream == 3'(s))),
       .remainder  (partial_remainder[s]),

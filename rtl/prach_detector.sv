@@ -288,7 +288,7 @@ module prach_detector
   logic              floor_done;
   logic              set_clear;
   logic              set_valid;
-  logic [1:0]        set_member;
+  logic [7:0][1:0]   set_add;
   logic              map_update;
   logic              map_done;
   logic [7:0][11:0]  reciprocal_mantissa;
@@ -313,7 +313,7 @@ module prach_detector
     .floor_done          (floor_done),
     .set_clear           (set_clear),
     .set_valid           (set_valid),
-    .set_member          (set_member),
+    .set_add             (set_add),
     .rd_data             (profile_rd_data),
     .map_update          (map_update),
     .map_done            (map_done),
@@ -353,7 +353,7 @@ module prach_detector
     .floor_done       (floor_done),
     .set_clear        (set_clear),
     .set_valid        (set_valid),
-    .set_member       (set_member),
+    .set_add          (set_add),
     .map_update       (map_update),
     .map_done         (map_done),
     .noise_mean       (noise_mean),

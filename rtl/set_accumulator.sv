@@ -11,8 +11,7 @@ module set_accumulator #(
   input  logic        clear,
   input  logic        load,
   input  logic [39:0] load_value,
-  input  logic        add,
-  input  logic [1:0]  member,
+  input  logic [1:0]  add,
   input  logic [63:0] words,
   input  logic        shift,
   input  logic [7:0]  remainder,
@@ -33,8 +32,8 @@ module set_accumulator #(
   logic [Parts-2:0] held_save;
   logic [Parts-2:0] held_ripple;
 
-  assign addend_even = {8'd0, (add & member[0]) ? words[31:0] : 32'd0};
-  assign addend_odd = {8'd0, (add & member[1]) ? words[63:32] : 32'd0};
+  assign addend_even = {8'd0, add[0] ? words[31:0] : 32'd0};
+  assign addend_odd = {8'd0, add[1] ? words[63:32] : 32'd0};
 
   // Carry-save stage
   assign partial_sum = sum ^ addend_even ^ addend_odd;

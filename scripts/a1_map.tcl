@@ -532,8 +532,8 @@ proc use_spare {patch choice output rewire {move {}}} {
 # Sticky overflow flag
 # The set term is any bit of the overflow count that the status counter
 # adds, and the clear term is the counters' own clear. The slice samples
-# read data only when a read is accepted, and then the status decode and
-# the clear are the same, so bit 24 takes the flag ANDed with the clear.
+# read data only when a read is done, and then the status decode and the
+# clear are the same, so bit 24 takes the flag ANDed with the clear.
 set sticky_spares 0
 set sticky_rewired 0
 set counts [lmap bit {0 1 2 3 4 5 6 7} {register u_axil_regs.u_overflows.count\[$bit\]}]

@@ -48,6 +48,18 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: [llength $sram_pins] SRAM clock pins taken off clk"
 
+# Clock gates
+# The gate wrappers map to ICGx1, whose output took 80 ps at SS into the
+# first buffer of a gated tree. Every gate is sized up in its own flavour.
+set resized 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regsub {^ICGx[0-9]+} $name $::env(CLOCK_GATE_SIZE) bigger] || $bigger eq $name} continue
+  $inst swapMaster [$db findMaster $bigger]
+  incr resized
+}
+puts "CTS: $resized clock gates sized to $::env(CLOCK_GATE_SIZE)"
+
 # Trunks
 # Each clock runs from its pin on the south edge to the middle of its
 # registers as a chain of strong buffers no more than TRUNK_STEP apart, up
@@ -107,11 +119,41 @@ foreach clock {clk axi_clk} {
     [$buffer findITerm Y] connect $input_net
     incr index
   }
+  # The clock gates hang on the trunk end, and the ungated registers on a
+  # buffer of their own beside it. With both on one net the tree builder
+  # put the gates at its leaf level, under the ungated registers' tree, and
+  # every gated tree then started five levels down.
+  set gates {}
+  set ungated {}
   foreach iterm $sinks {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend ungated $iterm
+    }
+  }
+  foreach iterm $gates {
     $iterm connect $input_net
   }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $ungated {
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block $trunk_master ${clock}_ungated]
+  $buffer setLocation [expr {round($sum_x / [llength $ungated])}] [expr {round($sum_y / [llength $ungated])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set ungated_net [odb::dbNet_create $block ${clock}_ungated_net]
+  $ungated_net setSigType CLOCK
+  [$buffer findITerm Y] connect $ungated_net
+  foreach iterm $ungated {
+    $iterm connect $ungated_net
+  }
   lappend trunk_nets [$input_net getName]
-  puts "CTS: $clock trunk of $count buffers over [format %.1f [expr {double($length) / [$block getDbUnitsPerMicron]}]] um to ([format %.1f [expr {double($end_x) / [$block getDbUnitsPerMicron]}]], [format %.1f [expr {double($end_y) / [$block getDbUnitsPerMicron]}]]) um, [llength $sinks] loads"
+  puts "CTS: $clock trunk of $count buffers over [format %.1f [expr {double($length) / [$block getDbUnitsPerMicron]}]] um to ([format %.1f [expr {double($end_x) / [$block getDbUnitsPerMicron]}]], [format %.1f [expr {double($end_y) / [$block getDbUnitsPerMicron]}]]) um, [llength $gates] clock gates and [llength $ungated] ungated loads"
 }
 global_connect
 detailed_placement
@@ -524,6 +566,90 @@ foreach port_group $port_groups {
     [$buffer getName] [llength $pins] $before $mean $mean_arrival $levels $chain]
 }
 puts "CTS: [llength $port_registers] port registers on [llength $port_groups] buffers of their own, $port_padding padding buffers"
+global_connect
+detailed_placement
+
+# Leaf balancing
+# The group means match, but inside a group the tree builder's leaves spread
+# by about 80 ps. Every leaf net (a buffer driving registers or an SRAM clock
+# pin) is brought to the LEAF_TARGET quantile of all leaves, one delay buffer
+# at its driver's input per round: a leaf more than BALANCE_STEP early gets
+# one more, and one more than BALANCE_STEP late loses its last. A delay
+# buffer takes 20 ps into a small leaf buffer and 45 ps into a BUFx24, so
+# counting them out ahead overshot the small leaves.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match SDFH* [$master getName]] || [$master isBlock]} {
+      lappend sinks $iterm
+    } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
+      # a branch net that also clocks a few registers: a delay here
+      # would move its whole subtree
+      return {}
+    }
+  }
+  return $sinks
+}
+
+proc input_driver {inst} {
+  foreach candidate [[[$inst findITerm A] getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return "NULL"
+}
+
+set leaf_padding 0
+for {set round 0} {$round < $::env(LEAF_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  sta::find_timing
+  set leaf_means {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks [leaf_sinks $net]
+    if {![llength $sinks]} continue
+    set sum 0.0
+    foreach iterm $sinks {
+      set sum [expr {$sum + [rise_arrival $iterm]}]
+    }
+    lappend leaf_means [list $inst [expr {$sum / [llength $sinks]}]]
+  }
+  set sorted [lsort -real -index 1 $leaf_means]
+  set target [lindex $sorted [expr {int($::env(LEAF_TARGET) * ([llength $sorted] - 1))}] 1]
+  set padded 0
+  set trimmed 0
+  foreach leaf $leaf_means {
+    lassign $leaf inst mean
+    set input [$inst findITerm A]
+    if {$target - $mean > $::env(BALANCE_STEP)} {
+      lassign [iterm_location $input] x y
+      insert_buffer -buffer_cell $delay_master -net [[$input getNet] getName] -load_pins [list [$inst getName]/A] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name leaf_delay_[incr added] -net_name leaf_delay_net_$added
+      incr padded
+      incr leaf_padding
+    } elseif {$mean - $target > $::env(BALANCE_STEP)} {
+      set delay [input_driver $inst]
+      if {$delay eq "NULL" || ![string match leaf_delay_* [$delay getName]]} continue
+      set upper [[$delay findITerm A] getNet]
+      set lower [[$delay findITerm Y] getNet]
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $lower
+      $input connect $upper
+      incr trimmed
+      incr leaf_padding -1
+    }
+  }
+  puts [format "CTS: leaf round %d, %d leaves, target %.1f ps (first %.1f, last %.1f), %d padded, %d trimmed" \
+    $round [llength $sorted] $target [lindex $sorted 0 1] [lindex $sorted end 1] $padded $trimmed]
+}
+puts "CTS: $leaf_padding leaf delay buffers"
 global_connect
 detailed_placement
 

@@ -47,11 +47,12 @@ export REPAIR_SEQUENCE = vt_swap,sizeup,swap,buffer
 
 # Clock trees
 # Trunk buffers at most TRUNK_STEP apart on M5 keep the trunk's slew low.
-export TRUNK_BUFFER         = BUFx16f
-export TRUNK_STEP           = 50
-export CTS_BUFFERS          = BUFx4 BUFx8 BUFx12 BUFx16f
-export CTS_CLUSTER_SIZE     = 20
-export CTS_CLUSTER_DIAMETER = 30
+export TRUNK_BUFFER         = BUFx24
+export TRUNK_STEP           = 80
+export CTS_BUFFERS          = BUFx4 BUFx8 BUFx12 BUFx16f BUFx24
+export CLOCK_GATE_SIZE      = ICGx4
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 40
 export SRAM_CLOCK_BUFFER    = BUFx4
 # The fakeram inputs need about 50 ps of hold at every corner, and the
 # flow's timing reads a few ps kinder than sign-off's.
@@ -65,6 +66,8 @@ export FILL_MASTERS      = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLE
 # arrival, to within one buffer's delay.
 export BALANCE_BUFFER = BUFx2
 export BALANCE_STEP   = 10
+export LEAF_TARGET       = 0.9
+export LEAF_ROUNDS       = 5
 export SRAM_HANG_LEVELS = 1
 # Hold padding after repair_timing -hold: the platform's hold buffer, with
 # its delay at the fast and the slow corner

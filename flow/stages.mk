@@ -30,6 +30,16 @@ export PDN_STRAP_PITCH   = 5.4
 export PDN_STRAP_OFFSET  = 0.3
 export PDN_STRAP_WIDTH   = 0.12
 export PDN_STRAP_SPACING = 0.072
+export PDN_STACK_ROWS    = 7
+export PDN_MESH_PITCH    = 6.0
+export PDN_MESH_WIDTH    = 2.0
+export PDN_MESH_SPACING  = 1.0
+export PDN_M8_OFFSET     = 0.5
+export PDN_M9_OFFSET     = 0.5
+export PDN_M6_OFFSET     = 4.808
+export PDN_MACRO_STRAP_WIDTH = 0.408
+export PDN_MACRO_SHIFT   = 0.252
+export PDN_MACRO_PAIRS   = fakeregfile_64x64 4 fakeram_256x128 3 fakeram_256x64 3 fakeram7_128x64 3
 
 # Routing
 export MIN_ROUTING_LAYER = M2

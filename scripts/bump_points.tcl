@@ -8,11 +8,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Bumps of VDD on a 50 um grid from (25, 25) um, VSS offset by 25 um in
-# both directions, 16 um pads
+# Bumps: each rail on a 50 um grid, VSS offset by 25 um in both directions
+# from VDD, the whole array centred on the die, 16 um pads
 set pitch 50.0
 set pad 16.0
-set origins {VDD {25.0 25.0} VSS {50.0 50.0}}
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set columns [expr {int(floor(($die_width - $pad - $pitch / 2) / $pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $pad - $pitch / 2) / $pitch)) + 1}]
+set start_x [expr {($die_width - ($columns - 1) * $pitch - $pitch / 2) / 2}]
+set start_y [expr {($die_height - ($rows - 1) * $pitch - $pitch / 2) / 2}]
+set origins [list VDD [list $start_x $start_y] VSS [list [expr {$start_x + $pitch / 2}] [expr {$start_y + $pitch / 2}]]]
+puts [format "bump_points: %d x %d bumps per rail, VDD from (%.3f, %.3f) um" $columns $rows $start_x $start_y]
 
 set lines {}
 foreach {net_name origin} $origins {
@@ -34,26 +41,34 @@ foreach {net_name origin} $origins {
   }
 
   set points {}
-  lassign $origin start_x start_y
-  for {set bump_x $start_x} {$bump_x * $dbu < [$die xMax]} {set bump_x [expr {$bump_x + $pitch}]} {
-    for {set bump_y $start_y} {$bump_y * $dbu < [$die yMax]} {set bump_y [expr {$bump_y + $pitch}]} {
+  lassign $origin first_x first_y
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set bump_x [expr {$first_x + $column * $pitch}]
+      set bump_y [expr {$first_y + $row * $pitch}]
       set pad_x0 [expr {($bump_x - $pad / 2) * $dbu}]
       set pad_x1 [expr {($bump_x + $pad / 2) * $dbu}]
       set pad_y0 [expr {($bump_y - $pad / 2) * $dbu}]
       set pad_y1 [expr {($bump_y + $pad / 2) * $dbu}]
+      set fed 0
       foreach strap $straps {
         lassign $strap x0 y0 x1 y1
-        if {$x1 <= $pad_x0 || $x0 >= $pad_x1 || $y1 <= $pad_y0 || $y0 >= $pad_y1} continue
-        # the point where the strap's centre line meets the pad's centre
-        set x [expr {min(max(($x0 + $x1) / 2.0, $pad_x0), $pad_x1)}]
-        set y [expr {min(max($bump_y * $dbu, max($y0, $pad_y0)), min($y1, $pad_y1))}]
+        # one point where the strap's centre line crosses the pad's centre line
         if {$x1 - $x0 < $y1 - $y0} {
           set x [expr {($x0 + $x1) / 2.0}]
+          set y [expr {$bump_y * $dbu}]
         } else {
+          set x [expr {$bump_x * $dbu}]
           set y [expr {($y0 + $y1) / 2.0}]
-          set x [expr {min(max($bump_x * $dbu, max($x0, $pad_x0)), min($x1, $pad_x1))}]
         }
+        if {$x <= $pad_x0 || $x >= $pad_x1 || $y <= $pad_y0 || $y >= $pad_y1} continue
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
         lappend points [format {["M9", %.3f, %.3f]} [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr fed
+      }
+      if {!$fed} {
+        puts [format "bump_points: FAIL no M9 strap of %s under the pad at (%.3f, %.3f)" $net_name $bump_x $bump_y]
+        exit 1
       }
     }
   }

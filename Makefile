@@ -21,7 +21,7 @@ RUN_STAGE = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 export FLOW_HOME NUM_CORES SYNTH_ODB FLOW_DIR
 
-.PHONY: synth floorplan place cts route final signoff own-checks check-power-sources check-final-scan \
+.PHONY: synth floorplan place cts route eco final signoff own-checks check-power-sources check-final-scan \
 	check-final-slvt check-final-floorplan check-final-a1-map check-floorplan check-constraints ci-flow clean-flow \
 	check-spares check-m7 check-clock-tree check-scan-chains spare-map
 
@@ -129,16 +129,25 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_scan.odb flow/cts.tcl $(FLOW_SCRIPTS)
 	$(RUN_STAGE) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
 
 # ------------------------------------------------------------------
-# Routing, final database and stream-out
+# Routing, post-route repair, final database and stream-out
 
 route: $(FLOW_DIR)/5_route.odb
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_SCRIPTS)
 	$(RUN_STAGE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
+# Repair on the routed database. Its detailed route of the whole block takes
+# about 20 GB, so such runs on one machine take turns on a lock file.
+DRT_LOCK ?= $(BUILD_DIR)/route.lock
+
+eco: $(FLOW_DIR)/5_eco.odb
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SCRIPTS)
+	flock $(DRT_LOCK) $(RUN_STAGE) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco.log
+
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl $(FLOW_SCRIPTS)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl $(FLOW_SCRIPTS)
 	$(RUN_STAGE) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
 
 # The platform's stream-out merges the cell layouts into the DEF with its

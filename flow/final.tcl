@@ -1,7 +1,7 @@
 # Final database, DEF and netlist for the stream-out, extracted timing
 
 source flow/setup.tcl
-load_stage_corners $::env(FLOW_DIR)/5_route.odb
+load_stage_corners $::env(FLOW_DIR)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -31,10 +31,11 @@ proc load_stage {db} {
 
 # From the clock tree on, timing is repaired at the slow and fast corners
 # together. The macros have a typical view only, which serves both.
-proc load_stage_corners {db} {
-  define_corners slow fast
-  read_libraries SS slow
-  read_libraries FF fast
+proc load_stage_corners {db {corners {slow SS fast FF}}} {
+  define_corners {*}[dict keys $corners]
+  dict for {corner library_corner} $corners {
+    read_libraries $library_corner $corner
+  }
   read_db $db
   read_sdc $::env(SDC_FILE)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -110,12 +111,17 @@ proc trace_to_port {iterm} {
 # setup slack to give. Each endpoint under the hold margin gets a chain of
 # hold buffers at its own pin, as long as on its setup side it keeps
 # setup_margin. The chain length is counted from a buffer's delay at the fast
-# corner for hold and at the slow corner for setup.
+# corner for hold and at the slow corner for setup. Given pins, only
+# endpoints among them are padded.
 set ::hold_pad_index 0
-proc pad_hold {margin setup_margin buffer fast_delay slow_delay} {
+proc pad_hold {margin setup_margin buffer fast_delay slow_delay {pins {}}} {
   sta::find_timing
+  set to {}
+  if {[llength $pins]} {
+    set to [list -to $pins]
+  }
   set endpoints {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+  foreach path_end [find_timing_paths -path_delay min {*}$to -slack_max $margin \
                       -group_path_count 1000000 -endpoint_path_count 1] {
     lappend endpoints [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
   }

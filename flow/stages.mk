@@ -84,3 +84,18 @@ export SRAM_HANG_LEVELS = 1
 export HOLD_BUFFER     = BUFx2_ASAP7_75t_R
 export HOLD_FAST_DELAY = 12
 export HOLD_SLOW_DELAY = 30
+
+# Post-route repair
+# Slew and capacitance are repaired 5% inside their limits, since the
+# repair's new nets are timed without wire until the next extraction.
+# Register clock pins are held to CLOCK_PIN_SLEW at the typical corner, under
+# the 60 ps that sign-off allows there.
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN  = 5
+export CLOCK_PIN_SLEW  = 55
+export CLOCK_PIN_BUFFER = BUFx4
+export CLOCK_GATE_SIZES = ICGx1 ICGx2 ICGx3 ICGx4
+export SLEW_SPLIT_BUFFER = BUFx6f
+# A register moved to a clock pin buffer missed hold by 5.35 ps at FF after
+# routing with the 10 ps margin alone (run eco1), so its inputs get 20 more.
+export CLOCK_PIN_HOLD_MARGIN = 20

@@ -268,3 +268,13 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - 0 router violations
      - no cell added, moved or resized
+   * - eco1 (:doc:`eco1`)
+     - rel1's route database, stage ``flow/eco.tcl`` uncommitted
+     - post-route repair, final stage, signoff slack, clocks, electrical
+       and parasitics
+     - -199.6 ps (signoff, SS, run eco1c)
+     - -5,604 ps (signoff, SS, run eco1c)
+     - -5.4 ps at FF on one endpoint (signoff, run eco1c)
+     - not run
+     - 0 router violations
+     - 28,489 um2 of cells

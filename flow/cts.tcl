@@ -620,7 +620,10 @@ for {set round 0} {$round < $::env(LEAF_ROUNDS)} {incr round} {
     lappend leaf_means [list $inst [expr {$sum / [llength $sinks]}]]
   }
   set sorted [lsort -real -index 1 $leaf_means]
-  set target [lindex $sorted [expr {int($::env(LEAF_TARGET) * ([llength $sorted] - 1))}] 1]
+  # the target is set once, or it climbs with every padded leaf
+  if {$round == 0} {
+    set target [lindex $sorted [expr {int($::env(LEAF_TARGET) * ([llength $sorted] - 1))}] 1]
+  }
   set padded 0
   set trimmed 0
   foreach leaf $leaf_means {

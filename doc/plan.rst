@@ -650,12 +650,36 @@ finding or a failing test, and is recorded with it.
 Clock trees
 ===========
 
+Targets
+-------
+
+The skew target is 5% of the period at SS: 44.4 ps for ``clk`` and 88.9 ps
+for ``axi_clk``, among all registers of a clock, and the SRAM clock pins
+within the same 44.4 ps of the ``clk`` registers' mean. The skew and the
+part of the tree that launch and capture do not share both cost timing,
+because OCV derates every non-common buffer by 5% each way. At a mean
+insertion of 650 ps (run rel1) a path whose two ends part at the trunk end
+loses about 2 x 0.05 x 500 = 50 ps of setup and hold, so the insertion
+target is about half of rel1's, 330 ps at SS. A floor for this core is a
+trunk of two BUFx24 (about 90 ps from the pin at SS), three tree levels
+above a gate (about 30 ps each), the gate (40 ps) and three levels below
+it, which comes to about 310 ps. Both figures are measured by
+``scripts/check_clock_tree.tcl`` on the extracted layout.
+
+Structure
+---------
+
 Each clock enters at its pin on the south edge and runs as a trunk of
-BUFx16f buffers, no more than 50 um apart, north and then east to the middle
+BUFx24 buffers, no more than 80 um apart, north and then east to the middle
 of its registers: about 150 um for ``clk`` to the core's centre and about
-220 um for ``axi_clk`` to the east strip. The tree builder starts from the
-trunk's last net and builds the register trees below it, on clusters of at
-most 20 sinks within 30 um, with its wires estimated on M5.
+220 um for ``axi_clk`` to the east strip. The unit clock gates (sized from
+the wrappers' ICGx1 to ICGx4, whose output took 80 ps at SS) hang on the
+trunk end, and the ungated registers on a BUFx24 of their own beside it.
+With gates and registers on one net the tree builder placed the gates at
+the leaf level of the ungated registers' tree, so every gated tree started
+five levels down. The tree builder then builds a tree on every net below
+the trunk end, on clusters of at most 30 sinks within 40 um, with its
+wires estimated on M5.
 
 The SRAM clock pins are taken off the clock before the tree is built and
 hung on the register tree after it. Each macro clock pin gets a buffer of
@@ -665,30 +689,67 @@ ungated leaf buffer. Hung at the leaves' own level, the macros came 40 to
 had to make up with buffers, and an earlier macro clock also gives the read
 data more time.
 
-The tree builder clocks the unit clock gates from a small tree of their own
-and builds each gated tree below its gate, so the registers behind a gate
-arrive later than the ungated ones, and behind a small gate earlier than
-behind a large one. After the tree, every group of registers behind one gate
+Balancing is done in three steps. Every group of registers behind one gate
 and the ungated group of each clock is padded with BUFx2 buffers at its
 entry until its mean arrival is within 10 ps of the latest group. Both
 clocks take one target, because the top aligns their rising edges at the
-pins and the paths between them are single-cycle paths.
+pins and the paths between them are single-cycle paths. Port budgets count
+from the mean clock arrival, so every register that a data port reaches,
+or that reaches one, moves from its leaf to a buffer of its own up the tree
+and is padded to the mean arrival of all registers. Last, every leaf net
+(a buffer that drives only registers or an SRAM clock pin) is brought to
+the 90% quantile of all leaves, one BUFx2 at its driver's input per round
+for five rounds. A delay buffer takes 20 ps into a small leaf buffer and
+45 ps into a BUFx24, so the count is not set ahead. Spare flops are
+clocked from the port of the nearest flop's clock, so the tree builder
+hangs them on an ungated leaf of that clock near them.
 
-Port budgets count from the mean clock arrival, so every register that a
-data port reaches, or that reaches one, moves from its leaf to a buffer of
-its own up the tree and is padded to the mean arrival of all registers.
-Spare flops are clocked from the port of the nearest flop's clock, so the
-tree builder hangs them on an ungated leaf of that clock near them.
+Timing is then repaired at the slow and fast corners together, with the
+port budgets read again from the mean arrival of the built tree, and hold
+is repaired with a margin of 10 ps. Where ``repair_timing -hold`` stops
+with endpoints left, each of them gets hold buffers at its own pin as far
+as its setup slack allows.
 
-Timing is then repaired at the slow and fast corners together, with the port
-budgets read again from the mean arrival of the built tree, and hold is
-repaired with a margin of 10 ps. Where ``repair_timing -hold`` stops with
-endpoints left, each of them gets hold buffers at its own pin as far as its
-setup slack allows. On the extracted layout of run rel1 the ``clk``
-registers sit between 591 and 688 ps (97 ps of skew, against the 44 ps that
-the project's own check asks) and the ``axi_clk`` registers between 659 and
-711 ps. The balancing matches the groups' means, not the spread inside a
-group, which is the next thing to improve.
+.. list-table:: Trees on rel1's scan database, placement parasitics, SS
+   :header-rows: 1
+
+   * - trial
+     - change
+     - group means
+     - leaf means, first to last
+     - hold buffers at the tree stage
+   * - rel1
+     - stock structure
+     - 653 ps (extracted)
+     - 591 to 688 ps (extracted)
+     - 1,355
+   * - cts3
+     - gates apart from the ungated registers, BUFx24 trunk
+     - 623 ps
+     - not measured
+     - not run
+   * - cts4
+     - ICGx4, clusters of 30 within 40 um
+     - 564 ps
+     - 516 to 594 ps
+     - not run
+   * - cts7
+     - leaf balancing
+     - 577 ps
+     - not measured
+     - 216
+   * - cts8
+     - leaf balancing one buffer a round
+     - 607 ps
+     - 578 to 610 ps
+     - see runs/README.rst
+
+The trials read group means from the flow's own placement estimate (M5
+wire values), which is kinder than the extracted layout. The insertion
+stays near 600 ps, twice the target: the tree builder's H-tree puts four
+to five levels under the transform's gate (2,693 registers) and three above
+the gates, each 30 to 45 ps at SS. Splitting the large gates into one clone
+per region, so that each gated tree is two levels deep, is the next step.
 
 A1 revision
 ===========

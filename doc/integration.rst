@@ -78,10 +78,12 @@ Power
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The SoC's
 bumps sit directly over the block's own M9, with no on-die level between, so
 the block's 2% static drop budget per rail covers the whole on-die drop.
-Bumps of each rail stand on a 50 um grid, the two rails offset by 25 um in
-both directions. Each bump has a 16 um pad, and the drop analysis feeds the
-rail at the points where the rail's M9 straps pass under a pad of that rail,
-one point per strap and pad. Feeding every strap along its whole length would
+Each rail has 24 bumps on a 50 um grid, six columns by four rows, with VSS
+offset by 25 um in both directions from VDD and the whole array centred on
+the die: VDD from (8.948, 10.915) um and VSS from (33.948, 35.915) um. Each
+bump has a 16 um pad, and the drop analysis feeds the rail at the points
+where the middle of a pad of that rail crosses the rail's M9 straps, one
+point per strap and pad (64 per rail). Feeding every strap along its whole length would
 read well under 1% and say nothing about the real feed.
 
 SRAM power in the analysis is 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW
@@ -93,10 +95,11 @@ Routing over the block
 Signals inside the block use M2 to M7, and power uses M1, M2, M5, M6, M8 and
 M9. One third of the M7 tracks is left to the top's antenna-data buses, as
 evenly spaced north-south bands over the whole block that hold no block wire.
-A band is 3.6 um wide every 10.8 um (two pitches of the block's M5 and M6
-straps), placed midway between strap pairs so that no power via lands in it.
-The top may route north-south on M7 inside the bands, and on M8 and M9 only
-between the block's straps.
+A band is 3.6 um wide every 10.8 um (two pitches of the block's M5 straps),
+placed midway between strap pairs so that no power via lands in it. The top
+may route north-south on M7 inside the bands. M8 and M9 are the block's
+power mesh (2 um straps 1 um apart), so the top routes nothing over the block
+on them.
 
 Scan
 ====

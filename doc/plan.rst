@@ -638,6 +638,59 @@ whole block. Static drop is at most 2% per rail, fed at the bump points of the
 integration notes, with SRAM power of 4 mW per 256x128, 2.5 mW per 256x64
 and 1.5 mW for the others.
 
+Drop budget
+-----------
+
+The drop analysis adds those SRAM figures to the macros' own Liberty power,
+so in rel1 the 21 macros drew 140.2 of the 174.9 mW (a register file 7.69 mW,
+11.0 mA per rail, a 256x128 10.2 mA, a 256x64 8.1 mA, the noise map 6.7 mA)
+and the standard cells 34.7 mW, 50 mA per rail or about 1.2 uA/um2. The
+current is therefore in the macro columns, not under the cells: bank set A
+alone draws 44 mA per rail in a strip 8.4 um wide and 112 um tall, as much as
+four bumps deliver. The 14 mV of each rail is shared out as follows, the
+macro path and the cell path sharing the first two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - carries
+     - share
+     - design
+   * - M9 and M8 from the bumps
+     - 250 mA per rail from 24 bumps, 44 mA into each bank column
+     - 6 mV
+     - 2 um straps 1 um apart on both layers, VDD and VSS alternating, so a
+       rail has 1.2 ohm/sq in each direction; V8 arrays of 17 x 18 cuts
+   * - stacks from M8 to M5
+     - 40 uA under cells, up to 1 mA over a register file
+     - 1.5 mV
+     - 7 rows of V5 to V7 (M6 pad 0.52 um, under the 0.64 um limit), one
+       column on a core strap (4.0 ohm), six on a macro strap (0.67 ohm)
+   * - M5 and M6 under cells
+     - 0.2 mA per core strap between stacks
+     - 1.5 mV
+     - the straps of the routing plan (0.12 um M5 every 5.4 um), M6 in the
+       gaps between M8 straps
+   * - M1 and M2 rails
+     - 13 uA per rail between straps
+     - 2 mV
+     - rails on every row, stacked V1 to V4 at every M5 strap
+   * - macro M5 straps, V4 and M4 bars
+     - 0.58 mA per register-file bar, 0.09 to 0.23 mA per SRAM bar
+     - 6.5 mV
+     - 0.408 um M5 pairs aligned to the M7 bands, 8 V4 cuts a bar
+
+The M5 width over macros is the widest under the 0.48 um M5 limit. The
+analysis feeds each bar at the middle of the macro, so the bar drop depends on
+how far that point lies from a strap with a stack, and stacks can't stand in
+an M7 band. A pair therefore starts 0.1 um east of every band, and the pitch
+is the band pitch divided by the number of pairs that the current per bar
+needs: four for the register files (2.7 um), three for the others (3.6 um).
+A bar of a register file whose middle falls in a band then runs at most
+about 1.8 um to a stack on either side (0.58 mA x 5.07 ohm/um x 0.9 um is
+2.6 mV).
+
 RTL freeze
 ==========
 

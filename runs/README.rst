@@ -262,6 +262,9 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - f9e3abf with the A1 ECO stage
      - A1 ECO routed and streamed; equiv and frozen pass, base-layer XOR
        empty
+   * - ir2 (:doc:`ir2`, grid rebuilt on a copy of rel1's routed database)
+     - f9e3abf and the grid changes
+     - ``signoff --only power,ir``: VDD 2.61%, VSS 2.76% (limit 2)
      - not run
      - not run
      - not run
@@ -278,3 +281,5 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - 0 router violations
      - 28,489 um2 of cells
+     - grid-only test stream: M6.W.2 0, V7.M7.EN.1 0; M4.W.3 17,372 open
+     - unchanged

@@ -262,6 +262,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - f9e3abf with the A1 ECO stage
      - A1 ECO routed and streamed; equiv and frozen pass, base-layer XOR
        empty
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 router violations
+     - no cell added, moved or resized
    * - ir2 (:doc:`ir2`, grid rebuilt on a copy of rel1's routed database)
      - f9e3abf and the grid changes
      - ``signoff --only power,ir``: VDD 2.61%, VSS 2.76% (limit 2)
@@ -269,8 +275,8 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
      - not run
-     - 0 router violations
-     - no cell added, moved or resized
+     - grid-only test stream: M6.W.2 0, V7.M7.EN.1 0; M4.W.3 17,372 open
+     - unchanged
    * - eco1 (:doc:`eco1`)
      - rel1's route database, stage ``flow/eco.tcl`` uncommitted
      - post-route repair, final stage, signoff slack, clocks, electrical
@@ -281,5 +287,22 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - 0 router violations
      - 28,489 um2 of cells
-     - grid-only test stream: M6.W.2 0, V7.M7.EN.1 0; M4.W.3 17,372 open
-     - unchanged
+   * - cts3 to cts8 (trees on rel1's scan database, see the plan's clock
+       tree section)
+     - ea804db (trials ran its working copy)
+     - clock tree stage; cts7 and cts8 with repair
+     - -12.9 ps (cts7, placement parasitics)
+     - -87.9 ps (cts7)
+     - -3.9 ps (cts7), 216 hold buffers at the tree stage (rel1 1,355)
+     - not run
+     - not run
+     - not run
+   * - ci11 (``.ci/run`` in a new clone)
+     - d1fed24
+     - passes in 17 min 37 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

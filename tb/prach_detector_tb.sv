@@ -1,4 +1,4 @@
-// Self-checking testbench of prach_detector, run from tests/cases/NAME.cmd.hex and NAME.res.hex
+// Self-checking testbench of prach_detector, run from tests/cases/NAME.cmd.hex and NAME.res.hex (tests/cases/a1/ with +a1)
 `timescale 1ns / 1ps
 
 module prach_detector_tb;
@@ -20,6 +20,19 @@ module prach_detector_tb;
   // two for the synchronizer, and the two cycles that the interface allows.
   localparam int READY_RISE = 4;
 
+  // Cycles from the last beat of an occasion to the tlast of its root, for a
+  // lone root with a second test in an idle block. The transform takes the
+  // first stream's load (139 cycles), then the eight streams in the 2,400
+  // cycles that the throughput allows (8 x 280 at the engine's pace, so the
+  // remaining 160 cover the latencies of the units on the way), and the last
+  // stream's drain (128). The detector adds two floor jobs (148 each), two
+  // test passes at one bin a cycle (256 each) and the N2 pass at one profile
+  // word a cycle (128). A slower N2 pass, as at one read every other cycle,
+  // takes the root past the limit.
+  localparam int ROOT_LATENCY_LIMIT = 139 + 2400 + 128 + 2 * 148 + 2 * 256 + 128;
+
+  localparam logic [7:0] STATUS_ADDRESS = 8'h80;
+
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
   localparam logic [7:0] OP_AXI_WRITE = 8'h02;
@@ -32,6 +45,8 @@ module prach_detector_tb;
   localparam logic [7:0] OP_AXI_ADDRESS = 8'h09;
   localparam logic [7:0] OP_AXI_DATA = 8'h0a;
   localparam logic [7:0] OP_AXI_SYNC = 8'h0b;
+  localparam logic [7:0] OP_ROOT_TIME = 8'h0c;
+  localparam logic [7:0] OP_STATUS_POLL = 8'h0d;
 
   typedef enum int {
     READY_ALWAYS,
@@ -128,6 +143,7 @@ module prach_detector_tb;
   int unsigned seed = 1;
   ready_mode_t ready_mode = READY_ALWAYS;
   bit gaps = 1'b0;
+  bit revision_a1 = 1'b0;
 
   // Every variable starts from a stated value, because gate-level runs fill
   // uninitialised bench variables with random bits.
@@ -155,7 +171,7 @@ module prach_detector_tb;
   int w_open = 0;
   int ar_open = 0;
   logic [1:0] write_expected [$];
-  logic [33:0] read_expected [$];
+  logic [34:0] read_expected [$];
   logic [1:0] expected_bresp = 2'b00;
   logic [31:0] expected_rdata = '0;
   logic [1:0] expected_rresp = 2'b00;
@@ -166,6 +182,18 @@ module prach_detector_tb;
   int measure_count = 0;
   longint unsigned measure_first = 0;
   longint unsigned measure_last = 0;
+  longint unsigned last_beat_cycle = 0;
+
+  // STATUS polling
+  bit polling = 1'b0;
+  bit poll_expected = 1'b0;
+  longint unsigned axi_cycle = 0;
+  longint unsigned poll_accepted [$];
+  longint unsigned poll_previous = 0;
+  int poll_reads = 0;
+  int poll_overflows = 0;
+  int poll_back_to_back = 0;
+  int poll_coincident = 0;
 
   // reset history
   int rst_low_run = 0;
@@ -320,6 +348,7 @@ module prach_detector_tb;
   always @(posedge clk) begin
     if (checks_on && s_axis_tone_tvalid && s_axis_tone_tready) begin
       beats_accepted <= beats_accepted + 1;
+      last_beat_cycle <= cycle;
     end
   end
 
@@ -327,12 +356,14 @@ module prach_detector_tb;
   // Halves and responses still open when axi_rst_n falls are lost with the
   // reset, so the open counts and the expected responses are dropped there.
   always @(posedge axi_clk) begin
+    axi_cycle <= axi_cycle + 1;
     if (!axi_rst_n) begin
       aw_open <= 0;
       w_open <= 0;
       ar_open <= 0;
       write_expected.delete();
       read_expected.delete();
+      poll_accepted.delete();
     end else if (checks_on) begin
       aw_open <= aw_open + int'(s_axil_awvalid && s_axil_awready) - int'(s_axil_bvalid && s_axil_bready);
       w_open <= w_open + int'(s_axil_wvalid && s_axil_wready) - int'(s_axil_bvalid && s_axil_bready);
@@ -345,6 +376,10 @@ module prach_detector_tb;
       end
       if (s_axil_arvalid && s_axil_arready) begin
         ar_accepted <= ar_accepted + 1;
+        if (polling) begin
+          read_expected.push_back({1'b1, 34'd0});
+          poll_accepted.push_back(axi_cycle);
+        end
       end
       if (s_axil_bvalid && s_axil_bready) begin
         b_received <= b_received + 1;
@@ -362,8 +397,10 @@ module prach_detector_tb;
         if (ar_open == 0 || read_expected.size() == 0) begin
           fail("read response without an accepted read");
         end else begin
-          {expected_rresp, expected_rdata} = read_expected.pop_front();
-          if (s_axil_rdata !== expected_rdata || s_axil_rresp !== expected_rresp) begin
+          {poll_expected, expected_rresp, expected_rdata} = read_expected.pop_front();
+          if (poll_expected) begin
+            check_poll_read(poll_accepted.pop_front());
+          end else if (s_axil_rdata !== expected_rdata || s_axil_rresp !== expected_rresp) begin
             fail($sformatf("read %0d: rdata %08h rresp %0d, expected %08h rresp %0d", r_received + 1,
                            s_axil_rdata, s_axil_rresp, expected_rdata, expected_rresp));
           end
@@ -604,7 +641,7 @@ module prach_detector_tb;
     end
     address_target = ar_accepted + 1;
     response_target = r_received + 1;
-    read_expected.push_back({response, data});
+    read_expected.push_back({1'b0, response, data});
     s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
     do begin
@@ -634,6 +671,95 @@ module prach_detector_tb;
       fail("s_axis_tone_tready still low two cycles after rst_n rose with test_mode high");
     end
     test_mode = 1'b0;
+  endtask
+
+  // A lone root in an idle block, timed from the occasion's last beat to the
+  // tlast of its root, which is result word number words
+  task automatic time_root(input int words);
+    longint unsigned start;
+    longint unsigned latency;
+    if (ready_mode != READY_ALWAYS) begin
+      fail("ROOT_TIME needs +ready=always, so that the tlast is taken as soon as it is offered");
+      return;
+    end
+    start = last_beat_cycle;
+    while (results_received < words) begin
+      @(negedge clk);
+    end
+    latency = result_progress - start;
+    if (latency > ROOT_LATENCY_LIMIT) begin
+      fail($sformatf("root took %0d cycles from its occasion's last beat to its tlast, limit %0d", latency,
+                     ROOT_LATENCY_LIMIT));
+    end else begin
+      $display("root timed: %0d cycles from the occasion's last beat to its tlast, limit %0d", latency,
+               ROOT_LATENCY_LIMIT);
+    end
+  endtask
+
+  // Where an event falls between polled reads depends on timing, so these
+  // reads are checked by rule and their overflow counts are summed. A read
+  // accepted in the axi_clk cycle after the one before shows only events
+  // that reached STATUS in the cycle of that earlier, clearing read.
+  task automatic check_poll_read(input longint unsigned accepted);
+    logic [7:0] overflows;
+    bit back_to_back;
+    overflows = s_axil_rdata[23:16];
+    back_to_back = poll_reads > 0 && accepted == poll_previous + 1;
+    poll_reads++;
+    poll_previous = accepted;
+    poll_overflows += int'(overflows);
+    if (back_to_back) begin
+      poll_back_to_back++;
+      if (overflows != 8'd0) begin
+        poll_coincident++;
+      end
+    end
+    if (s_axil_rresp !== 2'b00 || s_axil_rdata[15:0] !== 16'd0 || s_axil_rdata[31:25] !== 7'd0) begin
+      fail($sformatf("polled STATUS read %0d: rdata %08h rresp %0d, expected no drops, no reset and OKAY",
+                     poll_reads, s_axil_rdata, s_axil_rresp));
+    end
+    if (s_axil_rdata[24] !== (revision_a1 && overflows != 8'd0)) begin
+      fail($sformatf("polled STATUS read %0d: rdata %08h, bit 24 must be %s", poll_reads, s_axil_rdata,
+                     revision_a1 ? "set exactly when the overflow count is not zero" : "0 in A0"));
+    end
+  endtask
+
+  // Back-to-back STATUS reads until result word number words has been taken,
+  // then one more, so that every overflow event of those roots is collected.
+  task automatic poll_status(input int words, input int overflow_total);
+    int target;
+    if (ready_mode != READY_ALWAYS) begin
+      fail("STATUS_POLL needs +ready=always, so that the reads are accepted back to back");
+      return;
+    end
+    poll_reads = 0;
+    poll_overflows = 0;
+    poll_back_to_back = 0;
+    poll_coincident = 0;
+    polling = 1'b1;
+    s_axil_araddr = STATUS_ADDRESS;
+    s_axil_arvalid = 1'b1;
+    while (results_received < words) begin
+      @(negedge clk);
+    end
+    target = ar_accepted + 1;
+    do begin
+      @(negedge clk);
+    end while (ar_accepted < target);
+    polling = 1'b0;
+    scramble_read_address();
+    while (read_expected.size() > 0) begin
+      @(negedge clk);
+    end
+
+    $display("STATUS polled %0d times, %0d back to back: %0d overflows, %0d reads with events from the cycle of a clearing read",
+             poll_reads, poll_back_to_back, poll_overflows, poll_coincident);
+    if (poll_overflows != overflow_total) begin
+      fail($sformatf("polled STATUS reads counted %0d overflows, expected %0d", poll_overflows, overflow_total));
+    end
+    if (overflow_total > 0 && poll_coincident == 0) begin
+      fail("no overflow event reached STATUS in the cycle of a clearing read, so the poll tested nothing");
+    end
   endtask
 
   task automatic stop_measuring;
@@ -673,6 +799,7 @@ module prach_detector_tb;
 
   // main
   initial begin : main
+    string case_folder;
     string command_file;
     string result_file;
     int file;
@@ -691,6 +818,7 @@ module prach_detector_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ready=%s", ready_text));
     gaps = $test$plusargs("gaps");
+    revision_a1 = $test$plusargs("a1");
     case (ready_text)
       "always": ready_mode = READY_ALWAYS;
       "random": ready_mode = READY_RANDOM;
@@ -704,8 +832,9 @@ module prach_detector_tb;
     control_random = seeded(seed, 3);
 
     // case files
-    command_file = {"tests/cases/", test_name, ".cmd.hex"};
-    result_file = {"tests/cases/", test_name, ".res.hex"};
+    case_folder = revision_a1 ? "tests/cases/a1/" : "tests/cases/";
+    command_file = {case_folder, test_name, ".cmd.hex"};
+    result_file = {case_folder, test_name, ".res.hex"};
     file = $fopen(command_file, "r");
     if (file == 0) begin
       abort($sformatf("cannot open %s", command_file));
@@ -723,7 +852,8 @@ module prach_detector_tb;
       abort($sformatf("%s lists %0d result words", result_file, count));
     end
     expected_count = count;
-    $display("case %s: %0d result words expected, ready %s, gaps %0d, seed %0d", test_name, expected_count, ready_text, gaps, seed);
+    $display("case %s (%s): %0d result words expected, ready %s, gaps %0d, seed %0d", test_name,
+             revision_a1 ? "A1" : "A0", expected_count, ready_text, gaps, seed);
 
     // initial reset
     scramble_tone();
@@ -752,6 +882,8 @@ module prach_detector_tb;
         OP_AXI_DATA: axi_write(1'b0, 1'b1, command[81], command[80], command[39:32], command[31:0], command[41:40]);
         OP_AXI_READ: axi_read(command[80], command[39:32], command[31:0], command[73:72]);
         OP_AXI_SYNC: axi_sync();
+        OP_ROOT_TIME: time_root(int'(command[31:0]));
+        OP_STATUS_POLL: poll_status(int'(command[31:0]), int'(command[47:32]));
         OP_WAIT_RESULTS: begin
           while (results_received < int'(command[31:0])) begin
             @(negedge clk);

@@ -170,7 +170,7 @@ signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-power-sources check-final-scan check-reset-x check-final-slvt check-final-floorplan check-final-a1-map
+own-checks: check-power-sources check-final-scan check-reset-x check-final-slvt check-final-floorplan check-final-a1-map check-clock-gate
 	$(MAKE) --no-print-directory -k check-spares check-m7 check-clock-tree check-scan-chains \
 		SPARES_ODB=$(FINAL_ODB) M7_ODB=$(FINAL_ODB) TREE_ODB=$(FINAL_ODB) SCAN_ODB=$(FINAL_ODB) \
 		SPEF=$(abspath $(FLOW_DIR))/6_final.spef
@@ -245,7 +245,7 @@ $(VIEW_LIB_STEPS): views-liberty-%: views-sdc-func
 
 SIGNOFF_CONFIG = signoff/prach_detector.toml
 
-.PHONY: cases check-model bench mutants ci ci-signoff ci-flow check-reset-x check-slvt a1-map unit-cells scan check-scan signoff-early
+.PHONY: cases check-model bench mutants ci ci-signoff ci-flow check-reset-x check-clock-gate check-slvt a1-map unit-cells scan check-scan signoff-early
 
 cases:
 	python3 tests/gen_cases.py
@@ -261,6 +261,10 @@ mutants:
 
 check-reset-x:
 	scripts/check_reset_x.sh
+
+# bin_power's gated clock pulses exactly for the words in its stages
+check-clock-gate:
+	scripts/check_clock_gate.sh
 
 check-slvt: $(PLACED_ODB)
 	CHECK_DB=$(PLACED_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_slvt_share.tcl

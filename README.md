@@ -16,17 +16,16 @@ edge, the transform's bank sets in the centre, the profile macros in rows on
 the north and south edges with the noise map between them, and the reserved
 M7 bands in yellow over the cells.
 
-**Status: not signed off.** The RTL is frozen at commit 787e26e and passes
-its bench, coverage and mutant checks. The whole flow runs from a clean
-checkout to a routed GDS with `make signoff` (run rel1), and the sign-off
-command has judged every check of that layout. Function, equivalence,
-crossings, structure, placement, routing, LVS, power and the grid pass. Open
-are static IR drop (15.2% against 2%), timing (setup -227 ps, hold -14 ps),
-DRC markers in the power grid's vias, slew on 23 pins, clock slew on two
-pins and the clock skew target of the project's own script. Each stands in
-`signoff/pending` with its figure and cause. In the recorded run on that
-layout (rec1) every failing check was a listed one, except the record row,
-which that run made stale by writing `runs/signoff.csv`; the row is gone.
+**Status: not signed off.** The last full run from a clean checkout to a
+routed GDS and a sign-off run with every check is rel1 (RTL 787e26e). Since
+then the RTL has two changes from rel1's worst paths (the AXI4-Lite read
+address is registered at the port, and the set-sum enable is one register
+per stream, commit 46c8c4e), the power grid and the clock trees are
+redesigned, a post-route repair stage and the A1 ECO stage exist, and the
+hand-off views are built by `make views`. These were each tried on rel1's
+databases (runs ir2, cts3 to cts8, eco1, a1eco1) and not yet together in
+one full run. Every check that has not passed stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and measured results
 
@@ -37,13 +36,13 @@ which that run made stale by writing `runs/signoff.csv`; the row is gone.
 | line and branch coverage | 90% | 98.8%, 98.2% | mut3, 768054f; passes in rel1 and ci9 |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 85% (3 survivors) | mut3, 768054f; passes in rel1 and ci9 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | rel1, c626b96 |
-| cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized | rel1, c626b96 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -227.0 ps, 166 endpoints (AXI4-Lite read path) | rel1, c626b96 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | -14.0 ps at SS (16 scan inputs), -7.0 ps at FF | rel1, c626b96 |
+| cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized; 88,308 after the read-path and set-sum changes | rel1, c626b96; signoff size check at 46c8c4e |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -227.0 ps, 166 endpoints (AXI4-Lite read path); -199.6 ps after post-route repair of the same layout | rel1, c626b96; eco1 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | -14.0 ps at SS (16 scan inputs), -7.0 ps at FF; after post-route repair -5.4 ps at FF, -0.8 ps at TT on one endpoint | rel1, c626b96; eco1 |
 | port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc and port skew pass | rec1, 762ea1d on rel1's layout |
-| clock pin slew at TT | 60 ps | 88.2 ps on 2 of 10,695 pins | rel1, c626b96 |
+| clock pin slew at TT | 60 ps | 88.2 ps on 2 of 10,695 pins; 45.6 ps after post-route repair | rel1, c626b96; eco1 |
 | register skew per clock (own script, extracted) | 5% of the period | clk 97.0 ps, axi_clk 52.5 ps; SRAM clocks -58.2 to +26.3 ps from the register mean | rel1, c626b96 |
-| static IR drop, bump points | 2% per rail | VDD 10.83%, VSS 15.23% | rel1, c626b96 |
+| static IR drop, bump points | 2% per rail | VDD 10.83%, VSS 15.23%; new grid on the same layout VDD 2.61%, VSS 2.76% | rel1, c626b96; ir2, e020ed7 |
 | routing | no overflow, no violation | 0 overflow (14.35% used), 0 router violations, routing check passes | rel1, c626b96 |
 | DRC | no class beyond a stock block's | M6.W.2 (205) and V7.M7.EN.1 (50), all in the grid's vias | rel1, c626b96 |
 | LVS, equivalence, crossings | pass | pass | rel1, c626b96 |
@@ -70,32 +69,43 @@ balanced gated groups and port registers near the mean arrival; global and
 detailed routing with no overflow and no router violation; the final
 database, netlist and GDS; `make signoff` from a clean checkout with the
 sign-off command and the project's own checks; the A1 patches drafted in
-`eco/` and mapped to named spares (`make a1-map`).
+`eco/` and mapped to named spares (`make a1-map`); the outline fixed at
+freeze and held by the floorplan check; the A1 ECO stage (`make a1`) with
+its base-layer XOR; the post-route repair stage; the hand-off views
+(`make views`) and the spare map (`make spare-map`).
 
 Open:
-- Static IR drop is 15.2% on VSS and 10.8% on VDD against 2%. A trial with
-  M9 straps of 4 um every 10.8 um read 6.0% and 4.9%, so the upper grid and
-  the register files' connection need a redesign.
-- DRC: the stacked vias from M5 to M8 take the full 1.6 um width of the M8
-  strap, which breaks the M6 maximum width (205 markers) and the V7
-  enclosure (50).
-- Setup: the AXI4-Lite read path from `s_axil_araddr` through the
-  context-table read mux misses by up to 217 ps after hold buffers were put
-  on the address inputs, and `set_valid` into the noise set sums by 53 ps.
-  Hold repair at global route takes setup from -63 ps to -124 ps.
-- Slew on 23 pins at SS and clock slew on two pins; no repair runs after
-  detailed routing yet.
-- Clock skew inside the `clk` tree is 97 ps on the extracted layout against
-  the 44 ps that the project's script holds it to.
-- The cell count is 88,423 against the planned 50,000.
-- Three mutants survive (run mut3): the N2 pass in `cfar_detector` read at
-  half rate (only the timing changes, within the specified budget), the
-  bin_power clock gate enable (no input can make it differ), and the
-  end-word test of bin_power's root tag capture (the tag is constant within
-  a stream). No test at the ports tells them apart.
-- The A1 ECO has run on rel1's database only (run a1eco1); A1 timing and its
-  other sign-off checks have not been run.
-- Not built yet: the hand-off views (LEF, Liberty) for the top.
+- Static IR drop: rel1 read 15.2% on VSS and 10.8% on VDD against 2%. The
+  redesigned grid (M8 and M9 straps 2 um every 6 um, wide M5 straps over the
+  macros' bars, equal bumps per rail) reads VDD 2.61% and VSS 2.76% on rel1's
+  routed database (run ir2), still over. Note that the sign-off adds the
+  specification's SRAM power to each macro's own Liberty power, so the
+  macros draw 140 of 175 mW in that analysis.
+- DRC: rel1 had M6.W.2 (205) and V7.M7.EN.1 (50) in the grid's via stacks.
+  The new stacks are limited to 7 rows; a test stream of the grid alone
+  shows neither class, but 17,372 M4.W.3 markers on the M4 pads of the V4
+  arrays over the macro bars, which the sign-off DRC has not judged yet.
+- Setup: rel1 missed by 227 ps at SS (AXI4-Lite read mux and the set-sum
+  enable), both changed in the RTL. After placement of the changed RTL the
+  worst path is the new set-sum enable's input at -16.0 ps
+  (`build/flow/reports/3_place_units.rpt`).
+- Hold: rel1 missed by 14 ps at SS. The post-route stage left one scan
+  input at -5.4 ps at FF on rel1's layout (run eco1).
+- Clock trees: insertion near 600 ps at SS against a target of about
+  330 ps, because the tree builder puts four to five levels under the
+  largest gate. Leaf balancing brings the leaves within about 30 ps of each
+  other in the flow's estimate (trial cts8). The extracted skew of the new
+  tree is not measured yet.
+- The cell count is 88,308 against the planned 50,000 (the plan's estimate
+  was low; one lane is kept).
+- Mutants: the N2 pass read at half rate survives; a per-root cycle bound
+  in the bench is written but no case uses it yet. The bin_power clock-gate
+  enable is caught by `make check-clock-gate` (a bound checker, which the
+  sign-off bench cannot hold), not by the sign-off mutant run. The root tag
+  capture mutant is believed equivalent.
+- A1: the ECO stage has run on rel1's database only (run a1eco1); the A1
+  bench (cases, `design_a1.json`), A1 timing and the rest of A1's sign-off
+  have not run, and `make signoff` does not build A1 yet.
 
 `signoff/pending` lists every sign-off check that has not passed, with its
 figure and reason.
@@ -114,15 +124,17 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 20 min 29 s (run ci10)
-on 15 cores.
+`signoff run --early` on the placed database. It took 17 min 37 s (run ci11,
+d1fed24) on 15 cores.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs
+`make signoff` rebuilds everything from a clean checkout to GDS, with the
+post-route repair stage between routing and the final database, runs
 `signoff run` with every check and then the project's own checks on the
 final layout: power feed points against their generator, scan flush on the
-final netlist, four-state reset, SLVT share, floorplan and pin sides, A1
-spare mapping, spare groups, M7 bands, clock skew and scan chains. It took
-2 hours 12 minutes on eight threads (run rel1).
+final netlist, four-state reset, bin_power's clock gate, SLVT share,
+floorplan outline and pin sides, A1 spare mapping, spare groups, M7 bands,
+clock skew and scan chains. It took 2 hours 12 minutes on eight threads
+(run rel1, before the repair stage existed).
 
 `make views` writes the hand-off views of the final database (GDS, LEF
 abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode)

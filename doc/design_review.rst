@@ -150,3 +150,87 @@ results are in the README's table once the RTL passes them.
      - The first beat after reset starts a stream; the existing checks drop
        whatever a reset cut.
      - bench run ``clk_reset``
+
+Findings from the first full layout
+===================================
+
+Run rel1 was read path by path after its sign-off run. Each row is a cause
+found there, the fix and the run that shows its effect. "Open" means that no
+full run has shown the fix yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - Clock insertion of 590 to 690 ps with 97 ps of register skew inside
+       ``clk``. With 5% OCV on the unshared part of the tree every path
+       loses tens of picoseconds both ways, and hold repair put in 1,355
+       buffers at the tree stage and 3,741 at global route.
+     - high
+     - Gates on the trunk end and the ungated registers on a buffer of their
+       own (the tree builder had put the gates at the ungated tree's leaf
+       level), gates sized to ICGx4, a BUFx24 trunk, larger leaf clusters
+       and leaf balancing. Targets derived in the plan's clock tree section.
+       Insertion stays near 600 ps, so the target is still open.
+     - trials cts3 to cts8 (216 hold buffers at the tree stage in cts7)
+   * - F2
+     - Hold buffers on nets that also feed setup-critical paths (the
+       ``s_axil_araddr`` inputs), and hold repaired at SS and FF only.
+     - medium
+     - The read address now goes only to its own register (F3), so its
+       buffers sit on that branch alone. Hold at TT and the scan reordering
+       by clock leaf are not done.
+     - open
+   * - F3
+     - ``s_axil_araddr`` ran from the port through the context-table read
+       mux into the read slice (-217 ps at SS).
+     - high
+     - The read address is registered at the port, and reads take two
+       ``axi_clk`` cycles (interface specification, read timing).
+     - OpenSTA on the synthesized netlist finds no path from the port to
+       the read slice; bench 16 of 16
+   * - F4
+     - One ``set_valid`` flop reached 8 x 40 accumulator bits through three
+       levels of buffers (-53 ps at SS).
+     - medium
+     - One kept enable register per stream. After placement the enables'
+       own input path is the worst at -16.0 ps, which the tree and route
+       stages have to hold.
+     - open
+   * - F5
+     - No repair after detailed routing: slew on 23 pins, clock slew on two
+       pins, hold -14 ps on 16 scan inputs.
+     - medium
+     - Post-route repair stage (``flow/eco.tcl``).
+     - run eco1 on rel1's layout: slew 0, clock slew 45.6 ps, hold -5.4 ps
+       left on one endpoint at FF
+   * - F6
+     - Static IR 10.8% and 15.2% against 2%: M8 and M9 straps used 7% of
+       their layers, VSS had 15 bumps against VDD's 24, and set A's
+       register files were fed through stacks on a single strap.
+     - high
+     - M8 and M9 straps at their width and spacing limits, equal bumps per
+       rail centred on the die, wide M5 straps over every macro bar aligned
+       clear of the M7 bands, a drop budget per grid level in the plan.
+     - run ir2: VDD 2.61%, VSS 2.76%, still open
+   * - F7
+     - M5-to-M8 stacks took the whole 1.6 um M8 width, so their M6 pads
+       broke the M6 maximum width (205) and V7 enclosure (50).
+     - medium
+     - Stacks limited to 7 cut rows.
+     - run ir2's grid-only stream shows neither class; sign-off DRC open
+   * - F8
+     - Three mutants survived: the N2 pass read at half rate, the bin_power
+       clock-gate enable and the root tag capture.
+     - medium
+     - A per-root cycle bound in the bench (no case uses it yet), a bound
+       checker of the bin_power gate, and an equivalence argument for the
+       tag capture.
+     - ``make check-clock-gate`` fails on the gate mutant; the other two
+       are open

@@ -249,6 +249,7 @@ SIGNOFF_CONFIG = signoff/prach_detector.toml
 
 cases:
 	python3 tests/gen_cases.py
+	python3 tests/gen_cases.py --revision A1
 
 check-model:
 	python3 model/check_fixed_point.py
@@ -292,7 +293,7 @@ A1_DIR     = $(BUILD_DIR)/a1
 A1_RTL_DIR = $(A1_DIR)/rtl
 A1_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: a1-rtl a1-synth
+.PHONY: a1-rtl a1-synth a1-bench
 
 a1-rtl: $(A1_DIR)/rtl.stamp
 
@@ -305,6 +306,10 @@ $(A1_DIR)/rtl.stamp: $(RTL_FILES) $(A1_PATCHES)
 		patch -p1 -d $(A1_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+
+# The bench on the patched copy, with the A1 cases
+a1-bench: $(A1_DIR)/rtl.stamp
+	signoff run signoff/prach_detector_a1.toml --only design,bench --out $(BUILD_DIR)/signoff/a1-bench
 
 # Synthesis of the patched copy with A0's settings: the functional reference
 # of the ECO

@@ -133,7 +133,9 @@ results are in the README's table once the RTL passes them.
      - high
      - The quotient keeps 13 bits in A0. A quotient of 4096 becomes mantissa
        2048 with the shift one smaller, so A1 inherits the correction.
-     - bench run ``noise`` (a floor of 32768 gives ``q = 4096`` in A0)
+     - bench run ``noise`` (a floor of 32768 gives ``q = 4096`` in A0), and
+       at A1 bench run ``floors`` (floors of 32769 to 32772, 16385 and 8193
+       give ``q = 4096``)
    * - C4
      - After ``axi_rst_n`` alone an occasion copies an unconfigured entry,
        and a root count of 0 can run roots until the counter wraps or block
@@ -229,8 +231,36 @@ full run has shown the fix yet.
      - Three mutants survived: the N2 pass read at half rate, the bin_power
        clock-gate enable and the root tag capture.
      - medium
-     - A per-root cycle bound in the bench (no case uses it yet), a bound
-       checker of the bin_power gate, and an equivalence argument for the
-       tag capture.
-     - ``make check-clock-gate`` fails on the gate mutant; the other two
-       are open
+     - A timed lone root in the bench run ``basic`` with a per-root cycle
+       bound, a bound checker of the bin_power gate, and an equivalence
+       argument for the tag capture (below).
+     - run mut4 catches the N2 mutant; ``make check-clock-gate`` fails on
+       the gate mutant, which the sign-off mutant run still lists
+=======
+Equivalent mutants
+==================
+
+A mutant that survives the bench is answered with a test, unless no input
+can make it change a port. Those are listed here with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - mutant
+     - change
+     - reason no output can differ
+   * - root tag capture within a stream
+     - ``bin_power`` takes ``root_written_tag`` at words 0 to 126 of stream
+       7 instead of at word 127 (``drain_word == 7'd127`` inverted in
+       ``root_last_1``).
+     - ``drain_tag`` is ``set_tag[drain_select]``. A bank set's tag is
+       written only while that set is free, and ``drain_select`` changes
+       only after word 127, so the tag is constant over a stream's 128
+       words and the mutant captures the same value, only earlier. The sole
+       reader is the detector's capture, which takes root r's tag one cycle
+       after the later of ``root_written`` for r and ``half_free`` for
+       r - 1. Root r + 1 starts only after that ``half_free``, so its stream
+       7 drains at least 7 x 280 cycles after the capture. ``rst_n`` clears
+       ``pending``, so a tag taken early before a reset is never captured.
+       Nothing at the ports or in STATUS can differ.

@@ -333,7 +333,7 @@ STATUS
      - detections dropped from full lists, saturating at 255
    * - 24
      - reserved
-     - 0 in A0; the sticky overflow flag in A1
+     - 0 in A0, the sticky overflow flag in A1 (see Revision A1)
    * - 30:25
      - reserved
      - 0
@@ -346,9 +346,6 @@ in the ``axi_clk`` cycle in which the read is done (see Read timing). An
 event that reaches the register in that same cycle is not lost: it is
 counted after the clear, so it shows in the next read. Events reach the
 register one to three ``clk`` cycles after they happen.
-
-In A1, bit 24 is set by any overflow event and cleared by a read of STATUS.
-An event in the cycle of the clearing read leaves it set.
 
 Read timing
 -----------
@@ -442,3 +439,28 @@ Scan
 ``scan_en`` and ``test_mode`` are 0 in functional use. In test, the chains
 run from ``scan_in[i]`` to ``scan_out[i]``, and with ``test_mode`` high both
 resets come straight from their pins.
+
+Revision A1
+===========
+
+A1 is A0 with two changes. The reciprocal rounds to nearest instead of
+truncating, which changes the low bits of some metrics (the specification's
+Function section gives the arithmetic). STATUS also gains a sticky overflow
+flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - field
+     - set
+     - cleared
+   * - 24
+     - ``overflow_sticky``
+     - by every overflow event, and then held
+     - by a read of STATUS, in the cycle in which the read is done
+
+When an overflow event reaches STATUS in the same cycle as a clearing read,
+the set wins. The event is also counted after the clear (see STATUS above),
+so the next read shows both. As a result, bit 24 is set in exactly those
+reads whose ``overflows`` field is not zero. ``axi_rst_n`` clears the flag.

@@ -176,8 +176,8 @@ For each stream the clamped floor ``F`` (32 bits, at least 1) is normalized:
 
 so 2048 <= q <= 4096. If ``q = 4096`` the reciprocal is ``mant = 2048`` with
 ``sh = e + 3``, otherwise ``mant = q`` with ``sh = e + 4``. ``q = 4096`` comes
-from ``d = 32768`` in A0, and also from ``d = 32769`` in A1, which is why the
-quotient keeps 13 bits in both revisions.
+from ``d = 32768`` in A0, and also from ``d = 32769`` to ``32772`` in A1,
+which is why the quotient keeps 13 bits in both revisions.
 
 Metric, detection and peak
 --------------------------
@@ -387,7 +387,7 @@ A root's detection starts once its eighth stream is written. The detector
 needs, per root: floors and reciprocals for N1 (a floor job of 148 cycles,
 see Noise estimator below), a test pass of ``256 / DETECTOR_LANES`` cycles,
 and when anything detects, an N2 pass, a second floor job and a second test
-pass. At one lane the three passes take 768 of the 1,376 cycles that the
+pass. At one lane the three passes take 640 of the 1,376 cycles that the
 writes leave free, and at two lanes 384. The floor jobs and the map update
 read no profile, so they add to the detector's time per root but not to its
 reads. When the detector has handed its list to the egress, the root's

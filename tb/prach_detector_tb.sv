@@ -187,13 +187,9 @@ module prach_detector_tb;
   // STATUS polling
   bit polling = 1'b0;
   bit poll_expected = 1'b0;
-  longint unsigned axi_cycle = 0;
-  longint unsigned poll_accepted [$];
-  longint unsigned poll_previous = 0;
   int poll_reads = 0;
   int poll_overflows = 0;
-  int poll_back_to_back = 0;
-  int poll_coincident = 0;
+  int poll_event_reads = 0;
 
   // reset history
   int rst_low_run = 0;
@@ -356,14 +352,12 @@ module prach_detector_tb;
   // Halves and responses still open when axi_rst_n falls are lost with the
   // reset, so the open counts and the expected responses are dropped there.
   always @(posedge axi_clk) begin
-    axi_cycle <= axi_cycle + 1;
     if (!axi_rst_n) begin
       aw_open <= 0;
       w_open <= 0;
       ar_open <= 0;
       write_expected.delete();
       read_expected.delete();
-      poll_accepted.delete();
     end else if (checks_on) begin
       aw_open <= aw_open + int'(s_axil_awvalid && s_axil_awready) - int'(s_axil_bvalid && s_axil_bready);
       w_open <= w_open + int'(s_axil_wvalid && s_axil_wready) - int'(s_axil_bvalid && s_axil_bready);
@@ -378,7 +372,6 @@ module prach_detector_tb;
         ar_accepted <= ar_accepted + 1;
         if (polling) begin
           read_expected.push_back({1'b1, 34'd0});
-          poll_accepted.push_back(axi_cycle);
         end
       end
       if (s_axil_bvalid && s_axil_bready) begin
@@ -399,7 +392,7 @@ module prach_detector_tb;
         end else begin
           {poll_expected, expected_rresp, expected_rdata} = read_expected.pop_front();
           if (poll_expected) begin
-            check_poll_read(poll_accepted.pop_front());
+            check_poll_read();
           end else if (s_axil_rdata !== expected_rdata || s_axil_rresp !== expected_rresp) begin
             fail($sformatf("read %0d: rdata %08h rresp %0d, expected %08h rresp %0d", r_received + 1,
                            s_axil_rdata, s_axil_rresp, expected_rdata, expected_rresp));
@@ -697,22 +690,18 @@ module prach_detector_tb;
   endtask
 
   // Where an event falls between polled reads depends on timing, so these
-  // reads are checked by rule and their overflow counts are summed. A read
-  // accepted in the axi_clk cycle after the one before shows only events
-  // that reached STATUS in the cycle of that earlier, clearing read.
-  task automatic check_poll_read(input longint unsigned accepted);
+  // reads are checked by rule and their overflow counts are summed. arvalid
+  // stays high, so each read follows the one before as soon as the read
+  // timing allows, and shows the events from the cycle of that read's clear
+  // onwards. Whether an event fell in the clearing cycle itself cannot be seen
+  // at the ports, so the poll only requires events while it reads.
+  task automatic check_poll_read;
     logic [7:0] overflows;
-    bit back_to_back;
     overflows = s_axil_rdata[23:16];
-    back_to_back = poll_reads > 0 && accepted == poll_previous + 1;
     poll_reads++;
-    poll_previous = accepted;
     poll_overflows += int'(overflows);
-    if (back_to_back) begin
-      poll_back_to_back++;
-      if (overflows != 8'd0) begin
-        poll_coincident++;
-      end
+    if (poll_reads > 1 && overflows != 8'd0) begin
+      poll_event_reads++;
     end
     if (s_axil_rresp !== 2'b00 || s_axil_rdata[15:0] !== 16'd0 || s_axil_rdata[31:25] !== 7'd0) begin
       fail($sformatf("polled STATUS read %0d: rdata %08h rresp %0d, expected no drops, no reset and OKAY",
@@ -734,8 +723,7 @@ module prach_detector_tb;
     end
     poll_reads = 0;
     poll_overflows = 0;
-    poll_back_to_back = 0;
-    poll_coincident = 0;
+    poll_event_reads = 0;
     polling = 1'b1;
     s_axil_araddr = STATUS_ADDRESS;
     s_axil_arvalid = 1'b1;
@@ -752,13 +740,13 @@ module prach_detector_tb;
       @(negedge clk);
     end
 
-    $display("STATUS polled %0d times, %0d back to back: %0d overflows, %0d reads with events from the cycle of a clearing read",
-             poll_reads, poll_back_to_back, poll_overflows, poll_coincident);
+    $display("STATUS polled %0d times: %0d overflows, %0d reads after the first with overflows", poll_reads,
+             poll_overflows, poll_event_reads);
     if (poll_overflows != overflow_total) begin
       fail($sformatf("polled STATUS reads counted %0d overflows, expected %0d", poll_overflows, overflow_total));
     end
-    if (overflow_total > 0 && poll_coincident == 0) begin
-      fail("no overflow event reached STATUS in the cycle of a clearing read, so the poll tested nothing");
+    if (overflow_total > 0 && poll_event_reads == 0) begin
+      fail("no overflow event came in while STATUS was polled, so the poll tested nothing");
     end
   endtask
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Generates tests/cases/NAME.cmd.hex and NAME.res.hex from the reference model.
+# Generates tests/cases/NAME.cmd.hex and NAME.res.hex from the reference model,
+# or with --revision A1 the A1 cases in tests/cases/a1/.
 # The files are outputs of this script: edit the cases here and run it again.
 
 import argparse
@@ -31,6 +32,8 @@ OP_MEASURE = 0x08
 OP_AXI_ADDRESS = 0x09
 OP_AXI_DATA = 0x0A
 OP_AXI_SYNC = 0x0B
+OP_ROOT_TIME = 0x0C
+OP_STATUS_POLL = 0x0D
 
 POSTED = 1 << 80
 COMPLETES = 1 << 81
@@ -184,6 +187,22 @@ class Case:
     def measure(self, on):
         self._command(OP_MEASURE, int(on))
 
+    def root_time(self):
+        """Times the root that ends with the last result word so far."""
+        self._command(OP_ROOT_TIME, len(self.model.results))
+
+    def status_poll(self):
+        """Back-to-back STATUS reads until every result word so far is taken.
+
+        The bench checks these reads by rule and their overflow counts by sum,
+        so the model takes them as one clearing read.
+        """
+        total = self.model.overflows
+        assert total < model.COUNTER_MAX and not (self.model.stream_drops or self.model.occasion_drops)
+        self.model.axi_read(model.STATUS_ADDRESS)
+        self._command(OP_STATUS_POLL, (total << 32) | len(self.model.results))
+        return total
+
     def quiet(self):
         """Wait until no event can still reach STATUS."""
         self.wait_results()
@@ -241,6 +260,17 @@ def case_basic(case):
     second = case.occasion(5, 1, [(0, 3 * 17 + 4, 300), (1, 7 * 17 + 10, 350),
                                   (1, 17 + 0.5, 200)])
     third = case.occasion(2, 1, [(1, 4 * 13 + 6, 300), (2, 2 * 13 + 1, 600)])
+
+    # Lone root in an idle block, timed from the last beat to its tlast. With
+    # a second test the schedule gives the first stream's load (139), the
+    # eight streams at the throughput goal (2,400), the last stream's drain
+    # (128), two floor jobs (2 x 148), two test passes (2 x 256) and the N2
+    # pass (128), so the bench's bound is 3,603 cycles. An N2 pass at one read
+    # every other cycle takes the root past it.
+    case.context(7, root=12, ncs=13, roots=1)
+    case.quiet()
+    timed = case.occasion(7, 0, [(0, 2 * 13 + 3, 350), (0, 7 * 13 + 1, 300)])
+    case.root_time()
     case.end()
 
     assert model.window_plan(13).unassigned == 16 and model.window_plan(17).unassigned == 5
@@ -248,6 +278,7 @@ def case_basic(case):
     for report in second:
         assert report.first.count == model.BINS and sources(report) == {"measured"}
         assert min(report.second.floors) > 10 * report.entry.min_floor
+    assert len(timed) == 1 and timed[0].second and timed[0].words
 
 
 def case_workload(case):
@@ -541,8 +572,7 @@ def case_overflow(case):
     reports = case.occasion(0, 1, crowded + [(1, 3 * 10 + 1, 1500), (1, 3 * 30 + 2, 1500)])
     overflow = reports[0].overflow
     assert overflow > 0 and detections(reports)[0] == 16 and reports[1].words
-    flag = 1 << 24 if case.model.revision == "A1" else 0
-    assert case.status() == flag | (overflow << 16)
+    assert case.status() == overflow << 16
     assert case.status() == 0
     case.end()
 
@@ -557,6 +587,29 @@ def case_disabled(case):
     assert case.status() == 0x0100
     case.end()
     assert all(detections(reports))
+
+
+def rounding_occasions(case):
+    # Floors held at the context minimum, just above 2^15, 2^14, 2^13 and
+    # 3 x 2^14. With A1's rounding, 32769 to 32772, 16385 and 8193 give
+    # a quotient of 4096, which is kept as 2048 with a shift one smaller.
+    floors = [32769, 32770, 32771, 32772, 32773, 16385, 16387, 8193, 49153]
+    for context, floor in enumerate(floors):
+        case.context(context, root=8 * context + 3, ncs=13, roots=1, min_floor=floor)
+
+    # Peaks scaled to the floor, so that the metrics are in the thousands and
+    # one step of the quotient shows in them
+    reports = []
+    for context, floor in enumerate(floors):
+        amplitude = np.sqrt(floor)
+        preambles = [(0, 2 * 13 + 3 + context, 4 * amplitude), (0, 7 * 13 + 1, 3 * amplitude)]
+        reports += case.occasion(context, context & 1, preambles, noise_rms=30)
+
+    for report, floor in zip(reports, floors):
+        assert report.first.floors == [floor] * 8 and report.second.floors == [floor] * 8
+        assert len(report.words) == 2
+    carried = {floor for report, floor in zip(reports, floors) if 4096 in report.second.quotients}
+    assert carried == {32769, 32770, 32771, 32772, 16385, 8193}, carried
 
 
 def floor_scales(leads):
@@ -589,6 +642,8 @@ def case_floors(case):
             preambles += [(1, 4 * ncs + 5, 400)]
         reports += case.occasion(context, number & 1, preambles, scales=floor_scales(leads),
                                  gain_range=(0.9, 1.1))
+    if case.model.revision == "A1":
+        rounding_occasions(case)
     case.end()
 
     assert all(detections(reports))
@@ -629,6 +684,29 @@ def case_noise_map(case):
     assert strong[0].peak_power[0] == model.POWER_MAX and strong[0].second.peak_bin == [75]
 
 
+# A1 cases
+
+def case_sticky(case):
+    case.context(0, root=9, ncs=3, roots=2)
+    crowded = [(0, 3 * v + 1, 700) for v in range(0, 40, 2)]
+
+    # Set by an overflow, held over the quiet time, cleared by the read
+    reports = case.occasion(0, 1, crowded + [(1, 3 * 10 + 1, 1500), (1, 3 * 30 + 2, 1500)])
+    overflow = reports[0].overflow
+    assert overflow > 0 and case.status() == (1 << 24) | (overflow << 16)
+    assert case.status() == 0
+
+    # Polled while both roots of two occasions overflow, so that some events
+    # reach STATUS in the cycle of a clearing read
+    busy = crowded + [(1, 3 * v + 2, 700) for v in range(1, 40, 2)]
+    polled = case.occasion(0, 0, busy)
+    polled += case.occasion(0, 1, busy)
+    assert sum(1 for report in polled if report.overflow) >= 3
+    assert case.status_poll() == sum(report.overflow for report in polled)
+    assert case.status() == 0
+    case.end()
+
+
 CASES = [
     ("basic", 101, case_basic),
     ("workload", 202, case_workload),
@@ -644,20 +722,26 @@ CASES = [
     ("noise_map", 1212, case_noise_map),
 ]
 
+# The bench takes twelve runs, so A1 runs the sticky case, which begins as the
+# overflow case does, in place of that one.
+A1_CASES = [entry for entry in CASES if entry[0] != "overflow"] + [("sticky", 1414, case_sticky)]
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--out", help="folder (default tests/cases, or tests/cases/a1 for A1)")
     parser.add_argument("--revision", default="A0", choices=["A0", "A1"])
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
-    for name, seed, build in CASES:
+    cases = A1_CASES if args.revision == "A1" else CASES
+    out = args.out or os.path.join(ROOT, "tests", "cases", "a1" if args.revision == "A1" else "")
+    os.makedirs(out, exist_ok=True)
+    for name, seed, build in cases:
         if args.names and name not in args.names:
             continue
         case = Case(name, seed, args.revision)
         build(case)
-        case.save(args.out)
+        case.save(out)
         print(case.summary())
 
 

@@ -33,8 +33,8 @@ with its figure and cause.
 |---|---|---|---|
 | throughput, cycles per root | 2,400 | 2,179 | rel1, c626b96 |
 | bench runs against the model | all pass | 16 of 16 on RTL; gatesim passes on both netlists | rel1, c626b96 |
-| line and branch coverage | 90% | 98.8%, 98.2% | mut3, 768054f; passes in rel1 and ci9 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 85% (3 survivors) | mut3, 768054f; passes in rel1 and ci9 |
+| line and branch coverage | 90% | 98.8%, 98.2% | mut4, RTL of 26247a3; passes in rel1 and ci9 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors) | mut4, RTL of 26247a3; passes in rel1 and ci9 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | rel1, c626b96 |
 | cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized; 88,308 after the read-path and set-sum changes | rel1, c626b96; signoff size check at 46c8c4e |
 | clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -227.0 ps, 166 endpoints (AXI4-Lite read path); -199.6 ps after post-route repair of the same layout | rel1, c626b96; eco1 |
@@ -98,14 +98,16 @@ Open:
   tree is not measured yet.
 - The cell count is 88,308 against the planned 50,000 (the plan's estimate
   was low; one lane is kept).
-- Mutants: the N2 pass read at half rate survives; a per-root cycle bound
-  in the bench is written but no case uses it yet. The bin_power clock-gate
-  enable is caught by `make check-clock-gate` (a bound checker, which the
-  sign-off bench cannot hold), not by the sign-off mutant run. The root tag
-  capture mutant is believed equivalent.
-- A1: the ECO stage has run on rel1's database only (run a1eco1); the A1
-  bench (cases, `design_a1.json`), A1 timing and the rest of A1's sign-off
-  have not run, and `make signoff` does not build A1 yet.
+- Mutants: two survive the sign-off mutant run (mut4). The bin_power
+  clock-gate enable is caught by `make check-clock-gate` (a bound checker,
+  which the sign-off bench cannot hold), not by the sign-off run, and the
+  end-word test of bin_power's root tag capture is equivalent (design
+  review). The N2 pass read at half rate, a survivor in mut3, is caught in
+  mut4 by the timed root of the bench run `basic`.
+- A1: the ECO stage has run on rel1's database only (run a1eco1). The A1
+  bench passes on the patched RTL and fails on A0's (run a1bench1), but A1
+  timing and the rest of A1's sign-off have not run, the A1 bench is not in
+  CI, and `make signoff` does not build A1 yet.
 
 `signoff/pending` lists every sign-off check that has not passed, with its
 figure and reason.
@@ -143,9 +145,10 @@ final database and its A1 map. Both were run on rel1's database, the views in
 3 minutes with `make -j 4`.
 
 `make a1` builds the A1 revision from A0's final database into
-`build/flow_a1` (about 24 minutes on four threads, run a1eco1), and
-`make check-a1-xor` compares its layers below V0 with A0's GDS. `make signoff`
-does not include them yet.
+`build/flow_a1` (about 24 minutes on four threads, run a1eco1).
+`make check-a1-xor` compares its layers below V0 with A0's GDS, and
+`make a1-bench` runs the bench with the A1 cases on the patched RTL. `make
+signoff` does not include them yet.
 
 ## Layout of the repository
 

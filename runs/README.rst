@@ -307,7 +307,7 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
    * - bench3 (``signoff --only lock,design,bench``)
-     - RTL of 26247a3
+     - 25cf824
      - 12 runs pass; the timed lone root of ``basic`` takes 3,516 cycles
        against its bound of 3,603
      - not run
@@ -317,7 +317,7 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
    * - mut4 (``signoff --only mutants,coverage``)
-     - RTL of 26247a3
+     - 25cf824
      - lines 98.8%, branches 98.2%; mutants 30 of 30, control 18 of 20
      - not run
      - not run
@@ -326,7 +326,7 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
    * - a1bench1 (``signoff prach_detector_a1 --only design,bench``)
-     - RTL of 26247a3 with ``eco/``
+     - 25cf824 with ``eco/``
      - the 12 A1 runs pass; on A0's RTL all 12 fail
      - not run
      - not run
@@ -335,7 +335,7 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
    * - a1mut1 (``signoff prach_detector_a1 --only mutants,coverage``)
-     - RTL of 26247a3 with ``eco/``
+     - 25cf824 with ``eco/``
      - lines 98.8%, branches 98.2%; mutants 30 of 30, control 18 of 20
      - not run
      - not run

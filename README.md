@@ -33,8 +33,8 @@ with its figure and cause.
 |---|---|---|---|
 | throughput, cycles per root | 2,400 | 2,179 | rel1, c626b96 |
 | bench runs against the model | all pass | 16 of 16 on RTL; gatesim passes on both netlists | rel1, c626b96 |
-| line and branch coverage | 90% | 98.8%, 98.2% | mut4, RTL of 26247a3; passes in rel1 and ci9 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors) | mut4, RTL of 26247a3; passes in rel1 and ci9 |
+| line and branch coverage | 90% | 98.8%, 98.2% | mut4, 25cf824; passes in rel1 and ci9 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors) | mut4, 25cf824; passes in rel1 and ci9 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | rel1, c626b96 |
 | cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized; 88,308 after the read-path and set-sum changes | rel1, c626b96; signoff size check at 46c8c4e |
 | clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -227.0 ps, 166 endpoints (AXI4-Lite read path); -199.6 ps after post-route repair of the same layout | rel1, c626b96; eco1 |

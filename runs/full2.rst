@@ -50,4 +50,76 @@ incremental route (1,110 markers after the first pass, 0 after the fourth).
      - 779
 
 The synthesized netlist has 88,329 cells and the final database 102,692
-instances. The sign-off run on this layout follows below once it ends.
+instances.
+
+Sign-off
+========
+
+``signoff run`` with every check on this layout (``build/signoff/full``)
+ended with::
+
+   OPEN  slack   setup/func/SS: -0.069705 ns ... u_cfar_detector.u_window_tracker.boundary[0]$_DFFE_PP_/QN to u_cfar_detector.set_add[9]$_DFF_P_/D; 31 of 23092 endpoints miss
+   OPEN  clocks  port_skew/func/SS/clk: 0.053647 ns (at most 0.044445), u_profile_store.rd_data[77]$_DFF_P_/CLK at 0.5012, mean 0.5549; 2 of 171 port registers over
+   OPEN  ir      drop/VDD: 2.1729 % (at most 2); drop/VSS: 2.316 % (at most 2)
+   FAIL  record  setup_slack_ns: -0.069705, recorded as -0.22702
+   SIGNOFF FAIL prach_detector (not signed off): 23 passed; failed: drc, electrical, record; open: ir, slack, clocks
+
+DRC and electrical failed only on their pending rows, which nothing failed
+under any more, and record on the rel1 figures in ``runs/signoff.csv``.
+
+.. list-table:: rel1 against full2, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - rel1
+     - full2
+   * - setup, SS
+     - -227.0 ps, 166 endpoints
+     - -69.7 ps, 31 endpoints
+   * - hold, worst of SS, TT and FF, both modes
+     - -14.0 ps
+     - +1.8 ps
+   * - slew and capacitance
+     - 23 pins at SS, 15 at FF
+     - none
+   * - clock pin slew at TT
+     - 88.2 ps
+     - 41.8 ps
+   * - port skew
+     - passes
+     - 53.6 ps on 2 registers (limit 44.4)
+   * - static IR, VDD / VSS
+     - 10.83% / 15.23%
+     - 2.17% / 2.32%
+   * - DRC
+     - M6.W.2 205, V7.M7.EN.1 50
+     - passes
+   * - clk insertion at SS (mean)
+     - 653 ps
+     - 555 ps
+   * - register skew, own script, clk
+     - 97.0 ps
+     - 118.5 ps
+   * - SRAM clocks from the register mean
+     - -58.2 to +26.3 ps
+     - -9.4 to +22.9 ps
+   * - hold buffers
+     - about 5,100
+     - 3,961
+   * - power at TT
+     - 174.9 mW
+     - 174.2 mW
+
+The project's own checks all passed except the register skew: scan flush
+through all 16 chains of the final netlist, four-state reset, bin_power's
+clock gate, SLVT share, floorplan with the frozen outline, A1 map, spare
+groups (largest gap 24.1 um), M7 bands, scan chains and the power feed
+points. They were run one by one with the earlier databases held, because
+``make signoff``'s own-check step started the floorplan again from the
+changed ``flow/setup.tcl`` and was stopped.
+
+What is left: the set-sum enables' input path (the replicated registers now
+sit by their streams, so the membership logic reaches eight places), two
+port registers clocked early, the register skew that leaf balancing on
+placement estimates does not hold through hold repair and routing, and IR
+about 0.3 points over at the clock buffers beside bank set A.

@@ -343,3 +343,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
      - not run
+   * - full2 (:doc:`full2`, working build folder, earlier databases held)
+     - 46c8c4e RTL, flow of ea804db to 970b253
+     - GDS, ``signoff run`` with every check, own checks
+     - -69.7 ps (SS, 31 endpoints)
+     - -637 ps
+     - +1.8 ps
+     - 0 (14.11% used)
+     - 0 router violations; sign-off DRC passes
+     - 14,452 um2 of cells, 103,491 placed cells

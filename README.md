@@ -9,23 +9,24 @@ contexts. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
-![Routed design, run rel1](runs/rel1.png)
+![Routed design, run full2](runs/full2.png)
 
-The routed design (run rel1): tone buffer macros as two columns on the west
+The routed design (run full2): tone buffer macros as two columns on the west
 edge, the transform's bank sets in the centre, the profile macros in rows on
 the north and south edges with the noise map between them, and the reserved
 M7 bands in yellow over the cells.
 
-**Status: not signed off.** The last full run from a clean checkout to a
-routed GDS and a sign-off run with every check is rel1 (RTL 787e26e). Since
-then the RTL has two changes from rel1's worst paths (the AXI4-Lite read
-address is registered at the port, and the set-sum enable is one register
-per stream, commit 46c8c4e), the power grid and the clock trees are
-redesigned, a post-route repair stage and the A1 ECO stage exist, and the
-hand-off views are built by `make views`. These were each tried on rel1's
-databases (runs ir2, cts3 to cts8, eco1, a1eco1) and not yet together in
-one full run. Every check that has not passed stands in `signoff/pending`
-with its figure and cause.
+**Status: not signed off.** Run full2 took the RTL with its two changes
+after freeze (46c8c4e), the redesigned grid and clock trees and the
+post-route repair stage from synthesis to GDS and through every sign-off
+check (run record runs/full2.rst). 23 checks pass, DRC and electrical among
+them. Open are setup (-69.7 ps at SS on 31 endpoints, the per-stream
+set-sum enables), port skew on two registers (53.6 ps against 44.4), static
+IR (VDD 2.17%, VSS 2.32% against 2%), the recorded figures in
+runs/signoff.csv (still rel1's) and the project's register-skew check
+(118.5 ps against 44.4). Each stands in `signoff/pending` with its figure.
+full2 ran in the working build folder with earlier databases held, not from
+a clean checkout, so it is not a release run.
 
 ## Targets and measured results
 
@@ -37,16 +38,16 @@ with its figure and cause.
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors) | mut4, 25cf824; passes in rel1 and ci9 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | rel1, c626b96 |
 | cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized; 88,308 after the read-path and set-sum changes | rel1, c626b96; signoff size check at 46c8c4e |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -227.0 ps, 166 endpoints (AXI4-Lite read path); -199.6 ps after post-route repair of the same layout | rel1, c626b96; eco1 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | -14.0 ps at SS (16 scan inputs), -7.0 ps at FF; after post-route repair -5.4 ps at FF, -0.8 ps at TT on one endpoint | rel1, c626b96; eco1 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc and port skew pass | rec1, 762ea1d on rel1's layout |
-| clock pin slew at TT | 60 ps | 88.2 ps on 2 of 10,695 pins; 45.6 ps after post-route repair | rel1, c626b96; eco1 |
-| register skew per clock (own script, extracted) | 5% of the period | clk 97.0 ps, axi_clk 52.5 ps; SRAM clocks -58.2 to +26.3 ps from the register mean | rel1, c626b96 |
-| static IR drop, bump points | 2% per rail | VDD 10.83%, VSS 15.23%; new grid on the same layout VDD 2.61%, VSS 2.76% | rel1, c626b96; ir2, e020ed7 |
-| routing | no overflow, no violation | 0 overflow (14.35% used), 0 router violations, routing check passes | rel1, c626b96 |
-| DRC | no class beyond a stock block's | M6.W.2 (205) and V7.M7.EN.1 (50), all in the grid's vias | rel1, c626b96 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -69.7 ps, 31 endpoints (set-sum enables); rel1 -227.0 ps | full2, be0bab7 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +1.8 ps (worst of all corners and both modes); rel1 -14.0 ps | full2, be0bab7 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port skew 53.6 ps on 2 of 171 clk port registers | full2, be0bab7 |
+| clock pin slew at TT | 60 ps | 41.8 ps; rel1 88.2 ps | full2, be0bab7 |
+| register skew per clock (own script, extracted) | 5% of the period | clk 118.5 ps, axi_clk 41.4 ps; SRAM clocks -9.4 to +22.9 ps from the register mean; mean clk insertion 594 ps | full2, be0bab7 |
+| static IR drop, bump points | 2% per rail | VDD 2.17%, VSS 2.32%; rel1 10.83% and 15.23% | full2, be0bab7 |
+| routing | no overflow, no violation | 0 overflow (14.11% used), 0 router violations, routing check passes | full2, be0bab7 |
+| DRC | no class beyond a stock block's | passes; rel1 had M6.W.2 (205) and V7.M7.EN.1 (50) | full2, be0bab7 |
 | LVS, equivalence, crossings | pass | pass | rel1, c626b96 |
-| power at TT, workload run | none | 174.9 mW | rel1, c626b96 |
+| power at TT, workload run | none | 174.2 mW | full2, be0bab7 |
 | utilization, aspect | 52%, 1.5:1 | 52.0% planned, core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | rel1, c626b96 |
 | SLVT share | at most 35% | 10.2% of 107,080 cells (filler, decap and taps left out) | rel1, c626b96 |
 | scan | 16 chains within 5% | 16 chains of 667 to 668 flops, 12 lockup latches; shift flush on the final netlist | rel1, c626b96 |
@@ -75,27 +76,21 @@ its base-layer XOR; the post-route repair stage; the hand-off views
 (`make views`) and the spare map (`make spare-map`).
 
 Open:
-- Static IR drop: rel1 read 15.2% on VSS and 10.8% on VDD against 2%. The
-  redesigned grid (M8 and M9 straps 2 um every 6 um, wide M5 straps over the
-  macros' bars, equal bumps per rail) reads VDD 2.61% and VSS 2.76% on rel1's
-  routed database (run ir2), still over. Note that the sign-off adds the
-  specification's SRAM power to each macro's own Liberty power, so the
-  macros draw 140 of 175 mW in that analysis.
-- DRC: rel1 had M6.W.2 (205) and V7.M7.EN.1 (50) in the grid's via stacks.
-  The new stacks are limited to 7 rows; a test stream of the grid alone
-  shows neither class, but 17,372 M4.W.3 markers on the M4 pads of the V4
-  arrays over the macro bars, which the sign-off DRC has not judged yet.
-- Setup: rel1 missed by 227 ps at SS (AXI4-Lite read mux and the set-sum
-  enable), both changed in the RTL. After placement of the changed RTL the
-  worst path is the new set-sum enable's input at -16.0 ps
-  (`build/flow/reports/3_place_units.rpt`).
-- Hold: rel1 missed by 14 ps at SS. The post-route stage left one scan
-  input at -5.4 ps at FF on rel1's layout (run eco1).
-- Clock trees: insertion near 600 ps at SS against a target of about
-  330 ps, because the tree builder puts four to five levels under the
-  largest gate. Leaf balancing brings the leaves within about 30 ps of each
-  other in the flow's estimate (trial cts8). The extracted skew of the new
-  tree is not measured yet.
+- Static IR drop: VDD 2.17% and VSS 2.32% against 2% (run full2; rel1 read
+  10.8% and 15.2%), worst at the clock buffers beside bank set A. Note that
+  the sign-off adds the specification's SRAM power to each macro's own
+  Liberty power, so the macros draw 140 of 175 mW in that analysis.
+- Setup: -69.7 ps at SS on 31 endpoints (run full2), the per-stream
+  set-sum enables, whose input logic now reaches eight registers placed by
+  their streams. rel1's AXI4-Lite read path is gone.
+- Port skew: two `clk` port registers are 53.6 ps before the mean against
+  44.4 ps (run full2).
+- Clock trees: the mean `clk` insertion is 555 ps at SS (rel1 653 ps)
+  against a target of about 330 ps, and the project's check reads 118.5 ps
+  of register skew against 44.4 ps. The leaf balancing works on placement
+  estimates, and the spread returns after hold repair and routing.
+- `runs/signoff.csv` still holds rel1's figures; `signoff run --record`
+  has not run on full2's layout.
 - The cell count is 88,308 against the planned 50,000 (the plan's estimate
   was low; one lane is kept).
 - Mutants: two survive the sign-off mutant run (mut4). The bin_power

@@ -569,6 +569,46 @@ Every port is a flop at the boundary. The output interfaces end in register
 slices with a skid register, and the incoming ready of each drives only the
 load enables of its slice.
 
+Size
+====
+
+The requirements estimated about 50,000 cells, and the first review raised
+that to about 51,000 at one lane. The frozen RTL synthesizes to 88,423 cells
+at one lane, flat (run rel1), and 88,308 after the two changes after freeze
+(commit 46c8c4e), under the ceiling of 100,000. The estimate counted the
+arithmetic at about a third of what the kit and a speed-mapped synthesis
+give, and left out the inverters on the flops' inverted outputs. This is the
+planned size from now on. One lane is kept, because a second lane would add
+a second set of normalization products.
+
+A synthesis that keeps the units apart (``make unit-cells`` on the RTL of
+46c8c4e) counts 102,895 cells, since nothing is shared across unit
+boundaries there. By unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - transform
+     - 34,292
+   * - combiner
+     - 19,734
+   * - noise estimator
+     - 14,302
+   * - bin power
+     - 11,626
+   * - correlator
+     - 7,068
+   * - CFAR detector
+     - 5,477
+   * - AXI4-Lite registers
+     - 4,223
+   * - root sequencer
+     - 2,615
+   * - profile store, tone buffer, ingress, egress and the rest
+     - 3,558
+
 Floorplan
 =========
 

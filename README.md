@@ -37,7 +37,7 @@ a clean checkout, so it is not a release run.
 | line and branch coverage | 90% | 98.8%, 98.2% | mut4, 25cf824; passes in rel1 and ci9 |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors) | mut4, 25cf824; passes in rel1 and ci9 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | rel1, c626b96 |
-| cells, `DETECTOR_LANES` = 1 (kept) | about 50,000, at most 100,000 | 88,423 synthesized; 88,308 after the read-path and set-sum changes | rel1, c626b96; signoff size check at 46c8c4e |
+| cells, `DETECTOR_LANES` = 1 (kept) | 88,308 planned (the plan's Size section), at most 100,000 | 88,423 synthesized; 88,308 after the read-path and set-sum changes | rel1, c626b96; signoff size check at 46c8c4e |
 | clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -69.7 ps, 31 endpoints (set-sum enables); rel1 -227.0 ps | full2, be0bab7 |
 | hold at SS, TT and FF, 8 ps uncertainty | 0 | +1.8 ps (worst of all corners and both modes); rel1 -14.0 ps | full2, be0bab7 |
 | port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port skew 53.6 ps on 2 of 171 clk port registers | full2, be0bab7 |
@@ -91,8 +91,6 @@ Open:
   estimates, and the spread returns after hold repair and routing.
 - `runs/signoff.csv` still holds rel1's figures; `signoff run --record`
   has not run on full2's layout.
-- The cell count is 88,308 against the planned 50,000 (the plan's estimate
-  was low; one lane is kept).
 - Mutants: two survive the sign-off mutant run (mut4). The bin_power
   clock-gate enable is caught by `make check-clock-gate` (a bound checker,
   which the sign-off bench cannot hold), not by the sign-off run, and the

@@ -352,3 +352,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - 0 (14.11% used)
      - 0 router violations; sign-off DRC passes
      - 14,452 um2 of cells, 103,491 placed cells
+   * - ci12 (``.ci/run`` in a new clone)
+     - 7e87eef
+     - passes in 22 min 53 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

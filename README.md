@@ -119,8 +119,8 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 17 min 37 s (run ci11,
-d1fed24) on 15 cores.
+`signoff run --early` on the placed database. It took 22 min 53 s (run ci12,
+7e87eef) on 15 cores, beside a flow run.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

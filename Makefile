@@ -164,9 +164,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 FINAL_ODB   = $(FLOW_DIR)/6_final.odb
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
 
+# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW_DIR)/logs/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW_DIR)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-a1 || status=1; \
 	exit $$status
@@ -376,7 +379,7 @@ check-a1-xor:
 # A1 sign-off, on the A1 database of the A0 database given
 
 A1_SIGNOFF_OUT = $(BUILD_DIR)/signoff/a1
-A1_SIGNOFF_RUN = signoff run $(A1_SIGNOFF_CONFIG) -j $(NUM_CORES) -D a0=$(A0_FLOW_DIR) -D flow=$(A1_FLOW_DIR)
+A1_SIGNOFF_RUN = signoff run $(A1_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) -D a0=$(A0_FLOW_DIR) -D flow=$(A1_FLOW_DIR)
 
 # Each step runs whatever the steps before it left, so one failure does not
 # hide the others, and any failure fails the target.

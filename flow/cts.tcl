@@ -709,11 +709,11 @@ detailed_placement
 
 # Port budgets follow the tree
 # The SDC reads the mean clock arrival at the registers once the tree is
-# built, so it is read again.
+# built, so it is read again, after the parasitics. Read without them, it
+# takes as reference a register that sits at the mean only without wires.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints
 write_db $::env(FLOW_DIR)/4_1_tree.odb
 
 # Repair at both corners

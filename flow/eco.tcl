@@ -3,8 +3,6 @@
 source flow/setup.tcl
 load_stage_corners $::env(FLOW_DIR)/5_route.odb {slow SS typical TT fast FF}
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
@@ -23,6 +21,7 @@ proc read_extraction {db spef} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
+  read_constraints
 }
 
 # Register clock pins over the limit at the typical corner

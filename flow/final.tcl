@@ -3,8 +3,6 @@
 source flow/setup.tcl
 load_stage_corners $::env(FLOW_DIR)/5_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 global_connect
 write_db $::env(FLOW_DIR)/6_final.odb
@@ -34,6 +32,7 @@ write_spef $::env(FLOW_DIR)/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_DIR)/6_final.spef
 }
+read_constraints
 
 set report $::env(FLOW_DIR)/reports/6_final_timing.rpt
 report_wns > $report

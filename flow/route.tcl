@@ -3,8 +3,6 @@
 source flow/setup.tcl
 load_stage_corners $::env(FLOW_DIR)/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
@@ -26,6 +24,7 @@ write_db $::env(FLOW_DIR)/5_1_grt.odb
 
 # Timing at global route
 estimate_parasitics -global_routing
+read_constraints
 report_wns
 report_tns
 report_worst_slack -min

@@ -42,6 +42,14 @@ proc load_stage_corners {db {corners {slow SS fast FF}}} {
   set_dont_use $::env(STAGE_DONT_USE)
 }
 
+# Port budgets count from the register at the mean clock arrival, which
+# the SDC picks when it is read. With the tree built it is read again once
+# the stage's parasitics are in, as sign-off reads it with its own.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 proc micron {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

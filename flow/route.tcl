@@ -80,6 +80,8 @@ write_db $::env(FLOW_DIR)/5_1_grt_repaired.odb
 # Detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $::env(FLOW_DIR)/5_maze.log \
   -droute_end_iter 64 -verbose 1
+# Run full3 ended with one end-of-line violation at a register file pin
+reroute_violations $reports/5_route_drc.rpt 2
 
 check_antennas -report_file $reports/5_route_antennas.rpt
 

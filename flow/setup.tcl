@@ -218,3 +218,45 @@ proc check_design_rules {} {
   }
   return $problems
 }
+
+# Router violations left in a -output_drc report, with the signal nets they
+# name
+proc router_violations {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set count [regexp -all -line {^violation type:} $text]
+  set nets [dict create]
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [list $count [dict values $nets]]
+}
+
+# The router can stop with violations that its own search does not undo.
+# The nets that a violation names lose their wires and are routed again,
+# for a few rounds.
+proc reroute_violations {report rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [router_violations $report] count nets
+    puts "Route: $count router violations, round $round, [llength $nets] nets routed again"
+    if {!$count || ![llength $nets]} {
+      return $count
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  }
+  set count [lindex [router_violations $report] 0]
+  puts "Route: $count router violations left"
+  return $count
+}
+

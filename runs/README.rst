@@ -422,7 +422,7 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - -574 ps
      - -7.6 ps (flow reading)
      - 0 (13.98% used)
-     - 0 router violations, 0 antenna violations, 0 slew violations
+     - 1 router violation after routing, 392 after the ECO stage's repair route (not checked by the stage); 0 antenna, 0 slew violations
      - 28,140 um2 design area (51%); ``clk`` register spread 116.2 ps
    * - ir3 (:doc:`full3`, ``signoff --only power,ir`` on a copy of full3's routed database)
      - 647598b
@@ -442,3 +442,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
      - not run
+   * - full3so (:doc:`full3`, stream-out, ``signoff run`` and own checks on full3's final database)
+     - 7167388 (flow files of 647598b)
+     - sign-off: FAIL (routing, clocks' stale pending row), open: ir, slack, record
+     - -67.6 ps at SS, 70 endpoints (65 from ``m_axis_result_tready``)
+     - -1.781 ns
+     - -7.6 ps at FF (6 tone buffer macro addresses)
+     - not run
+     - 1 router violation (sign-off), DRC passes
+     - 102,844 placed cells, 50.7%; 173.9 mW; drop 2.016% / 2.001%

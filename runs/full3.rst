@@ -207,8 +207,11 @@ On the same scan database the tree stage then reads::
 full3 routed
 ============
 
-full3 routed with 0 overflow (13.98% of the global-route capacity), no
-router violation and no antenna violation. The ECO stage's first report,
+full3 routed with 0 overflow (13.98% of the global-route capacity) and no
+antenna violation. The router left one violation, an end-of-line keep-out
+on M4 at a register file pin (nets ``_008015_`` and
+``u_transform.u_set_b.u_bank_2.rdata[57]``, 119.017, 104.004 um), which the
+stage did not act on. The ECO stage's first report,
 on the routed and extracted layout, set against route3's::
 
    full3:  clk: 9646 register clock pins, arrival 535.0 / 597.3 / 647.1 ps (min / mean / max), spread 112.1 ps
@@ -305,12 +308,118 @@ or resized cells with the slew repair), routed them and extracted again::
    wns max -40.68   tns max -573.75   worst slack min -7.61
    Design area 28140 um^2 51% utilization.
 
+Sign-off on full3
+=================
+
+The final stage had written full3's database at commit 647598b. The
+stream-out, ``signoff run`` (8 threads, about 17 minutes) and the project's
+own checks then ran on it with the checkout at 7167388, whose flow files
+are those of 647598b (run full3so)::
+
+   SIGNOFF FAIL prach_detector (not signed off): 23 passed; failed: routing, clocks; open: ir, slack, record
+   fail setup/func/SS: -0.067578 ns (at least 0), m_axis_result_tready to u_result_egress.result_tdata[35]$_DFFE_PP_/D; 70 of 23092 endpoints miss, by 1.781 ns in all
+   fail hold/func/FF: -0.007607 ns (at least 0), u_correlator.rd_addr[4]$_DFFE_PP_/QN to u_tone_buffer.u_tone_1.u_macro/addr_in[4]; 6 of 23088 endpoints miss, by 0.03306 ns in all
+   fail drop/VDD: 2.0161 % (at most 2), 14.1 mV at u_transform.u_set_b.u_bank_2.u_macro (123.196, 112.368)
+   fail drop/VSS: 2.0013 % (at most 2), 14 mV at u_transform.u_set_b.u_bank_2.u_macro (123.196, 112.368)
+   fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: _008015_ and u_transform.u_set_b.u_bank_2.rdata[57] at 119.017 104.004 um
+   fail pending/*: nothing fails under the pending row prach_detector:clocks: remove the row
+
+Electrical passes (F5's slew misses are gone), and so do the clock checks:
+port-register skew 41.4 ps against 44.4 ps, clock-pin slew 44.8 ps at TT.
+The clocks failure is only the pending row that full2 needed. Own checks:
+scan shift, scan chains (669 to 670 flops), SLVT 8.0%, floorplan, M7 bands
+(33.2%), spares (94 groups), reset X, clock gate, power sources and the
+set-sum equivalence pass; ``scripts/check_clock_tree.tcl`` fails on clk
+register skew 116.2 ps against 44.4 ps (SRAM clocks -27.8 to +12.8 ps from
+the registers' mean, axi_clk 45.9 ps, both pass).
+
+Port budgets measured without wires
+-----------------------------------
+
+65 of the 70 setup misses run from ``m_axis_result_tready`` to the result
+register slice. The flow's own report on the same layout gave -21.3 ps
+where sign-off gave -67.6 ps, with the same data path and capture clock.
+They differ in the register that the input delay counts from. The SDC's
+``at_mean_arrival`` picks the register at the mean clock arrival when it is
+read, and every stage read the SDC before its parasitics: the flow counted
+from ``u_correlator.word[115]``, at the mean without wires and 46 ps before
+it with them, sign-off from ``u_profile_store.rd_data[347]`` at the mean of
+the extracted layout. At FF the same fault made the flow ask 26 ps more
+hold of the port inputs than sign-off does, so hold repair at global route
+put 62 hold buffers into the tready cone (four of them in series before
+its fan-out), which is where the setup went. Read again after the SPEF, the
+flow reads::
+
+   u_result_egress.result_tdata[35]$_DFFE_PP_/D  1382.48  1450.64  -68.16 (VIOLATED)
+   hold from m_axis_result_tready at FF: worst 26.31 ps (was 0.2 ps)
+   wns max -68.16   tns max -1818.25   (sign-off -67.6 ps, -1.781 ns)
+
+The tree, route, ECO and final stages now read the SDC again once their
+parasitics are in (5cecbef). With every hold buffer of the tready cone
+taken out, a trial on this layout gave +41.7 ps of setup and -56.3 ps of
+hold at FF on the tready endpoints, and padding each endpoint on its own
+pin could not meet both (35 endpoints limited by setup). The window is
+narrow because 5% OCV on about 600 ps of insertion costs 58 ps of setup at
+SS and 37 ps of hold at FF on every port path, and because the result
+slice's port registers come 20 ps after the mean at SS but 34 ps after it
+at FF (their delay buffers scale unlike the tree's BUFx24 stages).
+
+Router violations left by the ECO stage
+---------------------------------------
+
+The ECO stage's repair route (1,364 new or resized cells, 2,658 nets)
+stopped on a pin without access point (DRT-1231), routed again, and ended
+at 392 violations, mostly in the dense east strip::
+
+   [INFO DRT-0199]   Number of violations = 392.
+
+   Lef58EolKeepOut M2 120, Metal Spacing M3 67, Short M2 57, Recheck M2/M3/M4 67, others 81
+
+The stage did not check the count, and the sign-off routing check, which
+reruns the router's checks on sampled tiles, found only the route stage's
+M4 violation. The route stage now routes the nets of any violation again
+(two rounds), and the ECO stage does the same, then routes every signal
+net again on the same guides if more violations remain than after routing,
+and fails if that does not bring them down (ce89cbd).
+
+.. list-table:: full3 at sign-off
+   :header-rows: 1
+
+   * - item
+     - full2
+     - full3
+   * - setup, SS
+     - -69.7 ps, 31 endpoints
+     - -67.6 ps, 70 endpoints (65 from m_axis_result_tready), TNS -1.78 ns
+   * - hold, FF
+     - passes
+     - -7.6 ps, 6 endpoints (tone buffer macro addresses)
+   * - electrical
+     - 23 slew pins at SS
+     - passes
+   * - clock checks (port skew)
+     - 53.6 ps on 2 registers
+     - passes, 41.4 ps
+   * - register skew, own script
+     - 118.5 ps
+     - 116.2 ps
+   * - static drop VDD / VSS
+     - 2.17% / 2.32%
+     - 2.016% / 2.001%
+   * - router violations (sign-off)
+     - 0
+     - 1 (route stage); the ECO's router reported 392
+   * - cells, utilization
+     - not recorded
+     - 102,844 placed, 50.7%
+   * - power
+     - not recorded
+     - 173.9 mW (macros 140.2 mW)
+
 What was not run
 ================
 
-The final stage, the stream-out and the sign-off run of full3 were still
-running when this record was written, so no sign-off figure of full3 is
-given here other than the drop analysis above, and the project's own
-checks have not run on it. route3's ECO stage was stopped for memory
-before its data step ended. ``signoff run --record`` has not run. A1 was
-not built on full3's database.
+``signoff run --record`` did not run on full3. The A1 chain started on
+full3's database in the same ``make signoff`` was stopped before its ECO
+stage, since the A1 mapping is being reworked (a1eco2's slew miss), so A1
+has no figure on full3.

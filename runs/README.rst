@@ -451,3 +451,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - 1 router violation (sign-off), DRC passes
      - 102,844 placed cells, 50.7%; 173.9 mW; drop 2.016% / 2.001%
+   * - ci15 (``.ci/run`` in a new clone)
+     - 7167388
+     - passes in 22 min 35 s, beside the sign-off of full3so
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

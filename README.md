@@ -17,46 +17,47 @@ centre, the profile macros in rows on the north and south edges with the
 noise map between them, and the reserved M7 bands in yellow over the cells.
 The picture is made by `scripts/layout_image.py`.
 
-**Status: not signed off.** This session's runs took three fixes, each at
-a cause that run full2 showed, through the flow (run records runs/full3.rst
-and runs/a1eco2.rst). The set-sum membership lookup (an RTL change proven
-equal to the previous RTL) took the routed setup from full2's -69.7 ps at
-sign-off to -11.8 ps before the post-route stage (run route3). Clock
-buffers moved under the M5 straps, where full2's worst drop sat at a
-one-sided rail end, but in run full3 the move cost setup (-48.3 ps routed)
-and left output port registers late. Balancing the clock leaves again on
-the routed layout did not reduce the register skew (99.4 ps to 101.9 ps in
-route3). The A1 chain is now part of `make signoff`, and on route3's routed
-database its base-layer XOR, equivalence, frozen check and bench pass, but
-the rounding change misses setup by 161.7 ps. No run this session reached a
-complete sign-off of A0, so full2's sign-off figures stand in the table and
-in `signoff/pending`, and release 1.0 is not made.
+**Status: not signed off.** The last complete sign-off run is full3so, on
+run full3's layout (runs/full3.rst): 23 checks pass, electrical and the
+clock checks among them. Open are setup (-67.6 ps at SS, 65 of 70 misses on
+the `m_axis_result_tready` port paths), hold (-7.6 ps at FF on six tone
+buffer macro addresses), static IR (VDD 2.016%, VSS 2.001% against 2%, at a
+register file of bank set B), one router violation at a register file pin,
+and the register skew of the project's own script (116.2 ps against
+44.4 ps). Two flow faults that full3so showed are fixed since: the flow
+measured port budgets from a register picked before the parasitics were
+in, 46 ps off the one that sign-off uses, and the post-route stage did not
+check the router's violations. A clean `make signoff` with both fixes (run
+rel2) is running. The A1 chain last ran on route3's database (run a1eco2),
+where its XOR, equivalence and bench pass and its rounding change misses
+setup. Release 1.0 is not made.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput, cycles per root | 2,400 | 2,179 | rel1, c626b96 |
-| bench runs against the model | all pass | 16 of 16 on RTL; gatesim passes on both netlists | rel1, c626b96 |
-| line and branch coverage | 90% | 98.8%, 98.2% | ci14, 6be3c66 (RTL with the set-sum change) |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors) | ci14, 6be3c66 |
+| bench runs against the model | all pass | 16 of 16 on RTL; gatesim passes on both netlists | full3so, 7167388 |
+| line and branch coverage | 90% | 98.8%, 98.2% | full3so, 7167388; ci15, 7167388 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors) | full3so, 7167388; ci15, 7167388 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | rel1, c626b96 |
 | cells, `DETECTOR_LANES` = 1 (kept) | 88,308 planned (the plan's Size section), at most 100,000 | 88,423 synthesized; 88,308 after the read-path and set-sum changes | rel1, c626b96; signoff size check at 46c8c4e |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | sign-off: -69.7 ps, 31 endpoints (set-sum enables); rel1 -227.0 ps. Flow report, routed and extracted: -11.8 ps before the post-route stage (route3); -48.3 ps before and -40.7 ps after it (full3) | full2, be0bab7; route3, 2c891a8; full3, 647598b |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | +1.8 ps (worst of all corners and both modes); rel1 -14.0 ps | full2, be0bab7 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port skew 53.6 ps on 2 of 171 clk port registers | full2, be0bab7 |
-| clock pin slew at TT | 60 ps | 41.8 ps; rel1 88.2 ps | full2, be0bab7 |
-| register skew per clock (own script, extracted) | 5% of the period | clk 118.5 ps, axi_clk 41.4 ps; SRAM clocks -9.4 to +22.9 ps from the register mean; mean clk insertion 594 ps. ECO stage's own reading, clk register spread: 99.4 ps routed, 101.9 ps after post-route leaf balancing (route3) | full2, be0bab7; route3, 4ebd7bb |
-| static IR drop, bump points | 2% per rail | VDD 2.17%, VSS 2.32%; rel1 10.83% and 15.23%. With the clock cells under the straps (routed layout, `--only power,ir`): VDD 2.02%, VSS 2.00%, worst at a register file of bank set B | full2, be0bab7; full3, 647598b |
-| routing | no overflow, no violation | 0 overflow (14.11% used), 0 router violations, routing check passes | full2, be0bab7 |
-| DRC | no class beyond a stock block's | passes; rel1 had M6.W.2 (205) and V7.M7.EN.1 (50) | full2, be0bab7 |
-| LVS, equivalence, crossings | pass | pass | rel1, c626b96 |
-| power at TT, workload run | none | 174.2 mW | full2, be0bab7 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | sign-off: -67.6 ps, 70 endpoints, TNS -1.78 ns, 65 from `m_axis_result_tready`; full2 -69.7 ps; rel1 -227.0 ps | full3so, 7167388 (layout of 647598b); full2, be0bab7 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | -7.6 ps at FF, 6 tone buffer macro address pins (SS +4.9, TT +0.6 ps); full2 +1.8 ps; rel1 -14.0 ps | full3so, 7167388 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 41.4 ps (limit 44.4 ps); full2 53.6 ps on 2 registers | full3so, 7167388 |
+| clock pin slew at TT | 60 ps | 44.8 ps; rel1 88.2 ps | full3so, 7167388 |
+| register skew per clock (own script, extracted) | 5% of the period | clk 116.2 ps, axi_clk 45.9 ps; SRAM clocks -27.8 to +12.8 ps from the register mean; mean clk insertion 602.8 ps; full2 118.5 ps | full3so, 7167388 |
+| static IR drop, bump points | 2% per rail | VDD 2.016%, VSS 2.001%, worst at a register file of bank set B; full2 2.17%, 2.32%; rel1 10.83%, 15.23% | full3so, 7167388 |
+| routing | no overflow, no violation | 0 overflow (13.98% used); 1 router violation (M4 end-of-line at a register file pin); the post-route stage's router ended at 392, which the sampled sign-off check did not reach | full3so, 7167388 |
+| DRC | no class beyond a stock block's | passes; rel1 had M6.W.2 (205) and V7.M7.EN.1 (50) | full3so, 7167388 |
+| LVS, equivalence, crossings | pass | pass | full3so, 7167388 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass at SS, TT and FF; rel1 had 23 slew pins at SS | full3so, 7167388 |
+| power at TT, workload run | none | 173.9 mW (macros 140.2 mW) | full3so, 7167388 |
 | utilization, aspect | 52%, 1.5:1 | 52.0% planned, core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | rel1, c626b96 |
-| SLVT share | at most 35% | 10.2% of 107,080 cells (filler, decap and taps left out) | rel1, c626b96 |
-| scan | 16 chains within 5% | 16 chains of 667 to 668 flops, 12 lockup latches; shift flush on the final netlist | rel1, c626b96 |
-| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 groups, largest gap 24.1 um, every row site within 18.7 um | rel1, c626b96 |
-| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the width), no wire in them | rel1, c626b96 |
+| SLVT share | at most 35% | 8.0% of 102,844 cells | full3so, 7167388 |
+| scan | 16 chains within 5% | 16 chains of 669 to 670 flops, 10 lockup latches; shift flush on the final netlist | full3so, 7167388 |
+| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; rel1: largest gap 24.1 um, every row site within 18.7 um | full3so, 7167388; rel1, c626b96 |
+| M7 bands | no block wire in the reserved third | 27 bands (33.2% of the width), no wire in them | full3so, 7167388 |
 | A1 changes | at most 30 gates each | rounding 30 (15 spares, 15 rewired), sticky flag 10, on route3's routed database | a1eco2, 1711990 with the A1 sign-off changes |
 | A1 timing and electrical | as A0 | setup -161.7 ps and slew 0.70 ns on the rounding spares' inputs (one AND3x1 drives nine spare AO22 inputs over 61 um); hold -22.7 ps from the start database; IR VDD 2.21%, VSS 2.36% | a1eco2 |
 | A1 equivalence to the patched RTL | proved | equiv passes; frozen: no cell added, moved or resized, 41 cells with changed inputs, 72 nets rerouted | a1eco2, on route3's routed database |
@@ -71,8 +72,8 @@ bit-accurate reference model; all RTL units, frozen; the top-level bench,
 coverage and mutants in CI; the four-state reset check; floorplan at 52% and
 1.5:1 from the measured areas; power grid; placement; scan stitching with
 its shift check; clock trees with trunks, SRAM clocks on the register tree,
-balanced gated groups and port registers near the mean arrival; global and
-detailed routing with no overflow and no router violation; the final
+balanced gated groups and port registers near the mean arrival (port skew
+passes); global and detailed routing with no overflow; the final
 database, netlist and GDS; `make signoff` from a clean checkout with the
 sign-off command and the project's own checks; the A1 patches drafted in
 `eco/` and mapped to named spares (`make a1-map`); the outline fixed at
@@ -81,28 +82,25 @@ its base-layer XOR; the post-route repair stage; the hand-off views
 (`make views`) and the spare map (`make spare-map`).
 
 Open:
-- No complete sign-off of A0 this session. full2's sign-off figures stand:
-  setup -69.7 ps, port skew 53.6 ps on two registers, static IR VDD 2.17%
-  and VSS 2.32%, and `runs/signoff.csv` still holds rel1's figures.
-- Setup: the set-sum enable path is fixed (route3: -11.8 ps routed, before
-  the post-route stage), but moving the clock cells under the straps costs
-  setup (full3: -40.7 ps after the post-route stage, flow reading, with
-  hold at -7.6 ps and no slew violation).
-- Static IR: the worst drop of full2 and route3 sits at an SRAM clock
-  buffer and a BUFx24 at a row end beside bank set A, whose rails are fed
-  from one side. With the clock cells moved under the straps, the
-  sign-off's drop analysis on full3's routed layout reads VDD 2.02% and VSS
-  2.00%, now worst at a register file of bank set B (0.1 mV over).
-- Clock trees: register skew 118.5 ps in full2 against 44.4 ps, insertion
-  near 600 ps against about 330 ps. The earliest registers sit on tree nets
-  that also clock a buffer, which no leaf balancing reaches, and balancing
-  on the routed layout needs parasitics extracted after each step (run
-  eco3). The tree stage's port-register step does not see the later moves,
-  and in full3 output port registers missed hold by up to 55 ps at global
-  route with no setup room to pad them.
+- Setup at SS (full3so): -67.6 ps. The result slice's port registers take
+  `m_axis_result_tready` with 5% OCV on about 600 ps of insertion on both
+  sides of the budget, and hold repair had padded the path against a
+  reference register 46 ps off sign-off's. The flow now measures budgets
+  with parasitics (rel2 shows the effect).
+- Hold at FF (full3so): -7.6 ps on six tone buffer macro addresses, left by
+  the post-route stage's hold repair on estimated parasitics.
+- Static IR (full3so): VDD 2.016%, VSS 2.001%, at the register files of bank
+  set B (0.1 mV over); the clock cells no longer set the drop.
+- Routing: one router violation at a register file pin (full3so), and the
+  post-route stage's repair route ended at 392 violations unchecked. Both
+  stages now route violating nets again and the post-route stage fails on
+  a dirty result.
+- Clock trees: register skew 116.2 ps against 44.4 ps, insertion near
+  600 ps against about 330 ps; three balancing approaches (tree stage,
+  routed layout, split mixed nets) did not bring it down.
 - A1: the rounding change hangs nine spare AO22 inputs on one AND3x1 over
-  61 um, so A1 misses setup by 161.7 ps with a 0.70 ns slew; all 30 gates
-  are used, so the mapping must change. A1 has no row in
+  61 um, so A1 missed setup by 161.7 ps with a 0.70 ns slew on route3's
+  database; its mapping is being reworked. A1 has no row in
   `runs/signoff.csv`.
 - Mutants: two survive the sign-off mutant run (mut4). The bin_power
   clock-gate enable is caught by `make check-clock-gate` (a bound checker,
@@ -110,8 +108,7 @@ Open:
   end-word test of bin_power's root tag capture is equivalent (design
   review). ci14 on the set-sum change reads the same: 30 of 30, and 18
   of 20 control mutants with these two survivors.
-- Release 1.0 is not made, and `make signoff` has not run end to end with
-  the A1 steps.
+- `runs/signoff.csv` still holds rel1's figures; release 1.0 is not made.
 
 `signoff/pending` lists every sign-off check that has not passed, with its
 figure and reason.
@@ -130,8 +127,8 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 20 min 39 s (run ci14,
-6be3c66) on 15 cores, beside a flow run.
+`signoff run --early` on the placed database. It took 22 min 35 s (run ci15,
+7167388) on 15 cores, beside a flow run.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

@@ -190,9 +190,14 @@ full run has shown the fix yet.
        ``s_axil_araddr`` inputs), and hold repaired at SS and FF only.
      - medium
      - The read address now goes only to its own register (F3), so its
-       buffers sit on that branch alone. Hold at TT and the scan reordering
-       by clock leaf are not done.
-     - open
+       buffers sit on that branch alone. The flow measured port budgets
+       from a register picked before the parasitics were in, 46 ps before
+       the mean at SS, so hold repair padded the ``m_axis_result_tready``
+       cone with 62 buffers (four in series before its fan-out). The
+       stages now read the SDC again with their parasitics. Hold at TT and
+       the scan reordering by clock leaf are not done.
+     - full3so: -67.6 ps setup on 65 tready endpoints; the fix is in run
+       rel2. Open
    * - F3
      - ``s_axil_araddr`` ran from the port through the context-table read
        mux into the read slice (-217 ps at SS).
@@ -219,7 +224,10 @@ full run has shown the fix yet.
      - medium
      - Post-route repair stage (``flow/eco.tcl``).
      - run eco1 on rel1's layout: slew 0, clock slew 45.6 ps, hold -5.4 ps
-       left on one endpoint at FF
+       left on one endpoint at FF; full3so: electrical passes, hold -7.6 ps
+       at FF on six macro address pins, and the stage's repair route left
+       392 router violations unchecked (now routed again, and the stage
+       fails on them)
    * - F6
      - Static IR 10.8% and 15.2% against 2%: M8 and M9 straps used 7% of
        their layers, VSS had 15 bumps against VDD's 24, and set A's
@@ -231,14 +239,15 @@ full run has shown the fix yet.
      - run ir2: VDD 2.61%, VSS 2.76%; full2: 2.17%, 2.32%, worst at clock
        buffers at a row end beside bank set A, where the rails are fed from
        one side. Clock buffers and gates are now moved under the core M5
-       straps: full3 reads VDD 2.02%, VSS 2.00%, worst at a set B register
-       file, still open
+       straps: full3so reads VDD 2.016%, VSS 2.001%, worst at a set B
+       register file (4 mV more than the worst standard cell), still open
    * - F7
      - M5-to-M8 stacks took the whole 1.6 um M8 width, so their M6 pads
        broke the M6 maximum width (205) and V7 enclosure (50).
      - medium
      - Stacks limited to 7 cut rows.
-     - run ir2's grid-only stream shows neither class; sign-off DRC open
+     - run ir2's grid-only stream shows neither class; full2 and full3so:
+       sign-off DRC passes
    * - F8
      - Three mutants survived: the N2 pass read at half rate, the bin_power
        clock-gate enable and the root tag capture.

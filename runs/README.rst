@@ -460,3 +460,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
      - not run
+   * - ir4 (:doc:`ir4`, ``signoff --only power,ir`` on a copy of full3's final database with more register file straps)
+     - 5664e41
+     - power and static drop
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - drop VDD 1.98%, VSS 1.996% (full3so 2.016%, 2.001%)

@@ -197,20 +197,23 @@ proc route_changes {step} {
   }
 
   # The repair route of run full3 stopped at 392 violations in the dense
-  # east strip. Nets named in violations are routed again first. Should
+  # east strip, which further rounds on the same wires do not undo. Should
   # more violations remain than the routed start had, every signal wire
   # goes and the whole block is routed again on the same guides.
   set report $reports/5_eco_${step}_drc.rpt
   set start [lindex [router_violations $reports/5_route_drc.rpt] 0]
-  if {[reroute_violations $report 2] > $start} {
-    puts "ECO: $step, more router violations than the routed start ($start), every signal net is routed again"
+  set count [lindex [router_violations $report] 0]
+  puts "ECO: $step, $count router violations, $start after routing"
+  if {$count > $start} {
+    puts "ECO: $step, every signal net is routed again"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-    set count [reroute_violations $report 2]
+    set count [lindex [router_violations $report] 0]
+    puts "ECO: $step, $count router violations after routing every net again"
     if {$count > $start} {
       error "ECO: $step, $count router violations left, $start after routing"
     }

@@ -893,35 +893,56 @@ be ORed in. It is already on the divisor's D pins, because the divisor loads
 ``normalized[31:16]`` in the same cycle: while ``load`` is high, divisor bit
 ``k``'s next value is ``normalized[16 + k]``.
 
-.. list-table:: Rounding, for each of the 15 bits
+Each bit's A0 D gate is an OA211: an OR pair with the divider's hold
+control (1 on the load cycle), a keep input from a NAND2 of the bit's own QN
+and hold, and a clear pin on not-load, which makes the next state 0 on load.
+If the clear pin takes a net that is 1 off load and the divisor bit's D on
+load, and the keep input is 1 on load, the gate itself loads the new value.
+The keep input is 1 on load when its hold input is hold & not-load, so one
+spare AO22 drives the hold net with that, the hold gate (an OR3x1) moves to
+its own net, and the OR pairs of the changed bits move to the unchanged hold.
+``scripts/a1_map.tcl`` keeps a buffer of the hold tree on the unchanged hold
+where a cell below it needs hold on load (the buffer towards
+``remainder[15:13]`` and ``quotient[12]``), and checks on every combination
+of the control leaves that no register within three gates of a changed hold
+net loads another value.
+
+.. list-table:: Rounding on run full3's database, 30 gates
    :header-rows: 1
 
    * - bits
-     - A1 load value
-     - tapped from
-     - spare gate
-     - moved pin
-   * - ``remainder[1:0]``
-     - ``normalized[31:30]``
-     - divisor bits 15 and 14, D
-     - AO22 or XOR2
-     - the bit's flop D
-   * - ``quotient[12:0]``
-     - ``normalized[29:17]``
-     - divisor bits 13 to 1, D
-     - AO22 or XOR2
-     - the bit's flop D
+     - clear pin takes
+     - gates
+   * - ``quotient[6,5,2,1]``
+     - the divisor mux's own ``~load | normalized`` net (the OA21 bits)
+     - D gate; ``quotient[1]``'s keep NAND2 too, as it hangs on the kept
+       buffer
+   * - ``quotient[4,3,0]``
+     - a spare inverter of the mux's ``load & ~normalized`` net (the AOI21
+       bits)
+     - spare, D gate
+   * - ``remainder[0]``, ``quotient[11:7]``
+     - a spare XOR2 or AO22 of not-load and the mux's ``load & normalized``
+       net (the AO21 bits)
+     - spare, D gate
+   * - ``remainder[1]``
+     - a spare AO22 of not-load and the divisor bit's D
+     - spare, D gate
+   * - ``quotient[12]``
+     - its D gate has the OR pair on the step control, so a spare XOR2 ORs
+       ``load & normalized[29]`` into the A0 next state and its flop's D moves
+     - spare, flop
+   * - hold
+     - spare AO22 of hold and not-load on the hold net; the OR3x1 and one
+       buffer of the tree move to the unchanged hold
+     - spare, OR3x1, buffer
 
-The AO22 takes ``load`` and the divisor bit's D on A1 and A2, and the A0 next
-state on both B inputs. Where synthesis built the divisor bit's own load mux
-as an AO21, one of its nets is exactly ``load & normalized``, and an XOR2 of
-that net and the A0 next state does the same with one tap less, because the
-two are never 1 together. Either way a bit takes one spare and
-one moved D pin, so the change is 15 + 15 = 30 gates, exactly the limit.
-No bit can do without its gate, since every one of the 15 loads a new value.
+No spare input hangs on ``load``, whose AND3x1 already drives the divisor's
+mux at 0.21 ns slew. The spares sit on the not-load and divisor nets, which
+settle before hold, and not between the late hold path and the flops.
 ``remainder[1]`` always loads 1 (``normalized[31]`` is the leading one), but
-a constant needs the same OR, so it is tapped from divisor bit 15 like the
-others and the A1 netlist stays combinationally equivalent to the A1 RTL.
+it is tapped from divisor bit 15 like the others, so that the A1 netlist
+stays combinationally equivalent to the A1 RTL.
 
 Sticky flag on spares
 ---------------------

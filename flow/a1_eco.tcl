@@ -81,6 +81,10 @@ foreach edit $edits {
     }
   }
 }
+foreach rewire $rewires {
+  set inst [lindex $rewire 1]
+  dict set candidates [$inst getName] $inst
+}
 set inputs_before [dict map {name inst} $candidates {input_drivers $inst}]
 
 # Edits
@@ -139,6 +143,18 @@ foreach edit $edits {
   }
   move_pin [lindex $outputs 0] $output
   $inst setDoNotTouch $lock
+}
+
+# Existing cells that the map rewires, outputs included
+foreach rewire $rewires {
+  lassign $rewire patch inst moves
+  set lock [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach {pin name} $moves {
+    move_pin [$inst findITerm $pin] $name
+  }
+  $inst setDoNotTouch $lock
+  dict incr counts $patch,rewired
 }
 
 # Changed cells for the A1 sign-off's frozen.except, by the netlist's names

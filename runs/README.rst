@@ -469,3 +469,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
      - drop VDD 1.98%, VSS 1.996% (full3so 2.016%, 2.001%)
+   * - a1eco3 (:doc:`a1eco3`, A1 ECO on full3's final database, reworked rounding map)
+     - 7167388 with the new map (committed after the run)
+     - A1 routed; timing, electrical, equivalence and base XOR run
+     - -67.5 ps (A0's tready paths); +62.3 ps through the changed cells
+     - -1.776 ns
+     - -7.6 ps at FF (A0's)
+     - not run
+     - 1 router violation (A0's)
+     - 30 rounding gates (12 spares, 18 rewired), 10 sticky flag gates

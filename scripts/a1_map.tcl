@@ -158,41 +158,61 @@ proc register {name} {
 set functions [dict create]
 set logic [dict create]
 
+# Planned edits are seen through two tables, so that a change is checked
+# before the ECO stage makes it: pin_moves maps {inst pin} to a net, and
+# new_drivers maps a net to {master pin inputs}. A net there may be a name
+# that the database does not hold yet.
+set pin_moves [dict create]
+set new_drivers [dict create]
+
+proc cell_function {master pin inputs} {
+  if {![dict exists $::functions $master/$pin]} {
+    set expression ""
+    set cell [sta::find_liberty_cell $master]
+    if {$cell ni {"" NULL}} {
+      set port [$cell find_liberty_port $pin]
+      if {$port ni {"" NULL}} {
+        set expression [$port function]
+      }
+    }
+    # a function of internal pins is a register's
+    foreach name [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $expression] {
+      if {![dict exists $inputs $name]} {
+        set expression ""
+      }
+    }
+    set expression [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $expression {$value(\1)}]
+    dict set ::functions $master/$pin [string map {* && + ||} $expression]
+  }
+  return [dict get $::functions $master/$pin]
+}
+
 proc logic_driver {net} {
   if {[dict exists $::logic $net]} {
     return [dict get $::logic $net]
   }
   set result {}
-  set source [driver $net]
-  if {$source ne "NULL"} {
-    set inst [$source getInst]
-    set master [master_of $inst]
-    set pin [[$source getMTerm] getName]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
-      }
-    }
-    if {![dict exists $::functions $master/$pin]} {
-      set expression ""
-      set cell [sta::find_liberty_cell $master]
-      if {$cell ni {"" NULL}} {
-        set port [$cell find_liberty_port $pin]
-        if {$port ni {"" NULL}} {
-          set expression [$port function]
+  if {[dict exists $::new_drivers $net]} {
+    lassign [dict get $::new_drivers $net] master pin inputs
+  } else {
+    set master ""
+    set source [driver $net]
+    if {$source ne "NULL"} {
+      set inst [$source getInst]
+      set master [master_of $inst]
+      set pin [[$source getMTerm] getName]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set name [[$iterm getMTerm] getName]
+          set key [list [$inst getName] $name]
+          lappend inputs $name [expr {[dict exists $::pin_moves $key] ? [dict get $::pin_moves $key] : [$iterm getNet]}]
         }
       }
-      # a function of internal pins is a register's
-      foreach name [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $expression] {
-        if {![dict exists $inputs $name]} {
-          set expression ""
-        }
-      }
-      set expression [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $expression {$value(\1)}]
-      dict set ::functions $master/$pin [string map {* && + ||} $expression]
     }
-    set expression [dict get $::functions $master/$pin]
+  }
+  if {$master ne ""} {
+    set expression [cell_function $master $pin $inputs]
     if {$expression ne ""} {
       set result [list $expression $inputs [string match BUF* $master]]
     }
@@ -694,11 +714,30 @@ if {$sticky_ready} {
 }
 
 # Rounding
-# The dividend's low part enters on the load cycle, when A0's next state of
-# the remainder and quotient is 0. An AO22 of load and the divisor's next
-# value ORs it in, both B inputs on the old next state. Where the divisor's
-# mux has a net that is exactly load & normalized, an XOR2 of it with the
-# old next state does the same, as the two are never 1 together.
+# On the load cycle A0's next remainder and quotient are 0, and A1 loads
+# normalized[31:17] there, which is the divisor's next value on that cycle.
+# Each bit takes the first way that its netlist allows:
+#
+#   pass     the D gate's clear pin moves from not-load to a net of the
+#            divisor's mux that is 1 off load and the divisor's D on load
+#   invert   as pass, through a spare inverter of a net that is 0 off load
+#            and the divisor's D inverted on load
+#   or       as pass, through a spare XOR2 or AO22 of not-load and a net that
+#            is exactly load & normalized, or a spare AO22 of not-load and the
+#            divisor's D
+#   product  a spare XOR2 or AO22 ORs load & normalized into the old next
+#            state, and the flop's D moves to the spare
+#   load     a spare AO22 of load and the divisor's D ORs into the old next
+#            state, and the flop's D moves to the spare
+#
+# The first three keep the spare off the late hold path, which ends at the
+# D gate's keep input.
+#
+# pass, invert and or need the D gate's keep input, a NAND2 of the flop's QN
+# and the hold control, to be 1 on load, where hold is 1. A spare AO22 drives
+# the hold net with hold & not-load instead, the hold gate moves to
+# a1_round_hold, and the D gates' OR pair follows it there. load is a single
+# AND3x1 that already drives the divisor's mux, so a spare on it comes last.
 #
 # load is checked on every combination of its own leaves: high, every
 # target's next state is 0, and low, every divisor bit holds.
@@ -733,6 +772,172 @@ proc is_product {net divisor_net high low} {
   return 1
 }
 
+proc levels {net combinations} {
+  return [lsort -unique [lmap combination $combinations {values_under $combination [list $net]}]]
+}
+
+# Data nets are X at once, so the first miss ends the search
+proc always_at {net combinations level} {
+  foreach combination $combinations {
+    if {[values_under $combination [list $net]] ne $level} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# On load, net forced to a level gives the divisor's D that level, or its
+# inverse
+proc follows {net divisor_net high inverted} {
+  foreach combination $high {
+    foreach level {0 1} {
+      set expected [expr {$inverted ? 1 - $level : $level}]
+      if {[values_under [dict merge $combination [list $net $level]] [list $divisor_net]] ne $expected} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc net_object {name} {
+  set net [$::block findNet $name]
+  return [expr {$net eq "NULL" ? $name : $net}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc place_of {inst} {
+  return [list [list [$inst getName] {*}[center $inst]]]
+}
+
+# Registers whose D is within a few gates after a cell
+proc registers_after {inst depth} {
+  set found {}
+  set seen [dict create $inst 1]
+  set frontier [list $inst]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      set output [output_iterm $cell]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        set other [$load getInst]
+        if {![$load isInputSignal] || [dict exists $seen $other]} continue
+        dict set seen $other 1
+        if {[regexp {^(SDFH|DFFHQN)} [master_of $other]]} {
+          if {[[$load getMTerm] getName] eq "D"} {
+            lappend found [$load getNet]
+          }
+          continue
+        }
+        lappend next $other
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $found]
+}
+
+# A load of the hold tree may see hold & not-load when every register after
+# it keeps its value on load. The values are kept for the check after the
+# plan.
+set hold_checks [dict create]
+
+proc hold_safe {net inst high} {
+  if {[dict exists $::structured_cells $inst]} {
+    return 1
+  }
+  set registers [registers_after $inst 3]
+  if {[llength $registers] == 0 || [llength $registers] > 64} {
+    return 0
+  }
+  foreach register $registers {
+    if {[dict exists $::structured_targets $register]} continue
+    foreach combination $high {
+      set before [values_under $combination [list $register]]
+      if {$before eq "X" || [values_under [dict merge $combination [list $net 0]] [list $register]] ne $before} {
+        return 0
+      }
+      dict set ::hold_checks [list $register $combination] $before
+    }
+  }
+  return 1
+}
+
+# A tree net takes hold & not-load when all its cells allow it. A buffer
+# below whose cells do not is fed from a1_round_hold.
+proc plan_hold {net high} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [master_of $inst]]} {
+      lappend buffers $inst
+    } elseif {![hold_safe $net $inst $high]} {
+      return 0
+    }
+  }
+  lappend ::switched $net
+  foreach buffer $buffers {
+    if {![plan_hold [[output_iterm $buffer] getNet] $high]} {
+      lappend ::refed $buffer
+    }
+  }
+  return 1
+}
+
+proc nearest_place {inst places} {
+  lassign [center $inst] x y
+  set best {}
+  foreach place $places {
+    lassign $place name place_x place_y
+    set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $name $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
+set rewires {}
+set rewire_rows {}
+
+proc rewire_cell {patch inst moves} {
+  set text {}
+  foreach {pin name} $moves {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    lappend text "$pin: [expr {$old eq "NULL" ? "-" : [$old getName]}] -> $name"
+    if {[$iterm isInputSignal]} {
+      dict set ::pin_moves [list [$inst getName] $pin] [net_object $name]
+    }
+  }
+  lappend ::rewires [list $patch $inst $moves]
+  lappend ::rewire_rows [list $patch [master_of $inst] [$inst getName] [join $text ", "]]
+}
+
+proc cell_record {inst} {
+  set inputs [concat {*}[lmap iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    list [[$iterm getMTerm] getName] [$iterm getNet]
+  }]]
+  return [list [master_of $inst] [[[output_iterm $inst] getMTerm] getName] $inputs]
+}
+
+proc spare_driver {inst connections output} {
+  set inputs [concat {*}[lmap {pin name} $connections {list $pin [net_object $name]}]]
+  dict set ::new_drivers [net_object $output] \
+    [list [master_of $inst] [[[output_iterm $inst] getMTerm] getName] $inputs]
+}
+
 set rounding_spares 0
 set rounding_rewired 0
 set reciprocals {}
@@ -747,7 +952,6 @@ if {[llength $reciprocals] == 0} {
 if {[llength $reciprocals] > 1} {
   say "rounding: [llength $reciprocals] reciprocals, each mapped alone"
 }
-set pending {}
 
 foreach prefix $reciprocals {
   set tag [expr {[llength $reciprocals] > 1 ? "_[lsearch -exact $reciprocals $prefix]" : ""}]
@@ -778,58 +982,337 @@ foreach prefix $reciprocals {
   lassign [load_phases $load $target_d $divisor_d $divisor_qn] high low
   report_tap load $load "$prefix.divisor\[15:0\] D"
 
-  foreach {target source} $targets target_inst $target_insts old $target_d {
+  # Clear and hold controls of the D gates
+  set gates [lmap old $target_d {[driver $old] getInst}]
+  set clear_roots [dict create]
+  set hold_roots [dict create]
+  foreach gate $gates target_inst $target_insts {
+    set qn [pin_net $target_inst QN]
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {[always_at $net $high 0] && [always_at $net $low 1]} {
+        dict incr clear_roots [root_net $net]
+      }
+      set source [driver $net]
+      if {$source eq "NULL" || ![string match NAND2* [master_of [$source getInst]]]} continue
+      foreach input [[$source getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne $qn && [always_at [$input getNet] $high 1]} {
+          dict incr hold_roots [root_net [$input getNet]]
+        }
+      }
+    }
+  }
+  set clear [lindex [lsort -stride 2 -index 1 -integer -decreasing $clear_roots] 0]
+  set hold [lindex [lsort -stride 2 -index 1 -integer -decreasing $hold_roots] 0]
+  if {$clear ne ""} {
+    report_tap "not-load, clears D" $clear "$prefix remainder/quotient D gates"
+  }
+  if {$hold ne "" && [driver $hold] ne "NULL"} {
+    report_tap "hold, 1 on load" $hold "$prefix remainder/quotient keep NAND2s"
+  } else {
+    set hold ""
+  }
+
+  # Shape of each D gate: clear pin, OR pair pins on hold, keep NAND2
+  set bits {}
+  set structured_cells [dict create]
+  set structured_targets [dict create]
+  foreach {target source} $targets target_inst $target_insts old $target_d gate $gates {
     set divisor_net [lindex $divisor_d $source]
-    set new_net a1_round${tag}_[string map {\[ "" \] ""} $target]
+    set bit [dict create target $target target_inst $target_inst old $old gate $gate \
+      divisor_net $divisor_net new_net a1_round${tag}_[string map {\[ "" \] ""} $target]]
     report_tap "normalized\[[expr {16 + $source}]\] on load" $divisor_net "$prefix.divisor\[$source\] D"
     report_tap "$target next, A0" $old "$prefix.$target D"
 
-    set product [shallowest [cone_roots [list $divisor_net] 2] {
-      expr {$net ne $load && [is_product $net $divisor_net $high $low]}
+    set shape {}
+    if {$clear ne "" && $hold ne ""} {
+      set qn [pin_net $target_inst QN]
+      set clear_pin ""
+      set hold_pins {}
+      set keep ""
+      foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[root_net $net] eq $clear} {
+          set clear_pin $pin
+        } elseif {[root_net $net] eq $hold} {
+          lappend hold_pins $pin
+        } elseif {[driver $net] ne "NULL" && [string match NAND2* [master_of [[driver $net] getInst]]]} {
+          set inputs [lmap input [[[driver $net] getInst] getITerms] {
+            if {![$input isInputSignal]} continue
+            set input
+          }]
+          set on_hold [lsearch -inline -all [lmap input $inputs {expr {[root_net [$input getNet]] eq $hold ? [[$input getMTerm] getName] : ""}}] ?*]
+          set on_qn [lsearch -inline -all [lmap input $inputs {expr {[$input getNet] eq $qn ? 1 : ""}}] ?*]
+          if {[llength $on_hold] == 1 && [llength $on_qn] == 1} {
+            set keep [list [[driver $net] getInst] [lindex $on_hold 0]]
+          }
+        }
+      }
+      if {$clear_pin ne "" && [llength $hold_pins] && $keep ne ""} {
+        set shape [list $clear_pin $hold_pins {*}$keep]
+      }
+    }
+
+    # the divisor's D, or its inverse, passed on load by a net that is fixed
+    # off load
+    set roots [cone_roots [list $divisor_net] 2]
+    set pass [shallowest $roots {expr {$net ni [list $clear $load]
+      && [follows $net $divisor_net $high 0] && [always_at $net $low 1]}}]
+    set invert [shallowest $roots {expr {$net ni [list $clear $load]
+      && [follows $net $divisor_net $high 1] && [always_at $net $low 0]}}]
+    set product [shallowest $roots {expr {$net ne $load
+      && [follows $net $divisor_net $high 0] && [always_at $net $low 0]}}]
+
+    if {$shape ne "" && [llength $pass] == 1} {
+      dict set bit way pass
+      dict set bit source_net [lindex $pass 0]
+    } elseif {$shape ne "" && [llength $invert] == 1} {
+      dict set bit way invert
+      dict set bit source_net [lindex $invert 0]
+    } elseif {$shape ne "" && [llength $product] == 1} {
+      dict set bit way or
+      dict set bit source_net [lindex $product 0]
+    } elseif {[llength $product] == 1} {
+      dict set bit way product
+      dict set bit source_net [lindex $product 0]
+    } elseif {$shape ne ""} {
+      dict set bit way or
+      dict set bit source_net $divisor_net
+    } else {
+      dict set bit way load
+      dict set bit source_net $divisor_net
+    }
+    dict set bit shape $shape
+    if {[dict get $bit way] in {pass invert or}} {
+      dict set structured_cells $gate 1
+      dict set structured_cells [lindex $shape 2] 1
+      dict set structured_targets $old 1
+    }
+    report_tap "[dict get $bit way] source" [dict get $bit source_net] "$prefix.divisor\[$source\] D"
+    lappend bits $bit
+  }
+
+  # Hold tree: which nets take hold & not-load, which buffers keep hold
+  set switched {}
+  set refed {}
+  set structured [llength [dict keys $structured_cells]]
+  if {$structured && ![plan_hold $hold $high]} {
+    say "rounding: the hold net itself loads a cell that needs hold on load"
+    set structured 0
+  }
+  if {!$structured} {
+    set bits [lmap bit $bits {
+      if {[dict get $bit way] in {pass invert or}} {
+        dict set bit way load
+        dict set bit source_net [dict get $bit divisor_net]
+      }
+      set bit
     }]
-    set options [list [list ao22 [list A1 [tap $load] A2 [only_net $divisor_net] \
-      B1 [only_net $old] B2 [only_net $old]]]]
-    if {[llength $product] == 1} {
-      set product [lindex $product 0]
-      report_tap "load & normalized\[[expr {16 + $source}]\]" $product "$prefix.divisor\[$source\] D"
-      lappend options [list xor2 [list A [only_net $old] B [only_net $product]]]
-    }
-    set loads [list [list [list [$target_inst getName]/D {*}[center $target_inst]]]]
-    lappend pending [list $prefix $target $target_inst $old $new_net $options $loads]
   }
-}
 
-# The nearest bit and spare go first, so that no bit takes a far spare
-# while a nearer one goes to a bit with other choices. A bit's choice is
-# found again only when its spare has gone.
-set choices [lmap bit $pending {nearest_spare [lindex $bit 5] [lindex $bit 6]}]
-while {[llength $pending]} {
-  set best_index -1
-  set index 0
-  foreach choice $choices {
-    if {$choice ne "" && ($best_index < 0 || [lindex $choice 0] < [lindex $choices $best_index 0])} {
-      set best_index $index
+  if {$structured} {
+    set hold_gate [[driver $hold] getInst]
+    set hold_name a1_round${tag}_hold
+    set hold_places [concat [list [list $hold_name {*}[center $hold_gate]]] \
+      [lmap buffer $refed {list [[[output_iterm $buffer] getNet] getName] {*}[center $buffer]}]]
+    set switched_places [lmap net $switched {list [$net getName] {*}[net_point $net]}]
+    foreach buffer $refed {
+      say "rounding: [$buffer getName] ([master_of $buffer]) keeps hold, fed from $hold_name"
     }
-    incr index
-  }
-  if {$best_index < 0} {
-    foreach bit $pending {
-      fail "rounding [lindex $bit 0]: no free spare for [lindex $bit 1]"
+
+    # hold & not-load on the old hold net
+    set load_points [lmap iterm [$hold getITerms] {
+      if {![$iterm isInputSignal]} continue
+      center [$iterm getInst]
+    }]
+    set middle [list [$hold getName] \
+      [expr {[tcl::mathop::+ {*}[lmap point $load_points {lindex $point 0}]] / [llength $load_points]}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $load_points {lindex $point 1}]] / [llength $load_points]}]]
+    # from the hold gate itself, as a kept buffer would add a stage
+    set hold_source [lrange $hold_places 0 0]
+    set option [list ao22 [list A1 $hold_source A2 [tap $clear] B1 $hold_source B2 [tap $clear]]]
+    set choice [nearest_spare [list $option] [list [list $middle]]]
+    if {$choice eq ""} {
+      fail "rounding $prefix: no free AO22 for hold & not-load"
+      continue
     }
-    break
+    set inst [use_spare rounding $choice [$hold getName] ""]
+    incr rounding_spares
+    dict set new_drivers $hold_name [cell_record $hold_gate]
+    spare_driver $inst [lindex $edits end 2] [$hold getName]
+    rewire_cell rounding $hold_gate [list [[[output_iterm $hold_gate] getMTerm] getName] $hold_name]
+    incr rounding_rewired
+    foreach buffer $refed {
+      rewire_cell rounding $buffer [list [[[single_input $buffer] getMTerm] getName] $hold_name]
+      incr rounding_rewired
+    }
   }
-  lassign [lindex $pending $best_index] prefix target target_inst old new_net options loads
-  set inst [use_spare rounding [lindex $choices $best_index] $new_net \
-    "[$target_inst getName]/D: [$old getName] -> $new_net" [list [$target_inst findITerm D] $new_net]]
-  incr rounding_spares
-  incr rounding_rewired
-  set pending [lreplace $pending $best_index $best_index]
-  set choices [lreplace $choices $best_index $best_index]
-  set choices [lmap bit $pending choice $choices {
-    expr {[lindex $choice 1] eq $inst ? [nearest_spare [lindex $bit 5] [lindex $bit 6]] : $choice}
+
+  # Spares, the nearest bit and spare first, so that no bit takes a far
+  # spare while a nearer one goes to a bit with other choices. A bit's choice
+  # is found again only when its spare has gone. Bits with a single spare
+  # kind go before the others, since a group has one AO22.
+  set pending {}
+  foreach bit $bits {
+    dict with bit {}
+    set gate_place [place_of $gate]
+    set flop_place [list [list [$target_inst getName]/D {*}[center $target_inst]]]
+    switch $way {
+      pass {
+        set options {}
+      }
+      invert {
+        set signal [only_net $source_net]
+        set options [list [list inv [list A $signal]] [list mux_inv [list A $signal]] \
+          [list nand2 [list A $signal B $signal]] [list nor2 [list A $signal B $signal]]]
+        set loads [list $gate_place]
+      }
+      or {
+        set options [list [list ao22 [list A1 [tap $clear] A2 [tap $clear] \
+          B1 [only_net $source_net] B2 [only_net $source_net]]]]
+        if {$source_net ne $divisor_net} {
+          lappend options [list xor2 [list A [tap $clear] B [only_net $source_net]]]
+        }
+        set loads [list $gate_place]
+      }
+      product {
+        set options [list [list xor2 [list A [only_net $old] B [only_net $source_net]]] \
+          [list ao22 [list A1 [only_net $source_net] A2 [only_net $source_net] \
+            B1 [only_net $old] B2 [only_net $old]]]]
+        set loads [list $flop_place]
+      }
+      load {
+        set options [list [list ao22 [list A1 [tap $load] A2 [only_net $source_net] \
+          B1 [only_net $old] B2 [only_net $old]]]]
+        set loads [list $flop_place]
+      }
+    }
+    dict set bit options $options
+    dict set bit loads $loads
+    lappend pending $bit
+  }
+
+  proc rewire_gate {bit clear_name} {
+    dict with bit {}
+    lassign $shape clear_pin hold_pins keep_gate keep_pin
+    set moves [list $clear_pin $clear_name]
+    foreach pin $hold_pins {
+      if {[[$gate findITerm $pin] getNet] in $::switched} {
+        lappend moves $pin [nearest_place $gate $::hold_places]
+      }
+    }
+    rewire_cell rounding $gate $moves
+    incr ::rounding_rewired
+    if {[[$keep_gate findITerm $keep_pin] getNet] ni $::switched} {
+      rewire_cell rounding $keep_gate [list $keep_pin [nearest_place $keep_gate $::switched_places]]
+      incr ::rounding_rewired
+    }
+  }
+
+  foreach bit $pending {
+    if {[dict get $bit way] eq "pass"} {
+      rewire_gate $bit [[dict get $bit source_net] getName]
+    }
+  }
+  set pending [lmap bit $pending {
+    if {[dict get $bit way] eq "pass"} continue
+    set bit
   }]
-}
+  set choices [lmap bit $pending {nearest_spare [dict get $bit options] [dict get $bit loads]}]
+  while {[llength $pending]} {
+    set best_index -1
+    set index 0
+    foreach choice $choices bit $pending {
+      set rank [list [expr {[llength [dict get $bit options]] > 1}] [lindex $choice 0]]
+      if {$choice ne "" && ($best_index < 0 || [lindex $rank 0] < [lindex $best_rank 0]
+          || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1]))} {
+        set best_index $index
+        set best_rank $rank
+      }
+      incr index
+    }
+    if {$best_index < 0} {
+      foreach bit $pending {
+        fail "rounding $prefix: no free spare for [dict get $bit target]"
+      }
+      break
+    }
+    set bit [lindex $pending $best_index]
+    dict with bit {}
+    if {$way in {product load}} {
+      set inst [use_spare rounding [lindex $choices $best_index] $new_net \
+        "[$target_inst getName]/D: [$old getName] -> $new_net" [list [$target_inst findITerm D] $new_net]]
+      incr rounding_rewired
+    } else {
+      set inst [use_spare rounding [lindex $choices $best_index] $new_net ""]
+      rewire_gate $bit $new_net
+    }
+    spare_driver $inst [lindex $edits end 2] $new_net
+    incr rounding_spares
+    set pending [lreplace $pending $best_index $best_index]
+    set choices [lreplace $choices $best_index $best_index]
+    set choices [lmap bit $pending choice $choices {
+      expr {[lindex $choice 1] eq $inst ? [nearest_spare [dict get $bit options] [dict get $bit loads]] : $choice}
+    }]
+  }
 
+  # Check of the plan, with its edits seen by the evaluator
+  set logic [dict create]
+  if {$structured} {
+    foreach combination $high {
+      if {[values_under $combination [list $hold]] ne 0} {
+        fail "rounding $prefix: the new hold net is not 0 on load"
+        break
+      }
+    }
+    foreach combination $low {
+      lassign [values_under $combination [list $hold $hold_name]] now before
+      if {$now ne $before || $now eq "X"} {
+        fail "rounding $prefix: the new hold net differs from hold off load"
+        break
+      }
+    }
+    dict for {key before} $hold_checks {
+      lassign $key register combination
+      if {[values_under $combination [list $register]] ne $before} {
+        fail "rounding $prefix: [$register getName] changes on load with the new hold net"
+        break
+      }
+    }
+  }
+  foreach bit $bits {
+    dict with bit {}
+    if {$way in {product load}} {
+      if {[levels $old $high] ne 0} {
+        fail "rounding $prefix: $target next state is not 0 on load"
+      }
+      continue
+    }
+    set clear_net [net_object [expr {$way eq "pass" ? [$source_net getName] : $new_net}]]
+    if {[levels $clear_net $low] ne 1} {
+      fail "rounding $prefix: the new clear of $target is not 1 off load"
+    }
+    foreach combination $high {
+      foreach level {0 1} {
+        if {[values_under [dict merge $combination [list $clear_net $level]] [list $old]] ne $level} {
+          fail "rounding $prefix: $target D does not follow its new clear on load"
+          break
+        }
+        lassign [values_under [dict merge $combination [list $source_net $level]] [list $clear_net $divisor_net]] now expected
+        if {$now ne $expected || $now eq "X"} {
+          fail "rounding $prefix: the new clear of $target is not the divisor's D on load"
+          break
+        }
+      }
+    }
+  }
+  set logic [dict create]
+  set pin_moves [dict create]
+  set new_drivers [dict create]
+}
 # Table and counts
 say ""
 say [format "%-8s %-5s %-18s %-72s %-24s %6s  %s" patch cell spare inputs output um rewired]
@@ -838,6 +1321,13 @@ foreach row $rows {
   say [format "%-8s %-5s %-18s %-72s %-24s %6s  %s" $patch $cell $spare $inputs $output $distance $rewire]
 }
 say ""
+if {[llength $rewire_rows]} {
+  say [format "%-8s %-22s %-14s %s" patch cell rewired pins]
+  foreach row $rewire_rows {
+    say [format "%-8s %-22s %-14s %s" {*}$row]
+  }
+  say ""
+}
 foreach {patch spares rewired} [list sticky $sticky_spares $sticky_rewired rounding $rounding_spares $rounding_rewired] {
   set total [expr {$spares + $rewired}]
   say "$patch: $spares spare gates + $rewired rewired cells = $total (limit $limit)"

@@ -28,9 +28,9 @@ and the register skew of the project's own script (116.2 ps against
 measured port budgets from a register picked before the parasitics were
 in, 46 ps off the one that sign-off uses, and the post-route stage did not
 check the router's violations. A clean `make signoff` with both fixes (run
-rel2) is running. The A1 chain last ran on route3's database (run a1eco2),
-where its XOR, equivalence and bench pass and its rounding change misses
-setup. Release 1.0 is not made.
+rel2) is running. The A1 rounding change is mapped anew (run a1eco3): on
+full3's database it meets setup and slew, and its equivalence and
+base-layer XOR pass. Release 1.0 is not made.
 
 ## Targets and measured results
 
@@ -58,10 +58,10 @@ setup. Release 1.0 is not made.
 | scan | 16 chains within 5% | 16 chains of 669 to 670 flops, 10 lockup latches; shift flush on the final netlist | full3so, 7167388 |
 | spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; rel1: largest gap 24.1 um, every row site within 18.7 um | full3so, 7167388; rel1, c626b96 |
 | M7 bands | no block wire in the reserved third | 27 bands (33.2% of the width), no wire in them | full3so, 7167388 |
-| A1 changes | at most 30 gates each | rounding 30 (15 spares, 15 rewired), sticky flag 10, on route3's routed database | a1eco2, 1711990 with the A1 sign-off changes |
-| A1 timing and electrical | as A0 | setup -161.7 ps and slew 0.70 ns on the rounding spares' inputs (one AND3x1 drives nine spare AO22 inputs over 61 um); hold -22.7 ps from the start database; IR VDD 2.21%, VSS 2.36% | a1eco2 |
-| A1 equivalence to the patched RTL | proved | equiv passes; frozen: no cell added, moved or resized, 41 cells with changed inputs, 72 nets rerouted | a1eco2, on route3's routed database |
-| A1 base-layer XOR | empty | 16 layers below V0, no difference | a1eco2, on route3's routed database |
+| A1 changes | at most 30 gates each | rounding 30 (12 spares, 18 rewired cells, no spare on the load net), sticky flag 10 | a1eco3, on full3's final database, map of 1c09700 |
+| A1 timing and electrical | as A0 | electrical passes; setup through the changed cells +62.3 ps, slew 0.15 ns; A0's own misses remain (setup -67.5 ps, hold -7.6 ps); a1eco2 had -161.7 ps and 0.70 ns | a1eco3 |
+| A1 equivalence to the patched RTL | proved | equiv passes; 45 cells with changed inputs, 57 nets touched | a1eco3 |
+| A1 base-layer XOR | empty | 16 layers below V0, no difference | a1eco3 |
 
 Run records are in `runs/`; `runs/README.rst` has the table of runs.
 
@@ -98,9 +98,9 @@ Open:
 - Clock trees: register skew 116.2 ps against 44.4 ps, insertion near
   600 ps against about 330 ps; three balancing approaches (tree stage,
   routed layout, split mixed nets) did not bring it down.
-- A1: the rounding change hangs nine spare AO22 inputs on one AND3x1 over
-  61 um, so A1 missed setup by 161.7 ps with a 0.70 ns slew on route3's
-  database; its mapping is being reworked. A1 has no row in
+- A1: the rounding change is mapped onto the A0 D gates (run a1eco3) and
+  meets setup and slew on full3's database; the frozen, DRC, LVS, drop and
+  bench checks of A1 have not run on it. A1 has no row in
   `runs/signoff.csv`.
 - Mutants: two survive the sign-off mutant run (mut4). The bin_power
   clock-gate enable is caught by `make check-clock-gate` (a bound checker,

@@ -197,20 +197,23 @@ proc route_changes {step} {
   }
 
   # The repair route of run full3 stopped at 392 violations in the dense
-  # east strip, which further rounds on the same wires do not undo. Should
-  # more violations remain than the routed start had, every signal wire
-  # goes and the whole block is routed again on the same guides.
+  # east strip, and in run rel2 the clock step's route stopped at 16, all at
+  # the new delay buffers, and stayed there when every net was routed again
+  # on the incremental guides. Should more violations remain than the
+  # routed start had, every signal wire goes and the block is routed again
+  # from a new global route, as in the route stage.
   set report $reports/5_eco_${step}_drc.rpt
   set start [lindex [router_violations $reports/5_route_drc.rpt] 0]
   set count [lindex [router_violations $report] 0]
   puts "ECO: $step, $count router violations, $start after routing"
   if {$count > $start} {
-    puts "ECO: $step, every signal net is routed again"
+    puts "ECO: $step, every signal net is routed again from a new global route"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    global_route -congestion_iterations 100 -congestion_report_file $reports/5_eco_${step}_congestion_full.rpt
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
     set count [lindex [router_violations $report] 0]
     puts "ECO: $step, $count router violations after routing every net again"
@@ -284,164 +287,11 @@ foreach entry [slow_clock_pins $::env(CLOCK_PIN_SLEW)] {
   dict lappend clock_nets [get_full_name $net] $pin
   puts "ECO: clock pin [get_full_name $pin] $slew ps at the typical corner, on [get_full_name $net]"
 }
-set split_nets {}
 dict for {net_name pins} $clock_nets {
   set new_net [split_loads $pins $::env(CLOCK_PIN_BUFFER)_ASAP7_75t_$flavour clock_pin]
   $new_net setSigType CLOCK
-  lappend split_nets $net_name [$new_net getName]
 }
 puts "ECO: [dict size $clock_nets] clock pin buffers"
-
-# Clock leaves
-# Leaf balancing in the tree stage works on placement estimates, and after
-# routing the leaves spread again (118.5 ps of register skew in run full2).
-# Here every leaf, a buffer or gate that drives only registers and latches,
-# is padded towards ECO_LEAF_TARGET, a quantile of its clock's leaf means on
-# the extracted layout. Delay buffers go in at the leaf driver's input, one
-# at a time, each measured as the change of the leaf driver's own delay, so
-# that the upper net's lost parasitics do not count. A leaf that is late
-# loses a delay buffer that the tree stage gave it. Leaves on nets split
-# above, whose parasitics are gone, are left.
-proc rise_arrival_ps {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "ECO: no clock arrival at $pin_name"
-  }
-  return [expr {[$path arrival] * 1e12}]
-}
-
-proc pin_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-proc leaf_pins {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match BUF* $master]} {
-    return {A Y}
-  } elseif {[string match ICG* $master]} {
-    return {CLK GCLK}
-  }
-  return {}
-}
-
-proc leaf_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      return {}
-    }
-    if {![regexp {^(SDFH|DLL)} [$master getName]]} {
-      return {}
-    }
-    lappend sinks $iterm
-  }
-  return $sinks
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-proc leaf_mean {sinks} {
-  set sum 0.0
-  foreach iterm $sinks {
-    set sum [expr {$sum + [rise_arrival_ps [pin_name $iterm]]}]
-  }
-  return [expr {$sum / [llength $sinks]}]
-}
-
-sta::find_timing
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  set pins [leaf_pins $inst]
-  if {![llength $pins]} continue
-  lassign $pins input_name output_name
-  set input [$inst findITerm $input_name]
-  set output [$inst findITerm $output_name]
-  if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
-  if {[[$output getNet] getName] in $split_nets || [[$input getNet] getName] in $split_nets} continue
-  if {[[$output getNet] getSigType] ne "CLOCK"} continue
-  set sinks [leaf_sinks [$output getNet]]
-  if {![llength $sinks]} continue
-  set clock [lindex [trace_to_port [lindex $sinks 0]] 0]
-  dict lappend leaves $clock [list $inst $input $output $sinks [leaf_mean $sinks]]
-}
-
-proc quantile {values share} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
-}
-
-set delay_master [[ord::get_db] findMaster $::env(BALANCE_BUFFER)_ASAP7_75t_$flavour]
-set dbu [$block getDbUnitsPerMicron]
-set leaf_index 0
-dict for {clock entries} $leaves {
-  set means [lmap entry $entries {lindex $entry 4}]
-  set target [quantile $means $::env(ECO_LEAF_TARGET)]
-  puts [format "ECO: %s, %d leaves, mean arrival %.1f to %.1f ps, target %.1f ps (quantile %.2f)" \
-    $clock [llength $entries] [quantile $means 0] [quantile $means 1] $target $::env(ECO_LEAF_TARGET)]
-  set padded 0
-  set buffers 0
-  set trimmed 0
-  foreach entry $entries {
-    lassign $entry inst input output sinks mean
-    set input_pin [pin_name $input]
-    set output_pin [pin_name $output]
-    sta::find_timing
-    set own_delay [expr {[rise_arrival_ps $output_pin] - [rise_arrival_ps $input_pin]}]
-    set need [expr {$target - $mean}]
-
-    # late: take out a tree-stage delay buffer that feeds this leaf alone
-    if {-$need > $::env(BALANCE_STEP)} {
-      set delay [net_driver [$input getNet]]
-      if {$delay eq "NULL" || ![string match leaf_delay_* [$delay getName]]} continue
-      set lower [$input getNet]
-      if {[llength [$lower getITerms]] != 2} continue
-      set upper [[$delay findITerm A] getNet]
-      $input disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $lower
-      $input connect $upper
-      incr trimmed
-      continue
-    }
-
-    # early: a chain at the driver's input
-    set added 0.0
-    set step 20.0
-    set head ""
-    set chain 0
-    while {$need - $added > $step / 2 && $chain < $::env(ECO_LEAF_CHAIN)} {
-      set x [[$input getBBox] xCenter]
-      set y [[$input getBBox] yCenter]
-      insert_buffer -buffer_cell [$delay_master getName] -net [[$input getNet] getName] -load_pins [list $input_pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_leaf_delay_[incr leaf_index] -net_name eco_leaf_delay_net_$leaf_index
-      # the name given is not kept where the net has a single load
-      if {$head eq ""} {
-        set head [[net_driver [$input getNet]] getName]/A
-      }
-      incr chain
-      sta::find_timing
-      set before $added
-      set added [expr {[rise_arrival_ps $output_pin] - [rise_arrival_ps $head] - $own_delay}]
-      set step [expr {max(5.0, $added - $before)}]
-    }
-    if {$chain} {
-      incr padded
-      incr buffers $chain
-    }
-  }
-  puts "ECO: $clock, $padded leaves padded with $buffers delay buffers, $trimmed tree-stage delay buffers taken out"
-}
 
 route_changes clock
 write_db $::env(FLOW_DIR)/5_1_clock.odb

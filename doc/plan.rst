@@ -819,14 +819,14 @@ with endpoints left, each of them gets hold buffers at its own pin as far
 as its setup slack allows.
 
 The leaf balancing works on placement estimates, and after routing the
-leaves spread again. The post-route ECO stage therefore balances the leaves
-once more on the extracted layout, before any data repair: every leaf (a
-buffer or clock gate that drives only registers and latches) earlier than
-the 98% quantile of its clock's leaf means gets BUFx2 delay buffers at its
-driver's input, each measured as the change of the driver's own delay, and
-a late leaf loses a delay buffer that the tree stage gave it. The clock
-edits are routed and extracted before hold repair, so that hold is repaired
-against the new clock wires.
+leaves spread again. Balancing them once more on the extracted layout was
+tried in the post-route stage (runs route3, full3 and rel2) and did not
+reduce the spread (99.4 to 101.9 ps, 112.1 to 116.2 ps), while its delay
+buffers left router violations in rel2. The post-route stage therefore
+edits the clock only where a clock pin breaks its slew limit (a larger
+clock gate, or a buffer beside the pin), and routes and extracts those
+edits before hold repair, so that hold is repaired against the new clock
+wires.
 
 .. list-table:: Trees on rel1's scan database, placement parasitics, SS
    :header-rows: 1

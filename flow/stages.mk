@@ -96,7 +96,3 @@ export CLOCK_PIN_SLEW  = 55
 export CLOCK_PIN_BUFFER = BUFx4
 export CLOCK_GATE_SIZES = ICGx1 ICGx2 ICGx3 ICGx4
 export SLEW_SPLIT_BUFFER = BUFx6f
-# Post-route leaf balancing: early leaves are padded to this quantile of
-# their clock's leaf means, with at most ECO_LEAF_CHAIN delay buffers each.
-export ECO_LEAF_TARGET = 0.98
-export ECO_LEAF_CHAIN  = 6

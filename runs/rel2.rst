@@ -107,3 +107,54 @@ error, not the edits, is the likely cause. The next change routes the
 post-route stage's edits in a new OpenROAD session, from the database and
 guides that the edit session writes, and finds why the pins of these
 flops lose their access points.
+
+Sign-off on rel2's routed layout (rel2r)
+========================================
+
+With the ECO stage stopped, rel2's routed database (0 router violations)
+was taken as the ECO stage's output and through the final stage, the
+stream-out, ``signoff run`` and the project's own checks, in the same
+checkout (``make signoff -o build/flow/5_eco.odb``, no ``--record``)::
+
+   SIGNOFF FAIL prach_detector (not signed off): 24 passed; failed: electrical; open: ir, slack, record
+   fail slew/func/SS: 17 pins over; worst _111532_/A2 0.3243 ns (at most 0.32), _111194_/A2 0.3242 ns (at most 0.32)
+   fail setup/func/SS: -0.034077 ns (at least 0), u_cfar_detector.report_index[1]$_SDFFE_PP0P_/QN to u_result_egress.result_tdata[36]$_DFFE_PP_/D; 14 of 23092 endpoints miss, by 0.1806 ns in all
+   fail hold/func/SS: -0.020737 ns (at least 0), u_transform.pipe_set[6]$_DFF_P_/QN to u_transform.u_set_b.write_address_q[11]$_DFF_P_/SI; 51 of 23088 endpoints miss
+   fail hold/func/FF: -0.015003 ns (at least 0), s_axil_wdata[8] to u_axil_regs.w_data[8]$_DFFE_PP_/D; 96 of 23088 endpoints miss, by 0.5777 ns in all
+   fail drop/VDD: 2.0157 % (at most 2), 14.1 mV at u_transform.u_set_b.u_bank_2.u_macro (123.196, 112.368)
+   fail drop/VSS: 2.0009 % (at most 2), 14 mV at u_transform.u_set_b.u_bank_2.u_macro (123.196, 112.368)
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+
+The slew and hold misses are those that the post-route stage repairs; the
+layout has no post-route repair. Routing and DRC pass, and so do the
+clock checks (port-register skew 41.1 ps, clock-pin slew 46.0 ps at TT).
+
+.. list-table:: sign-off figures
+   :header-rows: 1
+
+   * - item
+     - full3so
+     - rel2r
+   * - setup, SS
+     - -67.6 ps, 70 endpoints, -1.78 ns
+     - -34.1 ps, 14 endpoints, -0.18 ns
+   * - hold (worst corner)
+     - -7.6 ps at FF, 6 endpoints
+     - -20.7 ps at SS, 51 endpoints; -15.0 ps at FF, 96 (no post-route repair)
+   * - slew at SS
+     - passes
+     - 17 pins, worst 324.3 ps against 320 ps (no post-route repair)
+   * - router violations
+     - 1
+     - 0
+   * - drop VDD / VSS
+     - 2.016% / 2.001%
+     - 2.016% / 2.001%
+   * - port-register skew, clock-pin slew
+     - 41.4 ps, 44.8 ps
+     - 41.1 ps, 46.0 ps
+   * - placed cells, utilization, power
+     - 102,844, 50.7%, 173.9 mW
+     - 101,231, 50.4%, 173.7 mW

@@ -9,50 +9,51 @@ contexts. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
-![Routed design, run full3](runs/full3.png)
+![Routed design, run rel2](runs/rel2.png)
 
-The routed design (run full3, before the post-route stage): tone buffer
-macros as two columns on the west edge, the transform's bank sets in the
-centre, the profile macros in rows on the north and south edges with the
-noise map between them, and the reserved M7 bands in yellow over the cells.
-The picture is made by `scripts/layout_image.py`.
+The routed design (run rel2, final database without the post-route stage):
+tone buffer macros as two columns on the west edge, the transform's bank
+sets in the centre, the profile macros in rows on the north and south edges
+with the noise map between them, and the reserved M7 bands in yellow over
+the cells. The picture is made by `scripts/layout_image.py`.
 
-**Status: not signed off.** The last complete sign-off run is full3so, on
-run full3's layout (runs/full3.rst): 23 checks pass, electrical and the
-clock checks among them. Open are setup (-67.6 ps at SS, 65 of 70 misses on
-the `m_axis_result_tready` port paths), hold (-7.6 ps at FF on six tone
-buffer macro addresses), static IR (VDD 2.016%, VSS 2.001% against 2%, at a
-register file of bank set B), one router violation at a register file pin,
-and the register skew of the project's own script (116.2 ps against
-44.4 ps). Two flow faults that full3so showed are fixed since: the flow
-measured port budgets from a register picked before the parasitics were
-in, 46 ps off the one that sign-off uses, and the post-route stage did not
-check the router's violations. A clean `make signoff` with both fixes (run
-rel2) is running. The A1 rounding change is mapped anew (run a1eco3): on
-full3's database it meets setup and slew, and its equivalence and
-base-layer XOR pass. Release 1.0 is not made.
+**Status: not signed off; release 1.0 is not made.** The release run rel2
+(a clean `make signoff` with `--record`) routed clean, but its post-route
+stage stopped twice on router violations that neither a route of every net
+nor a new global route removed (runs/rel2.rst), so `runs/signoff.csv` was
+not written. Its routed layout was signed off without post-route repair
+(run rel2r): 24 checks pass, routing, DRC and the clock checks among them.
+Open are setup (-34.1 ps at SS, 14 endpoints), hold (-20.7 ps, no
+post-route repair), slew on 17 pins (324 ps against 320 ps, same cause),
+static IR (VDD 2.016%, VSS 2.001%) and the register skew of the project's
+own script (112.0 ps against 44.4 ps). Fixes found this session and shown
+on earlier layouts: the flow now measures port budgets with its parasitics,
+which took the tready port paths from -67.6 ps to meeting; a sizing-only
+setup repair closed rel2's routed setup in a trial; eight M5 strap pairs
+over the register files brought the drop under 2% in a trial (run ir4); and
+the A1 rounding change, mapped anew, meets setup and slew (run a1eco3).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput, cycles per root | 2,400 | 2,179 | rel1, c626b96 |
-| bench runs against the model | all pass | 16 of 16 on RTL; gatesim passes on both netlists | full3so, 7167388 |
-| line and branch coverage | 90% | 98.8%, 98.2% | full3so, 7167388; ci15, 7167388 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors) | full3so, 7167388; ci15, 7167388 |
+| bench runs against the model | all pass | 16 of 16 on RTL; gatesim passes on both netlists | rel2r, b55eaa4 |
+| line and branch coverage | 90% | 98.8%, 98.2% | rel2r, b55eaa4 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors) | rel2r, b55eaa4 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | rel1, c626b96 |
 | cells, `DETECTOR_LANES` = 1 (kept) | 88,308 planned (the plan's Size section), at most 100,000 | 88,423 synthesized; 88,308 after the read-path and set-sum changes | rel1, c626b96; signoff size check at 46c8c4e |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | sign-off: -67.6 ps, 70 endpoints, TNS -1.78 ns, 65 from `m_axis_result_tready`; full2 -69.7 ps; rel1 -227.0 ps | full3so, 7167388 (layout of 647598b); full2, be0bab7 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | -7.6 ps at FF, 6 tone buffer macro address pins (SS +4.9, TT +0.6 ps); full2 +1.8 ps; rel1 -14.0 ps | full3so, 7167388 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 41.4 ps (limit 44.4 ps); full2 53.6 ps on 2 registers | full3so, 7167388 |
-| clock pin slew at TT | 60 ps | 44.8 ps; rel1 88.2 ps | full3so, 7167388 |
-| register skew per clock (own script, extracted) | 5% of the period | clk 116.2 ps, axi_clk 45.9 ps; SRAM clocks -27.8 to +12.8 ps from the register mean; mean clk insertion 602.8 ps; full2 118.5 ps | full3so, 7167388 |
-| static IR drop, bump points | 2% per rail | VDD 2.016%, VSS 2.001%, worst at a register file of bank set B; full2 2.17%, 2.32%; rel1 10.83%, 15.23% | full3so, 7167388 |
-| routing | no overflow, no violation | 0 overflow (13.98% used); 1 router violation (M4 end-of-line at a register file pin); the post-route stage's router ended at 392, which the sampled sign-off check did not reach | full3so, 7167388 |
-| DRC | no class beyond a stock block's | passes; rel1 had M6.W.2 (205) and V7.M7.EN.1 (50) | full3so, 7167388 |
-| LVS, equivalence, crossings | pass | pass | full3so, 7167388 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass at SS, TT and FF; rel1 had 23 slew pins at SS | full3so, 7167388 |
-| power at TT, workload run | none | 173.9 mW (macros 140.2 mW) | full3so, 7167388 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | -34.1 ps, 14 endpoints, TNS -0.18 ns (from `report_index` through a six-buffer chain); full3so -67.6 ps; rel1 -227.0 ps | rel2r, b55eaa4 (flow of 420d5c8); full3so |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | -20.7 ps at SS, -16.0 at TT, -15.0 at FF, with no post-route repair; full3so -7.6 ps with it | rel2r, b55eaa4 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 41.1 ps (limit 44.4 ps) | rel2r, b55eaa4 |
+| clock pin slew at TT | 60 ps | 46.0 ps; rel1 88.2 ps | rel2r, b55eaa4 |
+| register skew per clock (own script, extracted) | 5% of the period | clk 116.2 ps, axi_clk 45.9 ps (full3so); sign-off's own skew figure 112.0 ps on rel2r | full3so, 7167388; rel2r |
+| static IR drop, bump points | 2% per rail | VDD 2.016%, VSS 2.001%, worst at a register file of bank set B; 1.98% and 1.996% with eight strap pairs over the register files (ir4, trial on full3's layout); rel1 10.83%, 15.23% | rel2r, b55eaa4; ir4 |
+| routing | no overflow, no violation | 0 overflow (13.98% used), 0 router violations, routing check passes; the post-route stage's routes stopped at 16 and 93 | rel2r, b55eaa4; rel2 |
+| DRC | no class beyond a stock block's | passes | rel2r, b55eaa4 |
+| LVS, equivalence, crossings | pass | pass | rel2r, b55eaa4 |
+| slew, capacitance, fanout | Liberty and SDC limits | 17 pins over at SS (324.3 ps against 320 ps), no post-route repair; full3so passes with it | rel2r, b55eaa4; full3so |
+| power at TT, workload run | none | 173.7 mW (macros 140.2 mW) | rel2r, b55eaa4 |
 | utilization, aspect | 52%, 1.5:1 | 52.0% planned, core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | rel1, c626b96 |
 | SLVT share | at most 35% | 8.0% of 102,844 cells | full3so, 7167388 |
 | scan | 16 chains within 5% | 16 chains of 669 to 670 flops, 10 lockup latches; shift flush on the final netlist | full3so, 7167388 |
@@ -82,32 +83,35 @@ its base-layer XOR; the post-route repair stage; the hand-off views
 (`make views`) and the spare map (`make spare-map`).
 
 Open:
-- Setup at SS (full3so): -67.6 ps. The result slice's port registers take
-  `m_axis_result_tready` with 5% OCV on about 600 ps of insertion on both
-  sides of the budget, and hold repair had padded the path against a
-  reference register 46 ps off sign-off's. The flow now measures budgets
-  with parasitics (rel2 shows the effect).
-- Hold at FF (full3so): -7.6 ps on six tone buffer macro addresses, left by
-  the post-route stage's hold repair on estimated parasitics.
-- Static IR (full3so): VDD 2.016%, VSS 2.001%, at the register files of bank
-  set B (0.1 mV over); the clock cells no longer set the drop.
-- Routing: one router violation at a register file pin (full3so), and the
-  post-route stage's repair route ended at 392 violations unchecked. Both
-  stages now route violating nets again and the post-route stage fails on
-  a dirty result.
-- Clock trees: register skew 116.2 ps against 44.4 ps, insertion near
-  600 ps against about 330 ps; three balancing approaches (tree stage,
-  routed layout, split mixed nets) did not bring it down.
-- A1: the rounding change is mapped onto the A0 D gates (run a1eco3) and
-  meets setup and slew on full3's database; the frozen, DRC, LVS, drop and
-  bench checks of A1 have not run on it. A1 has no row in
-  `runs/signoff.csv`.
+- Post-route stage: its detailed routes in rel2 stopped at 16 and then 93
+  violations, each time after the router had failed once on a pin without
+  access point (DRT-1231) in the same session, and a route of every net,
+  also from a new global route, did not clear them. Next: route the stage's
+  edits in a new OpenROAD session, and find why those flop pins lose their
+  access points. Until then no layout has both the post-route repair and a
+  clean route.
+- Setup at SS (rel2r): -34.1 ps, mostly from `u_cfar_detector.report_index`
+  through a chain of six BUFx16f buffers that the placement repair built.
+  A sizing-only `repair_timing` on the routed database closed all 28
+  endpoints in a trial; it is not yet a step of the post-route stage.
+- Hold and slew (rel2r): -20.7 ps and 17 pins just over 320 ps, both left
+  for the post-route stage, which did not finish.
+- Static IR: VDD 2.016%, VSS 2.001% at the register files of bank set B.
+  Eight M5 strap pairs per band pitch over the register files read 1.98%
+  and 1.996% in a trial (ir4); the grid change needs a placement check
+  for routing over the bank sets.
+- Clock trees: register skew 116.2 ps against 44.4 ps (full3so), insertion
+  near 600 ps against about 330 ps; three balancing approaches (tree stage,
+  routed layout, split mixed nets) did not bring it down, and post-route
+  balancing is taken out.
+- A1: the rounding change meets setup and slew on full3's database (run
+  a1eco3); A1's frozen, DRC, LVS and drop checks have not run on that map.
+  A1 has no row in `runs/signoff.csv`.
 - Mutants: two survive the sign-off mutant run (mut4). The bin_power
   clock-gate enable is caught by `make check-clock-gate` (a bound checker,
   which the sign-off bench cannot hold), not by the sign-off run, and the
   end-word test of bin_power's root tag capture is equivalent (design
-  review). ci14 on the set-sum change reads the same: 30 of 30, and 18
-  of 20 control mutants with these two survivors.
+  review).
 - `runs/signoff.csv` still holds rel1's figures; release 1.0 is not made.
 
 `signoff/pending` lists every sign-off check that has not passed, with its

@@ -478,3 +478,21 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - 1 router violation (A0's)
      - 30 rounding gates (12 spares, 18 rewired), 10 sticky flag gates
+   * - rel2 (:doc:`rel2`, ``make signoff SIGNOFF_FLAGS=--record`` in a new clone, the release run)
+     - ce89cbd to routing; ECO stage at e0b15de and 420d5c8
+     - routed; the post-route stage stopped twice on router violations (16, then 93)
+     - -34.1 ps routed and extracted (flow reading)
+     - -182 ps
+     - -20.7 ps
+     - 0 (13.98% used)
+     - 0 router violations after routing
+     - 101,231 placed cells after routing
+   * - rel2r (:doc:`rel2`, final stage, ``signoff run`` and own checks on rel2's routed layout, no post-route repair)
+     - b55eaa4 (flow of 420d5c8)
+     - sign-off: FAIL (electrical), open: ir, slack, record
+     - -34.1 ps at SS, 14 endpoints
+     - -0.181 ns
+     - -20.7 ps at SS, -15.0 ps at FF
+     - 0
+     - 0 router violations, routing and DRC pass; 17 slew pins at SS
+     - 50.4%; 173.7 mW; drop 2.016% / 2.001%

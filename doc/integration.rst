@@ -9,12 +9,12 @@ gets in the hand-off. Ports, registers and their behaviour are in the
 interface specification, and the function is in the specification.
 
 Figures from a layout name the run they come from. The current A0 layout is
-run route3, the flow from a clean build at commit 2c891a8 (the RTL of
-1711990). Its post-route repair stage stopped with an error, so its routed
-database was taken through the final stage and the stream-out as it was,
-without that repair, and the A1 ECO was run on it (run a1eco2). Later A0
-runs differ from route3 in synthesis names and placement details, so these
-figures stand until a release run replaces them.
+that of run rel2, the release run from a clean build (commit ce89cbd, RTL of
+1711990). Its post-route repair stage stopped on router violations, so its
+routed database went through the final stage, the stream-out and sign-off
+without that repair (run rel2r). Its hold and slew are therefore those of
+the routed layout before repair, and figures that depend on them are to be
+read again on a layout with the repair.
 
 Pins
 ====
@@ -87,41 +87,34 @@ clocks at the pins, which the top's balance must stay within. If
 ``clk``-to-``axi_clk`` paths and the setup slack of the ``axi_clk``-to-``clk``
 paths shrink by that amount. If it arrives early, the other two shrink.
 
-.. list-table:: Worst paths between the clocks (ps)
+.. list-table:: Worst paths between the clocks, rel2r (ps)
    :header-rows: 1
 
    * - paths
-     - A0 setup slack, SS
-     - A0 hold slack, SS / TT / FF
-     - A1 setup slack, SS
-     - A1 hold slack, SS / TT / FF
+     - setup slack, SS
+     - hold slack, SS / TT / FF
    * - ``clk`` to ``axi_clk``
-     - 193.2
-     - 32.9 / 21.9 / 18.1
-     - 196.3
-     - 5.3 / 9.1 / 11.2
+     - 200.1
+     - 19.4 / 22.7 / 22.6
    * - ``axi_clk`` to ``clk``
-     - 338.7
-     - 85.2 / 41.5 / 15.6
-     - 335.3
-     - 88.7 / 45.0 / 18.8
+     - 320.5
+     - 97.4 / 51.5 / 17.7
 
-In A0, ``axi_clk`` may therefore arrive at most 18 ps after ``clk`` at the
-pins (the hold of ``datapath_reset`` into the read slice's bit 31 at FF)
-and at most 15 ps before it (the hold of a scan lockup latch into a ``clk``
-flop's scan input at FF). In A1 the sticky flag's flop samples the overflow
-event bits straight from the ``clk`` domain, and that path leaves only
-5 ps at SS, so A1 allows at most 5 ps of late ``axi_clk`` (and 18 ps of
-early). A top that keeps ``axi_clk`` between 15 ps early and 5 ps late
-at the pins serves both revisions. The slacks already hold the 8 ps hold
-uncertainty.
+In A0, ``axi_clk`` may therefore arrive at most 19 ps after ``clk`` at the
+pins (the hold of the occasion drop counter, ``u_axil_regs.u_occasion_drops``,
+at SS) and at most 17 ps before it (the hold into the sequencer's context
+copy, ``u_sequencer.entry_table``, at FF). The slacks already hold the 8 ps
+hold uncertainty. They were reported by OpenSTA on rel2r's final database
+with its extracted parasitics and the functional constraints, one corner a
+session. The post-route hold repair, which rel2r lacks, adds delay to hold
+paths and does not shrink these margins.
 
-The A0 figures were reported by OpenSTA on route3's routed database with the
-functional constraints and the parasitics of the A0 views, one corner a
-session. The A1 figures were reported the same way in the sessions of the
-A1 sign-off run (run a1eco2), from its own parasitics and constraints. Both
-databases lack the post-route repair stage, whose hold repair will move
-these figures, so they are to be read again on the release run.
+In A1 the sticky flag's flop samples the overflow event bits straight from
+the ``clk`` domain. On route3's database that path left only 5 ps of hold at
+SS (run a1eco2), so A1 allowed at most 5 ps of late ``axi_clk``. The A1 run
+on rel2r's database is to state the figure for the released layout; until
+then a top that keeps ``axi_clk`` between 17 ps early and 5 ps late at the
+pins serves both revisions.
 
 Resets
 ======
@@ -157,11 +150,12 @@ middle of a pad of that rail crosses the rail's M9 straps, one point per
 strap and pad (64 per rail on route3's grid). Feeding every strap along its
 whole length would read well under 1% and say nothing about the real feed.
 
-The block does not meet its share yet. The sign-off analysis of run a1eco2,
-whose grid and cells are exactly A0's on route3's database, reads 2.21% on
-VDD (15.5 mV) and 2.36% on VSS (16.5 mV), worst at the clock buffers of
-the bank set A register files (about x 89 um). No sign-off analysis has run
-on route3's A0 database itself.
+The block does not meet its share yet. The sign-off analysis of run rel2r
+reads 2.016% on VDD (14.1 mV) and 2.001% on VSS (14.0 mV), worst at the
+register files of bank set B (bank 2 at 123.2, 112.4 um), at 173.7 mW in
+all. More M5 straps over the register files brought both rails under 2% in
+a trial on an earlier layout (run ir4), and the grid will take them. The
+bump plan above does not change with it.
 
 SRAM power in the analysis is 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW
 for each 64x64 register file and the 128x64 noise map.
@@ -234,14 +228,12 @@ picoseconds on the ``axi_clk`` arcs (``axi_clk`` insertion at SS 496 to
 ``axi_clk`` shift has not been traced. No clock net is among the 72 that
 the ECO rerouted.
 
-A1 is not signed off. In run a1eco2 the rounding change loads the
-reciprocal's ``load`` net with nine more AO22 inputs up to 61 um away, which
-breaks the slew and capacitance limits on that net and takes 150 ps of
-setup from the paths into ``quotient``. Its sign-off run passes equivalence
-with the patched RTL, the frozen checks (no cell added, moved or resized,
-72 nets rerouted), DRC and LVS, and fails on slack, slew and capacitance,
-static drop and the recorded figures. The mapping of the rounding change
-must be reworked before A1 can be released.
+A1 is not signed off. In run a1eco2 the rounding change hung nine spare
+AO22 inputs on the reciprocal's ``load`` net and missed setup by 161.7 ps.
+It is now mapped onto the A0 D gates of the 15 flops (run a1eco3: 12
+spares and 18 rewired cells), and on run full3's database it meets setup
+(+62.3 ps) and slew (0.15 ns), with equivalence and the base-layer XOR
+passing. A1 carries A0's own misses.
 
 Hand-off views
 ==============
@@ -281,10 +273,11 @@ database only.
      - ``write_sdc`` after the mode's constraints are read on the final
        database
 
-The current sets come from route3's routed database (A0) and from run
-a1eco2 (A1), and both took 13 minutes with ``make -j 2 views``. Neither
-database went through the post-route repair stage or passed sign-off, so
-these views serve the top's floorplan and first timing, not its sign-off.
+The current A0 set comes from rel2r's final database (``make -j 2
+views-set`` on that build). That database has no post-route repair and has
+not passed sign-off, so the views serve the top's floorplan and first
+timing, not its sign-off. The A1 set is written from the A1 database of
+the same build.
 
 Layout and netlist
 ------------------

@@ -335,7 +335,8 @@ reaches an SRAM data pin and no SRAM output reaches a port (checked on the
 rel1 database), so the SRAM models shape the block's internal timing, which
 sign-off judges with the 10% derate, and none of the port arcs.
 
-Some arcs of route3's A0 views (ps, output arcs at 5.76 fF, rising output):
+Some arcs of route3's A0 views (ps, output arcs at 5.76 fF, rising output).
+The arcs of rel2r's views have not been read into this table:
 
 .. list-table::
    :header-rows: 1

@@ -158,3 +158,25 @@ clock checks (port-register skew 41.1 ps, clock-pin slew 46.0 ps at TT).
    * - placed cells, utilization, power
      - 102,844, 50.7%, 173.9 mW
      - 101,231, 50.4%, 173.7 mW
+
+The project's own checks on rel2r's final database pass (scan shift flush
+of all 16 chains, chain lengths 669 to 670, SLVT 8.1%, floorplan, M7 bands
+33.2%, 94 spare groups, reset X, clock gate, power feed points, the A1 map,
+the set-sum equivalence), except ``scripts/check_clock_tree.tcl``::
+
+   CLOCK_TREE clk: 9646 register clock pins, insertion 534.8 / 597.4 / 646.1 ps (min / mean / max), skew 111.3 ps (limit 44.4)
+   CLOCK_TREE clk: 29 macro clock pins, insertion 574.0 to 616.0 ps, skew 42.0 ps, -23.4 to +18.5 ps from the registers' mean (limit 44.4)
+   CLOCK_TREE axi_clk: 1071 register clock pins, insertion 599.8 / 621.6 / 641.7 ps (min / mean / max), skew 41.9 ps (limit 88.9)
+
+A first try of the own checks in the same ``make`` rebuilt the ECO stage,
+because the sub-make does not take ``-o`` and ``flow/eco.tcl`` was newer
+than the database put in its place. It was stopped in the clock step's
+route before it wrote anything, the databases' dates were renewed in
+order, and the checks were run again with ``make -k own-checks``.
+
+What was not run
+================
+
+``signoff run --record``: rel2 did not reach a final database of its own,
+and rel2r has no post-route repair, so ``runs/signoff.csv`` still holds
+rel1's figures. Release 1.0 is not made.

@@ -26,7 +26,7 @@ not written. Its routed layout was signed off without post-route repair
 Open are setup (-34.1 ps at SS, 14 endpoints), hold (-20.7 ps, no
 post-route repair), slew on 17 pins (324 ps against 320 ps, same cause),
 static IR (VDD 2.016%, VSS 2.001%) and the register skew of the project's
-own script (112.0 ps against 44.4 ps). Fixes found this session and shown
+own script (111.3 ps against 44.4 ps). Fixes found this session and shown
 on earlier layouts: the flow now measures port budgets with its parasitics,
 which took the tready port paths from -67.6 ps to meeting; a sizing-only
 setup repair closed rel2's routed setup in a trial; eight M5 strap pairs
@@ -47,7 +47,7 @@ the A1 rounding change, mapped anew, meets setup and slew (run a1eco3).
 | hold at SS, TT and FF, 8 ps uncertainty | 0 | -20.7 ps at SS, -16.0 at TT, -15.0 at FF, with no post-route repair; full3so -7.6 ps with it | rel2r, b55eaa4 |
 | port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 41.1 ps (limit 44.4 ps) | rel2r, b55eaa4 |
 | clock pin slew at TT | 60 ps | 46.0 ps; rel1 88.2 ps | rel2r, b55eaa4 |
-| register skew per clock (own script, extracted) | 5% of the period | clk 116.2 ps, axi_clk 45.9 ps (full3so); sign-off's own skew figure 112.0 ps on rel2r | full3so, 7167388; rel2r |
+| register skew per clock (own script, extracted) | 5% of the period | clk 111.3 ps, axi_clk 41.9 ps; SRAM clocks -23.4 to +18.5 ps from the register mean; mean clk insertion 597.4 ps; full3so 116.2 ps | rel2r, b55eaa4 |
 | static IR drop, bump points | 2% per rail | VDD 2.016%, VSS 2.001%, worst at a register file of bank set B; 1.98% and 1.996% with eight strap pairs over the register files (ir4, trial on full3's layout); rel1 10.83%, 15.23% | rel2r, b55eaa4; ir4 |
 | routing | no overflow, no violation | 0 overflow (13.98% used), 0 router violations, routing check passes; the post-route stage's routes stopped at 16 and 93 | rel2r, b55eaa4; rel2 |
 | DRC | no class beyond a stock block's | passes | rel2r, b55eaa4 |
@@ -55,10 +55,10 @@ the A1 rounding change, mapped anew, meets setup and slew (run a1eco3).
 | slew, capacitance, fanout | Liberty and SDC limits | 17 pins over at SS (324.3 ps against 320 ps), no post-route repair; full3so passes with it | rel2r, b55eaa4; full3so |
 | power at TT, workload run | none | 173.7 mW (macros 140.2 mW) | rel2r, b55eaa4 |
 | utilization, aspect | 52%, 1.5:1 | 52.0% planned, core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | rel1, c626b96 |
-| SLVT share | at most 35% | 8.0% of 102,844 cells | full3so, 7167388 |
-| scan | 16 chains within 5% | 16 chains of 669 to 670 flops, 10 lockup latches; shift flush on the final netlist | full3so, 7167388 |
-| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; rel1: largest gap 24.1 um, every row site within 18.7 um | full3so, 7167388; rel1, c626b96 |
-| M7 bands | no block wire in the reserved third | 27 bands (33.2% of the width), no wire in them | full3so, 7167388 |
+| SLVT share | at most 35% | 8.1% of 101,231 cells | rel2r, b55eaa4 |
+| scan | 16 chains within 5% | 16 chains of 669 to 670 flops, 10 lockup latches; shift flush on the final netlist passes | rel2r, b55eaa4 |
+| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops, all on ungated leaves; rel1: largest gap 24.1 um, every row site within 18.7 um | rel2r, b55eaa4; rel1, c626b96 |
+| M7 bands | no block wire in the reserved third | 27 bands (33.2% of the width), no wire in them | rel2r, b55eaa4 |
 | A1 changes | at most 30 gates each | rounding 30 (12 spares, 18 rewired cells, no spare on the load net), sticky flag 10 | a1eco3, on full3's final database, map of 1c09700 |
 | A1 timing and electrical | as A0 | electrical passes; setup through the changed cells +62.3 ps, slew 0.15 ns; A0's own misses remain (setup -67.5 ps, hold -7.6 ps); a1eco2 had -161.7 ps and 0.70 ns | a1eco3 |
 | A1 equivalence to the patched RTL | proved | equiv passes; 45 cells with changed inputs, 57 nets touched | a1eco3 |

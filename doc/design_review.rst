@@ -184,7 +184,7 @@ full run has shown the fix yet.
        route3 and full3: 99.4 and 112.1 ps of ``clk`` register spread
        routed, and post-route leaf balancing does not reduce it, because
        the earliest registers sit on tree nets that also clock a buffer
-       (runs full3, eco3). Open
+       (runs full3, eco3); rel2r 111.3 ps. Open
    * - F2
      - Hold buffers on nets that also feed setup-critical paths (the
        ``s_axil_araddr`` inputs), and hold repaired at SS and FF only.
@@ -196,8 +196,9 @@ full run has shown the fix yet.
        cone with 62 buffers (four in series before its fan-out). The
        stages now read the SDC again with their parasitics. Hold at TT and
        the scan reordering by clock leaf are not done.
-     - full3so: -67.6 ps setup on 65 tready endpoints; the fix is in run
-       rel2. Open
+     - full3so: -67.6 ps setup on 65 tready endpoints; rel2r, with the
+       fix: the tready paths meet, worst setup -34.1 ps elsewhere. Open
+       for hold at TT and the scan reordering
    * - F3
      - ``s_axil_araddr`` ran from the port through the context-table read
        mux into the read slice (-217 ps at SS).
@@ -226,8 +227,9 @@ full run has shown the fix yet.
      - run eco1 on rel1's layout: slew 0, clock slew 45.6 ps, hold -5.4 ps
        left on one endpoint at FF; full3so: electrical passes, hold -7.6 ps
        at FF on six macro address pins, and the stage's repair route left
-       392 router violations unchecked (now routed again, and the stage
-       fails on them)
+       392 router violations unchecked; in rel2 the stage now failed on
+       16 and then 93 violations that no route of every net removed, each
+       time after a DRT-1231 error in the same session. Open
    * - F6
      - Static IR 10.8% and 15.2% against 2%: M8 and M9 straps used 7% of
        their layers, VSS had 15 bumps against VDD's 24, and set A's
@@ -239,8 +241,10 @@ full run has shown the fix yet.
      - run ir2: VDD 2.61%, VSS 2.76%; full2: 2.17%, 2.32%, worst at clock
        buffers at a row end beside bank set A, where the rails are fed from
        one side. Clock buffers and gates are now moved under the core M5
-       straps: full3so reads VDD 2.016%, VSS 2.001%, worst at a set B
-       register file (4 mV more than the worst standard cell), still open
+       straps: full3so and rel2r read VDD 2.016%, VSS 2.001%, worst at a
+       set B register file (4 mV more than the worst standard cell); eight
+       strap pairs over the register files read 1.98% and 1.996% in a
+       trial (ir4). Open
    * - F7
      - M5-to-M8 stacks took the whole 1.6 um M8 width, so their M6 pads
        broke the M6 maximum width (205) and V7 enclosure (50).

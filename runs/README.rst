@@ -496,3 +496,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - 0
      - 0 router violations, routing and DRC pass; 17 slew pins at SS
      - 50.4%; 173.7 mW; drop 2.016% / 2.001%
+   * - ci16 (``.ci/run`` in a new clone)
+     - 75218a4
+     - passes in 24 min 55 s, beside rel2's A1 steps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -109,12 +109,11 @@ with its extracted parasitics and the functional constraints, one corner a
 session. The post-route hold repair, which rel2r lacks, adds delay to hold
 paths and does not shrink these margins.
 
-In A1 the sticky flag's flop samples the overflow event bits straight from
-the ``clk`` domain. On route3's database that path left only 5 ps of hold at
-SS (run a1eco2), so A1 allowed at most 5 ps of late ``axi_clk``. The A1 run
-on rel2r's database is to state the figure for the released layout; until
-then a top that keeps ``axi_clk`` between 17 ps early and 5 ps late at the
-pins serves both revisions.
+In A1 the sticky flag's flop (``spare_10_3_flop0``) samples the overflow
+event bits straight from the ``clk`` domain, and that path has 6.1 ps of
+hold at SS (18.9 ps at FF) on the A1 database built on rel2r, so A1 allows
+at most 6 ps of late ``axi_clk``. A top that keeps ``axi_clk`` between 17 ps
+early and 6 ps late at the pins serves both revisions.
 
 Resets
 ======
@@ -233,7 +232,10 @@ AO22 inputs on the reciprocal's ``load`` net and missed setup by 161.7 ps.
 It is now mapped onto the A0 D gates of the 15 flops (run a1eco3: 12
 spares and 18 rewired cells), and on run full3's database it meets setup
 (+62.3 ps) and slew (0.15 ns), with equivalence and the base-layer XOR
-passing. A1 carries A0's own misses.
+passing. A1 carries A0's own misses: built on rel2r's database, its sign-off passes
+25 checks (equivalence with the patched RTL, the frozen checks, routing,
+DRC, LVS and gate-level simulation among them), and the open items are
+A0's setup, hold, slew and drop.
 
 Hand-off views
 ==============

@@ -174,6 +174,28 @@ than the database put in its place. It was stopped in the clock step's
 route before it wrote anything, the databases' dates were renewed in
 order, and the checks were run again with ``make -k own-checks``.
 
+A1 on rel2r's database
+======================
+
+``make signoff-a1`` in the same checkout then built A1 on rel2r's final
+database with the rounding map of run a1eco3 (the same spares as there,
+since the placement is the same)::
+
+   A1 ECO rounding: 12 spare gates + 18 rewired cells = 30 gates (limit 30)
+   A1 ECO sticky: 9 spare gates + 1 rewired cells = 10 gates (limit 30)
+   A1 ECO touched nets: 57, wires removed: 37
+   A1 ECO detailed route: 1053 s
+   SIGNOFF OPEN prach_detector_a1 (not signed off): 25 passed; open: ir, slack, electrical, record
+   BASE XOR PASS 16 layers below V0 equal
+   PASS  bench        16 of 16 items passed
+
+Equivalence with the patched RTL, the frozen checks, routing, DRC, LVS and
+gate-level simulation pass. The open items are A0's: setup -34.0 ps from
+``report_index``, hold -20.7 ps, 16 slew pins at SS and the drop, all of
+a layout without post-route repair. The sticky flag's flop
+(``spare_10_3_flop0``) takes the overflow event from the ``clk`` domain
+with 6.1 ps of hold at SS and 18.9 ps at FF.
+
 What was not run
 ================
 

@@ -32,6 +32,8 @@ which took the tready port paths from -67.6 ps to meeting; a sizing-only
 setup repair closed rel2's routed setup in a trial; eight M5 strap pairs
 over the register files brought the drop under 2% in a trial (run ir4); and
 the A1 rounding change, mapped anew, meets setup and slew (run a1eco3).
+A1 built on rel2r's database is OPEN with 25 checks passing and only A0's
+misses open.
 
 ## Targets and measured results
 
@@ -59,10 +61,10 @@ the A1 rounding change, mapped anew, meets setup and slew (run a1eco3).
 | scan | 16 chains within 5% | 16 chains of 669 to 670 flops, 10 lockup latches; shift flush on the final netlist passes | rel2r, b55eaa4 |
 | spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops, all on ungated leaves; rel1: largest gap 24.1 um, every row site within 18.7 um | rel2r, b55eaa4; rel1, c626b96 |
 | M7 bands | no block wire in the reserved third | 27 bands (33.2% of the width), no wire in them | rel2r, b55eaa4 |
-| A1 changes | at most 30 gates each | rounding 30 (12 spares, 18 rewired cells, no spare on the load net), sticky flag 10 | a1eco3, on full3's final database, map of 1c09700 |
-| A1 timing and electrical | as A0 | electrical passes; setup through the changed cells +62.3 ps, slew 0.15 ns; A0's own misses remain (setup -67.5 ps, hold -7.6 ps); a1eco2 had -161.7 ps and 0.70 ns | a1eco3 |
-| A1 equivalence to the patched RTL | proved | equiv passes; 45 cells with changed inputs, 57 nets touched | a1eco3 |
-| A1 base-layer XOR | empty | 16 layers below V0, no difference | a1eco3 |
+| A1 changes | at most 30 gates each | rounding 30 (12 spares, 18 rewired cells, no spare on the load net), sticky flag 10 | rel2r A1, b55eaa4 (map of 1c09700); a1eco3 |
+| A1 timing and electrical | as A0 | A1 sign-off OPEN, 25 checks pass; open items are A0's (setup -34.0 ps, hold -20.7 ps, 16 slew pins, drop); through the changed cells +62.3 ps and 0.15 ns slew on full3's database | rel2r A1, b55eaa4; a1eco3 |
+| A1 equivalence to the patched RTL | proved | equiv passes; frozen passes (45 cells with changed inputs, 57 nets touched); A1 bench 16 of 16 | rel2r A1, b55eaa4 |
+| A1 base-layer XOR | empty | 16 layers below V0, no difference | rel2r A1, b55eaa4 |
 
 Run records are in `runs/`; `runs/README.rst` has the table of runs.
 
@@ -104,9 +106,9 @@ Open:
   near 600 ps against about 330 ps; three balancing approaches (tree stage,
   routed layout, split mixed nets) did not bring it down, and post-route
   balancing is taken out.
-- A1: the rounding change meets setup and slew on full3's database (run
-  a1eco3); A1's frozen, DRC, LVS and drop checks have not run on that map.
-  A1 has no row in `runs/signoff.csv`.
+- A1: on rel2r's database its sign-off is OPEN with 25 checks passing,
+  equivalence, frozen checks, DRC, LVS and the base-layer XOR among them;
+  its open items are A0's. A1 has no row in `runs/signoff.csv`.
 - Mutants: two survive the sign-off mutant run (mut4). The bin_power
   clock-gate enable is caught by `make check-clock-gate` (a bound checker,
   which the sign-off bench cannot hold), not by the sign-off run, and the

@@ -76,13 +76,15 @@ coverage and mutants in CI; the four-state reset check; floorplan at 52% and
 1.5:1 from the measured areas; power grid; placement; scan stitching with
 its shift check; clock trees with trunks, SRAM clocks on the register tree,
 balanced gated groups and port registers near the mean arrival (port skew
-passes); global and detailed routing with no overflow; the final
-database, netlist and GDS; `make signoff` from a clean checkout with the
-sign-off command and the project's own checks; the A1 patches drafted in
+passes); global and detailed routing with no overflow and no router
+violation (rel2); the final database, netlist and GDS; `make signoff`
+with the sign-off command, the project's own checks and the A1 steps, which
+runs from a clean checkout up to the post-route stage (see Open); the A1 patches drafted in
 `eco/` and mapped to named spares (`make a1-map`); the outline fixed at
 freeze and held by the floorplan check; the A1 ECO stage (`make a1`) with
-its base-layer XOR; the post-route repair stage; the hand-off views
-(`make views`) and the spare map (`make spare-map`).
+its base-layer XOR, its sign-off and bench; the hand-off views of A0 and
+A1 (`make views`, built on rel2r's databases) and the spare map (`make
+spare-map`, from rel2r's final database).
 
 Open:
 - Post-route stage: its detailed routes in rel2 stopped at 16 and then 93

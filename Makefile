@@ -142,7 +142,7 @@ DRT_LOCK ?= $(BUILD_DIR)/route.lock
 
 eco: $(FLOW_DIR)/5_eco.odb
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SCRIPTS)
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/extract.tcl $(FLOW_SCRIPTS)
 	flock $(DRT_LOCK) $(RUN_STAGE) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco.log
 
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds

@@ -1,374 +1,91 @@
-# Post-route repair: slew, clock pins and hold on the routed database
+# Post-route repair: slew, clock pins, setup and hold on the routed database
+#
+# Each part runs in an OpenROAD session of its own: the clock edits, their
+# detailed route, the data repair, its detailed route, and the finish
+# (flow/eco_edit.tcl, flow/eco_route.tcl). In run rel2 a DRT-1231 (a pin
+# without an access point) stopped the repair's detailed route, and every
+# route that followed in the same session stopped with violations (16 and
+# 93) that neither more iterations nor a new route of every net removed.
+# A new session reads the database afresh.
 
-source flow/setup.tcl
-load_stage_corners $::env(FLOW_DIR)/5_route.odb {slow SS typical TT fast FF}
-set ::clock_tree_built 1
-
-set block [ord::get_db_block]
-set reports $::env(FLOW_DIR)/reports
+set dir $::env(FLOW_DIR)
+set reports $dir/reports
 file mkdir $reports
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
+# Runs a script in a new session. Returns its exit status; a session that
+# could not start is an error.
+proc session {script settings} {
+  set command [list env {*}$settings openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script]
+  if {[catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] eq "CHILDSTATUS"} {
+      return [lindex $code 2]
+    }
+    error "ECO: $script did not run: $message"
+  }
+  return 0
 }
 
-# Extracted parasitics for every corner
-proc read_extraction {db spef} {
-  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads $::env(NUM_CORES) \
-    -exit flow/extract.tcl >@ stdout 2>@ stderr
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
+proc edit_part {part} {
+  set status [session flow/eco_edit.tcl [list ECO_PART=$part]]
+  if {$status} {
+    error "ECO: part $part failed with status $status"
   }
-  read_constraints
 }
 
-# Register clock pins over the limit at the typical corner
-proc slow_clock_pins {limit} {
-  set typical [sta::find_scene typical]
-  set found {}
-  foreach pin [all_registers -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
-    set slew [$vertex slew_scenes_string rise_fall $typical max 0 2]
-    if {$slew > $limit} {
-      lappend found [list $pin $slew]
-    }
+# Violations that the router left in a -output_drc report
+proc violation_count {report} {
+  if {![file exists $report]} {
+    error "ECO: no router report $report"
   }
-  return [lsort -real -decreasing -index 1 $found]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  return [regexp -all -line {^violation type:} $text]
 }
 
-# Pins over their slew limit at any corner, each with its limit
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -no_line_splits
-  set text [sta::redirect_string_end]
-  set found [dict create]
-  foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
-    dict set found $pin $limit
+# Detailed route of an edit part's database. A session that stops on
+# DRT-1231 names the pins (status 3); their nets lose their wires too, and
+# the route is run again in a new session. Should more violations remain
+# than the route stage left, every signal net is routed again on the same
+# guides, in a new session.
+proc route_part {step output} {
+  set dir $::env(FLOW_DIR)
+  set reports $dir/reports
+  set input $dir/5_eco_${step}_grt.odb
+  set stream [open $dir/5_eco_${step}_grt.count]
+  lassign [read $stream] cells nets
+  close $stream
+  if {$cells == 0 && $nets == 0} {
+    puts "ECO: $step, nothing changed, no route"
+    file copy -force $input $output
+    return
   }
-  return $found
-}
-
-# A buffer of its own for some loads of one net, placed among them
-set ::split_index 0
-proc split_loads {pins buffer prefix} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set net_name [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-  set sum_x 0.0
-  set sum_y 0.0
-  set loads {}
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    lappend loads [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]/[[$iterm getMTerm] getName]
-  }
-  set count [llength $pins]
-  incr ::split_index
-  insert_buffer -buffer_cell $buffer -net $net_name -load_pins $loads \
-    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-    -buffer_name ${prefix}_$::split_index -net_name ${prefix}_net_$::split_index
-  return [$iterm getNet]
-}
-
-proc report_state {stage} {
-  set report $::env(FLOW_DIR)/reports/5_eco_$stage.rpt
-  report_wns > $report
-  report_tns >> $report
-  report_worst_slack -min >> $report
-  foreach corner [sta::scenes] {
-    puts "$stage, corner $corner:"
-    report_checks -path_delay min_max -group_path_count 1 -format end -scenes $corner
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits \
-      -scenes $corner >> $report
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -no_line_splits -scenes $corner
-    set text [sta::redirect_string_end]
-    puts "  [regexp -all -line {\(VIOLATED\)$} $text] slew violations"
-  }
-  report_checks -path_delay min -group_path_count 20 -format end >> $report
-  set clock_pins [slow_clock_pins 60]
-  set file [open $report a]
-  puts $file "\nRegister clock pins over 60 ps at the typical corner: [llength $clock_pins]"
-  foreach entry $clock_pins {
-    puts $file "  [get_full_name [lindex $entry 0]] [lindex $entry 1] ps"
-  }
-  close $file
-  puts "  [llength $clock_pins] register clock pins over 60 ps at the typical corner[expr {[llength $clock_pins] ? ", worst [lindex $clock_pins 0 1] ps" : ""}]"
-
-  # register clock arrivals at the slow corner, by clock
-  set arrivals [dict create]
-  foreach pin [all_registers -clock_pins] {
-    if {[[[ord::get_db] findMaster [get_name [[$pin instance] cell]]] isBlock]} continue
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
-    dict lappend arrivals $clock [expr {[$path arrival] * 1e12}]
-  }
-  dict for {clock values} $arrivals {
-    set sorted [lsort -real $values]
-    puts [format "  %s: %d register clock pins, arrival %.1f / %.1f / %.1f ps (min / mean / max), spread %.1f ps" \
-      $clock [llength $sorted] [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}] \
-      [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
-  }
-  report_wns
-  report_tns
-  report_worst_slack -min
-}
-
-# Legalize the new and resized cells only, then route every net whose pins
-# changed or that touches such a cell.
-proc route_changes {step} {
-  set block [ord::get_db_block]
-  set reports $::env(FLOW_DIR)/reports
-  set changed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::routed_cells $name] && [dict get $::routed_cells $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "ECO: $step, [llength $changed] new or resized cells"
-
-  set rerouted [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $::routed_nets $name] || [dict get $::routed_nets $name] ne [net_pins $net]} {
-      dict set rerouted $name $net
-    }
-  }
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set rerouted [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: $step, [dict size $rerouted] nets to route again"
-
-  global_route -end_incremental -congestion_report_file $reports/5_eco_${step}_congestion.rpt
-  check_placement -verbose
-
-  # On a routed block the router can stop with DRT-1231, a pin without an
-  # access point, on a net that the repair did not touch. That net loses its
-  # wire too, and the route is run again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $reports/5_eco_${step}_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || ![llength $pins]} {
-      error "ECO: detailed route failed: $message"
-    }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 $slash-1]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for $pin in DRT-1231"
-      }
-      set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "ECO: DRT-1231 at $pin, net [$net getName] is routed again"
-    }
-  }
-
-  # The repair route of run full3 stopped at 392 violations in the dense
-  # east strip, and in run rel2 the clock step's route stopped at 16, all at
-  # the new delay buffers, and stayed there when every net was routed again
-  # on the incremental guides. Should more violations remain than the
-  # routed start had, every signal wire goes and the block is routed again
-  # from a new global route, as in the route stage.
   set report $reports/5_eco_${step}_drc.rpt
-  set start [lindex [router_violations $reports/5_route_drc.rpt] 0]
-  set count [lindex [router_violations $report] 0]
-  puts "ECO: $step, $count router violations, $start after routing"
-  if {$count > $start} {
-    puts "ECO: $step, every signal net is routed again from a new global route"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  set start [violation_count $reports/5_route_drc.rpt]
+  set destroy $dir/5_eco_${step}_destroy.txt
+  file delete -force $destroy $report
+  foreach mode {changed all} {
+    for {set attempt 1} {1} {incr attempt} {
+      set status [session flow/eco_route.tcl [list ECO_ROUTE_IN=$input ECO_ROUTE_OUT=$output \
+        ECO_ROUTE_REPORT=$report ECO_ROUTE_DESTROY=$destroy ECO_ROUTE_MODE=$mode]]
+      if {$status == 0} break
+      if {$status != 3 || $attempt >= 4} {
+        error "ECO: $step, detailed route ($mode) failed with status $status"
       }
+      puts "ECO: $step, DRT-1231, route attempt [expr {$attempt + 1}]"
     }
-    global_route -congestion_iterations 100 -congestion_report_file $reports/5_eco_${step}_congestion_full.rpt
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-    set count [lindex [router_violations $report] 0]
-    puts "ECO: $step, $count router violations after routing every net again"
-    if {$count > $start} {
-      error "ECO: $step, $count router violations left, $start after routing"
-    }
-  }
-}
-
-read_extraction $::env(FLOW_DIR)/5_route.odb $::env(FLOW_DIR)/5_route.spef
-report_state before
-
-# Cells and nets as routed, to find what an edit changed
-proc net_pins {net} {
-  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
-proc snapshot {} {
-  set block [ord::get_db_block]
-  set ::routed_cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set ::routed_cells [$inst getName] [[$inst getMaster] getName]
-  }
-  set ::routed_nets [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set ::routed_nets [$net getName] [net_pins $net]
+    set count [violation_count $report]
+    puts "ECO: $step, $count router violations ($mode nets routed), $start after routing"
+    if {$count <= $start} {
+      return
     }
   }
+  error "ECO: $step, $count router violations left, $start after routing"
 }
 
-# Clock edits
-# The clock nets are edited, routed and extracted first, so that hold
-# repair sees the new clock arrivals with their wires.
-set flavour [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
-remove_fillers
-snapshot
-global_route -start_incremental
-
-# Clock nets
-# repair_design leaves clock nets alone. A clock gate whose output breaks
-# the slew limit at any corner is sized up one step. A register clock pin
-# over CLOCK_PIN_SLEW at the typical corner sits at the far end of a long
-# leaf wire, so it gets a small buffer of its own beside it, which also
-# clocks it a buffer's delay later.
-dict for {pin_name limit} [slew_violators] {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  set inst [sta::sta_to_db_inst [$driver instance]]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(ICGx[^_]+)(_ASAP7_75t_.*)$} $master -> size suffix]} {
-    puts "ECO: clock pin $pin_name over its slew limit, driven by $master, is left"
-    continue
-  }
-  set step [lsearch $::env(CLOCK_GATE_SIZES) $size]
-  if {$step < 0 || $step + 1 >= [llength $::env(CLOCK_GATE_SIZES)]} continue
-  set larger [lindex $::env(CLOCK_GATE_SIZES) $step+1]$suffix
-  replace_cell [$inst getName] $larger
-  puts "ECO: [$inst getName] $master -> $larger for the slew at $pin_name"
-}
-
-set clock_nets [dict create]
-foreach entry [slow_clock_pins $::env(CLOCK_PIN_SLEW)] {
-  lassign $entry pin slew
-  set net [get_nets -of_objects $pin]
-  dict lappend clock_nets [get_full_name $net] $pin
-  puts "ECO: clock pin [get_full_name $pin] $slew ps at the typical corner, on [get_full_name $net]"
-}
-dict for {net_name pins} $clock_nets {
-  set new_net [split_loads $pins $::env(CLOCK_PIN_BUFFER)_ASAP7_75t_$flavour clock_pin]
-  $new_net setSigType CLOCK
-}
-puts "ECO: [dict size $clock_nets] clock pin buffers"
-
-route_changes clock
-write_db $::env(FLOW_DIR)/5_1_clock.odb
-read_extraction $::env(FLOW_DIR)/5_1_clock.odb $::env(FLOW_DIR)/5_1_clock.spef
-report_state clock
-
-# Data repair and hold
-snapshot
-global_route -start_incremental
-
-# Slew, capacitance and fanout
-# Case analysis holds scan_en and test_mode, and is lifted for this repair
-# as in the tree stage.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_parasitic_annotation
-
-# repair_design judges the loads of a net only at the corner where its
-# driver is slowest, and so left 15 loads of one net that miss only at the
-# fast corner. On such a net, the loads within the slew margin of their
-# limit get a buffer of their own.
-set data_nets [dict create]
-dict for {pin_name limit} [slew_violators] {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || [sta::is_clock $pin]} continue
-  set net [get_nets -of_objects $pin]
-  dict set data_nets [get_full_name $net] [list $net $limit]
-}
-dict for {net_name entry} $data_nets {
-  lassign $entry net limit
-  set threshold [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-  set far {}
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    if {[get_property $load slew_max] > $threshold} {
-      lappend far $load
-    }
-  }
-  if {![llength $far]} continue
-  split_loads $far $::env(SLEW_SPLIT_BUFFER)_ASAP7_75t_$flavour load_slew
-  puts "ECO: [llength $far] loads of $net_name over [format %.0f $threshold] ps moved to a buffer of their own"
-}
-
-# Hold
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-for {set round 0} {$round < 3} {incr round} {
-  if {![pad_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $::env(HOLD_BUFFER) \
-          $::env(HOLD_FAST_DELAY) $::env(HOLD_SLOW_DELAY)]} break
-}
-
-route_changes repair
-
-check_antennas -report_file $reports/5_eco_antennas.rpt
-
-# Filler and decap
-set fillers {}
-foreach vt $::env(ASAP7_USE_VT) {
-  set fill_flavour [string map {VT ""} $vt]
-  foreach name $::env(FILL_MASTERS) {
-    lappend fillers ${name}_ASAP7_75t_$fill_flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-set problems [check_design_rules]
-if {$problems} {
-  error "ECO: $problems unplaced instances, unconnected supplies or illegal macros"
-}
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-
-write_db $::env(FLOW_DIR)/5_2_eco.odb
-read_extraction $::env(FLOW_DIR)/5_2_eco.odb $::env(FLOW_DIR)/5_eco.spef
-report_state after
-report_design_area
-
-write_db $::env(FLOW_DIR)/5_eco.odb
+edit_part clock
+route_part clock $dir/5_1_clock.odb
+edit_part repair
+route_part repair $dir/5_2_repair.odb
+edit_part finish

@@ -39,7 +39,10 @@ export PDN_M9_OFFSET     = 0.5
 export PDN_M6_OFFSET     = 4.808
 export PDN_MACRO_STRAP_WIDTH = 0.408
 export PDN_MACRO_SHIFT   = 0.252
-export PDN_MACRO_PAIRS   = fakeregfile_64x64 4 fakeram_256x128 3 fakeram_256x64 3 fakeram7_128x64 3
+# Eight pairs over the register files: with four, bank set B's bank 2 was
+# the worst drop on both rails (2.016% and 2.001% in run full3so), and eight
+# read 1.98% and 1.996% in the trial ir4.
+export PDN_MACRO_PAIRS   = fakeregfile_64x64 8 fakeram_256x128 3 fakeram_256x64 3 fakeram7_128x64 3
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -96,3 +99,6 @@ export CLOCK_PIN_SLEW  = 55
 export CLOCK_PIN_BUFFER = BUFx4
 export CLOCK_GATE_SIZES = ICGx1 ICGx2 ICGx3 ICGx4
 export SLEW_SPLIT_BUFFER = BUFx6f
+# Setup is repaired by sizing alone, 5 ps inside the limit, since the
+# resized cells' wires are redone before the next extraction.
+export ECO_SETUP_MARGIN = 5

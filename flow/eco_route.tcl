@@ -39,8 +39,7 @@ puts "ECO route: $::env(ECO_ROUTE_MODE) nets, $destroyed wires removed before ro
 
 utl::teeStringBegin
 set failed [catch {
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(ECO_ROUTE_REPORT) -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(ECO_ROUTE_REPORT) -droute_end_iter 64 -verbose 1
 } message]
 set log [utl::teeStringEnd]
 if {$failed} {

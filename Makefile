@@ -131,15 +131,16 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_scan.odb flow/cts.tcl $(FLOW_SCRIPTS)
 # ------------------------------------------------------------------
 # Routing, post-route repair, final database and stream-out
 
+# A detailed route of the whole block takes about 20 GB, so the route and
+# post-route stages of runs on one machine take turns on a lock file.
+DRT_LOCK ?= $(BUILD_DIR)/route.lock
+
 route: $(FLOW_DIR)/5_route.odb
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_SCRIPTS)
-	$(RUN_STAGE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
+	flock $(DRT_LOCK) $(RUN_STAGE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
-# Repair on the routed database. Its detailed route of the whole block takes
-# about 20 GB, so such runs on one machine take turns on a lock file.
-DRT_LOCK ?= $(BUILD_DIR)/route.lock
-
+# Repair on the routed database
 eco: $(FLOW_DIR)/5_eco.odb
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/extract.tcl $(FLOW_SCRIPTS)

@@ -26,8 +26,8 @@ proc session {script settings} {
   return 0
 }
 
-proc edit_part {part} {
-  set status [session flow/eco_edit.tcl [list ECO_PART=$part]]
+proc edit_part {part input step} {
+  set status [session flow/eco_edit.tcl [list ECO_PART=$part ECO_INPUT=$input ECO_STEP=$step]]
   if {$status} {
     error "ECO: part $part failed with status $status"
   }
@@ -84,8 +84,14 @@ proc route_part {step output} {
   error "ECO: $step, $count router violations left, $start after routing"
 }
 
-edit_part clock
+# Clock edits, the data repair, and a second repair round for what the
+# first one's routes changed: in a trial on rel2's routed layout, one
+# SRAM address input missed hold at FF by 2.9 ps once the repair's 624
+# hold buffers had their wires.
+edit_part clock 5_route.odb clock
 route_part clock $dir/5_1_clock.odb
-edit_part repair
+edit_part repair 5_1_clock.odb repair
 route_part repair $dir/5_2_repair.odb
-edit_part finish
+edit_part repair 5_2_repair.odb hold
+route_part hold $dir/5_3_hold.odb
+edit_part finish 5_3_hold.odb finish

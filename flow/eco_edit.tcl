@@ -5,11 +5,12 @@
 
 source flow/setup.tcl
 set part $::env(ECO_PART)
-set inputs [dict create clock 5_route.odb repair 5_1_clock.odb finish 5_2_repair.odb]
-if {![dict exists $inputs $part]} {
+set step $::env(ECO_STEP)
+set input $::env(FLOW_DIR)/$::env(ECO_INPUT)
+if {$part ni {clock repair finish}} {
   error "ECO: unknown part $part"
 }
-load_stage_corners $::env(FLOW_DIR)/[dict get $inputs $part] {slow SS typical TT fast FF}
+load_stage_corners $input {slow SS typical TT fast FF}
 set ::clock_tree_built 1
 
 set block [ord::get_db_block]
@@ -211,7 +212,7 @@ proc snapshot {} {
 
 # Clock edits
 if {$part eq "clock"} {
-read_extraction $::env(FLOW_DIR)/5_route.odb $::env(FLOW_DIR)/5_route.spef
+read_extraction $input [file rootname $input].spef
 report_state before
 
 # The clock nets are edited, routed and extracted first, so that hold
@@ -257,13 +258,13 @@ dict for {net_name pins} $clock_nets {
 }
 puts "ECO: [dict size $clock_nets] clock pin buffers"
 
-route_prepare clock
+route_prepare $step
 }
 
 # Data repair, setup and hold
 if {$part eq "repair"} {
-read_extraction $::env(FLOW_DIR)/5_1_clock.odb $::env(FLOW_DIR)/5_1_clock.spef
-report_state clock
+read_extraction $input [file rootname $input].spef
+report_state before_$step
 set flavour [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 snapshot
 global_route -start_incremental
@@ -317,7 +318,7 @@ for {set round 0} {$round < 3} {incr round} {
           $::env(HOLD_FAST_DELAY) $::env(HOLD_SLOW_DELAY)]} break
 }
 
-route_prepare repair
+route_prepare $step
 }
 
 # Filler, checks and the extracted result

@@ -869,6 +869,32 @@ to five levels under the transform's gate (2,693 registers) and three above
 the gates, each 30 to 45 ps at SS. Splitting the large gates into one clone
 per region, so that each gated tree is two levels deep, is the next step.
 
+Post-route repair
+=================
+
+``make eco`` repairs the routed database in five OpenROAD sessions, each
+reading the database written by the one before:
+
+1. clock edits: a clock gate over its slew limit is sized up, and register
+   clock pins over 55 ps at TT get a buffer beside them;
+2. detailed route of the clock edits;
+3. data repair on the extracted layout at SS, TT and FF: slew and
+   capacitance 5% inside their limits, setup by sizing, Vt and pin swaps
+   alone (5 ps margin, no buffers), then hold with a 10 ps margin;
+4. detailed route of the repair, then steps 3 and 4 once more for what the
+   new wires changed;
+5. filler and decap, placement and connection checks, extraction.
+
+Only new and resized cells move, and only nets whose pins changed or that
+touch such a cell lose their wires. Each detailed route has a session of
+its own, since in run rel2 every route that followed a DRT-1231 (a pin
+without an access point) in the same session stopped with violations that
+no further route removed. A DRT-1231 ends the session; the pins' nets lose
+their wires too and the route runs again in a new one. A route that leaves
+more violations than the route stage did is run once more with every
+signal wire removed, on the same guides, and the stage fails if that too
+leaves more.
+
 A1 revision
 ===========
 

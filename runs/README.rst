@@ -505,3 +505,21 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
      - not run
+   * - ci17 (``.ci/run`` in a new clone)
+     - 293ebb4
+     - passes in 19 min 15 s, beside rel3's placement and eco4
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - eco4 (:doc:`eco4`, the post-route stage in separate sessions on a copy of rel2's routed database, final stage, ``signoff run``)
+     - 303eb79 (stage), b55eaa4 (sign-off configuration)
+     - sign-off: slack, electrical, routing, DRC and LVS pass; FAIL only on the stale slack and electrical rows; open: ir (rel2's grid), record
+     - +1.07 ps at SS
+     - 0
+     - +9.9 ps at FF
+     - 0
+     - 0 router violations in both repair routes; 660 hold buffers
+     - 28,071 um2 placed, 51%; 173.7 mW

@@ -26,8 +26,8 @@ proc session {script settings} {
   return 0
 }
 
-proc edit_part {part input step} {
-  set status [session flow/eco_edit.tcl [list ECO_PART=$part ECO_INPUT=$input ECO_STEP=$step]]
+proc edit_part {part input step {round 0}} {
+  set status [session flow/eco_edit.tcl [list ECO_PART=$part ECO_INPUT=$input ECO_STEP=$step ECO_ROUND=$round]]
   if {$status} {
     error "ECO: part $part failed with status $status"
   }
@@ -84,14 +84,22 @@ proc route_part {step output} {
   error "ECO: $step, $count router violations left, $start after routing"
 }
 
-# Clock edits, the data repair, and a second repair round for what the
-# first one's routes changed: in a trial on rel2's routed layout, one
-# SRAM address input missed hold at FF by 2.9 ps once the repair's 624
-# hold buffers had their wires.
+# Clock edits, then rounds of data repair. The first two rounds always
+# run: in a trial on rel2's routed layout, one SRAM address input missed
+# hold at FF by 2.9 ps once the first round's 624 hold buffers had their
+# wires, and the second round closed it. In run rel3 the second round's
+# routes left one butterfly endpoint 3.2 ps short of setup, so up to two
+# more rounds follow while the extracted layout misses anything.
 edit_part clock 5_route.odb clock
 route_part clock $dir/5_1_clock.odb
-edit_part repair 5_1_clock.odb repair
-route_part repair $dir/5_2_repair.odb
-edit_part repair 5_2_repair.odb hold
-route_part hold $dir/5_3_hold.odb
-edit_part finish 5_3_hold.odb finish
+set input 5_1_clock.odb
+foreach {round step output} {1 repair 5_2_repair.odb 2 hold 5_3_hold.odb 3 round3 5_4_round3.odb 4 round4 5_5_round4.odb} {
+  edit_part repair $input $step $round
+  route_part $step $dir/$output
+  set input $output
+  set stream [open $dir/5_eco_${step}_grt.count]
+  set changes [string trim [read $stream]]
+  close $stream
+  if {$round > 2 && $changes eq "0 0"} break
+}
+edit_part finish $input finish

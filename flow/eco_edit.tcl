@@ -265,6 +265,25 @@ route_prepare $step
 if {$part eq "repair"} {
 read_extraction $input [file rootname $input].spef
 report_state before_$step
+
+# From the third round on, a round runs only while the extracted layout
+# still misses setup, hold, slew or capacitance at some corner.
+if {$::env(ECO_ROUND) > 2} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set electrical [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "ECO: %s, setup %.2f ps, hold %.2f ps, %d slew or capacitance violations" $step $setup $hold $electrical]
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+    puts "ECO: $step, nothing to repair"
+    file copy -force $input $::env(FLOW_DIR)/5_eco_${step}_grt.odb
+    set stream [open $::env(FLOW_DIR)/5_eco_${step}_grt.count w]
+    puts $stream "0 0"
+    close $stream
+    exit 0
+  }
+}
 set flavour [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 snapshot
 global_route -start_incremental

@@ -523,3 +523,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - 0
      - 0 router violations in both repair routes; 660 hold buffers
      - 28,071 um2 placed, 51%; 173.7 mW
+   * - rel3 (:doc:`rel3`, ``make signoff SIGNOFF_FLAGS=--record`` in a new clone; stopped at the A1 steps)
+     - 293ebb4 to routing; post-route stage at 303eb79; pending rows at f704545
+     - sign-off: FAIL (slack), 26 checks pass, IR among them; own checks pass but register skew (89.0 ps)
+     - -3.2 ps at SS, one endpoint
+     - -3.2 ps
+     - +9.96 ps at FF
+     - 0 (13.95% used)
+     - 0 router violations; routing, DRC and LVS pass
+     - 50.6%, 102,253 cells; 173.7 mW; drop 1.904% / 1.923%

@@ -214,6 +214,20 @@ check-final-a1-map: $(FINAL_ODB)
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
+# Slack between clk and axi_clk at each corner, one session a corner, on
+# A0's and A1's final databases. The integration notes take the clock
+# offset allowed at the pins from these lines.
+crossing-margins:
+	status=0; \
+	for dir in $(A0_FLOW_DIR) $(A1_FLOW_DIR); do \
+		for corner in SS TT FF; do \
+			lines=$$(CHECK_DB=$$dir/6_final.odb SPEF=$$dir/6_final.spef CORNER=$$corner \
+				$(OPENROAD) -no_init -no_splash -exit scripts/crossing_margins.tcl) || status=1; \
+			echo "$$lines" | grep '^CROSSING' || status=1; \
+		done; \
+	done; \
+	exit $$status
+
 # Spare map of the final database, with the spares that its A1 map takes.
 # The map is run first, so that the table never comes from another database.
 SPARE_A1_MAP = $(FLOW_DIR)/reports/a1_map_final.txt
@@ -268,7 +282,7 @@ $(VIEW_LIB_STEPS): views-liberty-%: views-sdc-func
 SIGNOFF_CONFIG    = signoff/prach_detector.toml
 A1_SIGNOFF_CONFIG = signoff/prach_detector_a1.toml
 
-.PHONY: cases check-model bench mutants ci ci-signoff ci-flow check-reset-x check-clock-gate check-slvt a1-map unit-cells scan check-scan signoff-early
+.PHONY: crossing-margins cases check-model bench mutants ci ci-signoff ci-flow check-reset-x check-clock-gate check-slvt a1-map unit-cells scan check-scan signoff-early
 
 cases:
 	python3 tests/gen_cases.py

@@ -261,7 +261,8 @@ full run has shown the fix yet.
        argument for the tag capture (below).
      - run mut4 catches the N2 mutant; ``make check-clock-gate`` fails on
        the gate mutant, which the sign-off mutant run still lists
-=======
+
+==================
 Equivalent mutants
 ==================
 

@@ -872,7 +872,7 @@ per region, so that each gated tree is two levels deep, is the next step.
 Post-route repair
 =================
 
-``make eco`` repairs the routed database in five OpenROAD sessions, each
+``make eco`` repairs the routed database in a chain of OpenROAD sessions, each
 reading the database written by the one before:
 
 1. clock edits: a clock gate over its slew limit is sized up, and register
@@ -882,7 +882,10 @@ reading the database written by the one before:
    capacitance 5% inside their limits, setup by sizing, Vt and pin swaps
    alone (5 ps margin, no buffers), then hold with a 10 ps margin;
 4. detailed route of the repair, then steps 3 and 4 once more for what the
-   new wires changed;
+   new wires changed, and up to twice again while the extracted layout
+   still misses setup, hold, slew or capacitance at any corner (in run
+   rel3 the second round's hold buffers took 8 ps from a butterfly path
+   that the first round had closed);
 5. filler and decap, placement and connection checks, extraction.
 
 Only new and resized cells move, and only nets whose pins changed or that

@@ -1,6 +1,6 @@
-=================================================
+===================================================
 flow1: bringing the place stage up on 121,683 cells
-=================================================
+===================================================
 
 Five placement runs of the first synthesis (commit 6d6a578, 121,683 cells),
 on eight threads, decided how the place stage is built. The floorplan came

@@ -1,6 +1,6 @@
-================================================
+=================================================
 place3: placed on the 52% floorplan, within 44 ps
-================================================
+=================================================
 
 RTL of commit a45f111 (87,526 cells synthesized, 6,310 of them ABC buffers,
 10,495 flops), flow scripts of commit c090455 with the tone columns of

@@ -532,3 +532,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - 0 (13.95% used)
      - 0 router violations; routing, DRC and LVS pass
      - 50.6%, 102,253 cells; 173.7 mW; drop 1.904% / 1.923%
+   * - ci18 (``.ci/run`` in a new clone, empty home, on a newly set-up machine)
+     - 7bdafd8
+     - passes in 23 min 27 s, beside rel4's placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

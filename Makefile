@@ -228,6 +228,10 @@ crossing-margins:
 	done; \
 	exit $$status
 
+# Hold buffers of a stage's database by the kind of pin they pad
+hold-buffer-causes:
+	CHECK_DB=$(or $(CHECK_DB),$(TREE_ODB)) $(OPENROAD) -no_init -no_splash -exit scripts/hold_buffer_causes.tcl
+
 # Spare map of the final database, with the spares that its A1 map takes.
 # The map is run first, so that the table never comes from another database.
 SPARE_A1_MAP = $(FLOW_DIR)/reports/a1_map_final.txt
@@ -282,7 +286,7 @@ $(VIEW_LIB_STEPS): views-liberty-%: views-sdc-func
 SIGNOFF_CONFIG    = signoff/prach_detector.toml
 A1_SIGNOFF_CONFIG = signoff/prach_detector_a1.toml
 
-.PHONY: crossing-margins cases check-model bench mutants ci ci-signoff ci-flow check-reset-x check-clock-gate check-slvt a1-map unit-cells scan check-scan signoff-early
+.PHONY: crossing-margins hold-buffer-causes cases check-model bench mutants ci ci-signoff ci-flow check-reset-x check-clock-gate check-slvt a1-map unit-cells scan check-scan signoff-early
 
 cases:
 	python3 tests/gen_cases.py

@@ -194,11 +194,21 @@ full run has shown the fix yet.
        from a register picked before the parasitics were in, 46 ps before
        the mean at SS, so hold repair padded the ``m_axis_result_tready``
        cone with 62 buffers (four in series before its fan-out). The
-       stages now read the SDC again with their parasitics. Hold at TT and
-       the scan reordering by clock leaf are not done.
+       stages now read the SDC again with their parasitics. The
+       post-route stage repairs hold at SS, TT and FF together. Counted by
+       the pins they pad (``make hold-buffer-causes``), the tree stage's
+       hold buffers in rel4 are mostly on shift links: of 9,465 buffers,
+       4,135 pad scan inputs alone and 1,375 scan inputs shared with other
+       loads, 1,444 pad SRAM inputs and 289 flop data inputs. The repair's
+       own line (RSZ-0032) gives 4,155, the number of insertion points, and
+       earlier run records quote that figure. Scan chains regrouped by
+       clock leaf after the tree (``SCAN_REORDER``, off by default) took
+       this to 6,104 in a trial.
      - full3so: -67.6 ps setup on 65 tready endpoints; rel2r, with the
-       fix: the tready paths meet, worst setup -34.1 ps elsewhere. Open
-       for hold at TT and the scan reordering
+       fix: the tready paths meet, worst setup -34.1 ps elsewhere; scan2:
+       hold -7.6 ps against -20.3 ps after the global-route repair, setup
+       TNS -923 ps against -486 ps. Open until a full run with the
+       regrouped chains
    * - F3
      - ``s_axil_araddr`` ran from the port through the context-table read
        mux into the read slice (-217 ps at SS).

@@ -707,6 +707,237 @@ snap_clock_cells
 global_connect
 detailed_placement
 
+# Scan chains by clock leaf
+# A shift link between two leaves sees the leaf skew (about 89 ps in clk)
+# as hold, and the repair below pads it. Inside every run of one domain
+# between its port and lockup ends, the flops are regrouped by the net on
+# their CLK pin, leaves in a short path from the run's first flop and flops
+# in a short path inside each leaf. The first and last flop of a run keep
+# their places, since the lockup latches are clocked from the flop before
+# them and placed between their two flops.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Runs of one domain from scan_in to scan_out, split at the lockup latches
+proc chain_runs {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set runs {}
+  set run {}
+  set seen [dict create]
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])
+          || [$inst getName] eq "scan_out_buffer_$chain"} {
+        lappend next $inst
+      }
+    }
+    if {[llength $next] != 1} {
+      error "CTS: chain $chain has [llength $next] scan loads on [$net getName]"
+    }
+    set inst [lindex $next 0]
+    if {[dict exists $seen $inst]} {
+      error "CTS: chain $chain comes back to [$inst getName]"
+    }
+    dict set seen $inst 1
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend run $inst
+      set net [[$inst findITerm QN] getNet]
+      continue
+    }
+    lappend runs $run
+    set run {}
+    if {[$inst getName] eq "scan_out_buffer_$chain"} {
+      return $runs
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+}
+
+# Flop to flop links, those between two leaves, and their length
+proc shift_links {runs} {
+  set crossings 0
+  set links 0
+  set length 0
+  foreach run $runs {
+    for {set index 1} {$index < [llength $run]} {incr index} {
+      set from [lindex $run [expr {$index - 1}]]
+      set to [lindex $run $index]
+      if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+        incr crossings
+      }
+      incr links
+      lassign [center $from] from_x from_y
+      lassign [center $to] to_x to_y
+      incr length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    }
+  }
+  return [list $crossings $links $length]
+}
+
+# Items are {x y payload}. The path starts after the point from and, when
+# given, ends before the point to: nearest neighbour, then 2-opt.
+proc short_path {items from {to {}}} {
+  set here $from
+  set path [list $from]
+  while {[llength $items]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - [lindex $here 0]) + abs([lindex $item 1] - [lindex $here 1])}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set here [lindex $items $best]
+    lappend path $here
+    set items [lreplace $items $best $best]
+  }
+  set last [expr {[llength $path] - 1}]
+  if {[llength $to]} {
+    lappend path $to
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    for {set first 1} {$first < $last} {incr first} {
+      for {set second [expr {$first + 1}]} {$second <= $last} {incr second} {
+        lassign [lindex $path [expr {$first - 1}]] ax ay
+        lassign [lindex $path $first] bx by
+        lassign [lindex $path $second] cx cy
+        set before [expr {abs($bx - $ax) + abs($by - $ay)}]
+        set after [expr {abs($cx - $ax) + abs($cy - $ay)}]
+        if {$second < [llength $path] - 1} {
+          lassign [lindex $path [expr {$second + 1}]] dx dy
+          set before [expr {$before + abs($dx - $cx) + abs($dy - $cy)}]
+          set after [expr {$after + abs($dx - $bx) + abs($dy - $by)}]
+        }
+        if {$after < $before} {
+          set path [lreplace $path $first $second {*}[lreverse [lrange $path $first $second]]]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return [lrange $path 1 $last]
+}
+
+proc reorder_run {run} {
+  # ordering units, with each reset synchronizer's stages kept together
+  set units {}
+  for {set index 0} {$index < [llength $run]} {incr index} {
+    set inst [lindex $run $index]
+    set unit [list $inst]
+    if {[regexp {^u_(clk|axi)_reset\.stages\\?\[0\\?\]} [$inst getName]]} {
+      set second [lindex $run [incr index]]
+      if {![regexp {^u_(clk|axi)_reset\.stages\\?\[1\\?\]} [$second getName]]} {
+        error "CTS: [$inst getName] is not followed by its second stage"
+      }
+      lappend unit $second
+    }
+    lappend units $unit
+  }
+  if {[llength $units] < 4} {
+    return $run
+  }
+  set first_unit [lindex $units 0]
+  set last_unit [lindex $units end]
+
+  # middle units by leaf
+  set leaf_units [dict create]
+  foreach unit [lrange $units 1 end-1] {
+    set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+    dict lappend leaf_units $leaf [concat [center [lindex $unit 0]] [list $unit]]
+  }
+  set start_leaf [[[lindex $first_unit end] findITerm CLK] getNet]
+  set end_leaf [[[lindex $last_unit 0] findITerm CLK] getNet]
+  set start [center [lindex $first_unit end]]
+  set end [center [lindex $last_unit 0]]
+
+  # leaf order
+  set centroids [dict create]
+  dict for {leaf items} $leaf_units {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+      incr sum_x [lindex $item 0]
+      incr sum_y [lindex $item 1]
+    }
+    dict set centroids $leaf [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+  }
+  set middle {}
+  dict for {leaf centroid} $centroids {
+    if {$leaf ni [list $start_leaf $end_leaf]} {
+      lappend middle [concat $centroid [list $leaf]]
+    }
+  }
+  set leaves [lmap item [short_path $middle $start $end] {lindex $item 2}]
+  if {[dict exists $centroids $start_leaf]} {
+    set leaves [linsert $leaves 0 $start_leaf]
+  }
+  if {$end_leaf ne $start_leaf && [dict exists $centroids $end_leaf]} {
+    lappend leaves $end_leaf
+  }
+
+  # flops inside each leaf
+  set order $first_unit
+  set here $start
+  for {set index 0} {$index < [llength $leaves]} {incr index} {
+    set leaf [lindex $leaves $index]
+    set target [expr {$index + 1 < [llength $leaves] ? [dict get $centroids [lindex $leaves [expr {$index + 1}]]] : $end}]
+    foreach item [short_path [dict get $leaf_units $leaf] $here $target] {
+      lappend order {*}[lindex $item 2]
+      set here [lrange $item 0 1]
+    }
+  }
+  lappend order {*}$last_unit
+  if {[llength $order] != [llength $run] || [lsort $order] ne [lsort $run]} {
+    error "CTS: a reordered run of [llength $run] flops holds [llength $order]"
+  }
+  return $order
+}
+
+if {$::env(SCAN_REORDER)} {
+  set reconnected 0
+  set crossings_before 0
+  set crossings_after 0
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set runs [chain_runs $chain]
+    set ordered [lmap run $runs {reorder_run $run}]
+    foreach run $ordered {
+      for {set index 1} {$index < [llength $run]} {incr index} {
+        set net [[[lindex $run [expr {$index - 1}]] findITerm QN] getNet]
+        set si [[lindex $run $index] findITerm SI]
+        if {[$si getNet] eq $net} continue
+        $si disconnect
+        $si connect $net
+        incr reconnected
+      }
+    }
+    if {[chain_runs $chain] ne $ordered} {
+      error "CTS: chain $chain does not follow its new order"
+    }
+    lassign [shift_links $runs] before links length_before
+    lassign [shift_links $ordered] after links length_after
+    incr crossings_before $before
+    incr crossings_after $after
+    puts [format "CTS: scan chain %2d, %3d flops in %d runs, %3d of %3d shift links cross leaves (%3d before), links %4.0f um (%4.0f before)" \
+      $chain [llength [concat {*}$runs]] [llength $runs] $after $links $before [expr {$length_after / $microns}] [expr {$length_before / $microns}]]
+  }
+  puts "CTS: $reconnected scan inputs reconnected, $crossings_before shift links across leaves before and $crossings_after after"
+}
+
 # Port budgets follow the tree
 # The SDC reads the mean clock arrival at the registers once the tree is
 # built, so it is read again, after the parasitics. Read without them, it

@@ -541,3 +541,12 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not run
      - not run
      - not run
+   * - scan2 (:doc:`scan2`, chains regrouped by clock leaf after the tree, ``SCAN_REORDER=1``, on rel4's scan database; stopped after the global-route repair)
+     - 7bdafd8 with the step (run again at the step's commit with the same result)
+     - global route repaired
+     - -27.0 ps at SS (rel4 -31.3)
+     - -923 ps (rel4 -486)
+     - -7.6 ps (rel4 -20.3)
+     - not read
+     - not run
+     - 27,622 um2 after the tree; 6,104 hold buffers at the tree stage (rel4 9,465)

@@ -221,7 +221,7 @@ crossing-margins:
 	status=0; \
 	for dir in $(A0_FLOW_DIR) $(A1_FLOW_DIR); do \
 		for corner in SS TT FF; do \
-			lines=$$(CHECK_DB=$$dir/6_final.odb SPEF=$$dir/6_final.spef CORNER=$$corner \
+			lines=$$(CHECK_DB=$$dir/6_final.odb SPEF=$$dir/6_final.spef CORNER=$$corner SDC_FILE=constraints/func.sdc \
 				$(OPENROAD) -no_init -no_splash -exit scripts/crossing_margins.tcl) || status=1; \
 			echo "$$lines" | grep '^CROSSING' || status=1; \
 		done; \

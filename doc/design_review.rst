@@ -237,9 +237,14 @@ full run has shown the fix yet.
      - run eco1 on rel1's layout: slew 0, clock slew 45.6 ps, hold -5.4 ps
        left on one endpoint at FF; full3so: electrical passes, hold -7.6 ps
        at FF on six macro address pins, and the stage's repair route left
-       392 router violations unchecked; in rel2 the stage now failed on
-       16 and then 93 violations that no route of every net removed, each
-       time after a DRT-1231 error in the same session. Open
+       392 router violations unchecked; in rel2 the stage failed on 16 and
+       then 93 violations that no route of every net removed, each time
+       after a DRT-1231 error in the same session. Each route now has a
+       session of its own, and the stage runs more rounds while anything
+       is missed. rel4: electrical passes at every corner (worst slew
+       301.6 ps against 320 ps at SS), clock slew 42.3 ps, hold +10.0 ps
+       at FF, setup +0.69 ps, every repair route clean after one DRT-1231
+       retry. Closed
    * - F6
      - Static IR 10.8% and 15.2% against 2%: M8 and M9 straps used 7% of
        their layers, VSS had 15 bumps against VDD's 24, and set A's
@@ -254,7 +259,7 @@ full run has shown the fix yet.
        straps: full3so and rel2r read VDD 2.016%, VSS 2.001%, worst at a
        set B register file (4 mV more than the worst standard cell); eight
        strap pairs over the register files read 1.98% and 1.996% in a
-       trial (ir4). Open
+       trial (ir4), and 1.904% and 1.923% in the flow (rel3, rel4). Closed
    * - F7
      - M5-to-M8 stacks took the whole 1.6 um M8 width, so their M6 pads
        broke the M6 maximum width (205) and V7 enclosure (50).

@@ -8,13 +8,10 @@ M9, and this note gives what the top must provide around it and what it
 gets in the hand-off. Ports, registers and their behaviour are in the
 interface specification, and the function is in the specification.
 
-Figures from a layout name the run they come from. The current A0 layout is
-that of run rel2, the release run from a clean build (commit ce89cbd, RTL of
-1711990). Its post-route repair stage stopped on router violations, so its
-routed database went through the final stage, the stream-out and sign-off
-without that repair (run rel2r). Its hold and slew are therefore those of
-the routed layout before repair, and figures that depend on them are to be
-read again on a layout with the repair.
+Figures from a layout name the run they come from. The released layout is
+that of run rel4, one ``make signoff`` from a clean clone at commit 7bdafd8
+(RTL of 1711990), which built A0 with its post-route repair and then A1 on
+A0's final database.
 
 Pins
 ====
@@ -26,7 +23,7 @@ block's flops, and it holds in both directions (input delay outside, and
 output delay outside). Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R``
 and outputs with a 5 fF load.
 
-.. list-table:: Pins of route3's database
+.. list-table:: Pins of rel4's database
    :header-rows: 1
 
    * - edge
@@ -87,27 +84,27 @@ clocks at the pins, which the top's balance must stay within. If
 ``clk``-to-``axi_clk`` paths and the setup slack of the ``axi_clk``-to-``clk``
 paths shrink by that amount. If it arrives early, the other two shrink.
 
-.. list-table:: Worst paths between the clocks, rel2r (ps)
+.. list-table:: Worst paths between the clocks, rel4 A0 (ps)
    :header-rows: 1
 
    * - paths
      - setup slack, SS
      - hold slack, SS / TT / FF
    * - ``clk`` to ``axi_clk``
-     - 200.1
-     - 19.4 / 22.7 / 22.6
+     - 212.7
+     - 21.4 / 15.5 / 10.5
    * - ``axi_clk`` to ``clk``
-     - 320.5
-     - 97.4 / 51.5 / 17.7
+     - 306.9
+     - 98.9 / 49.1 / 20.7
 
-In A0, ``axi_clk`` may therefore arrive at most 19 ps after ``clk`` at the
+In A0, ``axi_clk`` may therefore arrive at most 10 ps after ``clk`` at the
 pins (the hold of the occasion drop counter, ``u_axil_regs.u_occasion_drops``,
-at SS) and at most 17 ps before it (the hold into the sequencer's context
-copy, ``u_sequencer.entry_table``, at FF). The slacks already hold the 8 ps
-hold uncertainty. They were reported by OpenSTA on rel2r's final database
-with its extracted parasitics and the functional constraints, one corner a
-session. The post-route hold repair, which rel2r lacks, adds delay to hold
-paths and does not shrink these margins.
+at FF) and at most 20 ps before it (at FF, the hold of a scan lockup latch
+into a combiner flop's scan input, which the functional constraints time
+too). The slacks
+already hold the 8 ps hold uncertainty. They are printed by ``make
+crossing-margins`` (OpenSTA on the final database with its extracted
+parasitics and the functional constraints, one corner a session).
 
 In A1 the sticky flag's flop (``spare_10_3_flop0``) samples the overflow
 event bits straight from the ``clk`` domain, and that path has 6.1 ps of

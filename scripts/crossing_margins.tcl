@@ -1,4 +1,4 @@
-# Slack of the paths between clk and axi_clk at one corner: make crossing-margins [CORNER=SS]
+# Slack of the paths between clk and axi_clk at one corner, functional mode: make crossing-margins
 # The integration notes take the clock offset that the top may allow at
 # the pins from these slacks.
 foreach name {CHECK_DB CORNER SPEF FLOW_HOME ASAP7_USE_VT ADDITIONAL_LIBS SDC_FILE} {

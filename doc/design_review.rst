@@ -184,7 +184,8 @@ full run has shown the fix yet.
        route3 and full3: 99.4 and 112.1 ps of ``clk`` register spread
        routed, and post-route leaf balancing does not reduce it, because
        the earliest registers sit on tree nets that also clock a buffer
-       (runs full3, eco3); rel2r 111.3 ps. Open
+       (runs full3, eco3); rel2r 111.3 ps; rel4 88.9 ps (insertion 540.8
+       to 629.8 ps). Open after three attempts, listed in the pending file
    * - F2
      - Hold buffers on nets that also feed setup-critical paths (the
        ``s_axil_araddr`` inputs), and hold repaired at SS and FF only.

@@ -575,7 +575,10 @@ Size
 The requirements estimated about 50,000 cells, and the first review raised
 that to about 51,000 at one lane. The frozen RTL synthesizes to 88,423 cells
 at one lane, flat (run rel1), and 88,308 after the two changes after freeze
-(commit 46c8c4e), under the ceiling of 100,000. The estimate counted the
+(commit 46c8c4e), under the ceiling of 100,000. The release run rel4
+(commit 7bdafd8) synthesizes 88,852 cells, 82,364 without buffers and ties.
+The one RTL change after 46c8c4e is the set-sum lookup of 1711990, but
+the 544 cells between the two counts have not been traced to it. The estimate counted the
 arithmetic at about a third of what the kit and a speed-mapped synthesis
 give, and left out the inverters on the flops' inverted outputs. This is the
 planned size from now on. One lane is kept, because a second lane would add

@@ -3,7 +3,8 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
-run. It is written by ``signoff run --record`` (run rec1) and not by hand.
+run. It is written by ``signoff run --record`` (run rel4, both levels) and
+not by hand.
 
 .. list-table::
    :header-rows: 1
@@ -550,3 +551,21 @@ run. It is written by ``signoff run --record`` (run rec1) and not by hand.
      - not read
      - not run
      - 27,622 um2 after the tree; 6,104 hold buffers at the tree stage (rel4 9,465)
+   * - rel4 (:doc:`rel4`, ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` in a new clone with an empty build folder; the release run)
+     - 7bdafd8
+     - A0: SIGNOFF PASS (27 checks); own checks pass but register skew (88.9 ps); A1: SIGNOFF PASS (28 checks), base XOR empty, A1 bench 16 of 16
+     - +0.69 ps at SS (A1 +0.70)
+     - 0
+     - +10.0 ps at FF (A1 +3.2 ps at SS)
+     - 0 (13.95% used)
+     - 0 router violations, 0 judged DRC markers
+     - 50.6%, 102,248 cells; 173.7 mW; drop 1.904% / 1.923%
+   * - release_a0, release_a1 (``signoff run --release`` on rel4's databases)
+     - 7bdafd8
+     - A0: SIGNOFF PASS, 28 checks with record; A1: SIGNOFF PASS, 29 checks with record
+     - as rel4
+     - as rel4
+     - as rel4
+     - as rel4
+     - as rel4
+     - as rel4

@@ -569,3 +569,12 @@ not by hand.
      - as rel4
      - as rel4
      - as rel4
+   * - ci19 (``.ci/run`` in a new clone, empty home)
+     - 032003c
+     - passes in 24 min 38 s, beside the A1 release run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -153,8 +153,8 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 23 min 27 s (run ci18,
-7bdafd8) on 15 cores, beside a flow run.
+`signoff run --early` on the placed database. It took 24 min 38 s (run ci19,
+032003c) on 15 cores, beside a sign-off run.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

@@ -4,7 +4,10 @@ rel4: release run from a clean clone, both levels
 
 Run rel4 is ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` in a new
 clone at commit 7bdafd8, with an empty build folder, on a newly set-up
-machine. Nothing was changed in its checkout while it ran. It builds A0
+machine. No committed file in its checkout was edited while it ran, except
+that ``make spare-map``, run beside it once A0's final database existed,
+rewrote ``doc/spare_map.rst`` there, and ``--record`` wrote
+``runs/signoff.csv``. It builds A0
 from RTL to GDS with the post-route stage and its later repair rounds,
 signs A0 off, runs the project's own checks, and then builds and signs off
 A1 on the new A0 database.

@@ -156,3 +156,10 @@ The views of both levels (``make views-set``, about 5 minutes each), the
 spare map and the crossing margins were made from rel4's databases.
 ``scripts/crossing_margins.tcl`` and ``scripts/hold_buffer_causes.tcl``
 were each seen to fail on a missing database before their first use.
+
+The tree stage was run once more at commit ff8825c (``SCAN_REORDER`` off,
+eight threads) on a copy of rel4's scan database. Its log equals rel4's but
+for two lines of the last legalization: 33,677 instances mirrored against
+33,674, and HPWL 488,079.2 um against 488,078.7 um. The slacks, the 4,155
+hold insertion points and the 9,465 hold buffers are the same. The later
+stages were not run at that commit.

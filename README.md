@@ -138,6 +138,9 @@ Pending and known limits:
   estimates.
 - Commits after 7bdafd8 add report scripts, the scan reordering step (off
   by default) and documents. No `make signoff` has run at a later commit.
+  The tree stage at ff8825c, run on rel4's scan database, read the same
+  slacks and hold buffers as rel4, with 3 more cells mirrored in its last
+  legalization (runs/rel4.rst).
 
 ## Tools
 

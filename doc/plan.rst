@@ -578,10 +578,10 @@ at one lane, flat (run rel1), and 88,308 after the two changes after freeze
 (commit 46c8c4e), under the ceiling of 100,000. The release run rel4
 (commit 7bdafd8) synthesizes 88,852 cells, 82,364 without buffers and ties.
 The 544 cells between the two counts are the set-sum lookup of 1711990, the
-one RTL change after 46c8c4e. On the machine of run rel5 (run synth5) the
-RTL of 46c8c4e synthesizes to 88,329 cells and that of 1711990 and 7bdafd8
-to 88,873, 21 cells more in each case than the runs that gave 88,308 and
-88,852 on earlier machines, so a count repeats on one machine only. The
+one RTL change after 46c8c4e. In the flow's synthesis report (run synth5)
+the RTL of 46c8c4e gives 88,329 cells and that of 1711990 88,873, which is
+544 more. The sign-off command counts 21 cells fewer than that report for
+the same RTL (88,852 against 88,873 in run rel5). The
 estimate counted the arithmetic at about a third of what the kit and a
 speed-mapped synthesis give, and left out the inverters on the flops'
 inverted outputs. This is the planned size from now on. One lane is kept,

@@ -580,7 +580,7 @@ not by hand.
      - not run
    * - synth5 (``make synth NUM_CORES=2`` at 25cf824 and at 1711990, on the machine of rel5)
      - 25cf824, 1711990
-     - synthesis: 88,329 cells before the set-sum lookup, 88,873 with it (rel5 at ee0af86: 88,873)
+     - synthesis report: 88,329 cells before the set-sum lookup, 88,873 with it (the flow's report in rel5 at ee0af86: 88,873; sign-off's count there: 88,852)
      - not run
      - not run
      - not run

@@ -23,7 +23,7 @@ export FLOW_HOME NUM_CORES SYNTH_ODB FLOW_DIR
 
 .PHONY: synth floorplan place cts route eco final signoff signoff-a1 own-checks check-rtl-equiv check-power-sources check-final-scan \
 	check-final-slvt check-final-floorplan check-final-a1-map check-floorplan check-constraints ci-flow clean-flow \
-	check-spares check-m7 check-clock-tree check-scan-chains spare-map
+	check-spares check-m7 check-clock-tree check-scan-chains spare-map clock-arrivals
 
 # ------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -227,6 +227,10 @@ crossing-margins:
 		done; \
 	done; \
 	exit $$status
+
+# Register clock arrivals of a stage's database by gate and leaf
+clock-arrivals:
+	CHECK_DB=$(or $(CHECK_DB),$(TREE_ODB)) $(OPENROAD) -no_init -no_splash -exit scripts/clock_arrivals.tcl
 
 # Hold buffers of a stage's database by the kind of pin they pad
 hold-buffer-causes:

@@ -803,20 +803,27 @@ ungated leaf buffer. Hung at the leaves' own level, the macros came 40 to
 had to make up with buffers, and an earlier macro clock also gives the read
 data more time.
 
-Balancing is done in three steps. Every group of registers behind one gate
-and the ungated group of each clock is padded with BUFx2 buffers at its
-entry until its mean arrival is within 10 ps of the latest group. Both
-clocks take one target, because the top aligns their rising edges at the
-pins and the paths between them are single-cycle paths. Port budgets count
+Balancing is done in four steps. The tree builder also builds a tree on
+each trunk end, above the gates and the ungated buffer, so a whole clock is
+delayed with BUFx2 buffers at the root of that tree until its latest group
+is within 10 ps of the latest group of either clock. Both clocks take one
+target, because the top aligns their rising edges at the pins and the
+paths between them are single-cycle paths. Then every group of registers
+behind one gate, and the ungated group at its own BUFx24, is padded with
+BUFx2 buffers at its entry until its mean arrival is within 10 ps of that
+target, and a step that overshoots by more than it gains is taken back.
+Next, every leaf net is brought to the 90% quantile of all leaves, one
+BUFx2 at its driver's input per round for five rounds. A leaf net is a
+buffer whose loads are registers, SRAM clock pins and the tree builder's
+dummy loads (``clkload*`` cells, which drive nothing and sit on about half
+the leaves). A delay buffer takes 20 ps into a small leaf buffer and 45 ps
+into a BUFx24, so the count is not set ahead. Last, port budgets count
 from the mean clock arrival, so every register that a data port reaches,
 or that reaches one, moves from its leaf to a buffer of its own up the tree
-and is padded to the mean arrival of all registers. Last, every leaf net
-(a buffer that drives only registers or an SRAM clock pin) is brought to
-the 90% quantile of all leaves, one BUFx2 at its driver's input per round
-for five rounds. A delay buffer takes 20 ps into a small leaf buffer and
-45 ps into a BUFx24, so the count is not set ahead. Spare flops are
-clocked from the port of the nearest flop's clock, so the tree builder
-hangs them on an ungated leaf of that clock near them.
+and is padded to the mean arrival of all registers after the leaf
+balancing. Spare flops are clocked from the port of the nearest flop's
+clock, so the tree builder hangs them on an ungated leaf of that clock near
+them.
 
 Timing is then repaired at the slow and fast corners together, with the
 port budgets read again from the mean arrival of the built tree, and hold

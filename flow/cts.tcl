@@ -383,27 +383,29 @@ proc group_mean {group} {
   return [expr {$sum / [llength [dict get $members $group]]}]
 }
 
-# Ungated entries are the trunk end's loads that lead to registers
+# Clock roots and ungated entries
+# The tree builder also builds a tree on the trunk end, so a delay at the
+# trunk end's load moves every group of its clock (in run rel5 two for clk
+# and eleven for axi_clk). The ungated group enters at its own buffer, and
+# a whole clock is delayed at the root of that tree.
+set roots [dict create]
 dict for {group pins} $entries {
   if {![regexp {_trunk_net_[0-9]+$} $group]} continue
-  set roots {}
-  foreach iterm $pins {
-    set net [$iterm getNet]
-    while {[$net getName] ne $group} {
-      set driver "NULL"
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver $candidate
-        }
-      }
-      set iterm [single_input [$driver getInst]]
-      set net [$iterm getNet]
-    }
-    if {$iterm ni $roots} {
-      lappend roots $iterm
+  set clock [dict get $clocks $group]
+  set ungated_buffer [$block findInst ${clock}_ungated]
+  if {$ungated_buffer eq "NULL"} {
+    error "CTS: ${clock}_ungated is gone after the tree"
+  }
+  dict set entries $group [list [$ungated_buffer findITerm A]]
+  set loads {}
+  foreach iterm [[$block findNet $group] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  dict set entries $group $roots
+  if {[llength $loads] == 1} {
+    dict set roots $clock [lindex $loads 0]
+  }
 }
 
 set delay_master $::env(BALANCE_BUFFER)$suffix
@@ -416,21 +418,80 @@ dict for {group clock} $clocks {
   set goal [expr {max($goal, $mean)}]
 }
 set added 0
+
+proc delay_pin {iterm name} {
+  global added delay_master block
+  lassign [iterm_location $iterm] x y
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell $delay_master -net [[$iterm getNet] getName] -load_pins [list $pin] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name ${name}_[incr added] -net_name ${name}_net_$added
+}
+
+proc clock_latest {clock} {
+  global clocks
+  set latest 0.0
+  dict for {group group_clock} $clocks {
+    if {$group_clock eq $clock} {
+      set latest [expr {max($latest, [group_mean $group])}]
+    }
+  }
+  return $latest
+}
+
+# whole clocks first, up to the latest group of either
+dict for {clock root} $roots {
+  set latest [clock_latest $clock]
+  set before $latest
+  set chain 0
+  while {$goal - $latest > $::env(BALANCE_STEP) && $chain < 40} {
+    delay_pin $root balance
+    incr chain
+    set latest [clock_latest $clock]
+  }
+  puts [format "CTS: %-7s latest group %6.1f -> %6.1f ps, %2d buffers at the root" $clock $before $latest $chain]
+}
+dict for {group clock} $clocks {
+  dict set means $group [group_mean $group]
+}
+
 dict for {group clock} $clocks {
   set mean [dict get $means $group]
   set before $mean
   set chain 0
   while {$goal - $mean > $::env(BALANCE_STEP) && $chain < 40} {
+    set step {}
     foreach iterm [dict get $entries $group] {
-      set net [$iterm getNet]
-      lassign [iterm_location $iterm] x y
-      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      insert_buffer -buffer_cell $delay_master -net [$net getName] -load_pins [list $pin] \
-        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-        -buffer_name balance_[incr added] -net_name balance_net_$added
+      delay_pin $iterm balance
+      # insert_buffer ignores the name on a net with a single load (RSZ-0069)
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          lappend step [$candidate getInst]
+        }
+      }
+    }
+    set padded [group_mean $group]
+    # A step that overshoots the goal by more than it gains is taken back,
+    # and the leaf balancing below pads that group's leaves in finer steps.
+    if {$padded - $goal > $goal - $mean} {
+      foreach buffer $step {
+        set upper [[$buffer findITerm A] getNet]
+        set lower [[$buffer findITerm Y] getNet]
+        foreach iterm [$lower getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $upper
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $lower
+      }
+      estimate_parasitics -placement
+      set mean [group_mean $group]
+      break
     }
     incr chain
-    set mean [group_mean $group]
+    set mean $padded
   }
   puts [format "CTS: %-46s %-7s %5d registers, mean arrival %6.1f -> %6.1f ps, %2d buffers" \
     $group $clock [llength [dict get $members $group]] $before $mean $chain]
@@ -439,12 +500,111 @@ puts "CTS: $added balancing buffers"
 global_connect
 detailed_placement
 
+# Leaf balancing
+# The group means match, but inside a group the tree builder's leaves spread
+# by about 80 ps. Every leaf net (a buffer driving registers or an SRAM clock
+# pin) is brought to the LEAF_TARGET quantile of all leaves, one delay buffer
+# at its driver's input per round: a leaf more than BALANCE_STEP early gets
+# one more, and one more than BALANCE_STEP late loses its last. A delay
+# buffer takes 20 ps into a small leaf buffer and 45 ps into a BUFx24, so
+# counting them out ahead overshot the small leaves.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match SDFH* [$master getName]] || [$master isBlock]} {
+      lappend sinks $iterm
+    } elseif {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+      # A branch net that also clocks a few registers: a delay here would
+      # move its whole subtree. The tree builder's dummy loads (clkload*)
+      # drive no net and are no branch, and half the leaves carry one.
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          return {}
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc input_driver {inst} {
+  foreach candidate [[[$inst findITerm A] getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return "NULL"
+}
+
+set leaf_padding 0
+for {set round 0} {$round < $::env(LEAF_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  sta::find_timing
+  set leaf_means {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks [leaf_sinks $net]
+    if {![llength $sinks]} continue
+    set sum 0.0
+    foreach iterm $sinks {
+      set sum [expr {$sum + [rise_arrival $iterm]}]
+    }
+    lappend leaf_means [list $inst [expr {$sum / [llength $sinks]}]]
+  }
+  set sorted [lsort -real -index 1 $leaf_means]
+  # the target is set once, or it climbs with every padded leaf
+  if {$round == 0} {
+    set target [lindex $sorted [expr {int($::env(LEAF_TARGET) * ([llength $sorted] - 1))}] 1]
+  }
+  set padded 0
+  set trimmed 0
+  set late {}
+  foreach leaf $leaf_means {
+    lassign $leaf inst mean
+    set input [$inst findITerm A]
+    if {$target - $mean > $::env(BALANCE_STEP)} {
+      lassign [iterm_location $input] x y
+      insert_buffer -buffer_cell $delay_master -net [[$input getNet] getName] -load_pins [list [$inst getName]/A] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name leaf_delay_[incr added] -net_name leaf_delay_net_$added
+      incr padded
+      incr leaf_padding
+    } elseif {$mean - $target > $::env(BALANCE_STEP)} {
+      lappend late $inst
+    }
+  }
+  # Trimmed after the round's insertions: a buffer inserted on a net that
+  # the database edits below have changed stops the estimator (EST-0104).
+  foreach inst $late {
+    set input [$inst findITerm A]
+    set delay [input_driver $inst]
+    if {$delay eq "NULL" || ![string match leaf_delay_* [$delay getName]]} continue
+    set upper [[$delay findITerm A] getNet]
+    set lower [[$delay findITerm Y] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $lower
+    $input connect $upper
+    incr trimmed
+    incr leaf_padding -1
+  }
+  puts [format "CTS: leaf round %d, %d leaves, target %.1f ps (first %.1f, last %.1f), %d padded, %d trimmed" \
+    $round [llength $sorted] $target [lindex $sorted 0 1] [lindex $sorted end 1] $padded $trimmed]
+}
+puts "CTS: $leaf_padding leaf delay buffers"
+
 # Port registers
 # Port budgets count from the mean clock arrival, so a port register must be
 # clocked near it at every corner. The registers that a port reaches, or that
 # reach a port, move from their leaf to a buffer of their own driven from the
 # level above the leaf, which clocks them early, and the new buffer is then
-# padded up to the mean arrival of all registers.
+# padded up to the mean arrival of all registers, after the leaf balancing
+# has moved that mean.
+estimate_parasitics -placement
 sta::find_timing
 # Found through the netlist: forward from the data inputs and back from the
 # data outputs, through logic, to the first flop.
@@ -614,95 +774,6 @@ foreach port_group $port_groups {
     [$buffer getName] [llength $pins] $before $mean $mean_arrival $levels $chain]
 }
 puts "CTS: [llength $port_registers] port registers on [llength $port_groups] buffers of their own, $port_padding padding buffers"
-global_connect
-detailed_placement
-
-# Leaf balancing
-# The group means match, but inside a group the tree builder's leaves spread
-# by about 80 ps. Every leaf net (a buffer driving registers or an SRAM clock
-# pin) is brought to the LEAF_TARGET quantile of all leaves, one delay buffer
-# at its driver's input per round: a leaf more than BALANCE_STEP early gets
-# one more, and one more than BALANCE_STEP late loses its last. A delay
-# buffer takes 20 ps into a small leaf buffer and 45 ps into a BUFx24, so
-# counting them out ahead overshot the small leaves.
-proc leaf_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[string match SDFH* [$master getName]] || [$master isBlock]} {
-      lappend sinks $iterm
-    } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
-      # a branch net that also clocks a few registers: a delay here
-      # would move its whole subtree
-      return {}
-    }
-  }
-  return $sinks
-}
-
-proc input_driver {inst} {
-  foreach candidate [[[$inst findITerm A] getNet] getITerms] {
-    if {[$candidate isOutputSignal]} {
-      return [$candidate getInst]
-    }
-  }
-  return "NULL"
-}
-
-set leaf_padding 0
-for {set round 0} {$round < $::env(LEAF_ROUNDS)} {incr round} {
-  estimate_parasitics -placement
-  sta::find_timing
-  set leaf_means {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    # port registers stay at the mean arrival, which the port budgets use
-    if {[string match port_clock_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set sinks [leaf_sinks $net]
-    if {![llength $sinks]} continue
-    set sum 0.0
-    foreach iterm $sinks {
-      set sum [expr {$sum + [rise_arrival $iterm]}]
-    }
-    lappend leaf_means [list $inst [expr {$sum / [llength $sinks]}]]
-  }
-  set sorted [lsort -real -index 1 $leaf_means]
-  # the target is set once, or it climbs with every padded leaf
-  if {$round == 0} {
-    set target [lindex $sorted [expr {int($::env(LEAF_TARGET) * ([llength $sorted] - 1))}] 1]
-  }
-  set padded 0
-  set trimmed 0
-  foreach leaf $leaf_means {
-    lassign $leaf inst mean
-    set input [$inst findITerm A]
-    if {$target - $mean > $::env(BALANCE_STEP)} {
-      lassign [iterm_location $input] x y
-      insert_buffer -buffer_cell $delay_master -net [[$input getNet] getName] -load_pins [list [$inst getName]/A] \
-        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-        -buffer_name leaf_delay_[incr added] -net_name leaf_delay_net_$added
-      incr padded
-      incr leaf_padding
-    } elseif {$mean - $target > $::env(BALANCE_STEP)} {
-      set delay [input_driver $inst]
-      if {$delay eq "NULL" || ![string match leaf_delay_* [$delay getName]]} continue
-      set upper [[$delay findITerm A] getNet]
-      set lower [[$delay findITerm Y] getNet]
-      $input disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $lower
-      $input connect $upper
-      incr trimmed
-      incr leaf_padding -1
-    }
-  }
-  puts [format "CTS: leaf round %d, %d leaves, target %.1f ps (first %.1f, last %.1f), %d padded, %d trimmed" \
-    $round [llength $sorted] $target [lindex $sorted 0 1] [lindex $sorted end 1] $padded $trimmed]
-}
-puts "CTS: $leaf_padding leaf delay buffers"
 snap_clock_cells
 global_connect
 detailed_placement

@@ -1,29 +1,29 @@
 name,figure,value
 prach_detector,bench_root_cycles,2179
-prach_detector,cell_area_um2,14363.9
+prach_detector,cell_area_um2,14026.7
 prach_detector,core_area_um2,55553.8
 prach_detector,die_area_um2,57650.7
 prach_detector,excepted_endpoints,2572
 prach_detector,exceptions,12
-prach_detector,hold_slack_ns,0.010009
+prach_detector,hold_slack_ns,0.01004
 prach_detector,max_delays_ns,12.6667
 prach_detector,period_ns,0.8889
-prach_detector,power_mw,173.669
-prach_detector,setup_slack_ns,0.000694
+prach_detector,power_mw,173.459
+prach_detector,setup_slack_ns,0.00532
 prach_detector,synth_cells,88852
 prach_detector,timed_endpoints,46424
-prach_detector,wire_length_um,563051
+prach_detector,wire_length_um,561974
 prach_detector_a1,bench_root_cycles,2179
-prach_detector_a1,cell_area_um2,14363.9
+prach_detector_a1,cell_area_um2,14026.7
 prach_detector_a1,core_area_um2,55553.8
 prach_detector_a1,die_area_um2,57650.7
 prach_detector_a1,excepted_endpoints,2574
 prach_detector_a1,exceptions,12
-prach_detector_a1,hold_slack_ns,0.003205
+prach_detector_a1,hold_slack_ns,0.004358
 prach_detector_a1,max_delays_ns,12.6667
 prach_detector_a1,period_ns,0.8889
-prach_detector_a1,power_mw,173.671
-prach_detector_a1,setup_slack_ns,0.000703
+prach_detector_a1,power_mw,173.461
+prach_detector_a1,setup_slack_ns,0.00535
 prach_detector_a1,synth_cells,88591
 prach_detector_a1,timed_endpoints,46426
-prach_detector_a1,wire_length_um,563757
+prach_detector_a1,wire_length_um,562689

@@ -98,7 +98,7 @@ flops, 10 lockup latches).
 A1
 ==
 
-The A1 chain mapped both changes onto the same spares as in rel4 (rounding
+The A1 chain mapped both changes onto spares of the new database (rounding
 12 spares and 18 rewired cells, sticky flag 9 spares and one rewired cell,
 45 cells with changed inputs), rerouted the 59 touched nets and wrote A1's
 GDS::

@@ -185,7 +185,11 @@ full run has shown the fix yet.
        routed, and post-route leaf balancing does not reduce it, because
        the earliest registers sit on tree nets that also clock a buffer
        (runs full3, eco3); rel2r 111.3 ps; rel4 88.9 ps (insertion 540.8
-       to 629.8 ps). Open after three attempts, listed in the pending file
+       to 629.8 ps); rel5 83.5 ps. Those buffers are the tree builder's
+       dummy loads, and the group balancing delayed whole clocks from the
+       trunk end: with both fixed, tree6 reads 37.3 ps at the tree stage
+       and 75.0 ps routed (runs/tree6.rst). Open after four attempts,
+       listed in the pending file
    * - F2
      - Hold buffers on nets that also feed setup-critical paths (the
        ``s_axil_araddr`` inputs), and hold repaired at SS and FF only.
@@ -202,14 +206,15 @@ full run has shown the fix yet.
        4,135 pad scan inputs alone and 1,375 scan inputs shared with other
        loads, 1,444 pad SRAM inputs and 289 flop data inputs. The repair's
        own line (RSZ-0032) gives 4,155, the number of insertion points, and
-       earlier run records quote that figure. Scan chains regrouped by
-       clock leaf after the tree (``SCAN_REORDER``, off by default) took
-       this to 6,104 in a trial.
+       earlier run records quote that figure. Scan chains are regrouped
+       by clock leaf after the tree (``SCAN_REORDER``, on by default since
+       ee0af86), which takes this to 6,104.
      - full3so: -67.6 ps setup on 65 tready endpoints; rel2r, with the
        fix: the tready paths meet, worst setup -34.1 ps elsewhere; scan2:
        hold -7.6 ps against -20.3 ps after the global-route repair, setup
-       TNS -923 ps against -486 ps. Open until a full run with the
-       regrouped chains
+       TNS -923 ps against -486 ps; rel5, the full run with the regrouped
+       chains: setup +5.32 ps and hold +10.0 ps at sign-off, 97,639 cells
+       against rel4's 102,248, scan flush passes
    * - F3
      - ``s_axil_araddr`` ran from the port through the context-table read
        mux into the read slice (-217 ps at SS).

@@ -9,7 +9,7 @@ gets in the hand-off. Ports, registers and their behaviour are in the
 interface specification, and the function is in the specification.
 
 Figures from a layout name the run they come from. The released layout is
-that of run rel4, one ``make signoff`` from a clean clone at commit 7bdafd8
+that of run rel5, one ``make signoff`` from a clean clone at commit ee0af86
 (RTL of 1711990), which built A0 with its post-route repair and then A1 on
 A0's final database.
 
@@ -23,7 +23,7 @@ block's flops, and it holds in both directions (input delay outside, and
 output delay outside). Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R``
 and outputs with a 5 fF load.
 
-.. list-table:: Pins of rel4's database
+.. list-table:: Pins of rel5's database
    :header-rows: 1
 
    * - edge
@@ -84,34 +84,33 @@ clocks at the pins, which the top's balance must stay within. If
 ``clk``-to-``axi_clk`` paths and the setup slack of the ``axi_clk``-to-``clk``
 paths shrink by that amount. If it arrives early, the other two shrink.
 
-.. list-table:: Worst paths between the clocks, rel4 A0 (ps)
+.. list-table:: Worst paths between the clocks, rel5 A0 (ps)
    :header-rows: 1
 
    * - paths
      - setup slack, SS
      - hold slack, SS / TT / FF
    * - ``clk`` to ``axi_clk``
-     - 212.7
-     - 21.4 / 15.5 / 10.5
+     - 201.5
+     - 20.9 / 18.3 / 14.1
    * - ``axi_clk`` to ``clk``
-     - 306.9
-     - 98.9 / 49.1 / 20.7
+     - 331.5
+     - 91.9 / 52.8 / 28.2
 
-In A0, ``axi_clk`` may therefore arrive at most 10 ps after ``clk`` at the
+In A0, ``axi_clk`` may therefore arrive at most 14 ps after ``clk`` at the
 pins (the hold of the occasion drop counter, ``u_axil_regs.u_occasion_drops``,
-at FF) and at most 20 ps before it (at FF, the hold of a scan lockup latch
-into a combiner flop's scan input, which the functional constraints time
-too). The slacks
-already hold the 8 ps hold uncertainty. They are printed by ``make
-crossing-margins`` (OpenSTA on the final database with its extracted
-parasitics and the functional constraints, one corner a session).
+at FF) and at most 28 ps before it (at FF, the hold of a context table bit
+into the root sequencer's copy of its entry). The slacks already hold the
+8 ps hold uncertainty. They are printed by ``make crossing-margins``
+(OpenSTA on the final database with its extracted parasitics and the
+functional constraints, one corner a session).
 
 In A1 the sticky flag's flop (``spare_10_3_flop0``) samples the overflow
-count bits straight from the ``clk`` domain, and that path has 3.2 ps of
-hold at SS (8.1 ps at TT, 10.3 ps at FF) on rel4's A1 database, so A1
-allows at most 3 ps of late ``axi_clk``. Its early margin is A0's (20.7 ps
-at FF). A top that keeps ``axi_clk`` between 20 ps early and 3 ps late at
-the pins serves both revisions.
+count bits straight from the ``clk`` domain, and that path has 4.4 ps of
+hold at SS (9.5 ps at TT, 11.5 ps at FF) on rel5's A1 database, so A1
+allows at most 4 ps of late ``axi_clk``. Its early margin is 28.6 ps at FF.
+A top that keeps ``axi_clk`` between 28 ps early and 4 ps late at the pins
+serves both revisions.
 
 Resets
 ======
@@ -144,12 +143,12 @@ offset by 25 um in both directions from VDD and the whole array centred on
 the die. VDD starts at (8.948, 10.915) um and VSS at (33.948, 35.915) um.
 Each bump has a 16 um pad, and the drop analysis feeds the rail where the
 middle of a pad of that rail crosses the rail's M9 straps, one point per
-strap and pad (64 per rail on rel4's grid). Feeding every strap along its
+strap and pad (64 per rail on rel5's grid). Feeding every strap along its
 whole length would read well under 1% and say nothing about the real feed.
 
-The sign-off analysis of run rel4 reads 1.904% on VDD (13.3 mV) and 1.923%
-on VSS (13.5 mV), worst at a register file of bank set B (bank 2 at 123.2,
-112.4 um), at 173.7 mW in all. The margin to 2% is small, so a top that
+The sign-off analysis of run rel5 reads 1.903% on VDD (13.3 mV) and 1.921%
+on VSS (13.4 mV), worst at a register file of bank set B (bank 2 at 123.2,
+112.4 um), at 173.5 mW in all. The margin to 2% is small, so a top that
 moves a bump of either rail, or feeds the block through a grid level of
 its own, must analyse the drop again with its own feed.
 
@@ -164,7 +163,7 @@ M9. One third of the M7 tracks is left to the top's antenna-data buses, as
 evenly spaced north-south bands over the whole block that hold no block wire.
 A band is 3.6 um wide every 10.8 um (two pitches of the block's M5 straps),
 placed midway between strap pairs so that no power via lands in it. On
-rel4's database there are 27 bands, 33.7% of the core width, and no block
+rel5's database there are 27 bands, 33.7% of the core width, and no block
 wire or via lies in them (``make check-m7``). The top may route north-south on M7 inside the bands. M8 and M9 are the
 block's power mesh (2 um straps 1 um apart), so the top routes nothing over
 the block on them.
@@ -185,7 +184,7 @@ The block holds 94 spare groups on a grid of about 25 um, each with NAND2,
 NOR2, two INV, XOR2, AOI22, AO22, two scan flops and a TIELO that ties
 every spare input. The spare map (generated by ``make spare-map``) lists
 each group with its position, cells and the clock leaf of its flops, and
-the spares that the A1 map of the same database takes. On rel4's final
+the spares that the A1 map of the same database takes. On rel5's final
 database every one of the 94 groups has both flops on an ungated leaf, and
 A1 takes 21 spares. The rounding change takes 12 from groups 7_3, 8_2,
 8_3, 8_4, 9_3 and 9_4 around the reciprocal, and the sticky flag takes 8
@@ -219,12 +218,12 @@ above and the logic behind two registers differ.
      - unchanged
 
 A1's own views are therefore needed only for timing, the netlist, the
-parasitics and the GDS. In rel4 its models agree with A0's to 0.15 ps on the
+parasitics and the GDS. In rel5 its models agree with A0's to 0.5 ps on the
 arcs of the table under Timing models (``axi_clk`` to ``s_axil_rdata[0]`` at
-SS 713.2 ps against 713.1, ``s_axil_araddr[0]`` hold 392.5 ps against
-392.4), and the clock insertion figures are the same.
+SS 714.5 ps against 714.3, ``s_axil_araddr[0]`` hold 394.2 ps against
+393.8), and the clock insertion figures differ by 1 ps at most.
 
-A1 is signed off by the sign-off command in run rel4, on A0's final
+A1 is signed off by the sign-off command in run rel5, on A0's final
 database of the same run: all 28 checks that apply pass, among them
 equivalence with the patched RTL, the frozen checks (no cell added, moved
 or resized, clock tree and base layers unchanged, 45 cells with changed
@@ -272,9 +271,9 @@ database only.
      - ``write_sdc`` after the mode's constraints are read on the final
        database
 
-The current sets come from run rel4: A0's from its final database, which
+The current sets come from run rel5: A0's from its final database, which
 passed sign-off, and A1's from the A1 database built on it (``make -j 2
-views-set`` on each, in rel4's build).
+views`` in rel5's build, about 5 minutes a set).
 
 Layout and netlist
 ------------------
@@ -332,7 +331,7 @@ reaches an SRAM data pin and no SRAM output reaches a port (checked on the
 rel1 database), so the SRAM models shape the block's internal timing, which
 sign-off judges with the 10% derate, and none of the port arcs.
 
-Some arcs of rel4's A0 views (ps, output arcs at 5.76 fF, rising output):
+Some arcs of rel5's A0 views (ps, output arcs at 5.76 fF, rising output):
 
 .. list-table::
    :header-rows: 1
@@ -342,41 +341,41 @@ Some arcs of rel4's A0 views (ps, output arcs at 5.76 fF, rising output):
      - TT
      - FF
    * - ``clk`` insertion, earliest to latest
-     - 453 to 555
-     - 351 to 429
-     - 291 to 363
+     - 458 to 555
+     - 355 to 434
+     - 294 to 371
    * - ``axi_clk`` insertion, earliest to latest
-     - 510 to 588
-     - 394 to 454
-     - 318 to 375
+     - 503 to 584
+     - 387 to 450
+     - 317 to 371
    * - ``clk`` to ``m_axis_result_tdata[0]``
-     - 674
-     - 506
-     - 409
+     - 655
+     - 494
+     - 400
    * - ``axi_clk`` to ``s_axil_rdata[0]``
-     - 713
+     - 714
      - 536
-     - 432
+     - 431
    * - ``s_axis_tone_tdata[0]`` setup, hold
-     - -327, 369
-     - -268, 296
-     - -231, 253
+     - -337, 379
+     - -276, 304
+     - -239, 261
    * - ``s_axil_araddr[0]`` setup, hold
-     - -351, 392
-     - -281, 308
-     - -235, 255
+     - -353, 394
+     - -282, 308
+     - -236, 255
 
 As a cross-check on route3's views, the flat block at SS, read with the
 same SPEF and constraints and with no derate, gave 681.2 ps from ``clk`` to
 ``m_axis_result_tdata[0]`` at 5 fF without the driving cells, against about
 677 ps in that model, and 730.7 ps with them. The driving cell on the clock
 port alone would thus have added about 50 ps to every arc of this block.
-This cross-check was not repeated on rel4's views.
+This cross-check was not repeated on the views of rel4 or rel5.
 
 The setup and hold values are counted from the clock at the block's pin, so
 they hold the insertion delay. For example at SS ``s_axis_tone_tdata[0]``
-may arrive 327 ps after the ``clk`` edge at the pin, and must then stay for
-369 ps. A top whose
+may arrive 337 ps after the ``clk`` edge at the pin, and must then stay for
+379 ps. A top whose
 tree clocks the block's pin early by the block's insertion, as it would
 clock a flop with that insertion, meets both.
 

@@ -536,6 +536,15 @@ a bit that enters a chain of odd length comes out inverted. The two stages of
 each reset synchronizer are stitched next to each other, so no chain ends on
 a first stage.
 
+Once the clock tree is built, the tree stage regroups each run of a chain by
+clock leaf, since a shift link between two leaves sees the skew between them
+as hold and needs buffers. Inside each run the leaves are visited in a short
+path and the flops of a leaf in a short path towards the next leaf. The
+first and last flop of a run keep their places, so the lockup latches and
+the chain lengths do not change. In run rel5 this left 1,154 of the 10,681
+shift links between leaves (5,214 before) and 6,104 hold buffers after the
+tree stage (9,465 in rel4).
+
 Timing plan
 ===========
 

@@ -3,7 +3,7 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
-run. It is written by ``signoff run --record`` (run rel4, both levels) and
+run. It is written by ``signoff run --record`` (run rel5, both levels) and
 not by hand.
 
 .. list-table::
@@ -587,3 +587,48 @@ not by hand.
      - not run
      - not run
      - 24,700 um2 and 24,800 um2 (synthesis report)
+   * - rel5 (:doc:`rel5`, ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` in a new clone with an empty build folder; scan chains regrouped by clock leaf; the release run of 1.1)
+     - ee0af86
+     - A0: SIGNOFF PASS (27 checks); own checks pass but register skew (83.5 ps); A1: SIGNOFF PASS (28 checks), base XOR empty, A1 bench 16 of 16
+     - +5.32 ps at SS (A1 +5.35)
+     - 0
+     - +10.0 ps at FF (A1 +4.4 ps at SS)
+     - 0 (13.98% used)
+     - 0 router violations, 0 judged DRC markers
+     - 50.0%, 97,639 cells; 173.5 mW; drop 1.903% / 1.921%; 6,104 hold buffers at the tree stage
+   * - tree5 (:doc:`tree6`, tree stage with the dummy-load fix alone, on rel5's scan database, four threads)
+     - ee0af86 with the change
+     - tree stage
+     - -0.25 ps
+     - -0.25 ps
+     - +2.28 ps
+     - not run
+     - not run
+     - clk spread 67.2 ps at the end of the tree stage (rel5 79.9 ps), 5,796 hold buffers
+   * - tree6 (:doc:`tree6`, tree stage of 5b3f0ec on rel5's scan database, then route and post-route stages, four threads)
+     - 5b3f0ec's tree stage on ee0af86
+     - detailed route, extracted
+     - -7.00 ps
+     - -10.00 ps
+     - -14.90 ps
+     - 0 (14.02% used)
+     - 0 router violations
+     - clk spread 37.3 ps at the tree stage, 75.0 ps routed and extracted (rel5 81.2 and 83.6 ps); 5,841 hold buffers at the tree stage
+   * - release5_a0, release5_a1 (``signoff run --release`` on rel5's databases, four cores each)
+     - ee0af86
+     - A0: SIGNOFF PASS, 28 checks with record; A1: SIGNOFF PASS, 29 checks with record
+     - as rel5
+     - as rel5
+     - as rel5
+     - as rel5
+     - as rel5
+     - as rel5
+   * - ci20 (``.ci/run`` in a new clone, empty home)
+     - 2bbc802
+     - passes in 27 min 18 s, beside the release runs and tree6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

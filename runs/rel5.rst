@@ -112,3 +112,29 @@ flag flop, as in rel4 (+3.2 ps there). Equivalence with the patched RTL,
 the frozen checks, coverage (98.8%, 98.2%), mutants (100%, 90%), the
 gate-level simulation and the A1 bench (16 of 16 on the patched RTL) pass.
 ``make signoff`` exits non-zero because of the register skew alone.
+
+After the run
+=============
+
+``signoff run --release`` was run on rel5's databases for both levels, in
+rel5's clone with its new ``runs/signoff.csv``, each with its own output
+folder and four cores, beside other runs (runs release5_a0 and
+release5_a1). Both pass, the record check among them::
+
+   SIGNOFF PASS prach_detector: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS prach_detector_a1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The crossing margins (``make crossing-margins``), the spare map (``make
+spare-map``, which regenerated ``doc/spare_map.rst``: 12 group positions
+moved by 0.1 um, and the cells, leaves and A1's spares are as in rel4's map) and the views of both levels (``make -j 2
+views``) were made from rel5's databases. The worst paths between the
+clocks:
+
+::
+
+   CROSSING FF hold clk to axi_clk slack 14.1 ps, u_event_transfer.occasion_drop_count[2]$_SDFFE_PN0P_/QN to u_axil_regs.u_occasion_drops.count[3]$_SDFF_PN0_/D
+   CROSSING FF hold axi_clk to clk slack 28.2 ps, u_axil_regs.ctx_table[863]$_DFF_P_/QN to u_sequencer.entry_table[38]$_DFF_P_/D
+   CROSSING SS hold clk to axi_clk slack 4.4 ps, u_event_transfer.overflow_count[2]$_SDFFE_PN0P_/QN to spare_10_3_flop0/D   (A1)
+
+so A0 allows ``axi_clk`` 14 ps late and 28 ps early at the pins (rel4: 10
+and 20 ps), and A1 4 ps late (rel4: 3 ps).

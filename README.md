@@ -9,61 +9,62 @@ contexts. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
-![Routed design, run rel4](runs/rel4.png)
+![Routed design, run rel5](runs/rel5.png)
 
-The released layout (run rel4): tone buffer macros as two columns on the
+The released layout (run rel5): tone buffer macros as two columns on the
 west edge, the transform's bank sets in the centre, the profile macros in
 rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
 **Status: not signed off.** One `make signoff` from a clean clone at
-commit 7bdafd8 (run rel4) gives SIGNOFF PASS at `prach_detector` with all
+commit ee0af86 (run rel5) gives SIGNOFF PASS at `prach_detector` with all
 27 checks that apply. A1, built on that database in the same run, gives
 SIGNOFF PASS at `prach_detector_a1` with all 28, equivalence to its patched
 RTL and the frozen checks among them, and its base-layer XOR is empty. The
 project's own checks all pass but one: the register skew of
-`scripts/check_clock_tree.tcl`, 88.9 ps inside `clk` against the plan's
-44.4 ps (5% of the period), which three different attempts have not
+`scripts/check_clock_tree.tcl`, 83.5 ps inside `clk` against the plan's
+44.4 ps (5% of the period), which four different attempts have not
 reached. It stays in `signoff/pending`, so the block is not signed off.
-Release 1.0 is made from this run with that miss listed (see Release 1.0).
+Release 1.1 is made from this run with that miss listed (see Release 1.1).
 
 ## Targets and measured results
 
 A0 is the base revision and A1 the metal-only respin built on A0's final
-database. Every figure comes from run rel4 at commit 7bdafd8 unless the
+database. Every figure comes from run rel5 at commit ee0af86 unless the
 row names another run.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,179 | 2,179 (bench on the patched RTL) | rel4, 7bdafd8 |
-| bench runs against the model | all pass | 16 of 16 on RTL; gate-level simulation passes | 16 of 16 on the patched RTL with A1 behaviour, the sticky case among them; gate-level simulation passes | rel4, 7bdafd8 |
-| line and branch coverage | 90% | 98.8%, 98.2% | 98.8%, 98.2% on the patched RTL | rel4, 7bdafd8 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors, see Open) | 100%, 90% (the same 2 survivors) | rel4, 7bdafd8 |
-| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel4, 7bdafd8 |
-| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 88,852 synthesized, 82,364 without buffers and ties; 102,248 placed | no cell added or moved | rel4, 7bdafd8 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | +0.69 ps (TT +113.7, FF +165.7); rel3 -3.2 ps, rel1 -227.0 ps | +0.70 ps (TT +113.9, FF +165.6) | rel4, 7bdafd8; rel3; rel1 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.2, +10.2, +10.0 ps | +3.2, +8.1, +10.0 ps (worst at SS and TT: an overflow count bit into the sticky flag flop) | rel4, 7bdafd8 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew clk 36.5 ps (limit 44.4), axi_clk 20.1 ps (limit 88.9) | sdc passes; clk 36.5 ps, axi_clk 20.0 ps | rel4, 7bdafd8 |
-| clock pin slew at TT | 60 ps | 42.3 ps; rel1 88.2 ps | 42.3 ps | rel4, 7bdafd8 |
-| register skew per clock (own script, extracted) | 5% of the period | **clk 88.9 ps (open)**, axi_clk 57.9 ps; SRAM clocks -24.7 to +15.3 ps from the register mean; mean clk insertion 594.9 ps | tree unchanged | rel4, 7bdafd8 |
-| static IR drop, bump points | 2% per rail | VDD 1.904%, VSS 1.923%, worst at a register file of bank set B; rel1 10.83%, 15.23% | 1.904%, 1.923% | rel4, 7bdafd8 |
-| routing | no overflow, no violation | 0 overflow (13.95% used), 0 router violations, routing check passes | 0 router violations, 59 nets touched | rel4, 7bdafd8 |
-| DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel4, 7bdafd8 |
-| LVS, equivalence, crossings | pass | pass | pass | rel4, 7bdafd8 |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 301.6 ps at SS (limit 320) | 0 pins over; worst 301.6 ps | rel4, 7bdafd8 |
-| power at TT, workload run | none | 173.7 mW (macros 140.2 mW, estimates) | 173.7 mW | rel4, 7bdafd8 |
-| utilization, aspect | 52%, 1.5:1 | 52.0% planned, 50.6% placed; core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel4, 7bdafd8 |
-| SLVT share | at most 35% | 8.0% of 102,248 cells | as A0 (no cell resized) | rel4, 7bdafd8 |
-| scan | 16 chains within 5% | 16 chains of 669 to 670 flops, 10 lockup latches; shift flush on the final netlist passes | chains unchanged | rel4, 7bdafd8 |
-| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops, all on ungated leaves; largest gap 24.1 um, every row site within 18.7 um | 21 spares taken | rel4, 7bdafd8 |
-| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | `make check-m7` not run on A1; the sign-off routing check passes | rel4, 7bdafd8 |
-| A1 changes | at most 30 gates each | | rounding 30 (12 spares, 18 rewired cells), sticky flag 10 (9 spares, 1 rewired cell) | rel4, 7bdafd8 |
-| A1 equivalence to the patched RTL | proved | | equiv passes (10,640 register next states, 108 outputs, 2,382 macro inputs); frozen passes (placement, clock tree, base layers; 45 cells with changed inputs, all listed) | rel4, 7bdafd8 |
-| A1 base-layer XOR | empty | | 16 layers below V0, no difference (`scripts/check_base_xor.py`) | rel4, 7bdafd8 |
+| throughput, cycles per root | 2,400 | 2,179 | 2,179 (bench on the patched RTL) | rel5, ee0af86 |
+| bench runs against the model | all pass | 16 of 16 on RTL; gate-level simulation passes | 16 of 16 on the patched RTL with A1 behaviour, the sticky case among them; gate-level simulation passes | rel5, ee0af86 |
+| line and branch coverage | 90% | 98.8%, 98.2% | 98.8%, 98.2% on the patched RTL | rel5, ee0af86 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors, see Open) | 100%, 90% (the same 2 survivors) | rel5, ee0af86 |
+| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel5, ee0af86 |
+| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 88,852 synthesized, 82,364 without buffers and ties; 97,639 placed (rel4 102,248) | no cell added or moved | rel5, ee0af86; rel4, 7bdafd8 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | +5.32 ps (TT +115.4, FF +165.9); rel4 +0.69 ps, rel1 -227.0 ps | +5.35 ps (TT +114.0, FF +166.2) | rel5, ee0af86; rel4; rel1 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.1, +11.4, +10.0 ps | +4.4, +9.5, +10.0 ps (worst at SS and TT: an overflow count bit into the sticky flag flop) | rel5, ee0af86 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew clk 32.6 ps (limit 44.4), axi_clk 26.4 ps (limit 88.9) | sdc passes; clk 32.6 ps, axi_clk 26.4 ps | rel5, ee0af86 |
+| clock pin slew at TT | 60 ps | 43.7 ps; rel1 88.2 ps | 43.7 ps | rel5, ee0af86 |
+| register skew per clock (own script, extracted) | 5% of the period | **clk 83.5 ps (open)**, axi_clk 62.2 ps; SRAM clocks -20.1 to +15.4 ps from the register mean; mean clk insertion 596.7 ps; rel4 88.9 ps | tree unchanged | rel5, ee0af86 |
+| static IR drop, bump points | 2% per rail | VDD 1.903%, VSS 1.921%, worst at a register file of bank set B; rel1 10.83%, 15.23% | 1.903%, 1.921% | rel5, ee0af86 |
+| routing | no overflow, no violation | 0 overflow (13.98% used), 0 router violations, routing check passes | 0 router violations, 59 nets touched | rel5, ee0af86 |
+| DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel5, ee0af86 |
+| LVS, equivalence, crossings | pass | pass | pass | rel5, ee0af86 |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 302 ps at SS (limit 320) | 0 pins over; worst 302 ps | rel5, ee0af86 |
+| power at TT, workload run | none | 173.5 mW (macros 140.2 mW, estimates) | 173.5 mW | rel5, ee0af86 |
+| utilization, aspect | 52%, 1.5:1 | 52.0% planned, 50.0% placed; core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel5, ee0af86 |
+| SLVT share | at most 35% | 8.3% of 97,639 cells | as A0 (no cell resized) | rel5, ee0af86 |
+| scan | 16 chains within 5% | 16 chains of 669 to 670 flops, regrouped by clock leaf, 10 lockup latches; shift flush on the final netlist passes | chains unchanged | rel5, ee0af86 |
+| hold buffers | stated per run | 6,104 after the tree stage (rel4 9,465) | none added | rel5, ee0af86; rel4 |
+| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops, all on ungated leaves; largest gap 24.1 um, every row site within 18.8 um | 21 spares taken | rel5, ee0af86 |
+| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | `make check-m7` not run on A1; the sign-off routing check passes | rel5, ee0af86 |
+| A1 changes | at most 30 gates each | | rounding 30 (12 spares, 18 rewired cells), sticky flag 10 (9 spares, 1 rewired cell) | rel5, ee0af86 |
+| A1 equivalence to the patched RTL | proved | | equiv passes (10,604 register next states, 108 outputs, 2,382 macro inputs); frozen passes (placement, clock tree, base layers; 45 cells with changed inputs, all listed) | rel5, ee0af86 |
+| A1 base-layer XOR | empty | | 16 layers below V0, no difference (`scripts/check_base_xor.py`) | rel5, ee0af86 |
 
 Run records are in `runs/`; `runs/README.rst` has the table of runs, and
-`runs/signoff.csv` holds the figures that rel4's `signoff run --record`
+`runs/signoff.csv` holds the figures that rel5's `signoff run --record`
 wrote for both levels.
 
 ## Closed and open
@@ -72,46 +73,55 @@ Closed: specification, interface, integration notes and review table;
 bit-accurate reference model; all RTL units, frozen; the top-level bench,
 coverage and mutants in CI; the four-state reset check; floorplan at 52% and
 1.5:1 with the outline fixed at freeze; power grid with the drop under 2%
-on both rails; placement; scan stitching with its shift check; clock trees
-with trunks, SRAM clocks on the register tree, balanced gated groups and
-port registers near the mean arrival; global and detailed routing with no
-overflow and no router violation; the post-route repair stage in separate
-sessions with repair rounds until nothing is missed; setup, hold, slew and
-clock slew at every corner in both modes; the final database, netlist and
-GDS; `make signoff` from a clean checkout for both levels; the A1 ECO stage
-with its spare map, base-layer XOR, sign-off and bench; the hand-off views
-of A0 and A1 (`make views`) and the spare map (`make spare-map`), both from
-rel4's databases.
+on both rails; placement; scan stitching with its shift check, and the
+chains regrouped by clock leaf after the tree (6,104 hold buffers at the
+tree stage against rel4's 9,465); clock trees with trunks, SRAM clocks on
+the register tree, balanced gated groups and port registers near the mean
+arrival; global and detailed routing with no overflow and no router
+violation; the post-route repair stage in separate sessions with repair
+rounds until nothing is missed; setup, hold, slew and clock slew at every
+corner in both modes; the final database, netlist and GDS; `make signoff`
+from a clean checkout for both levels; the A1 ECO stage with its spare map,
+base-layer XOR, sign-off and bench; the hand-off views of A0 and A1
+(`make views`) and the spare map (`make spare-map`), both from rel5's
+databases.
 
 Open:
-- Register skew inside `clk` (own script): 88.9 ps against 44.4 ps. Leaf
-  balancing in the tree stage, balancing on the routed layout and splitting
-  mixed tree nets missed it (runs full2, route3, eco3). Sign-off's own
+- Register skew inside `clk` (own script): 83.5 ps against 44.4 ps. Leaf
+  balancing in the tree stage, balancing on the routed layout, splitting
+  mixed tree nets (runs full2, route3, eco3) and the corrected group and
+  leaf balancing (run tree6) missed it. The last is in `flow/cts.tcl` since
+  commit 5b3f0ec, after rel5: it holds the tree stage's own estimate to
+  37.3 ps (rel5 81.2 ps), but the extracted layout moves the group means
+  apart again, and tree6's routed layout reads 75.0 ps. Sign-off's own
   clock checks (clock slew, port-register skew) pass.
-- Scan chains regrouped by clock leaf after the tree take the tree stage's
-  hold buffers from 9,465 to 6,104 (run scan2, to global route only). The
-  step is in `flow/cts.tcl` behind `SCAN_REORDER`, off until a full run
-  shows it at sign-off.
+- No `make signoff` has run with the tree stage of 5b3f0ec. tree6 took it
+  through detailed routing on a copy of rel5's scan database
+  (runs/tree6.rst).
 - Mutants: two control mutants of `bin_power` survive the sign-off mutant
   run. The clock-gate enable mutant is caught by `make check-clock-gate`
   (a bound checker, which the sign-off bench cannot hold), and the root tag
   capture mutant is equivalent (design review, Equivalent mutants).
-- The detailed route is not exactly repeatable across machines: rel3 and
-  rel4 ran the same stage files at eight threads on two machines and read
-  the same up to the repaired global route, then differed from detailed
-  routing on (runs/rel4.rst).
+- The flow is not exactly repeatable across machines: rel3 and rel4 ran the
+  same stage files at eight threads on two machines and read the same up
+  to the repaired global route, then differed from detailed routing on
+  (runs/rel4.rst). rel5 repeated scan2's readings up to the repaired global
+  route.
 - SRAM timing and power rest on typical-only models, so those figures are
   estimates.
 
 `signoff/pending` lists what is open at sign-off, with its figure and
 reason.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design at commit 7bdafd8 (RTL of 1711990) as built by
-run rel4. `signoff run --release` on rel4's databases gives SIGNOFF PASS at
-both levels, the record check among them (runs release_a0 and release_a1,
-runs/rel4.rst). It contains:
+Release 1.1 is the design at commit ee0af86 (RTL of 1711990, as in 1.0) as
+built by run rel5. It differs from release 1.0 (commit 7bdafd8, run rel4)
+in the flow alone: the scan chains are regrouped by clock leaf after the
+tree, which takes 4,609 cells, nearly all hold buffers, out of the block and
+leaves more setup and hold margin. `signoff run --release` on rel5's
+databases gives SIGNOFF PASS at both levels, the record check among them
+(runs release5_a0 and release5_a1, runs/rel5.rst). It contains:
 
 - A0: the RTL, testbench and cases, constraints for `func` and `shift`, the
   flow stages, the sign-off configuration and the documents of this
@@ -123,24 +133,22 @@ runs/rel4.rst). It contains:
   GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner
   and SDC per mode (doc/integration.rst, Hand-off views);
 - the spare map (doc/spare_map.rst) and the integration notes, both from
-  rel4's databases.
+  rel5's databases.
 
 Pending and known limits:
 
-- Register skew inside `clk`, 88.9 ps against the plan's 44.4 ps (own
+- Register skew inside `clk`, 83.5 ps against the plan's 44.4 ps (own
   script, `signoff/pending`). The block is not signed off while it stands.
-- A1's sticky flag flop holds by 3.2 ps at SS, so A1 allows `axi_clk` at
-  most 3 ps later than `clk` at the pins (A0: 10 ps), and both levels at
+- A1's sticky flag flop holds by 4.4 ps at SS, so A1 allows `axi_clk` at
+  most 4 ps later than `clk` at the pins (A0: 10 ps), and both levels at
   most 20 ps earlier (doc/integration.rst, Clocks).
-- Static drop is 1.904% and 1.923% against 2%, a small margin for a top
+- Static drop is 1.903% and 1.921% against 2%, a small margin for a top
   that changes the bump plan.
 - SRAM timing and power rest on typical-only models, so those figures are
   estimates.
-- Commits after 7bdafd8 add report scripts, the scan reordering step (off
-  by default) and documents. No `make signoff` has run at a later commit.
-  The tree stage at ff8825c, run on rel4's scan database, read the same
-  slacks and hold buffers as rel4, with 3 more cells mirrored in its last
-  legalization (runs/rel4.rst).
+- Commits after ee0af86 change the tree stage's balancing (5b3f0ec) and add
+  a report script and documents. No `make signoff` has run at a later
+  commit.
 
 ## Tools
 
@@ -156,8 +164,8 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 24 min 38 s (run ci19,
-032003c) on 15 cores, beside a sign-off run.
+`signoff run --early` on the placed database. It took 27 min 18 s (run ci20,
+2bbc802) on 15 cores, beside two release runs and a flow run.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs
@@ -170,8 +178,8 @@ and scan chains. It then builds A1 on the new A0 database and signs it off
 (`make signoff-a1`: patched RTL, its synthesis, the A1 ECO stage and GDS,
 `signoff run signoff/prach_detector_a1.toml`, the base-layer XOR and the A1
 bench). A failing step does not stop the others, and any failure fails the
-target. Run rel4 took 4 h 6 min on eight threads: 2 h 47 min from RTL to
-A0's GDS, 22 min of A0 sign-off, 14 min of own checks and 43 min for the
+target. Run rel5 took 4 h 6 min on eight threads: 2 h 46 min from RTL to
+A0's GDS, 21 min of A0 sign-off, 12 min of own checks and 48 min for the
 A1 chain with its sign-off. Note that `make -n` runs recipes that call
 `$(MAKE)`, `signoff` and `views` among them, for real.
 
@@ -179,7 +187,7 @@ A1 chain with its sign-off. Note that `make -n` runs recipes that call
 TT and FF, netlist, SPEF per corner and the SDC of each mode) of A0 into
 `build/views/a0/` and of A1 into `build/views/a1/`, each Liberty corner in a
 session of its own and without the clock port's driving cell. Each set
-took about 5 minutes with `make -j 2 views-set` on rel4's databases.
+took about 5 minutes with `make -j 2 views` on rel5's databases.
 `make spare-map` generates the spare map from the final database and its
 A1 map. `make crossing-margins` prints the slack of the paths between the
 two clocks at each corner on both levels, from which the integration notes

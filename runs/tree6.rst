@@ -41,7 +41,7 @@ trim had just changed stopped the estimator (EST-0104) in the first try.
 
 Trials, each on a copy of rel5's scan database (commit ee0af86 with the
 change, four threads): tree5 with the dummy-load fix alone, tree6 with all
-of it. tree6 then ran the route stage and the post-route stage. A first
+of it. tree6 then ran the route stage and started the post-route stage. A first
 try of each change was lost: tree5's first run stopped with EST-0104, and
 its second with a Tcl error, because ``flow/cts.tcl`` had been edited in
 its checkout while the session read it. tree6's first try stopped at a
@@ -117,5 +117,10 @@ Global routing had no overflow in either run (tree6: 14.02% used). A
 timing session on tree6's repaired global-route database, with placement
 parasitics, puts the ``clk`` to ``axi_clk`` status counters
 (``u_axil_regs.u_overflows.count``) among the worst hold endpoints of
-``axi_clk``. Not run yet on tree6: the final stage, sign-off and the project's
-own checks.
+``axi_clk``.
+
+The post-route stage's first round (410 new or resized cells, 794 nets to
+route again) met a DRT-1231 in its first repair route, which took 61
+minutes at four threads, and its second attempt had not ended when these
+records were written. Not run on tree6: the rest of the post-route stage,
+the final stage, sign-off and the project's own checks.

@@ -54,8 +54,9 @@ same tree stage on rel4's scan database on another machine.
 Global route had no overflow, and detailed route ended with 0 violations
 and no antenna violation. The first repair route met a DRT-1231 on
 ``_088077_/A`` and routed clean in its second session. The final database
-has 97,639 placed cells against rel4's 102,248, 4,609 fewer, nearly all of
-them hold buffers.
+has 97,639 placed cells against rel4's 102,248, 4,609 fewer. The tree
+stage accounts for 3,361 of them (hold buffers), and the final hold buffer
+count of rel4 was not kept, so the rest is not split by kind.
 
 A0 sign-off
 ===========

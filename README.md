@@ -118,8 +118,9 @@ reason.
 Release 1.1 is the design at commit ee0af86 (RTL of 1711990, as in 1.0) as
 built by run rel5. It differs from release 1.0 (commit 7bdafd8, run rel4)
 in the flow alone: the scan chains are regrouped by clock leaf after the
-tree, which takes 4,609 cells, nearly all hold buffers, out of the block and
-leaves more setup and hold margin. `signoff run --release` on rel5's
+tree, which takes the tree stage's hold buffers from 9,465 to 6,104 and
+the placed cells from 102,248 to 97,639, and leaves more setup margin
+(+5.32 ps against +0.69 ps). `signoff run --release` on rel5's
 databases gives SIGNOFF PASS at both levels, the record check among them
 (runs release5_a0 and release5_a1, runs/rel5.rst). It contains:
 

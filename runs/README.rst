@@ -632,3 +632,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - tree7 (:doc:`tree6`, the committed tree stage on rel5's scan database, eight threads)
+     - 7dd61b4
+     - tree stage
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - clk spread 37.3 ps at the tree stage, the same tree as tree6's

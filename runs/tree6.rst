@@ -124,3 +124,10 @@ route again) met a DRT-1231 in its first repair route, which took 61
 minutes at four threads, and its second attempt had not ended when these
 records were written. Not run on tree6: the rest of the post-route stage,
 the final stage, sign-off and the project's own checks.
+
+The committed tree stage (commit 5b3f0ec, which drops one line that had no
+effect in tree6) was run once more on the same scan database at eight
+threads (run tree7). Its log repeats tree6's ``CTS:`` lines up to the
+timing repair, and ``make clock-arrivals`` reads the same tree::
+
+   ARRIVALS clk: 9641 registers, 589.9 / 610.6 / 627.2 ps (min / mean / max), spread 37.3 ps, 1% to 99% 596.0 to 623.6 ps

@@ -635,9 +635,9 @@ not by hand.
    * - tree7 (:doc:`tree6`, the committed tree stage on rel5's scan database, eight threads)
      - 7dd61b4
      - tree stage
-     - not read
-     - not read
-     - not read
+     - -4.41 ps (as tree6)
+     - -4.83 ps
+     - -15.16 ps
      - not run
      - not run
      - clk spread 37.3 ps at the tree stage, the same tree as tree6's

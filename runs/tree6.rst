@@ -131,3 +131,7 @@ threads (run tree7). Its log repeats tree6's ``CTS:`` lines up to the
 timing repair, and ``make clock-arrivals`` reads the same tree::
 
    ARRIVALS clk: 9641 registers, 589.9 / 610.6 / 627.2 ps (min / mean / max), spread 37.3 ps, 1% to 99% 596.0 to 623.6 ps
+
+Its timing repair also ends as tree6's did, at -4.41 ps setup WNS, -4.83 ps
+TNS and -15.16 ps worst hold, with the same 12 hold endpoints limited by
+setup.

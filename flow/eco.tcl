@@ -84,15 +84,21 @@ proc route_part {step output} {
   error "ECO: $step, $count router violations left, $start after routing"
 }
 
-# Clock edits, then rounds of data repair. The first two rounds always
-# run: in a trial on rel2's routed layout, one SRAM address input missed
-# hold at FF by 2.9 ps once the first round's 624 hold buffers had their
-# wires, and the second round closed it. In run rel3 the second round's
-# routes left one butterfly endpoint 3.2 ps short of setup, so up to two
-# more rounds follow while the extracted layout misses anything.
-edit_part clock 5_route.odb clock
-route_part clock $dir/5_1_clock.odb
-set input 5_1_clock.odb
+# Clock edits in two rounds, the second on the first's routed and
+# extracted wires, since a resized cell's nets are routed again.
+set input 5_route.odb
+foreach {step output} {clock 5_1_clock.odb clock2 5_1_clock2.odb} {
+  edit_part clock $input $step
+  route_part $step $dir/$output
+  set input $output
+}
+
+# Rounds of data repair. The first two rounds always run: in a trial on
+# rel2's routed layout, one SRAM address input missed hold at FF by 2.9 ps
+# once the first round's 624 hold buffers had their wires, and the second
+# round closed it. In run rel3 the second round's routes left one butterfly
+# endpoint 3.2 ps short of setup, so up to two more rounds follow while the
+# extracted layout misses anything.
 foreach {round step output} {1 repair 5_2_repair.odb 2 hold 5_3_hold.odb 3 round3 5_4_round3.odb 4 round4 5_5_round4.odb} {
   edit_part repair $input $step $round
   route_part $step $dir/$output

@@ -222,6 +222,182 @@ remove_fillers
 snapshot
 global_route -start_incremental
 
+# Clock balancing by size
+# The tree stage balances on wires estimated on M5, and the extracted
+# layout moves whole groups apart (run tree6: group means from 553 to
+# 606 ps, 75 ps of register skew). Here every buffer and gate of a clock
+# tree, top down, is tried at each size of its family, and keeps the size
+# that brings the clock pins below it closest to the clock's median
+# arrival. A resized cell keeps its nets, so the timer reads every try on
+# the extracted wires. Buffers are not added here: a new net has no
+# parasitics until it is routed, which misled the trial eco3.
+proc clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] || [string match SDFH* [$master getName]]}]
+}
+
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm GCLK]
+  }
+  if {[string match BUF* $master]} {
+    return [$inst findITerm Y]
+  }
+  return "NULL"
+}
+
+proc rise_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "ECO: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Tree cells with the clock pins below each
+set tree_cells {}
+set below [dict create]
+set children [dict create]
+foreach inst [$block getInsts] {
+  set output [clock_output $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  lappend tree_cells $inst
+  set sinks {}
+  set kids {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[clock_sink $iterm]} {
+      lappend sinks $iterm
+    } elseif {[clock_output [$iterm getInst]] ne "NULL" && [[clock_output [$iterm getInst]] getNet] ne "NULL"} {
+      lappend kids [$iterm getInst]
+    }
+  }
+  dict set below $inst $sinks
+  dict set children $inst $kids
+}
+proc sinks_below {inst} {
+  global below children
+  set sinks [dict get $below $inst]
+  foreach kid [dict get $children $inst] {
+    lappend sinks {*}[sinks_below $kid]
+  }
+  return $sinks
+}
+
+# Top down: a cell's depth is its number of tree cells above it
+set depth [dict create]
+proc depth_of {inst} {
+  global depth
+  if {[dict exists $depth $inst]} {
+    return [dict get $depth $inst]
+  }
+  set level 0
+  set input [single_input $inst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm CLK]
+  }
+  foreach candidate [[$input getNet] getITerms] {
+    if {[$candidate isOutputSignal] && [clock_output [$candidate getInst]] ne "NULL"} {
+      set level [expr {[depth_of [$candidate getInst]] + 1}]
+    }
+  }
+  dict set depth $inst $level
+  return $level
+}
+
+# The registers' and macros' arcs are switched off while the sizes are
+# tried, so that a try times the clock tree below the cell and not the data
+# paths that it launches.
+set launch_cells [get_lib_cells {*/SDFH* */DLL*}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend launch_cells {*}[get_lib_cells */[[$inst getMaster] getName]]
+  }
+}
+set_disable_timing $launch_cells
+sta::find_timing
+set targets [dict create]
+set clock_sinks [dict create]
+foreach inst $tree_cells {
+  foreach iterm [dict get $below $inst] {
+    set clock [lindex [trace_to_port $iterm] 0]
+    dict set clock_sinks $clock [$iterm getInst] $iterm
+  }
+}
+dict for {clock sinks} $clock_sinks {
+  set values [lsort -real [lmap iterm [dict values $sinks] {rise_arrival $iterm}]]
+  dict set targets $clock [lindex $values [expr {[llength $values] / 2}]]
+  puts [format "ECO: %s, %d clock pins, %.1f / %.1f / %.1f ps (min / median / max)" $clock [llength $values] \
+    [lindex $values 0] [dict get $targets $clock] [lindex $values end]]
+}
+
+proc deviation {sinks target} {
+  set worst 0.0
+  foreach iterm $sinks {
+    set worst [expr {max($worst, abs([rise_arrival $iterm] - $target))}]
+  }
+  return $worst
+}
+
+# Highest slew at the typical corner on the cell's input and output nets
+proc cell_slew {inst} {
+  set typical [sta::find_scene typical]
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set worst [expr {max($worst, [[lindex [$pin vertices] 0] slew_scenes_string rise_fall $typical max 0 2])}]
+    }
+  }
+  return $worst
+}
+
+set resized 0
+set tried 0
+set balance_start [clock seconds]
+foreach inst [lsort -command {apply {{a b} {expr {[depth_of $a] - [depth_of $b]}}}} $tree_cells] {
+  set sinks [sinks_below $inst]
+  if {![llength $sinks]} continue
+  set clock [lindex [trace_to_port [lindex $sinks 0]] 0]
+  # the trunk and the cells that carry most of a clock move it all
+  if {[llength $sinks] > [dict size [dict get $clock_sinks $clock]] / 2} continue
+  set target [dict get $targets $clock]
+  set before [deviation $sinks $target]
+  if {$before <= $::env(ECO_BALANCE_WINDOW)} continue
+
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:BUF|ICG)x[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix]} continue
+  set family [expr {[string match ICG* $size] ? $::env(CLOCK_GATE_SIZES) : $::env(ECO_BALANCE_BUFFERS)}]
+  set best $size
+  set best_deviation $before
+  foreach candidate $family {
+    if {$candidate eq $size} continue
+    replace_cell [$inst getName] $candidate$suffix
+    sta::find_timing_cmd 0
+    incr tried
+    if {[cell_slew $inst] > $::env(ECO_BALANCE_SLEW)} continue
+    set result [deviation $sinks $target]
+    if {$result < $best_deviation - 1.0} {
+      set best $candidate
+      set best_deviation $result
+    }
+  }
+  replace_cell [$inst getName] $best$suffix
+  sta::find_timing_cmd 0
+  if {$best ne $size} {
+    incr resized
+    puts [format "ECO: %-50s %s -> %s, %4d clock pins, %5.1f -> %5.1f ps from %.1f" \
+      [$inst getName] $size $best [llength $sinks] $before $best_deviation $target]
+  }
+}
+unset_disable_timing $launch_cells
+puts "ECO: clock balancing, $resized of [llength $tree_cells] tree cells resized, $tried sizes tried in [expr {[clock seconds] - $balance_start}] s"
+report_state balanced
+
 # Clock nets
 # repair_design leaves clock nets alone. A clock gate whose output breaks
 # the slew limit at any corner is sized up one step. A register clock pin
@@ -238,9 +414,9 @@ dict for {pin_name limit} [slew_violators] {
     puts "ECO: clock pin $pin_name over its slew limit, driven by $master, is left"
     continue
   }
-  set step [lsearch $::env(CLOCK_GATE_SIZES) $size]
-  if {$step < 0 || $step + 1 >= [llength $::env(CLOCK_GATE_SIZES)]} continue
-  set larger [lindex $::env(CLOCK_GATE_SIZES) $step+1]$suffix
+  set index [lsearch $::env(CLOCK_GATE_SIZES) $size]
+  if {$index < 0 || $index + 1 >= [llength $::env(CLOCK_GATE_SIZES)]} continue
+  set larger [lindex $::env(CLOCK_GATE_SIZES) $index+1]$suffix
   replace_cell [$inst getName] $larger
   puts "ECO: [$inst getName] $master -> $larger for the slew at $pin_name"
 }

@@ -840,15 +840,24 @@ is repaired with a margin of 10 ps. Where ``repair_timing -hold`` stops
 with endpoints left, each of them gets hold buffers at its own pin as far
 as its setup slack allows.
 
-The leaf balancing works on placement estimates, and after routing the
-leaves spread again. Balancing them once more on the extracted layout was
-tried in the post-route stage (runs route3, full3 and rel2) and did not
-reduce the spread (99.4 to 101.9 ps, 112.1 to 116.2 ps), while its delay
-buffers left router violations in rel2. The post-route stage therefore
-edits the clock only where a clock pin breaks its slew limit (a larger
-clock gate, or a buffer beside the pin), and routes and extracts those
-edits before hold repair, so that hold is repaired against the new clock
-wires.
+The tree stage balances on placement estimates with the clock wires on
+M5, and on the extracted layout whole groups move apart again (run tree6:
+group means from 553 to 606 ps, 75 ps of register skew). The error is set
+mostly on the long wires above and at the gates, which are routed on other
+layers and lengths than the estimate assumes, while inside a leaf the
+registers stay within 6 ps of each other. Delay buffers added on the routed
+layout did not help (runs route3, full3 and rel2, 99.4 to 101.9 ps and 112.1
+to 116.2 ps), because the timer has no parasitics for a new net until it is
+routed. The post-route stage therefore balances by size. Each buffer and
+clock gate of a tree, from the top down, is tried at every size of its
+family, and keeps the size that brings the clock pins below it closest to
+the clock's median arrival, as long as the slew on its nets stays under
+50 ps at TT. A cell whose clock pins already lie within 10 ps of the median
+is left, as are the trunk and any cell that carries more than half of its
+clock. A resized cell keeps its nets, so every try is timed on the
+extracted wires. This is done twice, the second time on the first one's
+routed and extracted layout, and both are routed and extracted before hold
+repair, so that hold is repaired against the final clock.
 
 .. list-table:: Trees on rel1's scan database, placement parasitics, SS
    :header-rows: 1
@@ -897,9 +906,11 @@ Post-route repair
 ``make eco`` repairs the routed database in a chain of OpenROAD sessions, each
 reading the database written by the one before:
 
-1. clock edits: a clock gate over its slew limit is sized up, and register
-   clock pins over 55 ps at TT get a buffer beside them;
-2. detailed route of the clock edits;
+1. clock edits: the tree cells are resized to balance the clock (above), a
+   clock gate over its slew limit is sized up, and register clock pins over
+   55 ps at TT get a buffer beside them;
+2. detailed route of the clock edits, then steps 1 and 2 once more on the
+   extracted result;
 3. data repair on the extracted layout at SS, TT and FF: slew and
    capacitance 5% inside their limits, setup by sizing, Vt and pin swaps
    alone (5 ps margin, no buffers), then hold with a 10 ps margin;

@@ -230,7 +230,11 @@ global_route -start_incremental
 # that brings the clock pins below it closest to the clock's median
 # arrival. A resized cell keeps its nets, so the timer reads every try on
 # the extracted wires. Buffers are not added here: a new net has no
-# parasitics until it is routed, which misled the trial eco3.
+# parasitics until it is routed, which misled the trial eco3. A size is
+# taken only for a gain of ECO_BALANCE_GAIN: the resized cell's nets are
+# routed again. In run rel6 the second round took gains of 1.5 to 2.3 ps on
+# cells above 1,200 clock pins, and its routed result put two ungated
+# leaves 10 ps later than predicted.
 proc clock_sink {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isBlock] || [string match SDFH* [$master getName]]}]
@@ -381,7 +385,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[depth_of $a] - [depth_of $b]}
     incr tried
     if {[cell_slew $inst] > $::env(ECO_BALANCE_SLEW)} continue
     set result [deviation $sinks $target]
-    if {$result < $best_deviation - 1.0} {
+    if {$result < $best_deviation - $::env(ECO_BALANCE_GAIN)} {
       set best $candidate
       set best_deviation $result
     }

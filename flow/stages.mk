@@ -103,11 +103,13 @@ export CLOCK_PIN_BUFFER = BUFx4
 export CLOCK_GATE_SIZES = ICGx1 ICGx2 ICGx3 ICGx4
 export SLEW_SPLIT_BUFFER = BUFx6f
 # Clock balancing by size: a cell whose clock pins all lie within
-# ECO_BALANCE_WINDOW of the clock's median is left. A size must keep the
+# ECO_BALANCE_WINDOW of the clock's median is left, and a new size must
+# gain ECO_BALANCE_GAIN on the pins' worst deviation. A size must keep the
 # typical-corner slew on the cell's nets under ECO_BALANCE_SLEW, 5 ps inside
 # CLOCK_PIN_SLEW, since the resized cell's nets are routed again.
 export ECO_BALANCE_WINDOW  = 10
 export ECO_BALANCE_SLEW    = 50
+export ECO_BALANCE_GAIN    = 3
 export ECO_BALANCE_BUFFERS = BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
 # Setup is repaired by sizing alone, 5 ps inside the limit, since the
 # resized cells' wires are redone before the next extraction.

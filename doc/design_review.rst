@@ -188,8 +188,12 @@ full run has shown the fix yet.
        to 629.8 ps); rel5 83.5 ps. Those buffers are the tree builder's
        dummy loads, and the group balancing delayed whole clocks from the
        trunk end: with both fixed, tree6 reads 37.3 ps at the tree stage
-       and 75.0 ps routed (runs/tree6.rst). Open after four attempts,
-       listed in the pending file
+       and 75.0 ps routed (runs/tree6.rst). A fifth attempt resizes the
+       tree cells on the extracted layout after routing, two routed
+       rounds: 38.1 ps on tree6's layout (runs/eco5.rst), but 46.0 ps in
+       rel6b, whose second round moved two ungated leaves and the result
+       port registers 10 ps late (runs/rel6.rst). Open, listed in the
+       pending file
    * - F2
      - Hold buffers on nets that also feed setup-critical paths (the
        ``s_axil_araddr`` inputs), and hold repaired at SS and FF only.

@@ -848,16 +848,27 @@ layers and lengths than the estimate assumes, while inside a leaf the
 registers stay within 6 ps of each other. Delay buffers added on the routed
 layout did not help (runs route3, full3 and rel2, 99.4 to 101.9 ps and 112.1
 to 116.2 ps), because the timer has no parasitics for a new net until it is
-routed. The post-route stage therefore balances by size. Each buffer and
+routed. The post-route stage can therefore balance by size
+(``ECO_CLOCK_BALANCE`` = 1). Each buffer and
 clock gate of a tree, from the top down, is tried at every size of its
 family, and keeps the size that brings the clock pins below it closest to
 the clock's median arrival, as long as the slew on its nets stays under
-50 ps at TT. A cell whose clock pins already lie within 10 ps of the median
-is left, as are the trunk and any cell that carries more than half of its
-clock. A resized cell keeps its nets, so every try is timed on the
+50 ps at TT, and only for a gain of at least 3 ps, because the resized
+cell's nets are routed again and a long net can come back a few
+picoseconds off. A cell whose clock pins already lie within 10 ps of the
+median is left, as are the trunk and any cell that carries more than half
+of its clock. A resized cell keeps its nets, so every try is timed on the
 extracted wires. This is done twice, the second time on the first one's
 routed and extracted layout, and both are routed and extracted before hold
 repair, so that hold is repaired against the final clock.
+
+On tree6's routed layout this took ``clk`` from 75.0 to 38.1 ps (trial
+eco5). In the full run rel6b it reached 46.0 ps, and it moved the result
+port registers about 10 ps later against the registers' mean, from which
+the port budgets count. The paths from ``m_axis_result_tready`` into the
+output slice's load enables have little room at both ends, and they then
+missed hold by 28 ps after the repair rounds. The balancing is therefore
+off by default until port registers are held at the mean.
 
 .. list-table:: Trees on rel1's scan database, placement parasitics, SS
    :header-rows: 1
@@ -906,11 +917,11 @@ Post-route repair
 ``make eco`` repairs the routed database in a chain of OpenROAD sessions, each
 reading the database written by the one before:
 
-1. clock edits: the tree cells are resized to balance the clock (above), a
-   clock gate over its slew limit is sized up, and register clock pins over
-   55 ps at TT get a buffer beside them;
-2. detailed route of the clock edits, then steps 1 and 2 once more on the
-   extracted result;
+1. clock edits: with ``ECO_CLOCK_BALANCE`` on, the tree cells are resized
+   to balance the clock (above); a clock gate over its slew limit is sized
+   up, and register clock pins over 55 ps at TT get a buffer beside them;
+2. detailed route of the clock edits, and with the balancing on, steps 1
+   and 2 once more on the extracted result;
 3. data repair on the extracted layout at SS, TT and FF: slew and
    capacitance 5% inside their limits, setup by sizing, Vt and pin swaps
    alone (5 ps margin, no buffers), then hold with a 10 ps margin;

@@ -84,10 +84,15 @@ proc route_part {step output} {
   error "ECO: $step, $count router violations left, $start after routing"
 }
 
-# Clock edits in two rounds, the second on the first's routed and
-# extracted wires, since a resized cell's nets are routed again.
+# Clock edits. With the balancing on, they run in two rounds, the second
+# on the first's routed and extracted wires, since a resized cell's nets
+# are routed again.
 set input 5_route.odb
-foreach {step output} {clock 5_1_clock.odb clock2 5_1_clock2.odb} {
+set clock_steps {clock 5_1_clock.odb}
+if {$::env(ECO_CLOCK_BALANCE)} {
+  lappend clock_steps clock2 5_1_clock2.odb
+}
+foreach {step output} $clock_steps {
   edit_part clock $input $step
   route_part $step $dir/$output
   set input $output

@@ -232,9 +232,10 @@ global_route -start_incremental
 # the extracted wires. Buffers are not added here: a new net has no
 # parasitics until it is routed, which misled the trial eco3. A size is
 # taken only for a gain of ECO_BALANCE_GAIN: the resized cell's nets are
-# routed again. In run rel6 the second round took gains of 1.5 to 2.3 ps on
+# routed again. In run rel6b the second round took gains of 1.5 to 2.3 ps on
 # cells above 1,200 clock pins, and its routed result put two ungated
 # leaves 10 ps later than predicted.
+if {$::env(ECO_CLOCK_BALANCE)} {
 proc clock_sink {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isBlock] || [string match SDFH* [$master getName]]}]
@@ -401,6 +402,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[depth_of $a] - [depth_of $b]}
 unset_disable_timing $launch_cells
 puts "ECO: clock balancing, $resized of [llength $tree_cells] tree cells resized, $tried sizes tried in [expr {[clock seconds] - $balance_start}] s"
 report_state balanced
+}
 
 # Clock nets
 # repair_design leaves clock nets alone. A clock gate whose output breaks

@@ -641,3 +641,48 @@ not by hand.
      - not run
      - not run
      - clk spread 37.3 ps at the tree stage, the same tree as tree6's
+   * - rel6 (:doc:`rel6`, ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` in a new clone with an empty build folder)
+     - 983d464
+     - detailed route, extracted (as tree6); stopped in the post-route stage
+     - -7.00 ps
+     - -10.00 ps
+     - -14.90 ps
+     - 0 (14.02% used)
+     - 0 router violations
+     - clk skew 75.0 ps routed; wire length 563,706 um, 953,561 vias, as tree6
+   * - eco5 (:doc:`eco5`, post-route clock balancing by size on tree6's routed database, clock part only, four threads)
+     - 18c7857
+     - two clock rounds, routed and extracted
+     - -3.23 ps after round 1
+     - -3.23 ps
+     - -17.15 ps after round 1
+     - not run
+     - 0 router violations
+     - clk skew 75.0 -> 44.8 -> 38.1 ps, CLOCK_TREE passes
+   * - ci21 (``.ci/run`` in a new clone, empty home)
+     - 9c27d1e
+     - passes in 28 min 17 s, beside rel6b and rel6c
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - rel6b (:doc:`rel6`, ``make signoff`` from the post-route stage on rel6's routed database, balancing by size, seven threads)
+     - 9c27d1e
+     - REL6B_STAGE
+     - +5.44 ps after the post-route stage
+     - 0
+     - -28.42 ps (result slice, limited by setup)
+     - 0
+     - 0 router violations in every post-route route
+     - clk skew 40.7 ps after round 1, 46.0 ps after round 2 and repair
+   * - rel6c (:doc:`rel6`, as rel6b with a 3 ps minimum gain)
+     - e5cd887
+     - two clock rounds routed and extracted; stopped in the data repair
+     - -15.86 ps before the data repair
+     - not read
+     - -17.11 ps before the data repair
+     - 0
+     - 0 router violations in both clock routes
+     - clk skew 40.9 ps after round 1, 37.2 ps after round 2

@@ -1,0 +1,112 @@
+========================================================
+rel6: the new tree stage, and the clock balanced by size
+========================================================
+
+Run rel6 is ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` in a new
+clone at commit 983d464 with an empty build folder, the first full run of
+the tree stage of 5b3f0ec (run tree6). Its synthesis, placement, tree and
+routing read exactly as tree6's: the same timing at global route before
+and after repair (-63.78 and -17.95 ps setup WNS), the same wire length
+(563,706 um) and via count (953,561), 0 router violations, and 75.0 ps of
+``clk`` register skew on the extracted layout. rel6 was stopped in its
+post-route stage, since trial eco5 (runs/eco5.rst) had by then shown a
+better post-route stage on the same layout.
+
+The post-route stage onwards then ran twice on copies of rel6's routed
+database, each in a new clone whose files were dated before the build, so
+that ``make signoff`` started at the post-route stage:
+
+* rel6b, commit 9c27d1e, seven threads: the clock part balances the tree
+  by size in two routed rounds (``ECO_BALANCE_WINDOW`` 10 ps,
+  ``ECO_BALANCE_SLEW`` 50 ps), then the data repair, the final stage,
+  sign-off, the own checks and the A1 chain;
+* rel6c, commit e5cd887, seven threads: as rel6b, but a new size is taken
+  only for a gain of 3 ps (``ECO_BALANCE_GAIN``).
+
+The stages before the post-route stage are the same at the three commits:
+between 983d464 and e5cd887 only the post-route scripts, the post-route
+settings in ``flow/stages.mk`` and the documents changed.
+
+Clock balancing
+===============
+
+.. list-table:: ``clk`` register arrival at SS (ps), from the ECO log
+   :header-rows: 1
+
+   * - database
+     - rel6b
+     - rel6c
+   * - routed and extracted, before the ECO
+     - 537.9 / 582.8 / 612.8, 75.0
+     - as rel6b
+   * - round 1, predicted
+     - 560.7 / 583.1 / 601.7, 41.0 (112 cells resized)
+     - 560.0 / 583.9 / 601.0, 41.0 (126 cells resized)
+   * - round 1, routed and extracted
+     - 562.1 / 584.6 / 602.8, 40.7
+     - 561.5 / 585.8 / 602.4, 40.9
+   * - round 2, predicted
+     - 562.9 / 586.6 / 603.6, 40.7 (28 cells resized)
+     - 566.3 / 586.7 / 603.4, 37.1 (44 cells resized)
+   * - round 2, routed and extracted
+     - 564.1 / 588.9 / 610.0, 45.9
+     - 566.6 / 586.8 / 603.7, 37.2
+
+In rel6b the first round held to its prediction, but the second round's
+routed result put ``clknet_leaf_38`` and ``clknet_leaf_20`` of the ungated
+tree 10 ps later than the first round had left them (592.5 to 600.0 ps
+became 602.5 to 610.0 ps). That round had resized cells above 1,200 clock
+pins for predicted gains of 1.5 to 2.3 ps (for example ``balance_123784``
+at the ungated group's entry, BUFx2 to BUFx4, and ``delaybuf_15_clk``,
+BUFx24 to BUFx3, above the transform's gate), and the new routes of their
+nets moved the leaves below by more than that. rel6c therefore takes a size
+only for a gain of 3 ps.
+
+rel6c's second round held to its prediction (37.1 against 37.2 ps), and
+the trial eco5 had read 38.1 ps on the same layout. Both rounds of both
+runs routed with 0 router violations. rel6c's first round met a DRT-1231
+at ``u_combiner.g_lane[0].term[30]`` and routed clean in its second
+session, as rel6b's repair route did at ``_088077_/A``.
+
+Port registers
+==============
+
+The port budgets count from the registers' mean arrival. The result
+slice's registers (``u_result_egress.result_tdata``), on six port-register
+buffers of the ungated tree, sit against that mean as follows (SS,
+extracted, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - register mean
+     - ``result_tdata`` registers
+     - their mean
+   * - tree6 / rel6, routed
+     - 582.8
+     - 569.7 to 588.2
+     - 579.5 (-3.3)
+   * - rel6b, after the clock rounds
+     - 588.9
+     - 585.7 to 601.2
+     - 593.4 (+4.5)
+   * - rel6c, after the clock rounds
+     - 586.8
+     - 575.2 to 593.9
+     - 585.1 (-1.7)
+
+The paths from ``m_axis_result_tready`` into these registers' load
+enables are short of room at both ends. In rel6b, with the capture clock
+later, the stage read -25.6 ps of hold after its clock rounds. The first
+repair round's hold buffers took setup to -27.5 ps (``result_tdata[9]``)
+while ``result_tdata[38]`` still missed hold by 21.1 ps, and after the
+second round the stage read::
+
+   ECO: round3, setup 2.20 ps, hold -28.44 ps, 0 slew or capacitance violations
+   ECO: round4, setup 5.44 ps, hold -28.42 ps, 0 slew or capacitance violations
+   ECO: round4, 0 new or resized cells
+
+Hold repair stops on these endpoints because each is limited by setup.
+The balancing moves port registers like any other leaf, so it is off by
+default (commit 0e35225) until they are held at the mean.

@@ -178,8 +178,8 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 27 min 18 s (run ci20,
-2bbc802) on 15 cores, beside two release runs and a flow run.
+`signoff run --early` on the placed database. It took 28 min 17 s (run ci21,
+9c27d1e) on 15 cores, beside two post-route runs.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

@@ -157,6 +157,11 @@ proc route_prepare {step} {
     if {![dict exists $::routed_nets $name] || [dict get $::routed_nets $name] ne [net_pins $net]} {
       dict set rerouted $name $net
     }
+    # A hold buffer put in and taken out again leaves the net's pins as
+    # they were but its wire gone (run rel6b, five nets in round 4).
+    if {[$net getWire] eq "NULL" && [llength [net_pins $net]] > 1} {
+      dict set rerouted $name $net
+    }
   }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {

@@ -670,7 +670,7 @@ not by hand.
      - not run
    * - rel6b (:doc:`rel6`, ``make signoff`` from the post-route stage on rel6's routed database, balancing by size, seven threads)
      - 9c27d1e
-     - REL6B_STAGE
+     - post-route stage, stopped in its finish part on five nets without wires
      - +5.44 ps after the post-route stage
      - 0
      - -28.42 ps (result slice, limited by setup)

@@ -110,3 +110,22 @@ second round the stage read::
 Hold repair stops on these endpoints because each is limited by setup.
 The balancing moves port registers like any other leaf, so it is off by
 default (commit 0e35225) until they are held at the mean.
+
+End of rel6b
+============
+
+rel6b stopped in the post-route stage's finish part::
+
+   ECO: round4, 0 new or resized cells
+   ECO: round4, 0 nets to route again
+   ECO: round4, nothing changed, no route
+   Error: eco_edit.tcl, 549 ECO: the design has unrouted nets
+
+Round 4 ran its repair, which changed no cell, but five nets of round 3's
+routed database (``net3770``, ``_048940_``, ``_048996_``, ``net304``,
+``net13628``, 6 to 11 pins each) had lost their wires in the edit session
+while their pins stayed the same, so the stage did not route them again.
+The likely cause is a hold buffer put in and taken out again by the hold
+repair. The stage now routes again every net of two or more pins that has
+no wire (commit 43578c9). rel6b ran no final stage, sign-off or own
+checks, and no A1 chain.

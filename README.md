@@ -106,7 +106,10 @@ Open:
   tree6's layout from 75.0 to 38.1 ps (eco5). In rel6b (commit 9c27d1e,
   from rel6's routed database) it reached 46.0 ps and moved the result
   port registers about 10 ps late against the registers' mean, and the
-  `m_axis_result_tready` paths then missed hold (runs/rel6.rst). rel6c
+  `m_axis_result_tready` paths then missed hold (runs/rel6.rst). rel6b
+  then stopped in the stage's finish part on five nets that its last
+  repair round had left without wires; the stage now routes such nets
+  again. rel6c
   (e5cd887, a 3 ps minimum gain per size) read 37.2 ps after its clock
   rounds with the port registers 1.7 ps before the mean, and was stopped
   in its data repair when these records were written.

@@ -108,6 +108,22 @@ second round the stage read::
    ECO: round4, 0 new or resized cells
 
 Hold repair stops on these endpoints because each is limited by setup.
+
+rel6c kept the result registers near the mean, and still met the same
+paths. Before its data repair it read -15.86 ps of setup (a transform
+multiplier carry) and -17.11 ps of hold (``result_tdata[39]``); after the
+first repair round, routed and extracted, ``clk`` read 38.4 ps of skew
+and::
+
+   max_delay/setup  u_result_egress.result_tlast$_SDFFE_PN0P_/D  -38.36 (VIOLATED)
+   min_delay/hold   u_result_egress.result_tdata[39]$_DFFE_PP_/D -16.45 (VIOLATED)
+   Hold padding: 10 endpoints under 10 ps, 0 padded with 0 buffers, 10 limited by setup
+
+rel6c was stopped in its second repair round when these records were
+written. The rel5 flow closed the same paths (+5.32 ps setup, +10.0 ps
+hold), so the balanced tree leaves the result slice's ready paths less
+room than the old one, and the next step is to find why these paths lose
+at both ends at once.
 The balancing moves port registers like any other leaf, so it is off by
 default (commit 0e35225) until they are held at the mean.
 

@@ -143,5 +143,8 @@ routed database (``net3770``, ``_048940_``, ``_048996_``, ``net304``,
 while their pins stayed the same, so the stage did not route them again.
 The likely cause is a hold buffer put in and taken out again by the hold
 repair. The stage now routes again every net of two or more pins that has
-no wire (commit 43578c9). rel6b ran no final stage, sign-off or own
-checks, and no A1 chain.
+no wire (commit 43578c9). Run on a copy of rel6b's round 3 database, the
+fixed round 4 read the same (setup +5.44 ps, hold -28.42 ps), listed the
+five nets to route again, and routed them with 0 router violations and no
+net left without a wire. rel6b ran no final stage, sign-off or own checks,
+and no A1 chain.

@@ -679,10 +679,10 @@ not by hand.
      - clk skew 40.7 ps after round 1, 46.0 ps after round 2 and repair
    * - rel6c (:doc:`rel6`, as rel6b with a 3 ps minimum gain)
      - e5cd887
-     - two clock rounds and the first repair round routed and extracted; stopped in the second repair round
-     - -38.36 ps after the first repair round (result slice)
-     - -360.68 ps
-     - -16.45 ps after the first repair round (result slice)
+     - two clock rounds and two repair rounds routed and extracted; stopped in the third repair round
+     - -9.80 ps after the second repair round (result slice; -38.36 ps after the first)
+     - not read
+     - +5.99 ps after the second repair round (-16.45 ps after the first)
      - 0
      - 0 router violations in both clock routes
      - clk skew 40.9 ps after clock round 1, 37.2 ps after round 2, 38.4 ps after the first repair round

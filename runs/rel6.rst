@@ -119,8 +119,15 @@ and::
    min_delay/hold   u_result_egress.result_tdata[39]$_DFFE_PP_/D -16.45 (VIOLATED)
    Hold padding: 10 endpoints under 10 ps, 0 padded with 0 buffers, 10 limited by setup
 
-rel6c was stopped in its second repair round when these records were
-written. The rel5 flow closed the same paths (+5.32 ps setup, +10.0 ps
+The second repair round's hold buffers closed hold, and the stage read
+before its third round::
+
+   ECO: round3, setup -9.80 ps, hold 5.99 ps, 0 slew or capacitance violations
+
+with the worst setup endpoint at ``result_tdata[39]`` and ``clk`` still at
+38.4 ps. rel6c was stopped in its third repair round (sizing only) when
+these records were written, so it has no final stage, sign-off or own
+checks. The rel5 flow closed the same paths (+5.32 ps setup, +10.0 ps
 hold), so the balanced tree leaves the result slice's ready paths less
 room than the old one, and the next step is to find why these paths lose
 at both ends at once.

@@ -112,8 +112,9 @@ Open:
   again. rel6c (e5cd887, a 3 ps minimum gain per size) read 37.2 ps
   after its clock rounds with the port registers 1.7 ps before the mean,
   and 38.4 ps after its first repair round, but the result slice's ready
-  paths then missed setup by 38.4 ps and hold by 16.5 ps. It was stopped
-  in its second repair round when these records were written.
+  paths then missed setup by 38.4 ps and hold by 16.5 ps, and after the
+  second round setup by 9.8 ps (hold +6.0 ps). It was stopped in its
+  third repair round when these records were written.
 - Mutants: two control mutants of `bin_power` survive the sign-off mutant
   run. The clock-gate enable mutant is caught by `make check-clock-gate`
   (a bound checker, which the sign-off bench cannot hold), and the root tag

@@ -192,9 +192,10 @@ full run has shown the fix yet.
        tree cells on the extracted layout after routing, two routed
        rounds: 38.1 ps on tree6's layout (runs/eco5.rst), but 46.0 ps in
        rel6b, whose second round moved two ungated leaves and the result
-       port registers 10 ps late (runs/rel6.rst), and 37.2 ps in rel6c
-       with a 3 ps minimum gain, which was not carried past the data
-       repair. Off by default; open, listed in the pending file
+       port registers 10 ps late (runs/rel6.rst), and 38.4 ps on rel6c's
+       final layout with a 3 ps minimum gain, which passes. Listed in the
+       pending file until a clean ``make signoff`` at the current commit
+       confirms it
    * - F2
      - Hold buffers on nets that also feed setup-critical paths (the
        ``s_axil_araddr`` inputs), and hold repaired at SS and FF only.

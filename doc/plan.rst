@@ -863,12 +863,12 @@ routed and extracted layout, and both are routed and extracted before hold
 repair, so that hold is repaired against the final clock.
 
 On tree6's routed layout this took ``clk`` from 75.0 to 38.1 ps (trial
-eco5). In the full run rel6b it reached 46.0 ps, and it moved the result
-port registers about 10 ps later against the registers' mean, from which
-the port budgets count. The paths from ``m_axis_result_tready`` into the
-output slice's load enables have little room at both ends, and they then
-missed hold by 28 ps after the repair rounds. The balancing is therefore
-off by default until port registers are held at the mean.
+eco5), and run rel6c's final layout reads 38.4 ps. Without the minimum
+gain (run rel6b) the second round moved the result port registers about
+10 ps later against the registers' mean, from which the port budgets
+count, and the paths from ``m_axis_result_tready`` into the output
+slice's load enables, which have little room at both ends, then missed
+hold by 28 ps.
 
 .. list-table:: Trees on rel1's scan database, placement parasitics, SS
    :header-rows: 1

@@ -454,7 +454,9 @@ read_extraction $input [file rootname $input].spef
 report_state before_$step
 
 # From the third round on, a round runs only while the extracted layout
-# still misses setup, hold, slew or capacitance at some corner.
+# still misses hold, slew or capacitance at some corner, or has less setup
+# slack than the repair's own margin. In run rel6c the stage stopped at +0.63 ps
+# of setup, which sign-off read as -0.05 ps.
 if {$::env(ECO_ROUND) > 2} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -no_line_splits
@@ -462,7 +464,7 @@ if {$::env(ECO_ROUND) > 2} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "ECO: %s, setup %.2f ps, hold %.2f ps, %d slew or capacitance violations" $step $setup $hold $electrical]
-  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0 && $electrical == 0} {
     puts "ECO: $step, nothing to repair"
     file copy -force $input $::env(FLOW_DIR)/5_eco_${step}_grt.odb
     set stream [open $::env(FLOW_DIR)/5_eco_${step}_grt.count w]

@@ -102,10 +102,9 @@ export CLOCK_PIN_SLEW  = 55
 export CLOCK_PIN_BUFFER = BUFx4
 export CLOCK_GATE_SIZES = ICGx1 ICGx2 ICGx3 ICGx4
 export SLEW_SPLIT_BUFFER = BUFx6f
-# Clock balancing by size, off by default: in run rel6b it brought clk to
-# 46 ps of register skew, but moved the result port registers 10 ps late,
-# and the m_axis_result_tready paths then missed hold by 28 ps.
-export ECO_CLOCK_BALANCE   = 0
+# Clock balancing by size on the routed layout (run rel6c: 38.4 ps of clk
+# register skew on the final layout, against 75.0 ps without it)
+export ECO_CLOCK_BALANCE   = 1
 # A cell whose clock pins all lie within
 # ECO_BALANCE_WINDOW of the clock's median is left, and a new size must
 # gain ECO_BALANCE_GAIN on the pins' worst deviation. A size must keep the

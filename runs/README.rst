@@ -679,10 +679,12 @@ not by hand.
      - clk skew 40.7 ps after round 1, 46.0 ps after round 2 and repair
    * - rel6c (:doc:`rel6`, as rel6b with a 3 ps minimum gain)
      - e5cd887
-     - two clock rounds and two repair rounds routed and extracted; stopped in the third repair round
-     - -9.80 ps after the second repair round (result slice; -38.36 ps after the first)
-     - not read
-     - +5.99 ps after the second repair round (-16.45 ps after the first)
+     - A0 sign-off: 26 pass, slack fails (one endpoint); own clock tree check passes; other own checks and A1 not run
+     - -0.05 ps at SS (result slice)
+     - -0.05 ps
+     - +8.7 ps at FF
+     - 0
+     - 0 router violations, DRC passes
      - 0
      - 0 router violations in both clock routes
-     - clk skew 40.9 ps after clock round 1, 37.2 ps after round 2, 38.4 ps after the first repair round
+     - clk skew 40.9 ps after clock round 1, 37.2 ps after round 2, 38.4 ps final; 49.9%, 97,545 cells; 173.2 mW; drop 1.919%

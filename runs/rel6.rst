@@ -125,9 +125,37 @@ before its third round::
    ECO: round3, setup -9.80 ps, hold 5.99 ps, 0 slew or capacitance violations
 
 with the worst setup endpoint at ``result_tdata[39]`` and ``clk`` still at
-38.4 ps. rel6c was stopped in its third repair round (sizing only) when
-these records were written, so it has no final stage, sign-off or own
-checks. The rel5 flow closed the same paths (+5.32 ps setup, +10.0 ps
+38.4 ps. The third round's sizing left::
+
+   ECO: round4, setup 0.63 ps, hold 9.13 ps, 0 slew or capacitance violations
+   ECO: round4, nothing to repair
+
+End of rel6c
+============
+
+The final stage and A0 sign-off followed::
+
+   FAIL  slack        35 of 36 items passed, 277 s
+         fail setup/func/SS: -5e-05 ns (at least 0), m_axis_result_tready to u_result_egress.result_tdata[25]$_DFFE_PP_/D; 1 of 23092 endpoints miss, by 5e-05 ns in all
+   SIGNOFF FAIL prach_detector (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Hold reads +10.4, +11.9 and +8.7 ps at SS, TT and FF, clock slew 51.1 ps
+at TT (rel5 43.7 ps, the balancing allows 50 ps on its nets), port-register
+skew 22.9 ps, drop 1.919%, 97,545 placed cells and 173.2 mW. The flow read
++0.63 ps where sign-off reads -0.05 ps, and the stage stopped because its
+third and later rounds ran only while setup was negative. They now run
+while setup is under the repair's own 5 ps margin (commit COMMIT_MARGIN).
+
+``make check-clock-tree`` on rel6c's final database::
+
+   CLOCK_TREE clk: 9646 register clock pins, insertion 566.7 / 586.9 / 605.1 ps (min / mean / max), skew 38.4 ps (limit 44.4)
+   CLOCK_TREE clk: 29 macro clock pins, insertion 570.7 to 594.0 ps, skew 23.3 ps, -16.2 to +7.1 ps from the registers' mean (limit 44.4)
+   CLOCK_TREE axi_clk: 1071 register clock pins, insertion 593.4 / 603.7 / 620.7 ps (min / mean / max), skew 27.4 ps (limit 88.9)
+   CLOCK_TREE PASS
+
+The run's other own checks had passed the power feed points and were in
+the scan flush when the run was stopped for these records. Not run on
+rel6c: the rest of the own checks and the A1 chain. The rel5 flow closed the same paths (+5.32 ps setup, +10.0 ps
 hold), so the balanced tree leaves the result slice's ready paths less
 room than the old one, and the next step is to find why these paths lose
 at both ends at once.

@@ -24,10 +24,15 @@ SIGNOFF PASS at `prach_detector_a1` with all 28, equivalence to its patched
 RTL and the frozen checks among them, and its base-layer XOR is empty. The
 project's own checks all pass but one: the register skew of
 `scripts/check_clock_tree.tcl`, 83.5 ps inside `clk` against the plan's
-44.4 ps (5% of the period). Of five different attempts, only the last
-reaches it (37.2 to 38.1 ps after its clock rounds), and no run has yet
-carried that one to a final layout that passes sign-off. It stays in
-`signoff/pending`, so the block is not signed off.
+44.4 ps (5% of the period). The fifth attempt, clock balancing by size
+after routing, meets it: run rel6c (commit e5cd887, the post-route stage
+onwards on rel6's routed database) reads 38.4 ps on its final layout, and
+its A0 sign-off passes 26 checks and misses setup by 0.05 ps on one
+endpoint (`m_axis_result_tready` to `result_tdata[25]`). The post-route
+stage now repairs setup up to its own margin before it stops, which
+addresses that miss, but no `make signoff` has run at the current commit
+and A1 was not run on rel6c. The skew row stays in `signoff/pending`, so
+the block is not signed off.
 Release 1.1 is made from this run with that miss listed (see Release 1.1).
 
 ## Targets and measured results
@@ -48,7 +53,7 @@ row names another run.
 | hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.1, +11.4, +10.0 ps | +4.4, +9.5, +10.0 ps (worst at SS and TT: an overflow count bit into the sticky flag flop) | rel5, ee0af86 |
 | port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew clk 32.6 ps (limit 44.4), axi_clk 26.4 ps (limit 88.9) | sdc passes; clk 32.6 ps, axi_clk 26.4 ps | rel5, ee0af86 |
 | clock pin slew at TT | 60 ps | 43.7 ps; rel1 88.2 ps | 43.7 ps | rel5, ee0af86 |
-| register skew per clock (own script, extracted) | 5% of the period | **clk 83.5 ps (open)**, axi_clk 62.2 ps; SRAM clocks -20.1 to +15.4 ps from the register mean; mean clk insertion 596.7 ps; rel4 88.9 ps. With the post-route balancing by size (off by default): 38.1 ps on tree6's layout (eco5), 46.0 ps after the post-route stage's second repair round (rel6b), 37.2 ps after its clock rounds (rel6c, not carried further) | tree unchanged | rel5, ee0af86; eco5, 18c7857; rel6b, 9c27d1e; rel6c, e5cd887 |
+| register skew per clock (own script, extracted) | 5% of the period | **clk 83.5 ps (open)**, axi_clk 62.2 ps; SRAM clocks -20.1 to +15.4 ps from the register mean; mean clk insertion 596.7 ps; rel4 88.9 ps. With the post-route balancing by size (off by default): 38.1 ps on tree6's layout (eco5), 46.0 ps after the post-route stage's second repair round (rel6b), **38.4 ps on rel6c's final layout (passes)**, SRAM clocks -16.2 to +7.1 ps, axi_clk 27.4 ps | tree unchanged | rel5, ee0af86; eco5, 18c7857; rel6b, 9c27d1e; rel6c, e5cd887 |
 | static IR drop, bump points | 2% per rail | VDD 1.903%, VSS 1.921%, worst at a register file of bank set B; rel1 10.83%, 15.23% | 1.903%, 1.921% | rel5, ee0af86 |
 | routing | no overflow, no violation | 0 overflow (13.98% used), 0 router violations, routing check passes | 0 router violations, 59 nets touched | rel5, ee0af86 |
 | DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel5, ee0af86 |
@@ -102,7 +107,7 @@ Open:
   rel6 was stopped in the post-route stage, so no run has carried that
   tree stage with the default post-route stage to sign-off.
 - A fifth attempt at the skew, clock balancing by size in the post-route
-  stage (`ECO_CLOCK_BALANCE`), is committed but off by default. It took
+  stage (`ECO_CLOCK_BALANCE`, on by default since the end of rel6c). It took
   tree6's layout from 75.0 to 38.1 ps (eco5). In rel6b (commit 9c27d1e,
   from rel6's routed database) it reached 46.0 ps and moved the result
   port registers about 10 ps late against the registers' mean, and the
@@ -113,8 +118,13 @@ Open:
   after its clock rounds with the port registers 1.7 ps before the mean,
   and 38.4 ps after its first repair round, but the result slice's ready
   paths then missed setup by 38.4 ps and hold by 16.5 ps, and after the
-  second round setup by 9.8 ps (hold +6.0 ps). It was stopped in its
-  third repair round when these records were written.
+  second round setup by 9.8 ps (hold +6.0 ps). After the fourth round the
+  stage read +0.63 ps and +9.13 ps and stopped. Its final layout passes
+  `scripts/check_clock_tree.tcl` (38.4 ps), and its A0 sign-off passes
+  every check but slack: setup -0.05 ps at SS on one endpoint, hold
+  +8.7 ps, clock slew 51.1 ps at TT, port-register skew 22.9 ps, drop
+  1.919%, 97,545 placed cells, 173.2 mW. Its remaining own checks and the
+  A1 chain were stopped when these records were written.
 - Mutants: two control mutants of `bin_power` survive the sign-off mutant
   run. The clock-gate enable mutant is caught by `make check-clock-gate`
   (a bound checker, which the sign-off bench cannot hold), and the root tag
@@ -166,8 +176,8 @@ Pending and known limits:
   estimates.
 - Commits after ee0af86 change the tree stage's balancing (5b3f0ec), add
   the post-route balancing by size (off by default), a report script and
-  documents. No `make signoff` at a later commit has reached sign-off with
-  the default flow (runs rel6, rel6b, rel6c).
+  documents. No `make signoff` at a later commit has run from a clean
+  checkout to sign-off (runs rel6, rel6b, rel6c).
 
 ## Tools
 

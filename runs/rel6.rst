@@ -144,7 +144,7 @@ at TT (rel5 43.7 ps, the balancing allows 50 ps on its nets), port-register
 skew 22.9 ps, drop 1.919%, 97,545 placed cells and 173.2 mW. The flow read
 +0.63 ps where sign-off reads -0.05 ps, and the stage stopped because its
 third and later rounds ran only while setup was negative. They now run
-while setup is under the repair's own 5 ps margin (commit COMMIT_MARGIN).
+while setup is under the repair's own 5 ps margin (commit f87bd4b).
 
 ``make check-clock-tree`` on rel6c's final database::
 

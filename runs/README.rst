@@ -685,6 +685,4 @@ not by hand.
      - +8.7 ps at FF
      - 0
      - 0 router violations, DRC passes
-     - 0
-     - 0 router violations in both clock routes
      - clk skew 40.9 ps after clock round 1, 37.2 ps after round 2, 38.4 ps final; 49.9%, 97,545 cells; 173.2 mW; drop 1.919%

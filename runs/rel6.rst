@@ -153,9 +153,13 @@ while setup is under the repair's own 5 ps margin (commit f87bd4b).
    CLOCK_TREE axi_clk: 1071 register clock pins, insertion 593.4 / 603.7 / 620.7 ps (min / mean / max), skew 27.4 ps (limit 88.9)
    CLOCK_TREE PASS
 
-The run's other own checks had passed the power feed points and were in
-the scan flush when the run was stopped for these records. Not run on
-rel6c: the rest of the own checks and the A1 chain. The rel5 flow closed the same paths (+5.32 ps setup, +10.0 ps
+Before the run was stopped for these records, its own checks had passed
+the RTL equivalence of the set-sum change, the power feed points, the scan
+flush on the final netlist (16 chains, 1,356 shifts), the four-state reset
+check, SLVT (8.2% of 97,545 cells), floorplan and pin sides, the A1 map and
+the bin_power gate checker, and were in the spare check (94 complete
+groups, largest gap 24.1 um). Not run on rel6c: the M7 band and scan chain
+checks after it, and the A1 chain. The rel5 flow closed the same paths (+5.32 ps setup, +10.0 ps
 hold), so the balanced tree leaves the result slice's ready paths less
 room than the old one, and the next step is to find why these paths lose
 at both ends at once.

@@ -123,8 +123,10 @@ Open:
   `scripts/check_clock_tree.tcl` (38.4 ps), and its A0 sign-off passes
   every check but slack: setup -0.05 ps at SS on one endpoint, hold
   +8.7 ps, clock slew 51.1 ps at TT, port-register skew 22.9 ps, drop
-  1.919%, 97,545 placed cells, 173.2 mW. Its remaining own checks and the
-  A1 chain were stopped when these records were written.
+  1.919%, 97,545 placed cells, 173.2 mW. Its own checks passed up to the
+  spare check (equivalence, feed points, scan flush, reset, SLVT,
+  floorplan, A1 map, gate checker); the M7 band and scan chain checks and
+  the A1 chain were stopped when these records were written.
 - Mutants: two control mutants of `bin_power` survive the sign-off mutant
   run. The clock-gate enable mutant is caught by `make check-clock-gate`
   (a bound checker, which the sign-off bench cannot hold), and the root tag

@@ -1,6 +1,6 @@
 --- a/rtl/axil_regs.sv
 +++ b/rtl/axil_regs.sv
-@@ -187,6 +187,7 @@
+@@ -209,6 +209,7 @@
    logic [7:0]  stream_drops;
    logic [7:0]  occasion_drops;
    logic [7:0]  overflows;
@@ -8,7 +8,7 @@
  
    assign read_status = (ar_addr == STATUS_ADDR);
    assign read_context = ~ar_addr[7] & (ar_addr[1:0] == 2'b00);
-@@ -204,7 +205,7 @@
+@@ -226,7 +227,7 @@
        end
      end else if (read_status) begin
        read_resp = RESP_OKAY;
@@ -17,7 +17,7 @@
      end
    end
  
-@@ -240,6 +241,17 @@
+@@ -262,6 +263,17 @@
      .count  (occasion_drops)
    );
  

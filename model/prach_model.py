@@ -48,7 +48,8 @@ def preambles_per_root(ncs):
     return TONES // ncs
 
 
-BIN_POSITION = (TONES * np.arange(BINS)) // BINS
+# Delay position p starts at the bin nearest to it, round(256 p / 139)
+BIN_POSITION = (TONES * np.arange(BINS) + 69) // BINS
 
 
 @dataclass
@@ -71,8 +72,11 @@ def window_plan(ncs):
     if ncs == 0:
         window = np.zeros(BINS, dtype=np.int64)
     else:
-        window = BIN_POSITION // ncs
-        window[BIN_POSITION >= n_per * ncs] = -1
+        # Window v starts where cyclic shift v ncs peaks, at delay -v ncs mod 139
+        gap_end = ncs + TONES - n_per * ncs
+        window = n_per - 1 - (BIN_POSITION - gap_end) // ncs
+        window[BIN_POSITION < ncs] = 0
+        window[(BIN_POSITION >= ncs) & (BIN_POSITION < gap_end)] = -1
     first_bin = [int(np.flatnonzero(window == v)[0]) for v in range(n_per)]
     plan = WindowPlan(ncs, n_per, window, first_bin, int(np.sum(window < 0)))
     _plans[ncs] = plan
@@ -81,14 +85,19 @@ def window_plan(ncs):
 
 # Reference sequence and correlation
 
+def root_inverse(u):
+    return pow(u % TONES, -1, TONES)
+
+
 def zc_phases(u):
+    w = root_inverse(u)
     phases = np.zeros(TONES, dtype=np.int64)
     phase = 0
-    step = u % TONES
+    step = (69 * (w + 1)) % TONES
     for n in range(TONES):
         phases[n] = phase
         phase = (phase + step) % TONES
-        step = (step + u) % TONES
+        step = (step + TONES - w) % TONES
     return phases
 
 
@@ -289,7 +298,9 @@ def run_test(powers, members, plan, entry, map_value, map_valid, revision):
         best = bins[int(np.argmax(total[bins]))]
         peak_bin.append(int(best))
         peak_value.append(int(total[best]))
-    detecting = [v for v in range(plan.n_per) if peak_value[v] > entry.threshold * 16]
+    # Windows in the order they lie along the profile
+    detecting = [v for v in sorted(range(plan.n_per), key=lambda v: plan.first_bin[v])
+                 if peak_value[v] > entry.threshold * 16]
     return TestPass(count, measured, source, floors, quotients, total, peak_bin, peak_value,
                     detecting)
 

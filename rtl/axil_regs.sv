@@ -8,6 +8,7 @@ module axil_regs
 (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        ready_rst_n,
   input  logic        test_enable,
   input  logic [7:0]  awaddr,
   input  logic        awvalid,
@@ -60,23 +61,37 @@ module axil_regs
     if (!axi_rst_n) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
+    end else begin
+      if (awvalid && awready) begin
+        aw_full <= 1'b1;
+      end else if (write_do) begin
+        aw_full <= 1'b0;
+      end
+      if (wvalid && wready) begin
+        w_full <= 1'b1;
+      end else if (write_do) begin
+        w_full <= 1'b0;
+      end
+    end
+  end
+
+  // The readies take the reset one edge ahead of the buffers, so that no
+  // transfer is taken at the edge at which the buffers are reset
+  always_ff @(posedge axi_clk) begin
+    if (!ready_rst_n) begin
       awready <= 1'b0;
       wready <= 1'b0;
     end else begin
       if (awvalid && awready) begin
-        aw_full <= 1'b1;
         awready <= 1'b0;
       end else if (write_do) begin
-        aw_full <= 1'b0;
         awready <= 1'b1;
       end else begin
         awready <= ~aw_full;
       end
       if (wvalid && wready) begin
-        w_full <= 1'b1;
         wready <= 1'b0;
       end else if (write_do) begin
-        w_full <= 1'b0;
         wready <= 1'b1;
       end else begin
         wready <= ~w_full;
@@ -160,12 +175,19 @@ module axil_regs
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       ar_full <= 1'b0;
-      arready <= 1'b0;
     end else if (arvalid && arready) begin
       ar_full <= 1'b1;
-      arready <= 1'b0;
     end else if (read_do) begin
       ar_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!ready_rst_n) begin
+      arready <= 1'b0;
+    end else if (arvalid && arready) begin
+      arready <= 1'b0;
+    end else if (read_do) begin
       arready <= 1'b1;
     end else begin
       arready <= ~ar_full;

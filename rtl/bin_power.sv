@@ -42,7 +42,8 @@ module bin_power
   logic [6:0]  word_1;
   logic [2:0]  stream_1;
   logic        parity_1;
-  logic [7:0]  boundary_1;
+  logic [7:0]  ncs_1;
+  logic [7:0]  gap_1;
   root_tag_t   tag_1;
   logic        root_last_1;
 
@@ -68,6 +69,7 @@ module bin_power
   logic signed [23:0] part_clamped [4];
   logic [15:0] position_even;
   logic [15:0] position_odd;
+  logic [1:0][8:0] gap_offset;
   logic [1:0]  member_1;
   logic [31:0] power_even;
   logic [31:0] power_odd;
@@ -132,7 +134,8 @@ module bin_power
   end
 
   assign parity_1 = tag_1.parity;
-  assign boundary_1 = tag_1.boundary;
+  assign ncs_1 = tag_1.ncs;
+  assign gap_1 = tag_1.gap;
 
   // The root's tag is taken a stage late, from registers, because the set
   // select in the transform reaches every bit of it
@@ -143,13 +146,17 @@ module bin_power
   end
 
   // N1 membership
-  // With fewer than 16 unassigned bins (boundary above 130) the set is every bin.
-  assign member_mode_1 = boundary_1 > 8'd130;
+  // Bin b lies at delay floor((139 b + 69) / 256), and the unassigned bins are
+  // the gap of 139 mod ncs delays that follows window 0. With a gap of fewer
+  // than 9 delays (under 16 bins) the set is every bin.
+  assign member_mode_1 = gap_1 < 8'd9;
   assign position_even = {1'b0, word_1, 8'd0} + {5'd0, word_1, 4'd0}
-                       + {7'd0, word_1, 2'd0} + {8'd0, word_1, 1'b0};
+                       + {7'd0, word_1, 2'd0} + {8'd0, word_1, 1'b0} + 16'd69;
   assign position_odd = position_even + 16'd139;
-  assign member_1[0] = member_mode_1 | (position_even[15:8] >= boundary_1);
-  assign member_1[1] = member_mode_1 | (position_odd[15:8] >= boundary_1);
+  assign gap_offset[0] = {1'b0, position_even[15:8]} - {1'b0, ncs_1};
+  assign gap_offset[1] = {1'b0, position_odd[15:8]} - {1'b0, ncs_1};
+  assign member_1[0] = member_mode_1 | (gap_offset[0] < {1'b0, gap_1});
+  assign member_1[1] = member_mode_1 | (gap_offset[1] < {1'b0, gap_1});
 
   // Squares in carry-save form
   // Row r takes the square bit and the doubled cross products of x[r] and of

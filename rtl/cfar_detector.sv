@@ -69,6 +69,7 @@ module cfar_detector
   logic        parity;
   logic [7:0]  ncs;
   logic [7:0]  n_per;
+  logic [7:0]  gap;
   logic [15:0] threshold;
   logic        single_window;
   logic [7:0]  index_base;
@@ -86,6 +87,8 @@ module cfar_detector
   logic [1:0]      track_first;
   logic [1:0]      track_last;
   logic [1:0][7:0] track_window;
+  logic            track_odd_next;
+  logic [7:0]      track_window_next;
   logic [1:0][7:0] track_start;
 
   // Second pass membership
@@ -274,6 +277,7 @@ module cfar_detector
     parity <= root_written_tag.parity;
     ncs <= root_written_tag.ncs;
     n_per <= root_written_tag.n_per;
+    gap <= root_written_tag.gap;
     threshold <= root_written_tag.threshold;
     root_min_floor <= root_written_tag.min_floor;
     single_window <= (root_written_tag.ncs == 8'd0) | (root_written_tag.ncs >= 8'd139);
@@ -328,20 +332,23 @@ module cfar_detector
     .single_window (single_window),
     .ncs           (ncs),
     .n_per         (n_per),
+    .gap           (gap),
     .word          (track_word),
     .assigned      (track_assigned),
     .first         (track_first),
     .last          (track_last),
     .window        (track_window),
+    .odd_next      (track_odd_next),
+    .window_next   (track_window_next),
     .window_start  (track_start)
   );
 
   // N2 membership of the word read two cycles earlier. The odd bin's window
   // is the even bin's or the next one, so both flags are looked up from
-  // registers and the even bin's window end only selects between them; the
+  // registers and the even bin's segment end only selects between them; the
   // lookup then runs beside the tracker's boundary compare, not after it.
   assign detect_even = window_detect[track_window[0]];
-  assign detect_next = window_detect[8'(track_window[0] + 8'd1)];
+  assign detect_next = window_detect[track_window_next];
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -351,7 +358,7 @@ module cfar_detector
       member = far;
     end else begin
       member[0] = ~(track_assigned[0] & detect_even);
-      member[1] = ~(track_assigned[1] & (track_last[0] ? detect_next : detect_even));
+      member[1] = ~(track_assigned[1] & (track_odd_next ? detect_next : detect_even));
     end
   end
 

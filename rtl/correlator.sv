@@ -14,7 +14,7 @@ module correlator
   output logic         job_ready,
   input  logic         job_slot,
   input  logic [2:0]   job_stream,
-  input  logic [7:0]   job_root_u,
+  input  logic [7:0]   job_root_inverse,
   input  logic         job_last,
   input  root_tag_t    job_tag,
   output logic         rd_en,
@@ -191,7 +191,7 @@ module correlator
     .clk     (clk),
     .rst_n   (rst_n),
     .start   (accept),
-    .root_u  (job_root_u),
+    .root_inverse (job_root_inverse),
     .advance (issue),
     .ref_cos (ref_cos),
     .ref_sin (ref_sin)

@@ -8,7 +8,7 @@ package prach_pkg;
     logic        parity;
     logic [7:0]  ncs;
     logic [7:0]  n_per;
-    logic [7:0]  boundary;
+    logic [7:0]  gap;
     logic [15:0] threshold;
     logic [15:0] min_floor;
   } root_tag_t;

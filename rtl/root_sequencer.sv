@@ -1,6 +1,6 @@
 // Root sequencer. Full slots are taken in turn from slot 0; the context entry
 // is copied once per occasion and n_per is found by an 8-step restoring
-// division of 139 by ncs, whose remainder also gives the boundary. Each root
+// division of 139 by ncs, whose remainder is the gap of unassigned delays. Each root
 // then waits for the profile half of its parity and issues one correlator job
 // per stream, and the slot is released when the correlator has finished the
 // slot's last job, or at once for a disabled context.
@@ -20,7 +20,7 @@ module root_sequencer
   input  logic        job_ready,
   output logic        job_slot,
   output logic [2:0]  job_stream,
-  output logic [7:0]  job_root_u,
+  output logic [7:0]  job_root_inverse,
   output logic        job_last,
   output root_tag_t   job_tag,
   input  logic        corr_slot_done,
@@ -31,6 +31,15 @@ module root_sequencer
 
   localparam logic [7:0] TONES = 8'd139;
   localparam logic [7:0] LOGICAL_ROOTS = 8'd138;
+
+  function automatic logic [7:0] inverse_of(input int root);
+    for (int candidate = 1; candidate < 139; candidate++) begin
+      if ((root * candidate) % 139 == 1) begin
+        return 8'(candidate);
+      end
+    end
+    return 8'd0;
+  endfunction
 
   typedef enum logic [2:0] {
     IDLE,
@@ -56,7 +65,7 @@ module root_sequencer
   logic [15:0] min_floor;
   logic [6:0]  root_k;
   logic [7:0]  n_per;
-  logic [7:0]  boundary;
+  logic [7:0]  gap;
 
   logic [3:0]  divide_step;
   logic [7:0]  remainder;
@@ -74,7 +83,8 @@ module root_sequencer
   logic        root_begin;
   logic        root_end;
   logic        drop_go;
-  logic [7:0]  root_u;
+  logic [68:0][7:0] inverse_table;
+  logic [7:0]  root_inverse;
 
   // Occasion start
   // The table is far away with the AXI4-Lite slave, so the waiting slot's
@@ -123,13 +133,20 @@ module root_sequencer
       quotient <= {quotient[6:0], fits};
       if (divide_step == 4'd8) begin
         n_per <= (ncs == 8'd0) ? 8'd1 : quotient;
-        boundary <= (ncs == 8'd0) ? TONES : TONES - remainder;
+        gap <= (ncs == 8'd0) ? 8'd0 : remainder;
       end
     end
   end
 
   // Root index and physical root
-  assign root_u = logical[0] ? LOGICAL_ROOTS - {1'b0, logical[7:1]} : {1'b0, logical[7:1]} + 8'd1;
+  // Logical index i gives the physical root u = i/2 + 1 for even i and
+  // 139 - (i/2 + 1) for odd i. The generator takes u^-1 mod 139, from a table
+  // of the first 69 roots, negated for odd i.
+  for (genvar a = 0; a < 69; a++) begin : g_inverse
+    assign inverse_table[a] = inverse_of(a + 1);
+  end
+
+  assign root_inverse = logical[0] ? 8'(TONES - inverse_table[logical[7:1]]) : inverse_table[logical[7:1]];
   assign last_root = (root_k == roots - 7'd1);
   assign root_begin = (state == ROOT) && !busy[parity];
   assign root_end = (state == ISSUE) && job_ready && (job_stream == 3'd7);
@@ -208,7 +225,7 @@ module root_sequencer
   always_ff @(posedge clk) begin
     if (root_begin) begin
       job_stream <= 3'd0;
-      job_root_u <= root_u;
+      job_root_inverse <= root_inverse;
       job_last <= 1'b0;
     end else if (state == ISSUE && job_ready) begin
       job_stream <= job_stream + 3'd1;
@@ -225,7 +242,7 @@ module root_sequencer
     parity:    parity,
     ncs:       ncs,
     n_per:     n_per,
-    boundary:  boundary,
+    gap:       gap,
     threshold: threshold,
     min_floor: min_floor
   };

@@ -6,6 +6,7 @@
 module tone_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ready_rst_n,
   input  logic         test_enable,
   input  logic [63:0]  tone_tdata,
   input  logic [7:0]   tone_tuser,
@@ -217,10 +218,18 @@ module tone_ingress (
     if (!rst_n) begin
       slot_full <= 2'b00;
       fill_slot <= 1'b0;
-      tone_tready <= 1'b0;
     end else begin
       slot_full <= full_next;
       fill_slot <= fill_next;
+    end
+  end
+
+  // tready falls one edge ahead of the reset of the port register, so that
+  // no beat is taken at the edge at which that reset acts
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      tone_tready <= 1'b0;
+    end else begin
       tone_tready <= !full_next[fill_next];
     end
   end

@@ -1,8 +1,9 @@
 // Window position of the two bins of the current profile word, stepped one
-// word at a time through a pass. Bin b sits at delay floor(139 b / 256), and
-// the state holds 278 w, the delays of bins 2w+1 and 2w+2, the window of bin
-// 2w and the delay at which the next window starts. Windows from n_per on
-// are the unassigned bins, and a single window ends only at bin 255.
+// word at a time through a pass. Bin b sits at delay floor((139 b + 69) / 256).
+// Along the profile come window 0, the gap of unassigned delays and then
+// windows n_per-1 down to 1, since preamble v peaks at delay -v ncs mod 139.
+// The state holds the label of the segment of bin 2w and of the two segments
+// after it, and a single window ends only at bin 255.
 module window_tracker (
   input  logic           clk,
   input  logic           clear,
@@ -10,11 +11,14 @@ module window_tracker (
   input  logic           single_window,
   input  logic [7:0]     ncs,
   input  logic [7:0]     n_per,
+  input  logic [7:0]     gap,
   output logic [6:0]     word,
   output logic [1:0]     assigned,
   output logic [1:0]     first,
   output logic [1:0]     last,
   output logic [1:0][7:0] window,
+  output logic           odd_next,
+  output logic [7:0]     window_next,
   output logic [1:0][7:0] window_start
 );
 
@@ -22,6 +26,10 @@ module window_tracker (
   logic [7:0]  delay_odd;
   logic [7:0]  delay_next;
   logic [7:0]  window_even;
+  logic [7:0]  window_plus1;
+  logic [7:0]  window_plus2;
+  logic [7:0]  window_plus3;
+  logic [7:0]  window_plus4;
   logic [8:0]  boundary;
   logic [8:0]  boundary_plus;
   logic [7:0]  start_even;
@@ -29,18 +37,22 @@ module window_tracker (
   logic        inside_even;
   logic        inside_plus1;
   logic        inside_plus2;
-
-  logic        inside_odd;
   logic        inside_plus3;
   logic        inside_plus4;
+  logic [7:0]  first_label;
+
+  logic        inside_odd;
+  logic        end_even;
+  logic        end_odd;
   logic [8:0]  boundary_plus2;
   logic [8:0]  boundary_plus3;
-  logic [8:0]  boundary_odd;
   logic        reach_boundary;
   logic        reach_plus;
   logic [1:0]  steps;
-  logic [7:0]  window_after;
   logic        inside_after;
+  logic [7:0]  window_after;
+  logic [7:0]  window_plus1_after;
+  logic [7:0]  window_plus2_after;
   logic [8:0]  boundary_after;
   logic [8:0]  boundary_plus_after;
   logic        inside_plus1_after;
@@ -49,58 +61,71 @@ module window_tracker (
   logic [15:0] position_odd_next;
   logic [15:0] position_even_next;
 
-  // Candidates for zero, one or two window ends in this word, all from
-  // registers, so the ends only select among them. The state keeps the
-  // boundary one window ahead and whether the next two windows are assigned.
+  // Candidates for zero, one or two segment ends in this word, all from
+  // registers, so the ends only select among them. Past window 0 every
+  // segment is one label lower than the one before it and ncs delays long.
   assign boundary_plus2 = boundary_plus + {1'b0, ncs};
   assign boundary_plus3 = boundary_plus2 + {1'b0, ncs};
-  assign inside_plus3 = 8'(window_even + 8'd3) < n_per;
-  assign inside_plus4 = 8'(window_even + 8'd4) < n_per;
+  assign window_plus3 = window_plus2 - 8'd1;
+  assign window_plus4 = window_plus2 - 8'd2;
+  assign inside_plus3 = window_plus3 < n_per;
+  assign inside_plus4 = window_plus4 < n_per;
   assign reach_boundary = {1'b0, delay_next} >= boundary;
   assign reach_plus = {1'b0, delay_next} >= boundary_plus;
 
   // Even bin
+  assign end_even = {1'b0, delay_odd} >= boundary;
   assign assigned[0] = inside_even;
   assign first[0] = first_even;
   assign window[0] = window_even;
   assign window_start[0] = start_even;
-  assign last[0] = inside_even & ({1'b0, delay_odd} >= boundary);
+  assign last[0] = inside_even & end_even;
 
   // Odd bin
-  assign window[1] = window_even + {7'd0, last[0]};
-  assign inside_odd = last[0] ? inside_plus1 : inside_even;
+  assign odd_next = end_even;
+  assign window_next = window_plus1;
+  assign window[1] = end_even ? window_plus1 : window_even;
+  assign inside_odd = end_even ? inside_plus1 : inside_even;
   assign assigned[1] = inside_odd;
-  assign first[1] = last[0] & inside_odd;
+  assign first[1] = end_even & inside_odd;
   assign window_start[1] = first[1] ? {word, 1'b1} : start_even;
-  assign boundary_odd = last[0] ? boundary_plus : boundary;
-  assign last[1] = inside_odd & ((last[0] ? reach_plus : reach_boundary) | (word == 7'd127));
+  assign end_odd = (end_even ? reach_plus : reach_boundary) | (word == 7'd127);
+  assign last[1] = inside_odd & end_odd;
 
   // Next word
-  assign steps = {1'b0, last[0]} + {1'b0, last[1]};
-  assign window_after = window_even + {6'd0, steps};
+  assign steps = {1'b0, end_even} + {1'b0, end_odd};
 
   always_comb begin
     case (steps)
       2'd0: begin
-        inside_after = inside_odd;
-        boundary_after = boundary;
-        boundary_plus_after = boundary_plus;
+        window_after = window_even;
+        inside_after = inside_even;
+        window_plus1_after = window_plus1;
+        window_plus2_after = window_plus2;
         inside_plus1_after = inside_plus1;
         inside_plus2_after = inside_plus2;
+        boundary_after = boundary;
+        boundary_plus_after = boundary_plus;
       end
       2'd1: begin
-        inside_after = last[1] ? inside_plus1 : inside_odd;
-        boundary_after = boundary_plus;
-        boundary_plus_after = boundary_plus2;
+        window_after = window_plus1;
+        inside_after = inside_plus1;
+        window_plus1_after = window_plus2;
+        window_plus2_after = window_plus3;
         inside_plus1_after = inside_plus2;
         inside_plus2_after = inside_plus3;
+        boundary_after = boundary_plus;
+        boundary_plus_after = boundary_plus2;
       end
       default: begin
+        window_after = window_plus2;
         inside_after = inside_plus2;
-        boundary_after = boundary_plus2;
-        boundary_plus_after = boundary_plus3;
+        window_plus1_after = window_plus3;
+        window_plus2_after = window_plus4;
         inside_plus1_after = inside_plus3;
         inside_plus2_after = inside_plus4;
+        boundary_after = boundary_plus2;
+        boundary_plus_after = boundary_plus3;
       end
     endcase
   end
@@ -109,30 +134,38 @@ module window_tracker (
   assign position_odd_next = position + 16'd417;
   assign position_even_next = position + 16'd556;
 
+  // The gap is labelled n_per, so that it reads as unassigned. Without a gap
+  // (ncs = 1) window n_per-1 follows window 0 at once.
+  assign first_label = (gap == 8'd0) ? n_per - 8'd1 : n_per;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       word <= 7'd0;
-      position <= 16'd0;
+      position <= 16'd69;
       delay_odd <= 8'd0;
       delay_next <= 8'd1;
       window_even <= 8'd0;
+      window_plus1 <= first_label;
+      window_plus2 <= first_label - 8'd1;
       boundary <= single_window ? 9'd256 : {1'b0, ncs};
-      boundary_plus <= single_window ? 9'd256 + {1'b0, ncs} : {ncs, 1'b0};
+      boundary_plus <= single_window ? 9'd256 : {1'b0, ncs} + ((gap == 8'd0) ? {1'b0, ncs} : {1'b0, gap});
       start_even <= 8'd0;
       first_even <= 1'b1;
       inside_even <= 1'b1;
-      inside_plus1 <= 8'd1 < n_per;
-      inside_plus2 <= 8'd2 < n_per;
+      inside_plus1 <= first_label < n_per;
+      inside_plus2 <= 8'(first_label - 8'd1) < n_per;
     end else if (advance) begin
       word <= word + 7'd1;
       position <= position_next;
       delay_odd <= position_odd_next[15:8];
       delay_next <= position_even_next[15:8];
       window_even <= window_after;
+      window_plus1 <= window_plus1_after;
+      window_plus2 <= window_plus2_after;
       boundary <= boundary_after;
       boundary_plus <= boundary_plus_after;
-      start_even <= last[1] ? {word + 7'd1, 1'b0} : window_start[1];
-      first_even <= last[1] & inside_after;
+      start_even <= end_odd ? {word + 7'd1, 1'b0} : window_start[1];
+      first_even <= end_odd & inside_after;
       inside_even <= inside_after;
       inside_plus1 <= inside_plus1_after;
       inside_plus2 <= inside_plus2_after;

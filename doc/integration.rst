@@ -119,8 +119,10 @@ Resets
 Both are active low and asynchronous at the pins. Each enters a two-flop
 synchronizer whose flops have no asynchronous reset, so a reset pulse must
 stay low for at least two cycles of its own clock. Assertion and release
-both reach the logic two cycles of that clock after the pin changes, so the
-raw pin drives nothing but the synchronizer. The pins are timed only into
+both reach the logic two cycles of that clock after the pin changes, and the
+input readies one cycle earlier, from the first stage, so that no transfer is
+taken at the edge at which the logic is reset. The raw pin drives nothing but
+the synchronizer. The pins are timed only into
 their synchronizers, within one period of their own clock.
 
 Either reset may be applied alone, and the interface specification gives what

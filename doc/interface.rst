@@ -201,14 +201,23 @@ stream 7, and only complete occasions are processed.
 
 The ingress fills one of two slots. ``tready`` is low while the slot it would
 fill next still holds an occasion that has not been released. A slot is
-released after the last root of its occasion has read it. ``tready`` is low
-while ``rst_n`` (synchronized) is asserted, and rises in the cycle after.
+released after the last root of its occasion has read it. ``tready`` is
+computed from the slot flags as they stand for the beat in the port register,
+so after the ``tlast`` that completes an occasion into the last free slot it
+falls only in the second cycle after that ``tlast``. A beat taken in between
+waits in the port register until a slot is released, and is checked then.
+Nothing is lost or reordered. For example, with occasion A (K = 3) in slot 0
+and occasion B (K = 1) completing into slot 1, a beat that follows B's
+``tlast`` at once is taken, waits about 1,900 cycles for A's slot, and only
+then counts its drops. The Resets section gives the edges at which ``tready``
+falls and rises around ``rst_n``.
 
 Result stream
 =============
 
 One 64-bit word for each detection, in root order and, within a root, in
-window order, with ``tlast`` on the last word of each root. A root with no
+the order of the windows along the profile (window 0, then ``n_per - 1``
+down to 1), with ``tlast`` on the last word of each root. A root with no
 detection sends no word. The word is:
 
 .. list-table::
@@ -339,13 +348,17 @@ STATUS
      - 0
    * - 31
      - ``datapath_reset``
-     - 1 while ``rst_n`` (synchronized) holds the datapath in reset
+     - 1 from the third ``clk`` edge after the ``rst_n`` pin falls to the
+       third ``clk`` edge after it rises, as sampled when the read is done
 
 A read of STATUS returns the counters and clears them. The clear takes effect
 in the ``axi_clk`` cycle in which the read is done (see Read timing). An
 event that reaches the register in that same cycle is not lost: it is
 counted after the clear, so it shows in the next read. Events reach the
-register one to three ``clk`` cycles after they happen.
+register one to three ``clk`` cycles after they happen. A drop reaches STATUS
+at the third or fourth ``clk`` edge after the edge that takes the beat that
+causes it, or later for a beat that waits in the port register (see Tone
+stream).
 
 Read timing
 -----------
@@ -390,7 +403,11 @@ Ordering
 
 The write and read channels are independent. A write takes effect at the
 end of the ``axi_clk`` cycle after the later of its address and data is
-accepted (later still if its response cannot yet be queued). A read returns
+accepted (later still if its response cannot yet be queued). The write
+response channel holds two responses. While it is full, a write whose address
+and data are in is not done and ``awready`` and ``wready`` stay low, so at
+most three writes are outstanding. A write that waits takes effect at the end
+of the cycle after a response is taken. A read returns
 the registers as they stand in the cycle in which it is done. So a read done
 in the cycle in which a write takes effect, or earlier, returns the value
 before the write, and a read done in any later cycle returns the new value.
@@ -404,9 +421,35 @@ taken.
 Resets
 ======
 
-Each reset takes effect two cycles of its own clock after its pin falls and
-ends two cycles after the pin rises (the synchronizer's two stages). The
-table gives what a domain does while it is in reset.
+Each pin passes a two-flop synchronizer in its own clock domain. Edges are
+counted from the pin: it falls after rising edge ``E`` of its clock, so
+``E + 1`` is the first edge that samples it low, and it rises after edge
+``R``. The outputs of the domain then change at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - falls at
+     - low from
+     - may rise again at
+   * - input readies (``s_axis_tone_tready``; ``s_axil_awready``,
+       ``s_axil_wready``, ``s_axil_arready``)
+     - ``E + 2``
+     - ``E + 2`` on
+     - ``R + 2``
+   * - valid outputs (``m_axis_result_tvalid``; ``s_axil_bvalid``,
+       ``s_axil_rvalid``)
+     - ``E + 3``
+     - ``E + 3`` on
+     - with new data only
+
+The logic behind the ports is reset from edge ``E + 3`` to edge ``R + 2`` and
+runs from ``R + 3``. No transfer is taken at or after ``E + 3`` while the pin
+is low. A handshake at ``E + 1`` or ``E + 2`` is a transfer in progress and is
+lost. A handshake at ``R + 3``, the first edge at which a ready can be seen
+high, is taken normally. The readies rise at ``R + 2`` unless the port is
+full. The table gives what a domain does while it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -417,21 +460,18 @@ table gives what a domain does while it is in reset.
      - The datapath returns to idle: the occasion being received, the
        occasions in the slots, the roots in flight and the results not yet
        taken are discarded, and the noise map's valid bits clear.
-       ``s_axis_tone_tready`` and ``m_axis_result_tvalid`` are low during the
-       reset. STATUS bit 31 is 1. Events in flight to STATUS are lost. The
-       context table and the counters keep their values. After the reset the
-       first beat starts a stream.
+       STATUS bit 31 is 1. Events in flight to STATUS are lost. The context
+       table and the counters keep their values. After the reset the first
+       beat starts a stream.
    * - ``axi_rst_n`` alone
-     - The AXI4-Lite ready and valid outputs are low during the reset; a
-       transfer in progress is lost. The context table, the staging register
-       and STATUS return to 0. Occasions already started keep their copied
-       entries. An occasion started after the reset copies a disabled entry
-       and is dropped, unless the entry has been written again.
+     - A transfer in progress is lost. The context table, the staging
+       register and STATUS return to 0. Events that reach STATUS while
+       ``axi_rst_n`` holds it may be lost or counted after the reset.
+       Occasions already started keep their copied entries. An occasion
+       started after the reset copies a disabled entry and is dropped, unless
+       the entry has been written again.
    * - both
      - Both of the above.
-
-A transfer presented in the first cycle after a reset ends waits for its
-ready, which rises within two cycles.
 
 Scan
 ====

@@ -44,10 +44,7 @@ below).
 ``Detector(revision="A1")`` rounds the reciprocal and sets STATUS bit 24 on
 an overflow. A write to STATUS and any address that is not a multiple of 4
 return SLVERR. A stream that is discarded because of its first beat is
-never counted as a dropped stream, whatever its length. Note that the
-reciprocal quotient can reach 2048 (for a normalized floor of 65505 and
-above), one below the range the specification quotes, which is harmless
-because the mantissa stays within 12 bits.
+never counted as a dropped stream, whatever its length.
 
 Fixed point
 ===========
@@ -70,7 +67,8 @@ Check figures
 
 ``python3 model/check_fixed_point.py`` compares the fixed-point correlation,
 transform and bin power with a double-precision IDFT of the exact products,
-for a full-scale preamble (amplitude 32767, root 25) at five delays, for
+for a full-scale preamble (amplitude 32767, root 25, its tones taken as the
+DFT of the TS 38.211 sequence) at five delays, for
 the corner tones that give the largest possible bin, and for 64 streams of
 Gaussian noise at 32 LSB rms per I and Q. It exits with 1 when a figure
 misses its limit.
@@ -88,13 +86,13 @@ misses its limit.
      - 2^22.46
      - below 2^23
    * - preamble SQNR of ``y``
-     - 85.5 to 87.0 dB
+     - 85.3 to 87.5 dB
      - at least 60 dB
    * - preamble peak magnitude error
      - 1.8e-5 at most
      - 1e-4
    * - preamble maximum error
-     - 110 LSB at ``|y|`` near 2^22
+     - 109 LSB at ``|y|`` near 2^22
      -
    * - preamble bins in the power clamp
      - 1 (0 at delay 91.5)
@@ -103,7 +101,7 @@ misses its limit.
      - 33.4 dB
      - at least 30 dB
    * - noise mean power error
-     - -0.66 % (mean power 68.7)
+     - -0.71 % (mean power 68.7)
      - within 2 %
 
 The noise error comes mostly from the floor of the correlator's ``>>> 14``

@@ -48,16 +48,32 @@ in the result word). ``ncs`` values of 139 and above act as 0.
 Reference sequence and correlation
 ----------------------------------
 
-The reference of root ``u`` in the tone domain is
-``z_u(n) = exp(-j pi u n (n+1) / 139)``, n = 0 to 138. Its phase in units of
-2 pi / 139 is ``phi(n) = u n (n+1) / 2 mod 139``, which the generator steps
-by recursion:
+A preamble is defined in the time domain (TS 38.211, section 6.3.3.1): root
+``u`` is ``x_u(i) = exp(-j pi u i (i+1) / 139)``, preamble ``v`` is its cyclic
+shift ``x_u,v(n) = x_u((n + C_v) mod 139)`` with ``C_v = v ncs`` (0 for
+``ncs = 0``), and the tones are its DFT,
+``y_u,v(n) = sum over m of x_u,v(m) exp(-j 2 pi m n / 139)``. The DFT of a
+Zadoff-Chu sequence is again one. With ``w = u^-1 mod 139`` (``u w mod 139 =
+1``), the tones of ``x_u`` are ``y_u,0(n) = y_u,0(0) z_u(n)``, where the
+reference of root ``u`` is
 
 .. code-block:: text
 
-   phi(0) = 0,  step(0) = u mod 139
+   z_u(n)   = exp(-j 2 pi phi(n) / 139),  n = 0 to 138
+   phi(n)   = 69 (w n^2 + n) mod 139
+
+The generator steps the phase by recursion:
+
+.. code-block:: text
+
+   phi(0) = 0,  step(0) = 69 (w + 1) mod 139
    phi(n+1) = (phi(n) + step(n)) mod 139
-   step(n+1) = (step(n) + u) mod 139
+   step(n+1) = (step(n) + 139 - w) mod 139
+
+For example, logical index 87 gives root 95, with ``w = 60``,
+``step(0) = 39`` and a step increment of 79. Its even neighbour 86 gives root
+44, with ``w = 139 - 60 = 79``, because the inverse of ``139 - u`` is
+``139 - w``.
 
 The 139-entry table holds ``C(m) = round(16384 cos(2 pi m / 139))`` and
 ``S(m) = round(16384 sin(2 pi m / 139))`` as 16-bit signed values (round half
@@ -70,9 +86,10 @@ by the conjugate reference ``C(phi) + j S(phi)``:
    yq = (xi*S + xq*C) >>> 14
 
 where ``>>>`` is an arithmetic shift (floor). ``yi`` and ``yq`` are held as
-32-bit signed values. With this convention a preamble of cyclic shift
-position ``d`` (in samples) arrives as ``z_u(n) exp(-j 2 pi n d / 139)`` and
-its correlation peaks at bin ``256 d / 139`` of the profile.
+32-bit signed values. Preamble ``v`` received with a delay of ``d`` samples
+arrives as ``y_u,0(0) z_u(n) exp(j 2 pi n (C_v - d) / 139)``, so its
+correlation peaks at delay position ``(d - C_v) mod 139``, which is bin
+``256 ((d - C_v) mod 139) / 139`` of the profile, rounded to the nearest bin.
 
 Transform
 ---------
@@ -131,12 +148,31 @@ exact.
 Windows
 -------
 
-Bin ``b`` lies at the delay position ``q(b) = floor(139 b / 256)`` (0 to 138).
-For ``ncs`` of 1 to 138, window ``v`` (0 to n_per-1) holds the bins with
-``v ncs <= q(b) < (v+1) ncs``, and the bins with ``q(b) >= n_per ncs`` are
-unassigned. For ``ncs = 0`` there is one window, holding every bin, and no bin
-is unassigned. ``B(v)`` is the lowest bin of window v and ``U`` is the number
-of unassigned bins.
+Delay position ``p`` (0 to 138) begins at the bin nearest to it,
+``round(256 p / 139)``, so bin ``b`` lies at the delay position
+``q(b) = floor((139 b + 69) / 256)``. Preamble ``v`` of a root peaks at delay
+``-v ncs mod 139``, and its window starts there. For ``ncs`` of 1 to 138,
+with ``G = ncs + (139 mod ncs)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bins
+     - belong to
+   * - ``q(b) < ncs``
+     - window 0
+   * - ``ncs <= q(b) < G``
+     - no window (unassigned)
+   * - ``139 - v ncs <= q(b) < 139 - (v-1) ncs``
+     - window ``v``, 1 to n_per-1
+
+Along the profile, window 0 is followed by the unassigned bins and then by
+windows ``n_per - 1`` down to 1. For ``ncs = 0`` there is one window, holding
+every bin, and no bin is unassigned. ``B(v)`` is the lowest bin of window v
+and ``U`` is the number of unassigned bins. For example, ``ncs = 13`` gives
+``n_per = 10``, ``G = 22``, ``U = 17``, ``B(0) = 0``, ``B(1) = 232`` and
+``B(9) = 41``. A preamble without delay peaks at ``B(v)``, so its timing
+offset is 0.
 
 Noise sets
 ----------
@@ -196,7 +232,8 @@ when its peak is greater than ``threshold * 16`` (the threshold is in units of
 
 The first test only decides whether the root is tested again. If no window
 detects, the root reports nothing. If any window detects, the second test
-(floors from N2) gives the root's detection list, in window order. The list
+(floors from N2) gives the root's detection list, in the order in which the
+windows lie along the profile (window 0, then ``n_per - 1`` down to 1). The list
 holds at most 16 detections. A 17th and later detection is dropped and each
 dropped detection counts one overflow event.
 
@@ -232,7 +269,8 @@ at least 16 bins, with ``m`` that set's measured floor:
 
 and the entry becomes valid. Every floor job reads the entries of the root's
 context, and the update at the end of the root reads each entry again just
-before it writes it.
+before it writes it. A root's floor jobs see the map updates of every earlier
+root.
 
 Pipeline
 ========
@@ -296,8 +334,9 @@ alternately, starting with slot 0 after reset.
 Root sequencing
 ---------------
 
-When a slot is full the sequencer copies its context entry (this is the only
-read of the context table for the occasion) and computes ``n_per``. A
+The sequencer copies an occasion's context entry when it starts the
+occasion's first root (this is the only read of the context table for the
+occasion) and computes ``n_per``. A
 disabled context releases the slot at once and counts a dropped occasion.
 Otherwise, for each root, the sequencer waits until the profile half of the
 root's parity is free, marks it busy, and issues one job per stream, 0 to 7,
@@ -473,13 +512,13 @@ occasion completes in that slot), ``slot_context[1:0][3:0]``,
 ``rd_data[127:0]`` two cycles after the request.
 
 ``root_sequencer`` to ``correlator``: a job (``valid``/``ready``) with slot,
-stream, root ``u`` and a root tag; ``correlator`` to ``transform``: 139 loads
+stream, the root's inverse ``w`` and a root tag; ``correlator`` to ``transform``: 139 loads
 (``valid``/``ready``) with index, 64-bit point (I in 31:0, Q in 63:32), first
 and last flags and the tag. ``transform`` to ``bin_power``: 128 drain words
 (``valid``/``ready``) of two points, bins ``2w`` and ``2w+1``, with ``w``,
 the tag and the stream. The tag carries the context, occasion, root index
-``k``, root parity, ``ncs``, ``n_per``, the unassigned boundary
-``n_per * ncs`` (139 for ``ncs = 0``), the threshold and the minimum floor.
+``k``, root parity, ``ncs``, ``n_per``, the gap of unassigned delays
+``139 mod ncs`` (0 for ``ncs = 0``), the threshold and the minimum floor.
 
 ``bin_power`` to ``profile_store``: ``pw_en``, ``pw_stream[2:0]``,
 ``pw_addr[7:0]``, ``pw_data[63:0]``. ``bin_power`` to ``noise_estimator``:

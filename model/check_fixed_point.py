@@ -18,8 +18,10 @@ MAX_PEAK_ERROR = 1e-4
 
 
 def reference_sequence(u):
+    # Tones of the TS 38.211 root, the DFT of x_u, scaled so that tone 0 is 1
     n = np.arange(model.TONES)
-    return np.exp(-1j * np.pi * u * n * (n + 1) / model.TONES)
+    tones = np.fft.fft(np.exp(-1j * np.pi * u * n * (n + 1) / model.TONES))
+    return tones / tones[0]
 
 
 def quantize(values):

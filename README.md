@@ -43,7 +43,7 @@ row names another run.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,179 | 2,179 (bench on the patched RTL) | rel5, ee0af86 |
+| throughput, cycles per root | 2,400 | 2,179: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,179 (bench on the patched RTL) | rel5, ee0af86 |
 | bench runs against the model | all pass | 16 of 16 on RTL; gate-level simulation passes | 16 of 16 on the patched RTL with A1 behaviour, the sticky case among them; gate-level simulation passes | rel5, ee0af86 |
 | line and branch coverage | 90% | 98.8%, 98.2% | 98.8%, 98.2% on the patched RTL | rel5, ee0af86 |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors, see Open) | 100%, 90% (the same 2 survivors) | rel5, ee0af86 |
@@ -53,7 +53,7 @@ row names another run.
 | hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.1, +11.4, +10.0 ps | +4.4, +9.5, +10.0 ps (worst at SS and TT: an overflow count bit into the sticky flag flop) | rel5, ee0af86 |
 | port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew clk 32.6 ps (limit 44.4), axi_clk 26.4 ps (limit 88.9) | sdc passes; clk 32.6 ps, axi_clk 26.4 ps | rel5, ee0af86 |
 | clock pin slew at TT | 60 ps | 43.7 ps; rel1 88.2 ps | 43.7 ps | rel5, ee0af86 |
-| register skew per clock (own script, extracted) | 5% of the period | **clk 83.5 ps (open)**, axi_clk 62.2 ps; SRAM clocks -20.1 to +15.4 ps from the register mean; mean clk insertion 596.7 ps; rel4 88.9 ps. With the post-route balancing by size (off by default): 38.1 ps on tree6's layout (eco5), 46.0 ps after the post-route stage's second repair round (rel6b), **38.4 ps on rel6c's final layout (passes)**, SRAM clocks -16.2 to +7.1 ps, axi_clk 27.4 ps | tree unchanged | rel5, ee0af86; eco5, 18c7857; rel6b, 9c27d1e; rel6c, e5cd887 |
+| register skew per clock (own script, extracted) | 5% of the period | **clk 83.5 ps (open)**, axi_clk 62.2 ps; SRAM clocks -20.1 to +15.4 ps from the register mean; mean clk insertion 596.7 ps; rel4 88.9 ps. With the post-route balancing by size (`ECO_CLOCK_BALANCE`, on by default since rel6c): 38.1 ps on tree6's layout (eco5), 46.0 ps after the post-route stage's second repair round (rel6b), **38.4 ps on rel6c's final layout (passes)**, SRAM clocks -16.2 to +7.1 ps, axi_clk 27.4 ps | tree unchanged | rel5, ee0af86; eco5, 18c7857; rel6b, 9c27d1e; rel6c, e5cd887 |
 | static IR drop, bump points | 2% per rail | VDD 1.903%, VSS 1.921%, worst at a register file of bank set B; rel1 10.83%, 15.23% | 1.903%, 1.921% | rel5, ee0af86 |
 | routing | no overflow, no violation | 0 overflow (13.98% used), 0 router violations, routing check passes | 0 router violations, 59 nets touched | rel5, ee0af86 |
 | DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel5, ee0af86 |
@@ -170,14 +170,14 @@ Pending and known limits:
 - Register skew inside `clk`, 83.5 ps against the plan's 44.4 ps (own
   script, `signoff/pending`). The block is not signed off while it stands.
 - A1's sticky flag flop holds by 4.4 ps at SS, so A1 allows `axi_clk` at
-  most 4 ps later than `clk` at the pins (A0: 10 ps), and both levels at
-  most 20 ps earlier (doc/integration.rst, Clocks).
+  most 4 ps later than `clk` at the pins and 28.6 ps earlier; A0 allows
+  14 ps later and 28 ps earlier (integration notes, Clocks, from rel5).
 - Static drop is 1.903% and 1.921% against 2%, a small margin for a top
   that changes the bump plan.
 - SRAM timing and power rest on typical-only models, so those figures are
   estimates.
 - Commits after ee0af86 change the tree stage's balancing (5b3f0ec), add
-  the post-route balancing by size (off by default), a report script and
+  the post-route balancing by size (on by default), a report script and
   documents. No `make signoff` at a later commit has run from a clean
   checkout to sign-off (runs rel6, rel6b, rel6c).
 

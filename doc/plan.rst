@@ -233,8 +233,8 @@ when its peak is greater than ``threshold * 16`` (the threshold is in units of
 The first test only decides whether the root is tested again. If no window
 detects, the root reports nothing. If any window detects, the second test
 (floors from N2) gives the root's detection list, in the order in which the
-windows lie along the profile (window 0, then ``n_per - 1`` down to 1). The list
-holds at most 16 detections. A 17th and later detection is dropped and each
+windows lie along the profile (window 0, then ``n_per - 1`` down to 1). The
+list holds at most 16 detections. A 17th and later detection is dropped and each
 dropped detection counts one overflow event.
 
 Result word

@@ -57,11 +57,17 @@ class WindowPlan:
     ncs: int
     n_per: int
     window: np.ndarray
+    search: np.ndarray
     first_bin: list
     unassigned: int
 
 
 _plans = {}
+
+
+def window_guard(ncs):
+    """Delays at the start of each window that hold no peak."""
+    return min(3, ncs // 3)
 
 
 def window_plan(ncs):
@@ -71,14 +77,24 @@ def window_plan(ncs):
     n_per = preambles_per_root(ncs)
     if ncs == 0:
         window = np.zeros(BINS, dtype=np.int64)
+        search = np.ones(BINS, dtype=bool)
     else:
-        # Window v starts where cyclic shift v ncs peaks, at delay -v ncs mod 139
+        # Delays counted from guard delays before window 0, so that every
+        # window, with the guard at its start, lies as without guards
+        guard = window_guard(ncs)
+        position = BIN_POSITION + guard
         gap_end = ncs + TONES - n_per * ncs
-        window = n_per - 1 - (BIN_POSITION - gap_end) // ncs
-        window[BIN_POSITION < ncs] = 0
-        window[(BIN_POSITION >= ncs) & (BIN_POSITION < gap_end)] = -1
-    first_bin = [int(np.flatnonzero(window == v)[0]) for v in range(n_per)]
-    plan = WindowPlan(ncs, n_per, window, first_bin, int(np.sum(window < 0)))
+        window = n_per - 1 - (position - gap_end) // ncs
+        start = TONES - window * ncs
+        window[position < ncs] = 0
+        start[position < ncs] = 0
+        window[position >= TONES] = 0
+        start[position >= TONES] = TONES
+        unassigned = (position >= ncs) & (position < gap_end)
+        window[unassigned] = -1
+        search = (window >= 0) & (position - start >= guard)
+    first_bin = [int(np.flatnonzero((window == v) & search)[0]) for v in range(n_per)]
+    plan = WindowPlan(ncs, n_per, window, search, first_bin, int(np.sum(window < 0)))
     _plans[ncs] = plan
     return plan
 
@@ -294,7 +310,7 @@ def run_test(powers, members, plan, entry, map_value, map_valid, revision):
     peak_bin = []
     peak_value = []
     for v in range(plan.n_per):
-        bins = np.flatnonzero(plan.window == v)
+        bins = np.flatnonzero((plan.window == v) & plan.search)
         best = bins[int(np.argmax(total[bins]))]
         peak_bin.append(int(best))
         peak_value.append(int(total[best]))

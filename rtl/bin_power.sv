@@ -44,6 +44,7 @@ module bin_power
   logic        parity_1;
   logic [7:0]  ncs_1;
   logic [7:0]  gap_1;
+  logic [1:0]  guard_1;
   root_tag_t   tag_1;
   logic        root_last_1;
 
@@ -146,12 +147,14 @@ module bin_power
   end
 
   // N1 membership
-  // Bin b lies at delay floor((139 b + 69) / 256), and the unassigned bins are
-  // the gap of 139 mod ncs delays that follows window 0. With a gap of fewer
-  // than 9 delays (under 16 bins) the set is every bin.
+  // Bin b lies at delay floor((139 b + 69) / 256), here counted from the guard
+  // before window 0, and the unassigned bins are the gap of 139 mod ncs delays
+  // that follows window 0. With a gap of fewer than 9 delays (under 16 bins)
+  // the set is every bin.
+  assign guard_1 = window_guard(ncs_1);
   assign member_mode_1 = gap_1 < 8'd9;
   assign position_even = {1'b0, word_1, 8'd0} + {5'd0, word_1, 4'd0}
-                       + {7'd0, word_1, 2'd0} + {8'd0, word_1, 1'b0} + 16'd69;
+                       + {7'd0, word_1, 2'd0} + {8'd0, word_1, 1'b0} + {6'd0, guard_1, 8'd69};
   assign position_odd = position_even + 16'd139;
   assign gap_offset[0] = {1'b0, position_even[15:8]} - {1'b0, ncs_1};
   assign gap_offset[1] = {1'b0, position_odd[15:8]} - {1'b0, ncs_1};

@@ -84,6 +84,7 @@ module cfar_detector
   logic            track_advance;
   logic [6:0]      track_word;
   logic [1:0]      track_assigned;
+  logic [1:0]      track_search;
   logic [1:0]      track_first;
   logic [1:0]      track_last;
   logic [1:0][7:0] track_window;
@@ -335,6 +336,7 @@ module cfar_detector
     .gap           (gap),
     .word          (track_word),
     .assigned      (track_assigned),
+    .search        (track_search),
     .first         (track_first),
     .last          (track_last),
     .window        (track_window),
@@ -382,8 +384,8 @@ module cfar_detector
   if (LANES == 2) begin : g_pair
     logic joined;
 
-    assign joined = track_assigned[1] & ~track_first[1];
-    assign segment_a_valid = track_assigned[0];
+    assign joined = track_search[1] & ~track_first[1];
+    assign segment_a_valid = track_search[0];
     assign segment_a_start = track_first[0];
     assign segment_a_close = joined ? track_last[1] : track_last[0];
     assign segment_a_window = track_window[0];
@@ -397,7 +399,7 @@ module cfar_detector
     assign segment_b_peak = metric[1];
     assign segment_b_bin = {track_word, 1'b1};
   end else begin : g_single
-    assign segment_a_valid = track_assigned[half];
+    assign segment_a_valid = track_search[half];
     assign segment_a_start = track_first[half];
     assign segment_a_close = track_last[half];
     assign segment_a_window = track_window[half];

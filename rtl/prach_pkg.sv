@@ -22,4 +22,18 @@ package prach_pkg;
     logic [7:0]  root;
   } ctx_entry_t;
 
+  // Delays at the start of each window that hold no peak, min(3, ncs / 3)
+  function automatic logic [1:0] window_guard(input logic [7:0] ncs);
+    if (ncs >= 8'd9) begin
+      return 2'd3;
+    end
+    if (ncs >= 8'd6) begin
+      return 2'd2;
+    end
+    if (ncs >= 8'd3) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
 endpackage

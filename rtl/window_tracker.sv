@@ -1,10 +1,15 @@
 // Window position of the two bins of the current profile word, stepped one
-// word at a time through a pass. Bin b sits at delay floor((139 b + 69) / 256).
-// Along the profile come window 0, the gap of unassigned delays and then
-// windows n_per-1 down to 1, since preamble v peaks at delay -v ncs mod 139.
-// The state holds the label of the segment of bin 2w and of the two segments
-// after it, and a single window ends only at bin 255.
-module window_tracker (
+// word at a time through a pass. Bin b sits at delay floor((139 b + 69) / 256),
+// and delays are counted here from the guard before window 0, so that each
+// window begins with its guard delays, which hold no peak but belong to the
+// window for the noise sets. Along the profile come window 0, the gap of
+// unassigned delays and then windows n_per-1 down to 1, since preamble v peaks
+// at delay -v ncs mod 139, and the guard of window 0 ends the profile. The
+// state holds the label of the segment of bin 2w and of the two after it, and
+// a single window ends only at bin 255.
+module window_tracker
+  import prach_pkg::*;
+(
   input  logic           clk,
   input  logic           clear,
   input  logic           advance,
@@ -14,6 +19,7 @@ module window_tracker (
   input  logic [7:0]     gap,
   output logic [6:0]     word,
   output logic [1:0]     assigned,
+  output logic [1:0]     search,
   output logic [1:0]     first,
   output logic [1:0]     last,
   output logic [1:0][7:0] window,
@@ -22,7 +28,9 @@ module window_tracker (
   output logic [1:0][7:0] window_start
 );
 
+  logic [1:0]  guard;
   logic [15:0] position;
+  logic [7:0]  delay_even;
   logic [7:0]  delay_odd;
   logic [7:0]  delay_next;
   logic [7:0]  window_even;
@@ -32,6 +40,7 @@ module window_tracker (
   logic [7:0]  window_plus4;
   logic [8:0]  boundary;
   logic [8:0]  boundary_plus;
+  logic [8:0]  guard_end;
   logic [7:0]  start_even;
   logic        first_even;
   logic        inside_even;
@@ -42,6 +51,12 @@ module window_tracker (
   logic [7:0]  first_label;
 
   logic        inside_odd;
+  logic        guard_even;
+  logic        guard_odd;
+  logic [8:0]  guard_end_plus;
+  logic [8:0]  guard_end_plus2;
+  logic        guard_next_even;
+  logic        first_next_even;
   logic        end_even;
   logic        end_odd;
   logic [8:0]  boundary_plus2;
@@ -55,6 +70,7 @@ module window_tracker (
   logic [7:0]  window_plus2_after;
   logic [8:0]  boundary_after;
   logic [8:0]  boundary_plus_after;
+  logic [8:0]  guard_end_after;
   logic        inside_plus1_after;
   logic        inside_plus2_after;
   logic [15:0] position_next;
@@ -73,24 +89,33 @@ module window_tracker (
   assign reach_boundary = {1'b0, delay_next} >= boundary;
   assign reach_plus = {1'b0, delay_next} >= boundary_plus;
 
+  // Guard ends of the next two segments
+  assign guard = window_guard(ncs);
+  assign guard_end_plus = boundary + {7'd0, guard};
+  assign guard_end_plus2 = boundary_plus + {7'd0, guard};
+
   // Even bin
   assign end_even = {1'b0, delay_odd} >= boundary;
+  assign guard_even = {1'b0, delay_even} < guard_end;
   assign assigned[0] = inside_even;
+  assign search[0] = inside_even & ~guard_even;
   assign first[0] = first_even;
   assign window[0] = window_even;
   assign window_start[0] = start_even;
-  assign last[0] = inside_even & end_even;
+  assign last[0] = search[0] & end_even;
 
   // Odd bin
   assign odd_next = end_even;
   assign window_next = window_plus1;
   assign window[1] = end_even ? window_plus1 : window_even;
   assign inside_odd = end_even ? inside_plus1 : inside_even;
+  assign guard_odd = {1'b0, delay_odd} < (end_even ? guard_end_plus : guard_end);
   assign assigned[1] = inside_odd;
-  assign first[1] = end_even & inside_odd;
+  assign search[1] = inside_odd & ~guard_odd;
+  assign first[1] = search[1] & (end_even | guard_even);
   assign window_start[1] = first[1] ? {word, 1'b1} : start_even;
   assign end_odd = (end_even ? reach_plus : reach_boundary) | (word == 7'd127);
-  assign last[1] = inside_odd & end_odd;
+  assign last[1] = search[1] & end_odd;
 
   // Next word
   assign steps = {1'b0, end_even} + {1'b0, end_odd};
@@ -106,6 +131,8 @@ module window_tracker (
         inside_plus2_after = inside_plus2;
         boundary_after = boundary;
         boundary_plus_after = boundary_plus;
+        guard_end_after = guard_end;
+        guard_next_even = {1'b0, delay_next} < guard_end;
       end
       2'd1: begin
         window_after = window_plus1;
@@ -116,6 +143,8 @@ module window_tracker (
         inside_plus2_after = inside_plus3;
         boundary_after = boundary_plus;
         boundary_plus_after = boundary_plus2;
+        guard_end_after = guard_end_plus;
+        guard_next_even = {1'b0, delay_next} < guard_end_plus;
       end
       default: begin
         window_after = window_plus2;
@@ -126,6 +155,8 @@ module window_tracker (
         inside_plus2_after = inside_plus4;
         boundary_after = boundary_plus2;
         boundary_plus_after = boundary_plus3;
+        guard_end_after = guard_end_plus2;
+        guard_next_even = {1'b0, delay_next} < guard_end_plus2;
       end
     endcase
   end
@@ -134,6 +165,9 @@ module window_tracker (
   assign position_odd_next = position + 16'd417;
   assign position_even_next = position + 16'd556;
 
+  // The next even bin starts a search run after a segment end or a guard
+  assign first_next_even = inside_after & ~guard_next_even & (end_odd | guard_odd);
+
   // The gap is labelled n_per, so that it reads as unassigned. Without a gap
   // (ncs = 1) window n_per-1 follows window 0 at once.
   assign first_label = (gap == 8'd0) ? n_per - 8'd1 : n_per;
@@ -141,9 +175,11 @@ module window_tracker (
   always_ff @(posedge clk) begin
     if (clear) begin
       word <= 7'd0;
-      position <= 16'd69;
-      delay_odd <= 8'd0;
-      delay_next <= 8'd1;
+      position <= {6'd0, guard, 8'd69};
+      delay_even <= {6'd0, guard};
+      delay_odd <= {6'd0, guard};
+      delay_next <= {6'd0, guard} + 8'd1;
+      guard_end <= {7'd0, guard};
       window_even <= 8'd0;
       window_plus1 <= first_label;
       window_plus2 <= first_label - 8'd1;
@@ -157,6 +193,7 @@ module window_tracker (
     end else if (advance) begin
       word <= word + 7'd1;
       position <= position_next;
+      delay_even <= delay_next;
       delay_odd <= position_odd_next[15:8];
       delay_next <= position_even_next[15:8];
       window_even <= window_after;
@@ -164,8 +201,9 @@ module window_tracker (
       window_plus2 <= window_plus2_after;
       boundary <= boundary_after;
       boundary_plus <= boundary_plus_after;
-      start_even <= end_odd ? {word + 7'd1, 1'b0} : window_start[1];
-      first_even <= end_odd & inside_after;
+      guard_end <= guard_end_after;
+      start_even <= first_next_even ? {word + 7'd1, 1'b0} : window_start[1];
+      first_even <= first_next_even;
       inside_even <= inside_after;
       inside_plus1 <= inside_plus1_after;
       inside_plus2 <= inside_plus2_after;

@@ -234,7 +234,8 @@ detection sends no word. The word is:
    * - 15:8
      - preamble index
    * - 23:16
-     - timing offset in bins from the window's first bin
+     - timing offset in bins from the first bin of the window's search range,
+       where a preamble without delay peaks
    * - 39:24
      - metric, in 1/16 of the noise floor, saturated
    * - 63:40

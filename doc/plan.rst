@@ -151,28 +151,36 @@ Windows
 Delay position ``p`` (0 to 138) begins at the bin nearest to it,
 ``round(256 p / 139)``, so bin ``b`` lies at the delay position
 ``q(b) = floor((139 b + 69) / 256)``. Preamble ``v`` of a root peaks at delay
-``-v ncs mod 139``, and its window starts there. For ``ncs`` of 1 to 138,
-with ``G = ncs + (139 mod ncs)``:
+``-v ncs mod 139``, and its window's search starts there. The main lobe and
+first sidelobes of a peak reach about three delays back, so each window begins
+with ``g = min(3, floor(ncs / 3))`` guard delays before that point. Guard bins
+hold no peak but belong to their window in the noise sets. For ``ncs`` of 1
+to 138, with ``p(b) = q(b) + g`` and ``G = ncs + (139 mod ncs)``:
 
 .. list-table::
    :header-rows: 1
 
    * - bins
      - belong to
-   * - ``q(b) < ncs``
+   * - ``p(b) < ncs``
      - window 0
-   * - ``ncs <= q(b) < G``
+   * - ``ncs <= p(b) < G``
      - no window (unassigned)
-   * - ``139 - v ncs <= q(b) < 139 - (v-1) ncs``
+   * - ``139 - v ncs <= p(b) < 139 - (v-1) ncs``
      - window ``v``, 1 to n_per-1
+   * - ``p(b) >= 139``
+     - window 0 (its guard)
 
-Along the profile, window 0 is followed by the unassigned bins and then by
-windows ``n_per - 1`` down to 1. For ``ncs = 0`` there is one window, holding
-every bin, and no bin is unassigned. ``B(v)`` is the lowest bin of window v
-and ``U`` is the number of unassigned bins. For example, ``ncs = 13`` gives
-``n_per = 10``, ``G = 22``, ``U = 17``, ``B(0) = 0``, ``B(1) = 232`` and
-``B(9) = 41``. A preamble without delay peaks at ``B(v)``, so its timing
-offset is 0.
+In each window the first ``g`` delays of ``p`` are its guard and the rest is
+its search range. Along the profile, window 0 is followed by the unassigned
+bins, then by windows ``n_per - 1`` down to 1, and the profile ends with the
+guard of window 0. For ``ncs = 0`` there is one window, holding every bin,
+with no guard and no unassigned bin. ``B(v)`` is the lowest bin of the search
+range of window v, and ``U`` is the number of unassigned bins. For example,
+``ncs = 13`` gives ``n_per = 10``, ``g = 3``, ``G = 22``, ``U = 17``,
+``B(0) = 0``, ``B(1) = 232`` and ``B(9) = 41``. A preamble without delay peaks
+at ``B(v)``, so its timing offset is 0, and a delay of up to ``ncs - g - 1``
+samples stays in its window.
 
 Noise sets
 ----------
@@ -183,7 +191,7 @@ eight streams and its count is ``C1``.
 
 When any window detects in the first test, the root is measured again over set
 N2 and tested a second time. Set N2 holds every bin that is not in a detecting
-window. With ``ncs = 0``, set N2 holds every bin whose cyclic distance from
+window, guard included. With ``ncs = 0``, set N2 holds every bin whose cyclic distance from
 the first test's peak bin ``p`` exceeds 8, that is, all but the 17 bins
 ``p-8`` to ``p+8`` modulo 256. ``C2`` is its count.
 
@@ -226,7 +234,8 @@ Each stream's power is normalized and the eight are summed:
    M(b)      = sum over s of term_s(b)
 
 ``M`` is in units of 1/256 of the noise floor (27 bits). In each window the
-peak is the largest ``M(b)``, the lowest bin winning a tie. A window detects
+peak is the largest ``M(b)`` of its search range, the lowest bin winning a
+tie. A window detects
 when its peak is greater than ``threshold * 16`` (the threshold is in units of
 1/16 of the floor).
 

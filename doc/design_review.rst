@@ -289,6 +289,56 @@ full run has shown the fix yet.
      - run mut4 catches the N2 mutant; ``make check-clock-gate`` fails on
        the gate mutant, which the sign-off mutant run still lists
 
+Findings after release 1.1
+==========================
+
+Two defects against the requirements were found in the released RTL, and
+the test written for the first found a third. Each is fixed in the RTL, the
+model and the specification, and has a bench run that fails on the old RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - A TS 38.211 preamble (root 95, tones the DFT of ``x_u``, 300 per
+       tone, noise 50) gives no result word. The reference was the
+       time-domain formula applied to the tone index, so the correlation
+       was noise-like, and the cyclic shift landed at ``-v ncs``, not at
+       ``v ncs``.
+     - high
+     - Reference ``z_u(n)`` with phase ``69 (w n^2 + n)``, ``w = u^-1 mod
+       139``; window ``v`` starts where shift ``v ncs`` lands, at the
+       nearest bin.
+     - bench run ``nr_standard`` (twelve occasions, ``ncs`` 0, 10, 13, 16,
+       26)
+   * - P2
+     - A beat is handshaken at the edge at which ``rst_n`` resets the
+       ingress (and an AR, AW and W at the edge at which ``axi_rst_n``
+       resets ``axil_regs``), so the transfer is lost although the port
+       showed ready.
+     - medium
+     - The input readies take the reset from the synchronizer's first
+       stage, one edge ahead of the logic. The interface gives every
+       ready and valid edge counted from the pin.
+     - bench run ``reset_edges`` (several phases of each pin)
+   * - P3
+     - With P1's windows, a preamble without delay also shows in the
+       window before it along the profile (the bin before the landing bin
+       holds a third of the peak power), or, for ``v = n_per - 1``, raises
+       the N1 floors a hundredfold through the unassigned bins and is
+       missed.
+     - high
+     - A guard of ``min(3, floor(ncs / 3))`` delays at the start of each
+       window, which holds no peak and stays with its window in the noise
+       sets.
+     - bench run ``nr_standard``
+
 ==================
 Equivalent mutants
 ==================

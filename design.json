@@ -84,10 +84,10 @@
       "+test=ctx_rewrite",
       "+test=malformed +gaps +seed=5",
       "+test=clk_reset",
-      "+test=overflow +ready=random +seed=7",
-      "+test=disabled",
       "+test=floors",
-      "+test=noise_map +ready=random +seed=11"
+      "+test=noise_map +ready=random +seed=11",
+      "+test=nr_standard",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,6 +33,19 @@ module prach_detector_tb;
 
   localparam logic [7:0] STATUS_ADDRESS = 8'h80;
 
+  // Traffic across a phased reset. Beats start TRAFFIC_LEAD cycles before the
+  // pin falls and run TRAFFIC_TAIL cycles after it rises. Control reads and
+  // writes go to fixed registers, and the case keeps CTX_LO[0] at 0.
+  localparam int TRAFFIC_LEAD = 24;
+  localparam int TRAFFIC_TAIL = 100;
+  localparam int TRAFFIC_DRAIN = 100;
+  localparam logic [7:0] TRAFFIC_READ_ADDRESS = 8'h00;
+  localparam logic [7:0] TRAFFIC_WRITE_ADDRESS = 8'h7c;
+  localparam logic [31:0] TRAFFIC_WRITE_DATA = 32'h0123_4567;
+
+  // A held result word must show within this many cycles of the reset command
+  localparam int HELD_WORD_LIMIT = 20_000;
+
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
   localparam logic [7:0] OP_AXI_WRITE = 8'h02;
@@ -47,6 +60,7 @@ module prach_detector_tb;
   localparam logic [7:0] OP_AXI_SYNC = 8'h0b;
   localparam logic [7:0] OP_ROOT_TIME = 8'h0c;
   localparam logic [7:0] OP_STATUS_POLL = 8'h0d;
+  localparam logic [7:0] OP_HOLD_RESULTS = 8'h0e;
 
   typedef enum int {
     READY_ALWAYS,
@@ -196,6 +210,17 @@ module prach_detector_tb;
   int rst_high_run = 0;
   int axi_rst_low_run = 0;
   int axi_rst_high_run = 0;
+  int rst_low_length = 0;
+  int axi_rst_low_length = 0;
+
+  // traffic across resets
+  real clk_period_ns = 0.8889;
+  bit result_stop = 1'b0;
+  bit control_traffic = 1'b0;
+  int traffic_beat = 0;
+  logic [1:0] aw_recent = '0;
+  logic [1:0] w_recent = '0;
+  logic [1:0] ar_recent = '0;
 
   // ready generator
   logic [31:0] result_random = 32'h1;
@@ -253,6 +278,7 @@ module prach_detector_tb;
     real low_ns;
     period_ns = 0.8889;
     void'($value$plusargs("period_ns=%f", period_ns));
+    clk_period_ns = period_ns;
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
     clk = 1'b0;
@@ -275,11 +301,20 @@ module prach_detector_tb;
   always @(posedge clk) begin
     rst_low_run <= rst_n ? 0 : rst_low_run + 1;
     rst_high_run <= rst_n ? rst_high_run + 1 : 0;
+    if (rst_n && rst_low_run > 0) begin
+      rst_low_length <= rst_low_run;
+    end
   end
 
   always @(posedge axi_clk) begin
     axi_rst_low_run <= axi_rst_n ? 0 : axi_rst_low_run + 1;
     axi_rst_high_run <= axi_rst_n ? axi_rst_high_run + 1 : 0;
+    if (axi_rst_n && axi_rst_low_run > 0) begin
+      axi_rst_low_length <= axi_rst_low_run;
+    end
+    aw_recent <= {aw_recent[0], s_axil_awvalid && s_axil_awready};
+    w_recent <= {w_recent[0], s_axil_wvalid && s_axil_wready};
+    ar_recent <= {ar_recent[0], s_axil_arvalid && s_axil_arready};
   end
 
   // ready generator
@@ -310,6 +345,9 @@ module prach_detector_tb;
       m_axis_result_tready = result_hold;
       s_axil_bready = control_hold;
       s_axil_rready = control_hold;
+    end
+    if (result_stop) begin
+      m_axis_result_tready = 1'b0;
     end
   end
 
@@ -364,6 +402,9 @@ module prach_detector_tb;
       ar_open <= ar_open + int'(s_axil_arvalid && s_axil_arready) - int'(s_axil_rvalid && s_axil_rready);
       if (s_axil_awvalid && s_axil_awready) begin
         aw_accepted <= aw_accepted + 1;
+        if (control_traffic) begin
+          write_expected.push_back(2'b00);
+        end
       end
       if (s_axil_wvalid && s_axil_wready) begin
         w_accepted <= w_accepted + 1;
@@ -372,6 +413,8 @@ module prach_detector_tb;
         ar_accepted <= ar_accepted + 1;
         if (polling) begin
           read_expected.push_back({1'b1, 34'd0});
+        end else if (control_traffic) begin
+          read_expected.push_back({1'b0, 2'b00, 32'd0});
         end
       end
       if (s_axil_bvalid && s_axil_bready) begin
@@ -431,6 +474,61 @@ module prach_detector_tb;
     if (!axi_rst_n && axi_rst_low_run >= RESET_SETTLE) begin
       control_quiet_in_reset: assert (!(s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
         else fail("AXI4-Lite ready or valid output high while axi_rst_n is low");
+    end
+  end
+
+  // Reset edges, counted from the pin: it falls after edge E of its own clock
+  // and rises after edge R. The readies are low from E+2 to R+2 and the valid
+  // outputs from E+3 to R+3, so at the edges from E+3 on no transfer is taken.
+  // The release checks need a reset of at least three edges and the
+  // synchronizer, which test_mode bypasses.
+  always @(posedge clk) begin
+    if (!rst_n && rst_low_run >= 2) begin
+      if (s_axis_tone_tvalid && s_axis_tone_tready) begin
+        fail($sformatf("tone beat taken at E+%0d while rst_n is low", rst_low_run + 1));
+      end else if (s_axis_tone_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tone_tready high at E+%0d while rst_n is low", rst_low_run + 1));
+      end
+    end
+    if (!rst_n && rst_low_run >= 3 && m_axis_result_tvalid !== 1'b0) begin
+      fail($sformatf("m_axis_result_tvalid high at E+%0d while rst_n is low", rst_low_run + 1));
+    end
+    if (rst_n && !test_mode && (rst_low_run > 0 ? rst_low_run : rst_low_length) >= 3) begin
+      if (rst_high_run < 2 && s_axis_tone_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tone_tready high at R+%0d, before the reset has passed the synchronizer",
+                       rst_high_run + 1));
+      end
+      if (rst_high_run < 3 && m_axis_result_tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_result_tvalid high at R+%0d, while the datapath is still in reset",
+                       rst_high_run + 1));
+      end
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n && axi_rst_low_run >= 2) begin
+      if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)
+          || (s_axil_arvalid && s_axil_arready)) begin
+        fail($sformatf("AXI4-Lite transfer taken at E+%0d while axi_rst_n is low (aw %0d w %0d ar %0d)",
+                       axi_rst_low_run + 1, s_axil_awvalid && s_axil_awready, s_axil_wvalid && s_axil_wready,
+                       s_axil_arvalid && s_axil_arready));
+      end else if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000) begin
+        fail($sformatf("AXI4-Lite ready high at E+%0d while axi_rst_n is low (aw %0d w %0d ar %0d)",
+                       axi_rst_low_run + 1, s_axil_awready, s_axil_wready, s_axil_arready));
+      end
+    end
+    if (!axi_rst_n && axi_rst_low_run >= 3 && {s_axil_bvalid, s_axil_rvalid} !== 2'b00) begin
+      fail($sformatf("s_axil_bvalid or rvalid high at E+%0d while axi_rst_n is low", axi_rst_low_run + 1));
+    end
+    if (axi_rst_n && !test_mode && (axi_rst_low_run > 0 ? axi_rst_low_run : axi_rst_low_length) >= 3) begin
+      if (axi_rst_high_run < 2 && {s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000) begin
+        fail($sformatf("AXI4-Lite ready high at R+%0d, before the reset has passed the synchronizer (aw %0d w %0d ar %0d)",
+                       axi_rst_high_run + 1, s_axil_awready, s_axil_wready, s_axil_arready));
+      end
+      if (axi_rst_high_run < 3 && {s_axil_bvalid, s_axil_rvalid} !== 2'b00) begin
+        fail($sformatf("s_axil_bvalid or rvalid high at R+%0d, while the control logic is still in reset",
+                       axi_rst_high_run + 1));
+      end
     end
   end
 
@@ -666,6 +764,226 @@ module prach_detector_tb;
     test_mode = 1'b0;
   endtask
 
+  // Beats of stream 0 of context 0, each held until it is taken
+  task automatic present_traffic_beat;
+    tone_random = next_random(tone_random);
+    s_axis_tone_tdata[31:0] = tone_random;
+    tone_random = next_random(tone_random);
+    s_axis_tone_tdata[63:32] = tone_random;
+    s_axis_tone_tuser = 8'h00;
+    s_axis_tone_tlast = (traffic_beat == 69);
+    s_axis_tone_tvalid = 1'b1;
+  endtask
+
+  task automatic step_traffic_beat(inout int taken);
+    if (beats_accepted != taken) begin
+      taken = beats_accepted;
+      traffic_beat = (traffic_beat + 1) % 70;
+      present_traffic_beat();
+    end
+  endtask
+
+  function automatic bit phases_fit(input int fall_ps, input int rise_ps, input real period_ns);
+    return fall_ps > 0 && rise_ps > 0 && fall_ps < period_ns * 1000.0 && rise_ps < period_ns * 1000.0;
+  endfunction
+
+  // rst_n low for cycles clk edges. Phased, the pin falls fall_ps after a
+  // rising edge and rises rise_ps after the last low edge, with beats
+  // offered in every cycle when traffic is set and a result word held at
+  // the port when held is set. Otherwise the pin moves at falling edges.
+  task automatic datapath_reset(input int cycles, input bit scan, input bit traffic, input bit held,
+                                input bit phased, input int fall_ps, input int rise_ps);
+    int taken;
+    int waited;
+    int risen_beats;
+    bit pin_done;
+
+    if (held) begin
+      waited = 0;
+      while (m_axis_result_tvalid !== 1'b1 && waited < HELD_WORD_LIMIT) begin
+        @(negedge clk);
+        waited++;
+        command_progress = cycle;
+      end
+    end
+    if (traffic && !phased) begin
+      abort("reset traffic needs a phased reset");
+    end
+    if (!phased) begin
+      if (held && m_axis_result_tvalid !== 1'b1) begin
+        fail("no result word waiting when rst_n fell, so its tvalid was not tested");
+      end
+      rst_n = 1'b0;
+      test_mode = scan;
+      repeat (cycles) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      result_stop = 1'b0;
+      if (scan) begin
+        scan_release();
+      end
+      return;
+    end
+    if (!phases_fit(fall_ps, rise_ps, clk_period_ns)) begin
+      abort($sformatf("reset phases %0d and %0d ps do not fit the clk period", fall_ps, rise_ps));
+    end
+
+    if (traffic) begin
+      traffic_beat = 0;
+      taken = beats_accepted;
+      present_traffic_beat();
+      repeat (TRAFFIC_LEAD) begin
+        @(negedge clk);
+        step_traffic_beat(taken);
+      end
+    end
+
+    pin_done = 1'b0;
+    fork
+      begin
+        @(posedge clk);
+        #(fall_ps / 1000.0);
+        if (traffic && s_axis_tone_tready !== 1'b1) begin
+          fail("s_axis_tone_tready low when rst_n fell, so no beat could be offered at E+3");
+        end
+        if (held && m_axis_result_tvalid !== 1'b1) begin
+          fail("no result word waiting when rst_n fell, so its tvalid was not tested");
+        end
+        rst_n = 1'b0;
+        test_mode = scan;
+        repeat (cycles) @(posedge clk);
+        #(rise_ps / 1000.0);
+        rst_n = 1'b1;
+        pin_done = 1'b1;
+      end
+      begin
+        while (!pin_done) begin
+          @(negedge clk);
+          if (traffic) begin
+            step_traffic_beat(taken);
+          end
+        end
+      end
+    join
+    result_stop = 1'b0;
+
+    if (traffic) begin
+      risen_beats = beats_accepted;
+      repeat (TRAFFIC_TAIL) begin
+        @(negedge clk);
+        step_traffic_beat(taken);
+      end
+      if (beats_accepted - risen_beats < TRAFFIC_TAIL / 2) begin
+        fail($sformatf("only %0d beats taken in the %0d cycles after rst_n rose", beats_accepted - risen_beats,
+                       TRAFFIC_TAIL));
+      end
+      while (beats_accepted == taken) begin
+        @(negedge clk);
+      end
+      scramble_tone();
+    end
+    if (scan) begin
+      scan_release();
+    end
+  endtask
+
+  // axi_rst_n low for cycles axi_clk edges, phased as datapath_reset. With
+  // traffic, writes to TRAFFIC_WRITE_ADDRESS and reads of TRAFFIC_READ_ADDRESS
+  // are offered in every cycle. Each kind is taken every other cycle, so one
+  // starts an axi_clk cycle after the other (the writes unless reads_first is
+  // set) to have one of the two readies up at any edge.
+  task automatic control_reset(input int cycles, input bit traffic, input bit reads_first, input bit phased,
+                               input int fall_ps, input int rise_ps);
+    int write_target;
+    int read_target;
+    int waited;
+    int risen_reads;
+    int risen_writes;
+    real axi_period_ns;
+
+    if (traffic && !phased) begin
+      abort("reset traffic needs a phased reset");
+    end
+    if (!phased) begin
+      axi_rst_n = 1'b0;
+      repeat (cycles) @(posedge axi_clk);
+      @(negedge clk);
+      axi_rst_n = 1'b1;
+      return;
+    end
+    axi_period_ns = 2.0 * clk_period_ns;
+    if (!phases_fit(fall_ps, rise_ps, axi_period_ns)) begin
+      abort($sformatf("reset phases %0d and %0d ps do not fit the axi_clk period", fall_ps, rise_ps));
+    end
+
+    if (traffic) begin
+      control_traffic = 1'b1;
+      for (int turn = 0; turn < 2; turn++) begin
+        @(posedge axi_clk);
+        @(negedge clk);
+        if ((turn == 0) == reads_first) begin
+          s_axil_araddr = TRAFFIC_READ_ADDRESS;
+          s_axil_arvalid = 1'b1;
+        end else begin
+          s_axil_awaddr = TRAFFIC_WRITE_ADDRESS;
+          s_axil_awvalid = 1'b1;
+          s_axil_wdata = TRAFFIC_WRITE_DATA;
+          s_axil_wvalid = 1'b1;
+        end
+      end
+      repeat (TRAFFIC_LEAD) @(posedge axi_clk);
+    end
+
+    @(posedge axi_clk);
+    #(fall_ps / 1000.0);
+    if (traffic && !(aw_recent != 2'b00 && w_recent != 2'b00 && ar_recent != 2'b00)) begin
+      fail($sformatf("AXI4-Lite traffic not flowing when axi_rst_n fell (aw %b w %b ar %b over the last two edges)",
+                     aw_recent, w_recent, ar_recent));
+    end
+    axi_rst_n = 1'b0;
+    repeat (cycles) @(posedge axi_clk);
+    #(rise_ps / 1000.0);
+    axi_rst_n = 1'b1;
+
+    if (traffic) begin
+      risen_reads = ar_accepted;
+      risen_writes = aw_accepted;
+      repeat (TRAFFIC_TAIL) @(negedge clk);
+      if (ar_accepted == risen_reads || aw_accepted == risen_writes) begin
+        fail($sformatf("%0d reads and %0d writes taken in the %0d cycles after axi_rst_n rose",
+                       ar_accepted - risen_reads, aw_accepted - risen_writes, TRAFFIC_TAIL));
+      end
+
+      // Stop each channel after a transfer of its own, with as many write
+      // data as addresses
+      write_target = ((aw_accepted > w_accepted) ? aw_accepted : w_accepted) + 1;
+      read_target = ar_accepted + 1;
+      while (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid) begin
+        @(negedge clk);
+        if (s_axil_awvalid && aw_accepted >= write_target) begin
+          scramble_write_address();
+        end
+        if (s_axil_wvalid && w_accepted >= write_target) begin
+          scramble_write_data();
+        end
+        if (s_axil_arvalid && ar_accepted >= read_target) begin
+          scramble_read_address();
+        end
+      end
+      control_traffic = 1'b0;
+      waited = 0;
+      while ((write_expected.size() > 0 || read_expected.size() > 0) && waited < TRAFFIC_DRAIN) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (write_expected.size() > 0 || read_expected.size() > 0) begin
+        fail($sformatf("%0d write and %0d read responses missing %0d cycles after the traffic stopped",
+                       write_expected.size(), read_expected.size(), TRAFFIC_DRAIN));
+      end
+    end
+    @(negedge clk);
+  endtask
+
   // A lone root in an idle block, timed from the occasion's last beat to the
   // tlast of its root, which is result word number words
   task automatic time_root(input int words);
@@ -877,22 +1195,11 @@ module prach_detector_tb;
             @(negedge clk);
           end
         end
-        OP_RST: begin
-          rst_n = 1'b0;
-          test_mode = command[32];
-          repeat (command[31:0]) @(posedge clk);
-          @(negedge clk);
-          rst_n = 1'b1;
-          if (test_mode) begin
-            scan_release();
-          end
-        end
-        OP_AXI_RST: begin
-          axi_rst_n = 1'b0;
-          repeat (command[31:0]) @(posedge axi_clk);
-          @(negedge clk);
-          axi_rst_n = 1'b1;
-        end
+        OP_RST: datapath_reset(int'(command[31:0]), command[32], command[33], command[34], command[35],
+                               int'(command[51:40]), int'(command[63:52]));
+        OP_AXI_RST: control_reset(int'(command[31:0]), command[33], command[36], command[35],
+                                  int'(command[51:40]), int'(command[63:52]));
+        OP_HOLD_RESULTS: result_stop = 1'b1;
         OP_IDLE: begin
           repeat (command[31:0]) begin
             @(negedge clk);

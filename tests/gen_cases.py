@@ -6,6 +6,7 @@
 import argparse
 import os
 import sys
+import traceback
 
 import numpy as np
 
@@ -34,39 +35,97 @@ OP_AXI_DATA = 0x0A
 OP_AXI_SYNC = 0x0B
 OP_ROOT_TIME = 0x0C
 OP_STATUS_POLL = 0x0D
+OP_HOLD_RESULTS = 0x0E
 
 POSTED = 1 << 80
 COMPLETES = 1 << 81
+
+# Reset commands: cycles in bits 31:0, then these flags, and for a phased
+# reset the pin's fall and rise in ps after a rising edge of its own clock
 TEST_MODE = 1 << 32
+TRAFFIC = 1 << 33
+RESULTS_HELD = 1 << 34
+PHASED = 1 << 35
+READS_FIRST = 1 << 36
+FALL_PS_SHIFT = 40
+RISE_PS_SHIFT = 52
+
+# AXI4-Lite traffic around a phased axi_rst_n, as the bench drives it
+TRAFFIC_READ_ADDRESS = 0x00
+TRAFFIC_WRITE_ADDRESS = 0x7C
+TRAFFIC_WRITE_DATA = 0x0123_4567
 
 
 # Stimulus
 
-def preamble_tones(u, delay):
-    n = np.arange(model.TONES)
-    return (np.exp(-1j * np.pi * u * n * (n + 1) / model.TONES)
-            * np.exp(-2j * np.pi * n * delay / model.TONES))
+def preamble_tones(u, shift, delay):
+    """Tones of magnitude 1: the DFT of root u, cyclically shifted by C_v and delayed.
+
+    Whole samples of the delay move the time-domain sequence. A fraction is
+    applied as the DFT's phase ramp, which is the same delay for whole samples.
+    """
+    i = np.arange(model.TONES)
+    root = np.exp(-1j * np.pi * u * i * (i + 1) / model.TONES)
+    whole = int(np.floor(delay))
+    sequence = root[(i - whole + shift) % model.TONES]
+    tones = np.fft.fft(sequence) / np.sqrt(model.TONES)
+    return tones * np.exp(-2j * np.pi * i * (delay - whole) / model.TONES)
+
+
+def preambles_per_root(ncs):
+    ncs = 0 if ncs >= model.TONES else ncs
+    return model.TONES // ncs if ncs else 1
+
+
+def landing_bin(ncs, v, delay):
+    """Bin nearest to where preamble v with this delay peaks, 139 - v ncs + delay."""
+    position = (delay - v * ncs) % model.TONES
+    return int(np.floor(model.BINS * position / model.TONES + 0.5)) % model.BINS
+
+
+def at_position(ncs, k, position, amplitude):
+    """Preamble (k, v, delay, amplitude) that peaks at a delay position of the profile.
+
+    The position must lie in a window's search region, after the window's
+    guard delays, which occasion_tones checks.
+    """
+    ncs = 0 if ncs >= model.TONES else ncs
+    if ncs == 0 or position < ncs:
+        return (k, 0, position, amplitude)
+    v = int(np.ceil((model.TONES - position) / ncs))
+    return (k, v, position - (model.TONES - v * ncs), amplitude)
 
 
 def occasion_tones(rng, entry, preambles, noise_rms=NOISE_RMS, zero_streams=(),
-                   uniform_noise=False, gain_range=(0.5, 1.2), scales=None):
-    """Tones (8 x 140 x I/Q) with preambles given as (k, delay, amplitude).
+                   uniform_noise=False, gain_range=(0.5, 1.2), noise_spread=(0.8, 1.25),
+                   scales=None):
+    """Tones (8 x 140 x I/Q) with preambles given as (k, v, delay, amplitude).
 
     scales, one factor a stream, multiplies both the preambles and the noise.
     """
     tones = np.zeros((model.STREAMS, 2 * model.BEATS, 2), dtype=np.int64)
-    sequences = [(model.physical_root((entry.root + k) % 138), delay, amplitude)
-                 for k, delay, amplitude in preambles]
+    ncs = 0 if entry.ncs >= model.TONES else entry.ncs
+    plan = model.window_plan(ncs)
+    sequences = []
+    for k, v, delay, amplitude in preambles:
+        assert 0 <= v < preambles_per_root(ncs) and delay >= 0
+
+        # A delay of ncs - g or more lands in the next window's guard or in
+        # the unassigned bins, where no peak is searched
+        b = landing_bin(ncs, v, delay)
+        assert plan.window[b] == v and plan.search[b], \
+            f"preamble {v} delay {delay} lands outside its search region"
+        sequences.append((model.physical_root((entry.root + k) % 138), v * ncs, delay, amplitude))
     for s in range(model.STREAMS):
         signal = np.zeros(model.TONES, dtype=complex)
-        for u, delay, amplitude in sequences:
+        for u, shift, delay, amplitude in sequences:
             gain = rng.uniform(*gain_range) * np.exp(2j * np.pi * rng.uniform())
-            signal += amplitude * gain * preamble_tones(u, delay)
+            signal += amplitude * gain * preamble_tones(u, shift, delay)
         if uniform_noise:
             signal += rng.uniform(-32768, 32767, model.TONES) + 1j * rng.uniform(-32768, 32767,
                                                                                   model.TONES)
         else:
-            level = noise_rms * rng.uniform(0.8, 1.25)
+            level = noise_rms * rng.uniform(*noise_spread)
             signal += level * (rng.standard_normal(model.TONES)
                                + 1j * rng.standard_normal(model.TONES))
         if scales is not None:
@@ -98,6 +157,10 @@ class Case:
         self.commands = []
         self.pending_address = None
         self.pending_data = None
+        self.held = None
+        self.held_overflows = 0
+        self.ingress_unknown = False
+        self.counters_unknown = False
 
     def _command(self, opcode, payload=0):
         self.commands.append((opcode << 88) | payload)
@@ -151,6 +214,7 @@ class Case:
 
     def send(self, beats):
         """Beats in order; returns the reports of the roots they completed."""
+        assert not self.ingress_unknown, "beats after reset traffic need an rst first"
         start = len(self.model.root_log)
         for tdata, tuser, tlast in beats:
             self.model.beat(tdata, tuser, tlast)
@@ -173,16 +237,62 @@ class Case:
     def idle(self, cycles):
         self._command(OP_IDLE, cycles)
 
-    def rst(self, cycles, test_mode=False):
+    def hold_results(self):
+        """m_axis_result_tready low from here to the next rst, which drops the words held back."""
         self.wait_results()
-        self.model.rst()
-        self._command(OP_RST, (TEST_MODE if test_mode else 0) | cycles)
+        self.held = len(self.model.results)
+        self.held_overflows = self.model.totals["overflows"]
+        self._command(OP_HOLD_RESULTS)
 
-    def axi_rst(self, cycles):
+    @staticmethod
+    def _reset_payload(cycles, phases, traffic):
+        assert phases is not None or not traffic, "reset traffic needs phases"
+        payload = cycles | (TRAFFIC if traffic else 0)
+        if phases is not None:
+            fall, rise = phases
+            assert 0 < fall < 4096 and 0 < rise < 4096
+            payload |= PHASED | (fall << FALL_PS_SHIFT) | (rise << RISE_PS_SHIFT)
+        return payload
+
+    def rst(self, cycles, test_mode=False, phases=None, traffic=False):
+        """rst_n low for cycles clk edges.
+
+        phases (fall, rise) puts the pin's edges that many ps after a rising
+        edge of clk. With traffic the bench streams beats of stream 0 of
+        context 0 across the reset, which the model does not follow.
+        """
+        payload = self._reset_payload(cycles, phases, traffic)
+        if self.held is None:
+            self.wait_results()
+        else:
+            # The model delivered these words, but the port never took them
+            assert len(self.model.results) > self.held, "no result word waits at the reset"
+            assert self.model.totals["overflows"] == self.held_overflows
+            del self.model.results[self.held:]
+            self.held = None
+            payload |= RESULTS_HELD
+        self.model.rst()
+        self.ingress_unknown = traffic
+        self.counters_unknown |= traffic
+        self._command(OP_RST, payload | (TEST_MODE if test_mode else 0))
+
+    def axi_rst(self, cycles, phases=None, traffic=False, reads_first=False):
+        """axi_rst_n low for cycles axi_clk edges; phases and traffic as for rst.
+
+        The traffic reads CTX_LO[0], which must be 0, and writes CTX_HI[15],
+        whose last write after the reset the model applies. Reads and writes
+        start a cycle apart, the reads first if reads_first is set.
+        """
+        if traffic:
+            assert self.model.axi_read(TRAFFIC_READ_ADDRESS) == (0, model.RESP_OKAY)
         self.model.axi_rst()
+        self.counters_unknown = False
         self.pending_address = None
         self.pending_data = None
-        self._command(OP_AXI_RST, cycles)
+        if traffic:
+            self.model.axi_write(TRAFFIC_WRITE_ADDRESS, TRAFFIC_WRITE_DATA)
+        self._command(OP_AXI_RST, self._reset_payload(cycles, phases, traffic)
+                      | (READS_FIRST if reads_first else 0))
 
     def measure(self, on):
         self._command(OP_MEASURE, int(on))
@@ -197,6 +307,7 @@ class Case:
         The bench checks these reads by rule and their overflow counts by sum,
         so the model takes them as one clearing read.
         """
+        assert not self.counters_unknown
         total = self.model.overflows
         assert total < model.COUNTER_MAX and not (self.model.stream_drops or self.model.occasion_drops)
         self.model.axi_read(model.STATUS_ADDRESS)
@@ -214,6 +325,7 @@ class Case:
         self.idle(QUIET_CYCLES + ROOT_CYCLES * silent)
 
     def status(self):
+        assert not self.counters_unknown, "STATUS after reset traffic needs an axi_rst first"
         self.quiet()
         return self.read(model.STATUS_ADDRESS)
 
@@ -221,6 +333,7 @@ class Case:
         self._command(OP_END)
 
     def save(self, folder):
+        assert self.held is None and not self.ingress_unknown
         assert len(self.commands) <= MAX_LINES and len(self.model.results) < MAX_LINES
         with open(os.path.join(folder, f"{self.name}.cmd.hex"), "w") as handle:
             for command in self.commands:
@@ -240,6 +353,14 @@ class Case:
                 f"  commands {len(self.commands)}")
 
 
+class WordsDiffer(AssertionError):
+    """The model's words contradict the stimulus, but the case is still written.
+
+    The bench then runs the case against the model's words, and the generator
+    exits with an error after writing every case.
+    """
+
+
 def detections(reports):
     return [len(report.words) for report in reports]
 
@@ -255,11 +376,9 @@ def case_basic(case):
     case.context(2, root=5, ncs=13, roots=3, min_floor=500, check=True)
     case.context(5, root=20, ncs=17, roots=2, min_floor=300, check=True)
 
-    first = case.occasion(2, 0, [(0, 13 + 2, 300), (0, 6 * 13 + 7.5, 200), (1, 11, 400),
-                                 (2, 9 * 13 + 4, 250)])
-    second = case.occasion(5, 1, [(0, 3 * 17 + 4, 300), (1, 7 * 17 + 10, 350),
-                                  (1, 17 + 0.5, 200)])
-    third = case.occasion(2, 1, [(1, 4 * 13 + 6, 300), (2, 2 * 13 + 1, 600)])
+    first = case.occasion(2, 0, [(0, 1, 2, 300), (0, 6, 7.5, 200), (1, 0, 9, 400), (2, 9, 4, 250)])
+    second = case.occasion(5, 1, [(0, 3, 4, 300), (1, 7, 10, 350), (1, 1, 0.5, 200)])
+    third = case.occasion(2, 1, [(1, 4, 6, 300), (2, 2, 1, 600)])
 
     # Lone root in an idle block, timed from the last beat to its tlast. With
     # a second test the schedule gives the first stream's load (139), the
@@ -269,11 +388,11 @@ def case_basic(case):
     # every other cycle takes the root past it.
     case.context(7, root=12, ncs=13, roots=1)
     case.quiet()
-    timed = case.occasion(7, 0, [(0, 2 * 13 + 3, 350), (0, 7 * 13 + 1, 300)])
+    timed = case.occasion(7, 0, [(0, 2, 3, 350), (0, 7, 1, 300)])
     case.root_time()
     case.end()
 
-    assert model.window_plan(13).unassigned == 16 and model.window_plan(17).unassigned == 5
+    assert model.window_plan(13).unassigned == 17 and model.window_plan(17).unassigned == 5
     assert all(detections(first + second + third)[i] for i in (0, 1, 2, 3, 4, 6, 7))
     for report in second:
         assert report.first.count == model.BINS and sources(report) == {"measured"}
@@ -285,14 +404,12 @@ def case_workload(case):
     case.context(0, root=0, ncs=13, roots=4)
     case.context(1, root=40, ncs=34, roots=4)
 
-    reports = case.occasion(0, 0, [(0, 2 * 13 + 3, 350), (1, 7 * 13 + 1, 300), (2, 5, 400),
-                                   (3, 9 * 13 + 8, 300), (3, 3 * 13 + 2, 250)])
-    reports += case.occasion(1, 0, [(0, 34 + 10, 300), (1, 3 * 34 + 20, 350), (2, 2 * 34 + 5, 300),
-                                    (3, 15, 400)])
+    reports = case.occasion(0, 0, [(0, 2, 3, 350), (1, 7, 1, 300), (2, 0, 5, 400), (3, 9, 8, 300),
+                                   (3, 3, 2, 250)])
+    reports += case.occasion(1, 0, [(0, 1, 10, 300), (1, 3, 20, 350), (2, 2, 5, 300), (3, 0, 15, 400)])
     case.wait_results(sum(detections(reports[:2])))
     case.measure(True)
-    reports += case.occasion(0, 1, [(0, 6 * 13 + 4, 300), (1, 13 + 9, 350), (2, 8 * 13 + 2, 300),
-                                    (3, 4 * 13 + 5, 400)])
+    reports += case.occasion(0, 1, [(0, 6, 4, 300), (1, 1, 9, 350), (2, 8, 2, 300), (3, 4, 5, 400)])
     case.wait_results()
     case.measure(False)
     case.end()
@@ -308,18 +425,18 @@ def case_noise(case):
     case.context(9, root=3, ncs=0, roots=1, threshold=0, min_floor=0)
     case.context(10, root=77, ncs=34, roots=1, threshold=0, min_floor=0)
 
-    strong = case.occasion(3, 0, [(0, 139 * 74 / 256, 31500)], noise_rms=100,
+    strong = case.occasion(3, 0, [(0, 0, 139 * 74 / 256, 31500)], noise_rms=100,
                            gain_range=(0.94, 1.0))
-    zero = case.occasion(4, 1, [(0, 2 * 20 + 5, 400)], zero_streams=(5,))
-    high_floor = case.occasion(6, 0, [(0, 3 * 13 + 4, 1500)])
-    wide = case.occasion(7, 0, [(0, 30, 300), (1, 69 + 50, 350)])
-    mid = case.occasion(8, 1, [(0, 34 + 7, 300), (0, 3 * 34 + 20, 300)])
+    zero = case.occasion(4, 1, [(0, 2, 5, 400)], zero_streams=(5,))
+    high_floor = case.occasion(6, 0, [(0, 3, 4, 1500)])
+    wide = case.occasion(7, 0, [(0, 0, 30, 300), (1, 1, 50, 350)])
+    mid = case.occasion(8, 1, [(0, 1, 7, 300), (0, 3, 20, 300)])
     full = case.occasion(9, 0, [], uniform_noise=True)
-    unit = case.occasion(10, 1, [(0, 2 * 34 + 9, 2000)], noise_rms=30)
+    unit = case.occasion(10, 1, [(0, 2, 9, 2000)], noise_rms=30)
 
     # One live stream an occasion, so that a window's peak depends on that
     # stream's terms alone. Every window detects at threshold 0 and N2 keeps
-    # only the 5 unassigned bins, so the floors are the context minimum.
+    # only the 6 unassigned bins, so the floors are the context minimum.
     case.context(11, root=45, ncs=34, roots=1, threshold=0, min_floor=0)
     case.context(12, root=45, ncs=34, roots=1, threshold=0, min_floor=12)
     clamped = []
@@ -329,7 +446,7 @@ def case_noise(case):
 
         # Floor 1, shift 3: powers from 2^16 to 2^24 clamp at several bins of
         # a window, and the lowest of them wins
-        preambles = [(0, 34 * v + (10, 20, 15.5, 5.5)[(v + s) % 4], (500, 300, 220, 180)[(v + s) % 4])
+        preambles = [(0, v, (10, 20, 15.5, 5.5)[(v + s) % 4], (500, 300, 220, 180)[(v + s) % 4])
                      for v in range(4)]
         clamped += case.occasion(11, s & 1, preambles, noise_rms=30, gain_range=(0.9, 1.1),
                                  zero_streams=quiet)
@@ -337,8 +454,9 @@ def case_noise(case):
         # Floor 12, shift 7: the first clamped bin of each peak has a product
         # from 2^33 to 2^33 + 2^31, so bit 33 alone makes it clamp
         entry = case.model.entry(12)
-        tones = occasion_tones(case.rng, entry, [(0, b * 139 / 256 + 0.32, 1025) for b in EDGE_BINS],
-                               noise_rms=3, gain_range=(1.0, 1.0), zero_streams=quiet)
+        preambles = [at_position(34, 0, b * 139 / 256 + 0.32, 1025) for b in EDGE_BINS]
+        tones = occasion_tones(case.rng, entry, preambles, noise_rms=3, gain_range=(1.0, 1.0),
+                               zero_streams=quiet)
         report = case.send(flat(occasion_beats(12, s & 1, tones)))[0]
         power = model.stream_power(tones[s, :model.TONES, 0], tones[s, :model.TONES, 1], report.u)
         edges.append((s, report, power * model.reciprocal(report.second.floors[s])[0]))
@@ -355,11 +473,13 @@ def case_noise(case):
     assert unit[0].second.floors == [1] * 8 and len(unit[0].words) == 4
     assert max(unit[0].second.metric) > model.TERM_MAX
     plan = model.window_plan(34)
+    assert plan.unassigned == 6
     for s, report in enumerate(clamped):
         assert report.second.floors == [1] * 8 and len(report.words) == 4
         assert 1 << 16 <= report.peak_power[s] < 1 << 24
         ties = [np.sum(report.second.metric[plan.window == v] == model.TERM_MAX) for v in range(4)]
         assert sum(1 for count in ties if count >= 2) >= 3, ties
+    assert len({plan.window[b] for b in EDGE_BINS}) == len(EDGE_BINS)
     for s, report, product in edges:
         assert report.second.floors == [12] * 8 and len(report.words) == 4
         for b in EDGE_BINS:
@@ -371,22 +491,36 @@ def case_backpressure(case):
     case.context(0, root=12, ncs=13, roots=3)
     case.context(1, root=70, ncs=23, roots=3)
 
-    reports = case.occasion(0, 0, [(0, 13 + 4, 300), (0, 8 * 13 + 2, 350), (1, 5 * 13 + 6, 300),
-                                   (2, 3, 400), (2, 9 * 13 + 10, 300)])
-    reports += case.occasion(1, 1, [(0, 2 * 23 + 7, 300), (1, 4 * 23 + 1, 350), (1, 10, 300),
-                                    (2, 5 * 23 + 15, 400)])
-    reports += case.occasion(0, 1, [(0, 7 * 13 + 3, 300), (1, 2 * 13 + 8, 350), (2, 6 * 13, 300),
-                                    (2, 4 * 13 + 11, 300)])
+    reports = case.occasion(0, 0, [(0, 1, 4, 300), (0, 8, 2, 350), (1, 5, 6, 300), (2, 0, 3, 400),
+                                   (2, 9, 9, 300)])
+    reports += case.occasion(1, 1, [(0, 2, 7, 300), (1, 4, 1, 350), (1, 0, 10, 300), (2, 5, 15, 400)])
+    reports += case.occasion(0, 1, [(0, 7, 3, 300), (1, 2, 8, 350), (2, 6, 0, 300), (2, 4, 8, 300)])
     case.end()
     assert all(detections(reports))
+
+
+def overflow_occasions(case, context):
+    """Root 0 of two detects in 20 windows, more than its list holds."""
+    case.context(context, root=9, ncs=3, roots=2)
+    crowded = [(0, v, 1, 700) for v in range(0, 40, 2)]
+    reports = case.occasion(context, 1, crowded + [(1, 10, 1, 1500), (1, 30, 0, 1500)])
+    overflow = reports[0].overflow
+    assert overflow > 0 and detections(reports)[0] == 16 and reports[1].words
+
+    # The list keeps the windows in their order along the profile, window 0
+    # and then 45 down to 1, so the lowest windows are the ones dropped
+    plan = model.window_plan(3)
+    profile_order = sorted(reports[0].second.detecting, key=lambda v: plan.first_bin[v])
+    kept = [(word >> 8) & 0xFF for word in reports[0].words]
+    assert kept == profile_order[:16] and kept[0] == 0 and kept[1:] == sorted(kept[1:], reverse=True)
+    return overflow
 
 
 def case_random_ready(case):
     case.context(0, root=30, ncs=17, roots=3)
     case.context(1, root=80, ncs=11, roots=2)
 
-    first = occasion_tones(case.rng, case.model.entry(0),
-                           [(0, 2 * 17 + 3, 300), (1, 6 * 17 + 9, 350), (2, 11, 300)])
+    first = occasion_tones(case.rng, case.model.entry(0), [(0, 2, 3, 300), (1, 6, 9, 350), (2, 0, 11, 300)])
     streams = occasion_beats(0, 0, first)
     reports = case.send(flat(streams[:3]))
     case.read(0x00)
@@ -399,8 +533,7 @@ def case_random_ready(case):
     reports += case.send(flat(streams[5:]))
     case.read(0xFC)
 
-    second = occasion_tones(case.rng, case.model.entry(1), [(0, 3 * 11 + 4, 300),
-                                                            (1, 9 * 11 + 2, 350)])
+    second = occasion_tones(case.rng, case.model.entry(1), [(0, 3, 4, 300), (1, 9, 2, 350)])
     streams = occasion_beats(1, 1, second)
     reports += case.send(flat(streams[:4]))
     case.read(0x08)
@@ -410,7 +543,7 @@ def case_random_ready(case):
     case.write(0x06, 0x0000FFFF)
     case.read(0x81)
     case.read(0x04)
-    reports += case.occasion(0, 1, [(0, 17 + 6, 300), (1, 4 * 17 + 2, 300), (2, 7 * 17 + 12, 350)])
+    reports += case.occasion(0, 1, [(0, 1, 6, 300), (1, 4, 2, 300), (2, 7, 12, 350)])
     case.read(0x74)
 
     # Posted accesses, so that responses queue up behind a slow ready
@@ -425,18 +558,34 @@ def case_random_ready(case):
     case.read(0x82, posted=True)
     case.sync()
     assert case.status() == 0
-    case.end()
     assert all(detections(reports)) and len(reports) == 8
+
+    # Full lists and dropped detections under the random ready
+    overflow = overflow_occasions(case, 2)
+    flag = 1 << 24 if case.model.revision == "A1" else 0
+    assert case.status() == flag | overflow << 16
+    assert case.status() == 0
+    case.end()
 
 
 def case_ctx_rewrite(case):
+    # Entries read 0 until written, and an occasion of a context never
+    # written is dropped and counted, with its slot freed at once
+    case.context(7, root=33, ncs=13, roots=2)
+    case.read(0x48)
+    case.read(0x4C)
+    dropped = case.occasion(9, 0, [(0, 0, 20, 400)], entry=model.ContextEntry(root=0))
+    assert not dropped and case.model.occasion_log[-1][2].roots == 0
+    reports = case.occasion(7, 1, [(0, 4, 3, 300), (1, 2, 7, 350)])
+    assert all(detections(reports))
+    assert case.status() == 0x0100
+
     case.context(1, root=10, ncs=13, roots=3)
     case.context(2, root=50, ncs=17, roots=2)
 
     # Entry rewritten while the occasion comes in: the new one applies
     received = model.ContextEntry(root=30, ncs=23, roots=2, threshold=THRESHOLD, min_floor=800)
-    tones = occasion_tones(case.rng, received, [(0, 23 + 5, 300), (0, 4 * 23 + 12, 300),
-                                                (1, 2 * 23 + 3, 350)])
+    tones = occasion_tones(case.rng, received, [(0, 1, 5, 300), (0, 4, 12, 300), (1, 2, 3, 350)])
     streams = occasion_beats(1, 0, tones)
     case.send(flat(streams[:4]))
     case.context(1, received.root, received.ncs, received.roots, received.threshold,
@@ -445,9 +594,9 @@ def case_ctx_rewrite(case):
     assert case.model.occasion_log[-1][2] == received and len(reports) == 2
 
     # Rewritten after its first results: the rest keeps the copied entry
-    case.wait_results(len(reports[0].words))
+    case.wait_results(len(case.model.results) - sum(detections(reports[1:])))
     later = case.context(1, root=90, ncs=13, roots=2, threshold=640, min_floor=2000, check=True)
-    reports += case.occasion(1, 1, [(0, 5 * 13 + 2, 350), (1, 8 * 13 + 9, 300)], entry=later)
+    reports += case.occasion(1, 1, [(0, 5, 2, 350), (1, 8, 9, 300)], entry=later)
 
     # One staging register for every CTX_LO
     staged = model.ContextEntry(root=120, ncs=34, roots=2, threshold=THRESHOLD, min_floor=500)
@@ -458,12 +607,12 @@ def case_ctx_rewrite(case):
     case.read(0x1C)
     case.read(0x20)
     case.read(0x24)
-    reports += case.occasion(3, 0, [(0, 2 * 34 + 8, 300), (1, 10, 350)], entry=staged)
+    reports += case.occasion(3, 0, [(0, 2, 8, 300), (1, 0, 10, 350)], entry=staged)
 
     # Control reset while a later occasion streams in
     assert reports[-2].words
     case.wait_results(len(case.model.results) - len(reports[-1].words))
-    dropped = occasion_tones(case.rng, case.model.entry(2), [(0, 17 + 3, 300)])
+    dropped = occasion_tones(case.rng, case.model.entry(2), [(0, 1, 3, 300)])
     streams = occasion_beats(2, 0, dropped)
     case.send(flat(streams[:4]) + streams[4][:35])
     case.write_address(0x14)
@@ -484,7 +633,7 @@ def case_ctx_rewrite(case):
     assert case.model.occasion_log[-1][2].roots == 0
 
     case.context(2, root=66, ncs=17, roots=2, min_floor=400)
-    reports += case.occasion(2, 1, [(0, 3 * 17 + 6, 300), (1, 5 * 17 + 2, 350)])
+    reports += case.occasion(2, 1, [(0, 3, 6, 300), (1, 5, 2, 350)])
     assert case.status() == 0x0100
     case.end()
     assert len(reports) == 8 and all(reports[i].words for i in (0, 2, 4, 6))
@@ -493,7 +642,7 @@ def case_ctx_rewrite(case):
 def case_malformed(case):
     case.context(1, root=15, ncs=13, roots=2)
     case.context(2, root=25, ncs=13, roots=2)
-    good = [(0, 3 * 13 + 4, 350), (1, 7 * 13 + 2, 300)]
+    good = [(0, 3, 4, 350), (1, 7, 2, 300)]
     reports = []
 
     # Another stream cuts in
@@ -538,8 +687,8 @@ def case_malformed(case):
 
 def case_clk_reset(case):
     case.context(5, root=44, ncs=17, roots=2, min_floor=400)
-    every_window = [(1, 17 * v + 3 + (v % 3) * 4, 300) for v in range(8)]
-    pair = [(0, 2 * 17 + 5, 300), (0, 6 * 17 + 9, 250)]
+    every_window = [(1, v, 3 + (v % 3) * 4, 300) for v in range(8)]
+    pair = [(0, 2, 5, 300), (0, 6, 9, 250)]
 
     # First occasion straight after the initial reset
     reports = case.occasion(5, 0, pair + every_window)
@@ -555,8 +704,8 @@ def case_clk_reset(case):
     case.send(streams[0][30:])
 
     # Map entries invalid again
-    after = case.occasion(5, 1, [(0, 17 * v + 2 + (v % 4) * 3, 300) for v in range(8)]
-                          + [(1, 2 * 17 + 5, 300), (1, 6 * 17 + 9, 250)])
+    after = case.occasion(5, 1, [(0, v, 2 + (v % 4) * 3, 300) for v in range(8)]
+                          + [(1, 2, 5, 300), (1, 6, 9, 250)])
     assert "min_floor" in sources(after[0]) and "map" not in sources(after[0])
     assert detections(after)[0] == 8
     final = case.occasion(5, 0, every_window)
@@ -564,29 +713,6 @@ def case_clk_reset(case):
     reports += quiet + after + final
     assert case.status() == 0x0101
     case.end()
-
-
-def case_overflow(case):
-    case.context(0, root=9, ncs=3, roots=2)
-    crowded = [(0, 3 * v + 1, 700) for v in range(0, 40, 2)]
-    reports = case.occasion(0, 1, crowded + [(1, 3 * 10 + 1, 1500), (1, 3 * 30 + 2, 1500)])
-    overflow = reports[0].overflow
-    assert overflow > 0 and detections(reports)[0] == 16 and reports[1].words
-    assert case.status() == overflow << 16
-    assert case.status() == 0
-    case.end()
-
-
-def case_disabled(case):
-    case.context(3, root=33, ncs=13, roots=2)
-    case.read(0x48)
-    case.read(0x4C)
-    dropped = case.occasion(9, 0, [(0, 20, 400)], entry=model.ContextEntry(root=0))
-    assert not dropped and case.model.occasion_log[-1][2].roots == 0
-    reports = case.occasion(3, 1, [(0, 4 * 13 + 3, 300), (1, 2 * 13 + 7, 350)])
-    assert case.status() == 0x0100
-    case.end()
-    assert all(detections(reports))
 
 
 def rounding_occasions(case):
@@ -602,7 +728,7 @@ def rounding_occasions(case):
     reports = []
     for context, floor in enumerate(floors):
         amplitude = np.sqrt(floor)
-        preambles = [(0, 2 * 13 + 3 + context, 4 * amplitude), (0, 7 * 13 + 1, 3 * amplitude)]
+        preambles = [(0, 2, 1 + context, 4 * amplitude), (0, 7, 1, 3 * amplitude)]
         reports += case.occasion(context, context & 1, preambles, noise_rms=30)
 
     for report, floor in zip(reports, floors):
@@ -626,20 +752,22 @@ def case_floors(case):
     case.context(14, root=99, ncs=23, roots=1, min_floor=0)
     case.context(15, root=131, ncs=13, roots=1, min_floor=3000)
 
-    # Equal SNR in every stream, so each reciprocal shows in the metric
+    # Equal SNR in every stream, so each reciprocal shows in the metric. The
+    # last occasion puts every stream near 2^22 because the floors of the
+    # others wander by an octave and often miss it.
     plans = [
         (12, [22, 19, 16, 13, 10, 7, 4, 1]),
         (14, [23, 20, 17, 14, 11, 8, 5, 2]),
         (12, [24, 21, 18, 15, 12, 9, 6, 3]),
         (14, [22, 0, 22, 15, 22, 16, 21, 23]),
         (15, [22, 12, 11, 10, 14, 13, 9, 20]),
+        (12, [22] * 8),
     ]
     reports = []
     for number, (context, leads) in enumerate(plans):
-        ncs = case.model.entry(context).ncs
-        preambles = [(0, 2 * ncs + 3 + number, 420), (0, 6 * ncs + 1, 360)]
+        preambles = [(0, 2, 3 + number, 420), (0, 5, 1, 360)]
         if case.model.entry(context).roots > 1:
-            preambles += [(1, 4 * ncs + 5, 400)]
+            preambles += [(1, 4, 5, 400)]
         reports += case.occasion(context, number & 1, preambles, scales=floor_scales(leads),
                                  gain_range=(0.9, 1.1))
     if case.model.revision == "A1":
@@ -660,14 +788,14 @@ def case_noise_map(case):
     case.context(13, root=64, ncs=200, roots=1)
 
     def every_window(k):
-        return [(k, 17 * v + 3 + (v % 3) * 4, 420) for v in range(8)]
+        return [(k, v, 3 + (v % 3) * 4, 420) for v in range(8)]
 
     # Context 4: the map is set by a quiet root, then only read by roots whose
     # second set is too small, so that later roots see what the first wrote
     first = case.occasion(4, 0, every_window(1))
     other = case.occasion(11, 0, every_window(1), noise_rms=900)
-    second = case.occasion(4, 1, every_window(0) + [(1, 2 * 17 + 5, 350)])
-    strong = case.occasion(13, 0, [(0, 139 * 75 / 256, 31500)], noise_rms=100,
+    second = case.occasion(4, 1, every_window(0) + [(1, 2, 5, 350)])
+    strong = case.occasion(13, 0, [(0, 0, 139 * 75 / 256, 31500)], noise_rms=100,
                            gain_range=(0.94, 1.0))
     third = case.occasion(4, 0, every_window(0) + every_window(1))
     later = case.occasion(11, 1, every_window(0), noise_rms=900)
@@ -684,21 +812,104 @@ def case_noise_map(case):
     assert strong[0].peak_power[0] == model.POWER_MAX and strong[0].second.peak_bin == [75]
 
 
+NR_AMPLITUDE = 300
+NR_NOISE = 50
+NR_THRESHOLD = 4000
+NR_SHIFTS = [10, 13, 16, 26, 0, 10, 13, 16, 26, 0, 0]
+
+
+def case_nr_standard(case):
+    # Root 95 (logical 87) without cyclic shift, then roots, preambles and
+    # root numbers k drawn for the other shifts. Each occasion carries one
+    # preamble without delay, which must come back as the one word
+    # k n_per + v with timing offset 0.
+    entry = case.context(0, root=87, ncs=0, roots=2, threshold=NR_THRESHOLD, min_floor=1)
+    assert (entry.low_word(), entry.high_word()) == (0x0002_0057, 0x0001_0FA0)
+    assert model.physical_root(87) == 95
+    draws = [(0, 0, 0, 87, 0, 0)]
+    for context, ncs in enumerate(NR_SHIFTS, start=1):
+        root = int(case.rng.choice([i for i in range(138) if i != 87]))
+        k = int(case.rng.integers(0, 2))
+        v = int(case.rng.integers(0, preambles_per_root(ncs)))
+        case.context(context, root=root, ncs=ncs, roots=2, threshold=NR_THRESHOLD, min_floor=1)
+        draws.append((context, context & 1, ncs, root, k, v))
+
+    wrong = []
+    for context, occasion, ncs, root, k, v in draws:
+        reports = case.occasion(context, occasion, [(k, v, 0, NR_AMPLITUDE)], noise_rms=NR_NOISE,
+                                gain_range=(1.0, 1.0), noise_spread=(1.0, 1.0))
+        words = [word for report in reports for word in report.words]
+        fields = [(word & 0xF, (word >> 4) & 1, (word >> 8) & 0xFF, (word >> 16) & 0xFF)
+                  for word in words]
+        wanted = [(context, occasion, k * preambles_per_root(ncs) + v, 0)]
+        if fields != wanted:
+            wrong.append(f"context {context} (ncs {ncs}, logical root {root} + {k}, u "
+                         f"{model.physical_root((root + k) % 138)}, v {v}): words "
+                         f"{[(index, offset) for _, _, index, offset in fields]} as (index, offset),"
+                         f" expected {[(index, offset) for _, _, index, offset in wanted]}")
+    case.end()
+    if wrong:
+        raise WordsDiffer("model words differ from the standard preambles sent:\n  "
+                          + "\n  ".join(wrong))
+
+
+RESET_CYCLES = 12
+
+# Pin edges in ps after a rising edge of the pin's own clock (fall, rise),
+# spread over the clk period (888.9 ps) and the axi_clk period (1777.8 ps)
+CLK_RESET_PHASES = [(20, 868), (230, 450), (450, 20), (670, 230), (868, 670)]
+AXI_RESET_PHASES = [(120, 1757), (560, 1000), (1000, 120), (1440, 560), (1757, 1440)]
+
+
+def case_reset_edges(case):
+    # rst_n cut into back-to-back beats, every context at its reset value.
+    # The bench checks the port edges. The beats only start and drop
+    # occasions of the disabled context 0, which an rst and an axi_rst clear.
+    for phases in CLK_RESET_PHASES:
+        case.rst(RESET_CYCLES, phases=phases, traffic=True)
+    case.rst(RESET_CYCLES)
+
+    # axi_rst_n cut into back-to-back reads and writes, which take turns at
+    # the edge after the readies fall
+    for number, phases in enumerate(AXI_RESET_PHASES):
+        case.axi_rst(RESET_CYCLES, phases=phases, traffic=True, reads_first=bool(number & 1))
+    assert case.read(TRAFFIC_WRITE_ADDRESS) == TRAFFIC_WRITE_DATA
+    assert case.read(TRAFFIC_WRITE_ADDRESS - 4) == 0
+    assert case.status() == 0
+
+    # A result word waits at the port when rst_n falls, and the next occasion
+    # is offered from the first cycle after the pin rises
+    case.context(1, root=40, ncs=13, roots=2)
+    case.hold_results()
+    lost = case.occasion(1, 0, [(0, 2, 3, 400), (1, 5, 2, 350)])
+    assert all(detections(lost))
+    case.rst(RESET_CYCLES, phases=(450, 230))
+    reports = case.occasion(1, 1, [(0, 7, 4, 400), (1, 1, 6, 350)])
+    assert all(detections(reports))
+
+    # A control write from the first cycle after axi_rst_n rises
+    case.axi_rst(RESET_CYCLES, phases=(1000, 560))
+    case.write(0x0C, 0x0040_0100)
+    assert case.read(0x0C) == 0x0040_0100 and case.read(0x08) == 0
+    assert case.status() == 0
+    case.end()
+
+
 # A1 cases
 
 def case_sticky(case):
     case.context(0, root=9, ncs=3, roots=2)
-    crowded = [(0, 3 * v + 1, 700) for v in range(0, 40, 2)]
+    crowded = [(0, v, 1, 700) for v in range(0, 40, 2)]
 
     # Set by an overflow, held over the quiet time, cleared by the read
-    reports = case.occasion(0, 1, crowded + [(1, 3 * 10 + 1, 1500), (1, 3 * 30 + 2, 1500)])
+    reports = case.occasion(0, 1, crowded + [(1, 10, 1, 1500), (1, 30, 0, 1500)])
     overflow = reports[0].overflow
     assert overflow > 0 and case.status() == (1 << 24) | (overflow << 16)
     assert case.status() == 0
 
     # Polled while both roots of two occasions overflow, so that some events
     # reach STATUS in the cycle of a clearing read
-    busy = crowded + [(1, 3 * v + 2, 700) for v in range(1, 40, 2)]
+    busy = crowded + [(1, v, 0, 700) for v in range(1, 40, 2)]
     polled = case.occasion(0, 0, busy)
     polled += case.occasion(0, 1, busy)
     assert sum(1 for report in polled if report.overflow) >= 3
@@ -716,15 +927,16 @@ CASES = [
     ("ctx_rewrite", 606, case_ctx_rewrite),
     ("malformed", 707, case_malformed),
     ("clk_reset", 808, case_clk_reset),
-    ("overflow", 909, case_overflow),
-    ("disabled", 1010, case_disabled),
-    ("floors", 1111, case_floors),
+    ("floors", 1113, case_floors),
     ("noise_map", 1212, case_noise_map),
+    ("nr_standard", 1313, case_nr_standard),
+    ("reset_edges", 1515, case_reset_edges),
 ]
 
-# The bench takes twelve runs, so A1 runs the sticky case, which begins as the
-# overflow case does, in place of that one.
-A1_CASES = [entry for entry in CASES if entry[0] != "overflow"] + [("sticky", 1414, case_sticky)]
+# The bench takes twelve runs. The full lists therefore run inside
+# random_ready and the disabled context inside ctx_rewrite, and A1 runs the
+# sticky case in place of reset_edges, as A1 leaves A0's reset paths alone.
+A1_CASES = [entry for entry in CASES if entry[0] != "reset_edges"] + [("sticky", 1414, case_sticky)]
 
 
 def main():
@@ -736,13 +948,33 @@ def main():
     cases = A1_CASES if args.revision == "A1" else CASES
     out = args.out or os.path.join(ROOT, "tests", "cases", "a1" if args.revision == "A1" else "")
     os.makedirs(out, exist_ok=True)
+    failed = []
     for name, seed, build in cases:
         if args.names and name not in args.names:
             continue
         case = Case(name, seed, args.revision)
-        build(case)
+        try:
+            build(case)
+        except WordsDiffer as error:
+            case.save(out)
+            print(f"{case.summary()}\n{name:13s} FAILED, written: {error}")
+            failed.append(name)
+            continue
+        except AssertionError as error:
+            # A case that fails its own checks leaves no files, so that its
+            # bench run fails too instead of running stale ones
+            for suffix in (".cmd.hex", ".res.hex"):
+                path = os.path.join(out, name + suffix)
+                if os.path.exists(path):
+                    os.remove(path)
+            where = traceback.extract_tb(error.__traceback__)[-1]
+            print(f"{name:13s} FAILED at line {where.lineno} ({where.line}): {error}")
+            failed.append(name)
+            continue
         case.save(out)
         print(case.summary())
+    if failed:
+        sys.exit(f"cases failing their checks: {', '.join(failed)}")
 
 
 if __name__ == "__main__":

@@ -181,10 +181,12 @@ own-checks: check-rtl-equiv check-power-sources check-final-scan check-reset-x c
 		SPEF=$(abspath $(FLOW_DIR))/6_final.spef
 
 # The set-sum membership restructure after run full2 changes no function:
-# cfar_detector is proven equal to its version before the change.
-RTL_EQUIV_BASE ?= 435a64f
+# cfar_detector of that commit is proven equal to its version before it.
+# Later commits change the windows, so the proof takes both from git.
+RTL_EQUIV_BASE    ?= 435a64f
+RTL_EQUIV_REVISED ?= 1711990
 check-rtl-equiv:
-	scripts/check_rtl_equiv.sh $(RTL_EQUIV_BASE) cfar_detector
+	scripts/check_rtl_equiv.sh $(RTL_EQUIV_BASE) cfar_detector rtl/cfar_detector.sv $(RTL_EQUIV_REVISED)
 
 # The IR feed points in both sign-off configurations are the ones that the
 # generator gives for this power grid. A1 keeps A0's grid, so it keeps its

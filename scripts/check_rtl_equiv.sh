@@ -1,25 +1,36 @@
 #!/usr/bin/env bash
 # Proves that one RTL module equals its version at an earlier commit, for a
-# change that only restructures logic. Both versions are elaborated with the
+# change that only restructures logic. With REVISED, the RTL of that commit
+# is proven instead of the working tree's, for a restructure that later
+# functional changes have built on. Both versions are elaborated with the
 # same package and submodules, flattened, and matched register by register
 # (equiv_make, equiv_simple, equiv_induct); every $equiv cell must be proven.
 # The clock gate wrapper is read as a plain AND, the same on both sides,
 # since its library cell has no RTL model here.
 #
-#   scripts/check_rtl_equiv.sh BASE_REVISION MODULE [FILE]
+#   scripts/check_rtl_equiv.sh BASE_REVISION MODULE [FILE] [REVISED]
 #
 # Fails on a missing file, an elaboration error or any unproven cell.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+root=$(pwd)
 
 base=${1:?base revision}
 module=${2:?module name}
 file=${3:-rtl/$module.sv}
+revised=${4:-}
 work=${TMPDIR:-/tmp}/rtl_equiv.$$
 trap 'rm -rf "$work"' EXIT
 mkdir -p "$work"
 
-git show "$base:$file" > "$work/gold.sv"
+# revised RTL from a commit
+if [ -n "$revised" ]; then
+  mkdir -p "$work/revised"
+  git -C "$root" archive "$revised" rtl | tar -x -C "$work/revised"
+  cd "$work/revised"
+fi
+
+git -C "$root" show "$base:$file" > "$work/gold.sv"
 sed -i "s/^module $module\b/module ${module}_gold/" "$work/gold.sv"
 grep -q "^module ${module}_gold" "$work/gold.sv" || { echo "EQUIV FAIL: no module $module in $base:$file"; exit 1; }
 cat > "$work/clock_gate.sv" <<'SV'
@@ -56,4 +67,4 @@ case "$summary" in
   *) echo "EQUIV FAIL: unparsed result: $summary"; exit 1 ;;
 esac
 echo "$summary"
-echo "EQUIV PASS: $module equals $base:$file"
+echo "EQUIV PASS: $module${revised:+ at $revised} equals $base:$file"

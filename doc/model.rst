@@ -116,10 +116,12 @@ Test cases
 ==========
 
 ``python3 tests/gen_cases.py`` writes every case with fixed seeds, and
-``--revision A1`` writes them for A1. Preambles are built in the tone domain
-as ``z_u(n) exp(-j 2 pi n d / 139)`` with a random complex gain per stream,
-Gaussian noise and rounding to 16 bits, and the padding tone is random. The
-generator follows three rules so that the model and the block agree:
+``--revision A1`` writes them for A1. Preambles are built as TS 38.211 does:
+the time-domain root ``x_u``, shifted cyclically by ``C_v``, delayed by ``d``
+and taken through a DFT, with a random complex gain per stream, Gaussian
+noise and rounding to 16 bits. The padding tone is random. The generator
+checks that every preamble lands in the search range of its own window. It
+follows three rules so that the model and the block agree:
 
 - A context is written only before an occasion of it completes, after one of
   its result words has been waited for, or when the block is idle.
@@ -136,54 +138,60 @@ generator follows three rules so that the model and the block agree:
      - words
      - covers
    * - ``basic``
-     - 8
-     - 10
-     - ncs 13 (16 unassigned bins) and ncs 17 (floors over all bins)
+     - 9
+     - 11
+     - ncs 13 (17 unassigned bins) and ncs 17 (floors over all bins)
    * - ``workload``
      - 12
      - 13
      - three occasions of four roots, every root detects, root period
    * - ``noise``
      - 25
-     - 76
+     - 77
      - ncs 0 peak guard, power and term clamps, zero stream, q = 4096,
        ncs 69 and 34, noise field clamp, terms just past saturation at
        floors 1 and 12 (shifts 3 and 7)
    * - ``backpressure``
      - 9
-     - 14
+     - 13
      - run with ``+ready=stall``
    * - ``random_ready``
-     - 8
-     - 9
-     - AXI accesses between streams, run with ``+ready=random +gaps``
+     - 10
+     - 26
+     - AXI accesses between streams, run with ``+ready=random +gaps``; 20
+       detecting windows with four overflows, and the list in the order of
+       the windows along the profile
    * - ``ctx_rewrite``
-     - 8
-     - 9
-     - rewrites during and after an occasion, shared staging, ``AXI_RST``,
-       including one after only the address or only the data of a write
+     - 10
+     - 11
+     - an occasion of a context never written, rewrites during and after an
+       occasion, shared staging, ``AXI_RST``, including one after only the
+       address or only the data of a write
    * - ``malformed``
      - 8
-     - 8
+     - 9
      - interleaved, short, long and out-of-order streams, STATUS 0x0403
    * - ``clk_reset``
      - 8
      - 28
      - ``RST`` inside a stream, noise map valid bits cleared
-   * - ``overflow``
-     - 2
-     - 18
-     - 20 detecting windows, four overflows
-   * - ``disabled``
-     - 2
-     - 2
-     - occasion of a context never written
    * - ``floors``
-     - 7
-     - 16
+     - 9
+     - 15
      - floors with every leading-one position from 0 to 24
    * - ``noise_map``
      - 11
      - 50
      - map contents over several roots and contexts, ncs 200, root index
        140, the logical-root wrap at 137, power saturation on an odd bin
+   * - ``nr_standard``
+     - 24
+     - 12
+     - one standard preamble without delay in each of twelve occasions
+       (ncs 0, 10, 13, 16, 26), which must come back as the one word
+       ``k n_per + v`` with timing offset 0
+   * - ``reset_edges``
+     - 4
+     - 2
+     - ``rst_n`` and ``axi_rst_n`` alone, each falling at five phases of its
+       clock into back-to-back traffic, with the port edges checked

@@ -90,7 +90,6 @@ module cfar_detector
   logic [1:0][7:0] track_window;
   logic            track_odd_next;
   logic [7:0]      track_window_next;
-  logic [1:0][7:0] track_start;
 
   // Second pass membership
   logic [138:0]    window_detect;
@@ -137,6 +136,8 @@ module cfar_detector
   // Running peak and closed windows
   logic [26:0]      run_peak;
   logic [7:0]       run_bin;
+  logic [7:0]       run_first;
+  logic [7:0]       a_first_final;
   logic             a_take;
   logic [26:0]      a_peak_final;
   logic [7:0]       a_bin_final;
@@ -341,8 +342,7 @@ module cfar_detector
     .last          (track_last),
     .window        (track_window),
     .odd_next      (track_odd_next),
-    .window_next   (track_window_next),
-    .window_start  (track_start)
+    .window_next   (track_window_next)
   );
 
   // N2 membership of the word read two cycles earlier. The odd bin's window
@@ -389,13 +389,13 @@ module cfar_detector
     assign segment_a_start = track_first[0];
     assign segment_a_close = joined ? track_last[1] : track_last[0];
     assign segment_a_window = track_window[0];
-    assign segment_a_first = track_start[0];
+    assign segment_a_first = {track_word, 1'b0};
     assign segment_a_peak = (joined && metric[1] > metric[0]) ? metric[1] : metric[0];
     assign segment_a_bin = {track_word, joined && metric[1] > metric[0]};
     assign segment_b_valid = track_first[1];
     assign segment_b_close = track_last[1];
     assign segment_b_window = track_window[1];
-    assign segment_b_first = track_start[1];
+    assign segment_b_first = {track_word, 1'b1};
     assign segment_b_peak = metric[1];
     assign segment_b_bin = {track_word, 1'b1};
   end else begin : g_single
@@ -403,7 +403,7 @@ module cfar_detector
     assign segment_a_start = track_first[half];
     assign segment_a_close = track_last[half];
     assign segment_a_window = track_window[half];
-    assign segment_a_first = track_start[half];
+    assign segment_a_first = {track_word, half};
     assign segment_a_peak = metric[0];
     assign segment_a_bin = {track_word, half};
     assign segment_b_valid = 1'b0;
@@ -446,18 +446,21 @@ module cfar_detector
     b_first_1 <= segment_b_first;
   end
 
-  // Running peak, lowest bin on ties
+  // Running peak and window start, lowest bin on ties
   assign a_take = a_start_1 | (a_peak_1 > run_peak);
   assign a_peak_final = a_take ? a_peak_1 : run_peak;
   assign a_bin_final = a_take ? a_bin_1 : run_bin;
+  assign a_first_final = a_start_1 ? a_first_1 : run_first;
 
   always_ff @(posedge gclk) begin
     if (valid_1 && b_valid_1) begin
       run_peak <= b_peak_1;
       run_bin <= b_bin_1;
+      run_first <= b_first_1;
     end else if (valid_1 && a_valid_1) begin
       run_peak <= a_peak_final;
       run_bin <= a_bin_final;
+      run_first <= a_first_final;
     end
   end
 
@@ -478,7 +481,7 @@ module cfar_detector
     close_peak[0] <= a_peak_final;
     close_bin[0] <= a_bin_final;
     close_window[0] <= a_window_1;
-    close_first[0] <= a_first_1;
+    close_first[0] <= a_first_final;
     close_peak[1] <= b_peak_1;
     close_bin[1] <= b_bin_1;
     close_window[1] <= b_window_1;

@@ -24,13 +24,11 @@ module window_tracker
   output logic [1:0]     last,
   output logic [1:0][7:0] window,
   output logic           odd_next,
-  output logic [7:0]     window_next,
-  output logic [1:0][7:0] window_start
+  output logic [7:0]     window_next
 );
 
   logic [1:0]  guard;
   logic [15:0] position;
-  logic [7:0]  delay_even;
   logic [7:0]  delay_odd;
   logic [7:0]  delay_next;
   logic [7:0]  window_even;
@@ -40,8 +38,11 @@ module window_tracker
   logic [7:0]  window_plus4;
   logic [8:0]  boundary;
   logic [8:0]  boundary_plus;
-  logic [8:0]  guard_end;
-  logic [7:0]  start_even;
+  logic [15:0] base_position;
+  logic [7:0]  base_even;
+  logic [7:0]  base_odd;
+  logic [7:0]  base_next;
+  logic [8:0]  segment_start;
   logic        first_even;
   logic        inside_even;
   logic        inside_plus1;
@@ -53,8 +54,6 @@ module window_tracker
   logic        inside_odd;
   logic        guard_even;
   logic        guard_odd;
-  logic [8:0]  guard_end_plus;
-  logic [8:0]  guard_end_plus2;
   logic        guard_next_even;
   logic        first_next_even;
   logic        end_even;
@@ -70,12 +69,15 @@ module window_tracker
   logic [7:0]  window_plus2_after;
   logic [8:0]  boundary_after;
   logic [8:0]  boundary_plus_after;
-  logic [8:0]  guard_end_after;
+  logic [8:0]  segment_start_after;
   logic        inside_plus1_after;
   logic        inside_plus2_after;
   logic [15:0] position_next;
   logic [15:0] position_odd_next;
   logic [15:0] position_even_next;
+  logic [15:0] base_position_next;
+  logic [15:0] base_odd_next;
+  logic [15:0] base_even_next;
 
   // Candidates for zero, one or two segment ends in this word, all from
   // registers, so the ends only select among them. Past window 0 every
@@ -89,19 +91,18 @@ module window_tracker
   assign reach_boundary = {1'b0, delay_next} >= boundary;
   assign reach_plus = {1'b0, delay_next} >= boundary_plus;
 
-  // Guard ends of the next two segments
+  // A bin is in its window's guard while its delay, counted without the
+  // guard, is below the delay at which the window starts. The base delays
+  // are kept beside the shifted ones, so the compare needs no adder.
   assign guard = window_guard(ncs);
-  assign guard_end_plus = boundary + {7'd0, guard};
-  assign guard_end_plus2 = boundary_plus + {7'd0, guard};
 
   // Even bin
   assign end_even = {1'b0, delay_odd} >= boundary;
-  assign guard_even = {1'b0, delay_even} < guard_end;
+  assign guard_even = {1'b0, base_even} < segment_start;
   assign assigned[0] = inside_even;
   assign search[0] = inside_even & ~guard_even;
   assign first[0] = first_even;
   assign window[0] = window_even;
-  assign window_start[0] = start_even;
   assign last[0] = search[0] & end_even;
 
   // Odd bin
@@ -109,11 +110,10 @@ module window_tracker
   assign window_next = window_plus1;
   assign window[1] = end_even ? window_plus1 : window_even;
   assign inside_odd = end_even ? inside_plus1 : inside_even;
-  assign guard_odd = {1'b0, delay_odd} < (end_even ? guard_end_plus : guard_end);
+  assign guard_odd = {1'b0, base_odd} < (end_even ? boundary : segment_start);
   assign assigned[1] = inside_odd;
   assign search[1] = inside_odd & ~guard_odd;
   assign first[1] = search[1] & (end_even | guard_even);
-  assign window_start[1] = first[1] ? {word, 1'b1} : start_even;
   assign end_odd = (end_even ? reach_plus : reach_boundary) | (word == 7'd127);
   assign last[1] = search[1] & end_odd;
 
@@ -131,8 +131,8 @@ module window_tracker
         inside_plus2_after = inside_plus2;
         boundary_after = boundary;
         boundary_plus_after = boundary_plus;
-        guard_end_after = guard_end;
-        guard_next_even = {1'b0, delay_next} < guard_end;
+        segment_start_after = segment_start;
+        guard_next_even = {1'b0, base_next} < segment_start;
       end
       2'd1: begin
         window_after = window_plus1;
@@ -143,8 +143,8 @@ module window_tracker
         inside_plus2_after = inside_plus3;
         boundary_after = boundary_plus;
         boundary_plus_after = boundary_plus2;
-        guard_end_after = guard_end_plus;
-        guard_next_even = {1'b0, delay_next} < guard_end_plus;
+        segment_start_after = boundary;
+        guard_next_even = {1'b0, base_next} < boundary;
       end
       default: begin
         window_after = window_plus2;
@@ -155,8 +155,8 @@ module window_tracker
         inside_plus2_after = inside_plus4;
         boundary_after = boundary_plus2;
         boundary_plus_after = boundary_plus3;
-        guard_end_after = guard_end_plus2;
-        guard_next_even = {1'b0, delay_next} < guard_end_plus2;
+        segment_start_after = boundary_plus;
+        guard_next_even = {1'b0, base_next} < boundary_plus;
       end
     endcase
   end
@@ -164,6 +164,9 @@ module window_tracker
   assign position_next = position + 16'd278;
   assign position_odd_next = position + 16'd417;
   assign position_even_next = position + 16'd556;
+  assign base_position_next = base_position + 16'd278;
+  assign base_odd_next = base_position + 16'd417;
+  assign base_even_next = base_position + 16'd556;
 
   // The next even bin starts a search run after a segment end or a guard
   assign first_next_even = inside_after & ~guard_next_even & (end_odd | guard_odd);
@@ -176,16 +179,18 @@ module window_tracker
     if (clear) begin
       word <= 7'd0;
       position <= {6'd0, guard, 8'd69};
-      delay_even <= {6'd0, guard};
       delay_odd <= {6'd0, guard};
       delay_next <= {6'd0, guard} + 8'd1;
-      guard_end <= {7'd0, guard};
+      base_position <= 16'd69;
+      base_even <= 8'd0;
+      base_odd <= 8'd0;
+      base_next <= 8'd1;
+      segment_start <= 9'd0;
       window_even <= 8'd0;
       window_plus1 <= first_label;
       window_plus2 <= first_label - 8'd1;
       boundary <= single_window ? 9'd256 : {1'b0, ncs};
       boundary_plus <= single_window ? 9'd256 : {1'b0, ncs} + ((gap == 8'd0) ? {1'b0, ncs} : {1'b0, gap});
-      start_even <= 8'd0;
       first_even <= 1'b1;
       inside_even <= 1'b1;
       inside_plus1 <= first_label < n_per;
@@ -193,16 +198,18 @@ module window_tracker
     end else if (advance) begin
       word <= word + 7'd1;
       position <= position_next;
-      delay_even <= delay_next;
       delay_odd <= position_odd_next[15:8];
+      base_position <= base_position_next;
+      base_even <= base_next;
+      base_odd <= base_odd_next[15:8];
+      base_next <= base_even_next[15:8];
       delay_next <= position_even_next[15:8];
       window_even <= window_after;
       window_plus1 <= window_plus1_after;
       window_plus2 <= window_plus2_after;
       boundary <= boundary_after;
       boundary_plus <= boundary_plus_after;
-      guard_end <= guard_end_after;
-      start_even <= first_next_even ? {word + 7'd1, 1'b0} : window_start[1];
+      segment_start <= segment_start_after;
       first_even <= first_next_even;
       inside_even <= inside_after;
       inside_plus1 <= inside_plus1_after;

@@ -686,3 +686,39 @@ not by hand.
      - 0
      - 0 router violations, DRC passes
      - clk skew 40.9 ps after clock round 1, 37.2 ps after round 2, 38.4 ps final; 49.9%, 97,545 cells; 173.2 mW; drop 1.919%
+   * - rel7 (``make signoff``, 12 threads, new clone)
+     - 15caae1
+     - placement; stopped when the bench's standard-preamble case showed a second word per preamble
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 89,243 cells synthesized
+   * - bench3, a1bench3, mut3 (``signoff --only lock,design,bench`` and ``mutants,coverage``, A1 bench on the patched copy)
+     - 086382e with the cases of 59e1bbc
+     - A0 and A1 benches pass 12 of 12 runs; mutants 30 of 30, control 18 of 20; coverage 99.16% lines, 98.37% branches
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - rel8 (``make signoff``, 12 threads, new clone)
+     - 086382e
+     - placement; stopped at the start of its timing repair: after repair_design the window tracker's start_even missed by 376 ps (1,691 endpoints, TNS -94.8 ns; rel7 -24.5 ns)
+     - -376.4 ps placed, before repair
+     - -94.8 ns
+     - not reached
+     - not reached
+     - not reached
+     - 89,200 cells synthesized
+   * - rtlchk2 (``signoff --only design,bench`` in a worktree)
+     - 2a60ffe
+     - bench passes 12 of 12 runs (16 items) with the committed cases
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -17,23 +17,24 @@ rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
-**Status: not signed off.** One `make signoff` from a clean clone at
-commit ee0af86 (run rel5) gives SIGNOFF PASS at `prach_detector` with all
-27 checks that apply. A1, built on that database in the same run, gives
-SIGNOFF PASS at `prach_detector_a1` with all 28, equivalence to its patched
-RTL and the frozen checks among them, and its base-layer XOR is empty. The
-project's own checks all pass but one: the register skew of
-`scripts/check_clock_tree.tcl`, 83.5 ps inside `clk` against the plan's
-44.4 ps (5% of the period). The fifth attempt, clock balancing by size
-after routing, meets it: run rel6c (commit e5cd887, the post-route stage
-onwards on rel6's routed database) reads 38.4 ps on its final layout, and
-its A0 sign-off passes 26 checks and misses setup by 0.05 ps on one
-endpoint (`m_axis_result_tready` to `result_tdata[25]`). The post-route
-stage now repairs setup up to its own margin before it stops, which
-addresses that miss, but no `make signoff` has run at the current commit
-and A1 was not run on rel6c. The skew row stays in `signoff/pending`, so
-the block is not signed off.
-Release 1.1 is made from this run with that miss listed (see Release 1.1).
+**Status: not signed off.** The RTL changed after release 1.1, in three
+ways that the requirements ask for: the correlator now takes the TS 38.211
+preamble (its reference is the DFT of the standard's root sequence, and
+window ``v`` starts where cyclic shift ``v ncs`` lands), each window begins
+with a guard of up to three delays so that a preamble is reported once,
+and the input readies take their reset one edge ahead of the logic behind
+them. The bench passes every run on this RTL, the new runs `nr_standard`
+and `reset_edges` among them, and both new runs fail on the release 1.1
+RTL. No layout of this RTL has reached sign-off yet: `make signoff` from a
+clean clone at commit 2a60ffe (run rel9) is under way, so A0's and A1's
+layout figures below are still those of release 1.1 (run rel5, RTL of
+1711990) and describe that RTL, not the current one.
+
+Release 1.1 (rel5) gives SIGNOFF PASS at both levels, but misses the
+project's own register skew check (83.5 ps inside `clk` against 44.4 ps).
+The post-route clock balancing by size meets it on rel6c's layout
+(38.4 ps, same RTL as rel5), whose A0 sign-off missed setup by 0.05 ps on
+one endpoint; the post-route stage now repairs setup up to its own margin.
 
 ## Targets and measured results
 
@@ -44,9 +45,9 @@ row names another run.
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
 | throughput, cycles per root | 2,400 | 2,179: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,179 (bench on the patched RTL) | rel5, ee0af86 |
-| bench runs against the model | all pass | 16 of 16 on RTL; gate-level simulation passes | 16 of 16 on the patched RTL with A1 behaviour, the sticky case among them; gate-level simulation passes | rel5, ee0af86 |
-| line and branch coverage | 90% | 98.8%, 98.2% | 98.8%, 98.2% on the patched RTL | rel5, ee0af86 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (2 survivors, see Open) | 100%, 90% (the same 2 survivors) | rel5, ee0af86 |
+| bench runs against the model | all pass | 12 of 12 runs on the current RTL (nr_standard and reset_edges among them); on rel5: 16 of 16 items, gate-level simulation passes | 12 of 12 runs on the current patched RTL (sticky and nr_standard among them) | bench3 and a1bench3 at 086382e with the cases of 59e1bbc, rtlchk2 at 2a60ffe; rel5, ee0af86 |
+| line and branch coverage | 90% | 99.16%, 98.37% | 98.8%, 98.2% on rel5's patched RTL | mut3 at 086382e; rel5, ee0af86 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (the 2 bin_power survivors, see Open) | 100%, 90% on rel5 | mut3 at 086382e; rel5, ee0af86 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel5, ee0af86 |
 | cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 88,852 synthesized, 82,364 without buffers and ties; 97,639 placed (rel4 102,248) | no cell added or moved | rel5, ee0af86; rel4, 7bdafd8 |
 | clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | +5.32 ps (TT +115.4, FF +165.9); rel4 +0.69 ps, rel1 -227.0 ps | +5.35 ps (TT +114.0, FF +166.2) | rel5, ee0af86; rel4; rel1 |

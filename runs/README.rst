@@ -722,3 +722,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - ci22 (``.ci/run`` in a new clone, empty home, ``NUM_CORES=3``)
+     - d7bce97
+     - passes in 36 min 36 s, beside rel8 and rel9 at 12 threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

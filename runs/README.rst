@@ -731,3 +731,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - mut4 (``signoff --only mutants,coverage`` in a worktree)
+     - 2a60ffe
+     - mutants 100%, control 90% (the two bin_power survivors); coverage 99.10% lines, 98.36% branches
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

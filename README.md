@@ -46,8 +46,8 @@ row names another run.
 |---|---|---|---|---|
 | throughput, cycles per root | 2,400 | 2,179: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,179 (bench on the patched RTL) | rel5, ee0af86 |
 | bench runs against the model | all pass | 12 of 12 runs on the current RTL (nr_standard and reset_edges among them); on rel5: 16 of 16 items, gate-level simulation passes | 12 of 12 runs on the current patched RTL (sticky and nr_standard among them) | bench3 and a1bench3 at 086382e with the cases of 59e1bbc, rtlchk2 at 2a60ffe; rel5, ee0af86 |
-| line and branch coverage | 90% | 99.16%, 98.37% | 98.8%, 98.2% on rel5's patched RTL | mut3 at 086382e; rel5, ee0af86 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (the 2 bin_power survivors, see Open) | 100%, 90% on rel5 | mut3 at 086382e; rel5, ee0af86 |
+| line and branch coverage | 90% | 99.10%, 98.36% | 98.8%, 98.2% on rel5's patched RTL | mut4 at 2a60ffe; rel5, ee0af86 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (the 2 bin_power survivors, see Open) | 100%, 90% on rel5 | mut4 at 2a60ffe; rel5, ee0af86 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel5, ee0af86 |
 | cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 88,852 synthesized, 82,364 without buffers and ties; 97,639 placed (rel4 102,248) | no cell added or moved | rel5, ee0af86; rel4, 7bdafd8 |
 | clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | +5.32 ps (TT +115.4, FF +165.9); rel4 +0.69 ps, rel1 -227.0 ps | +5.35 ps (TT +114.0, FF +166.2) | rel5, ee0af86; rel4; rel1 |

@@ -163,8 +163,8 @@ checks after it, and the A1 chain. The rel5 flow closed the same paths (+5.32 ps
 hold), so the balanced tree leaves the result slice's ready paths less
 room than the old one, and the next step is to find why these paths lose
 at both ends at once.
-The balancing moves port registers like any other leaf, so it is off by
-default (commit 0e35225) until they are held at the mean.
+The balancing moves port registers like any other leaf. It was off by
+default from commit 0e35225 and is on by default again since f87bd4b.
 
 End of rel6b
 ============

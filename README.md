@@ -28,7 +28,12 @@ and `reset_edges` among them, and both new runs fail on the release 1.1
 RTL. No layout of this RTL has reached sign-off yet: `make signoff` from a
 clean clone at commit 2a60ffe (run rel9) is under way, so A0's and A1's
 layout figures below are still those of release 1.1 (run rel5, RTL of
-1711990) and describe that RTL, not the current one.
+1711990) and describe that RTL, not the current one. rel9 routed with 0
+overflow, and its post-route stage ended its fourth repair round with
+setup at -16.41 ps on `u_result_egress.result_tdata[59]` (the
+`m_axis_result_tready` load-enable paths that rel6c also missed) and hold
+at +10.07 ps, with the clock-balanced `clk` register spread estimated at
+62.8 ps (log of the post-route stage).
 
 Release 1.1 (rel5) gives SIGNOFF PASS at both levels, but misses the
 project's own register skew check (83.5 ps inside `clk` against 44.4 ps).

@@ -323,10 +323,14 @@ model and the specification, and has a bench run that fails on the old RTL.
        resets ``axil_regs``), so the transfer is lost although the port
        showed ready.
      - medium
-     - The input readies take the reset from the synchronizer's first
-       stage, one edge ahead of the logic. The interface gives every
+     - Each input ready is its flop gated by the synchronized reset, so
+       it falls in the cycle before the logic is reset. A first version
+       took the readies' reset from the synchronizer's first stage, which
+       the sign-off crossing check rejects (run rel9): that stage may be
+       metastable and must feed only the second. The interface gives every
        ready and valid edge counted from the pin.
-     - bench run ``reset_edges`` (several phases of each pin)
+     - bench run ``reset_edges`` (several phases of each pin); sign-off
+       crossings on a synthesized netlist
    * - P3
      - With P1's windows, a preamble without delay also shows in the
        window before it along the profile (the bin before the landing bin

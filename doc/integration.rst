@@ -16,7 +16,8 @@ A0's final database.
 Pins
 ====
 
-Every signal pin has a flop at the boundary, and the pins sit on the edge
+Every signal pin has a flop at the boundary (the input readies after an AND
+with their domain's synchronized reset), and the pins sit on the edge
 that faces the logic they serve. The budget is the time the top may use
 outside the block, counted from the mean arrival of the port's clock at the
 block's flops, and it holds in both directions (input delay outside, and
@@ -119,10 +120,10 @@ Resets
 Both are active low and asynchronous at the pins. Each enters a two-flop
 synchronizer whose flops have no asynchronous reset, so a reset pulse must
 stay low for at least two cycles of its own clock. Assertion and release
-both reach the logic two cycles of that clock after the pin changes, and the
-input readies one cycle earlier, from the first stage, so that no transfer is
-taken at the edge at which the logic is reset. The raw pin drives nothing but
-the synchronizer. The pins are timed only into
+both reach the logic two cycles of that clock after the pin changes. The
+input readies are their flops gated by the synchronized reset, so that they
+fall in the cycle before the logic is reset and no transfer is taken at the
+edge at which it is. The raw pin drives nothing but the synchronizer. The pins are timed only into
 their synchronizers, within one period of their own clock.
 
 Either reset may be applied alone, and the interface specification gives what

@@ -416,8 +416,8 @@ With both response channels free, a read accepted in the same cycle as the
 later half of a write returns the value before the write, and a read
 accepted one or more cycles later returns the new value. Responses on each
 channel come back in request order. ``awready``, ``wready`` and ``arready``
-come from flops. ``bvalid`` and ``rvalid`` hold with their response until
-taken.
+come from flops, gated by the synchronized ``axi_rst_n``. ``bvalid`` and
+``rvalid`` hold with their response until taken.
 
 Resets
 ======
@@ -438,7 +438,7 @@ counted from the pin: it falls after rising edge ``E`` of its clock, so
        ``s_axil_wready``, ``s_axil_arready``)
      - ``E + 2``
      - ``E + 2`` on
-     - ``R + 2``
+     - ``R + 3``
    * - valid outputs (``m_axis_result_tvalid``; ``s_axil_bvalid``,
        ``s_axil_rvalid``)
      - ``E + 3``
@@ -446,11 +446,12 @@ counted from the pin: it falls after rising edge ``E`` of its clock, so
      - with new data only
 
 The logic behind the ports is reset from edge ``E + 3`` to edge ``R + 2`` and
-runs from ``R + 3``. No transfer is taken at or after ``E + 3`` while the pin
-is low. A handshake at ``E + 1`` or ``E + 2`` is a transfer in progress and is
-lost. A handshake at ``R + 3``, the first edge at which a ready can be seen
-high, is taken normally. The readies rise at ``R + 2`` unless the port is
-full. The table gives what a domain does while it is in reset.
+runs from ``R + 3``. Each input ready is its flop gated by the synchronized
+reset, so it falls just after edge ``E + 2`` and no transfer is taken at or
+after ``E + 3`` while the pin is low. A handshake at ``E + 1`` or ``E + 2`` is
+a transfer in progress and is lost. The readies rise at ``R + 3`` unless the
+port is full, so the first transfer after a reset is taken at ``R + 4``. The
+table gives what a domain does while it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 --- a/rtl/axil_regs.sv
 +++ b/rtl/axil_regs.sv
-@@ -209,6 +209,7 @@
+@@ -216,6 +216,7 @@
    logic [7:0]  stream_drops;
    logic [7:0]  occasion_drops;
    logic [7:0]  overflows;
@@ -8,7 +8,7 @@
  
    assign read_status = (ar_addr == STATUS_ADDR);
    assign read_context = ~ar_addr[7] & (ar_addr[1:0] == 2'b00);
-@@ -226,7 +227,7 @@
+@@ -233,7 +234,7 @@
        end
      end else if (read_status) begin
        read_resp = RESP_OKAY;
@@ -17,7 +17,7 @@
      end
    end
  
-@@ -262,6 +263,17 @@
+@@ -269,6 +270,17 @@
      .count  (occasion_drops)
    );
  

@@ -8,7 +8,6 @@ module axil_regs
 (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
-  input  logic        ready_rst_n,
   input  logic        test_enable,
   input  logic [7:0]  awaddr,
   input  logic        awvalid,
@@ -49,8 +48,10 @@ module axil_regs
 
   // Write address and data buffers
   logic       aw_full;
+  logic       aw_ready;
   logic [7:0] aw_addr;
   logic       w_full;
+  logic       w_ready;
   logic [31:0] w_data;
   logic       b_in_ready;
   logic       write_do;
@@ -75,29 +76,32 @@ module axil_regs
     end
   end
 
-  // The readies take the reset one edge ahead of the buffers, so that no
-  // transfer is taken at the edge at which the buffers are reset
   always_ff @(posedge axi_clk) begin
-    if (!ready_rst_n) begin
-      awready <= 1'b0;
-      wready <= 1'b0;
+    if (!axi_rst_n) begin
+      aw_ready <= 1'b0;
+      w_ready <= 1'b0;
     end else begin
       if (awvalid && awready) begin
-        awready <= 1'b0;
+        aw_ready <= 1'b0;
       end else if (write_do) begin
-        awready <= 1'b1;
+        aw_ready <= 1'b1;
       end else begin
-        awready <= ~aw_full;
+        aw_ready <= ~aw_full;
       end
       if (wvalid && wready) begin
-        wready <= 1'b0;
+        w_ready <= 1'b0;
       end else if (write_do) begin
-        wready <= 1'b1;
+        w_ready <= 1'b1;
       end else begin
-        wready <= ~w_full;
+        w_ready <= ~w_full;
       end
     end
   end
+
+  // The readies are gated by the synchronized reset, so they fall in the
+  // cycle before the buffers are reset and no transfer is taken at that edge
+  assign awready = aw_ready & axi_rst_n;
+  assign wready = w_ready & axi_rst_n;
 
   always_ff @(posedge axi_clk) begin
     if (awvalid && awready) begin
@@ -166,6 +170,7 @@ module axil_regs
 
   // Read address buffer
   logic       ar_full;
+  logic       ar_ready;
   logic [7:0] ar_addr;
   logic       r_in_ready;
   logic       read_do;
@@ -183,16 +188,18 @@ module axil_regs
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!ready_rst_n) begin
-      arready <= 1'b0;
+    if (!axi_rst_n) begin
+      ar_ready <= 1'b0;
     end else if (arvalid && arready) begin
-      arready <= 1'b0;
+      ar_ready <= 1'b0;
     end else if (read_do) begin
-      arready <= 1'b1;
+      ar_ready <= 1'b1;
     end else begin
-      arready <= ~ar_full;
+      ar_ready <= ~ar_full;
     end
   end
+
+  assign arready = ar_ready & axi_rst_n;
 
   always_ff @(posedge axi_clk) begin
     if (arvalid && arready) begin

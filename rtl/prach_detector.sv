@@ -47,24 +47,20 @@ module prach_detector
 
   // Resets
   logic clk_rst_n;
-  logic clk_ready_rst_n;
   logic axi_sync_rst_n;
-  logic axi_ready_rst_n;
 
   reset_sync u_clk_reset (
-    .clk         (clk),
-    .rst_pin_n   (rst_n),
-    .test_mode   (test_mode),
-    .rst_early_n (clk_ready_rst_n),
-    .rst_n       (clk_rst_n)
+    .clk       (clk),
+    .rst_pin_n (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (clk_rst_n)
   );
 
   reset_sync u_axi_reset (
-    .clk         (axi_clk),
-    .rst_pin_n   (axi_rst_n),
-    .test_mode   (test_mode),
-    .rst_early_n (axi_ready_rst_n),
-    .rst_n       (axi_sync_rst_n)
+    .clk       (axi_clk),
+    .rst_pin_n (axi_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (axi_sync_rst_n)
   );
 
   // Scan chains are stitched in the layout
@@ -91,7 +87,6 @@ module prach_detector
   tone_ingress u_ingress (
     .clk             (clk),
     .rst_n           (clk_rst_n),
-    .ready_rst_n     (clk_ready_rst_n),
     .test_enable     (scan_en),
     .tone_tdata      (s_axis_tone_tdata),
     .tone_tuser      (s_axis_tone_tuser),
@@ -413,7 +408,6 @@ module prach_detector
   axil_regs u_axil_regs (
     .axi_clk             (axi_clk),
     .axi_rst_n           (axi_sync_rst_n),
-    .ready_rst_n         (axi_ready_rst_n),
     .test_enable         (scan_en),
     .awaddr              (s_axil_awaddr),
     .awvalid             (s_axil_awvalid),

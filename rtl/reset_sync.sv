@@ -2,7 +2,6 @@ module reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
-  output logic rst_early_n,
   output logic rst_n
 );
 
@@ -16,9 +15,6 @@ module reset_sync (
     stages <= {stages[0], rst_pin_n};
   end
 
-  // Port readies take the first stage, so they fall one edge before the
-  // logic behind them is reset and no transfer lands on that edge
-  assign rst_early_n = test_mode ? rst_pin_n : stages[0];
   assign rst_n = test_mode ? rst_pin_n : stages[1];
 
 endmodule

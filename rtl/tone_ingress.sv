@@ -6,7 +6,6 @@
 module tone_ingress (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         ready_rst_n,
   input  logic         test_enable,
   input  logic [63:0]  tone_tdata,
   input  logic [7:0]   tone_tuser,
@@ -30,6 +29,7 @@ module tone_ingress (
   localparam logic [6:0] FINAL_BEAT = 7'd69;
 
   logic         port_valid;
+  logic         port_ready;
   logic [63:0]  port_data;
   logic [7:0]   port_user;
   logic         port_last;
@@ -218,21 +218,17 @@ module tone_ingress (
     if (!rst_n) begin
       slot_full <= 2'b00;
       fill_slot <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
       slot_full <= full_next;
       fill_slot <= fill_next;
+      port_ready <= !full_next[fill_next];
     end
   end
 
-  // tready falls one edge ahead of the reset of the port register, so that
-  // no beat is taken at the edge at which that reset acts
-  always_ff @(posedge clk) begin
-    if (!ready_rst_n) begin
-      tone_tready <= 1'b0;
-    end else begin
-      tone_tready <= !full_next[fill_next];
-    end
-  end
+  // tready is gated by the synchronized reset, so it falls in the cycle
+  // before the port register is reset and no beat is taken at that edge
+  assign tone_tready = port_ready & rst_n;
 
   always_ff @(posedge clk) begin
     if (take && complete && !fill_slot) begin

@@ -144,7 +144,7 @@ results are in the README's table once the RTL passes them.
      - Root count 0 disables a context and is the reset value. Such an
        occasion starts no root, frees its slot at once and is counted as
        dropped.
-     - bench runs ``disabled`` and ``ctx_rewrite``
+     - bench run ``ctx_rewrite`` (its first occasion is of a context never written)
    * - C5
      - The first complete occasion after every ``clk`` reset is dropped,
        because the ingress waited for a ``tlast`` before taking a stream.

@@ -6,7 +6,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" 2> /dev/null && pwd) || { echo "GATE_CHECK FAIL no RTL folder ${1:-}"; exit 1; }
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
-runs=("+test=basic" "+test=workload" "+test=overflow +ready=random +seed=7")
+runs=("+test=basic" "+test=workload" "+test=random_ready +ready=random +gaps +seed=3")
 
 fail() {
   echo "GATE_CHECK FAIL $*"

@@ -63,7 +63,7 @@ results are in the README's table once the RTL passes them.
      - high
      - Each output interface ends in a register slice with a skid register,
        and the incoming ready drives only load enables.
-     - bench runs ``random_ready`` and ``overflow`` (``+ready=random``)
+     - bench run ``random_ready`` (``+ready=random``, overflowing lists among its occasions)
    * - R7
      - ``rst_n`` alone mid-stream: the rest of the stream is taken as a new
        one and wrong preambles are reported.
@@ -79,7 +79,7 @@ results are in the README's table once the RTL passes them.
      - Overflow is a per-detection event that A0 counts in STATUS. The flag
        uses spare flops on ungated leaves, set wins over clear, and both A1
        patches are mapped to named spares before RTL freeze.
-     - bench run ``overflow``; ``make a1-map`` on the placed database
+     - bench run ``random_ready`` (overflows), A1 run ``sticky``; ``make a1-map`` on the placed database
    * - R9
      - Standard-cell area was taken as 8,000 um2; with scan, growth and hold
        buffers it is 9,800 to 11,100 um2.

@@ -3,7 +3,7 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
-run. It is written by ``signoff run --record`` (run rel5, both levels) and
+run. It is written by ``signoff run --record`` (run rel9, A0 and A1) and
 not by hand.
 
 .. list-table::
@@ -740,3 +740,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - rel9 (:doc:`rel9`, ``make signoff``, 12 threads, new clone; after the A0 GDS the sign-off, own checks and A1 chain side by side)
+     - 2a60ffe
+     - A0 sign-off: 25 pass, crossings and slack fail; own checks: clock tree fails (61.6 ps), gate checker could not open a folded case, all others pass
+     - -17.52 ps at SS (result slice)
+     - -17.52 ps
+     - +10.0 ps at FF
+     - 0
+     - 0 router violations, DRC passes
+     - clk skew 61.6 ps; 50.0%, 97,367 cells; 173.2 mW; drop 1.921%

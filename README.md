@@ -9,139 +9,154 @@ contexts. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
-![Routed design, run rel5](runs/rel5.png)
+![Routed design, run rel9](runs/rel9.png)
 
-The released layout (run rel5): tone buffer macros as two columns on the
+The layout of run rel9: tone buffer macros as two columns on the
 west edge, the transform's bank sets in the centre, the profile macros in
 rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
-**Status: not signed off.** The RTL changed after release 1.1, in three
-ways that the requirements ask for: the correlator now takes the TS 38.211
+**Status: not signed off.** The RTL changed after release 1.1 in three
+ways that the requirements ask for. The correlator now takes the TS 38.211
 preamble (its reference is the DFT of the standard's root sequence, and
-window ``v`` starts where cyclic shift ``v ncs`` lands), each window begins
+window `v` starts where cyclic shift `v ncs` lands), each window begins
 with a guard of up to three delays so that a preamble is reported once,
-and the input readies take their reset one edge ahead of the logic behind
-them. The bench passes every run on this RTL, the new runs `nr_standard`
-and `reset_edges` among them, and both new runs fail on the release 1.1
-RTL. No layout of this RTL has reached sign-off yet: `make signoff` from a
-clean clone at commit 2a60ffe (run rel9) is under way, so A0's and A1's
-layout figures below are still those of release 1.1 (run rel5, RTL of
-1711990) and describe that RTL, not the current one. rel9 routed with 0
-overflow, and its post-route stage ended its fourth repair round with
-setup at -16.41 ps on `u_result_egress.result_tdata[59]` (the
-`m_axis_result_tready` load-enable paths that rel6c also missed) and hold
-at +10.07 ps, with the clock-balanced `clk` register spread estimated at
-62.8 ps (log of the post-route stage).
+and the input readies fall in the cycle before the logic behind them is
+reset. The bench passes all twelve runs on the current RTL, and its new
+runs `nr_standard` and `reset_edges` fail on the release 1.1 RTL.
 
-Release 1.1 (rel5) gives SIGNOFF PASS at both levels, but misses the
-project's own register skew check (83.5 ps inside `clk` against 44.4 ps).
-The post-route clock balancing by size meets it on rel6c's layout
-(38.4 ps, same RTL as rel5), whose A0 sign-off missed setup by 0.05 ps on
-one endpoint; the post-route stage now repairs setup up to its own margin.
+One `make signoff` from a clean clone at commit 2a60ffe (run rel9) laid
+out the first two changes with a first version of the third. Its A0
+sign-off passes 25 checks and fails two:
+
+- crossings: the readies of that version took their reset from the first
+  stage of each reset synchronizer, which may be metastable and must feed
+  only the second stage. The RTL now gates each ready flop with the
+  synchronized reset instead (commit 05bf487, bench and the crossing
+  check's reset rule on a synthesized netlist pass). That RTL has not been
+  laid out.
+- slack: setup -17.52 ps at SS on one endpoint,
+  `m_axis_result_tready` to `u_result_egress.result_tdata[59]`, the load
+  enable of the result slice that rel6c also missed after clock balancing.
+
+Of the project's own checks on rel9, the register skew inside `clk`
+reads 61.6 ps against 44.4 ps, and the bin_power gate checker could not
+open a case that the bench had folded into another run (fixed at 052c796,
+where it passes on the RTL). All others pass. A1 on rel9's database
+was still being built and signed off when this was written.
+
+No release was made from rel9, so release 1.1 (run rel5) is still the
+latest release. Its RTL does not detect standard preambles and takes a
+transfer at the edge at which a reset acts. The next step is `make
+signoff` at the current commit.
 
 ## Targets and measured results
 
 A0 is the base revision and A1 the metal-only respin built on A0's final
-database. Every figure comes from run rel5 at commit ee0af86 unless the
-row names another run.
+database. Layout figures come from run rel9 at commit 2a60ffe (readies
+reset from the first synchronizer stage), bench figures from the current
+RTL, unless the row names another run.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,179: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,179 (bench on the patched RTL) | rel5, ee0af86 |
-| bench runs against the model | all pass | 12 of 12 runs on the current RTL (nr_standard and reset_edges among them); on rel5: 16 of 16 items, gate-level simulation passes | 12 of 12 runs on the current patched RTL (sticky and nr_standard among them) | bench3 and a1bench3 at 086382e with the cases of 59e1bbc, rtlchk2 at 2a60ffe; rel5, ee0af86 |
-| line and branch coverage | 90% | 99.10%, 98.36% | 98.8%, 98.2% on rel5's patched RTL | mut4 at 2a60ffe; rel5, ee0af86 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (the 2 bin_power survivors, see Open) | 100%, 90% on rel5 | mut4 at 2a60ffe; rel5, ee0af86 |
-| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel5, ee0af86 |
-| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 88,852 synthesized, 82,364 without buffers and ties; 97,639 placed (rel4 102,248) | no cell added or moved | rel5, ee0af86; rel4, 7bdafd8 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | +5.32 ps (TT +115.4, FF +165.9); rel4 +0.69 ps, rel1 -227.0 ps | +5.35 ps (TT +114.0, FF +166.2) | rel5, ee0af86; rel4; rel1 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.1, +11.4, +10.0 ps | +4.4, +9.5, +10.0 ps (worst at SS and TT: an overflow count bit into the sticky flag flop) | rel5, ee0af86 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew clk 32.6 ps (limit 44.4), axi_clk 26.4 ps (limit 88.9) | sdc passes; clk 32.6 ps, axi_clk 26.4 ps | rel5, ee0af86 |
-| clock pin slew at TT | 60 ps | 43.7 ps; rel1 88.2 ps | 43.7 ps | rel5, ee0af86 |
-| register skew per clock (own script, extracted) | 5% of the period | **clk 83.5 ps (open)**, axi_clk 62.2 ps; SRAM clocks -20.1 to +15.4 ps from the register mean; mean clk insertion 596.7 ps; rel4 88.9 ps. With the post-route balancing by size (`ECO_CLOCK_BALANCE`, on by default since rel6c): 38.1 ps on tree6's layout (eco5), 46.0 ps after the post-route stage's second repair round (rel6b), **38.4 ps on rel6c's final layout (passes)**, SRAM clocks -16.2 to +7.1 ps, axi_clk 27.4 ps | tree unchanged | rel5, ee0af86; eco5, 18c7857; rel6b, 9c27d1e; rel6c, e5cd887 |
-| static IR drop, bump points | 2% per rail | VDD 1.903%, VSS 1.921%, worst at a register file of bank set B; rel1 10.83%, 15.23% | 1.903%, 1.921% | rel5, ee0af86 |
-| routing | no overflow, no violation | 0 overflow (13.98% used), 0 router violations, routing check passes | 0 router violations, 59 nets touched | rel5, ee0af86 |
-| DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel5, ee0af86 |
-| LVS, equivalence, crossings | pass | pass | pass | rel5, ee0af86 |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 302 ps at SS (limit 320) | 0 pins over; worst 302 ps | rel5, ee0af86 |
-| power at TT, workload run | none | 173.5 mW (macros 140.2 mW, estimates) | 173.5 mW | rel5, ee0af86 |
-| utilization, aspect | 52%, 1.5:1 | 52.0% planned, 50.0% placed; core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel5, ee0af86 |
-| SLVT share | at most 35% | 8.3% of 97,639 cells | as A0 (no cell resized) | rel5, ee0af86 |
-| scan | 16 chains within 5% | 16 chains of 669 to 670 flops, regrouped by clock leaf, 10 lockup latches; shift flush on the final netlist passes | chains unchanged | rel5, ee0af86 |
-| hold buffers | stated per run | 6,104 after the tree stage (rel4 9,465) | none added | rel5, ee0af86; rel4 |
-| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops, all on ungated leaves; largest gap 24.1 um, every row site within 18.8 um | 21 spares taken | rel5, ee0af86 |
-| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | `make check-m7` not run on A1; the sign-off routing check passes | rel5, ee0af86 |
-| A1 changes | at most 30 gates each | | rounding 30 (12 spares, 18 rewired cells), sticky flag 10 (9 spares, 1 rewired cell) | rel5, ee0af86 |
-| A1 equivalence to the patched RTL | proved | | equiv passes (10,604 register next states, 108 outputs, 2,382 macro inputs); frozen passes (placement, clock tree, base layers; 45 cells with changed inputs, all listed) | rel5, ee0af86 |
-| A1 base-layer XOR | empty | | 16 layers below V0, no difference (`scripts/check_base_xor.py`) | rel5, ee0af86 |
+| throughput, cycles per root | 2,400 | 2,179: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,179 (bench on the patched RTL) | rel9, 2a60ffe |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on the current RTL, `nr_standard` and `reset_edges` among them; gate-level simulation of rel9 passes (24 items) | 12 of 12 runs on the patched RTL (`sticky` and `nr_standard` among them) | rtlchk2 at 05bf487; rel9; a1bench3 at 086382e |
+| line and branch coverage | 90% | 99.10%, 98.36% | as A0 on the patched RTL | mut4, 2a60ffe; rel9 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (the 2 bin_power survivors, see Open) | not run on A1 | mut4, 2a60ffe; rel9 |
+| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel9 |
+| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 89,724 synthesized, 83,112 logic cells; 97,367 placed | no cell added or moved | rel9 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-17.52 ps (open)**, TT +92.3, FF +145.9; rel5 +5.32 ps without clock balancing | not yet read (rel9's A1 chain under way) | rel9; rel5, ee0af86 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.2, +11.2, +10.0 ps | not yet read (rel9's A1 chain under way) | rel9 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 17.8 ps | not yet read (rel9's A1 chain under way) | rel9 |
+| clock pin slew at TT | 60 ps | 56.9 ps (rel5 43.7 ps; the balancing allows 50 ps on its own nets) | not yet read (rel9's A1 chain under way) | rel9 |
+| register skew per clock (own script, extracted) | 5% of the period | **clk 61.6 ps (open)**, axi_clk 19.4 ps; SRAM clocks -17.4 to +8.6 ps from the register mean; mean clk insertion 533.3 ps. Best: 38.4 ps on rel6c's final layout (e5cd887, release 1.1 RTL); rel5 83.5 ps | tree unchanged | rel9; rel6c; rel5 |
+| static IR drop, bump points | 2% per rail | 1.921% worst rail (13.4 mV) | not yet read (rel9's A1 chain under way) | rel9 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, routing check passes (one violation left by the route stage was cleared by the post-route stage's first route) | not yet read (rel9's A1 chain under way) | rel9 |
+| DRC | no class beyond a stock block's | passes (0 judged markers) | not yet read (rel9's A1 chain under way) | rel9 |
+| LVS, equivalence | pass | pass | not yet read (rel9's A1 chain under way) | rel9 |
+| crossings | pass | **fails** on rel9 (readies on the first synchronizer stage); the reset rule passes on a synthesized netlist of 05bf487 | not yet read (rel9's A1 chain under way) | rel9; synthesis of 05bf487 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not yet read (rel9's A1 chain under way) | rel9 |
+| power at TT, workload run | none | 173.2 mW (macros 140.2 mW, estimates) | not yet read (rel9's A1 chain under way) | rel9 |
+| utilization, aspect | 52%, 1.5:1 | 52.0% planned, 50.0% placed; core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel9 |
+| SLVT share | at most 35% | 7.6% of 97,367 cells | as A0 (no cell resized) | rel9 |
+| scan | 16 chains within 5% | 16 chains of 674 to 675 flops, regrouped by clock leaf, 12 lockup latches; shift flush on the final netlist passes | chains unchanged | rel9 |
+| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops, all on ungated leaves; largest gap 24.1 um, every row site within 18.8 um | 21 spares taken | rel9 |
+| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | `make check-m7` not run on A1 | rel9 |
+| A1 changes | at most 30 gates each | | rounding 30 (12 spares), sticky flag 10 (9 spares), `make a1-map` passes on rel9 | rel9 |
+| A1 equivalence to the patched RTL | proved | | not yet read (rel9's A1 chain under way) | rel9 |
+| A1 base-layer XOR | empty | | not yet read (rel9's A1 chain under way) | rel9 |
 
-Run records are in `runs/`; `runs/README.rst` has the table of runs, and
-`runs/signoff.csv` holds the figures that rel5's `signoff run --record`
-wrote for both levels.
+Run records are in `runs/` (rel9 in runs/rel9.rst); `runs/README.rst` has
+the table of runs, and `runs/signoff.csv` holds the figures that rel9's
+`signoff run --record` wrote.
 
 ## Closed and open
 
 Closed: specification, interface, integration notes and review table;
-bit-accurate reference model; all RTL units, frozen; the top-level bench,
-coverage and mutants in CI; the four-state reset check; floorplan at 52% and
-1.5:1 with the outline fixed at freeze; power grid with the drop under 2%
-on both rails; placement; scan stitching with its shift check, and the
-chains regrouped by clock leaf after the tree (6,104 hold buffers at the
-tree stage against rel4's 9,465); clock trees with trunks, SRAM clocks on
-the register tree, balanced gated groups and port registers near the mean
-arrival; global and detailed routing with no overflow and no router
-violation; the post-route repair stage in separate sessions with repair
-rounds until nothing is missed; setup, hold, slew and clock slew at every
-corner in both modes; the final database, netlist and GDS; `make signoff`
-from a clean checkout for both levels; the A1 ECO stage with its spare map,
-base-layer XOR, sign-off and bench; the hand-off views of A0 and A1
-(`make views`) and the spare map (`make spare-map`), both from rel5's
-databases.
+bit-accurate reference model; the RTL with standard preambles, window
+guards and reset-gated readies; the top-level bench (twelve runs, the
+standard-preamble and reset-edge runs among them), coverage and mutants in
+CI; the four-state reset check; floorplan at 52% and 1.5:1 with the
+outline fixed at freeze; power grid with the drop under 2%; placement;
+scan stitching with its shift check, chains regrouped by clock leaf after
+the tree; clock trees with trunks, SRAM clocks on the register tree and
+port registers near the mean arrival, balanced by size after routing;
+global and detailed routing with no overflow and no router violation; the
+post-route repair stage; hold, slew and clock slew at every corner in
+both modes; the final database, netlist and GDS; `make signoff` from a
+clean checkout for both levels; the A1 ECO stage with its spare map,
+base-layer XOR, sign-off and bench; the layout picture and the spare map
+(`make spare-map`) from rel9's databases.
 
 Open:
-- Register skew inside `clk` (own script): 83.5 ps against 44.4 ps. Leaf
-  balancing in the tree stage, balancing on the routed layout, splitting
-  mixed tree nets (runs full2, route3, eco3) and the corrected group and
-  leaf balancing (run tree6) missed it. The last is in `flow/cts.tcl` since
-  commit 5b3f0ec, after rel5: it holds the tree stage's own estimate to
-  37.3 ps (rel5 81.2 ps), but the extracted layout moves the group means
-  apart again, and tree6's routed layout reads 75.0 ps. Sign-off's own
-  clock checks (clock slew, port-register skew) pass.
-- The tree stage of 5b3f0ec has run in `make signoff` once (rel6, commit
-  983d464) and read as tree6 through detailed routing (75.0 ps routed).
-  rel6 was stopped in the post-route stage, so no run has carried that
-  tree stage with the default post-route stage to sign-off.
-- A fifth attempt at the skew, clock balancing by size in the post-route
-  stage (`ECO_CLOCK_BALANCE`, on by default since the end of rel6c). It took
-  tree6's layout from 75.0 to 38.1 ps (eco5). In rel6b (commit 9c27d1e,
-  from rel6's routed database) it reached 46.0 ps and moved the result
-  port registers about 10 ps late against the registers' mean, and the
-  `m_axis_result_tready` paths then missed hold (runs/rel6.rst). rel6b
-  then stopped in the stage's finish part on five nets that its last
-  repair round had left without wires; the stage now routes such nets
-  again. rel6c (e5cd887, a 3 ps minimum gain per size) read 37.2 ps
-  after its clock rounds with the port registers 1.7 ps before the mean,
-  and 38.4 ps after its first repair round, but the result slice's ready
-  paths then missed setup by 38.4 ps and hold by 16.5 ps, and after the
-  second round setup by 9.8 ps (hold +6.0 ps). After the fourth round the
-  stage read +0.63 ps and +9.13 ps and stopped. Its final layout passes
-  `scripts/check_clock_tree.tcl` (38.4 ps), and its A0 sign-off passes
-  every check but slack: setup -0.05 ps at SS on one endpoint, hold
-  +8.7 ps, clock slew 51.1 ps at TT, port-register skew 22.9 ps, drop
-  1.919%, 97,545 placed cells, 173.2 mW. Its own checks passed up to the
-  spare check (equivalence, feed points, scan flush, reset, SLVT,
-  floorplan, A1 map, gate checker); the M7 band and scan chain checks and
-  the A1 chain were stopped when these records were written.
+- The current RTL (readies gated by the synchronized reset, 05bf487) has
+  not been laid out; rel9 laid out 2a60ffe, whose readies fail the
+  sign-off crossing check. The hand-off views (`make views`) and the
+  integration notes' figures (pins, clock offsets, drop, view arcs) are
+  still those of rel5, release 1.1.
+- Setup at SS: -17.52 ps on rel9, on the `m_axis_result_tready` load
+  enables of the result slice. rel5, without the post-route clock
+  balancing, closed these paths at +5.32 ps; with the balancing, rel6c
+  missed them by 0.05 ps and rel9 by 17.52 ps. The balancing moves the
+  result slice's registers against the registers' mean, and the paths
+  from the port are short of room at both ends (runs/rel6.rst).
+- Register skew inside `clk` (own script): 61.6 ps on rel9 against
+  44.4 ps. Five attempts: leaf balancing in the tree stage, balancing on
+  the routed layout, splitting mixed tree nets (runs full2, route3, eco3),
+  the corrected group and leaf balancing (tree6, 75.0 ps routed) and the
+  post-route balancing by size (`ECO_CLOCK_BALANCE`, on by default),
+  which read 38.4 ps on rel6c's final layout (release 1.1 RTL) but
+  61.6 ps on rel9, whose routed layout started at 55.6 ps and whose first
+  balancing round read 44.4 ps predicted and 65.8 ps once routed. The item
+  stays in `signoff/pending` with rel6c's best figure.
+- Standard preambles: a preamble without delay reads timing offset 1 when
+  its landing position lies within a few hundredths of a bin of the middle
+  between two bins, as the noise decides between them (1 of 300 random
+  occasions of the `nr_standard` scenario in the model; the bench's twelve
+  occasions lie 0.15 bins or more from it). The guard of three delays
+  holds the main lobe and first sidelobes at the scenario's level (300 per
+  tone, noise 50, threshold 4000); a much stronger preamble or a lower
+  threshold can still show sidelobes in the window before it, since the
+  transform has no taper.
+- The detection list is in the order of the windows along the profile
+  (window 0, then `n_per - 1` down to 1), which decides which detections
+  are dropped when more than 16 windows detect.
+- Bench: its valid-low checks from `E+3` behave the same on the old and the
+  new RTL; beats taken during the reset traffic of `reset_edges` are not
+  checked against the model; `floors` reaches every leading-one position
+  with its seed but misses one on 9 of 40 other seeds; A1 does not run
+  `reset_edges`, to stay within twelve runs.
 - Mutants: two control mutants of `bin_power` survive the sign-off mutant
   run. The clock-gate enable mutant is caught by `make check-clock-gate`
   (a bound checker, which the sign-off bench cannot hold), and the root tag
   capture mutant is equivalent (design review, Equivalent mutants).
+- The throughput figure is the workload case's mean from a partly filled
+  pipeline; a steady state of back-to-back occasions is not measured.
 - The flow is not exactly repeatable across machines: rel3 and rel4 ran the
   same stage files at eight threads on two machines and read the same up
   to the repaired global route, then differed from detailed routing on
-  (runs/rel4.rst). rel5 repeated scan2's readings up to the repaired global
-  route.
+  (runs/rel4.rst). rel9 ran at 12 threads.
 - SRAM timing and power rest on typical-only models, so those figures are
   estimates.
 
@@ -182,10 +197,10 @@ Pending and known limits:
   that changes the bump plan.
 - SRAM timing and power rest on typical-only models, so those figures are
   estimates.
-- Commits after ee0af86 change the tree stage's balancing (5b3f0ec), add
-  the post-route balancing by size (on by default), a report script and
-  documents. No `make signoff` at a later commit has run from a clean
-  checkout to sign-off (runs rel6, rel6b, rel6c).
+- Its RTL does not detect standard TS 38.211 preambles (the reference and
+  the windows followed the specification's former convention), and its
+  input readies can take a transfer at the edge at which a reset acts.
+  Both are fixed in the current RTL (see Status), which has no release.
 
 ## Tools
 
@@ -217,7 +232,10 @@ and scan chains. It then builds A1 on the new A0 database and signs it off
 bench). A failing step does not stop the others, and any failure fails the
 target. Run rel5 took 4 h 6 min on eight threads: 2 h 46 min from RTL to
 A0's GDS, 21 min of A0 sign-off, 12 min of own checks and 48 min for the
-A1 chain with its sign-off. Note that `make -n` runs recipes that call
+A1 chain with its sign-off. Run rel9 took 4 h 1 min from RTL to A0's GDS
+on 12 threads; its A0 sign-off (16 min), own checks and A1 chain then ran
+side by side, started by hand from the same clone, after `make signoff`
+was stopped at the A0 sign-off to save time. Note that `make -n` runs recipes that call
 `$(MAKE)`, `signoff` and `views` among them, for real.
 
 `make views` writes the hand-off views (GDS, LEF abstract, Liberty at SS,

@@ -749,3 +749,12 @@ not by hand.
      - 0
      - 0 router violations, DRC passes
      - clk skew 61.6 ps; 50.0%, 97,367 cells; 173.2 mW; drop 1.921%
+   * - ci23 (``.ci/run`` in a new clone, empty home)
+     - 66982b6
+     - passes in 24 min 36 s, beside rel9's A1 chain
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

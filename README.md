@@ -216,8 +216,8 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 28 min 17 s (run ci21,
-9c27d1e) on 15 cores, beside two post-route runs.
+`signoff run --early` on the placed database. It took 24 min 36 s (run ci23,
+66982b6) on 15 cores, beside rel9's A1 chain.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

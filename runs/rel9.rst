@@ -148,3 +148,25 @@ the bench's former ``overflow`` case, which the new cases fold into
 RTL there. Because that prerequisite failed, ``make -k own-checks`` did
 not start the spare, M7, clock tree and scan chain checks, which were then
 run by hand on the same database with the same settings.
+
+A1
+==
+
+``make signoff-a1`` in the same clone built the patched RTL, its synthesis
+(started beside the post-route stage), the A1 ECO on rel9's final database
+(rounding 12 spare gates and 18 rewired cells, 30 gates; sticky flag 9
+spare gates and 1 rewired cell), its GDS and sign-off::
+
+   SIGNOFF FAIL prach_detector_a1 (not signed off): 26 passed; failed: crossings, slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+   BASE XOR PASS 16 layers below V0 equal
+
+A1 fails the same two checks as A0: the synchronizers are A0's, and setup
+reads -15.69 ps on the same endpoint. Equivalence to the patched RTL
+proves 10,697 register next states, 108 outputs and 2,382 macro inputs;
+the frozen check finds no change to placement, clock tree, base layers,
+netlist or pins. Hold reads +10.1, +11.1 and +9.5 ps, the bench on the
+patched RTL passes, and the A1 run of ``--record`` wrote A1's figures.
+
+Not run on rel9: ``make views``, ``make crossing-margins`` and the
+release runs, since the crossing failure makes rel9 unfit for a release.
+The integration notes keep rel5's figures.

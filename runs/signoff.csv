@@ -14,16 +14,16 @@ prach_detector,synth_cells,89724
 prach_detector,timed_endpoints,46749
 prach_detector,wire_length_um,562497
 prach_detector_a1,bench_root_cycles,2179
-prach_detector_a1,cell_area_um2,14026.7
+prach_detector_a1,cell_area_um2,14025
 prach_detector_a1,core_area_um2,55553.8
 prach_detector_a1,die_area_um2,57650.7
-prach_detector_a1,excepted_endpoints,2574
+prach_detector_a1,excepted_endpoints,2576
 prach_detector_a1,exceptions,12
-prach_detector_a1,hold_slack_ns,0.004358
+prach_detector_a1,hold_slack_ns,0.009504
 prach_detector_a1,max_delays_ns,12.6667
 prach_detector_a1,period_ns,0.8889
-prach_detector_a1,power_mw,173.461
-prach_detector_a1,setup_slack_ns,0.00535
-prach_detector_a1,synth_cells,88591
-prach_detector_a1,timed_endpoints,46426
-prach_detector_a1,wire_length_um,562689
+prach_detector_a1,power_mw,173.167
+prach_detector_a1,setup_slack_ns,-0.015686
+prach_detector_a1,synth_cells,89570
+prach_detector_a1,timed_endpoints,46751
+prach_detector_a1,wire_length_um,563259

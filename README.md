@@ -43,8 +43,11 @@ sign-off passes 25 checks and fails two:
 Of the project's own checks on rel9, the register skew inside `clk`
 reads 61.6 ps against 44.4 ps, and the bin_power gate checker could not
 open a case that the bench had folded into another run (fixed at 052c796,
-where it passes on the RTL). All others pass. A1 on rel9's database
-was still being built and signed off when this was written.
+where it passes on the RTL). All others pass. A1, built on rel9's
+database, fails the same two checks (crossings, and setup -15.69 ps on the
+same endpoint) and passes the other 26, the frozen check and equivalence
+to its patched RTL among them; its base-layer XOR against A0 is empty and
+its bench passes.
 
 No release was made from rel9, so release 1.1 (run rel5) is still the
 latest release. Its RTL does not detect standard preambles and takes a
@@ -62,30 +65,30 @@ RTL, unless the row names another run.
 |---|---|---|---|---|
 | throughput, cycles per root | 2,400 | 2,179: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,179 (bench on the patched RTL) | rel9, 2a60ffe |
 | bench runs against the model | all pass | 12 of 12 runs (16 items) on the current RTL, `nr_standard` and `reset_edges` among them; gate-level simulation of rel9 passes (24 items) | 12 of 12 runs on the patched RTL (`sticky` and `nr_standard` among them) | rtlchk2 at 05bf487; rel9; a1bench3 at 086382e |
-| line and branch coverage | 90% | 99.10%, 98.36% | as A0 on the patched RTL | mut4, 2a60ffe; rel9 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (the 2 bin_power survivors, see Open) | not run on A1 | mut4, 2a60ffe; rel9 |
+| line and branch coverage | 90% | 99.10%, 98.36% | 99.10%, 98.37% on the patched RTL | mut4, 2a60ffe; rel9 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (the 2 bin_power survivors, see Open) | 100%, 90% | mut4, 2a60ffe; rel9 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel9 |
 | cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 89,724 synthesized, 83,112 logic cells; 97,367 placed | no cell added or moved | rel9 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-17.52 ps (open)**, TT +92.3, FF +145.9; rel5 +5.32 ps without clock balancing | not yet read (rel9's A1 chain under way) | rel9; rel5, ee0af86 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.2, +11.2, +10.0 ps | not yet read (rel9's A1 chain under way) | rel9 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 17.8 ps | not yet read (rel9's A1 chain under way) | rel9 |
-| clock pin slew at TT | 60 ps | 56.9 ps (rel5 43.7 ps; the balancing allows 50 ps on its own nets) | not yet read (rel9's A1 chain under way) | rel9 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-17.52 ps (open)**, TT +92.3, FF +145.9; rel5 +5.32 ps without clock balancing | **-15.69 ps (open)**, same endpoint; TT +92.8, FF +145.2 | rel9; rel5, ee0af86 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.2, +11.2, +10.0 ps | +10.1, +11.1, +9.5 ps | rel9 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 17.8 ps | sdc passes; port-register skew 17.8 ps | rel9 |
+| clock pin slew at TT | 60 ps | 56.9 ps (rel5 43.7 ps; the balancing allows 50 ps on its own nets) | 56.9 ps | rel9 |
 | register skew per clock (own script, extracted) | 5% of the period | **clk 61.6 ps (open)**, axi_clk 19.4 ps; SRAM clocks -17.4 to +8.6 ps from the register mean; mean clk insertion 533.3 ps. Best: 38.4 ps on rel6c's final layout (e5cd887, release 1.1 RTL); rel5 83.5 ps | tree unchanged | rel9; rel6c; rel5 |
-| static IR drop, bump points | 2% per rail | 1.921% worst rail (13.4 mV) | not yet read (rel9's A1 chain under way) | rel9 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, routing check passes (one violation left by the route stage was cleared by the post-route stage's first route) | not yet read (rel9's A1 chain under way) | rel9 |
-| DRC | no class beyond a stock block's | passes (0 judged markers) | not yet read (rel9's A1 chain under way) | rel9 |
-| LVS, equivalence | pass | pass | not yet read (rel9's A1 chain under way) | rel9 |
-| crossings | pass | **fails** on rel9 (readies on the first synchronizer stage); the reset rule passes on a synthesized netlist of 05bf487 | not yet read (rel9's A1 chain under way) | rel9; synthesis of 05bf487 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not yet read (rel9's A1 chain under way) | rel9 |
-| power at TT, workload run | none | 173.2 mW (macros 140.2 mW, estimates) | not yet read (rel9's A1 chain under way) | rel9 |
+| static IR drop, bump points | 2% per rail | 1.921% worst rail (13.4 mV) | 1.921% | rel9 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, routing check passes (one violation left by the route stage was cleared by the post-route stage's first route) | 0 router violations, routing check passes | rel9 |
+| DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel9 |
+| LVS, equivalence | pass | pass | pass (equivalence to the patched RTL below) | rel9 |
+| crossings | pass | **fails** on rel9 (readies on the first synchronizer stage); the reset rule passes on a synthesized netlist of 05bf487 | **fails** as A0 (the same synchronizers) | rel9; synthesis of 05bf487 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | electrical passes | rel9 |
+| power at TT, workload run | none | 173.2 mW (macros 140.2 mW, estimates) | 173.2 mW | rel9 |
 | utilization, aspect | 52%, 1.5:1 | 52.0% planned, 50.0% placed; core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel9 |
 | SLVT share | at most 35% | 7.6% of 97,367 cells | as A0 (no cell resized) | rel9 |
 | scan | 16 chains within 5% | 16 chains of 674 to 675 flops, regrouped by clock leaf, 12 lockup latches; shift flush on the final netlist passes | chains unchanged | rel9 |
 | spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops, all on ungated leaves; largest gap 24.1 um, every row site within 18.8 um | 21 spares taken | rel9 |
 | M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | `make check-m7` not run on A1 | rel9 |
 | A1 changes | at most 30 gates each | | rounding 30 (12 spares), sticky flag 10 (9 spares), `make a1-map` passes on rel9 | rel9 |
-| A1 equivalence to the patched RTL | proved | | not yet read (rel9's A1 chain under way) | rel9 |
-| A1 base-layer XOR | empty | | not yet read (rel9's A1 chain under way) | rel9 |
+| A1 equivalence to the patched RTL | proved | | equiv passes (10,697 register next states, 108 outputs, 2,382 macro inputs); frozen passes (placement, clock tree, base layers, netlist, pins: 0 changes) | rel9 |
+| A1 base-layer XOR | empty | | 16 layers below V0, no difference (`scripts/check_base_xor.py`) | rel9 |
 
 Run records are in `runs/` (rel9 in runs/rel9.rst); `runs/README.rst` has
 the table of runs, and `runs/signoff.csv` holds the figures that rel9's

@@ -971,8 +971,10 @@ reading the database written by the one before:
 2. detailed route of the clock edits, and with the balancing on, steps 1
    and 2 once more on the extracted result;
 3. data repair on the extracted layout at SS, TT and FF: slew and
-   capacitance 5% inside their limits, setup by sizing, Vt and pin swaps
-   alone (5 ps margin, no buffers), then hold with a 10 ps margin;
+   capacitance 5% inside their limits; a hold buffer on a path within 5 ps
+   of missing setup is taken out where the hold paths through it keep
+   10 ps without its delay; setup by sizing, Vt and pin swaps alone (5 ps
+   margin, no buffers), then hold with a 10 ps margin;
 4. detailed route of the repair, then steps 3 and 4 once more for what the
    new wires changed, and up to twice again while the extracted layout
    still misses setup, hold, slew or capacitance at any corner (in run

@@ -510,6 +510,64 @@ dict for {net_name entry} $data_nets {
   puts "ECO: [llength $far] loads of $net_name over [format %.0f $threshold] ps moved to a buffer of their own"
 }
 
+# Hold buffers that setup can no longer afford
+# A hold buffer from an earlier stage can sit on a path that the clock edits
+# have since made short of setup and long enough for hold. In run rel9,
+# hold11931 (34 ps at SS, put in at global route) lay on the path from
+# m_axis_result_tready to result_tdata[59], which then missed setup by
+# 17.5 ps, while the hold paths through it had 45.5 ps at FF. Such a buffer
+# is taken out where every hold path through it keeps HOLD_MARGIN without
+# its delay, taken from its earliest arrivals. The names are collected
+# first, since a query of hold slack searches again and frees the paths that
+# find_timing_paths returned.
+sta::find_timing
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    # a port pin's instance stops the timer, so names are matched instead
+    if {[regexp {^(hold(?:_pad_)?[0-9]+)/Y$} [get_full_name $pin] -> inst_name] && $inst_name ni $candidates} {
+      lappend candidates $inst_name
+    }
+  }
+}
+set hold_buffers [dict create]
+foreach inst_name $candidates {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [get_pins $inst_name/A]
+  set output [get_pins $inst_name/Y]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set arrivals {}
+    foreach pin [list $input $output] {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge min]
+      if {$path ne "NULL"} {
+        lappend arrivals [$path arrival]
+      }
+    }
+    if {[llength $arrivals] == 2} {
+      set delay [expr {max($delay, ([lindex $arrivals 1] - [lindex $arrivals 0]) * 1e12)}]
+    }
+  }
+  set hold [get_property $output slack_min]
+  dict set hold_buffers $inst_name [list $hold $delay [expr {$hold - $delay >= $::env(HOLD_MARGIN)}]]
+}
+set removed {}
+dict for {name entry} $hold_buffers {
+  lassign $entry hold delay free
+  puts [format "ECO: %s, hold buffer %s on a setup path, hold %.1f ps through it, delay %.1f ps, %s" \
+    $step $name $hold $delay [expr {$free ? "removed" : "kept"}]]
+  if {$free} {
+    lappend removed $name
+  }
+}
+# remove_buffers with no names takes out every buffer, the clock tree too
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+puts "ECO: $step, [llength $removed] of [dict size $hold_buffers] hold buffers on setup paths removed"
+
 # Setup by sizing only
 # Run rel2's routed layout missed setup by 34 ps on 14 endpoints, most
 # behind the placement's buffer chain from u_cfar_detector.report_index.

@@ -531,7 +531,11 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_
     }
   }
 }
-set hold_buffers [dict create]
+# One at a time and timed again after each, since buffers in series on one
+# path each see the hold slack that the others leave (rel10: hold7851 and
+# hold7852, 9.1 and 8.0 ps, each passed alone against 22.4 and 24.0 ps).
+set removed {}
+set kept 0
 foreach inst_name $candidates {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
@@ -551,22 +555,19 @@ foreach inst_name $candidates {
     }
   }
   set hold [get_property $output slack_min]
-  dict set hold_buffers $inst_name [list $hold $delay [expr {$hold - $delay >= $::env(HOLD_MARGIN)}]]
-}
-set removed {}
-dict for {name entry} $hold_buffers {
-  lassign $entry hold delay free
+  set free [expr {$hold - $delay >= $::env(HOLD_MARGIN)}]
   puts [format "ECO: %s, hold buffer %s on a setup path, hold %.1f ps through it, delay %.1f ps, %s" \
-    $step $name $hold $delay [expr {$free ? "removed" : "kept"}]]
+    $step $inst_name $hold $delay [expr {$free ? "removed" : "kept"}]]
   if {$free} {
-    lappend removed $name
+    # remove_buffers with no names takes out every buffer, the clock tree too
+    remove_buffers $inst_name
+    sta::find_timing
+    lappend removed $inst_name
+  } else {
+    incr kept
   }
 }
-# remove_buffers with no names takes out every buffer, the clock tree too
-if {[llength $removed]} {
-  remove_buffers {*}$removed
-}
-puts "ECO: $step, [llength $removed] of [dict size $hold_buffers] hold buffers on setup paths removed"
+puts "ECO: $step, [llength $removed] of [expr {[llength $removed] + $kept}] hold buffers on setup paths removed"
 
 # Setup by sizing only
 # Run rel2's routed layout missed setup by 34 ps on 14 endpoints, most

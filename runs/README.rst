@@ -758,3 +758,21 @@ not by hand.
      - not run
      - not run
      - not run
+   * - rel10 (:doc:`rel10`, ``make route`` then ``make final``, 12 threads, new clone)
+     - a9c3d5d to routing, 2b00df7 after (post-route stage only)
+     - post-route stage, stopped in its second repair round by GRT-0116 (congestion in the incremental global route); no final layout; crossings pass on the routed database (``--only crossings``, 5_2_repair.odb)
+     - -112.2 ps routed, -119.7 ps after the first repair round (butterfly adders; result slice -67.2 ps)
+     - -4.76 ns routed, -3.24 ns after the first repair round
+     - -29.6 ps routed, +2.5 ps after the first repair round
+     - 0
+     - 0 router violations after routing and after each post-route route
+     - 88,713 cells synthesized; clk spread 62.3 ps routed, 47.2 ps after balancing (post-route log)
+   * - ci24 (``.ci/run`` in a new clone, empty home)
+     - 2b00df7
+     - passes in 20 min 40 s, beside rel10's placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

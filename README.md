@@ -26,40 +26,44 @@ and the input readies fall in the cycle before the logic behind them is
 reset. The bench passes all twelve runs on the current RTL, and its new
 runs `nr_standard` and `reset_edges` fail on the release 1.1 RTL.
 
-One `make signoff` from a clean clone at commit 2a60ffe (run rel9) laid
-out the first two changes with a first version of the third. Its A0
-sign-off passes 25 checks and fails two:
+Two runs have laid out this RTL. Run rel9 (`make signoff` at commit
+2a60ffe) laid out the first two changes with a first version of the third,
+whose readies took their reset from the first stage of each reset
+synchronizer. Its A0 sign-off passed 25 checks and failed crossings (that
+first stage may be metastable and must feed only the second) and slack
+(setup -17.52 ps at SS, `m_axis_result_tready` to
+`u_result_egress.result_tdata[59]`, through a hold buffer that the
+post-route stage now removes when hold allows). A1 on rel9 failed the same
+two checks and passed the other 26. Of the project's own checks the
+register skew inside `clk` read 61.6 ps against 44.4 ps. The figures in
+the table below are rel9's.
 
-- crossings: the readies of that version took their reset from the first
-  stage of each reset synchronizer, which may be metastable and must feed
-  only the second stage. The RTL now gates each ready flop with the
-  synchronized reset instead (commit 05bf487, bench and the crossing
-  check's reset rule on a synthesized netlist pass). That RTL has not been
-  laid out.
-- slack: setup -17.52 ps at SS on one endpoint,
-  `m_axis_result_tready` to `u_result_egress.result_tdata[59]`, the load
-  enable of the result slice that rel6c also missed after clock balancing.
+Run rel10 laid out the current RTL (readies ANDed with the synchronized
+reset, commit 05bf487) and routed it with no overflow and no router
+violation, but it has no final layout. Synthesis mapped the radix-4
+butterfly's adders 24 cells deep where rel9 had 20, and the routed layout
+missed setup by 112 ps at SS on their partial sums. The post-route stage
+stopped in its second repair round (GRT-0116, congestion in its
+incremental global route) at -87.5 ps predicted. On rel10's routed
+database the sign-off crossing check passes, the reset rule of the gated
+readies among its items. rel10 had no A0 or A1 sign-off, own checks or views
+(runs/rel10.rst).
 
-Of the project's own checks on rel9, the register skew inside `clk`
-reads 61.6 ps against 44.4 ps, and the bin_power gate checker could not
-open a case that the bench had folded into another run (fixed at 052c796,
-where it passes on the RTL). All others pass. A1, built on rel9's
-database, fails the same two checks (crossings, and setup -15.69 ps on the
-same endpoint) and passes the other 26, the frozen check and equivalence
-to its patched RTL among them; its base-layer XOR against A0 is empty and
-its bench passes.
-
-No release was made from rel9, so release 1.1 (run rel5) is still the
+No release has been made since release 1.1 (run rel5), so it is still the
 latest release. Its RTL does not detect standard preambles and takes a
-transfer at the edge at which a reset acts. The next step is `make
-signoff` at the current commit.
+transfer at the edge at which a reset acts. The next steps are margin in
+the butterfly's adders in the RTL, a way past local congestion in the
+post-route stage's incremental global route, and then `make signoff` at
+the current commit.
 
 ## Targets and measured results
 
 A0 is the base revision and A1 the metal-only respin built on A0's final
 database. Layout figures come from run rel9 at commit 2a60ffe (readies
-reset from the first synchronizer stage), bench figures from the current
-RTL, unless the row names another run.
+reset from the first synchronizer stage), the last run with a final
+layout, and bench figures from the current RTL, unless the row names
+another run. Run rel10 (current RTL) adds its routed figures where it
+has them.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
@@ -69,16 +73,16 @@ RTL, unless the row names another run.
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (the 2 bin_power survivors, see Open) | 100%, 90% | mut4, 2a60ffe; rel9 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel9 |
 | cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 89,724 synthesized, 83,112 logic cells; 97,367 placed | no cell added or moved | rel9 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-17.52 ps (open)**, TT +92.3, FF +145.9; rel5 +5.32 ps without clock balancing | **-15.69 ps (open)**, same endpoint; TT +92.8, FF +145.2 | rel9; rel5, ee0af86 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-17.52 ps (open)**, TT +92.3, FF +145.9; rel5 +5.32 ps without clock balancing; rel10 (current RTL) -112.2 ps routed, -119.7 ps after its first post-route repair round (butterfly adders; result slice -67.2 ps) | **-15.69 ps (open)**, same endpoint; TT +92.8, FF +145.2 | rel9; rel5, ee0af86; rel10, 2b00df7 |
 | hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.2, +11.2, +10.0 ps | +10.1, +11.1, +9.5 ps | rel9 |
 | port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 17.8 ps | sdc passes; port-register skew 17.8 ps | rel9 |
 | clock pin slew at TT | 60 ps | 56.9 ps (rel5 43.7 ps; the balancing allows 50 ps on its own nets) | 56.9 ps | rel9 |
 | register skew per clock (own script, extracted) | 5% of the period | **clk 61.6 ps (open)**, axi_clk 19.4 ps; SRAM clocks -17.4 to +8.6 ps from the register mean; mean clk insertion 533.3 ps. Best: 38.4 ps on rel6c's final layout (e5cd887, release 1.1 RTL); rel5 83.5 ps | tree unchanged | rel9; rel6c; rel5 |
 | static IR drop, bump points | 2% per rail | 1.921% worst rail (13.4 mV) | 1.921% | rel9 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, routing check passes (one violation left by the route stage was cleared by the post-route stage's first route) | 0 router violations, routing check passes | rel9 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, routing check passes (one violation left by the route stage was cleared by the post-route stage's first route); rel10 routed with 0 overflow and 0 router violations | 0 router violations, routing check passes | rel9; rel10 |
 | DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel9 |
 | LVS, equivalence | pass | pass | pass (equivalence to the patched RTL below) | rel9 |
-| crossings | pass | **fails** on rel9 (readies on the first synchronizer stage); the reset rule passes on a synthesized netlist of 05bf487 | **fails** as A0 (the same synchronizers) | rel9; synthesis of 05bf487 |
+| crossings | pass | **fails** on rel9 (readies on the first synchronizer stage); passes on rel10's routed database (current RTL, readies gated by the synchronized reset) | **fails** on rel9 as A0 (the same synchronizers); no A1 on rel10 | rel9; rel10 |
 | slew, capacitance, fanout | Liberty and SDC limits | electrical passes | electrical passes | rel9 |
 | power at TT, workload run | none | 173.2 mW (macros 140.2 mW, estimates) | 173.2 mW | rel9 |
 | utilization, aspect | 52%, 1.5:1 | 52.0% planned, 50.0% placed; core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel9 |
@@ -90,7 +94,8 @@ RTL, unless the row names another run.
 | A1 equivalence to the patched RTL | proved | | equiv passes (10,697 register next states, 108 outputs, 2,382 macro inputs); frozen passes (placement, clock tree, base layers, netlist, pins: 0 changes) | rel9 |
 | A1 base-layer XOR | empty | | 16 layers below V0, no difference (`scripts/check_base_xor.py`) | rel9 |
 
-Run records are in `runs/` (rel9 in runs/rel9.rst); `runs/README.rst` has
+Run records are in `runs/` (rel9 and rel10 in runs/rel9.rst and
+runs/rel10.rst); `runs/README.rst` has
 the table of runs, and `runs/signoff.csv` holds the figures that rel9's
 `signoff run --record` wrote.
 
@@ -100,30 +105,41 @@ Closed: specification, interface, integration notes and review table;
 bit-accurate reference model; the RTL with standard preambles, window
 guards and reset-gated readies; the top-level bench (twelve runs, the
 standard-preamble and reset-edge runs among them), coverage and mutants in
-CI; the four-state reset check; floorplan at 52% and 1.5:1 with the
-outline fixed at freeze; power grid with the drop under 2%; placement;
-scan stitching with its shift check, chains regrouped by clock leaf after
-the tree; clock trees with trunks, SRAM clocks on the register tree and
-port registers near the mean arrival, balanced by size after routing;
-global and detailed routing with no overflow and no router violation; the
-post-route repair stage; hold, slew and clock slew at every corner in
-both modes; the final database, netlist and GDS; `make signoff` from a
-clean checkout for both levels; the A1 ECO stage with its spare map,
-base-layer XOR, sign-off and bench; the layout picture and the spare map
-(`make spare-map`) from rel9's databases.
+CI; the four-state reset check; floorplan at 52% and 1.5:1 with the outline
+fixed at freeze; power grid with the drop under 2%; placement; scan
+stitching with its shift check, chains regrouped by clock leaf after the
+tree; clock trees with trunks, SRAM clocks on the register tree and port
+registers at the mean arrival on the tree stage's estimate, balanced by
+size after routing; global and detailed routing with no overflow and no
+router violation; the post-route repair stage on rel9 (it stopped on rel10,
+see Open); hold, slew and clock slew at every corner in both modes; the
+final database, netlist and GDS; `make signoff` from a clean checkout for
+both levels; the A1 ECO stage with its spare map, base-layer XOR, sign-off
+and bench; the layout picture and the spare map (`make spare-map`) from
+rel9's databases.
 
 Open:
 - The current RTL (readies gated by the synchronized reset, 05bf487) has
-  not been laid out; rel9 laid out 2a60ffe, whose readies fail the
-  sign-off crossing check. The hand-off views (`make views`) and the
-  integration notes' figures (pins, clock offsets, drop, view arcs) are
-  still those of rel5, release 1.1.
-- Setup at SS: -17.52 ps on rel9, on the `m_axis_result_tready` load
-  enables of the result slice. rel5, without the post-route clock
-  balancing, closed these paths at +5.32 ps; with the balancing, rel6c
-  missed them by 0.05 ps and rel9 by 17.52 ps. The balancing moves the
-  result slice's registers against the registers' mean, and the paths
-  from the port are short of room at both ends (runs/rel6.rst).
+  no final layout. rel10 routed it, and the crossing check passes on that
+  routed database, but its post-route stage stopped (GRT-0116 in the
+  incremental global route of its second repair round), so there is no
+  A0 or A1 sign-off, own check or view of it. The hand-off views
+  (`make views`) and the integration notes' figures (pins, clock offsets,
+  drop, view arcs) are still those of rel5, release 1.1.
+- Setup at SS on the current RTL: the radix-4 butterfly's partial sums and
+  results miss by up to 119.7 ps on rel10, because synthesis mapped their
+  adders 24 cells deep (20 on rel9, where the same endpoints had 11.9 to
+  76.5 ps). Their margin has to come from the RTL.
+- Setup at SS on the result slice (`m_axis_result_tready` load enables):
+  -17.52 ps on rel9 and -67.2 ps on rel10 after its first repair round.
+  The paths from the port have about 355 ps at SS less the derate on two
+  unshared clock paths, and lose it to hold buffers on the shared ready
+  net and to slice registers that the extracted layout clocks early (rel10:
+  about 50 ps before the mean, where the tree stage had put them at it).
+  The post-route stage now takes such hold buffers out where hold allows
+  (runs/rel10.rst), but it cannot move the slice's clock group by that
+  much. rel5, without the post-route balancing, closed these paths at
+  +5.32 ps.
 - Register skew inside `clk` (own script): 61.6 ps on rel9 against
   44.4 ps. Five attempts: leaf balancing in the tree stage, balancing on
   the routed layout, splitting mixed tree nets (runs full2, route3, eco3),
@@ -219,8 +235,8 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 24 min 36 s (run ci23,
-66982b6) on 15 cores, beside rel9's A1 chain.
+`signoff run --early` on the placed database. It took 20 min 40 s (run ci24,
+2b00df7) on 15 cores, beside rel10's placement.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

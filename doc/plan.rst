@@ -983,7 +983,8 @@ reading the database written by the one before:
 5. filler and decap, placement and connection checks, extraction.
 
 Only new and resized cells move, and only nets whose pins changed or that
-touch such a cell lose their wires. Each detailed route has a session of
+touch such a cell lose their wires. Their incremental global route lets
+local congestion through to the detailed route, which counts what is left. Each detailed route has a session of
 its own, since in run rel2 every route that followed a DRT-1231 (a pin
 without an access point) in the same session stopped with violations that
 no further route removed. A DRT-1231 ends the session; the pins' nets lose

@@ -179,7 +179,11 @@ proc route_prepare {step} {
   }
   puts "ECO: $step, [dict size $rerouted] nets to route again"
 
-  global_route -end_incremental -congestion_report_file $reports/5_eco_${step}_congestion.rpt
+  # Local congestion is left to the detailed route, whose violations the
+  # route part counts. In run rel10 the incremental route of 798 nets
+  # stopped with GRT-0116; allowed through, the detailed route of the
+  # same edits ended with 0 violations.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_${step}_congestion.rpt
   check_placement -verbose
 
   # The detailed route runs in a session of its own (flow/eco.tcl), since

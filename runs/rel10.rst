@@ -154,6 +154,12 @@ Next
 
 The butterfly's adders need margin in the RTL before the next run, since
 their depth changes with the mapping of the whole netlist. The incremental
-global route of a repair round needs a way past local congestion (the
-detailed route that follows can usually resolve it); a trial of
-``-allow_congestion`` on ``5_2_repair.odb`` is recorded below if it ran.
+global route of a repair round needs a way past local congestion. In a
+trial on rel10's ``5_2_repair.odb``, the same second round with
+``global_route -end_incremental -allow_congestion`` (in a worktree, flow
+folder of its own, three threads for the edit and twelve for the route)
+finished its global route with GRT-0115 as a warning, and the detailed
+route of the changed nets went from 748 violations after its first pass
+to 0 in 10 minutes. Commit d87ab83 lets the stage through that way;
+the route part still fails when more violations remain than the route
+stage left.

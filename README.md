@@ -52,9 +52,11 @@ readies among its items. rel10 had no A0 or A1 sign-off, own checks or views
 No release has been made since release 1.1 (run rel5), so it is still the
 latest release. Its RTL does not detect standard preambles and takes a
 transfer at the edge at which a reset acts. The next steps are margin in
-the butterfly's adders in the RTL, a way past local congestion in the
-post-route stage's incremental global route, and then `make signoff` at
-the current commit.
+the butterfly's adders in the RTL and a way to move early port-register
+groups after routing, then `make signoff` at the current commit. The
+post-route stage now lets local congestion in its incremental global route
+through to the detailed route (commit d87ab83), which ended with 0
+violations in a trial on rel10's database but has not run in a full flow.
 
 ## Targets and measured results
 

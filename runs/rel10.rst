@@ -116,13 +116,14 @@ the incremental global route of the 798 nets that those edits touched::
 The routed layout of the first repair round (``5_2_repair.odb``) is the
 last database of rel10. Read with its parasitics at SS, its result slice
 still misses by 67.2 ps (``m_axis_result_tready`` to
-``result_tdata[40]``): the first round's hold repair put two other
-buffers on the ready net (``hold13776`` and ``hold14762``, 53 ps), the
+``result_tdata[40]``): the ready net still carries ``hold13776``, which
+the first round kept, and ``hold14762`` from that round's hold repair
+(53 ps together), the
 path from the port takes 317 ps, and the slice's registers
 (``port_clock_20``) are clocked at 462 ps against the reference register's
 563 ps. About half of that 101 ps is the 5% derate on two unshared clock
 paths of over 500 ps; the rest is the group itself, which the tree stage
-had put at the mean (589.5 against 589.8 ps on its own estimate) and which
+had put near the mean (582.7 against 589.8 ps on its own estimate) and which
 the extracted layout reads about 50 ps early. The post-route balancing only
 resizes cells, and one size step of ``port_clock_20`` does not move its
 group that far.

@@ -136,8 +136,9 @@ Open:
   -17.52 ps on rel9 and -67.2 ps on rel10 after its first repair round.
   The paths from the port have about 355 ps at SS less the derate on two
   unshared clock paths, and lose it to hold buffers on the shared ready
-  net and to slice registers that the extracted layout clocks early (rel10:
-  about 50 ps before the mean, where the tree stage had put them within 7 ps of it).
+  net and to slice registers that the extracted layout clocks early
+  (rel10: about 50 ps before the mean, where the tree stage had put them
+  within 7 ps of it).
   The post-route stage now takes such hold buffers out where hold allows
   (runs/rel10.rst), but it cannot move the slice's clock group by that
   much. rel5, without the post-route balancing, closed these paths at

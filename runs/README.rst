@@ -776,3 +776,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - ci25 (``.ci/run`` in a new clone, empty home)
+     - b240af3
+     - passes in 29 min 21 s, beside the post-route trial on rel10's database at 12 threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

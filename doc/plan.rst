@@ -622,7 +622,8 @@ in one stage and resolved by one adder in the next.
      - 890 ps
      - about 860 ps of the 1777.8 ps period
 
-Every port is a flop at the boundary. The output interfaces end in register
+Every port has a flop at the boundary (the input readies after an AND with
+their domain's synchronized reset). The output interfaces end in register
 slices with a skid register, and the incoming ready of each drives only the
 load enables of its slice.
 

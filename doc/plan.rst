@@ -180,7 +180,10 @@ range of window v, and ``U`` is the number of unassigned bins. For example,
 ``ncs = 13`` gives ``n_per = 10``, ``g = 3``, ``G = 22``, ``U = 17``,
 ``B(0) = 0``, ``B(1) = 232`` and ``B(9) = 41``. A preamble without delay peaks
 at ``B(v)``, so its timing offset is 0, and a delay of up to ``ncs - g - 1``
-samples stays in its window.
+samples stays in its window. For ``ncs`` below 9 the guard is shorter than
+three delays, and the lobe rule of the second test (below) keeps the lobes
+of a peak that reach into the next window's search range from being
+reported.
 
 Noise sets
 ----------
@@ -241,9 +244,23 @@ when its peak is greater than ``threshold * 16`` (the threshold is in units of
 
 The first test only decides whether the root is tested again. If no window
 detects, the root reports nothing. If any window detects, the second test
-(floors from N2) gives the root's detection list, in the order in which the
-windows lie along the profile (window 0, then ``n_per - 1`` down to 1). The
-list holds at most 16 detections. A 17th and later detection is dropped and each
+(floors from N2) gives the root's detection list. In the second test a
+window whose peak is a lobe does not detect. The peak at bin ``c`` is a lobe
+when a bin ``b`` of another window's search range lies within five bins of
+it, cyclically (``b = c - 5`` to ``c + 5`` modulo 256), and
+``M(b) > M(c)``, or ``M(b) = M(c)`` with ``b`` before ``c`` (``b = c - 5`` to
+``c - 1``). Five bins are 2.7 delays, which covers the main lobe and the
+first two sidelobes. The search ranges of two windows are at least six bins
+apart when ``g = 3``, so the rule only acts for ``ncs`` of 1 to 8. There, a
+weaker preamble within five bins of a stronger one in the next window is
+not reported, because it cannot be told from a lobe. The first test does
+not use the rule, so the bins of a lobe's window stay out of set N2. The
+transform has no taper, so a preamble far above the threshold has sidelobes
+above it further out than five bins, and it can then still be reported a
+second time in the next window.
+
+The list is in the order in which the windows lie along the profile
+(window 0, then ``n_per - 1`` down to 1). It holds at most 16 detections. A 17th and later detection is dropped and each
 dropped detection counts one overflow event.
 
 Result word
@@ -416,8 +433,11 @@ Each twiddle multiplier forms three real products instead of four:
 
 The twiddle ROM holds ``Wc``, ``-(Wc + Ws)`` and ``Ws - Wc`` as radix-4 Booth
 digits. The two sums stay within 23,171 in magnitude, so all three factors are
-16-bit. The butterfly's second stage also forms ``zr + zi`` (26 bits) for legs
-1 to 3. The products are added modulo 2^39, which gives the same result as full
+16-bit. The butterfly also forms ``zr + zi`` (26 bits) for legs 1 to 3, as
+a sum of eight point parts that the first stage compresses to two words and
+the second stage adds, so that the second stage holds one adder on every
+path. No point or ``t`` of any stage reaches 2^24 in magnitude, so this sum
+equals the one of the second stage's ``z``. The products are added modulo 2^39, which gives the same result as full
 products because every result fits 25 bits after the shift. The first
 multiplier stage reduces the Booth rows of all three products to carry-save
 form for ``re`` and ``im``, and the second adds each pair.
@@ -433,10 +453,14 @@ pauses while any macro is written, about 1,024 of each root's 2,400 cycles.
 
 A root's detection starts once its eighth stream is written. The detector
 needs, per root: floors and reciprocals for N1 (a floor job of 148 cycles,
-see Noise estimator below), a test pass of ``256 / DETECTOR_LANES`` cycles,
+see Noise estimator below), a test pass of ``268 / DETECTOR_LANES`` cycles,
 and when anything detects, an N2 pass, a second floor job and a second test
-pass. At one lane the three passes take 640 of the 1,376 cycles that the
-writes leave free, and at two lanes 384. The floor jobs and the map update
+pass. A test pass reads 134 words: words 125 to 127, the whole profile, and
+words 0 to 2 again, so that the lobe rule sees five bins on either side of
+every bin across the wrap. The window labels of the six bins read twice are
+those that the window tracker gave them in the profile's own run of the
+pass. At one lane the three passes take 664 of the 1,376 cycles that the
+writes leave free, and at two lanes 396. The floor jobs and the map update
 read no profile, so they add to the detector's time per root but not to its
 reads. When the detector has handed its list to the egress, the root's
 profile half is free again. A stalled result stream therefore backs up

@@ -12,6 +12,7 @@ BEATS = 70
 LIST_LENGTH = 16
 MIN_SET_COUNT = 16
 PEAK_GUARD = 8
+LOBE_REACH = 5
 POWER_SHIFT = 12
 IQ_LIMIT = 1 << 23
 POWER_MAX = (1 << 32) - 1
@@ -280,7 +281,18 @@ class TestPass:
     detecting: list
 
 
-def run_test(powers, members, plan, entry, map_value, map_valid, revision):
+def is_lobe(total, plan, peak):
+    """A window's peak that a bin of another window's search range near it outweighs."""
+    for step in range(1, LOBE_REACH + 1):
+        for other, before in (((peak - step) % BINS, True), ((peak + step) % BINS, False)):
+            if not plan.search[other] or plan.window[other] == plan.window[peak]:
+                continue
+            if total[other] > total[peak] or (total[other] == total[peak] and before):
+                return True
+    return False
+
+
+def run_test(powers, members, plan, entry, map_value, map_valid, revision, lobes=False):
     count = int(np.sum(members))
     measured = []
     source = []
@@ -316,7 +328,8 @@ def run_test(powers, members, plan, entry, map_value, map_valid, revision):
         peak_value.append(int(total[best]))
     # Windows in the order they lie along the profile
     detecting = [v for v in sorted(range(plan.n_per), key=lambda v: plan.first_bin[v])
-                 if peak_value[v] > entry.threshold * 16]
+                 if peak_value[v] > entry.threshold * 16
+                 and not (lobes and is_lobe(total, plan, peak_bin[v]))]
     return TestPass(count, measured, source, floors, quotients, total, peak_bin, peak_value,
                     detecting)
 
@@ -395,7 +408,7 @@ def detect_root(powers, entry, k, context, occasion, map_value, map_valid, revis
         second_set = distance > PEAK_GUARD
     else:
         second_set = ~np.isin(plan.window, first.detecting)
-    second = run_test(powers, second_set, plan, entry, map_value, map_valid, revision)
+    second = run_test(powers, second_set, plan, entry, map_value, map_valid, revision, lobes=True)
     report.second = second
 
     noise = min(sum(second.floors) // STREAMS, NOISE_MAX)

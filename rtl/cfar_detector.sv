@@ -2,7 +2,11 @@
 // in order of root_written, gets N1 floors and a first test that only marks
 // detecting windows. If any window detects, a pass sums the N2 set for new
 // floors and a second test fills the list, which is handed to the egress
-// while the noise map is updated before the profile half is released.
+// while the noise map is updated before the profile half is released. A test
+// pass reads three words past each end of the profile, so that every bin is
+// searched with the five bins on either side of it, across the wrap; the
+// second test drops a window whose peak a bin of another window there
+// outweighs, because that peak is a lobe.
 module cfar_detector
   import prach_pkg::*;
 #(
@@ -41,6 +45,10 @@ module cfar_detector
 
   localparam int LANES = DETECTOR_LANES;
   localparam int ListLength = 16;
+  localparam int Reach = 5;
+  localparam int RollBins = 6;
+  localparam int PassBins = 256 + 2 * RollBins;
+  localparam int Depth = 2 * Reach + LANES;
 
   typedef enum logic [2:0] {
     Idle,
@@ -76,7 +84,10 @@ module cfar_detector
 
   // Reads
   logic       pass_start;
-  logic [7:0] read_word;
+  logic [6:0] read_word;
+  logic [7:0] read_count;
+  logic [7:0] read_last;
+  logic       reading;
   logic       grant_1;
   logic       sums_done;
 
@@ -99,10 +110,42 @@ module cfar_detector
   logic            detect_even;
   logic            detect_next;
 
+  // Bins around the searched one
+  typedef struct packed {
+    logic        search;
+    logic        first;
+    logic        last;
+    logic [7:0]  window;
+  } label_t;
+
+  typedef struct packed {
+    label_t      label;
+    logic [26:0] metric;
+  } bin_t;
+
+  logic                        half;
+  logic                        step_valid;
+  logic [8:0]                  pass_bin;
+  logic [LANES-1:0]            in_main;
+  logic [LANES-1:0]            in_before;
+  logic [LANES-1:0]            in_after;
+  bin_t [LANES-1:0]            incoming;
+  label_t [RollBins-1:0]       end_labels;
+  label_t [RollBins-1:0]       start_labels;
+  bin_t [Depth-1:0]            around;
+  logic [Depth-1:0]            around_main;
+  logic                        center_step;
+  logic [7:0]                  center_count;
+  bin_t [LANES-1:0]            center;
+  logic [LANES-1:0]            center_main;
+  logic [LANES-1:0]            lobe;
+
   // Peak search: segments of one step
-  logic        half;
-  logic        step_valid;
   logic        step_final;
+  logic        segment_a_lobe;
+  logic        segment_b_lobe;
+  logic        a_lobe_1;
+  logic        b_lobe_1;
   logic        segment_a_valid;
   logic        segment_a_start;
   logic        segment_a_close;
@@ -135,14 +178,17 @@ module cfar_detector
 
   // Running peak and closed windows
   logic [26:0]      run_peak;
+  logic             run_lobe;
   logic [7:0]       run_bin;
   logic [7:0]       run_first;
   logic [7:0]       a_first_final;
   logic             a_take;
   logic [26:0]      a_peak_final;
+  logic             a_lobe_final;
   logic [7:0]       a_bin_final;
   logic [1:0]       close_valid;
   logic [1:0][26:0] close_peak;
+  logic [1:0]       close_lobe;
   logic [1:0][7:0]  close_bin;
   logic [1:0][7:0]  close_window;
   logic [1:0][7:0]  close_first;
@@ -296,11 +342,17 @@ module cfar_detector
 
   // Profile reads
   // With one lane a read is followed by a free cycle, so that the profile
-  // store holds the word while the combiner takes its second bin.
+  // store holds the word while the combiner takes its second bin. A test
+  // pass starts three words before the end of the profile and runs three
+  // words past it.
+  assign read_last = testing ? 8'(PassBins / 2 - 1) : 8'd127;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_req <= 1'b0;
-      read_word <= 8'h80;
+      reading <= 1'b0;
+      read_count <= 8'd0;
+      read_word <= 7'd0;
       grant_1 <= 1'b0;
       combine_valid <= 1'b0;
       set_valid <= 1'b0;
@@ -308,11 +360,15 @@ module cfar_detector
     end else begin
       if (pass_start) begin
         rd_req <= 1'b1;
-        read_word <= 8'd0;
+        reading <= 1'b1;
+        read_count <= 8'd0;
+        read_word <= testing ? 7'(-(RollBins / 2)) : 7'd0;
       end else if (rd_grant) begin
-        rd_req <= ~pace & (read_word != 8'd127);
-        read_word <= read_word + 8'd1;
-      end else if (pace && !read_word[7]) begin
+        rd_req <= ~pace & (read_count != read_last);
+        reading <= read_count != read_last;
+        read_count <= read_count + 8'd1;
+        read_word <= read_word + 7'd1;
+      end else if (pace && reading) begin
         rd_req <= 1'b1;
       end
       grant_1 <= rd_grant;
@@ -322,10 +378,10 @@ module cfar_detector
     end
   end
 
-  assign rd_addr = {parity, read_word[6:0]};
+  assign rd_addr = {parity, read_word};
 
-  // Window position
-  assign track_advance = summing ? grant_1 : step_valid & (LANES == 2 || half);
+  // Window position, advanced on the profile's own bins
+  assign track_advance = summing ? grant_1 : step_valid & in_main[LANES-1] & (LANES == 2 || half);
 
   window_tracker u_window_tracker (
     .clk           (gclk),
@@ -377,40 +433,136 @@ module cfar_detector
     end
   end
 
-  // Segments of one step
+  // Bins of the pass. The first and last six bins of a pass are bins 250 to
+  // 255 and 0 to 5 again, and take the window labels that the tracker gave
+  // them in the profile's own run.
   assign step_valid = metric_valid & testing;
-  assign step_final = track_advance & (track_word == 7'd127);
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      in_before[j] = (pass_bin + 9'(j)) < 9'(RollBins);
+      in_after[j] = (pass_bin + 9'(j)) >= 9'(256 + RollBins);
+      in_main[j] = ~in_before[j] & ~in_after[j];
+      if (in_before[j]) begin
+        incoming[j].label = end_labels[3'(pass_bin + 9'(j))];
+      end else if (in_after[j]) begin
+        incoming[j].label = start_labels[3'(pass_bin + 9'(j) - 9'(256 + RollBins))];
+      end else begin
+        incoming[j].label.search = track_search[(LANES == 2) ? 1'(j) : half];
+        incoming[j].label.first = track_first[(LANES == 2) ? 1'(j) : half];
+        incoming[j].label.last = track_last[(LANES == 2) ? 1'(j) : half];
+        incoming[j].label.window = track_window[(LANES == 2) ? 1'(j) : half];
+      end
+      incoming[j].metric = metric[j];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < LANES; j++) begin
+      if (step_valid && in_main[j] && (pass_bin + 9'(j)) < 9'(2 * RollBins)) begin
+        start_labels[3'(pass_bin + 9'(j) - 9'(RollBins))] <= incoming[j].label;
+      end
+      if (step_valid && in_main[j] && (pass_bin + 9'(j)) >= 9'(256)) begin
+        end_labels[3'(pass_bin + 9'(j) - 9'(256))] <= incoming[j].label;
+      end
+    end
+  end
+
+  // Five bins on either side of the searched ones, newest first
+  always_ff @(posedge gclk) begin
+    if (step_valid) begin
+      for (int i = Depth - 1; i >= LANES; i--) begin
+        around[i] <= around[i - LANES];
+        around_main[i] <= around_main[i - LANES];
+      end
+      for (int j = 0; j < LANES; j++) begin
+        around[LANES - 1 - j] <= incoming[j];
+        around_main[LANES - 1 - j] <= in_main[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_bin <= 9'd0;
+      center_step <= 1'b0;
+      center_count <= 8'd0;
+    end else begin
+      if (pass_start) begin
+        pass_bin <= 9'd0;
+        center_count <= 8'd0;
+      end else if (step_valid) begin
+        pass_bin <= pass_bin + 9'(LANES);
+      end
+      if (center_step && center_main[0]) begin
+        center_count <= center_count + 8'(LANES);
+      end
+      center_step <= step_valid;
+    end
+  end
+
+  // A searched bin is a lobe when a bin of another window's search range
+  // within five bins is greater, or equal and before it. Lane j sits at
+  // Reach + LANES - 1 - j, so a lower index is a later bin.
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      center[j] = around[Reach + LANES - 1 - j];
+      center_main[j] = around_main[Reach + LANES - 1 - j];
+      lobe[j] = 1'b0;
+      for (int k = 1; k <= Reach; k++) begin
+        if (around[Reach + LANES - 1 - j - k].label.search
+            && around[Reach + LANES - 1 - j - k].label.window != center[j].label.window
+            && around[Reach + LANES - 1 - j - k].metric > center[j].metric) begin
+          lobe[j] = 1'b1;
+        end
+        if (around[Reach + LANES - 1 - j + k].label.search
+            && around[Reach + LANES - 1 - j + k].label.window != center[j].label.window
+            && around[Reach + LANES - 1 - j + k].metric >= center[j].metric) begin
+          lobe[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Segments of one step
+  assign step_final = center_step & center_main[0] & (center_count == 8'(256 - LANES));
 
   if (LANES == 2) begin : g_pair
     logic joined;
+    logic take_odd;
 
-    assign joined = track_search[1] & ~track_first[1];
-    assign segment_a_valid = track_search[0];
-    assign segment_a_start = track_first[0];
-    assign segment_a_close = joined ? track_last[1] : track_last[0];
-    assign segment_a_window = track_window[0];
-    assign segment_a_first = {track_word, 1'b0};
-    assign segment_a_peak = (joined && metric[1] > metric[0]) ? metric[1] : metric[0];
-    assign segment_a_bin = {track_word, joined && metric[1] > metric[0]};
-    assign segment_b_valid = track_first[1];
-    assign segment_b_close = track_last[1];
-    assign segment_b_window = track_window[1];
-    assign segment_b_first = {track_word, 1'b1};
-    assign segment_b_peak = metric[1];
-    assign segment_b_bin = {track_word, 1'b1};
+    assign joined = center[1].label.search & ~center[1].label.first;
+    assign take_odd = joined && center[1].metric > center[0].metric;
+    assign segment_a_valid = center[0].label.search;
+    assign segment_a_start = center[0].label.first;
+    assign segment_a_close = joined ? center[1].label.last : center[0].label.last;
+    assign segment_a_window = center[0].label.window;
+    assign segment_a_first = center_count;
+    assign segment_a_peak = take_odd ? center[1].metric : center[0].metric;
+    assign segment_a_lobe = take_odd ? lobe[1] : lobe[0];
+    assign segment_a_bin = center_count | {7'd0, take_odd};
+    assign segment_b_valid = center[1].label.first;
+    assign segment_b_close = center[1].label.last;
+    assign segment_b_window = center[1].label.window;
+    assign segment_b_first = center_count | 8'd1;
+    assign segment_b_peak = center[1].metric;
+    assign segment_b_lobe = lobe[1];
+    assign segment_b_bin = center_count | 8'd1;
   end else begin : g_single
-    assign segment_a_valid = track_search[half];
-    assign segment_a_start = track_first[half];
-    assign segment_a_close = track_last[half];
-    assign segment_a_window = track_window[half];
-    assign segment_a_first = {track_word, half};
-    assign segment_a_peak = metric[0];
-    assign segment_a_bin = {track_word, half};
+    assign segment_a_valid = center[0].label.search;
+    assign segment_a_start = center[0].label.first;
+    assign segment_a_close = center[0].label.last;
+    assign segment_a_window = center[0].label.window;
+    assign segment_a_first = center_count;
+    assign segment_a_peak = center[0].metric;
+    assign segment_a_lobe = lobe[0];
+    assign segment_a_bin = center_count;
     assign segment_b_valid = 1'b0;
     assign segment_b_close = 1'b0;
     assign segment_b_window = 8'd0;
     assign segment_b_first = 8'd0;
     assign segment_b_peak = 27'd0;
+    assign segment_b_lobe = 1'b0;
     assign segment_b_bin = 8'd0;
   end
 
@@ -425,7 +577,7 @@ module cfar_detector
       end else if (step_valid) begin
         half <= ~half;
       end
-      valid_1 <= step_valid;
+      valid_1 <= center_step & center_main[0];
       final_1 <= step_final;
     end
   end
@@ -435,12 +587,14 @@ module cfar_detector
     a_start_1 <= segment_a_start;
     a_close_1 <= segment_a_close;
     a_peak_1 <= segment_a_peak;
+    a_lobe_1 <= segment_a_lobe;
     a_bin_1 <= segment_a_bin;
     a_window_1 <= segment_a_window;
     a_first_1 <= segment_a_first;
     b_valid_1 <= segment_b_valid;
     b_close_1 <= segment_b_close;
     b_peak_1 <= segment_b_peak;
+    b_lobe_1 <= segment_b_lobe;
     b_bin_1 <= segment_b_bin;
     b_window_1 <= segment_b_window;
     b_first_1 <= segment_b_first;
@@ -449,16 +603,19 @@ module cfar_detector
   // Running peak and window start, lowest bin on ties
   assign a_take = a_start_1 | (a_peak_1 > run_peak);
   assign a_peak_final = a_take ? a_peak_1 : run_peak;
+  assign a_lobe_final = a_take ? a_lobe_1 : run_lobe;
   assign a_bin_final = a_take ? a_bin_1 : run_bin;
   assign a_first_final = a_start_1 ? a_first_1 : run_first;
 
   always_ff @(posedge gclk) begin
     if (valid_1 && b_valid_1) begin
       run_peak <= b_peak_1;
+      run_lobe <= b_lobe_1;
       run_bin <= b_bin_1;
       run_first <= b_first_1;
     end else if (valid_1 && a_valid_1) begin
       run_peak <= a_peak_final;
+      run_lobe <= a_lobe_final;
       run_bin <= a_bin_final;
       run_first <= a_first_final;
     end
@@ -479,10 +636,12 @@ module cfar_detector
 
   always_ff @(posedge gclk) begin
     close_peak[0] <= a_peak_final;
+    close_lobe[0] <= a_lobe_final;
     close_bin[0] <= a_bin_final;
     close_window[0] <= a_window_1;
     close_first[0] <= a_first_final;
     close_peak[1] <= b_peak_1;
+    close_lobe[1] <= b_lobe_1;
     close_bin[1] <= b_bin_1;
     close_window[1] <= b_window_1;
     close_first[1] <= b_first_1;
@@ -493,7 +652,8 @@ module cfar_detector
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      detect[j] = close_valid[j] & (close_peak[j] > {7'd0, threshold_scaled});
+      detect[j] = close_valid[j] & (close_peak[j] > {7'd0, threshold_scaled})
+                & ~((state == TestSecond) & close_lobe[j]);
       entry[j][31:24] = close_window[j];
       entry[j][23:16] = close_bin[j] - close_first[j];
       entry[j][15:0] = (close_peak[j][26:20] != 7'd0) ? 16'hFFFF : close_peak[j][19:4];

@@ -45,41 +45,51 @@ module radix4_butterfly #(
   end
 
   // Part sums: leg 1 is t1 + t3, leg 2 is t0 - t2, leg 3 is t1 - t3, each
-  // summed over both parts. A subtracted pair is inverted and each of the two
-  // compressors adds one.
+  // summed over both parts. Each is eight signed point parts, compressed to
+  // two words beside the first stage so that the second stage holds only the
+  // final add. A subtracted part is inverted, and the ninth row adds the four
+  // ones. The sum equals the one of the first stage's words, because no point
+  // or t of any stage reaches 2^24 in magnitude.
+  localparam int SUM = WIDTH + 1;
+
+  logic [3:0][SUM-1:0] wide_real;
+  logic [3:0][SUM-1:0] wide_imag;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      wide_real[m] = SUM'(signed'(point_real[m]));
+      wide_imag[m] = SUM'(signed'(point_imag[m]));
+    end
+  end
+
+  logic [3:1][8:0][SUM-1:0] part_rows;
+
+  // Leg 1: x0r + x0i + x1r + x3i - x2r - x2i - x1i - x3r
+  assign part_rows[1] = {SUM'(4), ~wide_real[3], ~wide_imag[1], ~wide_imag[2], ~wide_real[2],
+                         wide_imag[3], wide_real[1], wide_imag[0], wide_real[0]};
+  // Leg 2: x0r + x0i + x2r + x2i - x1r - x1i - x3r - x3i
+  assign part_rows[2] = {SUM'(4), ~wide_imag[3], ~wide_real[3], ~wide_imag[1], ~wide_real[1],
+                         wide_imag[2], wide_real[2], wide_imag[0], wide_real[0]};
+  // Leg 3: x0r + x0i + x1i + x3r - x2r - x2i - x3i - x1r
+  assign part_rows[3] = {SUM'(4), ~wide_real[1], ~wide_imag[3], ~wide_imag[2], ~wide_real[2],
+                         wide_real[3], wide_imag[1], wide_imag[0], wide_real[0]};
+
   for (genvar m = 1; m < 4; m++) begin : g_part_sum
-    localparam int FIRST = m == 2 ? 0 : 1;
-    localparam int SECOND = m == 2 ? 2 : 3;
-    localparam bit SUBTRACT = m != 1;
+    logic [SUM-1:0] tree_sum;
+    logic [SUM-1:0] tree_carry;
+    logic [SUM-1:0] part_sum_word;
+    logic [SUM-1:0] part_carry_word;
 
-    logic [WIDTH:0] second_real;
-    logic [WIDTH:0] second_imag;
-    logic [1:0][WIDTH:0] level_sum;
-    logic [1:0][WIDTH:0] level_carry;
-
-    assign second_real = (WIDTH + 1)'(signed'(first_real[SECOND])) ^ {(WIDTH + 1){SUBTRACT}};
-    assign second_imag = (WIDTH + 1)'(signed'(first_imag[SECOND])) ^ {(WIDTH + 1){SUBTRACT}};
-
-    carry_save_adder #(.WIDTH(WIDTH + 1)) u_level_1 (
-      .a        ((WIDTH + 1)'(signed'(first_real[FIRST]))),
-      .b        ((WIDTH + 1)'(signed'(first_imag[FIRST]))),
-      .c        (second_real),
-      .carry_in (SUBTRACT),
-      .sum      (level_sum[0]),
-      .carry    (level_carry[0])
-    );
-
-    carry_save_adder #(.WIDTH(WIDTH + 1)) u_level_2 (
-      .a        (level_sum[0]),
-      .b        (level_carry[0]),
-      .c        (second_imag),
-      .carry_in (SUBTRACT),
-      .sum      (level_sum[1]),
-      .carry    (level_carry[1])
+    carry_save_tree #(.ROWS(9), .WIDTH(SUM)) u_tree (
+      .rows  (part_rows[m]),
+      .sum   (tree_sum),
+      .carry (tree_carry)
     );
 
     always_ff @(posedge clk) begin
-      part_sum[m] <= level_sum[1] + level_carry[1];
+      part_sum_word <= tree_sum;
+      part_carry_word <= tree_carry;
+      part_sum[m] <= part_sum_word + part_carry_word;
     end
   end
 

@@ -185,11 +185,15 @@ follows three rules so that the model and the block agree:
      - map contents over several roots and contexts, ncs 200, root index
        140, the logical-root wrap at 137, power saturation on an odd bin
    * - ``nr_standard``
-     - 24
-     - 12
-     - one standard preamble without delay in each of twelve occasions
-       (ncs 0, 10, 13, 16, 26), which must come back as the one word
-       ``k n_per + v`` with timing offset 0
+     - 36
+     - 18
+     - one standard preamble in each of 18 occasions, which must come back
+       as the one word ``k n_per + v``. Twelve are sent without delay at
+       ncs 0, 10, 13, 16 and 26. Two test the lobe rule at ncs 2 (u = 125,
+       v = 62) and ncs 4 (u = 80, v = 0), where the peak's lobes reach the
+       next window's search range. Four are drawn at ncs 6 and 8 with a delay
+       of 0 to ``ncs - 3`` samples, and their timing offset must be that of
+       the bin nearest to the delay
    * - ``reset_edges``
      - 4
      - 2

@@ -817,40 +817,81 @@ NR_NOISE = 50
 NR_THRESHOLD = 4000
 NR_SHIFTS = [10, 13, 16, 26, 0, 10, 13, 16, 26, 0, 0]
 
+# Roots at ncs 2 and 4, where guards of 0 and 1 delay leave the lobes of a
+# peak in the next window's search range: (context, logical root, ncs, k, v,
+# CTX_LO)
+NR_LOBE_ROOTS = [(12, 26, 2, 1, 62, 0x0002_021A), (13, 116, 4, 1, 0, 0x0002_0474)]
+NR_LOBE_HIGH = 0x0001_0FA0
+
+# Shifts with a guard of 2 delays, a context each
+NR_GUARD_SHIFTS = [(14, 6), (15, 8)]
+NR_GUARD = 2
+NR_GUARD_OCCASIONS = 2
+
 
 def case_nr_standard(case):
     # Root 95 (logical 87) without cyclic shift, then roots, preambles and
     # root numbers k drawn for the other shifts. Each occasion carries one
-    # preamble without delay, which must come back as the one word
-    # k n_per + v with timing offset 0.
+    # preamble, which must come back as the one word k n_per + v, with
+    # timing offset 0 without delay.
     entry = case.context(0, root=87, ncs=0, roots=2, threshold=NR_THRESHOLD, min_floor=1)
     assert (entry.low_word(), entry.high_word()) == (0x0002_0057, 0x0001_0FA0)
     assert model.physical_root(87) == 95
-    draws = [(0, 0, 0, 87, 0, 0)]
+    draws = [(0, 0, 0, 87, 0, 0, 0)]
     for context, ncs in enumerate(NR_SHIFTS, start=1):
         root = int(case.rng.choice([i for i in range(138) if i != 87]))
         k = int(case.rng.integers(0, 2))
         v = int(case.rng.integers(0, preambles_per_root(ncs)))
         case.context(context, root=root, ncs=ncs, roots=2, threshold=NR_THRESHOLD, min_floor=1)
-        draws.append((context, context & 1, ncs, root, k, v))
+        draws.append((context, context & 1, ncs, root, k, v, 0))
+
+    # Short guards, occasion 0
+    for context, root, ncs, k, v, low in NR_LOBE_ROOTS:
+        entry = case.context(context, root=root, ncs=ncs, roots=2, threshold=NR_THRESHOLD,
+                             min_floor=1)
+        assert (entry.low_word(), entry.high_word()) == (low, NR_LOBE_HIGH)
+        draws.append((context, 0, ncs, root, k, v, 0))
+    assert model.physical_root(27) == 125 and model.physical_root(117) == 80
 
     wrong = []
-    for context, occasion, ncs, root, k, v in draws:
-        reports = case.occasion(context, occasion, [(k, v, 0, NR_AMPLITUDE)], noise_rms=NR_NOISE,
-                                gain_range=(1.0, 1.0), noise_spread=(1.0, 1.0))
-        words = [word for report in reports for word in report.words]
-        fields = [(word & 0xF, (word >> 4) & 1, (word >> 8) & 0xFF, (word >> 16) & 0xFF)
-                  for word in words]
-        wanted = [(context, occasion, k * preambles_per_root(ncs) + v, 0)]
-        if fields != wanted:
-            wrong.append(f"context {context} (ncs {ncs}, logical root {root} + {k}, u "
-                         f"{model.physical_root((root + k) % 138)}, v {v}): words "
-                         f"{[(index, offset) for _, _, index, offset in fields]} as (index, offset),"
-                         f" expected {[(index, offset) for _, _, index, offset in wanted]}")
+    for draw in draws:
+        wrong += nr_occasion(case, *draw)
+
+    # Guards of 2 delays. These are drawn after the occasions above so that
+    # those keep their noise, and the delay stays in the search range.
+    for context, ncs in NR_GUARD_SHIFTS:
+        assert min(3, ncs // 3) == NR_GUARD
+        root = int(case.rng.choice([i for i in range(138) if i != 87]))
+        case.context(context, root=root, ncs=ncs, roots=2, threshold=NR_THRESHOLD, min_floor=1)
+        for occasion in range(NR_GUARD_OCCASIONS):
+            k = int(case.rng.integers(0, 2))
+            v = int(case.rng.integers(0, preambles_per_root(ncs)))
+            delay = int(case.rng.integers(0, ncs - NR_GUARD))
+            wrong += nr_occasion(case, context, occasion, ncs, root, k, v, delay)
     case.end()
     if wrong:
         raise WordsDiffer("model words differ from the standard preambles sent:\n  "
                           + "\n  ".join(wrong))
+
+
+def nr_occasion(case, context, occasion, ncs, root, k, v, delay):
+    """One standard preamble; returns what the model's words get wrong."""
+    reports = case.occasion(context, occasion, [(k, v, delay, NR_AMPLITUDE)], noise_rms=NR_NOISE,
+                            gain_range=(1.0, 1.0), noise_spread=(1.0, 1.0))
+    words = [word for report in reports for word in report.words]
+    fields = [(word & 0xF, (word >> 4) & 1, (word >> 8) & 0xFF, (word >> 16) & 0xFF)
+              for word in words]
+
+    # The peak falls in the bin nearest to the delay, counted from the bin
+    # where the window's search starts
+    timing = (landing_bin(ncs, v, delay) - landing_bin(ncs, v, 0)) % model.BINS
+    wanted = [(context, occasion, k * preambles_per_root(ncs) + v, timing)]
+    if fields == wanted:
+        return []
+    return [f"context {context} (ncs {ncs}, logical root {root} + {k}, u "
+            f"{model.physical_root((root + k) % 138)}, v {v}, delay {delay}): words "
+            f"{[(index, offset) for _, _, index, offset in fields]} as (index, offset),"
+            f" expected {[(index, offset) for _, _, index, offset in wanted]}"]
 
 
 RESET_CYCLES = 12

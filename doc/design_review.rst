@@ -293,7 +293,8 @@ Findings after release 1.1
 ==========================
 
 Two defects against the requirements were found in the released RTL, and
-the test written for the first found a third. Each is fixed in the RTL, the
+the test written for the first found a third. A fourth was found in the
+third's fix. Each is fixed in the RTL, the
 model and the specification, and has a bench run that fails on the old RTL.
 
 .. list-table::
@@ -342,6 +343,21 @@ model and the specification, and has a bench run that fails on the old RTL.
        window, which holds no peak and stays with its window in the noise
        sets.
      - bench run ``nr_standard``
+   * - P4
+     - With P3's guards, a preamble at ``ncs`` 2 is also reported in the
+       neighbouring window (``i0 = 26``, ``k = 1``, ``v = 62``: index 132
+       offset 3 beside index 131 offset 0), and at ``ncs`` 4 in window 1
+       across the profile's wrap (``i0 = 116``, ``k = 1``, ``v = 0``). The
+       guard is 0 or 1 delay for ``ncs`` 1 to 5 and 2 for 6 to 8, shorter
+       than the lobes, and a window of two delays cannot hold more.
+     - high
+     - In the second test a window's peak is a lobe, and does not detect,
+       when a bin of another window's search range within five bins is
+       greater (or equal and earlier). Search ranges are six bins apart
+       from ``ncs`` 9 up, so the rule acts for ``ncs`` 1 to 8 only. A
+       test pass reads three words past each end of the profile for the
+       neighbours across the wrap.
+     - bench run ``nr_standard`` (both inputs, fail on 171ea4e)
 
 ==================
 Equivalent mutants
@@ -371,3 +387,12 @@ can make it change a port. Those are listed here with the reason.
        7 drains at least 7 x 280 cycles after the capture. ``rst_n`` clears
        ``pending``, so a tag taken early before a reset is never captured.
        Nothing at the ports or in STATUS can differ.
+   * - window guard of ``ncs`` 3 to 5 in ``bin_power``
+     - The guard that ``bin_power`` computes for ``ncs`` 3 to 5 is 0
+       instead of 1 (bit 0 of the constant in ``window_guard`` inverted in
+       ``guard_1``).
+     - The guard only shifts the N1 membership of the gap bins, and for
+       ``ncs`` 3 to 5 the gap (``139 mod ncs``, 1, 3 or 4 delays) is under
+       9 delays, so ``member_mode_1`` makes every bin a member whatever the
+       guard. The window tracker has its own guard, which the mutant does
+       not touch.

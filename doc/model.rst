@@ -146,11 +146,14 @@ follows three rules so that the model and the block agree:
      - 13
      - three occasions of four roots, every root detects, root period
    * - ``noise``
-     - 25
-     - 77
+     - 26
+     - 93
      - ncs 0 peak guard, power and term clamps, zero stream, q = 4096,
        ncs 69 and 34, noise field clamp, terms just past saturation at
-       floors 1 and 12 (shifts 3 and 7)
+       floors 1 and 12 (shifts 3 and 7), and a tie of the lobe rule: at
+       ncs 2, threshold 0 and floors of 2000, a strong preamble clamps the
+       metric of the first bin of window 65 and of the last bin of window
+       66, and only window 66 is reported
    * - ``backpressure``
      - 9
      - 13
@@ -185,15 +188,21 @@ follows three rules so that the model and the block agree:
      - map contents over several roots and contexts, ncs 200, root index
        140, the logical-root wrap at 137, power saturation on an odd bin
    * - ``nr_standard``
-     - 36
-     - 18
+     - 45
+     - 27
      - one standard preamble in each of 18 occasions, which must come back
        as the one word ``k n_per + v``. Twelve are sent without delay at
        ncs 0, 10, 13, 16 and 26. Two test the lobe rule at ncs 2 (u = 125,
        v = 62) and ncs 4 (u = 80, v = 0), where the peak's lobes reach the
        next window's search range. Four are drawn at ncs 6 and 8 with a delay
        of 0 to ``ncs - 3`` samples, and their timing offset must be that of
-       the bin nearest to the delay
+       the bin nearest to the delay. Nine more occasions at ncs 1, 2 and 3
+       each leave a window over the threshold that is a lobe through one
+       bin alone, so that every distance from 1 to 5 on both sides decides
+       a word. One carries a single preamble half a sample late, and eight
+       carry a pair in neighbouring windows with peaks at most five bins
+       apart, of which only the stronger may come back. The generator
+       fails if a side and distance is left without such a window
    * - ``reset_edges``
      - 4
      - 2

@@ -460,6 +460,14 @@ def case_noise(case):
         report = case.send(flat(occasion_beats(12, s & 1, tones)))[0]
         power = model.stream_power(tones[s, :model.TONES, 0], tones[s, :model.TONES, 1], report.u)
         edges.append((s, report, power * model.reciprocal(report.second.floors[s])[0]))
+
+    # Equal metrics across a window edge. At threshold 0 nearly every window
+    # detects in the first test, so N2 is too small and the floors are the
+    # context minimum of 2000. A strong preamble at delay 0 of window 65 then clamps
+    # every term in the first bin of that window and in the last one of
+    # window 66 before it, and the earlier bin wins the tie.
+    case.context(13, root=50, ncs=2, roots=1, threshold=0, min_floor=2000)
+    tie = case.occasion(13, 0, [(0, 65, 0, 10000)], gain_range=(0.9, 1.1))
     case.end()
 
     peak = strong[0]
@@ -485,6 +493,16 @@ def case_noise(case):
         for b in EDGE_BINS:
             assert product[b - 1] < 1 << 31 and 1 << 33 <= product[b] < (1 << 33) + (1 << 31), (s, b)
             assert product[b + 1] >= 1 << 31 and report.second.peak_bin[plan.window[b]] == b
+
+    # The words come from the model; the tie itself is checked here
+    report = tie[0]
+    edge = model.window_plan(2).first_bin[65]
+    assert report.second.floors == [2000] * 8 and report.second.count < model.MIN_SET_COUNT
+    assert report.second.metric[edge - 1] == report.second.metric[edge] == 8 * model.TERM_MAX
+    assert report.second.peak_bin[65] == edge and report.second.peak_bin[66] == edge - 1
+    assert outweighing_bins(report)[65] == [("earlier", 1)]
+    indices = [(word >> 8) & 0xFF for word in report.words]
+    assert 66 in indices and 65 not in indices, indices
 
 
 def case_backpressure(case):
@@ -828,6 +846,31 @@ NR_GUARD_SHIFTS = [(14, 6), (15, 8)]
 NR_GUARD = 2
 NR_GUARD_OCCASIONS = 2
 
+# The detector compares a peak with each of the ten bins around it on its
+# own, so each side and distance needs a window over the threshold that is a
+# lobe through that one bin and no other. The case fails to generate when
+# one is missing. (ncs, logical root, occasions of (v, delay, amplitude)),
+# with k = 0 and the stronger preamble first.
+NR_ONE_BIN_LOBES = [
+    (1, 24, [
+        [(21, 0.5, 1000)],                        # earlier 1
+    ]),
+    (2, 118, [
+        [(62, 0.25, 1000), (63, 0.875, 925)],     # later 2
+        [(66, 0, 800), (67, 0.5, 615)],           # later 3
+        [(55, 0.75, 800), (54, 0.125, 730)],      # earlier 2
+        [(7, 1, 1400), (6, 0.5, 1195)],           # earlier 3
+    ]),
+    (3, 61, [
+        [(39, 0, 2000), (40, 1, 1100)],           # later 4
+        [(31, 0.25, 1000), (32, 0.625, 640)],     # later 5
+        [(39, 0.75, 2000), (38, 0, 1625)],        # earlier 4
+        [(31, 1, 2000), (30, 1, 1230)],           # earlier 5
+    ]),
+]
+LOBE_SIDES = [(side, distance) for side in ("later", "earlier")
+              for distance in range(1, model.LOBE_REACH + 1)]
+
 
 def case_nr_standard(case):
     # Root 95 (logical 87) without cyclic shift, then roots, preambles and
@@ -854,8 +897,8 @@ def case_nr_standard(case):
     assert model.physical_root(27) == 125 and model.physical_root(117) == 80
 
     wrong = []
-    for draw in draws:
-        wrong += nr_occasion(case, *draw)
+    for context, occasion, ncs, root, k, v, delay in draws:
+        wrong += nr_occasion(case, context, occasion, ncs, root, [(k, v, delay, NR_AMPLITUDE)])
 
     # Guards of 2 delays. These are drawn after the occasions above so that
     # those keep their noise, and the delay stays in the search range.
@@ -867,16 +910,47 @@ def case_nr_standard(case):
             k = int(case.rng.integers(0, 2))
             v = int(case.rng.integers(0, preambles_per_root(ncs)))
             delay = int(case.rng.integers(0, ncs - NR_GUARD))
-            wrong += nr_occasion(case, context, occasion, ncs, root, k, v, delay)
+            wrong += nr_occasion(case, context, occasion, ncs, root, [(k, v, delay, NR_AMPLITUDE)])
+
+    # Lobes of one bin, one root an occasion. Contexts 1 to 3 are written
+    # again once every word so far is out, so no queued occasion reads them.
+    case.wait_results()
+    occasion = 0
+    for context, (ncs, root, occasions) in enumerate(NR_ONE_BIN_LOBES, start=1):
+        case.context(context, root=root, ncs=ncs, roots=1, threshold=NR_THRESHOLD, min_floor=1)
+        for preambles in occasions:
+            wrong += nr_occasion(case, context, occasion, ncs, root,
+                                 [(0, v, delay, amplitude) for v, delay, amplitude in preambles])
+            occasion ^= 1
     case.end()
+
+    covered = one_bin_lobes(case.model.root_log)
+    missing = [f"{side} {distance}" for side, distance in LOBE_SIDES
+               if (side, distance) not in covered]
+    gaps = f"no window is a lobe through one bin alone at {', '.join(missing)}"
     if wrong:
         raise WordsDiffer("model words differ from the standard preambles sent:\n  "
-                          + "\n  ".join(wrong))
+                          + "\n  ".join(wrong) + ("\n" + gaps if missing else ""))
+    assert not missing, gaps
 
 
-def nr_occasion(case, context, occasion, ncs, root, k, v, delay):
-    """One standard preamble; returns what the model's words get wrong."""
-    reports = case.occasion(context, occasion, [(k, v, delay, NR_AMPLITUDE)], noise_rms=NR_NOISE,
+def nr_occasion(case, context, occasion, ncs, root, preambles):
+    """Standard preambles (k, v, delay, amplitude); returns what the model's words get wrong.
+
+    Only the strongest one may come back. Any other lies in a window next to
+    it, with its peak within five bins of the strongest one's, so the lobe
+    rule drops it.
+    """
+    strongest = max(preambles, key=lambda preamble: preamble[3])
+    k, v, delay, amplitude = strongest
+    for other in preambles:
+        if other is strongest:
+            continue
+        gap = (landing_bin(ncs, other[1], other[2]) - landing_bin(ncs, v, delay)) % model.BINS
+        assert other[0] == k and abs(other[1] - v) == 1 and other[3] < amplitude
+        assert min(gap, model.BINS - gap) <= model.LOBE_REACH, (other, strongest)
+
+    reports = case.occasion(context, occasion, preambles, noise_rms=NR_NOISE,
                             gain_range=(1.0, 1.0), noise_spread=(1.0, 1.0))
     words = [word for report in reports for word in report.words]
     fields = [(word & 0xF, (word >> 4) & 1, (word >> 8) & 0xFF, (word >> 16) & 0xFF)
@@ -888,10 +962,51 @@ def nr_occasion(case, context, occasion, ncs, root, k, v, delay):
     wanted = [(context, occasion, k * preambles_per_root(ncs) + v, timing)]
     if fields == wanted:
         return []
+    sent = ", ".join(f"v {v} delay {delay} amplitude {amplitude}"
+                     for _, v, delay, amplitude in preambles)
     return [f"context {context} (ncs {ncs}, logical root {root} + {k}, u "
-            f"{model.physical_root((root + k) % 138)}, v {v}, delay {delay}): words "
+            f"{model.physical_root((root + k) % 138)}, {sent}): words "
             f"{[(index, offset) for _, _, index, offset in fields]} as (index, offset),"
             f" expected {[(index, offset) for _, _, index, offset in wanted]}"]
+
+
+def outweighing_bins(report):
+    """Second-test windows over the threshold, each with the bins that make its peak a lobe.
+
+    A bin outweighs the peak when it lies in another window's search range
+    within five bins and its metric is greater, or equal and before the
+    peak. Bins are given as (side, distance).
+    """
+    test = report.second
+    if test is None:
+        return {}
+    plan = model.window_plan(report.entry.ncs)
+    windows = {}
+    for v in range(plan.n_per):
+        peak = test.peak_bin[v]
+        if test.peak_value[v] <= report.entry.threshold * 16:
+            continue
+        bins = []
+        for distance in range(1, model.LOBE_REACH + 1):
+            for side, b in (("later", (peak + distance) % model.BINS),
+                            ("earlier", (peak - distance) % model.BINS)):
+                if not plan.search[b] or plan.window[b] == v:
+                    continue
+                if (test.metric[b] > test.metric[peak]
+                        or (side == "earlier" and test.metric[b] == test.metric[peak])):
+                    bins.append((side, distance))
+        windows[v] = bins
+    return windows
+
+
+def one_bin_lobes(reports):
+    """For each (side, distance), the first window that is a lobe through that bin alone."""
+    found = {}
+    for report in reports:
+        for v, bins in outweighing_bins(report).items():
+            if len(bins) == 1:
+                found.setdefault(bins[0], (report.context, report.occasion, report.k, v))
+    return found
 
 
 RESET_CYCLES = 12

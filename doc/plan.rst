@@ -251,9 +251,12 @@ it, cyclically (``b = c - 5`` to ``c + 5`` modulo 256), and
 ``M(b) > M(c)``, or ``M(b) = M(c)`` with ``b`` before ``c`` (``b = c - 5`` to
 ``c - 1``). Five bins are 2.7 delays, which covers the main lobe and the
 first two sidelobes. The search ranges of two windows are at least six bins
-apart when ``g = 3``, so the rule only acts for ``ncs`` of 1 to 8. There, a
-weaker preamble within five bins of a stronger one in the next window is
-not reported, because it cannot be told from a lobe. The first test does
+apart when ``g = 3``, so the rule only acts for ``ncs`` of 1 to 8. There,
+of two preambles in neighbouring windows with peaks within five bins of each
+other only one is reported, because a peak that near cannot be told from a
+lobe. It is usually the stronger one, but not always: at ``ncs = 1`` the bin
+between two such peaks carries the lobes of both and can decide for the
+weaker window. The first test does
 not use the rule, so the bins of a lobe's window stay out of set N2. The
 transform has no taper, so a preamble far above the threshold has sidelobes
 above it further out than five bins, and it can then still be reported a

@@ -17,14 +17,19 @@ rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
-**Status: not signed off.** The RTL changed after release 1.1 in three
+**Status: not signed off.** The RTL changed after release 1.1 in four
 ways that the requirements ask for. The correlator now takes the TS 38.211
 preamble (its reference is the DFT of the standard's root sequence, and
 window `v` starts where cyclic shift `v ncs` lands), each window begins
-with a guard of up to three delays so that a preamble is reported once,
-and the input readies fall in the cycle before the logic behind them is
-reset. The bench passes all twelve runs on the current RTL, and its new
-runs `nr_standard` and `reset_edges` fail on the release 1.1 RTL.
+with a guard of up to three delays, a window whose peak is a lobe of a
+larger peak within five bins in another window is not reported (commit
+ff81a38, for `ncs` 1 to 8, whose guards are shorter than the lobes), so
+that a preamble is reported once, and the input readies fall in the cycle
+before the logic behind them is reset. The butterfly's partial sums were
+also restructured for timing (ff81a38). The bench passes all twelve runs
+on the current RTL, its runs `nr_standard` and `reset_edges` fail on the
+release 1.1 RTL, and `nr_standard` fails on the RTL before the lobe rule
+(171ea4e).
 
 Two runs have laid out this RTL. Run rel9 (`make signoff` at commit
 2a60ffe) laid out the first two changes with a first version of the third,
@@ -155,12 +160,22 @@ Open:
 - Standard preambles: a preamble without delay reads timing offset 1 when
   its landing position lies within a few hundredths of a bin of the middle
   between two bins, as the noise decides between them (1 of 300 random
-  occasions of the `nr_standard` scenario in the model; the bench's twelve
-  occasions lie 0.15 bins or more from it). The guard of three delays
-  holds the main lobe and first sidelobes at the scenario's level (300 per
-  tone, noise 50, threshold 4000); a much stronger preamble or a lower
-  threshold can still show sidelobes in the window before it, since the
-  transform has no taper.
+  occasions of the `nr_standard` scenario in the model; the bench's
+  occasions without delay lie 0.15 bins or more from it). The guards and
+  the lobe rule hold a preamble's lobes to about three delays, which
+  suffices at the scenario's level (300 per tone, noise 50, threshold
+  4000). The transform has no taper, so a stronger preamble shows
+  sidelobes above the threshold further out and is still reported twice
+  where windows have the full guard: in a sweep of the reference model
+  with 12 random occasions per setting, at 600 per tone `ncs` 10 and 13
+  gave a second word in 2 of 12 occasions each and `ncs` 15 in 1, and at
+  2,000 per tone `ncs` 10 in 8 of 12; `ncs` 1 to 8 gave one word in all
+  160 occasions at 300, 600 and 2,000 per tone. The sweep script is not
+  part of the repository.
+- Of two preambles in neighbouring windows whose peaks lie within five
+  bins (`ncs` 1 to 8), only one is reported, usually the stronger; at
+  `ncs` 1 the bin between them can decide for the weaker (plan, Metric,
+  detection and peak).
 - The detection list is in the order of the windows along the profile
   (window 0, then `n_per - 1` down to 1), which decides which detections
   are dropped when more than 16 windows detect.

@@ -408,6 +408,50 @@ foreach inst [lsort -command {apply {{a b} {expr {[depth_of $a] - [depth_of $b]}
       [$inst getName] $size $best [llength $sinks] $before $best_deviation $target]
   }
 }
+
+# Port register groups
+# A port budget counts from the clock's mean arrival, and the tree stage
+# pads each port group to it on estimated wires. In run rel10 the route
+# left the result slice's group port_clock_20 33 ps before the mean, which
+# its input paths from m_axis_result_tready lost, and sizing alone cannot
+# move a group that far. So in the first round a group more than
+# BALANCE_STEP early gets balance buffers at its buffer's input, and the
+# second round sizes them on their routed wires. The new nets have no
+# parasitics yet, so the timer would see each buffer as about 4 to 10 ps.
+# Once routed, each added 22 to 29 ps in a trial on rel10's routed
+# database (9 buffers on 5 groups), so the count is the early time over
+# 22 ps, rounded, which leaves a group late rather than early.
+set port_buffer_ps 22.0
+if {$step eq "clock"} {
+  set delay_master [[ord::get_db] findMaster $::env(BALANCE_BUFFER)_ASAP7_75t_$flavour]
+  set micron [$block getDbUnitsPerMicron]
+  set port_padding 0
+  foreach buffer [$block getInsts] {
+    if {![string match port_clock_* [$buffer getName]]} continue
+    set pins [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    set clock [lindex [trace_to_port [lindex $pins 0]] 0]
+    set arrivals [lmap iterm [dict values [dict get $clock_sinks $clock]] {rise_arrival $iterm}]
+    set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean [expr {[tcl::mathop::+ {*}[lmap iterm $pins {rise_arrival $iterm}]] / [llength $pins]}]
+    if {$clock_mean - $mean <= $::env(BALANCE_STEP)} continue
+
+    set count [expr {round(($clock_mean - $mean) / $port_buffer_ps)}]
+    lassign [$buffer getLocation] x y
+    for {set chain 0} {$chain < $count} {incr chain} {
+      insert_buffer -buffer_cell [$delay_master getName] -net [[[$buffer findITerm A] getNet] getName] \
+        -load_pins [list [$buffer getName]/A] -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name port_delay_[incr port_padding] -net_name port_delay_net_$port_padding
+    }
+    puts [format "ECO: %-16s %3d clock pins, mean %6.1f ps against %6.1f, %d balance buffers" \
+      [$buffer getName] [llength $pins] $mean $clock_mean $count]
+  }
+  sta::find_timing_cmd 0
+  puts "ECO: $port_padding balance buffers on port groups"
+}
+
 unset_disable_timing $launch_cells
 puts "ECO: clock balancing, $resized of [llength $tree_cells] tree cells resized, $tried sizes tried in [expr {[clock seconds] - $balance_start}] s"
 report_state balanced

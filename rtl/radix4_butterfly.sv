@@ -79,7 +79,6 @@ module radix4_butterfly #(
     logic [SUM-1:0] tree_carry;
     logic [SUM-1:0] part_sum_word;
     logic [SUM-1:0] part_carry_word;
-    logic [SUM-1:0] part_total;
 
     carry_save_tree #(.ROWS(9), .WIDTH(SUM)) u_tree (
       .rows  (part_rows[m]),
@@ -87,16 +86,10 @@ module radix4_butterfly #(
       .carry (tree_carry)
     );
 
-    prefix_adder #(.WIDTH(SUM)) u_adder (
-      .a   (part_sum_word),
-      .b   (part_carry_word),
-      .sum (part_total)
-    );
-
     always_ff @(posedge clk) begin
       part_sum_word <= tree_sum;
       part_carry_word <= tree_carry;
-      part_sum[m] <= part_total;
+      part_sum[m] <= part_sum_word + part_carry_word;
     end
   end
 

@@ -785,3 +785,57 @@ not by hand.
      - not run
      - not run
      - not run
+   * - bench11 (``signoff --only lock,design,bench``)
+     - ff81a38
+     - RTL bench, 12 of 12 runs pass (root_cycles 2180), before the lobe-rule occasions
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - mut5 (``signoff --only mutants,coverage``)
+     - 03e92eb
+     - mutants and coverage pass; survivors: one later-side compare of the lobe rule (104), the bin_power guard constant (29), the root tag capture (108)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - mut6 (``signoff --only mutants,coverage``, working tree of 1953c76)
+     - 1953c76
+     - mutants and coverage pass, 48 of 50 caught; survivors 29 and 108 (design review, Equivalent mutants)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ecotrial1 (first clock round of the post-route stage on rel10's routed database, routed and extracted, 4 threads)
+     - working tree before 9697dd5 (padding timed on estimates)
+     - port groups after routing: port_clock_20 from 35 ps early to 32 ps late with 3 buffers, port_clock_21 from 26 early to 2 early with 1; 0 router violations; led to one buffer per 22 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci26 (``.ci/run`` in a new clone, empty home)
+     - c3a2e53
+     - passes in 31 min 36 s, beside rel11's tree stage and routing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - rel12 (``make place``, 4 threads, new clone)
+     - d76cb08 (Kogge-Stone part-sum adder)
+     - stopped during placement once rel11's tree stage showed the result adds, not the part sums, as its worst paths; the change was reverted (038dfd4)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 94,940 cells synthesized (rel11 93,653)

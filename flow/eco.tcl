@@ -27,7 +27,16 @@ proc session {script settings} {
 }
 
 proc edit_part {part input step {round 0}} {
-  set status [session flow/eco_edit.tcl [list ECO_PART=$part ECO_INPUT=$input ECO_STEP=$step ECO_ROUND=$round]]
+  set settings [list ECO_PART=$part ECO_INPUT=$input ECO_STEP=$step ECO_ROUND=$round]
+  set status [session flow/eco_edit.tcl $settings]
+  # In run rel11 the incremental global route of the first repair round
+  # stopped with GRT-0703 (no route segment at a pin) after two hold
+  # buffers had been taken out, each on a two-pin net of its own. Such a
+  # round is run again without taking hold buffers out.
+  if {$status && $part eq "repair"} {
+    puts "ECO: $step failed with status $status, run again keeping the hold buffers"
+    set status [session flow/eco_edit.tcl [concat $settings ECO_KEEP_HOLD=1]]
+  }
   if {$status} {
     error "ECO: part $part failed with status $status"
   }
@@ -92,9 +101,16 @@ set clock_steps {clock 5_1_clock.odb}
 if {$::env(ECO_CLOCK_BALANCE)} {
   lappend clock_steps clock2 5_1_clock2.odb
 }
+# ECO_RESUME=1 takes the routed clock rounds from an earlier run of this
+# stage on the same routed database, for a run stopped after them.
 foreach {step output} $clock_steps {
-  edit_part clock $input $step
-  route_part $step $dir/$output
+  if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) && [file exists $dir/$output]
+      && [file mtime $dir/$output] > [file mtime $dir/$input]} {
+    puts "ECO: $step, taken from $output of an earlier run"
+  } else {
+    edit_part clock $input $step
+    route_part $step $dir/$output
+  }
   set input $output
 }
 

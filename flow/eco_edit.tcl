@@ -570,8 +570,12 @@ dict for {net_name entry} $data_nets {
 # find_timing_paths returned.
 sta::find_timing
 set candidates {}
-foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
-                    -group_path_count 1000 -endpoint_path_count 1] {
+set path_ends {}
+if {![info exists ::env(ECO_KEEP_HOLD)] || !$::env(ECO_KEEP_HOLD)} {
+  set path_ends [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                   -group_path_count 1000 -endpoint_path_count 1]
+}
+foreach path_end $path_ends {
   foreach pin [[$path_end path] pins] {
     # a port pin's instance stops the timer, so names are matched instead
     if {[regexp {^(hold(?:_pad_)?[0-9]+)/Y$} [get_full_name $pin] -> inst_name] && $inst_name ni $candidates} {

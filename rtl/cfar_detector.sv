@@ -468,9 +468,13 @@ module cfar_detector
     end
   end
 
-  // Five bins on either side of the searched ones, newest first
+  // Five bins on either side of the searched ones, newest first. The main
+  // flags are cleared at the start of a pass, because a pass cut by rst_n or
+  // the state at power-up would otherwise search bins of no pass.
   always_ff @(posedge gclk) begin
-    if (step_valid) begin
+    if (pass_start) begin
+      around_main <= '0;
+    end else if (step_valid) begin
       for (int i = Depth - 1; i >= LANES; i--) begin
         around[i] <= around[i - LANES];
         around_main[i] <= around_main[i - LANES];

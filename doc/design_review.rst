@@ -294,8 +294,11 @@ Findings after release 1.1
 
 Two defects against the requirements were found in the released RTL, and
 the test written for the first found a third. A fourth was found in the
-third's fix. Each is fixed in the RTL, the
-model and the specification, and has a bench run that fails on the old RTL.
+third's fix, and a fifth in the fourth's by the gate-level simulation. The
+first four are fixed in the RTL, the model and the specification, each with
+a bench run that fails on the old RTL. The fifth is fixed in the RTL alone
+and is covered by the sign-off's gate-level simulation, since RTL
+simulation starts the flags unknown and cannot show it.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +361,17 @@ model and the specification, and has a bench run that fails on the old RTL.
        test pass reads three words past each end of the profile for the
        neighbours across the wrap.
      - bench run ``nr_standard`` (both inputs, fail on 171ea4e)
+   * - P5
+     - With P4's rule, the first test pass after power-up, or after an
+       ``rst_n`` that cut a pass, can search up to five bins that belong
+       to no pass, since the flags that mark the profile's own bins in
+       the rule's window of eleven bins have no reset. The sign-off
+       gate-level simulation of run rel11 failed 12 of 24 items from
+       random and all-ones starts. RTL simulation starts the flags
+       unknown, which neither branch takes.
+     - high
+     - The flags are cleared at every pass start.
+     - sign-off gatesim on the synthesized netlist of the fixed RTL
 
 ==================
 Equivalent mutants

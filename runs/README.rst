@@ -839,3 +839,30 @@ not by hand.
      - not run
      - not run
      - 94,940 cells synthesized (rel11 93,653)
+   * - rel11 (:doc:`rel11`, ``make place`` at 8 threads, ``make route`` and ``make final`` at 12, new clone; A0 sign-off, own checks and ``make signoff-a1`` side by side)
+     - ff81a38 to routing, 8c3948f and 59495a7 after (post-route stage only)
+     - final layout and GDS; A0 sign-off 25 pass, slack open, gatesim fails (12 of 24 items, flags without reset); own checks pass but clock skew (46.7 ps) and the A1 spare map (41 gates); no A1
+     - -18.09 ps routed, -28.63 ps final (4 endpoints, butterfly first-stage adds)
+     - -0.40 ns routed, -0.048 ns final
+     - -15.57 ps routed, +10.0 ps final
+     - 0
+     - 0 router violations after routing and after each post-route route; sign-off DRC passes
+     - 93,632 cells synthesized, 102,072 placed, 51.4% utilization
+   * - rel13 (``make place``, 4 threads, new clone)
+     - 222d84b (prefix adders in the butterfly)
+     - placement only: -0.33 ps after legalization, one correlator endpoint, no butterfly endpoint among the misses; routability congestion 1.031 (rel11 1.037)
+     - -0.33 ps placed
+     - -0.33 ps placed
+     - not run
+     - not run
+     - not run
+     - 96,615 cells synthesized
+   * - gatesim14 (``signoff --only gatesim``, synthesized netlist of a new clone at 8e0bf02, final netlist of rel11)
+     - 8e0bf02 (synthesis), ff81a38 (rel11's final netlist)
+     - 22 of 24 items pass: all 12 runs from every start on the synthesized netlist of the fixed RTL; on rel11's final netlist ``noise`` and ``nr_standard`` fail as in rel11's sign-off
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 96,724 cells synthesized

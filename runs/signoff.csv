@@ -1,18 +1,18 @@
 name,figure,value
-prach_detector,bench_root_cycles,2179
-prach_detector,cell_area_um2,14025
+prach_detector,bench_root_cycles,2180
+prach_detector,cell_area_um2,14795.8
 prach_detector,core_area_um2,55553.8
 prach_detector,die_area_um2,57650.7
-prach_detector,excepted_endpoints,2574
+prach_detector,excepted_endpoints,2730
 prach_detector,exceptions,12
-prach_detector,hold_slack_ns,0.009994
+prach_detector,hold_slack_ns,0.010008
 prach_detector,max_delays_ns,12.6667
 prach_detector,period_ns,0.8889
-prach_detector,power_mw,173.16
-prach_detector,setup_slack_ns,-0.01752
-prach_detector,synth_cells,89724
-prach_detector,timed_endpoints,46749
-prach_detector,wire_length_um,562497
+prach_detector,power_mw,175.663
+prach_detector,setup_slack_ns,-0.028629
+prach_detector,synth_cells,93632
+prach_detector,timed_endpoints,49648
+prach_detector,wire_length_um,594678
 prach_detector_a1,bench_root_cycles,2179
 prach_detector_a1,cell_area_um2,14025
 prach_detector_a1,core_area_um2,55553.8

@@ -9,9 +9,9 @@ contexts. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
-![Routed design, run rel9](runs/rel9.png)
+![Routed design, run rel11](runs/rel11.png)
 
-The layout of run rel9: tone buffer macros as two columns on the
+The layout of run rel11: tone buffer macros as two columns on the
 west edge, the transform's bank sets in the centre, the profile macros in
 rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
@@ -22,141 +22,128 @@ ways that the requirements ask for. The correlator now takes the TS 38.211
 preamble (its reference is the DFT of the standard's root sequence, and
 window `v` starts where cyclic shift `v ncs` lands), each window begins
 with a guard of up to three delays, a window whose peak is a lobe of a
-larger peak within five bins in another window is not reported (commit
-ff81a38, for `ncs` 1 to 8, whose guards are shorter than the lobes), so
-that a preamble is reported once, and the input readies fall in the cycle
-before the logic behind them is reset. The butterfly's partial sums were
-also restructured for timing (ff81a38). The bench passes all twelve runs
-on the current RTL, its runs `nr_standard` and `reset_edges` fail on the
-release 1.1 RTL, and `nr_standard` fails on the RTL before the lobe rule
-(171ea4e).
+larger peak within five bins in another window is not reported (for `ncs`
+1 to 8, whose guards are shorter than the lobes), so that a preamble is
+reported once, and the input readies fall in the cycle before the logic
+behind them is reset. The bench passes all twelve runs on the current RTL;
+its run `nr_standard` fails on the RTL before the lobe rule (171ea4e), and
+`nr_standard` and `reset_edges` fail on the release 1.1 RTL.
 
-Two runs have laid out this RTL. Run rel9 (`make signoff` at commit
-2a60ffe) laid out the first two changes with a first version of the third,
-whose readies took their reset from the first stage of each reset
-synchronizer. Its A0 sign-off passed 25 checks and failed crossings (that
-first stage may be metastable and must feed only the second) and slack
-(setup -17.52 ps at SS, `m_axis_result_tready` to
-`u_result_egress.result_tdata[59]`, through a hold buffer that the
-post-route stage now removes when hold allows). A1 on rel9 failed the same
-two checks and passed the other 26. Of the project's own checks the
-register skew inside `clk` read 61.6 ps against 44.4 ps. The figures in
-the table below are rel9's.
+Run rel11 laid out these four changes (RTL ff81a38, flow 59495a7) to a
+final layout with 0 overflow and 0 router violations. Its A0 sign-off
+passed 25 checks, crossings among them, and missed two: slack is open at
+-28.63 ps at SS on four endpoints, first-stage adds of the radix-4
+butterfly that synthesis mapped as ripples of 21 cells, and the gate-level
+simulation failed from random and all-ones starts, because the lobe rule's
+window in `cfar_detector` kept flags without a reset that the first pass
+after power-up could read. Its A1 was not built: the rounding patch maps
+to 41 gates on this layout against 30 (runs/rel11.rst). Of the project's
+own checks the register skew inside `clk` read 46.7 ps against 44.4 ps;
+the others passed.
 
-Run rel10 laid out the current RTL (readies ANDed with the synchronized
-reset, commit 05bf487) and routed it with no overflow and no router
-violation, but it has no final layout. Synthesis mapped the radix-4
-butterfly's adders 24 cells deep where rel9 had 20, and the routed layout
-missed setup by 112 ps at SS on their partial sums. The post-route stage
-stopped in its second repair round (GRT-0116, congestion in its
-incremental global route) at -87.5 ps predicted. On rel10's routed
-database the sign-off crossing check passes, the reset rule of the gated
-readies among its items. rel10 had no A0 or A1 sign-off, own checks or views
-(runs/rel10.rst).
-
-No release has been made since release 1.1 (run rel5), so it is still the
-latest release. Its RTL does not detect standard preambles and takes a
-transfer at the edge at which a reset acts. The next steps are margin in
-the butterfly's adders in the RTL and a way to move early port-register
-groups after routing, then `make signoff` at the current commit. The
-post-route stage now lets local congestion in its incremental global route
-through to the detailed route (commit d87ab83), which ended with 0
-violations in a trial on rel10's database but has not run in a full flow.
+The current RTL goes two steps past rel11 and has no routed layout. The
+lobe rule's flags are cleared at every pass start (commit 8e0bf02), and
+every add of the butterfly is a prefix adder that synthesis cannot ripple
+(222d84b), which `make check-rtl-equiv` proves equal to rel11's butterfly.
+Run rel13 placed the prefix adders (without 8e0bf02) at -0.33 ps with no
+butterfly endpoint among the misses. No release has been made since
+release 1.1 (run rel5), so it is still the latest release. Its RTL does
+not detect standard preambles and takes a transfer at the edge at which a
+reset acts. The next steps are `make signoff` at the current commit and
+the A1 rounding patch's tap ahead of the buffers on its net.
 
 ## Targets and measured results
 
 A0 is the base revision and A1 the metal-only respin built on A0's final
-database. Layout figures come from run rel9 at commit 2a60ffe (readies
-reset from the first synchronizer stage), the last run with a final
-layout, and bench figures from the current RTL, unless the row names
-another run. Run rel10 (current RTL) adds its routed figures where it
-has them.
+database. Layout figures come from run rel11 (RTL ff81a38, flow 59495a7),
+the last run with a final layout, and bench figures from the current RTL
+(8e0bf02), unless the row names another run. rel11 has no A1, so the A1
+column gives the patched RTL's bench and otherwise points to rel9
+(runs/rel9.rst), the last A1 layout, of older RTL.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,179: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,179 (bench on the patched RTL) | rel9, 2a60ffe |
-| bench runs against the model | all pass | 12 of 12 runs (16 items) on the current RTL, `nr_standard` and `reset_edges` among them; gate-level simulation of rel9 passes (24 items) | 12 of 12 runs on the patched RTL (`sticky` and `nr_standard` among them) | rtlchk2 at 05bf487; rel9; a1bench3 at 086382e |
-| line and branch coverage | 90% | 99.10%, 98.36% | 99.10%, 98.37% on the patched RTL | mut4, 2a60ffe; rel9 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 90% (the 2 bin_power survivors, see Open) | 100%, 90% | mut4, 2a60ffe; rel9 |
-| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel9 |
-| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 89,724 synthesized, 83,112 logic cells; 97,367 placed | no cell added or moved | rel9 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-17.52 ps (open)**, TT +92.3, FF +145.9; rel5 +5.32 ps without clock balancing; rel10 (current RTL) -112.2 ps routed, -119.7 ps after its first post-route repair round (butterfly adders; result slice -67.2 ps) | **-15.69 ps (open)**, same endpoint; TT +92.8, FF +145.2 | rel9; rel5, ee0af86; rel10, 2b00df7 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.2, +11.2, +10.0 ps | +10.1, +11.1, +9.5 ps | rel9 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 17.8 ps | sdc passes; port-register skew 17.8 ps | rel9 |
-| clock pin slew at TT | 60 ps | 56.9 ps (rel5 43.7 ps; the balancing allows 50 ps on its own nets) | 56.9 ps | rel9 |
-| register skew per clock (own script, extracted) | 5% of the period | **clk 61.6 ps (open)**, axi_clk 19.4 ps; SRAM clocks -17.4 to +8.6 ps from the register mean; mean clk insertion 533.3 ps. Best: 38.4 ps on rel6c's final layout (e5cd887, release 1.1 RTL); rel5 83.5 ps | tree unchanged | rel9; rel6c; rel5 |
-| static IR drop, bump points | 2% per rail | 1.921% worst rail (13.4 mV) | 1.921% | rel9 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, routing check passes (one violation left by the route stage was cleared by the post-route stage's first route); rel10 routed with 0 overflow and 0 router violations | 0 router violations, routing check passes | rel9; rel10 |
-| DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel9 |
-| LVS, equivalence | pass | pass | pass (equivalence to the patched RTL below) | rel9 |
-| crossings | pass | **fails** on rel9 (readies on the first synchronizer stage); passes on rel10's routed database (current RTL, readies gated by the synchronized reset) | **fails** on rel9 as A0 (the same synchronizers); no A1 on rel10 | rel9; rel10 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | electrical passes | rel9 |
-| power at TT, workload run | none | 173.2 mW (macros 140.2 mW, estimates) | 173.2 mW | rel9 |
-| utilization, aspect | 52%, 1.5:1 | 52.0% planned, 50.0% placed; core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel9 |
-| SLVT share | at most 35% | 7.6% of 97,367 cells | as A0 (no cell resized) | rel9 |
-| scan | 16 chains within 5% | 16 chains of 674 to 675 flops, regrouped by clock leaf, 12 lockup latches; shift flush on the final netlist passes | chains unchanged | rel9 |
-| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops, all on ungated leaves; largest gap 24.1 um, every row site within 18.8 um | 21 spares taken | rel9 |
-| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | `make check-m7` not run on A1 | rel9 |
-| A1 changes | at most 30 gates each | | rounding 30 (12 spares), sticky flag 10 (9 spares), `make a1-map` passes on rel9 | rel9 |
-| A1 equivalence to the patched RTL | proved | | equiv passes (10,697 register next states, 108 outputs, 2,382 macro inputs); frozen passes (placement, clock tree, base layers, netlist, pins: 0 changes) | rel9 |
-| A1 base-layer XOR | empty | | 16 layers below V0, no difference (`scripts/check_base_xor.py`) | rel9 |
+| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | bench_rtl4 at 8e0bf02; rel11 |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on the current RTL; **gate-level simulation of rel11 fails 12 of 24 items (open)**, from random and all-ones starts, fixed in the RTL by 8e0bf02 | 12 of 12 runs on the patched RTL of ff81a38 | bench_rtl4 at 8e0bf02; rel11 |
+| line and branch coverage | 90% | 99.07%, 98.41% | not run on A1 | rel11 |
+| mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% | not run on A1 | rel11; mut6 (48 of 50) at 1953c76 |
+| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel11 |
+| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 93,632 synthesized, 86,826 logic cells; 102,072 placed | not built | rel11 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-28.63 ps (open)**, 4 endpoints, TNS -48.2 ps; TT +112.9, FF +163.2 | not built; rel9 -15.69 ps | rel11 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.2, +12.4, +10.0 ps | not built | rel11 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 40.3 ps (clocks check passes) | not built | rel11 |
+| clock pin slew at TT | 60 ps | 53.3 ps | not built | rel11 |
+| register skew per clock (own script, extracted) | 5% of the period | **clk 46.7 ps (open)**, axi_clk 24.6 ps; SRAM clocks -21.9 to +23.9 ps from the register mean. Best: 38.4 ps on rel6c's final layout (release 1.1 RTL); rel9 61.6 ps | not built | rel11; rel6c |
+| static IR drop, bump points | 2% per rail | 1.931% worst rail (13.5 mV) | not built | rel11 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations after routing and after every post-route route; routing check passes | not built | rel11 |
+| DRC | no class beyond a stock block's | passes (0 judged markers) | not built | rel11 |
+| LVS, equivalence | pass | pass | not built | rel11 |
+| crossings | pass | passes, the reset rule of the gated readies among its items | not built; the A1 patches do not touch the synchronizers | rel11 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not built | rel11 |
+| power at TT, workload run | none | 175.7 mW (macros 140.2 mW, estimates) | not built | rel11 |
+| utilization, aspect | 52%, 1.5:1 | 53.7% planned from the synthesized areas, 50.9% placed (own script), 51.4% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel11 |
+| SLVT share | at most 35% | 7.6% of 102,072 cells | not built | rel11 |
+| scan | 16 chains within 5% | 16 chains of 719 to 720 flops, regrouped by clock leaf, 12 lockup latches; shift flush on the final netlist passes | not built | rel11 |
+| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; largest gap 24.3 um, every row site within 18.8 um | not built | rel11 |
+| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | not built | rel11 |
+| A1 changes | at most 30 gates each | | **rounding 41 (12 spares and 29 rewired cells, open)**, sticky flag 10; rel9 30 and 10 | rel11 (`make check-final-a1-map`) |
+| A1 equivalence to the patched RTL | proved | | not built on rel11; passed on rel9 | rel9 |
+| A1 base-layer XOR | empty | | not built on rel11; empty on rel9 | rel9 |
 
-Run records are in `runs/` (rel9 and rel10 in runs/rel9.rst and
-runs/rel10.rst); `runs/README.rst` has
-the table of runs, and `runs/signoff.csv` holds the figures that rel9's
-`signoff run --record` wrote.
+Run records are in `runs/` (the latest in runs/rel11.rst);
+`runs/README.rst` has the table of runs, and `runs/signoff.csv` holds the
+figures that rel11's `signoff run --record` wrote.
 
 ## Closed and open
 
 Closed: specification, interface, integration notes and review table;
 bit-accurate reference model; the RTL with standard preambles, window
-guards and reset-gated readies; the top-level bench (twelve runs, the
-standard-preamble and reset-edge runs among them), coverage and mutants in
-CI; the four-state reset check; floorplan at 52% and 1.5:1 with the outline
-fixed at freeze; power grid with the drop under 2%; placement; scan
-stitching with its shift check, chains regrouped by clock leaf after the
-tree; clock trees with trunks, SRAM clocks on the register tree and port
-registers at the mean arrival on the tree stage's estimate, balanced by
-size after routing; global and detailed routing with no overflow and no
-router violation; the post-route repair stage on rel9 (it stopped on rel10,
-see Open); hold, slew and clock slew at every corner in both modes; the
-final database, netlist and GDS; `make signoff` from a clean checkout for
-both levels; the A1 ECO stage with its spare map, base-layer XOR, sign-off
-and bench; the layout picture and the spare map (`make spare-map`) from
-rel9's databases.
+guards, the lobe rule and reset-gated readies; the top-level bench (twelve
+runs, the standard-preamble, lobe-rule and reset-edge occasions among
+them), coverage and mutants in CI; the four-state reset check; floorplan
+at 52% and 1.5:1 with the outline fixed at freeze; power grid with the
+drop under 2%; placement; scan stitching with its shift check, chains
+regrouped by clock leaf after the tree; clock trees with trunks, SRAM
+clocks on the register tree and port registers at the mean arrival,
+balanced by size after routing and padded where the route left a port
+group early; global and detailed routing with no overflow and no router
+violation; the post-route repair stage (rel11); hold, slew and clock slew
+at every corner in both modes; the final database, netlist and GDS of
+rel11; its crossings, DRC, LVS, equivalence and IR checks; the layout
+picture from rel11's final database.
 
 Open:
-- The current RTL (readies gated by the synchronized reset, 05bf487) has
-  no final layout. rel10 routed it, and the crossing check passes on that
-  routed database, but its post-route stage stopped (GRT-0116 in the
-  incremental global route of its second repair round), so there is no
-  A0 or A1 sign-off, own check or view of it. The hand-off views
-  (`make views`) and the integration notes' figures (pins, clock offsets,
-  drop, view arcs) are still those of rel5, release 1.1.
-- Setup at SS on the current RTL: the radix-4 butterfly's partial sums and
-  results miss by up to 119.7 ps on rel10, because synthesis mapped their
-  adders 24 cells deep (20 on rel9, where the same endpoints had 11.9 to
-  76.5 ps). Their margin has to come from the RTL.
-- Setup at SS on the result slice (`m_axis_result_tready` load enables):
-  -17.52 ps on rel9 and -67.2 ps on rel10 after its first repair round.
-  The paths from the port have about 355 ps at SS less the derate on two
-  unshared clock paths, and lose it to hold buffers on the shared ready
-  net and to slice registers that the extracted layout clocks early
-  (rel10: about 50 ps before the mean, where the tree stage had put them
-  within 7 ps of it).
-  The post-route stage now takes such hold buffers out where hold allows
-  (runs/rel10.rst), but it cannot move the slice's clock group by that
-  much. rel5, without the post-route balancing, closed these paths at
-  +5.32 ps.
-- Register skew inside `clk` (own script): 61.6 ps on rel9 against
+- The current RTL (8e0bf02) has no layout. It differs from rel11's
+  (ff81a38) in the lobe rule's flags, now cleared at every pass start, and
+  in the butterfly's prefix adders, which change no function. So there is
+  no A0 sign-off, A1, own check or view of it. The hand-off views (`make
+  views`), the spare map and the integration notes' figures (pins, clock
+  offsets, drop, view arcs) are still those of rel5, release 1.1.
+- Gate-level simulation of rel11 fails from random and all-ones starts
+  (12 of 24 items), the lobe rule's flags without a reset. Fixed in the
+  RTL by 8e0bf02: on its synthesized netlist all twelve runs pass from
+  every start (run gatesim14); the fixed RTL has no layout yet.
+- Setup at SS: -28.63 ps on rel11, four endpoints, the butterfly's
+  first-stage adds mapped as ripples of 21 cells (and
+  `u_noise_estimator.floor_total[33]`, -11.08 ps). The prefix adders of
+  222d84b took every butterfly endpoint out of the misses at placement in
+  rel13; not yet routed.
+- A1: the rounding patch maps to 41 gates on rel11 against 30 (12 spares
+  and 29 rewired cells, since the tapped hold signal reaches its loads
+  through four buffered copies), so rel11 has no A1 layout, A1 sign-off,
+  base-layer XOR or A1 equivalence. The tap has to move ahead of those
+  buffers.
+- The post-route stage's hold-buffer removal stopped the incremental global
+  route with GRT-0703 on rel11; the round now runs again without it. The
+  cause inside the router was not found.
+- Register skew inside `clk` (own script): 46.7 ps on rel11 against
   44.4 ps. Five attempts: leaf balancing in the tree stage, balancing on
   the routed layout, splitting mixed tree nets (runs full2, route3, eco3),
   the corrected group and leaf balancing (tree6, 75.0 ps routed) and the
   post-route balancing by size (`ECO_CLOCK_BALANCE`, on by default),
-  which read 38.4 ps on rel6c's final layout (release 1.1 RTL) but
-  61.6 ps on rel9, whose routed layout started at 55.6 ps and whose first
-  balancing round read 44.4 ps predicted and 65.8 ps once routed. The item
-  stays in `signoff/pending` with rel6c's best figure.
+  which read 38.4 ps on rel6c's final layout (release 1.1 RTL), 61.6 ps on
+  rel9 and 46.7 ps on rel11. The item stays in `signoff/pending` with
+  rel6c's best figure.
 - Standard preambles: a preamble without delay reads timing offset 1 when
   its landing position lies within a few hundredths of a bin of the middle
   between two bins, as the noise decides between them (1 of 300 random
@@ -184,10 +171,15 @@ Open:
   checked against the model; `floors` reaches every leading-one position
   with its seed but misses one on 9 of 40 other seeds; A1 does not run
   `reset_edges`, to stay within twelve runs.
-- Mutants: two control mutants of `bin_power` survive the sign-off mutant
-  run. The clock-gate enable mutant is caught by `make check-clock-gate`
-  (a bound checker, which the sign-off bench cannot hold), and the root tag
-  capture mutant is equivalent (design review, Equivalent mutants).
+- Mutants: the sign-off mutant runs mut6 and rel11 caught 48 of 50; the
+  survivors are the guard constant of `bin_power` for `ncs` 3 to 5 and the
+  root tag capture, both equivalent (design review, Equivalent mutants).
+  In a hand-mutated copy of the lobe rule, every stuck-at-0 compare is
+  caught, but the earlier side's `>=` made `>` survives at distances 2 to
+  5 (no natural tie was found there) and a search flag stuck at 1 at eight
+  of ten distances; the sign-off run drew none of these.
+- Bench: the root latency bound of the bench counts two test passes of 256
+  cycles, where a pass now takes 268; it still holds with 24 cycles less.
 - The throughput figure is the workload case's mean from a partly filled
   pipeline; a steady state of back-to-back occasions is not measured.
 - The flow is not exactly repeatable across machines: rel3 and rel4 ran the
@@ -253,8 +245,9 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 20 min 40 s (run ci24,
-2b00df7) on 15 cores, beside rel10's placement.
+`signoff run --early` on the placed database. It took 31 min 36 s (run
+ci26, c3a2e53) on 15 cores, beside rel11's tree stage and routing, and
+20 min 40 s (ci24) beside a placement alone.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

@@ -38,8 +38,8 @@ simulation failed from random and all-ones starts, because the lobe rule's
 window in `cfar_detector` kept flags without a reset that the first pass
 after power-up could read. Its A1 was not built: the rounding patch maps
 to 41 gates on this layout against 30 (runs/rel11.rst). Of the project's
-own checks the register skew inside `clk` read 46.7 ps against 44.4 ps;
-the others passed.
+own checks the register skew inside `clk` read 46.7 ps against 44.4 ps and
+the A1 spare map failed on that count; the others passed.
 
 The current RTL goes two steps past rel11 and has no routed layout. The
 lobe rule's flags are cleared at every pass start (commit 8e0bf02), and

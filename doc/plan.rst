@@ -673,8 +673,7 @@ inverted outputs. This is the planned size from now on. One lane is kept,
 because a second lane would add a second set of normalization products.
 The changes after release 1.1 add to it: the RTL that run rel11 laid out
 (ff81a38, with the lobe rule and the first-stage part sums) counts 93,632
-cells at sign-off, and the prefix adders of the butterfly bring the flow's
-report to 96,724 (run gatesim14), under the ceiling.
+cells at sign-off, under the ceiling.
 
 A synthesis that keeps the units apart (``make unit-cells`` on the RTL of
 46c8c4e) counts 102,895 cells, since nothing is shared across unit

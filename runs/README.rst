@@ -866,3 +866,12 @@ not by hand.
      - not run
      - not run
      - 96,724 cells synthesized
+   * - ci27 (``.ci/run`` in a new clone, empty home)
+     - c609097 (with the prefix adders of 222d84b)
+     - **fails** in 29 min 9 s: the floorplan check reads a planned utilization of 54.2% against the 52% target; model check, reset check, bench, coverage, mutants (48 of 50), constraint checks and the early sign-off pass; led to reverting the prefix adders (3c54a2e)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

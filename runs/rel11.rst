@@ -166,9 +166,9 @@ patched RTL passes (12 runs).
 What follows
 ============
 
-Every add of the butterfly now goes through a Sklansky adder whose prefix
-levels synthesis keeps (222d84b); the butterfly is proven equal to its
-version at ff81a38. Run rel13 placed that RTL (``make place``, 4 threads,
+Commit 222d84b put every add of the butterfly through a Sklansky adder
+whose prefix levels synthesis keeps, proven equal in function to the
+butterfly of ff81a38 by ``scripts/check_rtl_equiv.sh``. Run rel13 placed that RTL (``make place``, 4 threads,
 without the fix of 8e0bf02) and ended placement at -0.33 ps with a
 correlator path as its only miss. The worst setup slack of the butterfly's
 registers on the two placed databases (SS, placement parasitics, ideal
@@ -193,5 +193,8 @@ clocks, read by a short timing session outside the flow):
      - +0.2 ps
      - +1.0 ps
 
-Synthesis gave 96,615 cells, 2,962 more than rel11. The A1 spare map needs the rounding patch's tap taken before the
-buffers that repair put on that net. Neither has a routed layout.
+Synthesis gave 96,615 cells, 2,962 more than rel11, and the floorplan
+check of CI run ci27 then read a planned utilization of 54.2%, over its
+bound around the 52% target, so the adders were reverted (3c54a2e) and the
+butterfly's margin is still open. The A1 spare map needs the rounding patch's tap taken before the
+buffers that repair put on that net.

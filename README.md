@@ -41,12 +41,13 @@ to 41 gates on this layout against 30 (runs/rel11.rst). Of the project's
 own checks the register skew inside `clk` read 46.7 ps against 44.4 ps and
 the A1 spare map failed on that count; the others passed.
 
-The current RTL goes two steps past rel11 and has no routed layout. The
-lobe rule's flags are cleared at every pass start (commit 8e0bf02), and
-every add of the butterfly is a prefix adder that synthesis cannot ripple
-(222d84b), which `make check-rtl-equiv` proves equal to rel11's butterfly.
-Run rel13 placed the prefix adders (without 8e0bf02) at -0.33 ps with no
-butterfly endpoint among the misses. No release has been made since
+The current RTL goes one step past rel11 and has no layout: the lobe
+rule's flags are cleared at every pass start (commit 8e0bf02). Prefix
+adders that synthesis cannot ripple, for every add of the butterfly
+(222d84b, proven equal in function to rel11's butterfly), gave its
+registers +31 to +93 ps at placement in run rel13, but raised the planned
+utilization to 54.2%, over the floorplan check's bound around the 52%
+target (CI run ci27), so they were taken out again (3c54a2e). No release has been made since
 release 1.1 (run rel5), so it is still the latest release. Its RTL does
 not detect standard preambles and takes a transfer at the edge at which a
 reset acts. The next steps are `make signoff` at the current commit and
@@ -114,8 +115,7 @@ picture from rel11's final database.
 
 Open:
 - The current RTL (8e0bf02) has no layout. It differs from rel11's
-  (ff81a38) in the lobe rule's flags, now cleared at every pass start, and
-  in the butterfly's prefix adders, which change no function. So there is
+  (ff81a38) in the lobe rule's flags, now cleared at every pass start. So there is
   no A0 sign-off, A1, own check or view of it. The hand-off views (`make
   views`), the spare map and the integration notes' figures (pins, clock
   offsets, drop, view arcs) are still those of rel5, release 1.1.
@@ -125,9 +125,11 @@ Open:
   every start (run gatesim14); the fixed RTL has no layout yet.
 - Setup at SS: -28.63 ps on rel11, four endpoints, the butterfly's
   first-stage adds mapped as ripples of 21 cells (and
-  `u_noise_estimator.floor_total[33]`, -11.08 ps). The prefix adders of
-  222d84b took every butterfly endpoint out of the misses at placement in
-  rel13; not yet routed.
+  `u_noise_estimator.floor_total[33]`, -11.08 ps). Prefix adders on all
+  nineteen butterfly adds closed them at placement (rel13) but cost 2,962
+  cells and put the planned utilization at 54.2%, over the floorplan
+  check's bound, so they were reverted; a cheaper structure (fewer adds,
+  or a sparser prefix tree) is the next attempt.
 - A1: the rounding patch maps to 41 gates on rel11 against 30 (12 spares
   and 29 rewired cells, since the tapped hold signal reaches its loads
   through four buffered copies), so rel11 has no A1 layout, A1 sign-off,

@@ -875,3 +875,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - bench_rtl5 (``signoff --only lock,design,bench``)
+     - 6caed7b
+     - RTL bench, 12 of 12 runs pass (root_cycles 2180), on rel11's RTL with the flags fix
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -58,14 +58,14 @@ the A1 rounding patch's tap ahead of the buffers on its net.
 A0 is the base revision and A1 the metal-only respin built on A0's final
 database. Layout figures come from run rel11 (RTL ff81a38, flow 59495a7),
 the last run with a final layout, and bench figures from the current RTL
-(8e0bf02), unless the row names another run. rel11 has no A1, so the A1
+(rel11's with the flags fix of 8e0bf02, at 6caed7b), unless the row names another run. rel11 has no A1, so the A1
 column gives the patched RTL's bench and otherwise points to rel9
 (runs/rel9.rst), the last A1 layout, of older RTL.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | bench_rtl4 at 8e0bf02; rel11 |
-| bench runs against the model | all pass | 12 of 12 runs (16 items) on the current RTL; **gate-level simulation of rel11 fails 12 of 24 items (open)**, from random and all-ones starts, fixed in the RTL by 8e0bf02 | 12 of 12 runs on the patched RTL of ff81a38 | bench_rtl4 at 8e0bf02; rel11 |
+| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | bench_rtl5 at 6caed7b; rel11 |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on the current RTL; **gate-level simulation of rel11 fails 12 of 24 items (open)**, from random and all-ones starts, fixed in the RTL by 8e0bf02 | 12 of 12 runs on the patched RTL of ff81a38 | bench_rtl5 at 6caed7b; rel11 |
 | line and branch coverage | 90% | 99.07%, 98.41% | not run on A1 | rel11 |
 | mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% | not run on A1 | rel11; mut6 (48 of 50) at 1953c76 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel11 |
@@ -114,15 +114,16 @@ rel11; its crossings, DRC, LVS, equivalence and IR checks; the layout
 picture from rel11's final database.
 
 Open:
-- The current RTL (8e0bf02) has no layout. It differs from rel11's
+- The current RTL has no layout. It differs from rel11's
   (ff81a38) in the lobe rule's flags, now cleared at every pass start. So there is
   no A0 sign-off, A1, own check or view of it. The hand-off views (`make
   views`), the spare map and the integration notes' figures (pins, clock
   offsets, drop, view arcs) are still those of rel5, release 1.1.
 - Gate-level simulation of rel11 fails from random and all-ones starts
   (12 of 24 items), the lobe rule's flags without a reset. Fixed in the
-  RTL by 8e0bf02: on its synthesized netlist all twelve runs pass from
-  every start (run gatesim14); the fixed RTL has no layout yet.
+  RTL by 8e0bf02: on the synthesized netlist of that commit (which still
+  had the prefix adders) all twelve runs pass from every start (run
+  gatesim14); the current RTL has no layout yet.
 - Setup at SS: -28.63 ps on rel11, four endpoints, the butterfly's
   first-stage adds mapped as ripples of 21 cells (and
   `u_noise_estimator.floor_total[33]`, -11.08 ps). Prefix adders on all

@@ -884,3 +884,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - ci28 (``.ci/run`` in a new clone, empty home)
+     - 6caed7b
+     - passes in 29 min 14 s (planned utilization 53.7%), beside a placement at 8 threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -248,9 +248,8 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 31 min 36 s (run
-ci26, c3a2e53) on 15 cores, beside rel11's tree stage and routing, and
-20 min 40 s (ci24) beside a placement alone.
+`signoff run --early` on the placed database. It took 29 min 14 s (run
+ci28, 6caed7b) on 15 cores, beside a placement at 8 threads.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

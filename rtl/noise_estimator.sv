@@ -249,10 +249,22 @@ module noise_estimator (
   end
 
   // Mean of the clamped floors
+  logic [34:0] floor_addend;
+  logic [34:0] floor_next;
+
+  assign floor_addend = total_first ? 35'd0 : floor_total;
+
+  prefix_adder #(.WIDTH(35)) u_floor_adder (
+    .a        (floor_addend),
+    .b        ({3'd0, floor_clamped}),
+    .carry_in (1'b0),
+    .sum      (floor_next)
+  );
+
   always_ff @(posedge gclk) begin
     total_first <= floor_slot == 4'd1;
     if (prepare) begin
-      floor_total <= (total_first ? 35'd0 : floor_total) + {3'd0, floor_clamped};
+      floor_total <= floor_next;
     end
     if (floor_busy && floor_step == StepFinish) begin
       noise_mean <= (floor_total[34:27] != 8'd0) ? 24'hFFFFFF : floor_total[26:3];

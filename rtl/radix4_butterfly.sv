@@ -1,7 +1,7 @@
 // Radix-4 decimation-in-frequency butterfly without twiddles, in two add
-// stages. Points are {imag, real} words of two WIDTH-bit parts that wrap. The
-// second stage also gives zr + zi of legs 1 to 3, one bit wider, for the
-// three-product twiddle multipliers.
+// stages of prefix adders. Points are {imag, real} words of two WIDTH-bit
+// parts that wrap. The second stage also gives zr + zi of legs 1 to 3, one bit
+// wider, for the three-product twiddle multipliers.
 module radix4_butterfly #(
   parameter int WIDTH = 25
 ) (
@@ -21,27 +21,56 @@ module radix4_butterfly #(
     end
   end
 
-  // First stage, t3 = j (x1 - x3)
+  // First stage, t3 = j (x1 - x3). Adds 0 to 7 give the real and imaginary
+  // parts of t0 to t3 in turn.
   logic [3:0][WIDTH-1:0] first_real;
   logic [3:0][WIDTH-1:0] first_imag;
+  logic [7:0][WIDTH-1:0] first_left;
+  logic [7:0][WIDTH-1:0] first_right;
+  logic [7:0][WIDTH-1:0] first_word;
 
-  always_ff @(posedge clk) begin
-    first_real[0] <= point_real[0] + point_real[2];
-    first_imag[0] <= point_imag[0] + point_imag[2];
-    first_real[1] <= point_real[0] - point_real[2];
-    first_imag[1] <= point_imag[0] - point_imag[2];
-    first_real[2] <= point_real[1] + point_real[3];
-    first_imag[2] <= point_imag[1] + point_imag[3];
-    first_real[3] <= point_imag[3] - point_imag[1];
-    first_imag[3] <= point_real[1] - point_real[3];
+  localparam logic [7:0] FIRST_SUBTRACT = 8'b1100_1100;
+
+  assign first_left = {point_real[1], point_imag[3], point_imag[1], point_real[1],
+                       point_imag[0], point_real[0], point_imag[0], point_real[0]};
+  assign first_right = {point_real[3], point_imag[1], point_imag[3], point_real[3],
+                        point_imag[2], point_real[2], point_imag[2], point_real[2]};
+
+  // Second stage. Adds 0 to 7 give the real and imaginary parts of z0 to z3
+  // in turn.
+  logic [7:0][WIDTH-1:0] second_left;
+  logic [7:0][WIDTH-1:0] second_right;
+  logic [7:0][WIDTH-1:0] second_word;
+
+  localparam logic [7:0] SECOND_SUBTRACT = 8'b1111_0000;
+
+  assign second_left = {first_imag[1], first_real[1], first_imag[0], first_real[0],
+                        first_imag[1], first_real[1], first_imag[0], first_real[0]};
+  assign second_right = {first_imag[3], first_real[3], first_imag[2], first_real[2],
+                         first_imag[3], first_real[3], first_imag[2], first_real[2]};
+
+  for (genvar k = 0; k < 8; k++) begin : g_add
+    prefix_adder #(.WIDTH(WIDTH)) u_first (
+      .a        (first_left[k]),
+      .b        (first_right[k] ^ {WIDTH{FIRST_SUBTRACT[k]}}),
+      .carry_in (FIRST_SUBTRACT[k]),
+      .sum      (first_word[k])
+    );
+
+    prefix_adder #(.WIDTH(WIDTH)) u_second (
+      .a        (second_left[k]),
+      .b        (second_right[k] ^ {WIDTH{SECOND_SUBTRACT[k]}}),
+      .carry_in (SECOND_SUBTRACT[k]),
+      .sum      (second_word[k])
+    );
   end
 
-  // Second stage
   always_ff @(posedge clk) begin
-    result[0] <= {first_imag[0] + first_imag[2], first_real[0] + first_real[2]};
-    result[1] <= {first_imag[1] + first_imag[3], first_real[1] + first_real[3]};
-    result[2] <= {first_imag[0] - first_imag[2], first_real[0] - first_real[2]};
-    result[3] <= {first_imag[1] - first_imag[3], first_real[1] - first_real[3]};
+    for (int m = 0; m < 4; m++) begin
+      first_real[m] <= first_word[2 * m];
+      first_imag[m] <= first_word[2 * m + 1];
+      result[m] <= {second_word[2 * m + 1], second_word[2 * m]};
+    end
   end
 
   // Part sums: leg 1 is t1 + t3, leg 2 is t0 - t2, leg 3 is t1 - t3, each
@@ -79,6 +108,7 @@ module radix4_butterfly #(
     logic [SUM-1:0] tree_carry;
     logic [SUM-1:0] part_sum_word;
     logic [SUM-1:0] part_carry_word;
+    logic [SUM-1:0] part_total;
 
     carry_save_tree #(.ROWS(9), .WIDTH(SUM)) u_tree (
       .rows  (part_rows[m]),
@@ -86,10 +116,17 @@ module radix4_butterfly #(
       .carry (tree_carry)
     );
 
+    prefix_adder #(.WIDTH(SUM)) u_adder (
+      .a        (part_sum_word),
+      .b        (part_carry_word),
+      .carry_in (1'b0),
+      .sum      (part_total)
+    );
+
     always_ff @(posedge clk) begin
       part_sum_word <= tree_sum;
       part_carry_word <= tree_carry;
-      part_sum[m] <= part_sum_word + part_carry_word;
+      part_sum[m] <= part_total;
     end
   end
 

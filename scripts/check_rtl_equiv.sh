@@ -45,6 +45,9 @@ for f in rtl/*.sv; do
   [ "$f" = "$file" ] || [ "$f" = rtl/clock_gate.sv ] || sources+=("$f")
 done
 
+# the platform's black-box model of the noise map macro, for units that hold it
+sources+=("$FLOW_HOME/platforms/asap7/verilog/fakeram7_128x64.sv")
+
 cat > "$work/equiv.ys" <<YS
 read_slang ${sources[*]} $work/clock_gate.sv $work/gold.sv $file --top ${module}_gold --top $module
 proc; opt_clean; setattr -mod -unset top; flatten; opt -fast

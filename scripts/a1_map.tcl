@@ -1103,6 +1103,35 @@ foreach prefix $reciprocals {
     say "rounding: the hold net itself loads a cell that needs hold on load"
     set structured 0
   }
+
+  # The hold plan costs the AO22, the hold gate, each refed buffer, each D
+  # gate and each keep NAND2 left on a net that keeps hold. Where repair has
+  # buffered the hold net into copies that also feed other registers, that
+  # can exceed the two gates a bit of the load way, which then serves every
+  # bit.
+  if {$structured} {
+    set structured_cost [expr {2 + [llength $refed]}]
+    set plain_cost 0
+    foreach bit $bits {
+      incr plain_cost 2
+      set way [dict get $bit way]
+      if {$way eq "pass"} {
+        incr structured_cost
+      } else {
+        incr structured_cost 2
+      }
+      if {$way in {pass invert or}} {
+        lassign [dict get $bit shape] clear_pin hold_pins keep_gate keep_pin
+        if {[[$keep_gate findITerm $keep_pin] getNet] ni $switched} {
+          incr structured_cost
+        }
+      }
+    }
+    if {$structured_cost > $plain_cost} {
+      say "rounding: the hold plan takes $structured_cost gates, the load way $plain_cost"
+      set structured 0
+    }
+  }
   if {!$structured} {
     set bits [lmap bit $bits {
       if {[dict get $bit way] in {pass invert or}} {

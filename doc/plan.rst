@@ -633,6 +633,14 @@ are the exception. The normalization product, the eight-term metric sum and
 the two squares of a bin power are each reduced to a sum word and a carry word
 in one stage and resolved by one adder in the next.
 
+Synthesis maps a wide add as a ripple of majority gates whenever its own
+delay model, which has no wires, meets the period, and a 25-bit ripple of
+the butterfly then missed the routed layout by 29 ps (run rel11). Every
+butterfly add and the noise estimator's 35-bit floor total therefore use
+``prefix_adder``, a Sklansky adder whose prefix joins are kept nets, so the
+mapper cannot fold them back into a ripple. In a synthesis of the butterfly
+alone this costs 44 um2 over the ripples.
+
 .. list-table:: Port budgets
    :header-rows: 1
 
@@ -1092,9 +1100,20 @@ net loads another value.
        buffer of the tree move to the unchanged hold
      - spare, OR3x1, buffer
 
-No spare input hangs on ``load``, whose AND3x1 already drives the divisor's
-mux at 0.21 ns slew. The spares sit on the not-load and divisor nets, which
-settle before hold, and not between the late hold path and the flops.
+In this plan no spare input hangs on ``load``, whose AND3x1 already drives
+the divisor's mux at 0.21 ns slew. The spares sit on the not-load and divisor
+nets, which settle before hold, and not between the late hold path and the
+flops.
+
+Repair can buffer the hold net into copies that also feed registers which
+must keep hold on load. Those copies then stay on the unchanged hold, and
+every keep NAND2 below them needs a moved pin, which took the plan to 41
+gates on run rel11's layout. The script counts the plan's gates before it
+takes spares, and when they exceed two a bit it maps each bit alone. A bit
+whose divisor mux has a ``load & normalized`` net gets a spare XOR2 or AO22
+that ORs that net into the A0 next state, the others a spare AO22 of
+``load`` and the divisor bit's D, and the flop's D moves to the spare. That
+is 30 gates, with seven spare inputs on ``load`` on rel11's layout.
 ``remainder[1]`` always loads 1 (``normalized[31]`` is the leading one), but
 it is tapped from divisor bit 15 like the others, so that the A1 netlist
 stays combinationally equivalent to the A1 RTL.

@@ -1132,9 +1132,13 @@ foreach prefix $reciprocals {
       set structured 0
     }
   }
+  # Without the hold plan a bit with a load & normalized net takes the
+  # product way, and only the others hang a spare on load.
   if {!$structured} {
     set bits [lmap bit $bits {
-      if {[dict get $bit way] in {pass invert or}} {
+      if {[dict get $bit way] eq "or" && [dict get $bit source_net] ne [dict get $bit divisor_net]} {
+        dict set bit way product
+      } elseif {[dict get $bit way] in {pass invert or}} {
         dict set bit way load
         dict set bit source_net [dict get $bit divisor_net]
       }

@@ -26,10 +26,11 @@ module prach_detector_tb;
   // cycles that the throughput allows (8 x 280 at the engine's pace, so the
   // remaining 160 cover the latencies of the units on the way), and the last
   // stream's drain (128). The detector adds two floor jobs (148 each), two
-  // test passes at one bin a cycle (256 each) and the N2 pass at one profile
-  // word a cycle (128). A slower N2 pass, as at one read every other cycle,
-  // takes the root past the limit.
-  localparam int ROOT_LATENCY_LIMIT = 139 + 2400 + 128 + 2 * 148 + 2 * 256 + 128;
+  // test passes at one bin a cycle (268 each, as a pass reads 134 profile
+  // words, the three at either end twice across the wrap) and the N2 pass at
+  // one profile word a cycle (128). A slower N2 pass, as at one read every
+  // other cycle, takes the root past the limit.
+  localparam int ROOT_LATENCY_LIMIT = 139 + 2400 + 128 + 2 * 148 + 2 * 268 + 128;
 
   localparam logic [7:0] STATUS_ADDRESS = 8'h80;
 

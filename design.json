@@ -21,6 +21,7 @@
     "rtl/twiddle_rom.sv",
     "rtl/carry_save_adder.sv",
     "rtl/carry_save_tree.sv",
+    "rtl/prefix_join.sv",
     "rtl/prefix_adder.sv",
     "rtl/booth_multiplier.sv",
     "rtl/complex_multiplier.sv",

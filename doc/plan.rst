@@ -637,9 +637,14 @@ Synthesis maps a wide add as a ripple of majority gates whenever its own
 delay model, which has no wires, meets the period, and a 25-bit ripple of
 the butterfly then missed the routed layout by 29 ps (run rel11). Every
 butterfly add and the noise estimator's 35-bit floor total therefore use
-``prefix_adder``, a Sklansky adder whose prefix joins are kept nets, so the
-mapper cannot fold them back into a ripple. In a synthesis of the butterfly
-alone this costs 44 um2 over the ripples.
+``prefix_adder``, a Sklansky adder whose every join is a ``prefix_join``
+instance that synthesis keeps as a hierarchy of its own, so the mapper
+cannot fold the levels back into a ripple. A kept net does not do this,
+since the mapper rebuilds the logic behind it (run rel16 placed a 25-bit
+add with eleven majority gates in a row). With the joins kept, the
+butterfly's first-stage registers have 457.6 ps of slack in the
+synthesized netlist without wires, against 126.0 ps with kept nets, and
+the block's cell area is 15.7 um2 smaller.
 
 .. list-table:: Port budgets
    :header-rows: 1

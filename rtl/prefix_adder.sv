@@ -1,8 +1,9 @@
 // Sklansky adder, a + b + carry_in modulo 2^WIDTH. Left to itself, synthesis
 // maps a wide add as a ripple of majority gates whenever its delay model,
 // which has no wires, meets the period, and the routed layout then misses it.
-// Every prefix join is a kept net, so the mapper cannot fold the levels back
-// into a ripple.
+// Every prefix join is a prefix_join instance, whose hierarchy synthesis
+// keeps, so the mapper cannot fold the levels back into a ripple. A kept net
+// alone does not do that: the mapper rebuilds the logic behind it.
 module prefix_adder #(
   parameter int WIDTH = 25
 ) (
@@ -34,10 +35,12 @@ module prefix_adder #(
       localparam int SOURCE = (i / SPAN) * SPAN - 1;
 
       if ((i / SPAN) % 2 == 1) begin : g_join
-        (* keep *) logic joined;
-
-        assign joined = carry_generate[level][i] | (carry_propagate[level][i] & carry_generate[level][SOURCE]);
-        assign carry_generate[level + 1][i] = joined;
+        prefix_join u_join (
+          .generate_high  (carry_generate[level][i]),
+          .propagate_high (carry_propagate[level][i]),
+          .generate_low   (carry_generate[level][SOURCE]),
+          .joined         (carry_generate[level + 1][i])
+        );
         assign carry_propagate[level + 1][i] = carry_propagate[level][i] & carry_propagate[level][SOURCE];
       end else begin : g_pass
         assign carry_generate[level + 1][i] = carry_generate[level][i];

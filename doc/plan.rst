@@ -1113,12 +1113,16 @@ flops.
 Repair can buffer the hold net into copies that also feed registers which
 must keep hold on load. Those copies then stay on the unchanged hold, and
 every keep NAND2 below them needs a moved pin, which took the plan to 41
-gates on run rel11's layout. The script counts the plan's gates before it
-takes spares, and when they exceed two a bit it maps each bit alone. A bit
-whose divisor mux has a ``load & normalized`` net gets a spare XOR2 or AO22
-that ORs that net into the A0 next state, the others a spare AO22 of
-``load`` and the divisor bit's D, and the flop's D moves to the spare. That
-is 30 gates, with seven spare inputs on ``load`` on rel11's layout.
+gates on run rel11's layout. The script therefore counts the plan's gates
+before it takes spares, and when they exceed two a bit it maps each bit
+alone: a spare XOR2 or AO22 ORs a net of ``load & normalized`` into the A0
+next state, and the flop's D moves to the spare, 30 gates in all. The
+divisor's mux has such a net for only some bits, and a spare AO22 on
+``load`` for the others broke the slew limit on rel11 (0.55 ns at SS
+against 0.32 ns in an A1 trial on that layout). So ``reciprocal`` keeps a rounding tap
+``round_tap[k] = load & normalized[k + 17]`` for each low dividend bit,
+which A0 does not read, and the script takes that net first.
+
 ``remainder[1]`` always loads 1 (``normalized[31]`` is the leading one), but
 it is tapped from divisor bit 15 like the others, so that the A1 netlist
 stays combinationally equivalent to the A1 RTL.

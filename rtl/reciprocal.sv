@@ -62,6 +62,13 @@ module reciprocal (
     end
   end
 
+  // Rounding taps. A0 leaves them unread. They give the rounding revision a
+  // net of load & normalized[k + 17] for each low dividend bit, so that its
+  // spares need no input on load, whose slew has no room for them.
+  (* keep *) logic [14:0] round_tap;
+
+  assign round_tap = normalized[31:17] & {15{load}};
+
   // Result
   assign mantissa = quotient[12] ? 12'd2048 : quotient[11:0];
   assign shift = {1'b0, lead} + (quotient[12] ? 6'd3 : 6'd4);

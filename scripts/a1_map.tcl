@@ -1066,6 +1066,13 @@ foreach prefix $reciprocals {
     set product [shallowest $roots {expr {$net ne $load
       && [follows $net $divisor_net $high 0] && [always_at $net $low 0]}}]
 
+    # The RTL's kept rounding tap of this bit feeds nothing else, so it goes
+    # before a net of the divisor's mux
+    set round_tap [$block findNet "$prefix.round_tap\\\[[expr {$source - 1}]\\\]"]
+    if {$round_tap ne "NULL" && [follows $round_tap $divisor_net $high 0] && [always_at $round_tap $low 0]} {
+      set product [list $round_tap]
+    }
+
     if {$shape ne "" && [llength $pass] == 1} {
       dict set bit way pass
       dict set bit source_net [lindex $pass 0]

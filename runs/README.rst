@@ -893,3 +893,66 @@ not by hand.
      - not run
      - not run
      - not run
+   * - rel15 (``make route``, 8 threads, clone at 6caed7b, resumed from its legalized placement)
+     - 6caed7b (rel11's RTL with the flags fix)
+     - stopped in placement repair once the prefix adders of 7154215 were ready; a layout of its RTL would have repeated rel11's ripples
+     - -283.4 ps at the start of placement repair
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - bfly1 (the butterfly alone, the flow's synthesis settings, scratch folder; :doc:`adders1`)
+     - 7154215 and variants
+     - synthesis and wire-free timing of five adder structures: ripple 725.0 um2, whole level words kept 900.2, join nets kept 769.1, Brent-Kung 755.0
+     - first stage +469.7 ps (ripple) to +537.3 ps (Sklansky, join nets kept), wire-free
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci29 (``.ci/run`` in a new clone, empty home)
+     - 78d7e80
+     - passes in 32 min 20 s (planned utilization 53.8%), beside rel16's placement at 12 threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - a1trial11 (:doc:`a1map1`; A1 stage and ``signoff --only slack,electrical,frozen,equiv,clocks`` on rel11's final database, 3 threads)
+     - 387eaa9 (``scripts/a1_map.tcl``), ff81a38 (rel11)
+     - A1 layout with 30 gates (15 spares, 15 moved flop pins), 0 router violations; electrical fails (slew 0.5498 ns on the reciprocal's load net), slack open with A0's miss, frozen, equiv and clocks pass
+     - -28.63 ps (A0's)
+     - -0.049 ns
+     - +9.9 ps
+     - not run
+     - 0 router violations; sign-off DRC not run
+     - not run
+   * - bench_rtl6 (``signoff --only lock,design,bench``, new clone)
+     - 52136cd (the root latency bound at 268-cycle passes)
+     - RTL bench, 12 of 12 runs pass; with the bound lowered by 1,000 cycles the ``basic`` run fails on it (3,539 cycles, limit 2,627)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - rel16 (``make signoff``, 12 threads, new clone; :doc:`adders1`)
+     - 7154215 (join nets kept), f9d2aeb for scripts and bench
+     - stopped in detailed routing once 07bf5ff and dfab8e5 replaced its RTL; placement -0.61 ps (one correlator endpoint), butterfly first stage +4.3 ps through eleven majority gates; the A1 map on its tree stage takes each bit alone (the hold net loads a cell that needs hold on load)
+     - -0.61 ps placed, -4.39 ps tree, -25.10 ps after global-route repair, -57.25 ps after its hold repair
+     - -0.61 ps placed, -25.1 ps repaired global route
+     - -6.58 ps tree
+     - not run
+     - not run
+     - 95,020 cells synthesized, planned utilization 53.8%
+   * - synth17 (``make synth`` and ``signoff --only design,bench``, scratch clone; :doc:`adders1`)
+     - 07bf5ff (joins in kept modules)
+     - synthesis 25,501.1 um2; first-stage adds 11 cells deep with 457.6 ps of wire-free slack (7154215: 23 cells, 126.0 ps); RTL bench 12 of 12 runs pass; A1 bench on the patched RTL of dfab8e5 passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 93,550 cells synthesized

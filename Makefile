@@ -185,14 +185,15 @@ own-checks: check-rtl-equiv check-power-sources check-final-scan check-reset-x c
 # Later commits change the windows, so the proof takes both from git.
 RTL_EQUIV_BASE    ?= 435a64f
 RTL_EQUIV_REVISED ?= 1711990
-# The prefix adders in the butterfly and the noise floor total change no
-# function either: both units are proven equal to their versions at ff81a38,
-# the RTL that run rel11 laid out.
+# The prefix adders in the butterfly and the noise floor total, and the
+# reciprocal's rounding taps, change no function either: the three units are
+# proven equal to their versions at ff81a38, the RTL that run rel11 laid out.
 ADDER_EQUIV_BASE ?= ff81a38
 check-rtl-equiv:
 	scripts/check_rtl_equiv.sh $(RTL_EQUIV_BASE) cfar_detector rtl/cfar_detector.sv $(RTL_EQUIV_REVISED)
 	scripts/check_rtl_equiv.sh $(ADDER_EQUIV_BASE) radix4_butterfly
 	scripts/check_rtl_equiv.sh $(ADDER_EQUIV_BASE) noise_estimator
+	scripts/check_rtl_equiv.sh $(ADDER_EQUIV_BASE) reciprocal
 
 # The IR feed points in both sign-off configurations are the ones that the
 # generator gives for this power grid. A1 keeps A0's grid, so it keeps its

@@ -179,9 +179,16 @@ follows three rules so that the model and the block agree:
      - 28
      - ``RST`` inside a stream, noise map valid bits cleared
    * - ``floors``
-     - 9
-     - 15
-     - floors with every leading-one position from 0 to 24
+     - 16
+     - 29
+     - floors with every leading-one position from 0 to 24, and second-test
+       floor totals around 2^27, where the noise field saturates. Six roots
+       with every stream near 2^23 or 2^24 reach totals from 0.37 to 1.14 x
+       2^27, the highest unsaturated one at 0.96 x 2^27, and their carries
+       into bit 24 stop at bit 24, 25 or 26. In a seventh root the scale of
+       stream 7 is tuned until the carry out of bit 15 of its add runs
+       through bits 16 to 23 (total 0.625 x 2^27). The generator fails if
+       either side of 2^27 or one of these carries is lost
    * - ``noise_map``
      - 11
      - 50

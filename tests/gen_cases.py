@@ -765,6 +765,77 @@ def floor_scales(leads):
     return [np.sqrt(0.75 * 2.0 ** lead / (2 * model.TONES / 4096)) / NOISE_RMS for lead in leads]
 
 
+# Occasions of (context, lead) with every stream's floor near 2^lead, so
+# that the floor totals of the second tests lie on both sides of 2^27, where
+# the noise field saturates
+HIGH_FLOORS = [(12, 23), (14, 23), (12, 24), (14, 24)]
+SATURATION = 1 << 27
+CARRY_ATTEMPTS = 16
+
+
+def floor_adds(floors):
+    """Each add of the floor total as (running total, floor)."""
+    totals = [sum(floors[:n]) for n in range(len(floors))]
+    return list(zip(totals, floors))
+
+
+def carry_ends(floors):
+    """For each add of the floor total with a carry into bit 24, the bit where that carry stops."""
+    ends = []
+    for total, floor in floor_adds(floors):
+        if ((total & 0xFF_FFFF) + (floor & 0xFF_FFFF)) >> 24:
+            bit = 24
+            while (total >> bit) & 1 or (floor >> bit) & 1:
+                bit += 1
+            ends.append(bit)
+    return ends
+
+
+def carried_through(total, floor):
+    """Whether the carry out of bit 15 of this add runs through bits 16 to 23."""
+    return (((total ^ floor) >> 16) & 0xFF == 0xFF
+            and ((total & 0xFFFF) + (floor & 0xFFFF)) >> 16 == 1)
+
+
+def second_floors(case, context, entry, tones):
+    """Floors of the second test of root 0 of these tones, as the model will find them."""
+    u = model.physical_root(entry.root % 138)
+    powers = np.array([model.stream_power(tones[s, :model.TONES, 0], tones[s, :model.TONES, 1], u)
+                       for s in range(model.STREAMS)])
+    report, _ = model.detect_root(powers, entry, 0, context, 0, case.model.map_value[context],
+                                  case.model.map_valid[context], case.model.revision)
+    assert report.second, "no second test to tune"
+    return report.second.floors
+
+
+def carry_occasion(case, context, occasion, preambles, lead):
+    """Occasion of one root whose last floor add carries out of bit 15 through bit 23.
+
+    Every stream starts near 2^lead, and the last stream's scale is then
+    refined until its floor and the total of the others carry so. The noise
+    is drawn again from the same state at each attempt, so that only the
+    scale changes.
+    """
+    entry = case.model.entry(context)
+    assert entry.roots == 1
+    start = case.rng.bit_generator.state
+    scales = floor_scales([lead] * model.STREAMS)
+    for _ in range(CARRY_ATTEMPTS):
+        case.rng.bit_generator.state = start
+        tones = occasion_tones(case.rng, entry, preambles, scales=scales, gain_range=(0.9, 1.1))
+        floors = second_floors(case, context, entry, tones)
+        total = sum(floors[:-1])
+        if carried_through(total, floors[-1]):
+            break
+
+        # Aim at the middle of the floors that carry, in the nearest span of 2^24
+        base = (((~total >> 16) & 0xFF) << 16) + (1 << 16) - (total & 0xFFFF) // 2
+        wanted = min((base + (span << 24) for span in range(4)),
+                     key=lambda value: abs(np.log(value / floors[-1])))
+        scales[-1] *= np.sqrt(wanted / floors[-1])
+    return case.send(flat(occasion_beats(context, occasion, tones)))
+
+
 def case_floors(case):
     case.context(12, root=21, ncs=13, roots=2, min_floor=0)
     case.context(14, root=99, ncs=23, roots=1, min_floor=0)
@@ -790,6 +861,16 @@ def case_floors(case):
                                  gain_range=(0.9, 1.1))
     if case.model.revision == "A1":
         rounding_occasions(case)
+
+    # Floor totals around 2^27
+    high = []
+    for number, (context, lead) in enumerate(HIGH_FLOORS):
+        preambles = [(0, 2, 3 + number, 420), (0, 5, 1, 360)]
+        if case.model.entry(context).roots > 1:
+            preambles += [(1, 4, 5, 400)]
+        high += case.occasion(context, number & 1, preambles, scales=floor_scales([lead] * 8),
+                              gain_range=(0.9, 1.1))
+    high += carry_occasion(case, 14, 0, [(0, 2, 8, 420), (0, 5, 1, 360)], 24)
     case.end()
 
     assert all(detections(reports))
@@ -798,6 +879,20 @@ def case_floors(case):
     assert set(range(0, 25)) <= leads, sorted(set(range(25)) - leads)
     assert sum(1 for f in floors if f.bit_length() - 1 == 22) >= 8
     assert any("min_floor" not in sources(r) and min(r.first.floors) == 3000 for r in reports)
+
+    # The noise field is seen just under 2^27 and saturated above it. Below
+    # it, carries into bit 24 must stop at each of bits 24 to 26. One carry
+    # out of bit 15 must also run through bits 16 to 23, because the floor
+    # adder's propagate of bits 16 to 26 decides bit 27 only on such a carry.
+    assert all(detections(high))
+    totals = [sum(report.second.floors) for report in high]
+    assert any(SATURATION - (1 << 24) <= total < SATURATION for total in totals), totals
+    assert any(SATURATION <= total < 2 * SATURATION for total in totals), totals
+    below = [report.second.floors for report, total in zip(high, totals)
+             if 1 << 26 <= total < SATURATION]
+    ends = {end for floors in below for end in carry_ends(floors)}
+    assert ends == {24, 25, 26}, ends
+    assert any(carried_through(total, floor) for floors in below for total, floor in floor_adds(floors))
 
 
 def case_noise_map(case):

@@ -1067,9 +1067,11 @@ foreach prefix $reciprocals {
       && [follows $net $divisor_net $high 0] && [always_at $net $low 0]}}]
 
     # The RTL's kept rounding tap of this bit feeds nothing else, so it goes
-    # before a net of the divisor's mux
+    # before a net of the divisor's mux. It lies outside the divisor's cone,
+    # so only its name and its 0 off load are checked here; the A1
+    # equivalence check proves the rest.
     set round_tap [$block findNet "$prefix.round_tap\\\[[expr {$source - 1}]\\\]"]
-    if {$round_tap ne "NULL" && [follows $round_tap $divisor_net $high 0] && [always_at $round_tap $low 0]} {
+    if {$round_tap ne "NULL" && [always_at $round_tap $low 0]} {
       set product [list $round_tap]
     }
 

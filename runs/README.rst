@@ -956,3 +956,30 @@ not by hand.
      - not run
      - not run
      - 93,550 cells synthesized
+   * - ci30 (``.ci/run`` in a new clone, empty home)
+     - dfab8e5
+     - passes in 28 min 27 s (planned utilization 53.8%), beside rel17's placement at 12 threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - mut7 (``signoff --only lock,design,bench`` and ``--only mutants,coverage``, 3 jobs, the cases of de8c2d2 on the RTL of dfab8e5)
+     - de8c2d2
+     - bench 12 of 12 runs pass; mutants 30 of 30 and 19 of 20 control (survivor 108, equivalent), mutant 4 of ci30 now caught by ``floors``; coverage passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - rel17 (:doc:`rel17`, ``make signoff SIGNOFF_FLAGS=--record``, 12 threads, new clone)
+     - dfab8e5 (joins in kept modules, rounding taps), 408b3e5 for tests and scripts
+     - in detailed routing when recorded; placement leaves the butterfly +318 ps; the A1 map on the placed database takes 30 gates with no spare on load
+     - -0.72 ps placed, -20.79 ps tree, -35.9 ps after global-route repair, -44.74 ps after its hold repair
+     - -1.25 ps placed, -163 ps tree, -4.88 ns after global-route hold repair
+     - -34.16 ps after global-route hold repair (2 buffers)
+     - 0 (global route)
+     - not run yet
+     - 25,510.7 um2 synthesized, planned utilization 53.8%, 92,946 cells placed

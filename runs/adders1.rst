@@ -109,5 +109,49 @@ wires in the block's synthesized netlist:
 The ripples are gone and the area is 61 um2 over rel11's, which keeps the
 planned utilization under the bound. ``check-rtl-equiv`` proves the
 butterfly and the noise estimator equal to their versions at ff81a38, and
-the RTL bench passes. What the joins give after placement and routing is
-run rel17's to show.
+the RTL bench passes. After placement, run rel17 gives the butterfly
++318 ps and more (runs/rel17.rst).
+
+Other wide adds
+===============
+
+At rel17's global route the worst endpoint was ``u_combiner.out_metric[25]``
+(-35.9 ps after repair), the metric sum's final 27-bit add behind four
+carry-save levels in the same cycle. Two scratch syntheses of dfab8e5 with
+more adds as ``prefix_adder`` were timed without wires (not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - adds changed
+     - cell area (um2)
+     - metric sum
+     - combiner products
+     - bin power totals
+     - twiddle products
+   * - none (dfab8e5, rel17)
+     - 25,510.7
+     - 50.8 ps, 25 cells
+     - 73.1 ps
+     - 83.9 ps
+     - 67.8 ps
+   * - metric sum
+     - 25,552.0
+     - 41.4 ps, 19 cells
+     - 106.5 ps
+     - 111.4 ps
+     - 108.0 ps
+   * - metric sum, eight 44-bit products, two 48-bit totals
+     - 25,631.7
+     - 103.3 ps, 19 cells
+     - 365.8 ps
+     - 359.3 ps
+     - 161.7 ps
+
+The mapper takes a kept join's output as a fresh input and its input as an
+output with the whole period, so the carry-save levels in front of the
+metric adder were mapped for area and the path got slower. Paths that the
+change did not touch also move by 30 ps and more between syntheses. The
+third row would raise the planned utilization by about 0.27 points to
+54.1%, over the floorplan check's bound of 54.0%, so none of it was
+kept.

@@ -35,23 +35,39 @@ passed 25 checks, crossings among them, and missed two: slack is open at
 -28.63 ps at SS on four endpoints, first-stage adds of the radix-4
 butterfly that synthesis mapped as ripples of 21 cells, and the gate-level
 simulation failed from random and all-ones starts, because the lobe rule's
-window in `cfar_detector` kept flags without a reset that the first pass
-after power-up could read. Its A1 was not built: the rounding patch maps
-to 41 gates on this layout against 30 (runs/rel11.rst). Of the project's
-own checks the register skew inside `clk` read 46.7 ps against 44.4 ps and
-the A1 spare map failed on that count; the others passed.
+window in `cfar_detector` kept flags without a reset. Of the project's own
+checks the register skew inside `clk` read 46.7 ps against 44.4 ps and the
+A1 spare map 41 gates against 30; the others passed (runs/rel11.rst).
 
-The current RTL goes one step past rel11 and has no layout: the lobe
-rule's flags are cleared at every pass start (commit 8e0bf02). Prefix
-adders that synthesis cannot ripple, for every add of the butterfly
-(222d84b, proven equal in function to rel11's butterfly), gave its
-registers +31 to +93 ps at placement in run rel13, but raised the planned
-utilization to 54.2%, over the floorplan check's bound around the 52%
-target (CI run ci27), so they were taken out again (3c54a2e). No release has been made since
-release 1.1 (run rel5), so it is still the latest release. Its RTL does
-not detect standard preambles and takes a transfer at the edge at which a
-reset acts. The next steps are `make signoff` at the current commit and
-the A1 rounding patch's tap ahead of the buffers on its net.
+The current RTL (dfab8e5) goes three steps past rel11 and has no final
+layout yet:
+- the lobe rule's flags are cleared at every pass start (8e0bf02; all
+  twelve runs pass from every start on a synthesized netlist, run
+  gatesim14);
+- every butterfly add and the noise floor total is a Sklansky adder whose
+  joins sit in a hierarchy that synthesis keeps (07bf5ff), which takes the
+  first-stage adds from 23 cells and 126.0 ps of wire-free slack to 11
+  cells and 457.6 ps, for 61 um2 over rel11's cell area (runs/adders1.rst;
+  kept nets alone, run rel16, still rippled);
+- `reciprocal` keeps a rounding tap (`load & normalized`) for each low
+  dividend bit, so that the A1 rounding patch needs no spare input on
+  `load`, whose slew broke the limit in an A1 trial on rel11
+  (runs/a1map1.rst).
+
+The adders and the taps change no function: `make check-rtl-equiv` proves
+the butterfly, the noise estimator and the reciprocal equal to their
+versions at ff81a38.
+
+Run rel17 (`make signoff` at dfab8e5, 12 threads) lays out the current RTL
+and was in detailed routing when this status was written. After placement
+the butterfly has +318 ps and more (rel11 +2.7 ps), but from the tree
+stage on the worst endpoint is the combiner's metric sum, whose final add
+sits behind four carry-save levels in one cycle: -35.9 ps after the global
+route's repair, and -44.7 ps of setup (TNS -4.88 ns) with -34.2 ps of
+hold after its hold repair, which put in only two buffers
+(runs/rel17.rst). No release has been made since release 1.1
+(run rel5), so it is still the latest release. Its RTL does not detect
+standard preambles and takes a transfer at the edge at which a reset acts.
 
 ## Targets and measured results
 
@@ -67,7 +83,7 @@ column gives the patched RTL's bench and otherwise points to rel9
 | throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | bench_rtl5 at 6caed7b; rel11 |
 | bench runs against the model | all pass | 12 of 12 runs (16 items) on the current RTL; **gate-level simulation of rel11 fails 12 of 24 items (open)**, from random and all-ones starts, fixed in the RTL by 8e0bf02 | 12 of 12 runs on the patched RTL of ff81a38 | bench_rtl5 at 6caed7b; rel11 |
 | line and branch coverage | 90% | 99.07%, 98.41% | not run on A1 | rel11 |
-| mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% | not run on A1 | rel11; mut6 (48 of 50) at 1953c76 |
+| mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% on rel11's RTL; 100%, 95% on the current RTL and bench | not run on A1 | rel11; mut6 (48 of 50) at 1953c76; ci30; mut7 at de8c2d2 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel11 |
 | cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 93,632 synthesized, 86,826 logic cells; 102,072 placed | not built | rel11 |
 | clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-28.63 ps (open)**, 4 endpoints, TNS -48.2 ps; TT +112.9, FF +163.2 | not built; rel9 -15.69 ps | rel11 |
@@ -99,7 +115,9 @@ figures that rel11's `signoff run --record` wrote.
 
 Closed: specification, interface, integration notes and review table;
 bit-accurate reference model; the RTL with standard preambles, window
-guards, the lobe rule and reset-gated readies; the top-level bench (twelve
+guards, the lobe rule and reset-gated readies, the flags fix, the prefix
+adders and the rounding taps (the last two proven equal in function to
+rel11's units); the top-level bench (twelve
 runs, the standard-preamble, lobe-rule and reset-edge occasions among
 them), coverage and mutants in CI; the four-state reset check; floorplan
 at 52% and 1.5:1 with the outline fixed at freeze; power grid with the
@@ -114,28 +132,44 @@ rel11; its crossings, DRC, LVS, equivalence and IR checks; the layout
 picture from rel11's final database.
 
 Open:
-- The current RTL has no layout. It differs from rel11's
-  (ff81a38) in the lobe rule's flags, now cleared at every pass start. So there is
-  no A0 sign-off, A1, own check or view of it. The hand-off views (`make
-  views`), the spare map and the integration notes' figures (pins, clock
-  offsets, drop, view arcs) are still those of rel5, release 1.1.
+- The current RTL (dfab8e5) has no final layout, so there is no A0
+  sign-off, A1, own check or view of it. Run rel17 lays it out (see
+  Status); its post-route stage, sign-off, own checks and A1 are still to
+  come. The hand-off views
+  (`make views`), the spare map and the integration notes' figures (pins,
+  clock offsets, drop, view arcs) are still those of rel5, release 1.1.
 - Gate-level simulation of rel11 fails from random and all-ones starts
   (12 of 24 items), the lobe rule's flags without a reset. Fixed in the
-  RTL by 8e0bf02: on the synthesized netlist of that commit (which still
-  had the prefix adders) all twelve runs pass from every start (run
-  gatesim14); the current RTL has no layout yet.
+  RTL by 8e0bf02: on a synthesized netlist of that commit all twelve runs
+  pass from every start (run gatesim14); no layout of the fix has been
+  simulated.
 - Setup at SS: -28.63 ps on rel11, four endpoints, the butterfly's
   first-stage adds mapped as ripples of 21 cells (and
-  `u_noise_estimator.floor_total[33]`, -11.08 ps). Prefix adders on all
-  nineteen butterfly adds closed them at placement (rel13) but cost 2,962
-  cells and put the planned utilization at 54.2%, over the floorplan
-  check's bound, so they were reverted; a cheaper structure (fewer adds,
-  or a sparser prefix tree) is the next attempt.
-- A1: the rounding patch maps to 41 gates on rel11 against 30 (12 spares
-  and 29 rewired cells, since the tapped hold signal reaches its loads
-  through four buffered copies), so rel11 has no A1 layout, A1 sign-off,
-  base-layer XOR or A1 equivalence. The tap has to move ahead of those
-  buffers.
+  `u_noise_estimator.floor_total[33]`, -11.08 ps). Prefix adders whose
+  whole level words were kept closed them at placement (rel13) but put the
+  planned utilization at 54.2%, over the floorplan check's bound; with
+  only the join nets kept (rel16) the mapper still built ripples. The joins
+  in kept modules of 07bf5ff keep the structure in synthesis (planned
+  utilization 53.8%, CI run ci30) and gave the butterfly +318 ps and more
+  at rel17's placement. The worst path is now the combiner's metric sum
+  (-35.9 ps after rel17's global-route repair). More prefix adders help
+  it in synthesis only together with the combiner's products and the bin
+  power totals, which would put the planned utilization at 54.1%, over the
+  bound (runs/adders1.rst).
+- A1: in its own run rel11 mapped the rounding patch to 41 gates against
+  30, because repair had buffered the reciprocal's hold net into copies
+  that also feed `remainder[15:13]`. The map now takes each bit alone when
+  the hold plan costs more, 30 gates on rel11's database, but in an A1
+  trial on rel11 that broke the slew limit on the reciprocal's `load` net
+  (0.55 ns at SS against 0.32 ns), where seven spare AO22 inputs hung. The
+  rounding taps of dfab8e5 take every spare off `load`: on rel17's placed
+  database the map takes ten taps and five nets of the divisor's mux, 30
+  gates (scripts/a1_map.tcl of 408b3e5). A1's sign-off, base-layer XOR and
+  equivalence on the current RTL are open.
+- The rounding taps are 15 gates whose outputs A0 does not read, kept for
+  A1 as the spares are. A mutant on their line cannot be caught by the
+  bench on either RTL, since A1's patch reads `normalized` itself; only the
+  A1 netlist uses them, in its gate-level simulation.
 - The post-route stage's hold-buffer removal stopped the incremental global
   route with GRT-0703 on rel11; the round now runs again without it. The
   cause inside the router was not found.
@@ -177,12 +211,16 @@ Open:
 - Mutants: the sign-off mutant runs mut6 and rel11 caught 48 of 50; the
   survivors are the guard constant of `bin_power` for `ncs` 3 to 5 and the
   root tag capture, both equivalent (design review, Equivalent mutants).
+  With the prefix adders the draw changes: CI run ci30 left mutant 4 (a
+  propagate of the floor adder stuck at 1) and mutant 108 (`bin_power`'s
+  last drain word, equivalent). The `floors` case now reaches floor totals
+  around 2^27 and a carry through bits 16 to 23 of that adder, and catches
+  mutant 4 (de8c2d2); the same draw then catches 30 of 30 and 19 of 20.
+  Other single propagates of the floor adder may need their own carries.
   In a hand-mutated copy of the lobe rule, every stuck-at-0 compare is
   caught, but the earlier side's `>=` made `>` survives at distances 2 to
   5 (no natural tie was found there) and a search flag stuck at 1 at eight
   of ten distances; the sign-off run drew none of these.
-- Bench: the root latency bound of the bench counts two test passes of 256
-  cycles, where a pass now takes 268; it still holds with 24 cycles less.
 - The throughput figure is the workload case's mean from a partly filled
   pipeline; a steady state of back-to-back occasions is not measured.
 - The flow is not exactly repeatable across machines: rel3 and rel4 ran the
@@ -248,14 +286,15 @@ It runs the model's fixed-point check, the four-state reset check,
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 29 min 14 s (run
-ci28, 6caed7b) on 15 cores, beside a placement at 8 threads.
+`signoff run --early` on the placed database. It took 28 min 27 s (run
+ci30, dfab8e5) on 15 cores, beside a placement at 12 threads.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs
 `signoff run` with every check and then the project's own checks on the
-final layout: the RTL equivalence of the set-sum change, power feed points
-against their generator (both configurations), scan flush on the final
+final layout: the RTL equivalence of the set-sum change, the prefix
+adders and the rounding taps, power feed points against their generator
+(both configurations), scan flush on the final
 netlist, four-state reset, bin_power's clock gate, SLVT share, floorplan
 outline and pin sides, A1 spare mapping, spare groups, M7 bands, clock skew
 and scan chains. It then builds A1 on the new A0 database and signs it off

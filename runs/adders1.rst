@@ -147,11 +147,19 @@ more adds as ``prefix_adder`` were timed without wires (not committed):
      - 365.8 ps
      - 359.3 ps
      - 161.7 ps
+   * - as above, with the butterfly's second stage and part sums as plain adds
+     - 25,643.4
+     - 108.8 ps, 19 cells
+     - 365.8 ps
+     - 359.3 ps
+     - 181.4 ps
 
 The mapper takes a kept join's output as a fresh input and its input as an
 output with the whole period, so the carry-save levels in front of the
 metric adder were mapped for area and the path got slower. Paths that the
 change did not touch also move by 30 ps and more between syntheses. The
 third row would raise the planned utilization by about 0.27 points to
-54.1%, over the floorplan check's bound of 54.0%, so none of it was
-kept.
+54.1%, over the floorplan check's bound of 54.0%. Giving the butterfly's
+second stage and part sums back to plain adds, which had over 300 ps at
+rel17's placement, did not pay for it (fourth row: the mapper spent more
+area on them). None of it was kept.

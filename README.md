@@ -103,7 +103,7 @@ column gives the patched RTL's bench and otherwise points to rel9
 | scan | 16 chains within 5% | 16 chains of 719 to 720 flops, regrouped by clock leaf, 12 lockup latches; shift flush on the final netlist passes | not built | rel11 |
 | spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; largest gap 24.3 um, every row site within 18.8 um | not built | rel11 |
 | M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | not built | rel11 |
-| A1 changes | at most 30 gates each | | **rounding 41 (12 spares and 29 rewired cells, open)**, sticky flag 10; rel9 30 and 10 | rel11 (`make check-final-a1-map`) |
+| A1 changes | at most 30 gates each | | **rounding 41 (12 spares and 29 rewired cells) in rel11's run (open)**; the current map gives 30 on rel11's database, whose A1 trial broke the slew limit on `load` (0.55 ns against 0.32 ns), and 30 on rel17's placed database with the rounding taps and no spare on `load`; sticky flag 10; rel9 30 and 10 | rel11 (`make check-final-a1-map`); a1trial11; rel17 placement |
 | A1 equivalence to the patched RTL | proved | | not built on rel11; passed on rel9 | rel9 |
 | A1 base-layer XOR | empty | | not built on rel11; empty on rel9 | rel9 |
 

@@ -54,6 +54,23 @@ remove_buffers
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
 write_db $::env(FLOW_DIR)/3_1_global.odb
 
+# Tie cells
+# Synthesis leaves one TIELO for the whole block, and the kept prefix joins
+# read their constant bits through it, so that net spans the core (2.07 ns
+# of slew at its far pins in run rel17), and repair_design does not buffer a
+# tie net. Each load gets a tie of its own beside it. The spare groups'
+# ties come later.
+set tie_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIELO* $master]} {
+    dict set tie_masters $master 1
+  }
+}
+foreach master [dict keys $tie_masters] {
+  repair_tie_fanout $master/L
+}
+
 # Ports and electrical repair
 estimate_parasitics -placement
 buffer_ports

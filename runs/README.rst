@@ -976,10 +976,10 @@ not by hand.
      - not run
    * - rel17 (:doc:`rel17`, ``make signoff SIGNOFF_FLAGS=--record``, 12 threads, new clone)
      - dfab8e5 (joins in kept modules, rounding taps), 408b3e5 for tests and scripts
-     - in detailed routing when recorded; placement leaves the butterfly +318 ps; the A1 map on the placed database takes 30 gates with no spare on load
-     - -0.72 ps placed, -20.79 ps tree, -35.9 ps after global-route repair, -44.74 ps after its hold repair
-     - -1.25 ps placed, -163 ps tree, -4.88 ns after global-route hold repair
-     - -34.16 ps after global-route hold repair (2 buffers)
-     - 0 (global route)
-     - not run yet
+     - routed with 0 violations, in the post-route stage when recorded; placement leaves the butterfly +318 ps; the A1 map on the placed database takes 30 gates with no spare on load; the one TIELO net has 2.09 ns of slew (fixed for later runs by 5c59ab6)
+     - -0.72 ps placed, -20.79 ps tree, -35.9 ps after global-route repair, -44.74 ps after its hold repair, -26.08 ps routed
+     - -1.25 ps placed, -163 ps tree, -4.88 ns after global-route hold repair, -246.7 ps routed
+     - -34.16 ps after global-route hold repair (2 buffers), -15.82 ps routed
+     - 0
+     - 0 router violations, 0 antenna violations; sign-off DRC not run yet
      - 25,510.7 um2 synthesized, planned utilization 53.8%, 92,946 cells placed

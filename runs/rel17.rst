@@ -81,12 +81,51 @@ buffers::
    Hold padding: 22 endpoints under 10 ps, 0 padded with 0 buffers, 22 limited by setup
 
 The kept rounding taps show as one-pin nets (RSZ-0104), as intended.
-Detailed routing started at 16:03.
+
+Detailed routing and extraction
+===============================
+
+Detailed routing ended with 0 violations and the antenna check with 0. The
+extracted routed layout, as the post-route stage reads it before its first
+round (``5_eco_before.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted
+     - rel11
+     - rel17
+   * - setup WNS
+     - -27.34 ps
+     - -26.08 ps
+   * - setup TNS
+     - -950.1 ps
+     - -246.7 ps
+   * - hold
+     - -13.29 ps
+     - -15.82 ps (profile macro write data)
+   * - worst slew
+     - 374.6 ps
+     - 2,085.7 ps
+
+The slew is new. Synthesis leaves one TIELO for the whole block, and the
+kept joins read their constant bits through it (bit 1 of the three part-sum
+adders, whose carry word has a constant low bit, and the top bits of the
+floor total), so that net reaches across the core::
+
+   u_transform.u_butterfly.g_part_sum[2].u_adder.g_level[0].g_bit[1].g_join.u_join/_0_/A2  320.00 2085.72
+   u_noise_estimator.u_floor_adder.g_level[0].g_bit[33].g_join.u_join/_0_/A2               320.00 1534.63
+
+Repair does not buffer a tie net, so the post-route stage will not mend it
+and the sign-off's electrical check will fail on these nine pins. Commit
+5c59ab6 gives each TIELO load a tie of its own after global placement
+(60 ties on rel17's global placement); rel17 itself was built before it.
+On rel17's routed database the same has to be done by a post-route ECO.
 
 Not yet run
 ===========
 
-Detailed routing, the post-route stage, the final database, sign-off, the
-project's own checks and A1 had not finished when this record was written.
-Scratch syntheses with more prefix adders (record adders1) did not help the
-metric sum within the utilization bound.
+The post-route stage started after routing and was still running when this
+record was written; the final database, sign-off, the project's own checks
+and A1 had not run. Scratch syntheses with more prefix adders (record
+adders1) did not help the metric sum within the utilization bound.

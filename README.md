@@ -59,13 +59,16 @@ the butterfly, the noise estimator and the reciprocal equal to their
 versions at ff81a38.
 
 Run rel17 (`make signoff` at dfab8e5, 12 threads) lays out the current RTL
-and was in detailed routing when this status was written. After placement
-the butterfly has +318 ps and more (rel11 +2.7 ps), but from the tree
-stage on the worst endpoint is the combiner's metric sum, whose final add
-sits behind four carry-save levels in one cycle: -35.9 ps after the global
-route's repair, and -44.7 ps of setup (TNS -4.88 ns) with -34.2 ps of
-hold after its hold repair, which put in only two buffers
-(runs/rel17.rst). No release has been made since release 1.1
+and was in its post-route stage when this status was written. After
+placement the butterfly has +318 ps and more (rel11 +2.7 ps), but from the
+tree stage on the worst endpoint is the combiner's metric sum, whose final
+add sits behind four carry-save levels in one cycle (-35.9 ps after the
+global route's repair). The routed layout has 0 router violations and
+reads -26.08 ps of setup (TNS -247 ps, rel11 -950 ps) and -15.82 ps of
+hold before the post-route repair, and 2.09 ns of slew on the one TIELO
+net, through which the kept joins read their constant bits. Later runs
+give each tie load its own cell (5c59ab6); rel17 needs a post-route ECO
+for it (runs/rel17.rst). No release has been made since release 1.1
 (run rel5), so it is still the latest release. Its RTL does not detect
 standard preambles and takes a transfer at the edge at which a reset acts.
 
@@ -135,7 +138,8 @@ Open:
 - The current RTL (dfab8e5) has no final layout, so there is no A0
   sign-off, A1, own check or view of it. Run rel17 lays it out (see
   Status); its post-route stage, sign-off, own checks and A1 are still to
-  come. The hand-off views
+  come, and its TIELO net breaks the slew limit until an ECO splits it.
+  The hand-off views
   (`make views`), the spare map and the integration notes' figures (pins,
   clock offsets, drop, view arcs) are still those of rel5, release 1.1.
 - Gate-level simulation of rel11 fails from random and all-ones starts

@@ -983,3 +983,21 @@ not by hand.
      - 0
      - 0 router violations, 0 antenna violations; sign-off DRC not run yet
      - 25,510.7 um2 synthesized, planned utilization 53.8%, 92,946 cells placed
+   * - ci31 (``.ci/run`` in a new clone, empty home)
+     - fdc3a52
+     - stopped after its bench to run again with the tie change of 5c59ab6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci32 (``.ci/run`` in a new clone, empty home)
+     - 5c59ab6
+     - passes in 41 min 37 s (planned utilization 53.8%, 60 ties placed by the new step), beside rel17's post-route stage at 12 threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -291,7 +291,8 @@ It runs the model's fixed-point check, the four-state reset check,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
 `signoff run --early` on the placed database. It took 28 min 27 s (run
-ci30, dfab8e5) on 15 cores, beside a placement at 12 threads.
+ci30, dfab8e5) on 15 cores, beside a placement at 12 threads, and 41 min
+37 s at 5c59ab6 (run ci32) beside a post-route stage at 12 threads.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

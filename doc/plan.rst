@@ -185,6 +185,17 @@ three delays, and the lobe rule of the second test (below) keeps the lobes
 of a peak that reach into the next window's search range from being
 reported.
 
+For ``ncs`` of 1 and 2 there is no guard, and the undelayed peak of window
+``v`` lies less than half a bin from ``B(v)``, so its main lobe fills the
+bin before ``B(v)``, the last bin of the window before it, about as much as
+``B(v)`` itself. A window's last bin is therefore not searched when it lies
+nearer the next delay than its own, that is when ``139 b mod 256`` is 128
+to 186. It stays in its window for the noise sets. For example, with
+``ncs = 2`` bin 16 is the last bin of window 66 and is not searched
+(``139 x 16 mod 256 = 176``), because the undelayed peak of window 65 lies
+at bin 16.58, between bin 16 and ``B(65) = 17``. The first bin of a delay is
+never such a bin, so no window loses its only bin.
+
 Noise sets
 ----------
 
@@ -245,22 +256,80 @@ when its peak is greater than ``threshold * 16`` (the threshold is in units of
 The first test only decides whether the root is tested again. If no window
 detects, the root reports nothing. If any window detects, the second test
 (floors from N2) gives the root's detection list. In the second test a
-window whose peak is a lobe does not detect. The peak at bin ``c`` is a lobe
-when a bin ``b`` of another window's search range lies within five bins of
-it, cyclically (``b = c - 5`` to ``c + 5`` modulo 256), and
-``M(b) > M(c)``, or ``M(b) = M(c)`` with ``b`` before ``c`` (``b = c - 5`` to
-``c - 1``). Five bins are 2.7 delays, which covers the main lobe and the
-first two sidelobes. The search ranges of two windows are at least six bins
-apart when ``g = 3``, so the rule only acts for ``ncs`` of 1 to 8. There,
-of two preambles in neighbouring windows with peaks within five bins of each
-other only one is reported, because a peak that near cannot be told from a
-lobe. It is usually the stronger one, but not always: at ``ncs = 1`` the bin
-between two such peaks carries the lobes of both and can decide for the
-weaker window. The first test does
-not use the rule, so the bins of a lobe's window stay out of set N2. The
-transform has no taper, so a preamble far above the threshold has sidelobes
-above it further out than five bins, and it can then still be reported a
-second time in the next window.
+window whose peak is a lobe of a peak in another window does not detect.
+
+The transform has no taper, so a peak at bin ``b`` has lobes whose power
+falls off only as about ``1 / (pi 0.543 d)^2`` at a distance of ``d`` bins
+(0.543 delays a bin). We bound a lobe against the bin that casts it by the
+ratio ``2^-s(d)``, with ``s(1) = 0`` and, for ``d`` of 2 to 128,
+``s(d) = 2 t + d[t-1] - 1``, where ``t`` is the position of the leading one
+of ``d`` and ``d[t-1]`` the bit below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d`` (bins)
+     - 1
+     - 2
+     - 3
+     - 4-5
+     - 6-7
+     - 8-11
+     - 12-15
+     - 16-23
+     - 24-31
+     - 32-47
+     - 48-63
+     - 64-95
+     - 96-127
+     - 128
+   * - ``s(d)``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+
+Over every position of a peak between two bins, ``2^-s(d)`` is at least 4.4
+times the largest lobe of the 256-point transform for ``d`` up to 95, and 3.2
+times beyond. The margin covers noise that adds to a lobe.
+
+The peak at bin ``c`` with metric ``P`` is a lobe when one of these holds:
+
+- near: a bin ``b`` of another window's search range lies ``d`` = 1 to 5
+  bins from ``c``, cyclically, and ``M(b) >> s(d) > P``, or ``d = 1``,
+  ``M(b) = P`` and ``b = c - 1``;
+- far: a lobe source ``b`` of the root lies in another window, at any
+  distance ``d``, and ``key(M(b)) > key(P) + 16 s(d)``.
+
+``key(x)`` is 16 times the bit length of ``x`` plus the four bits below its
+leading one (0 for ``x = 0``), a logarithm of ``x`` to 1/16 of a bit, so the
+far rule compares against ``M(b) / 2^s(d)`` to within about 6%. The lobe
+sources are the peak bins of the first test's four windows with the largest
+keys, leaving out windows whose first-test peak is a near lobe. Of two equal
+keys the window earlier along the profile comes first. Before the second
+test's pass the four source bins are read with the second test's floors,
+and their keys are taken again.
+
+As a result, one preamble is reported once at any level, and of two
+preambles of one root the weaker is still reported while its peak is above
+``2^-s(d)`` of the stronger's. For example, peaks two delays apart (``d`` of
+3 or 4) may differ by 6 to 9 dB, and peaks ten delays apart (``d = 18``) by
+21 dB. The rule has two limits. A lobe more than five bins from the peak
+that casts it is only known as a lobe when that peak is one of the four
+sources, so a root with more than four preambles far above the threshold
+can report a far lobe of the fifth. Two preambles whose peaks are less than
+two delays apart are not always told apart. The first test does not use
+the rule, so the bins of a lobe's window stay out of set N2.
 
 The list is in the order in which the windows lie along the profile
 (window 0, then ``n_per - 1`` down to 1). It holds at most 16 detections. A 17th and later detection is dropped and each
@@ -460,7 +529,9 @@ see Noise estimator below), a test pass of ``268 / DETECTOR_LANES`` cycles,
 and when anything detects, an N2 pass, a second floor job and a second test
 pass. A test pass reads 134 words: words 125 to 127, the whole profile, and
 words 0 to 2 again, so that the lobe rule sees five bins on either side of
-every bin across the wrap. The window labels of the six bins read twice are
+every bin across the wrap. Before the second test pass the detector reads
+the four words that hold the lobe sources, which adds eight cycles at one
+lane and four at two, plus the combiner's latency. The window labels of the six bins read twice are
 those that the window tracker gave them in the profile's own run of the
 pass. At one lane the three passes take 664 of the 1,376 cycles that the
 writes leave free, and at two lanes 396. The floor jobs and the map update

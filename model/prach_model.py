@@ -13,6 +13,8 @@ LIST_LENGTH = 16
 MIN_SET_COUNT = 16
 PEAK_GUARD = 8
 LOBE_REACH = 5
+LOBE_SOURCES = 4
+KEY_MANTISSA = 4
 POWER_SHIFT = 12
 IQ_LIMIT = 1 << 23
 POWER_MAX = (1 << 32) - 1
@@ -94,6 +96,13 @@ def window_plan(ncs):
         unassigned = (position >= ncs) & (position < gap_end)
         window[unassigned] = -1
         search = (window >= 0) & (position - start >= guard)
+        if guard == 0:
+            # Without a guard, a window's last bin that lies nearer the next
+            # delay holds the main lobe of the next window's undelayed peak
+            late = (TONES * np.arange(BINS)) % BINS >= 128
+            late &= (TONES * np.arange(BINS)) % BINS < 187
+            ends = search & (np.roll(window, -1) != window)
+            search &= ~(ends & late)
     first_bin = [int(np.flatnonzero((window == v) & search)[0]) for v in range(n_per)]
     plan = WindowPlan(ncs, n_per, window, search, first_bin, int(np.sum(window < 0)))
     _plans[ncs] = plan
@@ -281,18 +290,69 @@ class TestPass:
     detecting: list
 
 
-def is_lobe(total, plan, peak):
-    """A window's peak that a bin of another window's search range near it outweighs."""
+def lobe_shift(distance):
+    """Power ratio, as a shift, below which a bin is taken for a lobe of a bin this far away."""
+    if distance <= 1:
+        return 0
+    top = distance.bit_length() - 1
+    return 2 * top + ((distance >> (top - 1)) & 1) - 1
+
+
+def magnitude_key(value):
+    """Bit length and the next KEY_MANTISSA bits, as one number that grows with the value."""
+    value = int(value)
+    if value <= 0:
+        return 0
+    length = value.bit_length()
+    if length - 1 >= KEY_MANTISSA:
+        mantissa = (value >> (length - 1 - KEY_MANTISSA)) & ((1 << KEY_MANTISSA) - 1)
+    else:
+        mantissa = (value << (KEY_MANTISSA - length + 1)) & ((1 << KEY_MANTISSA) - 1)
+    return (length << KEY_MANTISSA) | mantissa
+
+
+def cyclic_distance(a, b):
+    distance = (a - b) % BINS
+    return min(distance, BINS - distance)
+
+
+def is_near_lobe(total, plan, peak):
+    """A bin of another window's search range within LOBE_REACH bins outweighs the peak."""
+    value = int(total[peak])
     for step in range(1, LOBE_REACH + 1):
+        shift = lobe_shift(step)
         for other, before in (((peak - step) % BINS, True), ((peak + step) % BINS, False)):
             if not plan.search[other] or plan.window[other] == plan.window[peak]:
                 continue
-            if total[other] > total[peak] or (total[other] == total[peak] and before):
+            scaled = int(total[other]) >> shift
+            if scaled > value or (step == 1 and scaled == value and before):
                 return True
     return False
 
 
-def run_test(powers, members, plan, entry, map_value, map_valid, revision, lobes=False):
+def is_far_lobe(total, plan, peak, sources):
+    """A source bin of another window outweighs the peak, at any distance."""
+    key = magnitude_key(total[peak])
+    for source in sources:
+        if plan.window[source] == plan.window[peak]:
+            continue
+        shift = lobe_shift(cyclic_distance(source, peak))
+        if magnitude_key(total[source]) > key + (shift << KEY_MANTISSA):
+            return True
+    return False
+
+
+def lobe_sources(test, plan):
+    """Peak bins of the first test's largest windows that are no near lobe."""
+    if plan.ncs == 0:
+        return []
+    windows = [v for v in range(plan.n_per)
+               if not is_near_lobe(test.metric, plan, test.peak_bin[v])]
+    windows.sort(key=lambda v: (-magnitude_key(test.peak_value[v]), plan.first_bin[v]))
+    return [test.peak_bin[v] for v in windows[:LOBE_SOURCES]]
+
+
+def run_test(powers, members, plan, entry, map_value, map_valid, revision, sources=None):
     count = int(np.sum(members))
     measured = []
     source = []
@@ -329,7 +389,9 @@ def run_test(powers, members, plan, entry, map_value, map_valid, revision, lobes
     # Windows in the order they lie along the profile
     detecting = [v for v in sorted(range(plan.n_per), key=lambda v: plan.first_bin[v])
                  if peak_value[v] > entry.threshold * 16
-                 and not (lobes and is_lobe(total, plan, peak_bin[v]))]
+                 and not (sources is not None
+                          and (is_near_lobe(total, plan, peak_bin[v])
+                               or is_far_lobe(total, plan, peak_bin[v], sources)))]
     return TestPass(count, measured, source, floors, quotients, total, peak_bin, peak_value,
                     detecting)
 
@@ -408,7 +470,8 @@ def detect_root(powers, entry, k, context, occasion, map_value, map_valid, revis
         second_set = distance > PEAK_GUARD
     else:
         second_set = ~np.isin(plan.window, first.detecting)
-    second = run_test(powers, second_set, plan, entry, map_value, map_valid, revision, lobes=True)
+    sources = lobe_sources(first, plan)
+    second = run_test(powers, second_set, plan, entry, map_value, map_valid, revision, sources)
     report.second = second
 
     noise = min(sum(second.floors) // STREAMS, NOISE_MAX)

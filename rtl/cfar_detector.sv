@@ -1,12 +1,14 @@
 // Root control, window search and detection list of the detector. Each root,
-// in order of root_written, gets N1 floors and a first test that only marks
-// detecting windows. If any window detects, a pass sums the N2 set for new
-// floors and a second test fills the list, which is handed to the egress
-// while the noise map is updated before the profile half is released. A test
-// pass reads three words past each end of the profile, so that every bin is
-// searched with the five bins on either side of it, across the wrap; the
-// second test drops a window whose peak a bin of another window there
-// outweighs, because that peak is a lobe.
+// in order of root_written, gets N1 floors and a first test that marks
+// detecting windows and keeps the peaks of the four largest windows as lobe
+// sources. If any window detects, a pass sums the N2 set for new floors, the
+// source bins are read again with them, and a second test fills the list,
+// which is handed to the egress while the noise map is updated before the
+// profile half is released. A test pass reads three words past each end of
+// the profile, so that every bin is searched with the five bins on either
+// side of it, across the wrap. The second test drops a window whose peak is
+// a lobe: a bin of another window within five bins, or a source at any
+// distance, outweighs it by more than the lobe ratio for that distance.
 module cfar_detector
   import prach_pkg::*;
 #(
@@ -48,7 +50,13 @@ module cfar_detector
   localparam int Reach = 5;
   localparam int RollBins = 6;
   localparam int PassBins = 256 + 2 * RollBins;
-  localparam int Depth = 2 * Reach + LANES;
+  localparam int Sources = 4;
+  localparam int SourceSteps = Sources * 2 / LANES;
+
+  // The searched bins of one step sit at Center + LANES - 1 - j, a whole
+  // number of steps deep, so that lane 0 holds an even bin
+  localparam int Center = (Reach + LANES - 1) / LANES * LANES;
+  localparam int Depth = Center + LANES + Reach;
 
   typedef enum logic [2:0] {
     Idle,
@@ -56,6 +64,7 @@ module cfar_detector
     TestFirst,
     SecondSums,
     FloorSecond,
+    SourceRead,
     TestSecond,
     Report
   } state_t;
@@ -68,6 +77,7 @@ module cfar_detector
   logic   pending;
   logic   map_pending;
   logic   testing;
+  logic   searching;
   logic   summing;
   logic   pace;
 
@@ -80,6 +90,7 @@ module cfar_detector
   logic [7:0]  gap;
   logic [15:0] threshold;
   logic        single_window;
+  logic        no_guard;
   logic [7:0]  index_base;
 
   // Reads
@@ -101,6 +112,8 @@ module cfar_detector
   logic [1:0][7:0] track_window;
   logic            track_odd_next;
   logic [7:0]      track_window_next;
+  logic [1:0]      track_late;
+  logic [1:0]      late_end;
 
   // Second pass membership
   logic [138:0]    window_detect;
@@ -115,6 +128,7 @@ module cfar_detector
     logic        search;
     logic        first;
     logic        last;
+    logic        late_end;
     logic [7:0]  window;
   } label_t;
 
@@ -138,7 +152,25 @@ module cfar_detector
   logic [7:0]                  center_count;
   bin_t [LANES-1:0]            center;
   logic [LANES-1:0]            center_main;
+  logic [LANES-1:0]            near_lobe;
+  logic [LANES-1:0]            far_lobe;
   logic [LANES-1:0]            lobe;
+
+  // Lobe sources
+  logic [Sources-1:0]          source_valid;
+  logic [Sources-1:0][7:0]     source_bin;
+  logic [Sources-1:0][7:0]     source_window;
+  logic [Sources-1:0][8:0]     source_key;
+  logic [$clog2(SourceSteps)-1:0] source_step;
+  logic [$clog2(Sources)-1:0]  source_word;
+  logic                        source_lane;
+  logic [8:0]                  metric_key;
+  logic [1:0][8:0]             close_key;
+  logic [1:0][Sources-1:0]     stays;
+  logic [Sources-1:0]          ranked_valid;
+  logic [Sources-1:0][7:0]     ranked_bin;
+  logic [Sources-1:0][7:0]     ranked_window;
+  logic [Sources-1:0][8:0]     ranked_key;
 
   // Peak search: segments of one step
   logic        step_final;
@@ -211,7 +243,8 @@ module cfar_detector
   logic [31:0]      report_entry;
   logic             list_sent;
 
-  assign testing = (state == TestFirst) | (state == TestSecond);
+  assign searching = (state == TestFirst) | (state == TestSecond);
+  assign testing = searching | (state == SourceRead);
   assign summing = state == SecondSums;
   assign pace = (LANES == 1) & testing;
 
@@ -278,6 +311,12 @@ module cfar_detector
         end
         FloorSecond: begin
           if (floor_done) begin
+            state <= SourceRead;
+            pass_start <= 1'b1;
+          end
+        end
+        SourceRead: begin
+          if (metric_valid && source_step == $clog2(SourceSteps)'(SourceSteps - 1)) begin
             state <= TestSecond;
             pass_start <= 1'b1;
           end
@@ -329,6 +368,7 @@ module cfar_detector
     threshold <= root_written_tag.threshold;
     root_min_floor <= root_written_tag.min_floor;
     single_window <= (root_written_tag.ncs == 8'd0) | (root_written_tag.ncs >= 8'd139);
+    no_guard <= (root_written_tag.ncs != 8'd0) & (root_written_tag.ncs < 8'd3);
   end
 
   always_ff @(posedge gclk) begin
@@ -344,8 +384,16 @@ module cfar_detector
   // With one lane a read is followed by a free cycle, so that the profile
   // store holds the word while the combiner takes its second bin. A test
   // pass starts three words before the end of the profile and runs three
-  // words past it.
-  assign read_last = testing ? 8'(PassBins / 2 - 1) : 8'd127;
+  // words past it. Before the second test the source words are read alone.
+  always_comb begin
+    if (state == SourceRead) begin
+      read_last = 8'(Sources - 1);
+    end else if (testing) begin
+      read_last = 8'(PassBins / 2 - 1);
+    end else begin
+      read_last = 8'd127;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -378,7 +426,8 @@ module cfar_detector
     end
   end
 
-  assign rd_addr = {parity, read_word};
+  assign source_word = read_count[$clog2(Sources)-1:0];
+  assign rd_addr = {parity, (state == SourceRead) ? source_bin[source_word][7:1] : read_word};
 
   // Window position, advanced on the profile's own bins
   assign track_advance = summing ? grant_1 : step_valid & in_main[LANES-1] & (LANES == 2 || half);
@@ -398,7 +447,8 @@ module cfar_detector
     .last          (track_last),
     .window        (track_window),
     .odd_next      (track_odd_next),
-    .window_next   (track_window_next)
+    .window_next   (track_window_next),
+    .late          (track_late)
   );
 
   // N2 membership of the word read two cycles earlier. The odd bin's window
@@ -436,7 +486,12 @@ module cfar_detector
   // Bins of the pass. The first and last six bins of a pass are bins 250 to
   // 255 and 0 to 5 again, and take the window labels that the tracker gave
   // them in the profile's own run.
-  assign step_valid = metric_valid & testing;
+  assign step_valid = metric_valid & searching;
+
+  // Without a guard, a window's last bin that lies nearer the next delay is
+  // not searched, because it carries the main lobe of the next window's
+  // undelayed peak. The bin before it closes the window instead.
+  assign late_end = {2{no_guard}} & track_last & track_late;
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
@@ -448,9 +503,12 @@ module cfar_detector
       end else if (in_after[j]) begin
         incoming[j].label = start_labels[3'(pass_bin + 9'(j) - 9'(256 + RollBins))];
       end else begin
-        incoming[j].label.search = track_search[(LANES == 2) ? 1'(j) : half];
+        incoming[j].label.search = track_search[(LANES == 2) ? 1'(j) : half]
+                                 & ~late_end[(LANES == 2) ? 1'(j) : half];
         incoming[j].label.first = track_first[(LANES == 2) ? 1'(j) : half];
-        incoming[j].label.last = track_last[(LANES == 2) ? 1'(j) : half];
+        incoming[j].label.last = track_last[(LANES == 2) ? 1'(j) : half]
+                               & ~late_end[(LANES == 2) ? 1'(j) : half];
+        incoming[j].label.late_end = late_end[(LANES == 2) ? 1'(j) : half];
         incoming[j].label.window = track_window[(LANES == 2) ? 1'(j) : half];
       end
       incoming[j].metric = metric[j];
@@ -505,26 +563,54 @@ module cfar_detector
     end
   end
 
-  // A searched bin is a lobe when a bin of another window's search range
-  // within five bins is greater, or equal and before it. Lane j sits at
-  // Reach + LANES - 1 - j, so a lower index is a later bin.
+  // A searched bin is a near lobe when a bin of another window's search
+  // range k bins away, shifted down by lobe_shift(k), is greater, or for
+  // k = 1 equal and before it. Lane j sits at Center + LANES - 1 - j, so a
+  // lower index is a later bin.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      center[j] = around[Reach + LANES - 1 - j];
-      center_main[j] = around_main[Reach + LANES - 1 - j];
-      lobe[j] = 1'b0;
+      center[j] = around[Center + LANES - 1 - j];
+      center[j].label.last = around[Center + LANES - 1 - j].label.last
+                           | around[Center + LANES - 2 - j].label.late_end;
+      center_main[j] = around_main[Center + LANES - 1 - j];
+      near_lobe[j] = 1'b0;
       for (int k = 1; k <= Reach; k++) begin
-        if (around[Reach + LANES - 1 - j - k].label.search
-            && around[Reach + LANES - 1 - j - k].label.window != center[j].label.window
-            && around[Reach + LANES - 1 - j - k].metric > center[j].metric) begin
-          lobe[j] = 1'b1;
+        if (around[Center + LANES - 1 - j - k].label.search
+            && around[Center + LANES - 1 - j - k].label.window != center[j].label.window
+            && (around[Center + LANES - 1 - j - k].metric >> lobe_shift(8'(k))) > center[j].metric) begin
+          near_lobe[j] = 1'b1;
         end
-        if (around[Reach + LANES - 1 - j + k].label.search
-            && around[Reach + LANES - 1 - j + k].label.window != center[j].label.window
-            && around[Reach + LANES - 1 - j + k].metric >= center[j].metric) begin
-          lobe[j] = 1'b1;
+        if (around[Center + LANES - 1 - j + k].label.search
+            && around[Center + LANES - 1 - j + k].label.window != center[j].label.window
+            && ((around[Center + LANES - 1 - j + k].metric >> lobe_shift(8'(k))) > center[j].metric
+                || (k == 1 && around[Center + LANES - 1 - j + k].metric == center[j].metric))) begin
+          near_lobe[j] = 1'b1;
         end
       end
+    end
+  end
+
+  // A searched bin of the second test is a far lobe when the key of a
+  // source in another window exceeds its own key by more than lobe_shift of
+  // their distance, in steps of the bit length.
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      logic [7:0] offset;
+      logic [7:0] distance;
+      logic [9:0] bar;
+
+      far_lobe[j] = 1'b0;
+      for (int i = 0; i < Sources; i++) begin
+        offset = 8'(center_count + 8'(j) - source_bin[i]);
+        distance = offset[7] ? 8'(-offset) : offset;
+        bar = {1'b0, magnitude_key(center[j].metric)} + {2'b00, lobe_shift(distance), 4'd0};
+        if (source_valid[i]
+            && source_window[i] != center[j].label.window
+            && {1'b0, source_key[i]} > bar) begin
+          far_lobe[j] = 1'b1;
+        end
+      end
+      lobe[j] = near_lobe[j] | (far_lobe[j] & (state == TestSecond));
     end
   end
 
@@ -681,6 +767,67 @@ module cfar_detector
       if (close_valid[0]) begin
         center_bin <= close_bin[0];
       end
+    end
+  end
+
+  // Lobe sources: the first test keeps the peaks of the four windows with the
+  // largest keys that are not near lobes, an earlier window winning a tie.
+  // Before the second test the source words are read with its floors and
+  // the keys taken again.
+  always_comb begin
+    ranked_valid = source_valid;
+    ranked_bin = source_bin;
+    ranked_window = source_window;
+    ranked_key = source_key;
+    for (int j = 0; j < 2; j++) begin
+      close_key[j] = magnitude_key(close_peak[j]);
+      for (int i = 0; i < Sources; i++) begin
+        stays[j][i] = ranked_valid[i] && ranked_key[i] >= close_key[j];
+      end
+      if (close_valid[j] && !close_lobe[j]) begin
+        for (int i = Sources - 1; i >= 0; i--) begin
+          if (!stays[j][i] && (i == 0 || stays[j][i - 1])) begin
+            ranked_valid[i] = 1'b1;
+            ranked_bin[i] = close_bin[j];
+            ranked_window[i] = close_window[j];
+            ranked_key[i] = close_key[j];
+          end else if (!stays[j][i]) begin
+            ranked_valid[i] = ranked_valid[i - 1];
+            ranked_bin[i] = ranked_bin[i - 1];
+            ranked_window[i] = ranked_window[i - 1];
+            ranked_key[i] = ranked_key[i - 1];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state == FloorFirst) begin
+      source_valid <= '0;
+    end else if (state == TestFirst) begin
+      source_valid <= ranked_valid;
+      source_bin <= ranked_bin;
+      source_window <= ranked_window;
+      source_key <= ranked_key;
+    end else if (state == SourceRead && metric_valid) begin
+      for (int i = 0; i < Sources; i++) begin
+        if (source_step[$clog2(SourceSteps)-1:(LANES == 1) ? 1 : 0] == $clog2(Sources)'(i)
+            && (LANES == 2 || source_step[0] == source_bin[i][0])) begin
+          source_key[i] <= metric_key;
+        end
+      end
+    end
+  end
+
+  assign source_lane = (LANES == 2) ? source_bin[source_step[$clog2(Sources)-1:0]][0] : 1'b0;
+  assign metric_key = magnitude_key(metric[source_lane]);
+
+  always_ff @(posedge gclk) begin
+    if (state != SourceRead) begin
+      source_step <= '0;
+    end else if (metric_valid) begin
+      source_step <= source_step + 1'b1;
     end
   end
 

@@ -36,4 +36,31 @@ package prach_pkg;
     return 2'd0;
   endfunction
 
+  // Lobe ratio of a bin at a distance, as a right shift: 2 t + b - 1 for a
+  // distance whose leading one is bit t and whose next bit is b
+  function automatic logic [3:0] lobe_shift(input logic [7:0] distance);
+    logic [3:0] shift;
+    shift = 4'd0;
+    for (int top = 1; top < 8; top++) begin
+      if (distance[top]) begin
+        shift = 4'(2 * top - 1) + {3'd0, distance[top - 1]};
+      end
+    end
+    return shift;
+  endfunction
+
+  // Bit length of a metric and the four bits below its leading one
+  function automatic logic [8:0] magnitude_key(input logic [26:0] value);
+    logic [4:0]  length;
+    logic [30:0] padded;
+    length = 5'd0;
+    for (int i = 0; i < 27; i++) begin
+      if (value[i]) begin
+        length = 5'(i + 1);
+      end
+    end
+    padded = {value, 4'd0};
+    return {length, 4'(padded >> (length - 5'd1))};
+  endfunction
+
 endpackage

@@ -24,7 +24,8 @@ module window_tracker
   output logic [1:0]     last,
   output logic [1:0][7:0] window,
   output logic           odd_next,
-  output logic [7:0]     window_next
+  output logic [7:0]     window_next,
+  output logic [1:0]     late
 );
 
   logic [1:0]  guard;
@@ -104,6 +105,12 @@ module window_tracker
   assign first[0] = first_even;
   assign window[0] = window_even;
   assign last[0] = search[0] & end_even;
+
+  // A bin is late when it lies nearer the next delay than its own, that is
+  // when 139 b mod 256 is 128 to 186. The low byte of position holds
+  // 139 b + 69 for the even bin.
+  assign late[0] = position[7:0] >= 8'd197;
+  assign late[1] = 8'(position[7:0] + 8'd139) >= 8'd197;
 
   // Odd bin
   assign odd_next = end_even;

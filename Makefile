@@ -311,6 +311,11 @@ check-model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
+# The bench on a copy of the RTL built with two detector lanes
+.PHONY: bench-lanes2
+bench-lanes2:
+	scripts/bench_lanes.sh 2 $(BUILD_DIR)/lanes2
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(BUILD_DIR)/signoff/mutants
 
@@ -338,7 +343,7 @@ unit-cells:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/ci
 
-ci: check-model check-reset-x ci-flow ci-signoff
+ci: check-model check-reset-x bench-lanes2 ci-flow ci-signoff
 
 # ------------------------------------------------------------------
 # A1 revision: A0's RTL with the patches in eco/, applied to a copy

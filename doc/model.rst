@@ -215,3 +215,22 @@ follows three rules so that the model and the block agree:
      - 2
      - ``rst_n`` and ``axi_rst_n`` alone, each falling at five phases of its
        clock into back-to-back traffic, with the port edges checked
+
+Two-lane run
+============
+
+The block is built with ``DETECTOR_LANES`` = 1, but two lanes must give the
+same result words, and the sign-off bench cannot override a parameter. We
+therefore run the same testbench and cases on a copy of the RTL whose
+``prach_detector`` defaults to two lanes. ``scripts/bench_lanes.sh 2 OUTDIR``
+copies the files of ``design.json`` into ``OUTDIR``, sets the default there,
+and builds the bench with the same files, top, timescale and Verilator options
+as sign-off. It then runs it from the project root once for each plusargs
+entry of ``design.json``, with the ``+period_ns`` of ``clk`` last. A run
+passes only when its last line is ``BENCH PASS`` and no line holds
+``BENCH FAIL``, a Verilator error or a failed assertion. A failed build, an
+unreadable ``design.json``, a missing tool or a run that outlasts the bench's
+whole time budget (``seconds`` in ``design.json``) fails the check.
+``make bench-lanes2`` runs it into ``build/lanes2`` and is part of
+``make ci``. With 1 as its first argument the script repeats the sign-off
+bench, which is how the script itself is checked.

@@ -308,26 +308,28 @@ The peak at bin ``c`` with metric ``P`` is a lobe when one of these holds:
 - near: a bin ``b`` of another window's search range lies ``d`` = 1 to 5
   bins from ``c``, cyclically, and ``M(b) >> s(d) > P``, or ``d = 1``,
   ``M(b) = P`` and ``b = c - 1``;
-- far: a lobe source ``b`` of the root lies in another window, at any
-  distance ``d``, and ``key(M(b)) > key(P) + 16 s(d)``.
+- far: a lobe source ``b`` of the root lies in another window, ``d`` = 2 to
+  128 bins from ``c``, and ``len(M(b)) >= len(P) + s(d)``, where ``len`` is
+  the bit length (0 for 0).
 
-``key(x)`` is 16 times the bit length of ``x`` plus the four bits below its
-leading one (0 for ``x = 0``), a logarithm of ``x`` to 1/16 of a bit, so the
-far rule compares against ``M(b) / 2^s(d)`` to within about 6%. The lobe
-sources are the peak bins of the first test's four windows with the largest
-keys, leaving out windows whose first-test peak is a near lobe. Of two equal
-keys the window earlier along the profile comes first. Before the second
-test's pass the four source bins are read with the second test's floors,
-and their keys are taken again.
+The far rule thus always drops a peak at or below ``M(b) / 2^s(d)``, and may
+drop one up to twice that, because it compares bit lengths only. The lobe
+sources are the peak bins of the first test's two windows with the longest
+peaks in bits, leaving out windows whose first-test peak is a near lobe. Of
+two equal lengths the window earlier along the profile comes first. Before
+the second test's pass the two source bins are read with the second test's
+floors, and their lengths are taken again. Neither rule needs to compare
+windows in the RTL, because no bin of the peak's own window outweighs the
+peak.
 
 As a result, one preamble is reported once at any level, and of two
 preambles of one root the weaker is still reported while its peak is above
-``2^-s(d)`` of the stronger's. For example, peaks two delays apart (``d`` of
-3 or 4) may differ by 6 to 9 dB, and peaks ten delays apart (``d = 18``) by
-21 dB. The rule has two limits. A lobe more than five bins from the peak
-that casts it is only known as a lobe when that peak is one of the four
-sources, so a root with more than four preambles far above the threshold
-can report a far lobe of the fifth. Two preambles whose peaks are less than
+``2^-s(d)`` of the stronger's (twice that beyond five bins). For example,
+peaks two delays apart (``d`` of 3 or 4) may differ by 6 to 9 dB, and peaks
+ten delays apart (``d = 18``) by 18 dB. The rule has two limits. A lobe more
+than five bins from the peak that casts it is only known as a lobe when
+that peak is one of the two sources, so a root with more than two
+preambles far above the threshold can report a far lobe of the third. Two preambles whose peaks are less than
 two delays apart are not always told apart. The first test does not use
 the rule, so the bins of a lobe's window stay out of set N2.
 
@@ -529,11 +531,11 @@ see Noise estimator below), a test pass of ``268 / DETECTOR_LANES`` cycles,
 and when anything detects, an N2 pass, a second floor job and a second test
 pass. A test pass reads 134 words: words 125 to 127, the whole profile, and
 words 0 to 2 again, so that the lobe rule sees five bins on either side of
-every bin across the wrap. Before the second test pass the detector reads
-the four words that hold the lobe sources, which adds eight cycles at one
-lane and four at two, plus the combiner's latency. The window labels of the six bins read twice are
+every bin across the wrap. The window labels of the six bins read twice are
 those that the window tracker gave them in the profile's own run of the
-pass. At one lane the three passes take 664 of the 1,376 cycles that the
+pass. Before the second test pass the detector reads the two words that
+hold the lobe sources, which adds four cycles at one lane and two at two,
+plus the combiner's six-cycle latency. At one lane the three passes take 664 of the 1,376 cycles that the
 writes leave free, and at two lanes 396. The floor jobs and the map update
 read no profile, so they add to the detector's time per root but not to its
 reads. When the detector has handed its list to the egress, the root's

@@ -13,8 +13,7 @@ LIST_LENGTH = 16
 MIN_SET_COUNT = 16
 PEAK_GUARD = 8
 LOBE_REACH = 5
-LOBE_SOURCES = 4
-KEY_MANTISSA = 4
+LOBE_SOURCES = 2
 POWER_SHIFT = 12
 IQ_LIMIT = 1 << 23
 POWER_MAX = (1 << 32) - 1
@@ -298,19 +297,6 @@ def lobe_shift(distance):
     return 2 * top + ((distance >> (top - 1)) & 1) - 1
 
 
-def magnitude_key(value):
-    """Bit length and the next KEY_MANTISSA bits, as one number that grows with the value."""
-    value = int(value)
-    if value <= 0:
-        return 0
-    length = value.bit_length()
-    if length - 1 >= KEY_MANTISSA:
-        mantissa = (value >> (length - 1 - KEY_MANTISSA)) & ((1 << KEY_MANTISSA) - 1)
-    else:
-        mantissa = (value << (KEY_MANTISSA - length + 1)) & ((1 << KEY_MANTISSA) - 1)
-    return (length << KEY_MANTISSA) | mantissa
-
-
 def cyclic_distance(a, b):
     distance = (a - b) % BINS
     return min(distance, BINS - distance)
@@ -331,13 +317,13 @@ def is_near_lobe(total, plan, peak):
 
 
 def is_far_lobe(total, plan, peak, sources):
-    """A source bin of another window outweighs the peak, at any distance."""
-    key = magnitude_key(total[peak])
+    """A source of another window two or more bins away outweighs the peak, by bit length."""
+    length = int(total[peak]).bit_length()
     for source in sources:
-        if plan.window[source] == plan.window[peak]:
+        distance = cyclic_distance(source, peak)
+        if plan.window[source] == plan.window[peak] or distance < 2:
             continue
-        shift = lobe_shift(cyclic_distance(source, peak))
-        if magnitude_key(total[source]) > key + (shift << KEY_MANTISSA):
+        if int(total[source]).bit_length() >= length + lobe_shift(distance):
             return True
     return False
 
@@ -348,7 +334,7 @@ def lobe_sources(test, plan):
         return []
     windows = [v for v in range(plan.n_per)
                if not is_near_lobe(test.metric, plan, test.peak_bin[v])]
-    windows.sort(key=lambda v: (-magnitude_key(test.peak_value[v]), plan.first_bin[v]))
+    windows.sort(key=lambda v: (-int(test.peak_value[v]).bit_length(), plan.first_bin[v]))
     return [test.peak_bin[v] for v in windows[:LOBE_SOURCES]]
 
 

@@ -1,6 +1,6 @@
 // Root control, window search and detection list of the detector. Each root,
 // in order of root_written, gets N1 floors and a first test that marks
-// detecting windows and keeps the peaks of the four largest windows as lobe
+// detecting windows and keeps the peaks of the two largest windows as lobe
 // sources. If any window detects, a pass sums the N2 set for new floors, the
 // source bins are read again with them, and a second test fills the list,
 // which is handed to the egress while the noise map is updated before the
@@ -9,6 +9,8 @@
 // side of it, across the wrap. The second test drops a window whose peak is
 // a lobe: a bin of another window within five bins, or a source at any
 // distance, outweighs it by more than the lobe ratio for that distance.
+// Neither test compares window labels, because a bin of the peak's own
+// window never outweighs the peak.
 module cfar_detector
   import prach_pkg::*;
 #(
@@ -50,7 +52,7 @@ module cfar_detector
   localparam int Reach = 5;
   localparam int RollBins = 6;
   localparam int PassBins = 256 + 2 * RollBins;
-  localparam int Sources = 4;
+  localparam int Sources = 2;
   localparam int SourceSteps = Sources * 2 / LANES;
 
   // The searched bins of one step sit at Center + LANES - 1 - j, a whole
@@ -91,6 +93,8 @@ module cfar_detector
   logic [15:0] threshold;
   logic        single_window;
   logic        no_guard;
+  logic        window_1;
+  logic [7:0]  guard_start;
   logic [7:0]  index_base;
 
   // Reads
@@ -144,8 +148,8 @@ module cfar_detector
   logic [LANES-1:0]            in_before;
   logic [LANES-1:0]            in_after;
   bin_t [LANES-1:0]            incoming;
-  label_t [RollBins-1:0]       end_labels;
-  label_t [RollBins-1:0]       start_labels;
+  logic [RollBins-1:0]         end_search;
+  logic [RollBins-1:0]         start_search;
   bin_t [Depth-1:0]            around;
   logic [Depth-1:0]            around_main;
   logic                        center_step;
@@ -159,18 +163,16 @@ module cfar_detector
   // Lobe sources
   logic [Sources-1:0]          source_valid;
   logic [Sources-1:0][7:0]     source_bin;
-  logic [Sources-1:0][7:0]     source_window;
-  logic [Sources-1:0][8:0]     source_key;
+  logic [Sources-1:0][4:0]     source_length;
   logic [$clog2(SourceSteps)-1:0] source_step;
   logic [$clog2(Sources)-1:0]  source_word;
   logic                        source_lane;
-  logic [8:0]                  metric_key;
-  logic [1:0][8:0]             close_key;
+  logic [4:0]                  metric_length;
+  logic [1:0][4:0]             close_length;
   logic [1:0][Sources-1:0]     stays;
   logic [Sources-1:0]          ranked_valid;
   logic [Sources-1:0][7:0]     ranked_bin;
-  logic [Sources-1:0][7:0]     ranked_window;
-  logic [Sources-1:0][8:0]     ranked_key;
+  logic [Sources-1:0][4:0]     ranked_length;
 
   // Peak search: segments of one step
   logic        step_final;
@@ -369,6 +371,8 @@ module cfar_detector
     root_min_floor <= root_written_tag.min_floor;
     single_window <= (root_written_tag.ncs == 8'd0) | (root_written_tag.ncs >= 8'd139);
     no_guard <= (root_written_tag.ncs != 8'd0) & (root_written_tag.ncs < 8'd3);
+    window_1 <= root_written_tag.ncs <= 8'd69;
+    guard_start <= 8'(8'd139 - {6'd0, window_guard(root_written_tag.ncs)});
   end
 
   always_ff @(posedge gclk) begin
@@ -484,8 +488,11 @@ module cfar_detector
   end
 
   // Bins of the pass. The first and last six bins of a pass are bins 250 to
-  // 255 and 0 to 5 again, and take the window labels that the tracker gave
-  // them in the profile's own run.
+  // 255 and 0 to 5 again. They are never searched themselves and only their
+  // search flags count, as neighbours. Bins 250 to 255 lie at delays 136 to
+  // 138, in the search ranges of the last windows up to the guard of window
+  // 0 (a gap when ncs is over 69), and none of them is a late bin. Bins 0 to
+  // 5 take the flags that the tracker gave them in this pass.
   assign step_valid = metric_valid & searching;
 
   // Without a guard, a window's last bin that lies nearer the next delay is
@@ -498,10 +505,11 @@ module cfar_detector
       in_before[j] = (pass_bin + 9'(j)) < 9'(RollBins);
       in_after[j] = (pass_bin + 9'(j)) >= 9'(256 + RollBins);
       in_main[j] = ~in_before[j] & ~in_after[j];
+      incoming[j].label = '0;
       if (in_before[j]) begin
-        incoming[j].label = end_labels[3'(pass_bin + 9'(j))];
+        incoming[j].label.search = end_search[3'(pass_bin + 9'(j))];
       end else if (in_after[j]) begin
-        incoming[j].label = start_labels[3'(pass_bin + 9'(j) - 9'(256 + RollBins))];
+        incoming[j].label.search = start_search[3'(pass_bin + 9'(j) - 9'(256 + RollBins))];
       end else begin
         incoming[j].label.search = track_search[(LANES == 2) ? 1'(j) : half]
                                  & ~late_end[(LANES == 2) ? 1'(j) : half];
@@ -515,13 +523,18 @@ module cfar_detector
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < RollBins; i++) begin
+      logic [7:0] delay;
+      delay = 8'(136 + i / 2);
+      end_search[i] = single_window | (window_1 & (delay < guard_start));
+    end
+  end
+
   always_ff @(posedge gclk) begin
     for (int j = 0; j < LANES; j++) begin
       if (step_valid && in_main[j] && (pass_bin + 9'(j)) < 9'(2 * RollBins)) begin
-        start_labels[3'(pass_bin + 9'(j) - 9'(RollBins))] <= incoming[j].label;
-      end
-      if (step_valid && in_main[j] && (pass_bin + 9'(j)) >= 9'(256)) begin
-        end_labels[3'(pass_bin + 9'(j) - 9'(256))] <= incoming[j].label;
+        start_search[3'(pass_bin + 9'(j) - 9'(RollBins))] <= incoming[j].label.search;
       end
     end
   end
@@ -563,10 +576,9 @@ module cfar_detector
     end
   end
 
-  // A searched bin is a near lobe when a bin of another window's search
-  // range k bins away, shifted down by lobe_shift(k), is greater, or for
-  // k = 1 equal and before it. Lane j sits at Center + LANES - 1 - j, so a
-  // lower index is a later bin.
+  // A searched bin is a near lobe when a searched bin k bins away, shifted
+  // down by lobe_shift(k), is greater, or for k = 1 equal and before it.
+  // Lane j sits at Center + LANES - 1 - j, so a lower index is a later bin.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       center[j] = around[Center + LANES - 1 - j];
@@ -576,12 +588,10 @@ module cfar_detector
       near_lobe[j] = 1'b0;
       for (int k = 1; k <= Reach; k++) begin
         if (around[Center + LANES - 1 - j - k].label.search
-            && around[Center + LANES - 1 - j - k].label.window != center[j].label.window
             && (around[Center + LANES - 1 - j - k].metric >> lobe_shift(8'(k))) > center[j].metric) begin
           near_lobe[j] = 1'b1;
         end
         if (around[Center + LANES - 1 - j + k].label.search
-            && around[Center + LANES - 1 - j + k].label.window != center[j].label.window
             && ((around[Center + LANES - 1 - j + k].metric >> lobe_shift(8'(k))) > center[j].metric
                 || (k == 1 && around[Center + LANES - 1 - j + k].metric == center[j].metric))) begin
           near_lobe[j] = 1'b1;
@@ -590,23 +600,20 @@ module cfar_detector
     end
   end
 
-  // A searched bin of the second test is a far lobe when the key of a
-  // source in another window exceeds its own key by more than lobe_shift of
-  // their distance, in steps of the bit length.
+  // A searched bin of the second test is a far lobe when a source two or
+  // more bins away is at least lobe_shift of their distance longer in bits
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       logic [7:0] offset;
       logic [7:0] distance;
-      logic [9:0] bar;
 
       far_lobe[j] = 1'b0;
       for (int i = 0; i < Sources; i++) begin
         offset = 8'(center_count + 8'(j) - source_bin[i]);
         distance = offset[7] ? 8'(-offset) : offset;
-        bar = {1'b0, magnitude_key(center[j].metric)} + {2'b00, lobe_shift(distance), 4'd0};
         if (source_valid[i]
-            && source_window[i] != center[j].label.window
-            && {1'b0, source_key[i]} > bar) begin
+            && distance >= 8'd2
+            && {1'b0, source_length[i]} >= {1'b0, bit_length(center[j].metric)} + {2'b00, lobe_shift(distance)}) begin
           far_lobe[j] = 1'b1;
         end
       end
@@ -770,32 +777,29 @@ module cfar_detector
     end
   end
 
-  // Lobe sources: the first test keeps the peaks of the four windows with the
-  // largest keys that are not near lobes, an earlier window winning a tie.
-  // Before the second test the source words are read with its floors and
-  // the keys taken again.
+  // Lobe sources: the first test keeps the peaks of the two windows with the
+  // longest metrics in bits that are not near lobes, an earlier window
+  // winning a tie. Before the second test the source words are read with its
+  // floors and the lengths taken again.
   always_comb begin
     ranked_valid = source_valid;
     ranked_bin = source_bin;
-    ranked_window = source_window;
-    ranked_key = source_key;
+    ranked_length = source_length;
     for (int j = 0; j < 2; j++) begin
-      close_key[j] = magnitude_key(close_peak[j]);
+      close_length[j] = bit_length(close_peak[j]);
       for (int i = 0; i < Sources; i++) begin
-        stays[j][i] = ranked_valid[i] && ranked_key[i] >= close_key[j];
+        stays[j][i] = ranked_valid[i] && ranked_length[i] >= close_length[j];
       end
       if (close_valid[j] && !close_lobe[j]) begin
         for (int i = Sources - 1; i >= 0; i--) begin
           if (!stays[j][i] && (i == 0 || stays[j][i - 1])) begin
             ranked_valid[i] = 1'b1;
             ranked_bin[i] = close_bin[j];
-            ranked_window[i] = close_window[j];
-            ranked_key[i] = close_key[j];
+            ranked_length[i] = close_length[j];
           end else if (!stays[j][i]) begin
             ranked_valid[i] = ranked_valid[i - 1];
             ranked_bin[i] = ranked_bin[i - 1];
-            ranked_window[i] = ranked_window[i - 1];
-            ranked_key[i] = ranked_key[i - 1];
+            ranked_length[i] = ranked_length[i - 1];
           end
         end
       end
@@ -808,20 +812,19 @@ module cfar_detector
     end else if (state == TestFirst) begin
       source_valid <= ranked_valid;
       source_bin <= ranked_bin;
-      source_window <= ranked_window;
-      source_key <= ranked_key;
+      source_length <= ranked_length;
     end else if (state == SourceRead && metric_valid) begin
       for (int i = 0; i < Sources; i++) begin
         if (source_step[$clog2(SourceSteps)-1:(LANES == 1) ? 1 : 0] == $clog2(Sources)'(i)
             && (LANES == 2 || source_step[0] == source_bin[i][0])) begin
-          source_key[i] <= metric_key;
+          source_length[i] <= metric_length;
         end
       end
     end
   end
 
   assign source_lane = (LANES == 2) ? source_bin[source_step[$clog2(Sources)-1:0]][0] : 1'b0;
-  assign metric_key = magnitude_key(metric[source_lane]);
+  assign metric_length = bit_length(metric[source_lane]);
 
   always_ff @(posedge gclk) begin
     if (state != SourceRead) begin

@@ -1,8 +1,9 @@
 // Noise normalization and sum of the eight streams, DETECTOR_LANES bins a
 // cycle. Each power is registered next to its multiplier, multiplied by its
 // stream's reciprocal mantissa in a radix-4 Booth carry-save array, resolved
-// in the next stage, then shifted and saturated to 24 bits, and the eight
-// terms are summed in the last stage. With one lane a read is taken as bin 2w
+// in the next stage, then shifted and saturated to 24 bits. The eight terms
+// go through a carry-save tree in one stage and a carry-propagate add in the
+// last. With one lane a read is taken as bin 2w
 // and then bin 2w+1, so the detector must leave a cycle free after every
 // read, which also keeps rd_data steady for the second bin.
 module combiner #(
@@ -32,6 +33,7 @@ module combiner #(
   logic valid_2;
   logic valid_3;
   logic valid_4;
+  logic valid_5;
 
   logic [7:0][5:0]  digit_single;
   logic [7:0][5:0]  digit_double;
@@ -46,9 +48,11 @@ module combiner #(
   logic [LANES-1:0][7:0][43:0] product_carry_1;
   logic [LANES-1:0][7:0][43:0] product_2;
   logic [LANES-1:0][7:0][23:0] term_3;
+  logic [LANES-1:0][26:0]      metric_sum_4;
+  logic [LANES-1:0][26:0]      metric_carry_4;
 
   // Clock gate
-  assign busy = in_valid | second_half | valid_1 | valid_2 | valid_3 | valid_4 | !rst_n;
+  assign busy = in_valid | second_half | valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | !rst_n;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -65,6 +69,7 @@ module combiner #(
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       second_half <= (LANES == 1) & in_valid;
@@ -72,7 +77,8 @@ module combiner #(
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
-      out_valid <= valid_4;
+      valid_5 <= valid_4;
+      out_valid <= valid_5;
     end
   end
 
@@ -297,7 +303,12 @@ module combiner #(
     );
 
     always_ff @(posedge gclk) begin
-      out_metric[l] <= sum_level[5] + carry_level[5];
+      metric_sum_4[l] <= sum_level[5];
+      metric_carry_4[l] <= carry_level[5];
+    end
+
+    always_ff @(posedge gclk) begin
+      out_metric[l] <= metric_sum_4[l] + metric_carry_4[l];
     end
   end
 

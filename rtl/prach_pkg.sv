@@ -49,18 +49,16 @@ package prach_pkg;
     return shift;
   endfunction
 
-  // Bit length of a metric and the four bits below its leading one
-  function automatic logic [8:0] magnitude_key(input logic [26:0] value);
-    logic [4:0]  length;
-    logic [30:0] padded;
+  // Bit length of a metric, 0 for 0
+  function automatic logic [4:0] bit_length(input logic [26:0] value);
+    logic [4:0] length;
     length = 5'd0;
     for (int i = 0; i < 27; i++) begin
       if (value[i]) begin
         length = 5'(i + 1);
       end
     end
-    padded = {value, 4'd0};
-    return {length, 4'(padded >> (length - 5'd1))};
+    return length;
   endfunction
 
 endpackage

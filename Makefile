@@ -307,6 +307,7 @@ cases:
 
 check-model:
 	python3 model/check_fixed_point.py
+	python3 model/check_lobes.py
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench

@@ -147,13 +147,14 @@ follows three rules so that the model and the block agree:
      - three occasions of four roots, every root detects, root period
    * - ``noise``
      - 26
-     - 93
+     - 81
      - ncs 0 peak guard, power and term clamps, zero stream, q = 4096,
        ncs 69 and 34, noise field clamp, terms just past saturation at
-       floors 1 and 12 (shifts 3 and 7), and a tie of the lobe rule: at
-       ncs 2, threshold 0 and floors of 2000, a strong preamble clamps the
-       metric of the first bin of window 65 and of the last bin of window
-       66, and only window 66 is reported
+       floors 1 and 12 (shifts 3 and 7), and a tie of the lobe rule at
+       ``d = 1``: at ncs 2, threshold 0 and floors of 2000, a strong
+       preamble clamps the metric of the first bin of window 63 and of the
+       last bin of window 64, which is searched because it is not late, and
+       only window 64 is reported
    * - ``backpressure``
      - 9
      - 13
@@ -195,21 +196,39 @@ follows three rules so that the model and the block agree:
      - map contents over several roots and contexts, ncs 200, root index
        140, the logical-root wrap at 137, power saturation on an odd bin
    * - ``nr_standard``
-     - 45
-     - 27
-     - one standard preamble in each of 18 occasions, which must come back
-       as the one word ``k n_per + v``. Twelve are sent without delay at
-       ncs 0, 10, 13, 16 and 26. Two test the lobe rule at ncs 2 (u = 125,
-       v = 62) and ncs 4 (u = 80, v = 0), where the peak's lobes reach the
-       next window's search range. Four are drawn at ncs 6 and 8 with a delay
-       of 0 to ``ncs - 3`` samples, and their timing offset must be that of
-       the bin nearest to the delay. Nine more occasions at ncs 1, 2 and 3
-       each leave a window over the threshold that is a lobe through one
-       bin alone, so that every distance from 1 to 5 on both sides decides
-       a word. One carries a single preamble half a sample late, and eight
-       carry a pair in neighbouring windows with peaks at most five bins
-       apart, of which only the stronger may come back. The generator
-       fails if a side and distance is left without such a window
+     - 83
+     - 103
+     - standard preambles at noise 50 and ``min_floor`` 1, where every
+       preamble must come back once, in its window's place in the list.
+       Eighteen occasions carry one preamble each: twelve without delay at
+       ncs 0, 10, 13, 16 and 26, two at ncs 2 (u = 125, v = 62) and ncs 4
+       (u = 80, v = 0), and four at ncs 6 and 8 with a delay of 0 to
+       ``ncs - 3`` samples, whose timing offset must be that of the bin
+       nearest to the delay. Three are the inputs that the first lobe rule
+       (8cd3e2e) got wrong, with their entries as written: u = 73 at ncs 17
+       and u = 121 at ncs 10, each with a sidelobe over the threshold six
+       bins from the peak (one word each), and at ncs 2 the pair y_8,42 at
+       300 and y_8,43 at 240 per tone (index 43, then 42). Six carry
+       neighbouring pairs at ncs 4, 6 and 8 at 300 and 240 per tone, both
+       ways round, with offsets to within one bin. Seventeen carry one
+       preamble at a random delay, at every ncs of the table from 10 to 69
+       at threshold 500 and 300 per tone, and at ncs 10, 13, 17, 23, 34 and
+       69 at threshold 4000 and 2,000 per tone. Ten occasions at ncs 1, 2
+       and 3 each leave a window over the threshold that one bin alone makes
+       a near lobe, so that every distance from 1 to 5 on both sides decides
+       a word. The lobe comes from a single preamble, or from the stronger
+       of a pair whose weaker one is dropped, and two preambles half as
+       strong again keep the caster out of the lobe sources. Two occasions
+       at ncs 13 and 10 carry two preambles at threshold 500, and each
+       source alone drops a sidelobe six or more bins out. In two pairs at
+       ncs 2 and 1 a late bin decides the words, and with the late bins
+       searched the model would give one word instead of two. Seven pairs
+       at ncs 1 to 5 keep the weaker preamble only because an unsearched
+       bin (a late bin before its peak, or the next window's guard after
+       it) never counts for the lobe rule, at distances 1 to 3 before and
+       1, 2, 3 and 5 after the peak. The generator fails if a side and
+       distance, a source, the far lobes of the first two inputs, a
+       late-bin decision or an unsearched bin is lost
    * - ``reset_edges``
      - 4
      - 2

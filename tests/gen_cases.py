@@ -4,6 +4,8 @@
 # The files are outputs of this script: edit the cases here and run it again.
 
 import argparse
+import contextlib
+import dataclasses
 import os
 import sys
 import traceback
@@ -164,6 +166,10 @@ class Case:
 
     def _command(self, opcode, payload=0):
         self.commands.append((opcode << 88) | payload)
+
+    def reseed(self, seed):
+        """Draws from here on start from seed, so that a change before them leaves them alone."""
+        self.rng = np.random.default_rng(seed)
 
     def write(self, address, data, posted=False):
         assert self.pending_address is None and self.pending_data is None
@@ -416,6 +422,9 @@ def case_workload(case):
     assert len(reports) == 12 and all(detections(reports))
 
 
+TIE_WINDOW = 63
+
+
 def case_noise(case):
     case.context(3, root=60, ncs=0, roots=2)
     case.context(4, root=7, ncs=20, roots=1, min_floor=0)
@@ -463,11 +472,13 @@ def case_noise(case):
 
     # Equal metrics across a window edge. At threshold 0 nearly every window
     # detects in the first test, so N2 is too small and the floors are the
-    # context minimum of 2000. A strong preamble at delay 0 of window 65 then clamps
-    # every term in the first bin of that window and in the last one of
-    # window 66 before it, and the earlier bin wins the tie.
+    # context minimum of 2000. A strong preamble at delay 0 of window 63 then
+    # clamps every term in the first bin of that window and in the last one
+    # of window 64 before it, and the earlier bin wins the tie. Window 64 is
+    # taken because its last bin is searched, which at ncs 2 holds only where
+    # the bin lies nearer its own delay than the next.
     case.context(13, root=50, ncs=2, roots=1, threshold=0, min_floor=2000)
-    tie = case.occasion(13, 0, [(0, 65, 0, 10000)], gain_range=(0.9, 1.1))
+    tie = case.occasion(13, 0, [(0, TIE_WINDOW, 0, 10000)], gain_range=(0.9, 1.1))
     case.end()
 
     peak = strong[0]
@@ -496,13 +507,16 @@ def case_noise(case):
 
     # The words come from the model; the tie itself is checked here
     report = tie[0]
-    edge = model.window_plan(2).first_bin[65]
+    plan = model.window_plan(2)
+    edge = plan.first_bin[TIE_WINDOW]
+    assert plan.window[edge - 1] == TIE_WINDOW + 1 and plan.search[edge - 1]
     assert report.second.floors == [2000] * 8 and report.second.count < model.MIN_SET_COUNT
     assert report.second.metric[edge - 1] == report.second.metric[edge] == 8 * model.TERM_MAX
-    assert report.second.peak_bin[65] == edge and report.second.peak_bin[66] == edge - 1
-    assert outweighing_bins(report)[65] == [("earlier", 1)]
+    assert report.second.peak_bin[TIE_WINDOW] == edge
+    assert report.second.peak_bin[TIE_WINDOW + 1] == edge - 1
+    assert lobe_reasons(report)[TIE_WINDOW] == ([("earlier", 1)], [])
     indices = [(word >> 8) & 0xFF for word in report.words]
-    assert 66 in indices and 65 not in indices, indices
+    assert TIE_WINDOW + 1 in indices and TIE_WINDOW not in indices, indices
 
 
 def case_backpressure(case):
@@ -928,6 +942,7 @@ def case_noise_map(case):
 NR_AMPLITUDE = 300
 NR_NOISE = 50
 NR_THRESHOLD = 4000
+NR_LOW_THRESHOLD = 500
 NR_SHIFTS = [10, 13, 16, 26, 0, 10, 13, 16, 26, 0, 0]
 
 # Roots at ncs 2 and 4, where guards of 0 and 1 delay leave the lobes of a
@@ -941,30 +956,166 @@ NR_GUARD_SHIFTS = [(14, 6), (15, 8)]
 NR_GUARD = 2
 NR_GUARD_OCCASIONS = 2
 
+# Occasions that the first lobe rule, without ratios or sources, got wrong,
+# with their entries as written: (context, CTX_LO, CTX_HI, occasion,
+# preambles of (v, delay, amplitude) with k = 0, words as (index, offset) in
+# list order). The first two leave a sidelobe more than five bins out over
+# the threshold, and the third is a real preamble beside a stronger one.
+NR_REPORTED = [
+    (6, 0x0001_1183, 0x0001_01F4, 1, [(3, 0, 300)], [(3, 0)]),
+    (15, 0x0001_0A23, 0x0001_0FA0, 0, [(9, 0, 2000)], [(9, 0)]),
+    (0, 0x0001_020E, 0x0001_0FA0, 1, [(42, 0, 300), (43, 0, 240)], [(43, 0), (42, 0)]),
+]
+
+# Neighbouring pairs at 300 and 240 per tone, both ways round: (ncs, delay
+# of v, delay of v + 1). At ncs 6 and 8 the second one sits at the end of
+# its window, three delays before the first.
+NR_PAIRS = [(4, 0, 2), (6, 0, 3), (8, 0, 5)]
+NR_PAIR_ROOT = 14
+NR_PAIR_AMPLITUDES = [(300, 240), (240, 300)]
+
+# Two delays apart, the main lobe of one preamble can move the other's peak
+# by a bin, so their offsets are checked to within that
+NR_PAIR_PULL = 1
+
+# One preamble at a random delay, at shifts of the table from 10 up
+NR_TABLE_SHIFTS = [10, 12, 13, 15, 17, 19, 23, 27, 34, 46, 69]
+NR_STRONG_SHIFTS = [10, 13, 17, 23, 34, 69]
+NR_STRONG_AMPLITUDE = 2000
+
 # The detector compares a peak with each of the ten bins around it on its
 # own, so each side and distance needs a window over the threshold that is a
-# lobe through that one bin and no other. The case fails to generate when
-# one is missing. (ncs, logical root, occasions of (v, delay, amplitude)),
-# with k = 0 and the stronger preamble first.
-NR_ONE_BIN_LOBES = [
-    (1, 24, [
-        [(21, 0.5, 1000)],                        # earlier 1
-    ]),
-    (2, 118, [
-        [(62, 0.25, 1000), (63, 0.875, 925)],     # later 2
-        [(66, 0, 800), (67, 0.5, 615)],           # later 3
-        [(55, 0.75, 800), (54, 0.125, 730)],      # earlier 2
-        [(7, 1, 1400), (6, 0.5, 1195)],           # earlier 3
-    ]),
-    (3, 61, [
-        [(39, 0, 2000), (40, 1, 1100)],           # later 4
-        [(31, 0.25, 1000), (32, 0.625, 640)],     # later 5
-        [(39, 0.75, 2000), (38, 0, 1625)],        # earlier 4
-        [(31, 1, 2000), (30, 1, 1230)],           # earlier 5
-    ]),
+# lobe through that one bin alone. The lobe is cast by a lone preamble, or
+# by the main lobe of a stronger one next to a weaker preamble, which the
+# rule then drops. One preamble half as strong again for each lobe source
+# sits far away, so that the caster is never a source and the far rule
+# cannot decide instead. The case fails to generate when a side and
+# distance is left without such a window. (ncs, logical root, caster as
+# (v, delay, amplitude), the weaker preamble or None), with k = 0.
+NR_NEAR_LOBES = [
+    (2, 118, (21, 0.125, 1000), None),                # later 1
+    (2, 118, (6, 0.25, 2000), (7, 1, 1002)),          # later 2
+    (3, 61, (39, 0, 1000), None),                     # later 3
+    (2, 118, (9, 1.375, 2000), (10, 1.25, 502)),      # later 4
+    (3, 61, (3, 0.625, 2000), (4, 0.5, 502)),         # later 5
+    (1, 24, (4, 0.375, 2000), None),                  # earlier 1
+    (2, 118, (6, 1.25, 2000), (5, 0, 1262)),          # earlier 2
+    (3, 61, (20, 1.625, 2000), (21, 1.5, 632)),       # earlier 3
+    (3, 61, (21, 1.625, 2000), (20, 1, 632)),         # earlier 4
+    (3, 61, (7, 1.125, 2000), (6, 1.25, 502)),        # earlier 5
 ]
+NR_ANCHOR_GAIN = 1.5
 LOBE_SIDES = [(side, distance) for side in ("later", "earlier")
               for distance in range(1, model.LOBE_REACH + 1)]
+
+# Far lobes: one preamble for each lobe source, at threshold 500, each of
+# whose sidelobes six or more bins out is dropped by its own source alone.
+# (ncs, logical root, preambles of (v, delay, amplitude))
+NR_FAR_LOBES = [
+    (13, 5, [(1, 0, 300), (6, 0, 450)]),
+    (10, 35, [(1, 0, 1000), (7, 0, 1500)]),
+]
+
+# Without a guard, the undelayed main lobe of window v fills the late last
+# bin of window v + 1. With a weaker preamble in window v + 1, searching
+# that bin would give window v + 1 its peak there, and one of the two
+# windows would then be dropped as a lobe of the other.
+# (ncs, logical root, v, amplitude of v, delay and amplitude of v + 1)
+NR_LATE_BINS = [
+    (2, 14, 5, 1000, 0, 800),
+    (1, 24, 29, 1000, 0, 800),
+]
+
+# A bin outside every search range never outweighs a peak. Pairs show it
+# where the stronger preamble's main lobe fills an unsearched bin near the
+# weaker peak: a late bin before it at ncs 1 and 2, or the guard of the next
+# window after it at ncs 3 to 5. Each pair must give both words, and the
+# weaker peak would be a near lobe of that one unsearched bin alone if it
+# were searched. (ncs, logical root, stronger and weaker preamble as (v,
+# delay, amplitude), side and distance of the unsearched bin)
+NR_UNSEARCHED = [
+    (4, 116, (6, 0.75, 1000), (7, 2.75, 800), ("later", 1)),
+    (5, 40, (2, 0, 1000), (3, 3.625, 550), ("later", 2)),
+    (3, 61, (16, 0, 1000), (17, 1, 400), ("later", 3)),
+    (4, 116, (4, 0, 1000), (5, 1, 300), ("later", 5)),
+    (1, 24, (6, 0.25, 1000), (5, 0.25, 800), ("earlier", 1)),
+    (2, 14, (22, 1.375, 1000), (21, 0.75, 560), ("earlier", 2)),
+    (2, 14, (6, 1.375, 1000), (5, 1.5, 440), ("earlier", 3)),
+]
+
+# Each group draws its noise from a seed of its own, so that a change to
+# one group leaves the others as they were
+NR_SEEDS = {"reported": 1, "pairs": 2, "table": 3, "near": 4, "far": 5, "late": 6, "unsearched": 7}
+
+
+class NrOccasions:
+    """Occasions of standard preambles, with the words that the model gets wrong."""
+
+    def __init__(self, case):
+        self.case = case
+        self.wrong = []
+        self.last_word = {}
+        self.occasion_bit = 0
+
+    def context(self, context, entry):
+        """Writes an entry once the last occasion of its context has sent its words."""
+        if context in self.last_word:
+            if self.last_word[context] is None:
+                self.case.quiet()
+            else:
+                self.case.wait_results(self.last_word[context])
+        self.case.write(8 * context, entry.low_word())
+        self.case.write(8 * context + 4, entry.high_word())
+        assert self.case.model.entry(context) == entry
+        return entry
+
+    def next_bit(self):
+        self.occasion_bit ^= 1
+        return self.occasion_bit
+
+    def occasion(self, context, occasion, preambles, dropped=(), expected=None, pull=0):
+        """Preambles (k, v, delay, amplitude); returns the root reports and the tones.
+
+        Every preamble must come back once, in the place of its window along
+        the profile, except those at the indices in dropped. Its timing
+        offset may be up to pull bins from that of its delay. expected, if
+        given, is the list of words as (index, offset) that this must give.
+        """
+        case = self.case
+        entry = case.model.entry(context)
+        plan = model.window_plan(entry.ncs)
+        windows = [(k, v) for k, v, _, _ in preambles]
+        assert len(set(windows)) == len(windows), f"two preambles in one window: {windows}"
+
+        tones = occasion_tones(case.rng, entry, preambles, noise_rms=NR_NOISE,
+                               gain_range=(1.0, 1.0), noise_spread=(1.0, 1.0))
+        reports = case.send(flat(occasion_beats(context, occasion, tones)))
+        assert case.model.occasion_log[-1][2] == entry
+        self.last_word[context] = len(case.model.results) if any(detections(reports)) else None
+
+        # The peak falls in the bin nearest to the delay, counted from the
+        # bin where the window's search starts
+        kept = sorted((preamble for number, preamble in enumerate(preambles) if number not in dropped),
+                      key=lambda preamble: (preamble[0], plan.first_bin[preamble[1]]))
+        wanted = [(context, occasion, (k * plan.n_per + v) % 256,
+                   (landing_bin(plan.ncs, v, delay) - plan.first_bin[v]) % model.BINS)
+                  for k, v, delay, _ in kept]
+        assert expected is None or [field[2:] for field in wanted] == expected, (wanted, expected)
+        words = [word for report in reports for word in report.words]
+        fields = [(word & 0xF, (word >> 4) & 1, (word >> 8) & 0xFF, (word >> 16) & 0xFF)
+                  for word in words]
+        close = (len(fields) == len(wanted)
+                 and all(got[:3] == want[:3] and abs(got[3] - want[3]) <= pull
+                         for got, want in zip(fields, wanted)))
+        if not close:
+            sent = ", ".join(f"k {k} v {v} delay {delay} amplitude {amplitude}"
+                             for k, v, delay, amplitude in preambles)
+            self.wrong.append(
+                f"context {context} (ncs {plan.ncs}, logical root {entry.root}, threshold "
+                f"{entry.threshold}, {sent}): words "
+                f"{[(index, offset) for _, _, index, offset in fields]} as (index, offset),"
+                f" expected {[(index, offset) for _, _, index, offset in wanted]}")
+        return reports, tones
 
 
 def case_nr_standard(case):
@@ -972,7 +1123,8 @@ def case_nr_standard(case):
     # root numbers k drawn for the other shifts. Each occasion carries one
     # preamble, which must come back as the one word k n_per + v, with
     # timing offset 0 without delay.
-    entry = case.context(0, root=87, ncs=0, roots=2, threshold=NR_THRESHOLD, min_floor=1)
+    run = NrOccasions(case)
+    entry = run.context(0, model.ContextEntry(87, 0, 2, NR_THRESHOLD, 1))
     assert (entry.low_word(), entry.high_word()) == (0x0002_0057, 0x0001_0FA0)
     assert model.physical_root(87) == 95
     draws = [(0, 0, 0, 87, 0, 0, 0)]
@@ -980,128 +1132,283 @@ def case_nr_standard(case):
         root = int(case.rng.choice([i for i in range(138) if i != 87]))
         k = int(case.rng.integers(0, 2))
         v = int(case.rng.integers(0, preambles_per_root(ncs)))
-        case.context(context, root=root, ncs=ncs, roots=2, threshold=NR_THRESHOLD, min_floor=1)
+        run.context(context, model.ContextEntry(root, ncs, 2, NR_THRESHOLD, 1))
         draws.append((context, context & 1, ncs, root, k, v, 0))
 
     # Short guards, occasion 0
     for context, root, ncs, k, v, low in NR_LOBE_ROOTS:
-        entry = case.context(context, root=root, ncs=ncs, roots=2, threshold=NR_THRESHOLD,
-                             min_floor=1)
+        entry = run.context(context, model.ContextEntry(root, ncs, 2, NR_THRESHOLD, 1))
         assert (entry.low_word(), entry.high_word()) == (low, NR_LOBE_HIGH)
         draws.append((context, 0, ncs, root, k, v, 0))
     assert model.physical_root(27) == 125 and model.physical_root(117) == 80
 
-    wrong = []
     for context, occasion, ncs, root, k, v, delay in draws:
-        wrong += nr_occasion(case, context, occasion, ncs, root, [(k, v, delay, NR_AMPLITUDE)])
+        run.occasion(context, occasion, [(k, v, delay, NR_AMPLITUDE)])
 
     # Guards of 2 delays. These are drawn after the occasions above so that
     # those keep their noise, and the delay stays in the search range.
     for context, ncs in NR_GUARD_SHIFTS:
         assert min(3, ncs // 3) == NR_GUARD
         root = int(case.rng.choice([i for i in range(138) if i != 87]))
-        case.context(context, root=root, ncs=ncs, roots=2, threshold=NR_THRESHOLD, min_floor=1)
+        run.context(context, model.ContextEntry(root, ncs, 2, NR_THRESHOLD, 1))
         for occasion in range(NR_GUARD_OCCASIONS):
             k = int(case.rng.integers(0, 2))
             v = int(case.rng.integers(0, preambles_per_root(ncs)))
             delay = int(case.rng.integers(0, ncs - NR_GUARD))
-            wrong += nr_occasion(case, context, occasion, ncs, root, [(k, v, delay, NR_AMPLITUDE)])
+            run.occasion(context, occasion, [(k, v, delay, NR_AMPLITUDE)])
 
-    # Lobes of one bin, one root an occasion. Contexts 1 to 3 are written
-    # again once every word so far is out, so no queued occasion reads them.
-    case.wait_results()
-    occasion = 0
-    for context, (ncs, root, occasions) in enumerate(NR_ONE_BIN_LOBES, start=1):
-        case.context(context, root=root, ncs=ncs, roots=1, threshold=NR_THRESHOLD, min_floor=1)
-        for preambles in occasions:
-            wrong += nr_occasion(case, context, occasion, ncs, root,
-                                 [(0, v, delay, amplitude) for v, delay, amplitude in preambles])
-            occasion ^= 1
+    reported = nr_reported(run)
+    nr_pairs(run)
+    nr_table(run)
+    near = nr_near_lobes(run)
+    far = nr_far_lobes(run)
+    late = nr_late_bins(run)
+    unsearched = nr_unsearched(run)
     case.end()
 
-    covered = one_bin_lobes(case.model.root_log)
-    missing = [f"{side} {distance}" for side, distance in LOBE_SIDES
-               if (side, distance) not in covered]
-    gaps = f"no window is a lobe through one bin alone at {', '.join(missing)}"
-    if wrong:
+    # What each group must hold for the rule to decide its words
+    gaps = []
+    covered = one_bin_lobes(near)
+    missing = [f"{side} {distance}" for side, distance in LOBE_SIDES if (side, distance) not in covered]
+    if missing:
+        gaps.append(f"no window is a lobe through one bin alone at {', '.join(missing)}")
+    for report in reported[:2]:
+        if not far_lobes(report):
+            gaps.append(f"context {report.context}: no window is a far lobe beyond "
+                        f"{model.LOBE_REACH} bins")
+    ranks = {rank for report in far for found in far_lobes(report).values() for rank in found}
+    if ranks != set(range(model.LOBE_SOURCES)):
+        gaps.append(f"far lobes decided by sources {sorted(ranks)} alone, of "
+                    f"{model.LOBE_SOURCES}")
+    for report, tones in late:
+        if late_bin_words(case, report, tones) == report.words:
+            gaps.append(f"context {report.context}: the late bins decide no word")
+    for report, v, side in unsearched:
+        if unsearched_lobes(report).get(v) != [side]:
+            gaps.append(f"context {report.context}: window {v} is not outweighed by one unsearched "
+                        f"bin alone at {side[0]} {side[1]}")
+    if run.wrong:
         raise WordsDiffer("model words differ from the standard preambles sent:\n  "
-                          + "\n  ".join(wrong) + ("\n" + gaps if missing else ""))
-    assert not missing, gaps
+                          + "\n  ".join(run.wrong + gaps))
+    assert not gaps, "\n".join(gaps)
 
 
-def nr_occasion(case, context, occasion, ncs, root, preambles):
-    """Standard preambles (k, v, delay, amplitude); returns what the model's words get wrong.
-
-    Only the strongest one may come back. Any other lies in a window next to
-    it, with its peak within five bins of the strongest one's, so the lobe
-    rule drops it.
-    """
-    strongest = max(preambles, key=lambda preamble: preamble[3])
-    k, v, delay, amplitude = strongest
-    for other in preambles:
-        if other is strongest:
-            continue
-        gap = (landing_bin(ncs, other[1], other[2]) - landing_bin(ncs, v, delay)) % model.BINS
-        assert other[0] == k and abs(other[1] - v) == 1 and other[3] < amplitude
-        assert min(gap, model.BINS - gap) <= model.LOBE_REACH, (other, strongest)
-
-    reports = case.occasion(context, occasion, preambles, noise_rms=NR_NOISE,
-                            gain_range=(1.0, 1.0), noise_spread=(1.0, 1.0))
-    words = [word for report in reports for word in report.words]
-    fields = [(word & 0xF, (word >> 4) & 1, (word >> 8) & 0xFF, (word >> 16) & 0xFF)
-              for word in words]
-
-    # The peak falls in the bin nearest to the delay, counted from the bin
-    # where the window's search starts
-    timing = (landing_bin(ncs, v, delay) - landing_bin(ncs, v, 0)) % model.BINS
-    wanted = [(context, occasion, k * preambles_per_root(ncs) + v, timing)]
-    if fields == wanted:
-        return []
-    sent = ", ".join(f"v {v} delay {delay} amplitude {amplitude}"
-                     for _, v, delay, amplitude in preambles)
-    return [f"context {context} (ncs {ncs}, logical root {root} + {k}, u "
-            f"{model.physical_root((root + k) % 138)}, {sent}): words "
-            f"{[(index, offset) for _, _, index, offset in fields]} as (index, offset),"
-            f" expected {[(index, offset) for _, _, index, offset in wanted]}"]
+def nr_reported(run):
+    """The three occasions that the old rule got wrong; returns their reports."""
+    run.case.reseed(NR_SEEDS["reported"])
+    reports = []
+    for context, low, high, occasion, preambles, words in NR_REPORTED:
+        entry = run.context(context, model.ContextEntry.decode(low, high))
+        assert entry.roots == 1 and entry.min_floor == 1
+        occasion_reports, _ = run.occasion(context, occasion,
+                                           [(0, v, delay, amplitude) for v, delay, amplitude in preambles],
+                                           expected=words)
+        reports += occasion_reports
+    assert [report.u for report in reports] == [73, 121, 8]
+    return reports
 
 
-def outweighing_bins(report):
-    """Second-test windows over the threshold, each with the bins that make its peak a lobe.
+def nr_pairs(run):
+    """Neighbouring preambles at 300 and 240 per tone, which both come back."""
+    case = run.case
+    case.reseed(NR_SEEDS["pairs"])
+    for context, (ncs, delay, later_delay) in enumerate(NR_PAIRS, start=1):
+        run.context(context, model.ContextEntry(NR_PAIR_ROOT, ncs, 1, NR_THRESHOLD, 1))
+        for first, second in NR_PAIR_AMPLITUDES:
+            v = int(case.rng.integers(1, preambles_per_root(ncs) - 1))
+            run.occasion(context, run.next_bit(), [(0, v, delay, first), (0, v + 1, later_delay, second)],
+                         pull=NR_PAIR_PULL)
 
-    A bin outweighs the peak when it lies in another window's search range
-    within five bins and its metric is greater, or equal and before the
-    peak. Bins are given as (side, distance).
+
+def nr_table(run):
+    """One preamble at a random delay, at shifts of the table from 10 up."""
+    case = run.case
+    case.reseed(NR_SEEDS["table"])
+    levels = ([(ncs, NR_LOW_THRESHOLD, NR_AMPLITUDE) for ncs in NR_TABLE_SHIFTS]
+              + [(ncs, NR_THRESHOLD, NR_STRONG_AMPLITUDE) for ncs in NR_STRONG_SHIFTS])
+    for number, (ncs, threshold, amplitude) in enumerate(levels):
+        context = number % model.CONTEXTS
+        root = int(case.rng.integers(0, 138))
+        v = int(case.rng.integers(0, preambles_per_root(ncs)))
+        delay = int(case.rng.integers(0, ncs - model.window_guard(ncs)))
+        run.context(context, model.ContextEntry(root, ncs, 1, threshold, 1))
+        run.occasion(context, run.next_bit(), [(0, v, delay, amplitude)])
+
+
+def nr_near_lobes(run):
+    """Lobes that one bin within five decides; returns their reports."""
+    case = run.case
+    case.reseed(NR_SEEDS["near"])
+    reports = []
+    for number, (ncs, root, caster, weaker) in enumerate(NR_NEAR_LOBES):
+        context = number % model.CONTEXTS
+        run.context(context, model.ContextEntry(root, ncs, 1, NR_LOW_THRESHOLD, 1))
+        n_per = preambles_per_root(ncs)
+        v, delay, amplitude = caster
+        preambles = [(0, v, delay, amplitude)]
+        preambles += [(0, (v + n_per * step // (model.LOBE_SOURCES + 1)) % n_per, 0,
+                       NR_ANCHOR_GAIN * amplitude)
+                      for step in range(1, model.LOBE_SOURCES + 1)]
+        dropped = ()
+        pull = 0
+        if weaker:
+            dropped = (len(preambles),)
+            pull = NR_PAIR_PULL
+            preambles.append((0,) + weaker)
+        occasion_reports, _ = run.occasion(context, run.next_bit(), preambles, dropped, pull=pull)
+        reports += occasion_reports
+    return reports
+
+
+def nr_far_lobes(run):
+    """Sidelobes beyond five bins, each dropped by one source alone; returns the reports."""
+    case = run.case
+    case.reseed(NR_SEEDS["far"])
+    reports = []
+    for number, (ncs, root, preambles) in enumerate(NR_FAR_LOBES):
+        run.context(number, model.ContextEntry(root, ncs, 1, NR_LOW_THRESHOLD, 1))
+        occasion_reports, _ = run.occasion(number, run.next_bit(),
+                                           [(0, v, delay, amplitude) for v, delay, amplitude in preambles])
+        reports += occasion_reports
+    return reports
+
+
+def nr_late_bins(run):
+    """Pairs whose words the late bins decide; returns each report with its tones."""
+    case = run.case
+    case.reseed(NR_SEEDS["late"])
+    late = []
+    for number, (ncs, root, v, amplitude, later_delay, later_amplitude) in enumerate(NR_LATE_BINS):
+        assert model.window_guard(ncs) == 0
+        run.context(number, model.ContextEntry(root, ncs, 1, NR_THRESHOLD, 1))
+        reports, tones = run.occasion(number, run.next_bit(),
+                                      [(0, v, 0, amplitude), (0, v + 1, later_delay, later_amplitude)])
+        late.append((reports[0], tones))
+    return late
+
+
+def nr_unsearched(run):
+    """Pairs whose weaker peak only an unsearched bin outweighs; returns (report, window, side)."""
+    case = run.case
+    case.reseed(NR_SEEDS["unsearched"])
+    pairs = []
+    for number, (ncs, root, stronger, weaker, side) in enumerate(NR_UNSEARCHED):
+        run.context(number, model.ContextEntry(root, ncs, 1, NR_THRESHOLD, 1))
+        reports, _ = run.occasion(number, run.next_bit(), [(0,) + stronger, (0,) + weaker],
+                                  pull=NR_PAIR_PULL)
+        pairs.append((reports[0], weaker[0], side))
+    return pairs
+
+
+def unsearched_lobes(report):
+    """Reported windows that unsearched bins of other windows would make near lobes.
+
+    Each window comes with the bins as (side, distance).
     """
     test = report.second
     if test is None:
         return {}
     plan = model.window_plan(report.entry.ncs)
     windows = {}
+    for v in test.detecting:
+        peak = test.peak_bin[v]
+        value = test.peak_value[v]
+        bins = []
+        for distance in range(1, model.LOBE_REACH + 1):
+            for side, b in (("later", (peak + distance) % model.BINS),
+                            ("earlier", (peak - distance) % model.BINS)):
+                if plan.search[b] or plan.window[b] < 0 or plan.window[b] == v:
+                    continue
+                scaled = int(test.metric[b]) >> model.lobe_shift(distance)
+                if scaled > value or (distance == 1 and side == "earlier" and scaled == value):
+                    bins.append((side, distance))
+        if bins:
+            windows[v] = bins
+    return windows
+
+
+def lobe_reasons(report):
+    """Second-test windows over the threshold, each with what makes its peak a lobe.
+
+    near lists the bins of other windows' search ranges within five bins
+    that outweigh the peak by the lobe ratio of their distance, as (side,
+    distance). far lists, as (rank, distance), the lobe sources that make
+    the peak a far lobe each on its own.
+    """
+    test = report.second
+    if test is None:
+        return {}
+    plan = model.window_plan(report.entry.ncs)
+    sources = model.lobe_sources(report.first, plan)
+    windows = {}
     for v in range(plan.n_per):
         peak = test.peak_bin[v]
-        if test.peak_value[v] <= report.entry.threshold * 16:
+        value = test.peak_value[v]
+        if value <= report.entry.threshold * 16:
             continue
-        bins = []
+        near = []
         for distance in range(1, model.LOBE_REACH + 1):
             for side, b in (("later", (peak + distance) % model.BINS),
                             ("earlier", (peak - distance) % model.BINS)):
                 if not plan.search[b] or plan.window[b] == v:
                     continue
-                if (test.metric[b] > test.metric[peak]
-                        or (side == "earlier" and test.metric[b] == test.metric[peak])):
-                    bins.append((side, distance))
-        windows[v] = bins
+                scaled = int(test.metric[b]) >> model.lobe_shift(distance)
+                if scaled > value or (distance == 1 and side == "earlier" and scaled == value):
+                    near.append((side, distance))
+        far = [(rank, model.cyclic_distance(source, peak)) for rank, source in enumerate(sources)
+               if model.is_far_lobe(test.metric, plan, peak, [source])]
+        assert (v in test.detecting) == (not near and not far), (report.context, v)
+        windows[v] = (near, far)
     return windows
 
 
 def one_bin_lobes(reports):
-    """For each (side, distance), the first window that is a lobe through that bin alone."""
+    """For each (side, distance), the first window that this one bin alone makes a lobe."""
     found = {}
     for report in reports:
-        for v, bins in outweighing_bins(report).items():
-            if len(bins) == 1:
-                found.setdefault(bins[0], (report.context, report.occasion, report.k, v))
+        for v, (near, far) in lobe_reasons(report).items():
+            if len(near) == 1 and not far:
+                found.setdefault(near[0], (report.context, report.occasion, report.k, v))
     return found
+
+
+def far_lobes(report):
+    """Windows that are far lobes only, of one source alone beyond five bins, with its rank."""
+    found = {}
+    for v, (near, far) in lobe_reasons(report).items():
+        if not near and len(far) == 1 and far[0][1] > model.LOBE_REACH:
+            found[v] = [far[0][0]]
+    return found
+
+
+@contextlib.contextmanager
+def late_bins_searched(ncs):
+    """The model's window plan of ncs with the late bins searched, for the calls inside.
+
+    The model has no switch for this, so its plan function is replaced for
+    the time being.
+    """
+    plan = model.window_plan(ncs)
+    searched = dataclasses.replace(plan, search=plan.window >= 0)
+    window_plan = model.window_plan
+    model.window_plan = (lambda value: searched if model.effective_ncs(value) == plan.ncs
+                         else window_plan(value))
+    try:
+        yield searched
+    finally:
+        model.window_plan = window_plan
+
+
+def late_bin_words(case, report, tones):
+    """The root's words as they would be with the late bins searched."""
+    powers = np.array([model.stream_power(tones[s, :model.TONES, 0], tones[s, :model.TONES, 1], report.u)
+                       for s in range(model.STREAMS)])
+    searched = model.window_plan(report.entry.ncs).search.sum()
+    with late_bins_searched(report.entry.ncs) as plan:
+        assert plan.search.sum() > searched
+        other, _ = model.detect_root(powers, report.entry, report.k, report.context, report.occasion,
+                                     report.map_before, report.map_valid_before, case.model.revision)
+    return other.words
 
 
 RESET_CYCLES = 12

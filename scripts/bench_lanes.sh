@@ -54,6 +54,18 @@ for tool in verilator make python3 prlimit timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 
+# The first Verilator on PATH can be a distribution build older than the
+# one sign-off uses, which rejects the RTL, so take the first 5.046 or later.
+verilator=
+for candidate in $(which -a verilator); do
+  version=$("$candidate" --version | awk '{print $2}')
+  if [ "$(printf '%s\n5.046\n' "$version" | sort -V | head -1)" = "5.046" ]; then
+    verilator=$candidate
+    break
+  fi
+done
+[ -n "$verilator" ] || fail "no Verilator 5.046 or later on PATH"
+
 # Design description
 cd "$root" || fail "cannot enter $root"
 [ -f "$config" ] || fail "missing $config"
@@ -142,7 +154,7 @@ models+=("$source/models/icg.sv")
 
 # Build
 start=${EPOCHREALTIME/[.,]/}
-timeout 1800 verilator --binary --timing -j 3 --timescale "$timescale" \
+timeout 1800 "$verilator" --binary --timing -j 3 --timescale "$timescale" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
@@ -150,7 +162,7 @@ timeout 1800 verilator --binary --timing -j 3 --timescale "$timescale" \
   "${models[@]}" "${sources[@]}" > "$outdir/logs/build.log" 2>&1 \
   || { grep -m5 -E "%Error|error:" "$outdir/logs/build.log"; fail "Verilator could not build the bench (see $outdir/logs/build.log)"; }
 [ -x "$outdir/obj/bench" ] || fail "no bench executable in $outdir/obj"
-echo "build at DETECTOR_LANES = $lanes with $(verilator --version): $(elapsed "$start") s"
+echo "build at DETECTOR_LANES = $lanes with $("$verilator" --version): $(elapsed "$start") s"
 
 # Runs
 # Verilator's own notices ($finish, the run report) begin with "- " and are

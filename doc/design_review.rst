@@ -372,6 +372,48 @@ simulation starts the flags unknown and cannot show it.
      - high
      - The flags are cleared at every pass start.
      - sign-off gatesim on the synthesized netlist of the fixed RTL
+   * - P6
+     - With P4's rule, a preamble 30 to 40 dB over the floor is reported
+       again in a window further along the profile, from a sidelobe more
+       than five bins away (``ncs`` 17, threshold 500, 300 per tone:
+       index 4 offset 25 beside index 3; ``ncs`` 10, 2,000 per tone: index
+       10 offset 12 beside index 9). The transform's lobes fall off only
+       as about ``1 / (pi d)^2``.
+     - high
+     - A bin outweighs a peak by the lobe ratio ``2^-s(d)`` of their
+       distance. The first test's two largest windows that are not near
+       lobes are lobe sources, read again before the second test's pass,
+       and judge every peak at any distance by bit length.
+     - bench run ``nr_standard``; ``model/check_lobes.py`` in CI
+   * - P7
+     - With P4's rule, of two preambles whose peaks are two or three
+       delays apart the weaker is always dropped (``ncs`` 2, 300 and 240
+       per tone: index 42 alone, 43 missing), although the stronger one's
+       lobe holds at most 1/22 of its power there.
+     - high
+     - The ratio of P6. At ``ncs`` 1 and 2 a window's last bin that lies
+       nearer the next delay is not searched, because it holds the next
+       window's undelayed main lobe and otherwise took the weaker window's
+       peak in about a quarter of such pairs in the model.
+     - bench run ``nr_standard``; ``model/check_lobes.py`` in CI
+   * - P8
+     - With P4's rule and two lanes, the searched pair of the rule's shift
+       register holds bins ``2w+1`` and ``2w+2``, so peaks, window starts
+       and the N2 centre at ``ncs = 0`` are one bin off.
+     - high
+     - The searched bins sit a whole number of steps deep.
+     - ``make bench-lanes2`` (every bench run at two lanes) in CI
+   * - P9
+     - With P6's rule, the six bins read before the profile took their
+       labels from the previous pass, which at a root's first test was
+       the previous root's, possibly of another ``ncs``; the first test's
+       near lobes, which choose the lobe sources, could then differ from
+       the specification. Found by reading the RTL, not by a failing run.
+     - medium
+     - Those bins carry only a search flag, taken from ``ncs`` and the
+       guard.
+     - bench runs with several ``ncs`` in sequence (``noise``,
+       ``nr_standard``)
 
 ==================
 Equivalent mutants

@@ -1001,3 +1001,21 @@ not by hand.
      - not run
      - not run
      - not run
+   * - lobes1 (model study, scratch syntheses and benches; runs/lobes1.rst)
+     - 1cdc1cc, e5da7b1
+     - the lobe rule by ratio and source; planned utilization 54.5%, 54.1%, then 53.8% after the roll bins' labels were cut
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - cfar_detector 1,143.5 um2 before, 1,093.1 um2 after
+   * - ci33 (``.ci/run`` in a new clone, empty home)
+     - 1681f94
+     - passes in 33 min 25 s (model lobe check, bench at two lanes, planned utilization 53.8%), beside rel18's route and post-route stages at 11 threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -1019,3 +1019,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - rel18 (``make signoff`` in a new clone, 11 threads; runs/rel18.rst)
+     - 02dd752 (RTL e5da7b1)
+     - A0 final, SIGNOFF PASS on the second sign-off run (the first failed only on two stale pending rows), every own check passes; A1 built on it, A1 SIGNOFF PASS on its second run, base-layer XOR empty, A1 bench passes
+     - +3.04 ps at SS (routed before the post-route stage -58.36 ps)
+     - 0 (routed -177.8 ps)
+     - +10.0 ps (routed -35.75 ps)
+     - 0
+     - 0 router violations, DRC passes
+     - 14,863 um2 of cells, 103,923 placed cells

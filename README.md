@@ -9,201 +9,146 @@ contexts. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
-![Routed design, run rel11](runs/rel11.png)
+![Routed design, run rel18](runs/rel18.png)
 
-The layout of run rel11: tone buffer macros as two columns on the
+The layout of run rel18: tone buffer macros as two columns on the
 west edge, the transform's bank sets in the centre, the profile macros in
 rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
-**Status: not signed off.** The RTL changed after release 1.1 in four
-ways that the requirements ask for. The correlator now takes the TS 38.211
-preamble (its reference is the DFT of the standard's root sequence, and
-window `v` starts where cyclic shift `v ncs` lands), each window begins
-with a guard of up to three delays, a window whose peak is a lobe of a
-larger peak within five bins in another window is not reported (for `ncs`
-1 to 8, whose guards are shorter than the lobes), so that a preamble is
-reported once, and the input readies fall in the cycle before the logic
-behind them is reset. The bench passes all twelve runs on the current RTL;
-its run `nr_standard` fails on the RTL before the lobe rule (171ea4e), and
-`nr_standard` and `reset_edges` fail on the release 1.1 RTL.
+**Status: signed off, not released.** Since release 1.1 the RTL detects TS 38.211
+preambles (the correlator's reference is the DFT of the standard's root
+sequence, window `v` starts where cyclic shift `v ncs` lands, and each
+window begins with a guard of up to three delays), its input readies fall
+in the cycle before the logic behind them is reset, and a window whose
+peak is a lobe of a larger peak in another window is not reported. The
+lobe rule (plan, Metric, detection and peak) judges a peak against the
+bins of other windows within five bins by a ratio that falls with their
+distance, and against the first test's two largest windows at any
+distance. For `ncs` 1 and 2 a window's last bin that lies nearer the next
+delay is not searched. One preamble then gives one word at every N_CS of
+the table from 60 to 25,000 per tone, and two neighbouring preambles two
+or more delays apart give two words (`model/check_lobes.py`, bench run
+`nr_standard`). The bench passes all twelve runs at one lane and, on a
+copy of the RTL, at two (`make bench-lanes2`). On the RTL of 8cd3e2e,
+`noise` and `nr_standard` fail, and at two lanes 4 of 12 runs fail.
 
-Run rel11 laid out these four changes (RTL ff81a38, flow 59495a7) to a
-final layout with 0 overflow and 0 router violations. Its A0 sign-off
-passed 25 checks, crossings among them, and missed two: slack is open at
--28.63 ps at SS on four endpoints, first-stage adds of the radix-4
-butterfly that synthesis mapped as ripples of 21 cells, and the gate-level
-simulation failed from random and all-ones starts, because the lobe rule's
-window in `cfar_detector` kept flags without a reset. Of the project's own
-checks the register skew inside `clk` read 46.7 ps against 44.4 ps and the
-A1 spare map 41 gates against 30; the others passed (runs/rel11.rst).
+The other RTL changes since rel11 keep the function: the butterfly's
+adds and the noise floor total are Sklansky adders whose joins synthesis
+keeps (07bf5ff), `reciprocal` keeps rounding taps for A1 (dfab8e5), and
+`make check-rtl-equiv` proves those three units equal to their versions at
+ff81a38. The combiner now adds its eight terms in a carry-save stage and a
+carry-propagate stage of their own (e5da7b1, one cycle more latency),
+because the sum in one cycle was the worst path of run rel17.
 
-The current RTL (dfab8e5) goes three steps past rel11 and has no final
-layout yet:
-- the lobe rule's flags are cleared at every pass start (8e0bf02; all
-  twelve runs pass from every start on a synthesized netlist, run
-  gatesim14);
-- every butterfly add and the noise floor total is a Sklansky adder whose
-  joins sit in a hierarchy that synthesis keeps (07bf5ff), which takes the
-  first-stage adds from 23 cells and 126.0 ps of wire-free slack to 11
-  cells and 457.6 ps, for 61 um2 over rel11's cell area (runs/adders1.rst;
-  kept nets alone, run rel16, still rippled);
-- `reciprocal` keeps a rounding tap (`load & normalized`) for each low
-  dividend bit, so that the A1 rounding patch needs no spare input on
-  `load`, whose slew broke the limit in an A1 trial on rel11
-  (runs/a1map1.rst).
-
-The adders and the taps change no function: `make check-rtl-equiv` proves
-the butterfly, the noise estimator and the reciprocal equal to their
-versions at ff81a38.
-
-Run rel17 (`make signoff` at dfab8e5, 12 threads) lays out the current RTL
-and was in its post-route stage when this status was written. After
-placement the butterfly has +318 ps and more (rel11 +2.7 ps), but from the
-tree stage on the worst endpoint is the combiner's metric sum, whose final
-add sits behind four carry-save levels in one cycle (-35.9 ps after the
-global route's repair). The routed layout has 0 router violations and
-reads -26.08 ps of setup (TNS -247 ps, rel11 -950 ps) and -15.82 ps of
-hold before the post-route repair, and 2.09 ns of slew on the one TIELO
-net, through which the kept joins read their constant bits. Later runs
-give each tie load its own cell (5c59ab6); rel17 needs a post-route ECO
-for it (runs/rel17.rst). No release has been made since release 1.1
-(run rel5), so it is still the latest release. Its RTL does not detect
-standard preambles and takes a transfer at the edge at which a reset acts.
+Run rel18 (`make signoff` at 02dd752, RTL e5da7b1, 11 threads) lays out
+the current RTL. The combiner's two-stage sum took the tree stage's setup
+from -20.79 ps (rel17) to -1.69 ps, and each TIELO load has its own tie.
+The routed layout had 0 router violations and -58.36 ps at the ZC
+generator's cosine lookup, which the post-route stage closed. Its A0
+sign-off gives SIGNOFF PASS (27 checks), with setup at SS +3.04 ps (TT
++98.9, FF +148.0) and hold at least +10.0 ps, and every one of the
+project's own checks passes on the final layout, the `clk` register skew
+at 36.0 ps against 44.4 ps and the A1 rounding map at 30 gates among them
+(runs/rel18.rst). A1, built on that final database with 30 gates for the rounding patch and 10 for the sticky flag, gives SIGNOFF PASS (28 checks), its base layers equal A0's, and the A1 bench passes on the patched RTL. Both sign-off runs passed on their second run, after `signoff/pending` rows that the first runs reported as passing were removed. The hand-off views (`make views`),
+the spare map and the integration notes' figures (pins, clock offsets,
+drop, view arcs) are still those of rel5, release 1.1, which is still the
+latest release. Its RTL does not detect standard preambles and takes a
+transfer at the edge at which a reset acts.
 
 ## Targets and measured results
 
 A0 is the base revision and A1 the metal-only respin built on A0's final
-database. Layout figures come from run rel11 (RTL ff81a38, flow 59495a7),
-the last run with a final layout, and bench figures from the current RTL
-(rel11's with the flags fix of 8e0bf02, at 6caed7b), unless the row names another run. rel11 has no A1, so the A1
-column gives the patched RTL's bench and otherwise points to rel9
-(runs/rel9.rst), the last A1 layout, of older RTL.
+database. A0 figures come from run rel18 (commit 02dd752, RTL e5da7b1,
+cases of 1681f94), its sign-off `signoff run --record` (SIGNOFF PASS) and
+its own checks, unless the row names another run. A1 figures come from rel18's A1, built on that final database by `make signoff-a1` (SIGNOFF PASS for `prach_detector_a1`).
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | bench_rtl5 at 6caed7b; rel11 |
-| bench runs against the model | all pass | 12 of 12 runs (16 items) on the current RTL; **gate-level simulation of rel11 fails 12 of 24 items (open)**, from random and all-ones starts, fixed in the RTL by 8e0bf02 | 12 of 12 runs on the patched RTL of ff81a38 | bench_rtl5 at 6caed7b; rel11 |
-| line and branch coverage | 90% | 99.07%, 98.41% | not run on A1 | rel11 |
-| mutants caught | 85% of 30, 70% of 20 control | 96.7%, 95% on rel11's RTL; 100%, 95% on the current RTL and bench | not run on A1 | rel11; mut6 (48 of 50) at 1953c76; ci30; mut7 at de8c2d2 |
-| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel11 |
-| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 93,632 synthesized, 86,826 logic cells; 102,072 placed | not built | rel11 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-28.63 ps (open)**, 4 endpoints, TNS -48.2 ps; TT +112.9, FF +163.2 | not built; rel9 -15.69 ps | rel11 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.2, +12.4, +10.0 ps | not built | rel11 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 40.3 ps (clocks check passes) | not built | rel11 |
-| clock pin slew at TT | 60 ps | 53.3 ps | not built | rel11 |
-| register skew per clock (own script, extracted) | 5% of the period | **clk 46.7 ps (open)**, axi_clk 24.6 ps; SRAM clocks -21.9 to +23.9 ps from the register mean. Best: 38.4 ps on rel6c's final layout (release 1.1 RTL); rel9 61.6 ps | not built | rel11; rel6c |
-| static IR drop, bump points | 2% per rail | 1.931% worst rail (13.5 mV) | not built | rel11 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations after routing and after every post-route route; routing check passes | not built | rel11 |
-| DRC | no class beyond a stock block's | passes (0 judged markers) | not built | rel11 |
-| LVS, equivalence | pass | pass | not built | rel11 |
-| crossings | pass | passes, the reset rule of the gated readies among its items | not built; the A1 patches do not touch the synchronizers | rel11 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not built | rel11 |
-| power at TT, workload run | none | 175.7 mW (macros 140.2 mW, estimates) | not built | rel11 |
-| utilization, aspect | 52%, 1.5:1 | 53.7% planned from the synthesized areas, 50.9% placed (own script), 51.4% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel11 |
-| SLVT share | at most 35% | 7.6% of 102,072 cells | not built | rel11 |
-| scan | 16 chains within 5% | 16 chains of 719 to 720 flops, regrouped by clock leaf, 12 lockup latches; shift flush on the final netlist passes | not built | rel11 |
-| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; largest gap 24.3 um, every row site within 18.8 um | not built | rel11 |
-| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | not built | rel11 |
-| A1 changes | at most 30 gates each | | **rounding 41 (12 spares and 29 rewired cells) in rel11's run (open)**; the current map gives 30 on rel11's database, whose A1 trial broke the slew limit on `load` (0.55 ns against 0.32 ns), and 30 on rel17's placed database with the rounding taps and no spare on `load`; sticky flag 10; rel9 30 and 10 | rel11 (`make check-final-a1-map`); a1trial11; rel17 placement |
-| A1 equivalence to the patched RTL | proved | | not built on rel11; passed on rel9 | rel9 |
-| A1 base-layer XOR | empty | | not built on rel11; empty on rel9 | rel9 |
+| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | rel18 |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`) | 12 of 12 runs on the patched RTL (`make a1-bench`) and on the A1 netlist from every start (gatesim 24 of 24) | rel18; ci33 |
+| line and branch coverage | 90% | 99.24%, 98.60% | not run on A1 | rel18 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel18 |
+| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel18 |
+| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 95,227 synthesized, 88,295 logic cells; 103,923 placed | 95,328 synthesized (patched RTL); A0's 103,923 placed cells, spares rewired | rel18 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | +3.04 ps at SS (TT +98.9, FF +148.0); shift mode +4.53 ns | +3.17 ps at SS (TT +98.8, FF +148.0); shift mode +4.53 ns | rel18 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.6, +11.0, +10.0 ps | +10.8, +11.1, +9.8 ps | rel18 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 34.5 ps (clocks check passes) | sdc passes; port-register skew 34.6 ps | rel18 |
+| clock pin slew at TT | 60 ps | 50.8 ps | 50.8 ps | rel18 |
+| register skew per clock (own script, extracted) | 5% of the period | clk 36.0 ps, axi_clk 22.9 ps; SRAM clocks -35.3 to +34.7 ps from the register mean | not run on A1 (A1 keeps A0's tree) | rel18 |
+| static IR drop, bump points | 2% per rail | 1.920% worst rail (13.4 mV) | 1.920% worst rail (13.4 mV) | rel18 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations after routing and after every post-route route; routing check passes | 0 router violations; routing check passes | rel18 |
+| DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel18 |
+| LVS, equivalence | pass | pass | pass | rel18 |
+| crossings | pass | passes, the reset rule of the gated readies among its items | passes | rel18 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | electrical passes | rel18 |
+| power at TT, workload run | none | 175.8 mW (macros 140.2 mW, estimates) | 175.8 mW (macros 140.2 mW, estimates) | rel18 |
+| utilization, aspect | 52%, 1.5:1 | 53.8% planned from the synthesized areas, 51.0% placed (own script), 51.5% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel18 |
+| SLVT share | at most 35% | 8.6% of 103,923 cells | A0's cells and spares | rel18 |
+| scan | 16 chains within 5% | 16 chains of 714 to 715 flops, regrouped by clock leaf, 10 lockup latches; shift flush on the final netlist passes | A1 keeps A0's chains | rel18 |
+| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; largest gap 24.2 um, every row site within 18.4 um | | rel18 |
+| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | | rel18 |
+| A1 changes | at most 30 gates each | | rounding 30 (15 spares and 15 rewired cells), sticky flag 10 (`make check-final-a1-map`) | rel18 |
+| A1 equivalence to the patched RTL | proved | | proved (sign-off equiv on the A1 netlist against the patched RTL) | rel18 |
+| A1 base-layer XOR | empty | | empty (`make check-a1-xor`, 16 layers below V0 equal) | rel18 |
 
-Run records are in `runs/` (the latest in runs/rel11.rst);
+Run records are in `runs/` (the latest in runs/rel18.rst);
 `runs/README.rst` has the table of runs, and `runs/signoff.csv` holds the
-figures that rel11's `signoff run --record` wrote.
+figures that rel18's `signoff run --record` wrote.
 
 ## Closed and open
 
 Closed: specification, interface, integration notes and review table;
-bit-accurate reference model; the RTL with standard preambles, window
-guards, the lobe rule and reset-gated readies, the flags fix, the prefix
-adders and the rounding taps (the last two proven equal in function to
-rel11's units); the top-level bench (twelve
-runs, the standard-preamble, lobe-rule and reset-edge occasions among
-them), coverage and mutants in CI; the four-state reset check; floorplan
-at 52% and 1.5:1 with the outline fixed at freeze; power grid with the
-drop under 2%; placement; scan stitching with its shift check, chains
-regrouped by clock leaf after the tree; clock trees with trunks, SRAM
-clocks on the register tree and port registers at the mean arrival,
-balanced by size after routing and padded where the route left a port
-group early; global and detailed routing with no overflow and no router
-violation; the post-route repair stage (rel11); hold, slew and clock slew
-at every corner in both modes; the final database, netlist and GDS of
-rel11; its crossings, DRC, LVS, equivalence and IR checks; the layout
-picture from rel11's final database.
+bit-accurate reference model with its fixed-point and lobe checks; the RTL
+with standard preambles, window guards, the lobe rule by ratio and source,
+late bins, reset-gated readies, the flags fix, the prefix adders, the
+rounding taps and the two-stage metric sum; the top-level bench (twelve
+runs) at one and two lanes, coverage and mutants in CI; the four-state
+reset check; floorplan at 52% and 1.5:1 with the outline fixed at freeze;
+power grid with the drop under 2%; placement; scan stitching with its
+shift check; clock trees with the `clk` register skew inside 5% of the
+period; global and detailed routing with no overflow and no router
+violation; the post-route repair stage; rel18's final database, netlist and
+GDS with SIGNOFF PASS for A0 and every own check passing; A1 on it with
+SIGNOFF PASS, an empty base-layer XOR and the A1 bench passing; the layout
+picture from rel18's final database.
 
 Open:
-- The current RTL (dfab8e5) has no final layout, so there is no A0
-  sign-off, A1, own check or view of it. Run rel17 lays it out (see
-  Status); its post-route stage, sign-off, own checks and A1 are still to
-  come, and its TIELO net breaks the slew limit until an ECO splits it.
-  The hand-off views
-  (`make views`), the spare map and the integration notes' figures (pins,
-  clock offsets, drop, view arcs) are still those of rel5, release 1.1.
-- Gate-level simulation of rel11 fails from random and all-ones starts
-  (12 of 24 items), the lobe rule's flags without a reset. Fixed in the
-  RTL by 8e0bf02: on a synthesized netlist of that commit all twelve runs
-  pass from every start (run gatesim14); no layout of the fix has been
-  simulated.
-- Setup at SS: -28.63 ps on rel11, four endpoints, the butterfly's
-  first-stage adds mapped as ripples of 21 cells (and
-  `u_noise_estimator.floor_total[33]`, -11.08 ps). Prefix adders whose
-  whole level words were kept closed them at placement (rel13) but put the
-  planned utilization at 54.2%, over the floorplan check's bound; with
-  only the join nets kept (rel16) the mapper still built ripples. The joins
-  in kept modules of 07bf5ff keep the structure in synthesis (planned
-  utilization 53.8%, CI run ci30) and gave the butterfly +318 ps and more
-  at rel17's placement. The worst path is now the combiner's metric sum
-  (-35.9 ps after rel17's global-route repair). More prefix adders help
-  it in synthesis only together with the combiner's products and the bin
-  power totals, which would put the planned utilization at 54.1%, over the
-  bound (runs/adders1.rst).
-- A1: in its own run rel11 mapped the rounding patch to 41 gates against
-  30, because repair had buffered the reciprocal's hold net into copies
-  that also feed `remainder[15:13]`. The map now takes each bit alone when
-  the hold plan costs more, 30 gates on rel11's database, but in an A1
-  trial on rel11 that broke the slew limit on the reciprocal's `load` net
-  (0.55 ns at SS against 0.32 ns), where seven spare AO22 inputs hung. The
-  rounding taps of dfab8e5 take every spare off `load`: on rel17's placed
-  database the map takes ten taps and five nets of the divisor's mux, 30
-  gates (scripts/a1_map.tcl of 408b3e5). A1's sign-off, base-layer XOR and
-  equivalence on the current RTL are open.
+- The hand-off views (`make views`), the spare map and the integration
+  notes' figures (pins, clock offsets, drop, view arcs) are still those of
+  rel5, release 1.1, and no release has been cut from rel18.
 - The rounding taps are 15 gates whose outputs A0 does not read, kept for
   A1 as the spares are. A mutant on their line cannot be caught by the
   bench on either RTL, since A1's patch reads `normalized` itself; only the
   A1 netlist uses them, in its gate-level simulation.
-- The post-route stage's hold-buffer removal stopped the incremental global
-  route with GRT-0703 on rel11; the round now runs again without it. The
-  cause inside the router was not found.
-- Register skew inside `clk` (own script): 46.7 ps on rel11 against
-  44.4 ps. Five attempts: leaf balancing in the tree stage, balancing on
-  the routed layout, splitting mixed tree nets (runs full2, route3, eco3),
-  the corrected group and leaf balancing (tree6, 75.0 ps routed) and the
-  post-route balancing by size (`ECO_CLOCK_BALANCE`, on by default),
-  which read 38.4 ps on rel6c's final layout (release 1.1 RTL), 61.6 ps on
-  rel9 and 46.7 ps on rel11. The item stays in `signoff/pending` with
-  rel6c's best figure.
+- The post-route stage's hold-buffer removal stops the incremental global
+  route with GRT-0703 (rel11, and again in rel18's first repair round); the
+  round then runs again without it. The cause inside the router was not
+  found.
+- The `clk` register skew (own script) reads 36.0 ps on rel18 against
+  44.4 ps, but it has moved between 38.4 and 61.6 ps over earlier final
+  layouts of the same tree scripts (rel6c, rel9, rel11), so a later run can
+  miss it again.
 - Standard preambles: a preamble without delay reads timing offset 1 when
   its landing position lies within a few hundredths of a bin of the middle
   between two bins, as the noise decides between them (1 of 300 random
   occasions of the `nr_standard` scenario in the model; the bench's
-  occasions without delay lie 0.15 bins or more from it). The guards and
-  the lobe rule hold a preamble's lobes to about three delays, which
-  suffices at the scenario's level (300 per tone, noise 50, threshold
-  4000). The transform has no taper, so a stronger preamble shows
-  sidelobes above the threshold further out and is still reported twice
-  where windows have the full guard: in a sweep of the reference model
-  with 12 random occasions per setting, at 600 per tone `ncs` 10 and 13
-  gave a second word in 2 of 12 occasions each and `ncs` 15 in 1, and at
-  2,000 per tone `ncs` 10 in 8 of 12; `ncs` 1 to 8 gave one word in all
-  160 occasions at 300, 600 and 2,000 per tone. The sweep script is not
-  part of the repository.
-- Of two preambles in neighbouring windows whose peaks lie within five
-  bins (`ncs` 1 to 8), only one is reported, usually the stronger; at
-  `ncs` 1 the bin between them can decide for the weaker (plan, Metric,
-  detection and peak).
+  occasions without delay lie 0.15 bins or more from it).
+- The lobe rule (plan, Metric, detection and peak) keeps a weaker preamble
+  of the same root only while its peak is above `2^-s(d)` of the
+  stronger's, `d` bins away (6 to 9 dB at two delays, 18 dB at ten), and
+  beyond five bins it compares bit lengths, which can drop a preamble up to
+  twice that ratio. Far lobes are judged against the first test's two
+  largest windows only, so a root with three or more preambles far above
+  the threshold can report a far lobe of the third: in the model, 9 of 78
+  occasions with three or four preambles at 2,000 and 8,000 per tone
+  failed, against 3 of 78 with four sources, which did not fit the
+  utilization bound (runs/lobes1.rst). Two preambles whose peaks are less
+  than two delays apart are not always told apart.
+  `model/check_lobes.py` (in CI) holds one preamble at every N_CS of the
+  table, 60 to 25,000 per tone, to one word, and neighbouring pairs at 300
+  and 240 per tone to two.
 - The detection list is in the order of the windows along the profile
   (window 0, then `n_per - 1` down to 1), which decides which detections
   are dropped when more than 16 windows detect.
@@ -211,7 +156,14 @@ Open:
   new RTL; beats taken during the reset traffic of `reset_edges` are not
   checked against the model; `floors` reaches every leading-one position
   with its seed but misses one on 9 of 40 other seeds; A1 does not run
-  `reset_edges`, to stay within twelve runs.
+  `reset_edges`, to stay within twelve runs. In copies of the RTL with one
+  near-lobe search flag forced to 1, the flags of the later bins at 1, 2,
+  3 and 5 and of the earlier bins at 1 to 3 are caught (by `nr_standard`
+  alone); the later 4 and earlier 4 and 5 are not, as no standard-preamble
+  pair reaching them was found. The near-lobe occasions are tuned to the
+  case's seeds (70 to 100% of other seeds keep them), pairs check timing
+  offsets to within one bin, and no case shows a far lobe of a third
+  preamble beyond the two sources.
 - Mutants: the sign-off mutant runs mut6 and rel11 caught 48 of 50; the
   survivors are the guard constant of `bin_power` for `ncs` 3 to 5 and the
   root tag capture, both equivalent (design review, Equivalent mutants).
@@ -220,11 +172,9 @@ Open:
   last drain word, equivalent). The `floors` case now reaches floor totals
   around 2^27 and a carry through bits 16 to 23 of that adder, and catches
   mutant 4 (de8c2d2); the same draw then catches 30 of 30 and 19 of 20.
-  Other single propagates of the floor adder may need their own carries.
-  In a hand-mutated copy of the lobe rule, every stuck-at-0 compare is
-  caught, but the earlier side's `>=` made `>` survives at distances 2 to
-  5 (no natural tie was found there) and a search flag stuck at 1 at eight
-  of ten distances; the sign-off run drew none of these.
+  rel18's sign-off also caught 30 of 30 and 19 of 20, the survivor again
+  `bin_power`'s last drain word. Other single propagates of the floor
+  adder may need their own carries.
 - The throughput figure is the workload case's mean from a partly filled
   pipeline; a steady state of back-to-back occasions is not measured.
 - The flow is not exactly repeatable across machines: rel3 and rel4 ran the
@@ -286,7 +236,9 @@ platform, KLayout for the stream-out, and Python 3 with NumPy.
 
     make -j 3 ci
 
-It runs the model's fixed-point check, the four-state reset check,
+It runs the model's fixed-point and lobe checks (`model/check_fixed_point.py`,
+`model/check_lobes.py`), the four-state reset check, the bench on a copy of
+the RTL at two detector lanes (`scripts/bench_lanes.sh 2`),
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and

@@ -17,6 +17,9 @@ THRESHOLDS = [500, 4000]
 NOISE_RMS = 50
 PAIR_SHIFTS = [2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 13]
 PAIR_AMPLITUDES = [(300, 240), (240, 300)]
+CROWDED_SHIFTS = [10, 12, 13, 15, 17, 19, 23, 27, 34]
+CROWDED_COUNTS = [3, 4, 5, 6]
+CROWDED_DRAWS = 3
 
 
 def preamble_tones(u, shift, delay, amplitude):
@@ -55,7 +58,7 @@ def main():
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
     misses = []
-    counts = {"single": 0, "pair": 0, "noise": 0}
+    counts = {"single": 0, "pair": 0, "noise": 0, "crowded": 0}
 
     # One preamble anywhere in its window, at every level and threshold
     for ncs in NCS_TABLE:
@@ -100,6 +103,24 @@ def main():
         counts["noise"] += 1
         if got:
             misses.append(f"noise: ncs {ncs} root {root}: {got}")
+
+    # Three to six preambles of one root, each of which can cast a far lobe
+    for ncs in CROWDED_SHIFTS:
+        guard = model.window_guard(ncs)
+        n_per = model.preambles_per_root(ncs)
+        for _ in range(args.trials * CROWDED_DRAWS):
+            for count in CROWDED_COUNTS:
+                if count > n_per:
+                    continue
+                root = int(rng.integers(0, 138))
+                windows = sorted(int(v) for v in rng.choice(n_per, count, replace=False))
+                delays = [int(rng.integers(0, ncs - guard)) for _ in windows]
+                got = indices(rng, root, ncs, 500, [(v * ncs, delay, 300)
+                                                    for v, delay in zip(windows, delays)])
+                counts["crowded"] += 1
+                if sorted(got) != windows:
+                    misses.append(f"crowded: ncs {ncs} root {root} windows {windows} "
+                                  f"delays {delays}: {got}")
 
     for line in misses:
         print(line)

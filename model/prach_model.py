@@ -13,7 +13,6 @@ LIST_LENGTH = 16
 MIN_SET_COUNT = 16
 PEAK_GUARD = 8
 LOBE_REACH = 5
-LOBE_SOURCES = 2
 POWER_SHIFT = 12
 IQ_LIMIT = 1 << 23
 POWER_MAX = (1 << 32) - 1
@@ -316,29 +315,31 @@ def is_near_lobe(total, plan, peak):
     return False
 
 
+def far_length(value):
+    """Bit length of a listed peak as the list keeps it: its four low bits count as four."""
+    return (int(value) >> 4).bit_length() + 4
+
+
 def is_far_lobe(total, plan, peak, sources):
-    """A source of another window two or more bins away outweighs the peak, by bit length."""
-    length = int(total[peak]).bit_length()
+    """A source two or more bins away is at least lobe_shift of their distance longer in bits."""
+    length = far_length(total[peak])
     for source in sources:
         distance = cyclic_distance(source, peak)
         if plan.window[source] == plan.window[peak] or distance < 2:
             continue
-        if int(total[source]).bit_length() >= length + lobe_shift(distance):
+        if far_length(total[source]) >= length + lobe_shift(distance):
             return True
     return False
 
 
-def lobe_sources(test, plan):
-    """Peak bins of the first test's largest windows that are no near lobe."""
-    if plan.ncs == 0:
-        return []
-    windows = [v for v in range(plan.n_per)
-               if not is_near_lobe(test.metric, plan, test.peak_bin[v])]
-    windows.sort(key=lambda v: (-int(test.peak_value[v]).bit_length(), plan.first_bin[v]))
-    return [test.peak_bin[v] for v in windows[:LOBE_SOURCES]]
+def far_lobes(test, plan):
+    """Listed windows whose peak is a far lobe of another listed peak."""
+    listed = test.detecting[:LIST_LENGTH]
+    sources = [test.peak_bin[v] for v in listed]
+    return [v for v in listed if is_far_lobe(test.metric, plan, test.peak_bin[v], sources)]
 
 
-def run_test(powers, members, plan, entry, map_value, map_valid, revision, sources=None):
+def run_test(powers, members, plan, entry, map_value, map_valid, revision, lobes=False):
     count = int(np.sum(members))
     measured = []
     source = []
@@ -375,9 +376,7 @@ def run_test(powers, members, plan, entry, map_value, map_valid, revision, sourc
     # Windows in the order they lie along the profile
     detecting = [v for v in sorted(range(plan.n_per), key=lambda v: plan.first_bin[v])
                  if peak_value[v] > entry.threshold * 16
-                 and not (sources is not None
-                          and (is_near_lobe(total, plan, peak_bin[v])
-                               or is_far_lobe(total, plan, peak_bin[v], sources)))]
+                 and not (lobes and is_near_lobe(total, plan, peak_bin[v]))]
     return TestPass(count, measured, source, floors, quotients, total, peak_bin, peak_value,
                     detecting)
 
@@ -430,6 +429,7 @@ class RootReport:
     first: TestPass
     second: TestPass = None
     words: list = field(default_factory=list)
+    far: list = field(default_factory=list)
     overflow: int = 0
     map_before: list = None
     map_valid_before: list = None
@@ -456,12 +456,14 @@ def detect_root(powers, entry, k, context, occasion, map_value, map_valid, revis
         second_set = distance > PEAK_GUARD
     else:
         second_set = ~np.isin(plan.window, first.detecting)
-    sources = lobe_sources(first, plan)
-    second = run_test(powers, second_set, plan, entry, map_value, map_valid, revision, sources)
+    second = run_test(powers, second_set, plan, entry, map_value, map_valid, revision, lobes=True)
     report.second = second
+    report.far = far_lobes(second, plan)
 
     noise = min(sum(second.floors) // STREAMS, NOISE_MAX)
     for v in second.detecting[:LIST_LENGTH]:
+        if v in report.far:
+            continue
         index = (k * plan.n_per + v) % 256
         offset = second.peak_bin[v] - plan.first_bin[v]
         metric = min(second.peak_value[v] >> 4, METRIC_MAX)

@@ -1,16 +1,16 @@
 // Root control, window search and detection list of the detector. Each root,
 // in order of root_written, gets N1 floors and a first test that marks
-// detecting windows and keeps the peaks of the two largest windows as lobe
-// sources. If any window detects, a pass sums the N2 set for new floors, the
-// source bins are read again with them, and a second test fills the list,
-// which is handed to the egress while the noise map is updated before the
-// profile half is released. A test pass reads three words past each end of
-// the profile, so that every bin is searched with the five bins on either
-// side of it, across the wrap. The second test drops a window whose peak is
-// a lobe: a bin of another window within five bins, or a source at any
-// distance, outweighs it by more than the lobe ratio for that distance.
-// Neither test compares window labels, because a bin of the peak's own
-// window never outweighs the peak.
+// detecting windows. If any window detects, a pass sums the N2 set for new
+// floors and a second test fills the list, which is handed to the egress
+// while the noise map is updated before the profile half is released. A test
+// pass reads three words past each end of the profile, so that every bin is
+// searched with the five bins on either side of it, across the wrap. The
+// second test leaves out a window whose peak a bin of another window within
+// five bins outweighs by more than the lobe ratio of their distance. After
+// it, every listed peak is compared with every other one, and a peak that
+// another outweighs by the lobe ratio, in bit lengths, is not reported.
+// Neither rule compares window labels, because a bin of the peak's own window
+// never outweighs the peak.
 module cfar_detector
   import prach_pkg::*;
 #(
@@ -52,8 +52,6 @@ module cfar_detector
   localparam int Reach = 5;
   localparam int RollBins = 6;
   localparam int PassBins = 256 + 2 * RollBins;
-  localparam int Sources = 2;
-  localparam int SourceSteps = Sources * 2 / LANES;
 
   // The searched bins of one step sit at Center + LANES - 1 - j, a whole
   // number of steps deep, so that lane 0 holds an even bin
@@ -66,8 +64,8 @@ module cfar_detector
     TestFirst,
     SecondSums,
     FloorSecond,
-    SourceRead,
     TestSecond,
+    FarCheck,
     Report
   } state_t;
 
@@ -157,22 +155,7 @@ module cfar_detector
   bin_t [LANES-1:0]            center;
   logic [LANES-1:0]            center_main;
   logic [LANES-1:0]            near_lobe;
-  logic [LANES-1:0]            far_lobe;
   logic [LANES-1:0]            lobe;
-
-  // Lobe sources
-  logic [Sources-1:0]          source_valid;
-  logic [Sources-1:0][7:0]     source_bin;
-  logic [Sources-1:0][4:0]     source_length;
-  logic [$clog2(SourceSteps)-1:0] source_step;
-  logic [$clog2(Sources)-1:0]  source_word;
-  logic                        source_lane;
-  logic [4:0]                  metric_length;
-  logic [1:0][4:0]             close_length;
-  logic [1:0][Sources-1:0]     stays;
-  logic [Sources-1:0]          ranked_valid;
-  logic [Sources-1:0][7:0]     ranked_bin;
-  logic [Sources-1:0][4:0]     ranked_length;
 
   // Peak search: segments of one step
   logic        step_final;
@@ -245,8 +228,32 @@ module cfar_detector
   logic [31:0]      report_entry;
   logic             list_sent;
 
+  // Far lobes of the list
+  logic [1:0][2:0]  excess;
+  logic [ListLength-1:0][7:0] list_bin;
+  logic [ListLength-1:0][2:0] list_excess;
+  logic [7:0]       list_bin_next [ListLength];
+  logic [2:0]       list_excess_next [ListLength];
+  logic [7:0]       check_bin;
+  logic [4:0]       check_length;
+  logic [7:0]       check_offset;
+  logic [7:0]       check_distance;
+  logic             check_load;
+  logic [3:0]       check_peak;
+  logic [3:0]       check_final;
+  logic             check_source_last;
+  logic             check_done;
+  logic             outweighs;
+  logic             peak_far;
+  logic             far_next;
+  logic [7:0]       peak_bin;
+  logic [4:0]       peak_length;
+  logic [ListLength-1:0] far_entry;
+  logic [3:0]       last_kept;
+  logic             report_far;
+
   assign searching = (state == TestFirst) | (state == TestSecond);
-  assign testing = searching | (state == SourceRead);
+  assign testing = searching;
   assign summing = state == SecondSums;
   assign pace = (LANES == 1) & testing;
 
@@ -313,21 +320,20 @@ module cfar_detector
         end
         FloorSecond: begin
           if (floor_done) begin
-            state <= SourceRead;
-            pass_start <= 1'b1;
-          end
-        end
-        SourceRead: begin
-          if (metric_valid && source_step == $clog2(SourceSteps)'(SourceSteps - 1)) begin
             state <= TestSecond;
             pass_start <= 1'b1;
           end
         end
         TestSecond: begin
           if (pass_done) begin
-            state <= Report;
+            state <= (list_count == 5'd0) ? Report : FarCheck;
             map_update <= 1'b1;
             map_pending <= 1'b1;
+          end
+        end
+        FarCheck: begin
+          if (check_done) begin
+            state <= Report;
           end
         end
         Report: begin
@@ -388,16 +394,8 @@ module cfar_detector
   // With one lane a read is followed by a free cycle, so that the profile
   // store holds the word while the combiner takes its second bin. A test
   // pass starts three words before the end of the profile and runs three
-  // words past it. Before the second test the source words are read alone.
-  always_comb begin
-    if (state == SourceRead) begin
-      read_last = 8'(Sources - 1);
-    end else if (testing) begin
-      read_last = 8'(PassBins / 2 - 1);
-    end else begin
-      read_last = 8'd127;
-    end
-  end
+  // words past it.
+  assign read_last = testing ? 8'(PassBins / 2 - 1) : 8'd127;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -430,8 +428,7 @@ module cfar_detector
     end
   end
 
-  assign source_word = read_count[$clog2(Sources)-1:0];
-  assign rd_addr = {parity, (state == SourceRead) ? source_bin[source_word][7:1] : read_word};
+  assign rd_addr = {parity, read_word};
 
   // Window position, advanced on the profile's own bins
   assign track_advance = summing ? grant_1 : step_valid & in_main[LANES-1] & (LANES == 2 || half);
@@ -600,26 +597,7 @@ module cfar_detector
     end
   end
 
-  // A searched bin of the second test is a far lobe when a source two or
-  // more bins away is at least lobe_shift of their distance longer in bits
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      logic [7:0] offset;
-      logic [7:0] distance;
-
-      far_lobe[j] = 1'b0;
-      for (int i = 0; i < Sources; i++) begin
-        offset = 8'(center_count + 8'(j) - source_bin[i]);
-        distance = offset[7] ? 8'(-offset) : offset;
-        if (source_valid[i]
-            && distance >= 8'd2
-            && {1'b0, source_length[i]} >= {1'b0, bit_length(center[j].metric)} + {2'b00, lobe_shift(distance)}) begin
-          far_lobe[j] = 1'b1;
-        end
-      end
-      lobe[j] = near_lobe[j] | (far_lobe[j] & (state == TestSecond));
-    end
-  end
+  assign lobe = near_lobe;
 
   // Segments of one step
   assign step_final = center_step & center_main[0] & (center_count == 8'(256 - LANES));
@@ -754,6 +732,7 @@ module cfar_detector
       entry[j][31:24] = close_window[j];
       entry[j][23:16] = close_bin[j] - close_first[j];
       entry[j][15:0] = (close_peak[j][26:20] != 7'd0) ? 16'hFFFF : close_peak[j][19:4];
+      excess[j] = 3'(bit_length({20'd0, close_peak[j][26:20]}));
     end
   end
 
@@ -777,63 +756,6 @@ module cfar_detector
     end
   end
 
-  // Lobe sources: the first test keeps the peaks of the two windows with the
-  // longest metrics in bits that are not near lobes, an earlier window
-  // winning a tie. Before the second test the source words are read with its
-  // floors and the lengths taken again.
-  always_comb begin
-    ranked_valid = source_valid;
-    ranked_bin = source_bin;
-    ranked_length = source_length;
-    for (int j = 0; j < 2; j++) begin
-      close_length[j] = bit_length(close_peak[j]);
-      for (int i = 0; i < Sources; i++) begin
-        stays[j][i] = ranked_valid[i] && ranked_length[i] >= close_length[j];
-      end
-      if (close_valid[j] && !close_lobe[j]) begin
-        for (int i = Sources - 1; i >= 0; i--) begin
-          if (!stays[j][i] && (i == 0 || stays[j][i - 1])) begin
-            ranked_valid[i] = 1'b1;
-            ranked_bin[i] = close_bin[j];
-            ranked_length[i] = close_length[j];
-          end else if (!stays[j][i]) begin
-            ranked_valid[i] = ranked_valid[i - 1];
-            ranked_bin[i] = ranked_bin[i - 1];
-            ranked_length[i] = ranked_length[i - 1];
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (state == FloorFirst) begin
-      source_valid <= '0;
-    end else if (state == TestFirst) begin
-      source_valid <= ranked_valid;
-      source_bin <= ranked_bin;
-      source_length <= ranked_length;
-    end else if (state == SourceRead && metric_valid) begin
-      for (int i = 0; i < Sources; i++) begin
-        if (source_step[$clog2(SourceSteps)-1:(LANES == 1) ? 1 : 0] == $clog2(Sources)'(i)
-            && (LANES == 2 || source_step[0] == source_bin[i][0])) begin
-          source_length[i] <= metric_length;
-        end
-      end
-    end
-  end
-
-  assign source_lane = (LANES == 2) ? source_bin[source_step[$clog2(Sources)-1:0]][0] : 1'b0;
-  assign metric_length = bit_length(metric[source_lane]);
-
-  always_ff @(posedge gclk) begin
-    if (state != SourceRead) begin
-      source_step <= '0;
-    end else if (metric_valid) begin
-      source_step <= source_step + 1'b1;
-    end
-  end
-
   // Second test: list
   assign slot_second = list_count + {4'd0, detect[0]};
   assign dropped[0] = detect[0] & (list_count == 5'(ListLength));
@@ -845,6 +767,8 @@ module cfar_detector
       list_load[i] = (state == TestSecond)
                    & ((detect[0] & (list_count == 5'(i))) | (detect[1] & (slot_second == 5'(i))));
       list_next[i] = (detect[0] && list_count == 5'(i)) ? entry[0] : entry[1];
+      list_bin_next[i] = (detect[0] && list_count == 5'(i)) ? close_bin[0] : close_bin[1];
+      list_excess_next[i] = (detect[0] && list_count == 5'(i)) ? excess[0] : excess[1];
     end
   end
 
@@ -858,6 +782,8 @@ module cfar_detector
 
     always_ff @(posedge list_clk[i]) begin
       list[i] <= list_next[i];
+      list_bin[i] <= list_bin_next[i];
+      list_excess[i] <= list_excess_next[i];
     end
   end
 
@@ -879,18 +805,71 @@ module cfar_detector
     end
   end
 
-  // Result words
+  // Far lobes. Each listed peak in turn is read into peak_bin and
+  // peak_length, and then every listed peak is read through the report
+  // index and compared with it. Lengths come from the stored metric and the
+  // bit length of the bits above it, so a peak under 16 counts as 4 bits long.
+  assign check_bin = list_bin[report_index[3:0]];
+  assign check_length = (list_excess[report_index[3:0]] != 3'd0)
+                      ? 5'(5'd20 + {2'd0, list_excess[report_index[3:0]]})
+                      : 5'(5'd4 + bit_length({11'd0, report_entry[15:0]}));
+  assign check_offset = check_bin - peak_bin;
+  assign check_distance = check_offset[7] ? 8'(-check_offset) : check_offset;
+  assign outweighs = (check_distance >= 8'd2)
+                   && ({1'b0, check_length} >= {1'b0, peak_length} + {2'b00, lobe_shift(check_distance)});
+  assign far_next = peak_far | outweighs;
+  assign check_final = 4'(list_count - 5'd1);
+  assign check_source_last = ~check_load & (report_index[3:0] == check_final);
+  assign check_done = check_source_last & (check_peak == check_final);
+
+  always_ff @(posedge gclk) begin
+    if (state == Idle) begin
+      far_entry <= '0;
+      check_load <= 1'b1;
+      check_peak <= 4'd0;
+    end else if (state == FarCheck) begin
+      if (check_load) begin
+        peak_bin <= check_bin;
+        peak_length <= check_length;
+        peak_far <= 1'b0;
+        check_load <= 1'b0;
+      end else begin
+        peak_far <= far_next;
+      end
+      if (check_source_last) begin
+        far_entry[check_peak] <= far_next;
+        if (!far_next) begin
+          last_kept <= check_peak;
+        end
+        check_peak <= check_peak + 4'd1;
+        check_load <= 1'b1;
+      end
+    end
+  end
+
+  // Result words, without the far lobes
   assign report_entry = list[report_index[3:0]];
+  assign report_far = far_entry[report_index[3:0]];
   assign list_sent = report_index == list_count;
-  assign res_valid = (state == Report) & ~list_sent;
-  assign res_last = report_index + 5'd1 == list_count;
+  assign res_valid = (state == Report) & ~list_sent & ~report_far;
+  assign res_last = report_index[3:0] == last_kept;
   assign res_data = {noise_mean, report_entry[15:0], report_entry[23:16],
                     8'(index_base + report_entry[31:24]), 3'd0, occasion, root_ctx};
 
   always_ff @(posedge gclk) begin
     if (state == Idle) begin
       report_index <= 5'd0;
-    end else if (res_valid && res_ready) begin
+    end else if (state == FarCheck) begin
+      if (check_done) begin
+        report_index <= 5'd0;
+      end else if (check_source_last) begin
+        report_index <= {1'b0, check_peak + 4'd1};
+      end else if (check_load) begin
+        report_index <= 5'd0;
+      end else begin
+        report_index <= report_index + 5'd1;
+      end
+    end else if (state == Report && !list_sent && (report_far || res_ready)) begin
       report_index <= report_index + 5'd1;
     end
   end

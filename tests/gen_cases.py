@@ -985,11 +985,11 @@ NR_STRONG_AMPLITUDE = 2000
 
 # The detector compares a peak with each of the ten bins around it on its
 # own, so each side and distance needs a window over the threshold that is a
-# lobe through that one bin alone. The lobe is cast by a lone preamble, or
-# by the main lobe of a stronger one next to a weaker preamble, which the
-# rule then drops. One preamble half as strong again for each lobe source
-# sits far away, so that the caster is never a source and the far rule
-# cannot decide instead. The case fails to generate when a side and
+# near lobe through that one bin alone. The lobe is cast by a lone preamble,
+# or by the main lobe of a stronger one next to a weaker preamble, which the
+# rule then drops. Two anchors half as strong again sit far away. They were
+# the lobe sources of the earlier far rule and are kept so that the noise of
+# the group stays as it was. The case fails to generate when a side and
 # distance is left without such a window. (ncs, logical root, caster as
 # (v, delay, amplitude), the weaker preamble or None), with k = 0.
 NR_NEAR_LOBES = [
@@ -1005,11 +1005,13 @@ NR_NEAR_LOBES = [
     (3, 61, (7, 1.125, 2000), (6, 1.25, 502)),        # earlier 5
 ]
 NR_ANCHOR_GAIN = 1.5
+NR_ANCHORS = 2
 LOBE_SIDES = [(side, distance) for side in ("later", "earlier")
               for distance in range(1, model.LOBE_REACH + 1)]
 
-# Far lobes: one preamble for each lobe source, at threshold 500, each of
-# whose sidelobes six or more bins out is dropped by its own source alone.
+# Far lobes: two preambles at threshold 500, each of whose sidelobes six or
+# more bins out is dropped by its own peak alone. Between them they must
+# drop a far lobe listed after the deciding peak and one listed before it.
 # (ncs, logical root, preambles of (v, delay, amplitude))
 NR_FAR_LOBES = [
     (13, 5, [(1, 0, 300), (6, 0, 450)]),
@@ -1043,9 +1045,36 @@ NR_UNSEARCHED = [
     (2, 14, (6, 1.375, 1000), (5, 1.5, 440), ("earlier", 3)),
 ]
 
+# Three preambles of root 5 from a defect report. The far rule with two lobe
+# sources reported a lobe of v = 3, ten bins from its peak, as index 2,
+# offset 1.
+# (context, CTX_LO, CTX_HI, occasion, preambles of (v, delay, amplitude)
+# with k = 0, words as (index, offset) in list order)
+NR_THIRD_LOBE = (4, 0x0001_0D08, 0x0001_01F4, 1, [(7, 4, 300), (5, 9, 300), (3, 8, 300)],
+                 [(7, 8), (5, 17), (3, 15)])
+
+# Three to six preambles of one root at random delays, two occasions of each
+# count. Every listed peak can make a far lobe, so each of them must come
+# back and nothing else.
+NR_CROWDED_COUNTS = [3, 3, 4, 4, 5, 5, 6, 6]
+NR_CROWDED_SHIFTS = [10, 12, 13, 15, 17, 19, 23, 27, 34]
+
+# Far lobes in the list: the last listed entry, so that tlast goes out on
+# the word before it, the first listed entry, and a full list in which far
+# lobes take places and push later preambles out as overflows.
+# (ncs, logical root, threshold, preambles of (v, delay, amplitude), windows
+# of the preambles left out of the list, place of the far lobe)
+NR_FAR_PLACES = [
+    (13, 29, 500, [(4, 9, 300), (9, 7, 300), (8, 0, 300)], (), "last"),
+    (13, 3, 500, [(5, 8, 300), (7, 9, 300), (1, 9, 300)], (), "first"),
+    (6, 85, 100, [(0, 3, 300), (3, 1, 300), (6, 2, 300), (9, 2, 300), (12, 2, 300), (15, 3, 300),
+                  (18, 2, 300), (21, 3, 300)], (3,), "full"),
+]
+
 # Each group draws its noise from a seed of its own, so that a change to
 # one group leaves the others as they were
-NR_SEEDS = {"reported": 1, "pairs": 2, "table": 3, "near": 4, "far": 5, "late": 6, "unsearched": 7}
+NR_SEEDS = {"reported": 1, "pairs": 2, "table": 3, "near": 4, "far": 5, "late": 6, "unsearched": 7,
+            "third": 9, "crowded": 10, "places": 11}
 
 
 class NrOccasions:
@@ -1164,6 +1193,9 @@ def case_nr_standard(case):
     far = nr_far_lobes(run)
     late = nr_late_bins(run)
     unsearched = nr_unsearched(run)
+    nr_third_lobe(run)
+    nr_crowded(run)
+    nr_far_places(run)
     case.end()
 
     # What each group must hold for the rule to decide its words
@@ -1176,10 +1208,9 @@ def case_nr_standard(case):
         if not far_lobes(report):
             gaps.append(f"context {report.context}: no window is a far lobe beyond "
                         f"{model.LOBE_REACH} bins")
-    ranks = {rank for report in far for found in far_lobes(report).values() for rank in found}
-    if ranks != set(range(model.LOBE_SOURCES)):
-        gaps.append(f"far lobes decided by sources {sorted(ranks)} alone, of "
-                    f"{model.LOBE_SOURCES}")
+    places = {place for report in far for found in far_lobes(report).values() for place in found}
+    for place in sorted({"before", "after"} - places):
+        gaps.append(f"no far lobe is decided alone by a listed peak {place} it")
     for report, tones in late:
         if late_bin_words(case, report, tones) == report.words:
             gaps.append(f"context {report.context}: the late bins decide no word")
@@ -1246,9 +1277,9 @@ def nr_near_lobes(run):
         n_per = preambles_per_root(ncs)
         v, delay, amplitude = caster
         preambles = [(0, v, delay, amplitude)]
-        preambles += [(0, (v + n_per * step // (model.LOBE_SOURCES + 1)) % n_per, 0,
+        preambles += [(0, (v + n_per * step // (NR_ANCHORS + 1)) % n_per, 0,
                        NR_ANCHOR_GAIN * amplitude)
-                      for step in range(1, model.LOBE_SOURCES + 1)]
+                      for step in range(1, NR_ANCHORS + 1)]
         dropped = ()
         pull = 0
         if weaker:
@@ -1261,7 +1292,7 @@ def nr_near_lobes(run):
 
 
 def nr_far_lobes(run):
-    """Sidelobes beyond five bins, each dropped by one source alone; returns the reports."""
+    """Sidelobes beyond five bins, each dropped by one listed peak alone; returns the reports."""
     case = run.case
     case.reseed(NR_SEEDS["far"])
     reports = []
@@ -1285,6 +1316,65 @@ def nr_late_bins(run):
                                       [(0, v, 0, amplitude), (0, v + 1, later_delay, later_amplitude)])
         late.append((reports[0], tones))
     return late
+
+
+def nr_third_lobe(run):
+    """Three preambles whose lobe the far rule with two sources reported; returns the reports."""
+    run.case.reseed(NR_SEEDS["third"])
+    context, low, high, occasion, preambles, words = NR_THIRD_LOBE
+    entry = run.context(context, model.ContextEntry.decode(low, high))
+    assert entry.roots == 1 and model.physical_root(entry.root) == 5
+    reports, _ = run.occasion(context, occasion, [(0,) + preamble for preamble in preambles],
+                              expected=words)
+    assert reports[0].far, "no far lobe to drop"
+    return reports
+
+
+def nr_crowded(run):
+    """Three to six preambles of one root at random delays; returns the reports."""
+    case = run.case
+    case.reseed(NR_SEEDS["crowded"])
+    reports = []
+    for number, count in enumerate(NR_CROWDED_COUNTS):
+        context = number % model.CONTEXTS
+        shifts = [ncs for ncs in NR_CROWDED_SHIFTS if preambles_per_root(ncs) >= count]
+        ncs = int(case.rng.choice(shifts))
+        root = int(case.rng.integers(0, 138))
+        windows = case.rng.choice(preambles_per_root(ncs), count, replace=False)
+        guard = model.window_guard(ncs)
+        preambles = [(0, int(v), int(case.rng.integers(0, ncs - guard)), NR_AMPLITUDE) for v in windows]
+        run.context(context, model.ContextEntry(root, ncs, 1, NR_LOW_THRESHOLD, 1))
+        occasion_reports, _ = run.occasion(context, run.next_bit(), preambles, pull=NR_PAIR_PULL)
+        reports += occasion_reports
+
+    # Most of them must need the far rule to come out right
+    assert sum(1 for report in reports if report.far) >= len(reports) // 2
+    return reports
+
+
+def nr_far_places(run):
+    """Far lobes first and last in the list, and in a full list; checks that each is there."""
+    case = run.case
+    case.reseed(NR_SEEDS["places"])
+    for context, (ncs, root, threshold, preambles, left_out, place) in enumerate(NR_FAR_PLACES):
+        run.context(context, model.ContextEntry(root, ncs, 1, threshold, 1))
+        dropped = [number for number, (v, _, _) in enumerate(preambles) if v in left_out]
+        reports, _ = run.occasion(context, run.next_bit(), [(0,) + preamble for preamble in preambles],
+                                  dropped, pull=NR_PAIR_PULL)
+        report = reports[0]
+        listed = report.second.detecting[:model.LIST_LENGTH]
+        if place == "last":
+            assert listed[-1] in report.far and report.words, listed
+        elif place == "first":
+            assert listed[0] in report.far, listed
+        else:
+            # Without the far lobes in it, the list would have kept a preamble
+            # that it now drops
+            later = report.second.detecting[model.LIST_LENGTH:model.LIST_LENGTH + len(report.far)]
+            assert report.far and report.overflow, (report.far, report.overflow)
+            assert set(later) & set(left_out), later
+            flag = 1 << 24 if case.model.revision == "A1" else 0
+            assert case.status() == flag | report.overflow << 16
 
 
 def nr_unsearched(run):
@@ -1332,14 +1422,15 @@ def lobe_reasons(report):
 
     near lists the bins of other windows' search ranges within five bins
     that outweigh the peak by the lobe ratio of their distance, as (side,
-    distance). far lists, as (rank, distance), the lobe sources that make
-    the peak a far lobe each on its own.
+    distance). far lists, as (window, distance), the listed peaks that make
+    the peak a far lobe each on its own. A near lobe is never listed, so its
+    far part says whether the listed peaks would have dropped it anyway.
     """
     test = report.second
     if test is None:
         return {}
     plan = model.window_plan(report.entry.ncs)
-    sources = model.lobe_sources(report.first, plan)
+    listed = test.detecting[:model.LIST_LENGTH]
     windows = {}
     for v in range(plan.n_per):
         peak = test.peak_bin[v]
@@ -1355,29 +1446,41 @@ def lobe_reasons(report):
                 scaled = int(test.metric[b]) >> model.lobe_shift(distance)
                 if scaled > value or (distance == 1 and side == "earlier" and scaled == value):
                     near.append((side, distance))
-        far = [(rank, model.cyclic_distance(source, peak)) for rank, source in enumerate(sources)
-               if model.is_far_lobe(test.metric, plan, peak, [source])]
-        assert (v in test.detecting) == (not near and not far), (report.context, v)
+        far = [(other, model.cyclic_distance(test.peak_bin[other], peak)) for other in listed
+               if other != v and model.is_far_lobe(test.metric, plan, peak, [test.peak_bin[other]])]
+        assert (v in test.detecting) == (not near), (report.context, v)
+        if v in listed:
+            assert (v in report.far) == bool(far), (report.context, v)
         windows[v] = (near, far)
     return windows
 
 
 def one_bin_lobes(reports):
-    """For each (side, distance), the first window that this one bin alone makes a lobe."""
+    """For each (side, distance), the first window that this one bin alone makes a near lobe.
+
+    A near lobe two or more bins from a listed peak is mostly a far lobe of
+    that peak as well, so its far part is not asked for.
+    """
     found = {}
     for report in reports:
         for v, (near, far) in lobe_reasons(report).items():
-            if len(near) == 1 and not far:
+            if len(near) == 1:
                 found.setdefault(near[0], (report.context, report.occasion, report.k, v))
     return found
 
 
 def far_lobes(report):
-    """Windows that are far lobes only, of one source alone beyond five bins, with its rank."""
+    """Listed windows that one listed peak alone, beyond five bins, makes far lobes.
+
+    Each window comes with where that peak stands in the list, "before" or
+    "after" it.
+    """
+    listed = report.second.detecting[:model.LIST_LENGTH] if report.second else []
     found = {}
     for v, (near, far) in lobe_reasons(report).items():
-        if not near and len(far) == 1 and far[0][1] > model.LOBE_REACH:
-            found[v] = [far[0][0]]
+        if v in listed and not near and len(far) == 1 and far[0][1] > model.LOBE_REACH:
+            other = far[0][0]
+            found[v] = ["before" if listed.index(other) < listed.index(v) else "after"]
     return found
 
 

@@ -381,9 +381,9 @@ simulation starts the flags unknown and cannot show it.
        as about ``1 / (pi d)^2``.
      - high
      - A bin outweighs a peak by the lobe ratio ``2^-s(d)`` of their
-       distance. The first test's two largest windows that are not near
-       lobes are lobe sources, read again before the second test's pass,
-       and judge every peak at any distance by bit length.
+       distance: in the second test's pass a bin of another window within
+       five bins, and after it every other listed peak at any distance, by
+       bit length (P10).
      - bench run ``nr_standard``; ``model/check_lobes.py`` in CI
    * - P7
      - With P4's rule, of two preambles whose peaks are two or three
@@ -414,6 +414,25 @@ simulation starts the flags unknown and cannot show it.
        guard.
      - bench runs with several ``ncs`` in sequence (``noise``,
        ``nr_standard``)
+   * - P10
+     - With P6's rule built with a fixed number of lobe sources (the first
+       test's two largest windows), the far lobes of a third strong
+       preamble of one root were reported (root 5, ``ncs`` 13, threshold
+       500, ``v`` 7, 5 and 3 at 300 per tone: index 2 offset 1 beside
+       indices 7, 5 and 3). In the model about one occasion in five with
+       three to six such preambles gave an extra word, and four sources
+       gave the same fault at five preambles.
+     - high
+     - After the second test's pass every listed peak is compared with
+       every other listed peak, so each one is a lobe source. The list
+       keeps each peak's bin and bit length. The comparison takes
+       ``n (n + 1)`` cycles for ``n`` listed peaks and reads no profile.
+       Where more than 16 windows detect, peaks beyond the list are not
+       compared.
+     - bench run ``nr_standard`` (three to six preambles of one root, a
+       far lobe first and last in the list, a full list; fail on
+       383d73b); ``model/check_lobes.py`` in CI (fails 68 of 1,140 on the
+       former rule)
 
 ==================
 Equivalent mutants

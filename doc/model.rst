@@ -147,14 +147,15 @@ follows three rules so that the model and the block agree:
      - three occasions of four roots, every root detects, root period
    * - ``noise``
      - 26
-     - 81
+     - 78
      - ncs 0 peak guard, power and term clamps, zero stream, q = 4096,
        ncs 69 and 34, noise field clamp, terms just past saturation at
        floors 1 and 12 (shifts 3 and 7), and a tie of the lobe rule at
        ``d = 1``: at ncs 2, threshold 0 and floors of 2000, a strong
        preamble clamps the metric of the first bin of window 63 and of the
        last bin of window 64, which is searched because it is not late, and
-       only window 64 is reported
+       only window 64 is reported, its neighbours' windows being far lobes
+       of it
    * - ``backpressure``
      - 9
      - 13
@@ -196,8 +197,8 @@ follows three rules so that the model and the block agree:
      - map contents over several roots and contexts, ncs 200, root index
        140, the logical-root wrap at 137, power saturation on an odd bin
    * - ``nr_standard``
-     - 83
-     - 103
+     - 95
+     - 155
      - standard preambles at noise 50 and ``min_floor`` 1, where every
        preamble must come back once, in its window's place in the list.
        Eighteen occasions carry one preamble each: twelve without delay at
@@ -217,18 +218,29 @@ follows three rules so that the model and the block agree:
        and 3 each leave a window over the threshold that one bin alone makes
        a near lobe, so that every distance from 1 to 5 on both sides decides
        a word. The lobe comes from a single preamble, or from the stronger
-       of a pair whose weaker one is dropped, and two preambles half as
-       strong again keep the caster out of the lobe sources. Two occasions
-       at ncs 13 and 10 carry two preambles at threshold 500, and each
-       source alone drops a sidelobe six or more bins out. In two pairs at
+       of a pair whose weaker one is dropped, with two preambles half as
+       strong again far away. Most of these near lobes are far lobes of a
+       listed peak as well. Two occasions at ncs 13 and 10 carry two
+       preambles at threshold 500, and a listed peak alone drops a sidelobe
+       six or more bins out, once listed before the lobe and once after
+       it. The occasion of three preambles of root 5 at ncs 13 (v 7, 5
+       and 3 at delays 4, 9 and 8) must give indices 7, 5 and 3 only, and
+       eight occasions of three to six preambles of one root at random
+       delays, ncs 10 to 34, must give the preambles sent. Three occasions
+       put a far lobe last in the list (``tlast`` moves to the word before
+       it), first in the list, and into a full list at ncs 6 and threshold
+       100, where nine far lobes take places, three detections overflow
+       and STATUS is read. In two pairs at
        ncs 2 and 1 a late bin decides the words, and with the late bins
        searched the model would give one word instead of two. Seven pairs
        at ncs 1 to 5 keep the weaker preamble only because an unsearched
        bin (a late bin before its peak, or the next window's guard after
        it) never counts for the lobe rule, at distances 1 to 3 before and
        1, 2, 3 and 5 after the peak. The generator fails if a side and
-       distance, a source, the far lobes of the first two inputs, a
-       late-bin decision or an unsearched bin is lost
+       distance, a far lobe decided from either side, the far lobes of the
+       first two inputs, the three-preamble occasion's far lobe, the far
+       lobes of the list places, a late-bin decision or an unsearched bin
+       is lost
    * - ``reset_edges``
      - 4
      - 2

@@ -303,39 +303,50 @@ Over every position of a peak between two bins, ``2^-s(d)`` is at least 4.4
 times the largest lobe of the 256-point transform for ``d`` up to 95, and 3.2
 times beyond. The margin covers noise that adds to a lobe.
 
-The peak at bin ``c`` with metric ``P`` is a lobe when one of these holds:
-
-- near: a bin ``b`` of another window's search range lies ``d`` = 1 to 5
-  bins from ``c``, cyclically, and ``M(b) >> s(d) > P``, or ``d = 1``,
-  ``M(b) = P`` and ``b = c - 1``;
-- far: a lobe source ``b`` of the root lies in another window, ``d`` = 2 to
-  128 bins from ``c``, and ``len(M(b)) >= len(P) + s(d)``, where ``len`` is
-  the bit length (0 for 0).
-
-The far rule thus always drops a peak at or below ``M(b) / 2^s(d)``, and may
-drop one up to twice that, because it compares bit lengths only. The lobe
-sources are the peak bins of the first test's two windows with the longest
-peaks in bits, leaving out windows whose first-test peak is a near lobe. Of
-two equal lengths the window earlier along the profile comes first. Before
-the second test's pass the two source bins are read with the second test's
-floors, and their lengths are taken again. Neither rule needs to compare
-windows in the RTL, because no bin of the peak's own window outweighs the
-peak.
-
-As a result, one preamble is reported once at any level, and of two
-preambles of one root the weaker is still reported while its peak is above
-``2^-s(d)`` of the stronger's (twice that beyond five bins). For example,
-peaks two delays apart (``d`` of 3 or 4) may differ by 6 to 9 dB, and peaks
-ten delays apart (``d = 18``) by 18 dB. The rule has two limits. A lobe more
-than five bins from the peak that casts it is only known as a lobe when
-that peak is one of the two sources, so a root with more than two
-preambles far above the threshold can report a far lobe of the third. Two preambles whose peaks are less than
-two delays apart are not always told apart. The first test does not use
-the rule, so the bins of a lobe's window stay out of set N2.
-
-The list is in the order in which the windows lie along the profile
-(window 0, then ``n_per - 1`` down to 1). It holds at most 16 detections. A 17th and later detection is dropped and each
+The rule has two parts. In the second test's pass, a window does not
+detect when its peak at bin ``c`` with metric ``P`` is a near lobe: a bin
+``b`` of another window's search range lies ``d`` = 1 to 5 bins from ``c``,
+cyclically, and ``M(b) >> s(d) > P``, or ``d = 1``, ``M(b) = P`` and
+``b = c - 1``. The detecting windows are listed in the order in which they
+lie along the profile (window 0, then ``n_per - 1`` down to 1). The list
+holds at most 16 detections. A 17th and later detection is dropped and each
 dropped detection counts one overflow event.
+
+After the pass every listed peak is compared with every other listed peak.
+A listed peak ``P`` at bin ``c`` is a far lobe, and is not reported, when
+another listed peak ``Q`` lies ``d`` = 2 to 128 bins from ``c`` and
+``len(Q) >= len(P) + s(d)``. Here ``len(x)`` is the bit length of
+``x >> 4`` plus 4, which is the bit length of ``x`` for any peak over the
+threshold unless the threshold is 0. Every listed peak is a source for every
+other one, so the rule holds however many preambles a root carries. For
+example, in one occasion of the bench three preambles of root 5 at ``ncs``
+13 peak at bins 96, 153 and 199 with metrics of 22 to 23 bits, and a lobe
+of the third, ten bins from it at bin 209, is listed with a metric of 14
+bits. It is a far lobe because 22 >= 14 + ``s(10)`` = 19. The other words
+are sent in list order and
+``tlast`` goes with the last word sent. Far lobes keep their places in the
+list and count towards its 16. Neither part needs to compare windows in the
+RTL, because no bin of the peak's own window outweighs the peak.
+
+The far part drops a peak at or below ``Q / 2^s(d)`` and may drop one up to
+twice that, because it compares bit lengths only. As a result, one preamble
+is reported once at any level, and of two preambles of one root the weaker
+is still reported while its peak is above twice ``2^-s(d)`` of the
+stronger's, at any ``d`` from 2. For example, peaks two delays apart (``d``
+of 3 or 4) may differ by 3 to 6 dB, and peaks ten delays apart (``d = 18``)
+by 18 dB. Two preambles whose peaks are less than two delays apart are not
+always told apart.
+
+The rule has three further limits. Only listed peaks are compared, so when
+more than 16 windows detect, a far lobe can take the place of a preamble
+further along the profile, and a far lobe whose source was not listed can
+be reported. Each lobe is judged against one peak at a time, so where the lobes
+of several strong peaks add up in one window, that window can pass the
+threshold without being a far lobe of any one of them. In the model this
+gave an extra word in 1 of 5,000 occasions with three to six preambles of
+one root at 300 per tone and threshold 500 (runs/lobes2.rst).
+The first test does not use the rule, so the bins of a lobe's window stay
+out of set N2.
 
 Result word
 -----------
@@ -533,12 +544,11 @@ pass. A test pass reads 134 words: words 125 to 127, the whole profile, and
 words 0 to 2 again, so that the lobe rule sees five bins on either side of
 every bin across the wrap. The window labels of the six bins read twice are
 those that the window tracker gave them in the profile's own run of the
-pass. Before the second test pass the detector reads the two words that
-hold the lobe sources, which adds four cycles at one lane and two at two,
-plus the combiner's six-cycle latency. At one lane the three passes take 664 of the 1,376 cycles that the
-writes leave free, and at two lanes 396. The floor jobs and the map update
-read no profile, so they add to the detector's time per root but not to its
-reads. When the detector has handed its list to the egress, the root's
+pass. At one lane the three passes take 664 of the 1,376 cycles that the
+writes leave free, and at two lanes 396. The floor jobs, the far-lobe
+comparison (``n (n + 1)`` cycles for ``n`` listed peaks, at most 272) and
+the map update read no profile, so they add to the detector's time per root
+but not to its reads. When the detector has handed its list to the egress, the root's
 profile half is free again. A stalled result stream therefore backs up
 through the profile halves and the tone slots to ``s_axis_tone_tready``, and
 never overwrites a profile in use.

@@ -17,7 +17,11 @@ rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
-**Status: signed off, not released.** Since release 1.1 the RTL detects TS 38.211
+**Status: not signed off.** The current RTL (51a9992) judges far lobes
+against every listed peak and has no finished layout yet. The last
+finished layout is run rel18 of RTL e5da7b1 (commit 383d73b), which was
+signed off at both levels but reports far lobes of a third preamble of
+one root; the table below is of that run. Since release 1.1 the RTL detects TS 38.211
 preambles (the correlator's reference is the DFT of the standard's root
 sequence, window `v` starts where cyclic shift `v ncs` lands, and each
 window begins with a guard of up to three delays), its input readies fall
@@ -25,8 +29,8 @@ in the cycle before the logic behind them is reset, and a window whose
 peak is a lobe of a larger peak in another window is not reported. The
 lobe rule (plan, Metric, detection and peak) judges a peak against the
 bins of other windows within five bins by a ratio that falls with their
-distance, and against the first test's two largest windows at any
-distance. For `ncs` 1 and 2 a window's last bin that lies nearer the next
+distance, and, after the second test, against every other listed peak at
+any distance. For `ncs` 1 and 2 a window's last bin that lies nearer the next
 delay is not searched. One preamble then gives one word at every N_CS of
 the table from 60 to 25,000 per tone, and two neighbouring preambles two
 or more delays apart give two words (`model/check_lobes.py`, bench run
@@ -42,8 +46,8 @@ ff81a38. The combiner now adds its eight terms in a carry-save stage and a
 carry-propagate stage of their own (e5da7b1, one cycle more latency),
 because the sum in one cycle was the worst path of run rel17.
 
-Run rel18 (`make signoff` at 02dd752, RTL e5da7b1, 11 threads) lays out
-the current RTL. The combiner's two-stage sum took the tree stage's setup
+Run rel18 (`make signoff` at 02dd752, RTL e5da7b1, 11 threads) laid out
+the RTL before the far-lobe change. The combiner's two-stage sum took the tree stage's setup
 from -20.79 ps (rel17) to -1.69 ps, and each TIELO load has its own tie.
 The routed layout had 0 router violations and -58.36 ps at the ZC
 generator's cosine lookup, which the post-route stage closed. Its A0
@@ -115,6 +119,8 @@ SIGNOFF PASS, an empty base-layer XOR and the A1 bench passing; the layout
 picture from rel18's final database.
 
 Open:
+- The current RTL (51a9992) has no finished layout or sign-off. Everything
+  closed above that comes from a layout is of rel18, RTL e5da7b1.
 - The hand-off views (`make views`), the spare map and the integration
   notes' figures (pins, clock offsets, drop, view arcs) are still those of
   rel5, release 1.1, and no release has been cut from rel18.
@@ -136,19 +142,20 @@ Open:
   occasions of the `nr_standard` scenario in the model; the bench's
   occasions without delay lie 0.15 bins or more from it).
 - The lobe rule (plan, Metric, detection and peak) keeps a weaker preamble
-  of the same root only while its peak is above `2^-s(d)` of the
-  stronger's, `d` bins away (6 to 9 dB at two delays, 18 dB at ten), and
-  beyond five bins it compares bit lengths, which can drop a preamble up to
-  twice that ratio. Far lobes are judged against the first test's two
-  largest windows only, so a root with three or more preambles far above
-  the threshold can report a far lobe of the third: in the model, 9 of 78
-  occasions with three or four preambles at 2,000 and 8,000 per tone
-  failed, against 3 of 78 with four sources, which did not fit the
-  utilization bound (runs/lobes1.rst). Two preambles whose peaks are less
-  than two delays apart are not always told apart.
-  `model/check_lobes.py` (in CI) holds one preamble at every N_CS of the
-  table, 60 to 25,000 per tone, to one word, and neighbouring pairs at 300
-  and 240 per tone to two.
+  of the same root only while its peak is above twice `2^-s(d)` of the
+  stronger's, `d` bins away, at any `d` from 2, because the far part
+  compares bit lengths (3 to 6 dB at two delays, 18 dB at ten). Two
+  preambles whose peaks are less than two delays apart are not always
+  told apart. Only the 16 listed peaks are compared, so when more than 16
+  windows detect a far lobe can take a preamble's place in the list, and
+  a far lobe whose source was not listed can be reported. Lobes of several
+  strong peaks that add up in one window are not caught: in the model 1
+  of 5,000 occasions with three to six preambles of one root at 300 per
+  tone gave an extra word, and `model/check_lobes.py --trials 20` fails
+  on some seeds for this reason (runs/lobes2.rst). `model/check_lobes.py`
+  (in CI) holds one preamble at every N_CS of the table, 60 to 25,000 per
+  tone, to one word, neighbouring pairs at 300 and 240 per tone to two,
+  and 3 to 6 preambles of one root at 300 per tone to the ones sent.
 - The detection list is in the order of the windows along the profile
   (window 0, then `n_per - 1` down to 1), which decides which detections
   are dropped when more than 16 windows detect.
@@ -156,14 +163,17 @@ Open:
   new RTL; beats taken during the reset traffic of `reset_edges` are not
   checked against the model; `floors` reaches every leading-one position
   with its seed but misses one on 9 of 40 other seeds; A1 does not run
-  `reset_edges`, to stay within twelve runs. In copies of the RTL with one
+  `reset_edges`, to stay within twelve runs. In copies of the RTL of
+  e5da7b1 (before the far-lobe change, not repeated since) with one
   near-lobe search flag forced to 1, the flags of the later bins at 1, 2,
   3 and 5 and of the earlier bins at 1 to 3 are caught (by `nr_standard`
   alone); the later 4 and earlier 4 and 5 are not, as no standard-preamble
-  pair reaching them was found. The near-lobe occasions are tuned to the
-  case's seeds (70 to 100% of other seeds keep them), pairs check timing
-  offsets to within one bin, and no case shows a far lobe of a third
-  preamble beyond the two sources.
+  pair reaching them was found. Most of the near-lobe occasions' lobes at
+  2 to 5 bins are far lobes of a listed peak as well, so a fault in the
+  near comparison at those distances changes no word unless the list is
+  full. The near-lobe occasions are tuned to the case's seeds (70 to 100%
+  of other seeds keep them), and pairs check timing offsets to within one
+  bin.
 - Mutants: the sign-off mutant runs mut6 and rel11 caught 48 of 50; the
   survivors are the guard constant of `bin_power` for `ncs` 3 to 5 and the
   root tag capture, both equivalent (design review, Equivalent mutants).

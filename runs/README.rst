@@ -1028,3 +1028,12 @@ not by hand.
      - 0
      - 0 router violations, DRC passes
      - 14,863 um2 of cells, 103,923 placed cells
+   * - lobes2 (model study, scratch synthesis, floorplan, bench, coverage and mutants; runs/lobes2.rst)
+     - 51a9992
+     - far lobes against every listed peak; planned utilization 53.96%; bench 16 of 16, mutants 30 of 30 and 19 of 20, coverage 99.23% and 98.47%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - cfar_detector 969.8 um2 before, 1,047.5 um2 after (scratch synthesis)

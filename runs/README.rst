@@ -1037,3 +1037,12 @@ not by hand.
      - not run
      - not run
      - cfar_detector 969.8 um2 before, 1,047.5 um2 after (scratch synthesis)
+   * - ci34 (``.ci/run`` in a new clone, empty home)
+     - ff9b22b
+     - passes in 21 min 16 s (model lobe check with the crowded group, bench at two lanes, mutants, floorplan check), beside rel19's placement at 11 threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

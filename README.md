@@ -252,9 +252,8 @@ the RTL at two detector lanes (`scripts/bench_lanes.sh 2`),
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 28 min 27 s (run
-ci30, dfab8e5) on 15 cores, beside a placement at 12 threads, and 41 min
-37 s at 5c59ab6 (run ci32) beside a post-route stage at 12 threads.
+`signoff run --early` on the placed database. It took 21 min 16 s at
+ff9b22b (run ci34) on 15 cores, beside a placement at 11 threads.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

@@ -236,13 +236,19 @@ module cfar_detector
   logic [2:0]       list_excess_next [ListLength];
   logic [7:0]       check_bin;
   logic [4:0]       check_length;
-  logic [7:0]       check_offset;
-  logic [7:0]       check_distance;
+  logic             check_reading;
   logic             check_load;
   logic [3:0]       check_peak;
   logic [3:0]       check_final;
   logic             check_source_last;
   logic             check_done;
+  logic [7:0]       key_bin;
+  logic [4:0]       key_length;
+  logic             key_load;
+  logic             key_last;
+  logic [3:0]       key_peak;
+  logic [7:0]       key_offset;
+  logic [7:0]       key_distance;
   logic             outweighs;
   logic             peak_far;
   logic             far_next;
@@ -761,14 +767,19 @@ module cfar_detector
   assign dropped[0] = detect[0] & (list_count == 5'(ListLength));
   assign dropped[1] = detect[1] & (slot_second >= 5'(ListLength));
 
-  // Each entry has its own clock gate, so a list bit is a plain flop
+  // Each entry has its own clock gate, so a list bit is a plain flop. With
+  // one lane only the first segment can load an entry, so its words go to
+  // every entry without a select.
   always_comb begin
     for (int i = 0; i < ListLength; i++) begin
+      logic second;
+
       list_load[i] = (state == TestSecond)
                    & ((detect[0] & (list_count == 5'(i))) | (detect[1] & (slot_second == 5'(i))));
-      list_next[i] = (detect[0] && list_count == 5'(i)) ? entry[0] : entry[1];
-      list_bin_next[i] = (detect[0] && list_count == 5'(i)) ? close_bin[0] : close_bin[1];
-      list_excess_next[i] = (detect[0] && list_count == 5'(i)) ? excess[0] : excess[1];
+      second = (LANES == 2) && !(detect[0] && list_count == 5'(i));
+      list_next[i] = second ? entry[1] : entry[0];
+      list_bin_next[i] = second ? close_bin[1] : close_bin[0];
+      list_excess_next[i] = second ? excess[1] : excess[0];
     end
   end
 
@@ -807,42 +818,67 @@ module cfar_detector
 
   // Far lobes. Each listed peak in turn is read into peak_bin and
   // peak_length, and then every listed peak is read through the report
-  // index and compared with it. Lengths come from the stored metric and the
-  // bit length of the bits above it, so a peak under 16 counts as 4 bits long.
+  // index and compared with it, one read a cycle. The read and the compare
+  // are a stage each. Lengths come from the stored metric and the bit length
+  // of the bits above it, so a peak under 16 counts as 4 bits long.
   assign check_bin = list_bin[report_index[3:0]];
   assign check_length = (list_excess[report_index[3:0]] != 3'd0)
                       ? 5'(5'd20 + {2'd0, list_excess[report_index[3:0]]})
                       : 5'(5'd4 + bit_length({11'd0, report_entry[15:0]}));
-  assign check_offset = check_bin - peak_bin;
-  assign check_distance = check_offset[7] ? 8'(-check_offset) : check_offset;
-  assign outweighs = (check_distance >= 8'd2)
-                   && ({1'b0, check_length} >= {1'b0, peak_length} + {2'b00, lobe_shift(check_distance)});
-  assign far_next = peak_far | outweighs;
   assign check_final = 4'(list_count - 5'd1);
-  assign check_source_last = ~check_load & (report_index[3:0] == check_final);
-  assign check_done = check_source_last & (check_peak == check_final);
+  assign check_source_last = check_reading & ~check_load & (report_index[3:0] == check_final);
+
+  always_ff @(posedge gclk) begin
+    if (state == Idle) begin
+      check_reading <= 1'b1;
+      check_load <= 1'b1;
+      check_peak <= 4'd0;
+    end else if (state == FarCheck && check_reading) begin
+      if (check_load) begin
+        check_load <= 1'b0;
+      end
+      if (check_source_last) begin
+        check_load <= 1'b1;
+        check_peak <= check_peak + 4'd1;
+        if (check_peak == check_final) begin
+          check_reading <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    key_bin <= check_bin;
+    key_length <= check_length;
+    key_load <= check_load;
+    key_last <= check_source_last;
+  end
+
+  // The peak read in the compare stage is the one before check_peak
+  assign key_peak = check_peak - 4'd1;
+  assign key_offset = key_bin - peak_bin;
+  assign key_distance = key_offset[7] ? 8'(-key_offset) : key_offset;
+  assign outweighs = (key_distance >= 8'd2)
+                   && ({1'b0, key_length} >= {1'b0, peak_length} + {2'b00, lobe_shift(key_distance)});
+  assign far_next = peak_far | outweighs;
+  assign check_done = key_last & (key_peak == check_final);
 
   always_ff @(posedge gclk) begin
     if (state == Idle) begin
       far_entry <= '0;
-      check_load <= 1'b1;
-      check_peak <= 4'd0;
     end else if (state == FarCheck) begin
-      if (check_load) begin
-        peak_bin <= check_bin;
-        peak_length <= check_length;
+      if (key_load) begin
+        peak_bin <= key_bin;
+        peak_length <= key_length;
         peak_far <= 1'b0;
-        check_load <= 1'b0;
       end else begin
         peak_far <= far_next;
       end
-      if (check_source_last) begin
-        far_entry[check_peak] <= far_next;
+      if (key_last) begin
+        far_entry[key_peak] <= far_next;
         if (!far_next) begin
-          last_kept <= check_peak;
+          last_kept <= key_peak;
         end
-        check_peak <= check_peak + 4'd1;
-        check_load <= 1'b1;
       end
     end
   end
@@ -860,7 +896,7 @@ module cfar_detector
     if (state == Idle) begin
       report_index <= 5'd0;
     end else if (state == FarCheck) begin
-      if (check_done) begin
+      if (!check_reading || (check_source_last && check_peak == check_final)) begin
         report_index <= 5'd0;
       end else if (check_source_last) begin
         report_index <= {1'b0, check_peak + 4'd1};

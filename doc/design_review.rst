@@ -426,7 +426,7 @@ simulation starts the flags unknown and cannot show it.
      - After the second test's pass every listed peak is compared with
        every other listed peak, so each one is a lobe source. The list
        keeps each peak's bin and bit length. The comparison takes
-       ``n (n + 1)`` cycles for ``n`` listed peaks and reads no profile.
+       ``n (n + 1) + 1`` cycles for ``n`` listed peaks and reads no profile.
        Where more than 16 windows detect, peaks beyond the list are not
        compared.
      - bench run ``nr_standard`` (three to six preambles of one root, a

@@ -546,7 +546,7 @@ every bin across the wrap. The window labels of the six bins read twice are
 those that the window tracker gave them in the profile's own run of the
 pass. At one lane the three passes take 664 of the 1,376 cycles that the
 writes leave free, and at two lanes 396. The floor jobs, the far-lobe
-comparison (``n (n + 1)`` cycles for ``n`` listed peaks, at most 272) and
+comparison (``n (n + 1) + 1`` cycles for ``n`` listed peaks, at most 273) and
 the map update read no profile, so they add to the detector's time per root
 but not to its reads. When the detector has handed its list to the egress, the root's
 profile half is free again. A stalled result stream therefore backs up

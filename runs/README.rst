@@ -1046,3 +1046,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - rel19 (``make signoff`` in a new clone, 11 threads; runs/rel19.rst)
+     - 51a9992
+     - placement, stopped in the tree stage: the one-cycle far-lobe check misses at placement
+     - -116.33 ps at placement
+     - -2,349.6 ps
+     - not judged
+     - not judged
+     - not judged
+     - planned utilization 53.96%

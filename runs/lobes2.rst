@@ -2,9 +2,10 @@
 lobes2: far lobes against every listed peak
 ===========================================
 
-Commits 51a9992 (RTL, model and cases) and ff9b22b (documents). Model runs,
-scratch syntheses, a floorplan of the new RTL, and bench, coverage and
-mutant runs on the RTL; the layout is run rel19.
+Commits 51a9992 (RTL, model and cases), ff9b22b (documents) and 0372bd9
+(two-stage comparison, one-lane list). Model runs, scratch syntheses,
+floorplans of the new RTL, and bench, coverage and mutant runs on the RTL.
+Run rel19 placed 51a9992 (runs/rel19.rst); run rel20 lays out 0372bd9.
 
 Cause
 =====
@@ -29,10 +30,12 @@ other listed peak after the pass. A listed peak is dropped when another
 listed peak ``d`` >= 2 bins away is at least ``s(d)`` longer in bits. Each
 list entry keeps its peak bin (8 bits) and the bit length of the metric
 bits above the 16 that it reports (3 bits); the comparison reads them
-through the report index, one pair a cycle, ``n (n + 1)`` cycles for ``n``
-listed peaks, and far lobes are skipped when the list is sent. The source
+through the report index, one pair a cycle, registers the read peak's bin
+and length, and compares in the next cycle, ``n (n + 1) + 1`` cycles for
+``n`` listed peaks. Far lobes are skipped when the list is sent. The source
 registers, their ranking and the state that read the source words again
-were removed.
+were removed. In 51a9992 the read and the compare were one cycle, which
+rel19's placement left at -116 ps (rel19.rst).
 
 Model study
 ===========
@@ -85,10 +88,39 @@ Size
 ====
 
 A scratch synthesis of ``cfar_detector`` alone (Yosys, ASAP7 RVT at TT)
-gives 969.8 um2 before and 1,047.5 um2 after, 67 um2 of it in flops. The
-floorplan check of the flow's synthesis reads a planned utilization of
-53.96% against 53.84% before (12,374 + 833 um2 of cells and scan against
-12,334 + 819), under the bound of 54.0%.
+and the floorplan check on the flow's synthesis of the whole block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``cfar_detector``, scratch
+     - cells + scan, flow synthesis
+     - planned utilization (bound 54.0%)
+   * - 383d73b, before
+     - 969.8 um2
+     - 12,334 + 819 um2
+     - 53.84%
+   * - 51a9992, one-cycle comparison
+     - 1,047.5 um2
+     - 12,374 + 833 um2
+     - 53.96%
+   * - two-stage comparison alone
+     - 1,056.8 um2
+     - 12,418 + 834 um2
+     - 54.08%, fails the floorplan check
+   * - 0372bd9, two stages and the one-lane list
+     - 1,013.2 um2
+     - 12,341 + 834 um2
+     - 53.89%
+
+At one lane only the first segment loads list entries, but each entry
+still selected between the two segments' words, and the constant second
+word turned the select into an AND or OR gate on each of the 16 x 43 list
+bits. Giving the entries the first segment's word directly saved 43.6 um2
+in the scratch synthesis. The flow's synthesis moves by tens of um2 with
+small RTL changes, so the figures of the scratch synthesis and of the flow
+do not track each other closely.
 
 Bench
 =====
@@ -100,10 +132,10 @@ Bench
      - RTL
      - result
    * - ``signoff run --only lock,design,bench``
-     - 51a9992
+     - 51a9992, 0372bd9
      - 16 of 16 items pass, ``bench_root_cycles`` 2180
    * - ``scripts/bench_lanes.sh 2``
-     - 51a9992
+     - 51a9992, 0372bd9
      - 12 of 12 runs pass
    * - bench with the new cases
      - ``cfar_detector`` of 383d73b

@@ -17,7 +17,7 @@ rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
-**Status: not signed off.** The current RTL (51a9992) judges far lobes
+**Status: not signed off.** The current RTL (0372bd9) judges far lobes
 against every listed peak and has no finished layout yet. The last
 finished layout is run rel18 of RTL e5da7b1 (commit 383d73b), which was
 signed off at both levels but reports far lobes of a third preamble of
@@ -119,7 +119,7 @@ SIGNOFF PASS, an empty base-layer XOR and the A1 bench passing; the layout
 picture from rel18's final database.
 
 Open:
-- The current RTL (51a9992) has no finished layout or sign-off. Everything
+- The current RTL (0372bd9) has no finished layout or sign-off. Everything
   closed above that comes from a layout is of rel18, RTL e5da7b1.
 - The hand-off views (`make views`), the spare map and the integration
   notes' figures (pins, clock offsets, drop, view arcs) are still those of

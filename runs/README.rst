@@ -1055,3 +1055,12 @@ not by hand.
      - not judged
      - not judged
      - planned utilization 53.96%
+   * - rel20 (``make signoff`` in a new clone, 12 threads; runs/rel20.rst)
+     - 0372bd9
+     - A0 final, SIGNOFF FAIL on slack alone (port paths), own checks pass but the clk register skew (88.1 ps)
+     - -9.66 ps at SS (routed before the post-route stage -13.64 ps)
+     - -184.6 ps (33 endpoints)
+     - -2.7 ps at FF, one scan input (routed -6.85 ps)
+     - 0
+     - 0 router violations (2 after routing), DRC passes
+     - 14,912 um2 of cells, 103,718 placed cells

@@ -9,19 +9,24 @@ contexts. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
-![Routed design, run rel18](runs/rel18.png)
+![Routed design, run rel20](runs/rel20.png)
 
-The layout of run rel18: tone buffer macros as two columns on the
+The layout of run rel20: tone buffer macros as two columns on the
 west edge, the transform's bank sets in the centre, the profile macros in
 rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
-**Status: not signed off.** The current RTL (0372bd9) judges far lobes
-against every listed peak and has no finished layout yet. The last
-finished layout is run rel18 of RTL e5da7b1 (commit 383d73b), which was
-signed off at both levels but reports far lobes of a third preamble of
-one root; the table below is of that run. Since release 1.1 the RTL detects TS 38.211
+**Status: not signed off.** Run rel20 lays out the current RTL (0372bd9).
+Its A0 sign-off fails on slack alone: setup at SS misses by 9.66 ps on 33
+endpoints behind `m_axis_result_tready`, and hold misses by up to 2.7 ps on
+one scan input path (`scan_in[6]`), both port paths (`signoff/pending`).
+The project's clock-tree script reads a `clk` register skew of 88.1 ps
+against 44.4 ps; every other own check passes. The last signed-off layout
+is run rel18 of RTL e5da7b1 (commit 383d73b, both levels SIGNOFF PASS),
+whose lobe rule reports far lobes of a third preamble of one root.
+
+Since release 1.1 the RTL detects TS 38.211
 preambles (the correlator's reference is the DFT of the standard's root
 sequence, window `v` starts where cyclic shift `v ncs` lands, and each
 window begins with a guard of up to three delays), its input readies fall
@@ -30,32 +35,35 @@ peak is a lobe of a larger peak in another window is not reported. The
 lobe rule (plan, Metric, detection and peak) judges a peak against the
 bins of other windows within five bins by a ratio that falls with their
 distance, and, after the second test, against every other listed peak at
-any distance. For `ncs` 1 and 2 a window's last bin that lies nearer the next
+any distance, so a third or later preamble of one root no longer reports
+its far lobes. For `ncs` 1 and 2 a window's last bin that lies nearer the next
 delay is not searched. One preamble then gives one word at every N_CS of
-the table from 60 to 25,000 per tone, and two neighbouring preambles two
-or more delays apart give two words (`model/check_lobes.py`, bench run
+the table from 60 to 25,000 per tone, two neighbouring preambles two
+or more delays apart give two words, and three to six preambles of one
+root at 300 per tone give the ones sent (`model/check_lobes.py`, bench run
 `nr_standard`). The bench passes all twelve runs at one lane and, on a
-copy of the RTL, at two (`make bench-lanes2`). On the RTL of 8cd3e2e,
-`noise` and `nr_standard` fail, and at two lanes 4 of 12 runs fail.
+copy of the RTL, at two (`make bench-lanes2`). With the RTL of 383d73b
+the bench's `noise` and `nr_standard` runs fail (runs/lobes2.rst).
 
 The other RTL changes since rel11 keep the function: the butterfly's
 adds and the noise floor total are Sklansky adders whose joins synthesis
 keeps (07bf5ff), `reciprocal` keeps rounding taps for A1 (dfab8e5), and
 `make check-rtl-equiv` proves those three units equal to their versions at
-ff81a38. The combiner now adds its eight terms in a carry-save stage and a
-carry-propagate stage of their own (e5da7b1, one cycle more latency),
-because the sum in one cycle was the worst path of run rel17.
+ff81a38. The combiner adds its eight terms in a carry-save stage and a
+carry-propagate stage of their own (e5da7b1).
 
-Run rel18 (`make signoff` at 02dd752, RTL e5da7b1, 11 threads) laid out
-the RTL before the far-lobe change. The combiner's two-stage sum took the tree stage's setup
-from -20.79 ps (rel17) to -1.69 ps, and each TIELO load has its own tie.
-The routed layout had 0 router violations and -58.36 ps at the ZC
-generator's cosine lookup, which the post-route stage closed. Its A0
-sign-off gives SIGNOFF PASS (27 checks), with setup at SS +3.04 ps (TT
-+98.9, FF +148.0) and hold at least +10.0 ps, and every one of the
-project's own checks passes on the final layout, the `clk` register skew
-at 36.0 ps against 44.4 ps and the A1 rounding map at 30 gates among them
-(runs/rel18.rst). A1, built on that final database with 30 gates for the rounding patch and 10 for the sticky flag, gives SIGNOFF PASS (28 checks), its base layers equal A0's, and the A1 bench passes on the patched RTL. Both sign-off runs passed on their second run, after `signoff/pending` rows that the first runs reported as passing were removed. The hand-off views (`make views`),
+Run rel20 (`make signoff` at 0372bd9, 12 threads) placed with setup met
+(+0.050 ps), and the tree stage ended at -0.52 ps. Routing left two
+end-of-line violations at a register file's read-data pins, which the
+post-route stage's first route cleared; the routed layout read -13.64 ps
+of setup and -6.85 ps of hold, and the post-route stage's rounds ended at
+-9.48 ps and -2.67 ps, because their repair predicted both port misses as
+met (runs/rel20.rst). Besides slack, the A0 sign-off passes every check
+(26), among them the bench and gate-level simulation, equivalence, LVS,
+DRC, routing, electrical, IR drop (1.917%) and the clocks. Run rel19, of
+the RTL of 51a9992, stopped after placement at -116 ps in the far-lobe
+check, which 0372bd9 splits into a read and a compare stage (runs/rel19.rst).
+The hand-off views (`make views`),
 the spare map and the integration notes' figures (pins, clock offsets,
 drop, view arcs) are still those of rel5, release 1.1, which is still the
 latest release. Its RTL does not detect standard preambles and takes a
@@ -64,78 +72,88 @@ transfer at the edge at which a reset acts.
 ## Targets and measured results
 
 A0 is the base revision and A1 the metal-only respin built on A0's final
-database. A0 figures come from run rel18 (commit 02dd752, RTL e5da7b1,
-cases of 1681f94), its sign-off `signoff run --record` (SIGNOFF PASS) and
-its own checks, unless the row names another run. A1 figures come from rel18's A1, built on that final database by `make signoff-a1` (SIGNOFF PASS for `prach_detector_a1`).
+database. A0 figures come from run rel20 (commit 0372bd9), its sign-off
+`signoff run --record` (SIGNOFF FAIL on slack alone) and its own checks,
+unless the row names another run. A1 is being built on rel20's final
+database by `make signoff-a1` and had not finished at this commit, so the
+A1 column holds no figure yet; rel18's A1 passed sign-off on rel18's
+layout.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | rel18 |
-| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`) | 12 of 12 runs on the patched RTL (`make a1-bench`) and on the A1 netlist from every start (gatesim 24 of 24) | rel18; ci33 |
-| line and branch coverage | 90% | 99.24%, 98.60% | not run on A1 | rel18 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel18 |
-| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel18 |
-| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 95,227 synthesized, 88,295 logic cells; 103,923 placed | 95,328 synthesized (patched RTL); A0's 103,923 placed cells, spares rewired | rel18 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | +3.04 ps at SS (TT +98.9, FF +148.0); shift mode +4.53 ns | +3.17 ps at SS (TT +98.8, FF +148.0); shift mode +4.53 ns | rel18 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.6, +11.0, +10.0 ps | +10.8, +11.1, +9.8 ps | rel18 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 34.5 ps (clocks check passes) | sdc passes; port-register skew 34.6 ps | rel18 |
-| clock pin slew at TT | 60 ps | 50.8 ps | 50.8 ps | rel18 |
-| register skew per clock (own script, extracted) | 5% of the period | clk 36.0 ps, axi_clk 22.9 ps; SRAM clocks -35.3 to +34.7 ps from the register mean | not run on A1 (A1 keeps A0's tree) | rel18 |
-| static IR drop, bump points | 2% per rail | 1.920% worst rail (13.4 mV) | 1.920% worst rail (13.4 mV) | rel18 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations after routing and after every post-route route; routing check passes | 0 router violations; routing check passes | rel18 |
-| DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel18 |
-| LVS, equivalence | pass | pass | pass | rel18 |
-| crossings | pass | passes, the reset rule of the gated readies among its items | passes | rel18 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | electrical passes | rel18 |
-| power at TT, workload run | none | 175.8 mW (macros 140.2 mW, estimates) | 175.8 mW (macros 140.2 mW, estimates) | rel18 |
-| utilization, aspect | 52%, 1.5:1 | 53.8% planned from the synthesized areas, 51.0% placed (own script), 51.5% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel18 |
-| SLVT share | at most 35% | 8.6% of 103,923 cells | A0's cells and spares | rel18 |
-| scan | 16 chains within 5% | 16 chains of 714 to 715 flops, regrouped by clock leaf, 10 lockup latches; shift flush on the final netlist passes | A1 keeps A0's chains | rel18 |
-| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; largest gap 24.2 um, every row site within 18.4 um | | rel18 |
-| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | | rel18 |
-| A1 changes | at most 30 gates each | | rounding 30 (15 spares and 15 rewired cells), sticky flag 10 (`make check-final-a1-map`) | rel18 |
-| A1 equivalence to the patched RTL | proved | | proved (sign-off equiv on the A1 netlist against the patched RTL) | rel18 |
-| A1 base-layer XOR | empty | | empty (`make check-a1-xor`, 16 layers below V0 equal) | rel18 |
+| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | not finished | rel20 |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`, 0372bd9) | not finished | rel20; ci34 |
+| line and branch coverage | 90% | 99.24%, 98.48% | not run on A1 | rel20 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel20 |
+| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel20 |
+| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 94,753 synthesized, 88,028 logic cells; 103,718 placed | not finished | rel20 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-9.66 ps at SS** on 33 endpoints behind `m_axis_result_tready` (TT +92.3, FF +143.0); shift mode +4.51 ns | not finished | rel20 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | **-2.0, -0.7, -2.7 ps**, one endpoint (`scan_in[6]` to the first flop of chain 6) | not finished | rel20 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 34.0 ps (clocks check passes); the setup miss above is on the results port's tready | not finished | rel20 |
+| clock pin slew at TT | 60 ps | 49.4 ps | not finished | rel20 |
+| register skew per clock (own script, extracted) | 5% of the period | **clk 88.1 ps**, axi_clk 28.0 ps; SRAM clocks -8.5 to +46.6 ps from the register mean | not run on A1 (A1 keeps A0's tree) | rel20 |
+| static IR drop, bump points | 2% per rail | 1.917% worst rail (13.4 mV) | not finished | rel20 |
+| routing | no overflow, no violation | 0 overflow; 2 router violations after routing, 0 after every post-route route; routing check passes | not finished | rel20 |
+| DRC | no class beyond a stock block's | passes (0 judged markers) | not finished | rel20 |
+| LVS, equivalence | pass | pass | not finished | rel20 |
+| crossings | pass | passes | not finished | rel20 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not finished | rel20 |
+| power at TT, workload run | none | 175.6 mW (macros 140.2 mW, estimates) | not finished | rel20 |
+| utilization, aspect | 52%, 1.5:1 | 53.9% planned from the synthesized areas, 51.1% placed (own script), 51.6% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel20 |
+| SLVT share | at most 35% | 7.8% of 103,718 cells | A0's cells and spares | rel20 |
+| scan | 16 chains within 5% | 16 chains of 726 to 727 flops, regrouped by clock leaf; shift flush on the final netlist passes | A1 keeps A0's chains | rel20 |
+| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; largest gap 24.1 um, every row site within 18.7 um | | rel20 |
+| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | | rel20 |
+| A1 changes | at most 30 gates each | | not finished | rel20 |
+| A1 equivalence to the patched RTL | proved | | not finished | rel20 |
+| A1 base-layer XOR | empty | | not finished | rel20 |
 
-Run records are in `runs/` (the latest in runs/rel18.rst);
+Figures in bold miss their target. The last signed-off layout, rel18
+(RTL e5da7b1), had setup +3.04 ps at SS, hold +10.0 ps and a clk register
+skew of 36.0 ps, with SIGNOFF PASS at both levels (runs/rel18.rst).
+
+Run records are in `runs/` (the latest in runs/rel20.rst);
 `runs/README.rst` has the table of runs, and `runs/signoff.csv` holds the
-figures that rel18's `signoff run --record` wrote.
+figures that `signoff run --record` wrote, for A0 from rel20 and for A1
+still from rel18.
 
 ## Closed and open
 
 Closed: specification, interface, integration notes and review table;
 bit-accurate reference model with its fixed-point and lobe checks; the RTL
-with standard preambles, window guards, the lobe rule by ratio and source,
-late bins, reset-gated readies, the flags fix, the prefix adders, the
-rounding taps and the two-stage metric sum; the top-level bench (twelve
-runs) at one and two lanes, coverage and mutants in CI; the four-state
-reset check; floorplan at 52% and 1.5:1 with the outline fixed at freeze;
-power grid with the drop under 2%; placement; scan stitching with its
-shift check; clock trees with the `clk` register skew inside 5% of the
-period; global and detailed routing with no overflow and no router
-violation; the post-route repair stage; rel18's final database, netlist and
-GDS with SIGNOFF PASS for A0 and every own check passing; A1 on it with
-SIGNOFF PASS, an empty base-layer XOR and the A1 bench passing; the layout
-picture from rel18's final database.
+with standard preambles, window guards, the lobe rule by ratio with every
+listed peak as a source, late bins, reset-gated readies, the flags fix,
+the prefix adders, the rounding taps and the two-stage metric sum; the
+top-level bench (twelve runs) at one and two lanes, coverage and mutants
+in CI; the four-state reset check; floorplan at 52% and 1.5:1 with the
+outline fixed at freeze; power grid with the drop under 2%; placement;
+scan stitching with its shift check; global and detailed routing with no
+overflow; the post-route repair stage with no router violation left;
+rel20's final database, netlist and GDS, whose A0 sign-off passes every
+check but slack; the layout picture from rel20's final database. rel18
+(RTL e5da7b1, before the far-lobe change) was signed off at both levels.
 
 Open:
-- The current RTL (0372bd9) has no finished layout or sign-off. Everything
-  closed above that comes from a layout is of rel18, RTL e5da7b1.
+- A0 of rel20 misses setup by 9.66 ps at SS on the results port's tready
+  paths and hold by up to 2.7 ps on the `scan_in[6]` path
+  (`signoff/pending`). Both are port paths that the post-route stage's
+  repair predicted as met, so its rounds stopped without a change. A
+  scripted fix on the routed database was not tried in this run.
+- The `clk` register skew (own script) reads 88.1 ps on rel20 against
+  44.4 ps (rel18 36.0 ps); it has moved between 36.0 and 88.1 ps over final
+  layouts of the same tree scripts (rel6c, rel9, rel11, rel18, rel20).
 - The hand-off views (`make views`), the spare map and the integration
   notes' figures (pins, clock offsets, drop, view arcs) are still those of
-  rel5, release 1.1, and no release has been cut from rel18.
+  rel5, release 1.1, and no release has been cut since.
 - The rounding taps are 15 gates whose outputs A0 does not read, kept for
   A1 as the spares are. A mutant on their line cannot be caught by the
   bench on either RTL, since A1's patch reads `normalized` itself; only the
   A1 netlist uses them, in its gate-level simulation.
 - The post-route stage's hold-buffer removal stops the incremental global
-  route with GRT-0703 (rel11, and again in rel18's first repair round); the
+  route with GRT-0703 (rel11, and again in the first repair round of rel18
+  and rel20); the
   round then runs again without it. The cause inside the router was not
   found.
-- The `clk` register skew (own script) reads 36.0 ps on rel18 against
-  44.4 ps, but it has moved between 38.4 and 61.6 ps over earlier final
-  layouts of the same tree scripts (rel6c, rel9, rel11), so a later run can
-  miss it again.
 - Standard preambles: a preamble without delay reads timing offset 1 when
   its landing position lies within a few hundredths of a bin of the middle
   between two bins, as the noise decides between them (1 of 300 random
@@ -182,8 +200,8 @@ Open:
   last drain word, equivalent). The `floors` case now reaches floor totals
   around 2^27 and a carry through bits 16 to 23 of that adder, and catches
   mutant 4 (de8c2d2); the same draw then catches 30 of 30 and 19 of 20.
-  rel18's sign-off also caught 30 of 30 and 19 of 20, the survivor again
-  `bin_power`'s last drain word. Other single propagates of the floor
+  rel18's and rel20's sign-offs also caught 30 of 30 and 19 of 20, the
+  survivor again `bin_power`'s last drain word. Other single propagates of the floor
   adder may need their own carries.
 - The throughput figure is the workload case's mean from a partly filled
   pipeline; a steady state of back-to-back occasions is not measured.

@@ -1057,7 +1057,7 @@ not by hand.
      - planned utilization 53.96%
    * - rel20 (``make signoff`` in a new clone, 12 threads; runs/rel20.rst)
      - 0372bd9
-     - A0 final, SIGNOFF FAIL on slack alone (port paths), own checks pass but the clk register skew (88.1 ps)
+     - A0 final, SIGNOFF FAIL on slack alone (port paths), own checks pass but the clk register skew (88.1 ps); A1 built on it, SIGNOFF FAIL on slack alone (-53.97 ps in the rounding patch), base-layer XOR empty, A1 bench passes
      - -9.66 ps at SS (routed before the post-route stage -13.64 ps)
      - -184.6 ps (33 endpoints)
      - -2.7 ps at FF, one scan input (routed -6.85 ps)

@@ -127,3 +127,25 @@ Own checks
    * - clock tree (``scripts/check_clock_tree.tcl``)
      - fail: ``clk`` register skew 88.1 ps against 44.4 ps, SRAM clocks
        up to +46.6 ps from the registers' mean; ``axi_clk`` 28.0 ps
+
+A1
+==
+
+``make signoff-a1`` on the final database: the spare map took 30 gates for
+the rounding patch (15 spares, 15 rewired cells) and 10 for the sticky
+flag, the ECO route ended with 0 violations after four iterations (296 at
+the first), and the A1 sign-off reads:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 36 items passed, 228 s
+           fail setup/func/SS: -0.053974 ns (at least 0), u_noise_estimator.u_reciprocal.quotient[12]$_SDFFE_PP0P_/QN to u_noise_estimator.u_reciprocal.remainder[0]$_SDFFE_PP0P_/D; 35 of 24935 endpoints miss, by 0.2868 ns i...
+   SIGNOFF FAIL prach_detector_a1 (not signed off): 27 passed; failed: slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its hold misses are A0's ``scan_in[6]`` path (-2.1 ps at SS). Frozen,
+equivalence to the patched RTL, LVS, DRC, routing and IR pass, the
+base-layer XOR of the 16 layers below V0 is empty, and the A1 bench passes
+16 of 16. rel18's A1 met setup by 3.17 ps with the same map script; here
+the rounding patch's spares lie further from the reciprocal's registers.
+The spare placement against the reciprocal was not examined further in
+this run.

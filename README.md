@@ -22,7 +22,10 @@ Its A0 sign-off fails on slack alone: setup at SS misses by 9.66 ps on 33
 endpoints behind `m_axis_result_tready`, and hold misses by up to 2.7 ps on
 one scan input path (`scan_in[6]`), both port paths (`signoff/pending`).
 The project's clock-tree script reads a `clk` register skew of 88.1 ps
-against 44.4 ps; every other own check passes. The last signed-off layout
+against 44.4 ps; every other own check passes. A1, built on that layout,
+fails on slack alone too: its rounding patch misses setup by 53.97 ps at
+SS, and it keeps A0's hold miss; its base layers equal A0's and the A1
+bench passes. The last signed-off layout
 is run rel18 of RTL e5da7b1 (commit 383d73b, both levels SIGNOFF PASS),
 whose lobe rule reports far lobes of a third preamble of one root.
 
@@ -74,39 +77,37 @@ transfer at the edge at which a reset acts.
 A0 is the base revision and A1 the metal-only respin built on A0's final
 database. A0 figures come from run rel20 (commit 0372bd9), its sign-off
 `signoff run --record` (SIGNOFF FAIL on slack alone) and its own checks,
-unless the row names another run. A1 is being built on rel20's final
-database by `make signoff-a1` and had not finished at this commit, so the
-A1 column holds no figure yet; rel18's A1 passed sign-off on rel18's
-layout.
+unless the row names another run. A1 figures come from rel20's A1, built on
+that final database by `make signoff-a1` (SIGNOFF FAIL on slack alone).
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | not finished | rel20 |
-| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`, 0372bd9) | not finished | rel20; ci34 |
+| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | rel20 |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`, 0372bd9) | 12 of 12 runs on the patched RTL (`make a1-bench`) and on the A1 netlist from every start (gatesim 24 of 24) | rel20; ci34 |
 | line and branch coverage | 90% | 99.24%, 98.48% | not run on A1 | rel20 |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel20 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel20 |
-| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 94,753 synthesized, 88,028 logic cells; 103,718 placed | not finished | rel20 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-9.66 ps at SS** on 33 endpoints behind `m_axis_result_tready` (TT +92.3, FF +143.0); shift mode +4.51 ns | not finished | rel20 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | **-2.0, -0.7, -2.7 ps**, one endpoint (`scan_in[6]` to the first flop of chain 6) | not finished | rel20 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 34.0 ps (clocks check passes); the setup miss above is on the results port's tready | not finished | rel20 |
-| clock pin slew at TT | 60 ps | 49.4 ps | not finished | rel20 |
+| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 94,753 synthesized, 88,028 logic cells; 103,718 placed | 94,535 synthesized (patched RTL); A0's 103,718 placed cells, spares rewired | rel20 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-9.66 ps at SS** on 33 endpoints behind `m_axis_result_tready` (TT +92.3, FF +143.0); shift mode +4.51 ns | **-53.97 ps at SS** on 35 endpoints, the worst the rounding patch from `quotient[12]` to `remainder[0]` (TT +91.8, FF +143.6); shift mode +4.51 ns | rel20 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | **-2.0, -0.7, -2.7 ps**, one endpoint (`scan_in[6]` to the first flop of chain 6) | **-2.1, -1.2, -2.2 ps**, A0's `scan_in[6]` endpoint | rel20 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 34.0 ps (clocks check passes); the setup miss above is on the results port's tready | sdc passes; port-register skew 34.0 ps | rel20 |
+| clock pin slew at TT | 60 ps | 49.4 ps | 49.4 ps | rel20 |
 | register skew per clock (own script, extracted) | 5% of the period | **clk 88.1 ps**, axi_clk 28.0 ps; SRAM clocks -8.5 to +46.6 ps from the register mean | not run on A1 (A1 keeps A0's tree) | rel20 |
-| static IR drop, bump points | 2% per rail | 1.917% worst rail (13.4 mV) | not finished | rel20 |
-| routing | no overflow, no violation | 0 overflow; 2 router violations after routing, 0 after every post-route route; routing check passes | not finished | rel20 |
-| DRC | no class beyond a stock block's | passes (0 judged markers) | not finished | rel20 |
-| LVS, equivalence | pass | pass | not finished | rel20 |
-| crossings | pass | passes | not finished | rel20 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not finished | rel20 |
-| power at TT, workload run | none | 175.6 mW (macros 140.2 mW, estimates) | not finished | rel20 |
+| static IR drop, bump points | 2% per rail | 1.917% worst rail (13.4 mV) | 1.917% worst rail (13.4 mV) | rel20 |
+| routing | no overflow, no violation | 0 overflow; 2 router violations after routing, 0 after every post-route route; routing check passes | 0 router violations; routing check passes | rel20 |
+| DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel20 |
+| LVS, equivalence | pass | pass | pass | rel20 |
+| crossings | pass | passes | passes | rel20 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | electrical passes | rel20 |
+| power at TT, workload run | none | 175.6 mW (macros 140.2 mW, estimates) | 175.6 mW (macros 140.2 mW, estimates) | rel20 |
 | utilization, aspect | 52%, 1.5:1 | 53.9% planned from the synthesized areas, 51.1% placed (own script), 51.6% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel20 |
 | SLVT share | at most 35% | 7.8% of 103,718 cells | A0's cells and spares | rel20 |
 | scan | 16 chains within 5% | 16 chains of 726 to 727 flops, regrouped by clock leaf; shift flush on the final netlist passes | A1 keeps A0's chains | rel20 |
 | spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; largest gap 24.1 um, every row site within 18.7 um | | rel20 |
 | M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | | rel20 |
-| A1 changes | at most 30 gates each | | not finished | rel20 |
-| A1 equivalence to the patched RTL | proved | | not finished | rel20 |
-| A1 base-layer XOR | empty | | not finished | rel20 |
+| A1 changes | at most 30 gates each | | rounding 30 (15 spares and 15 rewired cells), sticky flag 10 (`make check-final-a1-map`) | rel20 |
+| A1 equivalence to the patched RTL | proved | | proved (sign-off equiv on the A1 netlist against the patched RTL) | rel20 |
+| A1 base-layer XOR | empty | | empty (`make check-a1-xor`, 16 layers below V0 equal) | rel20 |
 
 Figures in bold miss their target. The last signed-off layout, rel18
 (RTL e5da7b1), had setup +3.04 ps at SS, hold +10.0 ps and a clk register
@@ -114,8 +115,7 @@ skew of 36.0 ps, with SIGNOFF PASS at both levels (runs/rel18.rst).
 
 Run records are in `runs/` (the latest in runs/rel20.rst);
 `runs/README.rst` has the table of runs, and `runs/signoff.csv` holds the
-figures that `signoff run --record` wrote, for A0 from rel20 and for A1
-still from rel18.
+figures that rel20's `signoff run --record` wrote at both levels.
 
 ## Closed and open
 
@@ -130,7 +130,9 @@ outline fixed at freeze; power grid with the drop under 2%; placement;
 scan stitching with its shift check; global and detailed routing with no
 overflow; the post-route repair stage with no router violation left;
 rel20's final database, netlist and GDS, whose A0 sign-off passes every
-check but slack; the layout picture from rel20's final database. rel18
+check but slack; A1 on it with every check but slack passing, an empty
+base-layer XOR and the A1 bench passing; the layout picture from rel20's
+final database. rel18
 (RTL e5da7b1, before the far-lobe change) was signed off at both levels.
 
 Open:
@@ -139,6 +141,11 @@ Open:
   (`signoff/pending`). Both are port paths that the post-route stage's
   repair predicted as met, so its rounds stopped without a change. A
   scripted fix on the routed database was not tried in this run.
+- A1 of rel20 misses setup by 53.97 ps at SS on 35 endpoints, the worst
+  from the noise reciprocal's `quotient[12]` through the rounding patch's
+  spares to `remainder[0]` (rel18's A1 +3.17 ps), and keeps A0's hold miss
+  (`signoff/pending`). Its spare map is within 30 gates, its base-layer
+  XOR is empty and its bench passes.
 - The `clk` register skew (own script) reads 88.1 ps on rel20 against
   44.4 ps (rel18 36.0 ps); it has moved between 36.0 and 88.1 ps over final
   layouts of the same tree scripts (rel6c, rel9, rel11, rel18, rel20).

@@ -413,7 +413,9 @@ simulation starts the flags unknown and cannot show it.
      - Those bins carry only a search flag, taken from ``ncs`` and the
        guard.
      - bench runs with several ``ncs`` in sequence (``noise``,
-       ``nr_standard``)
+       ``nr_standard``); two ``nr_standard`` occasions at ``ncs`` 2 whose
+       lobe one bin across the wrap alone drops, which fail with either
+       end's flags cleared
    * - P10
      - With P6's rule built with a fixed number of lobe sources (the first
        test's two largest windows), the far lobes of a third strong

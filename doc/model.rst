@@ -197,8 +197,8 @@ follows three rules so that the model and the block agree:
      - map contents over several roots and contexts, ncs 200, root index
        140, the logical-root wrap at 137, power saturation on an odd bin
    * - ``nr_standard``
-     - 95
-     - 155
+     - 97
+     - 157
      - standard preambles at noise 50 and ``min_floor`` 1, where every
        preamble must come back once, in its window's place in the list.
        Eighteen occasions carry one preamble each: twelve without delay at
@@ -236,11 +236,16 @@ follows three rules so that the model and the block agree:
        at ncs 1 to 5 keep the weaker preamble only because an unsearched
        bin (a late bin before its peak, or the next window's guard after
        it) never counts for the lobe rule, at distances 1 to 3 before and
-       1, 2, 3 and 5 after the peak. The generator fails if a side and
-       distance, a far lobe decided from either side, the far lobes of the
-       first two inputs, the three-preamble occasion's far lobe, the far
-       lobes of the list places, a late-bin decision or an unsearched bin
-       is lost
+       1, 2, 3 and 5 after the peak. Two occasions at ncs 2 test the
+       comparison across the ends of the profile: one preamble in window 1
+       (delay 1.5) leaves a lobe at bin 0 that bin 255 alone drops, and one
+       in window 0 without delay leaves a lobe at bin 255 that bin 0 alone
+       drops, each one bin away, where the far rule does not compare. The
+       generator fails if a side and distance, a far lobe decided from
+       either side, the far lobes of the first two inputs, the
+       three-preamble occasion's far lobe, the far lobes of the list
+       places, a late-bin decision, an unsearched bin or a lobe across the
+       ends is lost
    * - ``reset_edges``
      - 4
      - 2

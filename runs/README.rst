@@ -1064,3 +1064,12 @@ not by hand.
      - 0
      - 0 router violations (2 after routing), DRC passes
      - 14,912 um2 of cells, 103,718 placed cells
+   * - wrap (bench copies with one line of ``cfar_detector`` removed, ``signoff --only lock,design,bench,mutants,coverage``, ``make a1-bench``; runs/wrap.rst)
+     - 74d0672 RTL, new ``nr_standard`` occasions
+     - without line 513 or 515 every run passes on the old cases and ``nr_standard`` fails on the new; bench 16 of 16, two lanes 12 of 12, A1 bench 16 of 16, mutants 30 of 30 and 19 of 20, coverage 99.24% and 98.48%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

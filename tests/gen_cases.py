@@ -1071,10 +1071,23 @@ NR_FAR_PLACES = [
                   (18, 2, 300), (21, 3, 300)], (3,), "full"),
 ]
 
+# A test pass reads the last bins of the profile before bin 0 and the first
+# bins again after bin 255, so that a peak at either end is compared with
+# its neighbours across the wrap. At ncs 2 the bins on both sides of it are
+# searched, in windows 1 and 0. A lone preamble in one of them leaves a
+# lobe over the threshold in the other, one bin away across the wrap, and
+# that bin alone must drop it. At one bin the far rule does not compare.
+# (ncs, logical root, preamble as (v, delay, amplitude), words as (index,
+# offset), side of the deciding bin)
+NR_WRAP_LOBES = [
+    (2, 43, (1, 1.5, 1000), [(1, 3)], "earlier"),
+    (2, 43, (0, 0, 1000), [(0, 0)], "later"),
+]
+
 # Each group draws its noise from a seed of its own, so that a change to
 # one group leaves the others as they were
 NR_SEEDS = {"reported": 1, "pairs": 2, "table": 3, "near": 4, "far": 5, "late": 6, "unsearched": 7,
-            "third": 9, "crowded": 10, "places": 11}
+            "third": 9, "crowded": 10, "places": 11, "wrap": 12}
 
 
 class NrOccasions:
@@ -1196,6 +1209,7 @@ def case_nr_standard(case):
     nr_third_lobe(run)
     nr_crowded(run)
     nr_far_places(run)
+    wrap = nr_wrap_lobes(run)
     case.end()
 
     # What each group must hold for the rule to decide its words
@@ -1218,6 +1232,10 @@ def case_nr_standard(case):
         if unsearched_lobes(report).get(v) != [side]:
             gaps.append(f"context {report.context}: window {v} is not outweighed by one unsearched "
                         f"bin alone at {side[0]} {side[1]}")
+    for report, (_, _, _, _, side) in zip(wrap, NR_WRAP_LOBES):
+        if wrap_lobes(report) != [side]:
+            gaps.append(f"context {report.context}: no window is a near lobe of one bin alone "
+                        f"{side} across the ends of the profile")
     if run.wrong:
         raise WordsDiffer("model words differ from the standard preambles sent:\n  "
                           + "\n  ".join(run.wrong + gaps))
@@ -1377,6 +1395,17 @@ def nr_far_places(run):
             assert case.status() == flag | report.overflow << 16
 
 
+def nr_wrap_lobes(run):
+    """Near lobes across the ends of the profile; returns the reports."""
+    run.case.reseed(NR_SEEDS["wrap"])
+    reports = []
+    for context, (ncs, root, preamble, words, _) in enumerate(NR_WRAP_LOBES):
+        run.context(context, model.ContextEntry(root, ncs, 1, NR_LOW_THRESHOLD, 1))
+        occasion_reports, _ = run.occasion(context, run.next_bit(), [(0,) + preamble], expected=words)
+        reports += occasion_reports
+    return reports
+
+
 def nr_unsearched(run):
     """Pairs whose weaker peak only an unsearched bin outweighs; returns (report, window, side)."""
     case = run.case
@@ -1466,6 +1495,24 @@ def one_bin_lobes(reports):
         for v, (near, far) in lobe_reasons(report).items():
             if len(near) == 1:
                 found.setdefault(near[0], (report.context, report.occasion, report.k, v))
+    return found
+
+
+def wrap_lobes(report):
+    """Sides of the near lobes that one bin across the ends of the profile alone decides.
+
+    Only windows that no listed peak makes a far lobe count, so that their
+    words depend on that bin.
+    """
+    found = []
+    for v, (near, far) in lobe_reasons(report).items():
+        if len(near) != 1 or far:
+            continue
+        side, distance = near[0]
+        peak = report.second.peak_bin[v]
+        neighbour = peak - distance if side == "earlier" else peak + distance
+        if not 0 <= neighbour < model.BINS:
+            found.append(side)
     return found
 
 

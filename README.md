@@ -83,7 +83,7 @@ that final database by `make signoff-a1` (SIGNOFF FAIL on slack alone).
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
 | throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | rel20 |
-| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`, 0372bd9) | 12 of 12 runs on the patched RTL (`make a1-bench`) and on the A1 netlist from every start (gatesim 24 of 24) | rel20; ci34 |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`, 0372bd9); with the two wrap occasions of `nr_standard`, 16 items on the RTL and 12 of 12 at two lanes | 12 of 12 runs on the patched RTL (`make a1-bench`) and on the A1 netlist from every start (gatesim 24 of 24); with the wrap occasions, 16 items on the patched RTL | rel20; ci34; wrap (RTL 0372bd9, cases of the wrap commit) |
 | line and branch coverage | 90% | 99.24%, 98.48% | not run on A1 | rel20 |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel20 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel20 |
@@ -146,6 +146,14 @@ Open:
   spares to `remainder[0]` (rel18's A1 +3.17 ps), and keeps A0's hold miss
   (`signoff/pending`). Its spare map is within 30 gates, its base-layer
   XOR is empty and its bench passes.
+- Function: in a single window (`ncs` 0), when the second test's metric
+  at bins 255 and 0 is equal and the highest, the RTL takes bin 0 for a
+  near lobe of bin 255 and sends no word, whereas the model reports the
+  window. It needs a saturated total (8 x (2^24 - 1)) at both bins, which
+  no bench case reaches; a scratch case of tapered, noiseless tones with
+  `min_floor` 1 shows it at one and two lanes (runs/wrap.rst). Not fixed,
+  and the RTL's opening comment, that a bin of the peak's own window never
+  outweighs the peak, does not hold for this tie.
 - The `clk` register skew (own script) reads 88.1 ps on rel20 against
   44.4 ps (rel18 36.0 ps); it has moved between 36.0 and 88.1 ps over final
   layouts of the same tree scripts (rel6c, rel9, rel11, rel18, rel20).
@@ -193,8 +201,14 @@ Open:
   near-lobe search flag forced to 1, the flags of the later bins at 1, 2,
   3 and 5 and of the earlier bins at 1 to 3 are caught (by `nr_standard`
   alone); the later 4 and earlier 4 and 5 are not, as no standard-preamble
-  pair reaching them was found. Most of the near-lobe occasions' lobes at
-  2 to 5 bins are far lobes of a listed peak as well, so a fault in the
+  pair reaching them was found. The search flags of the bins read before
+  bin 0 and after bin 255 are decided by two occasions at `ncs` 2 with a
+  lobe one bin across the wrap; a copy of the RTL without either line
+  that sets them passes every run without those occasions and fails
+  `nr_standard` with them (runs/wrap.rst). Across the wrap only distance 1
+  is tested, since a near lobe 2 to 5 bins from the listed peak that
+  casts it is a far lobe of that peak as well. Most of the near-lobe
+  occasions' lobes at 2 to 5 bins are far lobes of a listed peak as well, so a fault in the
   near comparison at those distances changes no word unless the list is
   full. The near-lobe occasions are tuned to the case's seeds (70 to 100%
   of other seeds keep them), and pairs check timing offsets to within one

@@ -83,7 +83,7 @@ that final database by `make signoff-a1` (SIGNOFF FAIL on slack alone).
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
 | throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | rel20 |
-| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`, 0372bd9); with the two wrap occasions of `nr_standard`, 16 items on the RTL and 12 of 12 at two lanes | 12 of 12 runs on the patched RTL (`make a1-bench`) and on the A1 netlist from every start (gatesim 24 of 24); with the wrap occasions, 16 items on the patched RTL | rel20; ci34; wrap (RTL 0372bd9, cases of the wrap commit) |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`, 0372bd9); with the two wrap occasions of `nr_standard`, 16 items on the RTL and 12 of 12 at two lanes | 12 of 12 runs on the patched RTL (`make a1-bench`) and on the A1 netlist from every start (gatesim 24 of 24); with the wrap occasions, 16 items on the patched RTL | rel20; ci34; wrap and ci35 (RTL 0372bd9, cases of 173a9e8) |
 | line and branch coverage | 90% | 99.24%, 98.48% | not run on A1 | rel20 |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel20 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel20 |
@@ -291,8 +291,9 @@ the RTL at two detector lanes (`scripts/bench_lanes.sh 2`),
 `signoff run signoff/prach_detector.toml --only lock,design,bench,mutants,coverage`,
 and the flow through placement without timing repair in `build/ci-flow`,
 followed by the constraint check in both modes, the floorplan check and
-`signoff run --early` on the placed database. It took 21 min 16 s at
-ff9b22b (run ci34) on 15 cores, beside a placement at 11 threads.
+`signoff run --early` on the placed database. It took 26 min 43 s at
+173a9e8 (run ci35) on 15 cores with nothing else running, and 21 min 16 s
+at ff9b22b (run ci34) beside a placement at 11 threads.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the
 post-route repair stage between routing and the final database, runs

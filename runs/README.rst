@@ -1075,7 +1075,7 @@ not by hand.
      - not run
    * - ci35 (``.ci/run`` in a new clone, empty home)
      - 173a9e8
-     - passes in 26 min 43 s (model checks, bench at two lanes with the wrap occasions, mutants 30 of 30 and 19 of 20, coverage, flow through placement, floorplan and constraint checks, early sign-off), nothing else running
+     - passes in 26 min 43 s (model checks, bench at two lanes with the wrap occasions, bench, coverage, mutants with the one survivor 108, flow through placement, floorplan and constraint checks, early sign-off), nothing else running
      - not run
      - not run
      - not run

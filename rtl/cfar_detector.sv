@@ -9,8 +9,10 @@
 // five bins outweighs by more than the lobe ratio of their distance. After
 // it, every listed peak is compared with every other one, and a peak that
 // another outweighs by the lobe ratio, in bit lengths, is not reported.
-// Neither rule compares window labels, because a bin of the peak's own window
-// never outweighs the peak.
+// Neither rule compares window labels. Inside a window the peak is the
+// lowest of its largest bins, so only a single window, whose bins 255 and 0
+// are neighbours across the wrap, could drop its own peak, and there the
+// bins read before bin 0 are not searched.
 module cfar_detector
   import prach_pkg::*;
 #(
@@ -494,8 +496,10 @@ module cfar_detector
   // 255 and 0 to 5 again. They are never searched themselves and only their
   // search flags count, as neighbours. Bins 250 to 255 lie at delays 136 to
   // 138, in the search ranges of the last windows up to the guard of window
-  // 0 (a gap when ncs is over 69), and none of them is a late bin. Bins 0 to
-  // 5 take the flags that the tracker gave them in this pass.
+  // 0 (a gap when ncs is over 69), and none of them is a late bin. In a
+  // single window they belong to the peak's own window, and an equal bin 255
+  // would drop a peak at bin 0, so their flags are cleared. Bins 0 to 5 take
+  // the flags that the tracker gave them in this pass.
   assign step_valid = metric_valid & searching;
 
   // Without a guard, a window's last bin that lies nearer the next delay is
@@ -530,7 +534,7 @@ module cfar_detector
     for (int i = 0; i < RollBins; i++) begin
       logic [7:0] delay;
       delay = 8'(136 + i / 2);
-      end_search[i] = single_window | (window_1 & (delay < guard_start));
+      end_search[i] = ~single_window & window_1 & (delay < guard_start);
     end
   end
 

@@ -151,6 +151,40 @@ proc nearest_domain {x y} {
 }
 set spare_domains [dict create clk 0 axi_clk 0]
 
+proc add_spare_group {prefix x y} {
+  global block db spare_cells suffix group_width row_height spares spare_domains
+  set domain [nearest_domain $x $y]
+  set clock_net [port_net $domain]
+  dict incr spare_domains $domain
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
+  set offset 0
+  set line 0
+  foreach {role cell} $spare_cells {
+    set inst [odb::dbInst_create $block [$db findMaster $cell$suffix] ${prefix}_$role]
+    set width [[$inst getMaster] getWidth]
+    if {$offset + $width > $group_width} {
+      set offset 0
+      incr line
+    }
+    $inst setLocation [expr {$x + $offset}] [expr {$y + $line * $row_height}]
+    $inst setPlacementStatus PLACED
+    incr offset $width
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock_net
+        } else {
+          $iterm connect $tie_net
+        }
+      }
+    }
+    if {$role eq "tie"} {
+      [$inst findITerm L] connect $tie_net
+    }
+    lappend spares $inst
+  }
+}
+
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set grid_x [expr {[$core xMin] + ($column + 0.5) * $step_x - $group_width / 2}]
@@ -175,40 +209,50 @@ for {set column 0} {$column < $columns} {incr column} {
     if {$spot eq ""} continue
     lassign $spot x y
 
-    set prefix spare_${column}_${row}
-    set domain [nearest_domain $x $y]
-    set clock_net [port_net $domain]
-    dict incr spare_domains $domain
-    set tie_net [odb::dbNet_create $block ${prefix}_low]
-    set offset 0
-    set line 0
-    foreach {role cell} $spare_cells {
-      set inst [odb::dbInst_create $block [$db findMaster $cell$suffix] ${prefix}_$role]
-      set width [[$inst getMaster] getWidth]
-      if {$offset + $width > $group_width} {
-        set offset 0
-        incr line
-      }
-      $inst setLocation [expr {$x + $offset}] [expr {$y + $line * $row_height}]
-      $inst setPlacementStatus PLACED
-      incr offset $width
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          if {[[$iterm getMTerm] getName] eq "CLK"} {
-            $iterm connect $clock_net
-          } else {
-            $iterm connect $tie_net
-          }
-        }
-      }
-      if {$role eq "tie"} {
-        [$inst findITerm L] connect $tie_net
-      }
-      lappend spares $inst
-    }
+    add_spare_group spare_${column}_${row} $x $y
     incr groups
   }
 }
+
+# Spare groups beside the noise reciprocal
+# The A1 rounding patch takes about 15 spare gates, one for each low bit of
+# the remainder register. From the grid alone they came from groups up to
+# 46 um away (run rel11), and rel20's A1 missed setup by 54 ps through them,
+# so a cluster of groups is placed around the remainder register.
+set remainder_x 0.0
+set remainder_y 0.0
+set remainder_count 0
+foreach inst [$block getInsts] {
+  if {![string match u_noise_estimator.u_reciprocal.remainder* [$inst getName]]} continue
+  lassign [$inst getLocation] inst_x inst_y
+  set remainder_x [expr {$remainder_x + $inst_x}]
+  set remainder_y [expr {$remainder_y + $inst_y}]
+  incr remainder_count
+}
+if {$remainder_count == 0} {
+  error "Place: no remainder register of the noise reciprocal"
+}
+set remainder_x [expr {$remainder_x / $remainder_count}]
+set remainder_y [expr {$remainder_y / $remainder_count}]
+set cluster_step_x [expr {$group_width + [micron 1.0]}]
+set cluster_step_y [expr {6 * $row_height}]
+set cluster 0
+foreach {column_offset row_offset} {-0.5 -1 0.5 -1 -0.5 0 0.5 0 -0.5 1 0.5 1 -1.5 0 1.5 0} {
+  set x [expr {[$core xMin] + int(($remainder_x + $column_offset * $cluster_step_x - $group_width / 2
+                                   - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + int(($remainder_y + $row_offset * $cluster_step_y
+                                   - [$core yMin]) / $row_height) * $row_height}]
+  if {![rows_free $x $y $group_width]} continue
+  add_spare_group spare_${columns}_$cluster $x $y
+  incr cluster
+  incr groups
+}
+puts [format "Place: %d spare groups around the remainder register at (%.1f, %.1f) um" \
+  $cluster [expr {$remainder_x / $dbu}] [expr {$remainder_y / $dbu}]]
+if {$cluster < 4} {
+  error "Place: only $cluster spare groups fit around the remainder register"
+}
+
 puts "Place: $groups spare groups on a ${columns} x ${rows} grid,\
   [dict get $spare_domains clk] on clk and [dict get $spare_domains axi_clk] on axi_clk"
 

@@ -630,7 +630,26 @@ puts "ECO: $step, [llength $removed] of [expr {[llength $removed] + $kept}] hold
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,vt_swap,swap \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
+# Setup by buffering, from the third round on
+# In run rel20 sizing alone left the paths from m_axis_result_tready to the
+# result slice's load enables 9 to 12 ps short in rounds 3 and 4, as the
+# port net's fanout tree was not rebuilt. Where the sizing leaves a miss,
+# buffering and gate cloning are allowed too.
+if {$::env(ECO_ROUND) > 2 && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+  puts [format "ECO: %s, %.2f ps of setup after sizing, buffering allowed" $step [sta::worst_slack -max]]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+}
+
 # Hold
+# From the third round on, the endpoints that the extracted layout leaves
+# under the margin get delay buffers of their own first. In run rel20 the
+# hold repair of rounds 3 and 4 read the path from scan_in[6] to the first
+# flop of chain 6 as met after its edits, and every extraction after them
+# read it 2.67 ps short again.
+if {$::env(ECO_ROUND) > 2} {
+  pad_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $::env(HOLD_BUFFER) \
+    $::env(HOLD_FAST_DELAY) $::env(HOLD_SLOW_DELAY)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 for {set round 0} {$round < 3} {incr round} {
   if {![pad_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $::env(HOLD_BUFFER) \

@@ -197,8 +197,8 @@ follows three rules so that the model and the block agree:
      - map contents over several roots and contexts, ncs 200, root index
        140, the logical-root wrap at 137, power saturation on an odd bin
    * - ``nr_standard``
-     - 97
-     - 157
+     - 99
+     - 159
      - standard preambles at noise 50 and ``min_floor`` 1, where every
        preamble must come back once, in its window's place in the list.
        Eighteen occasions carry one preamble each: twelve without delay at
@@ -240,12 +240,20 @@ follows three rules so that the model and the block agree:
        comparison across the ends of the profile: one preamble in window 1
        (delay 1.5) leaves a lobe at bin 0 that bin 255 alone drops, and one
        in window 0 without delay leaves a lobe at bin 255 that bin 0 alone
-       drops, each one bin away, where the far rule does not compare. The
+       drops, each one bin away, where the far rule does not compare. Two
+       occasions of a single window, where nothing can drop the peak, tie
+       bins 255 and 0 for the largest second-test metric at floors of 1,
+       and each must give index 0 and offset 0 (bin 0) with noise 1: root
+       123 at ncs 0 and threshold 500, at 2,000 per tone without noise,
+       stream s turned by 0.9 s radians and tone n weighted by 0.5 - 0.5
+       cos(2 pi (n + 1) / 140), whose terms saturate from bin 254 to bin 2
+       (metric 65535), and noise alone of 3 LSB rms per I and Q at ncs 165
+       for root 5, threshold 0 and ``min_floor`` 0 (metric 256). The
        generator fails if a side and distance, a far lobe decided from
        either side, the far lobes of the first two inputs, the
        three-preamble occasion's far lobe, the far lobes of the list
-       places, a late-bin decision, an unsearched bin or a lobe across the
-       ends is lost
+       places, a late-bin decision, an unsearched bin, a lobe across the
+       ends or a tie of bins 255 and 0 is lost
    * - ``reset_edges``
      - 4
      - 2

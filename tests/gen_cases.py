@@ -140,6 +140,24 @@ def occasion_tones(rng, entry, preambles, noise_rms=NOISE_RMS, zero_streams=(),
     return tones
 
 
+def tapered_tones(rng, u, amplitude, turn):
+    """Tones (8 x 140 x I/Q) of root u with C_v = 0 and no delay, without noise.
+
+    Stream s is turned by a phase of s turn radians, and tone n is weighted
+    by 0.5 - 0.5 cos(2 pi (n + 1) / 140), which keeps the far lobes of the
+    transform low. The padding tone is random.
+    """
+    n = np.arange(model.TONES)
+    taper = 0.5 - 0.5 * np.cos(2 * np.pi * (n + 1) / (model.TONES + 1))
+    tones = np.zeros((model.STREAMS, 2 * model.BEATS, 2), dtype=np.int64)
+    for s in range(model.STREAMS):
+        signal = amplitude * np.exp(1j * turn * s) * taper * preamble_tones(u, 0, 0)
+        tones[s, :model.TONES, 0] = np.clip(np.round(signal.real), -32768, 32767)
+        tones[s, :model.TONES, 1] = np.clip(np.round(signal.imag), -32768, 32767)
+        tones[s, model.TONES, :] = rng.integers(-32768, 32768, 2)
+    return tones
+
+
 def occasion_beats(context, occasion, tones):
     return [model.stream_beats(context, occasion, s, tones[s, :, 0], tones[s, :, 1])
             for s in range(model.STREAMS)]
@@ -1084,10 +1102,27 @@ NR_WRAP_LOBES = [
     (2, 43, (0, 0, 1000), [(0, 0)], "later"),
 ]
 
+# At ncs 0, and at 139 and above, one window holds every bin, so bins 255
+# and 0 are neighbours of one window across the ends of the profile. Its
+# peak is the lowest of its largest bins, and only a bin of another window
+# may make it a near lobe, so a tie of bins 255 and 0 for the largest metric
+# must give the word of bin 0. In the first occasion every stream's term
+# saturates from bin 254 to bin 2. In the second, noise of a few LSB alone
+# makes bins 255 and 0 equal and the largest at threshold 0; the group's
+# seed and root 5 (logical 8) are a pair that gives such a tie.
+# (tones, CTX_LO, CTX_HI, occasion, words as (index, offset, metric, noise))
+NR_SINGLE_TIES = [
+    ("tapered", 0x0001_001F, 0x0001_01F4, 1, [(0, 0, 65535, 1)]),
+    ("noise", 0x0001_A508, 0x0000_0000, 0, [(0, 0, 256, 1)]),
+]
+NR_TIE_AMPLITUDE = 2000
+NR_TIE_TURN = 0.9
+NR_TIE_NOISE = 3.0
+
 # Each group draws its noise from a seed of its own, so that a change to
 # one group leaves the others as they were
 NR_SEEDS = {"reported": 1, "pairs": 2, "table": 3, "near": 4, "far": 5, "late": 6, "unsearched": 7,
-            "third": 9, "crowded": 10, "places": 11, "wrap": 12}
+            "third": 9, "crowded": 10, "places": 11, "wrap": 12, "ties": 70}
 
 
 class NrOccasions:
@@ -1210,6 +1245,7 @@ def case_nr_standard(case):
     nr_crowded(run)
     nr_far_places(run)
     wrap = nr_wrap_lobes(run)
+    ties = nr_single_ties(run)
     case.end()
 
     # What each group must hold for the rule to decide its words
@@ -1236,6 +1272,10 @@ def case_nr_standard(case):
         if wrap_lobes(report) != [side]:
             gaps.append(f"context {report.context}: no window is a near lobe of one bin alone "
                         f"{side} across the ends of the profile")
+    for report in ties:
+        if not single_tie(report):
+            gaps.append(f"context {report.context}: bins 255 and 0 do not tie for the largest "
+                        f"second-test metric at floors of 1")
     if run.wrong:
         raise WordsDiffer("model words differ from the standard preambles sent:\n  "
                           + "\n  ".join(run.wrong + gaps))
@@ -1406,6 +1446,37 @@ def nr_wrap_lobes(run):
     return reports
 
 
+def nr_single_ties(run):
+    """Single windows whose bins 255 and 0 tie for the largest metric; returns the reports."""
+    case = run.case
+    case.reseed(NR_SEEDS["ties"])
+    reports = []
+    for context, (kind, low, high, occasion, words) in enumerate(NR_SINGLE_TIES):
+        entry = run.context(context, model.ContextEntry.decode(low, high))
+        assert (entry.low_word(), entry.high_word()) == (low, high)
+        assert entry.roots == 1 and model.window_plan(entry.ncs).n_per == 1
+        if kind == "tapered":
+            tones = tapered_tones(case.rng, model.physical_root(entry.root), NR_TIE_AMPLITUDE,
+                                  NR_TIE_TURN)
+        else:
+            tones = occasion_tones(case.rng, entry, [], noise_rms=NR_TIE_NOISE,
+                                   noise_spread=(1.0, 1.0))
+        occasion_reports = case.send(flat(occasion_beats(context, occasion, tones)))
+        assert len(occasion_reports) == 1 and case.model.occasion_log[-1][2] == entry
+        report = occasion_reports[0]
+        run.last_word[context] = len(case.model.results) if report.words else None
+        got = [(field["index"], field["offset"], field["metric"], field["noise"])
+               for field in map(model.unpack_result, report.words)]
+        assert all(word & 0x1F == context | occasion << 4 for word in report.words)
+        if got != words:
+            run.wrong.append(f"context {context} (ncs {entry.ncs}, logical root {entry.root}, "
+                             f"threshold {entry.threshold}, a tie of bins 255 and 0): words {got} "
+                             f"as (index, offset, metric, noise), expected {words}")
+        reports.append(report)
+    assert [report.u for report in reports] == [123, 5]
+    return reports
+
+
 def nr_unsearched(run):
     """Pairs whose weaker peak only an unsearched bin outweighs; returns (report, window, side)."""
     case = run.case
@@ -1514,6 +1585,13 @@ def wrap_lobes(report):
         if not 0 <= neighbour < model.BINS:
             found.append(side)
     return found
+
+
+def single_tie(report):
+    """Whether the second test's floors are 1 and bins 255 and 0 tie for its largest metric."""
+    test = report.second
+    return (test is not None and test.floors == [1] * model.STREAMS
+            and test.metric[model.BINS - 1] == test.metric[0] == test.metric.max())
 
 
 def far_lobes(report):

@@ -326,7 +326,11 @@ bits. It is a far lobe because 22 >= 14 + ``s(10)`` = 19. The other words
 are sent in list order and
 ``tlast`` goes with the last word sent. Far lobes keep their places in the
 list and count towards its 16. Neither part needs to compare windows in the
-RTL, because no bin of the peak's own window outweighs the peak.
+RTL. Inside a window the peak is the lowest of its largest bins, so no
+other bin of the window outweighs it or ties with it from below. The one
+exception is a single window, where bin 255 lies just below bin 0 across
+the wrap, so with one window the RTL does not search the bins that a pass
+reads before bin 0.
 
 The far part drops a peak at or below ``Q / 2^s(d)`` and may drop one up to
 twice that, because it compares bit lengths only. As a result, one preamble

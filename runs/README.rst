@@ -1082,3 +1082,21 @@ not by hand.
      - not run
      - not run
      - not run
+   * - ties (bench copies with ``cfar_detector`` of 5d2ca2b and of ebe341f, ``signoff --only lock,design,bench``, ``scripts/bench_lanes.sh 2``, ``make a1-bench``; runs/ties.rst)
+     - 7a063cd cases
+     - with the old RTL ``nr_standard`` gets 157 of 159 words at one and two lanes and in the A1 bench; with the new every run passes; at 2aa4f1f bench 16 of 16, mutants 30 of 30 and 19 of 20, coverage 99.24% and 98.48%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci36 (``.ci/run`` in a new clone, empty home)
+     - 2aa4f1f
+     - passes in 31 min 29 s (model checks, bench at two lanes with the tie occasions, bench, coverage, mutants with the one survivor 108, flow through placement with the spare groups around the reciprocal, floorplan and constraint checks, early sign-off), at the lowest priority beside run rel21
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

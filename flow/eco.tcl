@@ -118,9 +118,10 @@ foreach {step output} $clock_steps {
 # rel2's routed layout, one SRAM address input missed hold at FF by 2.9 ps
 # once the first round's 624 hold buffers had their wires, and the second
 # round closed it. In run rel3 the second round's routes left one butterfly
-# endpoint 3.2 ps short of setup, so up to two more rounds follow while the
-# extracted layout misses anything.
-foreach {round step output} {1 repair 5_2_repair.odb 2 hold 5_3_hold.odb 3 round3 5_4_round3.odb 4 round4 5_5_round4.odb} {
+# endpoint 3.2 ps short of setup, so up to three more rounds follow while
+# the extracted layout misses anything.
+foreach {round step output} {1 repair 5_2_repair.odb 2 hold 5_3_hold.odb 3 round3 5_4_round3.odb 4 round4 5_5_round4.odb
+                             5 round5 5_6_round5.odb} {
   edit_part repair $input $step $round
   route_part $step $dir/$output
   set input $output

@@ -101,11 +101,16 @@ set clock_steps {clock 5_1_clock.odb}
 if {$::env(ECO_CLOCK_BALANCE)} {
   lappend clock_steps clock2 5_1_clock2.odb
 }
-# ECO_RESUME=1 takes the routed clock rounds from an earlier run of this
-# stage on the same routed database, for a run stopped after them.
+# ECO_RESUME=1 takes the routed rounds from an earlier run of this stage on
+# the same routed database, for a run stopped after them.
+proc resumed {input output} {
+  set dir $::env(FLOW_DIR)
+  return [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) && [file exists $dir/$output]
+                && [file mtime $dir/$output] > [file mtime $dir/$input]}]
+}
+
 foreach {step output} $clock_steps {
-  if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) && [file exists $dir/$output]
-      && [file mtime $dir/$output] > [file mtime $dir/$input]} {
+  if {[resumed $input $output]} {
     puts "ECO: $step, taken from $output of an earlier run"
   } else {
     edit_part clock $input $step
@@ -122,12 +127,25 @@ foreach {step output} $clock_steps {
 # the extracted layout misses anything.
 foreach {round step output} {1 repair 5_2_repair.odb 2 hold 5_3_hold.odb 3 round3 5_4_round3.odb 4 round4 5_5_round4.odb
                              5 round5 5_6_round5.odb} {
-  edit_part repair $input $step $round
-  route_part $step $dir/$output
+  if {[resumed $input $output]} {
+    puts "ECO: $step, taken from $output of an earlier run"
+  } else {
+    edit_part repair $input $step $round
+    route_part $step $dir/$output
+  }
   set input $output
   set stream [open $dir/5_eco_${step}_grt.count]
   set changes [string trim [read $stream]]
   close $stream
   if {$round > 2 && $changes eq "0 0"} break
 }
+# Hold on the results port's own branches
+# In run rel21 the rounds left the paths from m_axis_result_tready to the
+# result slice at -20 ps of hold at FF with under 16 ps of setup at SS at
+# their data pins, while the gate inputs where the short paths leave the
+# long ones had 60 to 86 ps. A last round puts the hold buffers there.
+edit_part branch $input branch
+route_part branch $dir/5_7_branch.odb
+set input 5_7_branch.odb
+
 edit_part finish $input finish

@@ -7,7 +7,7 @@ source flow/setup.tcl
 set part $::env(ECO_PART)
 set step $::env(ECO_STEP)
 set input $::env(FLOW_DIR)/$::env(ECO_INPUT)
-if {$part ni {clock repair finish}} {
+if {$part ni {clock repair branch finish}} {
   error "ECO: unknown part $part"
 }
 load_stage_corners $input {slow SS typical TT fast FF}
@@ -124,6 +124,71 @@ proc report_state {stage} {
   report_wns
   report_tns
   report_worst_slack -min
+}
+
+# Hold padding on a path's own branch
+# pad_hold delays a hold endpoint at its data pin, which every path to it
+# shares. On the result slice the short paths from m_axis_result_tready
+# reach a data pin through other gates than its long paths, so the delay
+# buffers go on the input pin of the short path that has the most setup
+# slack. The path's pins are kept before any slack is read, since a new
+# search frees the paths that find_timing_paths returned.
+proc pad_hold_branches {margin setup_margin buffer fast_delay slow_delay} {
+  sta::find_timing
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set hold [expr {[$path_end slack] * 1e12}]
+    set pins {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+      lappend pins $pin
+    }
+    lappend endpoints [list $hold $pins]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set padded 0
+  set short 0
+  foreach endpoint $endpoints {
+    lassign $endpoint hold pins
+    set wanted [expr {int(ceil(($margin - $hold) / $fast_delay))}]
+    set best ""
+    set best_allowed 0
+    foreach pin $pins {
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup eq "INF"} {
+        set setup 1e6
+      }
+      set allowed [expr {int(floor(($setup - $setup_margin) / $slow_delay))}]
+      if {$allowed > $best_allowed} {
+        set best $pin
+        set best_allowed $allowed
+      }
+    }
+    set count [expr {min($wanted, $best_allowed)}]
+    if {$count < $wanted} {
+      incr short
+    }
+    if {$count < 1} continue
+    set inst_name [get_full_name [$best instance]]
+    set escaped [string map {[ \\[ ] \\]} $inst_name]
+    set load $escaped/[string range [get_full_name $best] [string length $inst_name]+1 end]
+    lassign [[$block findInst $escaped] getLocation] x y
+    puts [format "ECO: hold %.1f ps, %d buffers at %s" $hold $count [get_full_name $best]]
+    for {set k 0} {$k < $count} {incr k} {
+      incr ::hold_pad_index
+      insert_buffer -buffer_cell $buffer -net [get_full_name [$best net]] -load_pins [list $load] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_branch_$::hold_pad_index -net_name hold_branch_net_$::hold_pad_index
+      incr added
+    }
+    incr padded
+  }
+  puts "Hold padding on branches: [llength $endpoints] endpoints under $margin ps,\
+    $padded padded with $added buffers, $short limited by setup"
+  return $added
 }
 
 # Legalize the new and resized cells only, then route every net whose pins
@@ -656,6 +721,27 @@ for {set round 0} {$round < 3} {incr round} {
           $::env(HOLD_FAST_DELAY) $::env(HOLD_SLOW_DELAY)]} break
 }
 
+route_prepare $step
+}
+
+# Hold on the short paths' own branches, where the rounds left a miss
+if {$part eq "branch"} {
+read_extraction $input [file rootname $input].spef
+report_state before_branch
+set hold [sta::worst_slack -min]
+puts [format "ECO: branch, hold %.2f ps" $hold]
+if {$hold >= 0} {
+  puts "ECO: branch, nothing to repair"
+  file copy -force $input $::env(FLOW_DIR)/5_eco_${step}_grt.odb
+  set stream [open $::env(FLOW_DIR)/5_eco_${step}_grt.count w]
+  puts $stream "0 0"
+  close $stream
+  exit 0
+}
+snapshot
+global_route -start_incremental
+pad_hold_branches $::env(HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(HOLD_BUFFER) \
+  $::env(HOLD_FAST_DELAY) $::env(HOLD_SLOW_DELAY)
 route_prepare $step
 }
 

@@ -143,9 +143,21 @@ foreach {round step output} {1 repair 5_2_repair.odb 2 hold 5_3_hold.odb 3 round
 # In run rel21 the rounds left the paths from m_axis_result_tready to the
 # result slice at -20 ps of hold at FF with under 16 ps of setup at SS at
 # their data pins, while the gate inputs where the short paths leave the
-# long ones had 60 to 86 ps. A last round puts the hold buffers there.
-edit_part branch $input branch
-route_part branch $dir/5_7_branch.odb
-set input 5_7_branch.odb
+# long ones had 60 to 86 ps. Up to three last rounds put the hold buffers
+# there, since a padded branch can leave a second short branch to the same
+# pin (rel21: result_tdata[31] through two inputs of one gate).
+foreach {step output} {branch 5_7_branch.odb branch2 5_8_branch2.odb branch3 5_9_branch3.odb} {
+  if {[resumed $input $output]} {
+    puts "ECO: $step, taken from $output of an earlier run"
+  } else {
+    edit_part branch $input $step
+    route_part $step $dir/$output
+  }
+  set input $output
+  set stream [open $dir/5_eco_${step}_grt.count]
+  set changes [string trim [read $stream]]
+  close $stream
+  if {$changes eq "0 0"} break
+}
 
 edit_part finish $input finish

@@ -727,7 +727,7 @@ route_prepare $step
 # Hold on the short paths' own branches, where the rounds left a miss
 if {$part eq "branch"} {
 read_extraction $input [file rootname $input].spef
-report_state before_branch
+report_state before_$step
 set hold [sta::worst_slack -min]
 puts [format "ECO: branch, hold %.2f ps" $hold]
 if {$hold >= 0} {

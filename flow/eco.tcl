@@ -160,4 +160,15 @@ foreach {step output} {branch 5_7_branch.odb branch2 5_8_branch2.odb branch3 5_9
   if {$changes eq "0 0"} break
 }
 
+# The branch buffers take setup down to the repair's margin at their pins
+# on estimated wires, and in rel21 the routed result read +0.97 ps here and
+# -0.60 ps at sign-off (result_tdata[45]), so a last repair round follows.
+if {[resumed $input 5_10_last.odb]} {
+  puts "ECO: last, taken from 5_10_last.odb of an earlier run"
+} else {
+  edit_part repair $input last 6
+  route_part last $dir/5_10_last.odb
+}
+set input 5_10_last.odb
+
 edit_part finish $input finish

@@ -699,8 +699,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,vt_
 # In run rel20 sizing alone left the paths from m_axis_result_tready to the
 # result slice's load enables 9 to 12 ps short in rounds 3 and 4, as the
 # port net's fanout tree was not rebuilt. Where the sizing leaves a miss,
-# buffering and gate cloning are allowed too.
-if {$::env(ECO_ROUND) > 2 && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+# buffering and gate cloning are allowed too, except in the last round after
+# the branch rounds, since a cloned gate made new short paths there.
+if {$::env(ECO_ROUND) > 2 && $step ne "last" && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
   puts [format "ECO: %s, %.2f ps of setup after sizing, buffering allowed" $step [sta::worst_slack -max]]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 }

@@ -1100,3 +1100,12 @@ not by hand.
      - not run
      - not run
      - not run
+   * - rel21 (``make signoff`` in a new clone, 12 threads, post-route stage run again with ``ECO_RESUME=1``; runs/rel21.rst)
+     - ebe341f RTL, flow to eb7b423
+     - A0 final after three branch rounds, SIGNOFF OPEN on slack alone (one endpoint); own checks and A1 not run on it
+     - -0.60 ps at SS (routed before the post-route stage -24.67 ps)
+     - -0.60 ps (1 endpoint)
+     - +2.99 ps (routed -43.20 ps)
+     - 0
+     - 0 router violations, DRC passes
+     - 14,895 um2 of cells

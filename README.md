@@ -17,17 +17,17 @@ rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
-**Status: not signed off.** Run rel20 lays out the current RTL (0372bd9).
-Its A0 sign-off fails on slack alone: setup at SS misses by 9.66 ps on 33
-endpoints behind `m_axis_result_tready`, and hold misses by up to 2.7 ps on
-one scan input path (`scan_in[6]`), both port paths (`signoff/pending`).
-The project's clock-tree script reads a `clk` register skew of 88.1 ps
-against 44.4 ps; every other own check passes. A1, built on that layout,
-fails on slack alone too: its rounding patch misses setup by 53.97 ps at
-SS, and it keeps A0's hold miss; its base layers equal A0's and the A1
-bench passes. The last signed-off layout
-is run rel18 of RTL e5da7b1 (commit 383d73b, both levels SIGNOFF PASS),
-whose lobe rule reports far lobes of a third preamble of one root.
+**Status: not signed off.** Run rel21 lays out the current RTL (ebe341f,
+which adds the single-window mend to the far-lobe RTL of rel20). After
+three branch rounds of the post-route stage its A0 sign-off passes every
+check but slack, which misses setup by 0.60 ps at SS on one endpoint
+behind `m_axis_result_tready`, with hold met (+2.99 ps); a sizing round
+after the branch rounds (26dd77a) was running when this was written, and
+its own checks and A1 have not been run (runs/rel21.rst). The table below
+still gives run rel20 (RTL 0372bd9), whose A0 and A1 sign-offs fail on
+slack alone. The last signed-off layout is run rel18 of RTL e5da7b1
+(commit 383d73b, both levels SIGNOFF PASS), whose lobe rule reports far
+lobes of a third preamble of one root.
 
 Since release 1.1 the RTL detects TS 38.211
 preambles (the correlator's reference is the DFT of the standard's root
@@ -122,7 +122,8 @@ figures that rel20's `signoff run --record` wrote at both levels.
 Closed: specification, interface, integration notes and review table;
 bit-accurate reference model with its fixed-point and lobe checks; the RTL
 with standard preambles, window guards, the lobe rule by ratio with every
-listed peak as a source, late bins, reset-gated readies, the flags fix,
+listed peak as a source, a single window that never drops its own peak
+across the ends of the profile, late bins, reset-gated readies, the flags fix,
 the prefix adders, the rounding taps and the two-stage metric sum; the
 top-level bench (twelve runs) at one and two lanes, coverage and mutants
 in CI; the four-state reset check; floorplan at 52% and 1.5:1 with the
@@ -136,24 +137,15 @@ final database. rel18
 (RTL e5da7b1, before the far-lobe change) was signed off at both levels.
 
 Open:
-- A0 of rel20 misses setup by 9.66 ps at SS on the results port's tready
-  paths and hold by up to 2.7 ps on the `scan_in[6]` path
-  (`signoff/pending`). Both are port paths that the post-route stage's
-  repair predicted as met, so its rounds stopped without a change. A
-  scripted fix on the routed database was not tried in this run.
+- A0 of rel21, after three branch rounds, misses setup by 0.60 ps at SS on
+  one endpoint behind `m_axis_result_tready` (`signoff/pending`); the
+  sizing round that follows them is not yet signed off. A0 of rel20 missed
+  setup by 9.66 ps and hold by up to 2.7 ps on port paths.
 - A1 of rel20 misses setup by 53.97 ps at SS on 35 endpoints, the worst
   from the noise reciprocal's `quotient[12]` through the rounding patch's
   spares to `remainder[0]` (rel18's A1 +3.17 ps), and keeps A0's hold miss
   (`signoff/pending`). Its spare map is within 30 gates, its base-layer
   XOR is empty and its bench passes.
-- Function: in a single window (`ncs` 0), when the second test's metric
-  at bins 255 and 0 is equal and the highest, the RTL takes bin 0 for a
-  near lobe of bin 255 and sends no word, whereas the model reports the
-  window. It needs a saturated total (8 x (2^24 - 1)) at both bins, which
-  no bench case reaches; a scratch case of tapered, noiseless tones with
-  `min_floor` 1 shows it at one and two lanes (runs/wrap.rst). Not fixed,
-  and the RTL's opening comment, that a bin of the peak's own window never
-  outweighs the peak, does not hold for this tie.
 - The `clk` register skew (own script) reads 88.1 ps on rel20 against
   44.4 ps (rel18 36.0 ps); it has moved between 36.0 and 88.1 ps over final
   layouts of the same tree scripts (rel6c, rel9, rel11, rel18, rel20).

@@ -1101,11 +1101,11 @@ not by hand.
      - not run
      - not run
    * - rel21 (``make signoff`` in a new clone, 12 threads, post-route stage run again with ``ECO_RESUME=1``; runs/rel21.rst)
-     - ebe341f RTL, flow to eb7b423
-     - A0 final after three branch rounds, SIGNOFF OPEN on slack alone (one endpoint); own checks and A1 not run on it
-     - -0.60 ps at SS (routed before the post-route stage -24.67 ps)
-     - -0.60 ps (1 endpoint)
-     - +2.99 ps (routed -43.20 ps)
+     - ebe341f RTL, flow to 26dd77a
+     - A0 final, SIGNOFF OPEN on slack alone (setup, 2 endpoints), own checks pass but the clk register skew (66.8 ps); after three branch rounds an earlier sign-off read -0.60 ps
+     - -0.85 ps at SS (routed before the post-route stage -24.67 ps)
+     - -1.19 ps (2 endpoints)
+     - +3.8 ps at FF (routed -43.20 ps)
      - 0
-     - 0 router violations, DRC passes
-     - 14,895 um2 of cells
+     - 0 router violations (2 after detailed routing), DRC passes
+     - 14,896 um2 of cells, 104,022 placed cells

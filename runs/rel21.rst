@@ -117,5 +117,90 @@ power (175.39 mW at TT). The one setup miss, 0.60 ps on one endpoint, is
 under the repair's 5 ps margin that the branch rounds kept on estimated
 wires, so a sizing round without buffering follows the branch rounds
 (852d06a, 26dd77a), and the stage was run again from the third branch
-round's database. Its result is not recorded here yet. The project's own
-checks and the A1 chain were not run on this database.
+round's database. The project's own checks and the A1 chain were not run
+on that database.
+
+Last round and sign-off
+=======================
+
+The sizing round resized 4 cells and its hold repair added 2 buffers. Its
+estimate read +4.44 ps, and the extracted result read:
+
+.. code-block:: text
+
+   u_result_egress.result_tdata[40]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1352.06 1351.34    0.72 (MET)
+   worst slack min 4.80
+
+``signoff run signoff/prach_detector.toml -j 12 --record`` on the final
+database (written at 06:30):
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 396 s
+           fail setup/func/SS: -0.000848 ns (at least 0), m_axis_result_tready to u_result_egress.result_tdata[40]$_DFFE_PP_/D; 2 of 24950 endpoints miss, by 0.001187 ns in all
+   SIGNOFF OPEN prach_detector (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Hold passes at every corner (+3.8 ps at FF, on ``result_tdata[33]``), setup
+reads +118.7 ps at TT and +166.3 ps at FF, and every other check passes as
+above: bench 16 of 16, gate-level simulation 24 of 24, coverage 99.24% and
+98.48%, mutants 30 of 30 and 19 of 20, equivalence, LVS, DRC, routing,
+IR drop 1.916% (13.4 mV), electrical, port-register skew 42.3 ps at FF
+(limit 44.4), clock pin slew 53.3 ps and power 175.39 mW at TT. The lock
+check is not applicable in the clone, which has no lock folder beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rel20
+     - rel21
+   * - setup at SS (sign-off)
+     - -9.66 ps, 33 endpoints
+     - -0.85 ps, 2 endpoints
+   * - hold (sign-off)
+     - -2.7 ps at FF
+     - +3.8 ps at FF
+   * - post-route stage's last reading
+     - -9.48 ps, -2.67 ps
+     - +0.72 ps, +4.80 ps
+
+The sign-off reads this path 1.3 to 1.6 ps below the post-route stage in
+both of rel21's sign-offs, so a margin kept on the stage's own extraction
+does not hold at under 2 ps. The result slice's window is narrow: the
+enable's fanout from ``m_axis_result_tready`` must be fast at SS for setup
+and slow enough at FF for hold, and each round that moved one side moved
+the other (rounds 1, 3 and the branch rounds). The miss stays listed in
+``signoff/pending``.
+
+Own checks
+==========
+
+``make -k own-checks`` and its layout checks on the final database, from
+the same clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - RTL equivalence of the set-sum change, prefix adders, rounding taps
+     - pass
+   * - power sources equal the bump points
+     - pass
+   * - scan shift on the final netlist, scan chains
+     - pass, 16 chains of 727 to 728 flops, 703 s of simulation
+   * - four-state reset, bin_power clock gate
+     - pass
+   * - SLVT share
+     - 8.4% of 104,022 cells, pass
+   * - floorplan
+     - planned 53.9%, placed 51.1%, pass
+   * - A1 spare map
+     - pass, rounding 30 gates and sticky flag 10
+   * - spare groups
+     - 102 groups, largest gap 24.3 um, every row site within 18.7 um, pass
+   * - M7 bands
+     - 27 bands, 33.7% of the core width, pass
+   * - clock tree (``scripts/check_clock_tree.tcl``)
+     - fail: ``clk`` register skew 66.8 ps against 44.4 ps, SRAM clocks
+       -24.6 to +7.3 ps from the registers' mean; ``axi_clk`` 39.1 ps

@@ -9,25 +9,22 @@ contexts. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
-![Routed design, run rel20](runs/rel20.png)
+![Routed design, run rel21](runs/rel21.png)
 
-The layout of run rel20: tone buffer macros as two columns on the
+The layout of run rel21: tone buffer macros as two columns on the
 west edge, the transform's bank sets in the centre, the profile macros in
 rows on the north and south edges with the noise map between them, and the
 reserved M7 bands in yellow over the cells. The picture is made by
 `scripts/layout_image.py`.
 
 **Status: not signed off.** Run rel21 lays out the current RTL (ebe341f,
-which adds the single-window mend to the far-lobe RTL of rel20). After
-three branch rounds of the post-route stage its A0 sign-off passes every
-check but slack, which misses setup by 0.60 ps at SS on one endpoint
-behind `m_axis_result_tready`, with hold met (+2.99 ps); a sizing round
-after the branch rounds (26dd77a) was running when this was written, and
-its own checks and A1 have not been run (runs/rel21.rst). The table below
-still gives run rel20 (RTL 0372bd9), whose A0 and A1 sign-offs fail on
-slack alone. The last signed-off layout is run rel18 of RTL e5da7b1
-(commit 383d73b, both levels SIGNOFF PASS), whose lobe rule reports far
-lobes of a third preamble of one root.
+the far-lobe RTL of rel20 with the single-window mend). Its A0 sign-off
+passes every check but slack, which misses setup by 0.85 ps at SS on two
+endpoints behind `m_axis_result_tready`; hold is met at every corner
+(`signoff/pending`, runs/rel21.rst). A1 of rel21 was being built when this was written. The last signed-off layout
+is run rel18 of RTL e5da7b1 (commit 383d73b, both levels SIGNOFF PASS),
+whose lobe rule reports far lobes of a third preamble of one root and
+whose single window can drop its own peak.
 
 Since release 1.1 the RTL detects TS 38.211
 preambles (the correlator's reference is the DFT of the standard's root
@@ -55,17 +52,19 @@ keeps (07bf5ff), `reciprocal` keeps rounding taps for A1 (dfab8e5), and
 ff81a38. The combiner adds its eight terms in a carry-save stage and a
 carry-propagate stage of their own (e5da7b1).
 
-Run rel20 (`make signoff` at 0372bd9, 12 threads) placed with setup met
-(+0.050 ps), and the tree stage ended at -0.52 ps. Routing left two
-end-of-line violations at a register file's read-data pins, which the
-post-route stage's first route cleared; the routed layout read -13.64 ps
-of setup and -6.85 ps of hold, and the post-route stage's rounds ended at
--9.48 ps and -2.67 ps, because their repair predicted both port misses as
-met (runs/rel20.rst). Besides slack, the A0 sign-off passes every check
+Run rel21 (`make signoff` at b0948f0 with the post-route scripts up to
+26dd77a, 12 threads) placed with setup met (+0.005 ps) and 8 spare groups
+around the noise reciprocal's remainder register, from which the A1 map
+takes 14 of the rounding patch's 15 spares. The routed layout read
+-24.67 ps of setup and -43.20 ps of hold. The post-route stage's rounds
+then met setup by buffering and cloning (round 3) but left -20 ps of
+hold on the result slice, where the short and long paths from
+`m_axis_result_tready` share the data pins. Three branch rounds put the
+hold buffers on the short paths' own gate inputs, and a sizing round
+followed. The stage read +0.72 ps and +4.80 ps at the end, and sign-off
+-0.85 ps and +3.8 ps. Besides slack, the A0 sign-off passes every check
 (26), among them the bench and gate-level simulation, equivalence, LVS,
-DRC, routing, electrical, IR drop (1.917%) and the clocks. Run rel19, of
-the RTL of 51a9992, stopped after placement at -116 ps in the far-lobe
-check, which 0372bd9 splits into a read and a compare stage (runs/rel19.rst).
+DRC, routing, electrical, IR drop (1.916%) and the clocks.
 The hand-off views (`make views`),
 the spare map and the integration notes' figures (pins, clock offsets,
 drop, view arcs) are still those of rel5, release 1.1, which is still the
@@ -75,47 +74,48 @@ transfer at the edge at which a reset acts.
 ## Targets and measured results
 
 A0 is the base revision and A1 the metal-only respin built on A0's final
-database. A0 figures come from run rel20 (commit 0372bd9), its sign-off
-`signoff run --record` (SIGNOFF FAIL on slack alone) and its own checks,
-unless the row names another run. A1 figures come from rel20's A1, built on
-that final database by `make signoff-a1` (SIGNOFF FAIL on slack alone).
+database. A0 figures come from run rel21 (RTL ebe341f, flow 26dd77a), its
+sign-off `signoff run --record` (SIGNOFF OPEN on slack alone) and its own
+checks, unless the row names another run. A1 figures come from rel21's A1,
+built on that final database by `make signoff-a1`.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | 2,180 (bench on the patched RTL) | rel20 |
-| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24); 12 of 12 at two lanes (`make bench-lanes2`, 0372bd9); with the two wrap occasions of `nr_standard`, 16 items on the RTL and 12 of 12 at two lanes | 12 of 12 runs on the patched RTL (`make a1-bench`) and on the A1 netlist from every start (gatesim 24 of 24); with the wrap occasions, 16 items on the patched RTL | rel20; ci34; wrap and ci35 (RTL 0372bd9, cases of 173a9e8) |
-| line and branch coverage | 90% | 99.24%, 98.48% | not run on A1 | rel20 |
-| mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel20 |
-| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel20 |
-| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 94,753 synthesized, 88,028 logic cells; 103,718 placed | 94,535 synthesized (patched RTL); A0's 103,718 placed cells, spares rewired | rel20 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-9.66 ps at SS** on 33 endpoints behind `m_axis_result_tready` (TT +92.3, FF +143.0); shift mode +4.51 ns | **-53.97 ps at SS** on 35 endpoints, the worst the rounding patch from `quotient[12]` to `remainder[0]` (TT +91.8, FF +143.6); shift mode +4.51 ns | rel20 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | **-2.0, -0.7, -2.7 ps**, one endpoint (`scan_in[6]` to the first flop of chain 6) | **-2.1, -1.2, -2.2 ps**, A0's `scan_in[6]` endpoint | rel20 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 34.0 ps (clocks check passes); the setup miss above is on the results port's tready | sdc passes; port-register skew 34.0 ps | rel20 |
-| clock pin slew at TT | 60 ps | 49.4 ps | 49.4 ps | rel20 |
-| register skew per clock (own script, extracted) | 5% of the period | **clk 88.1 ps**, axi_clk 28.0 ps; SRAM clocks -8.5 to +46.6 ps from the register mean | not run on A1 (A1 keeps A0's tree) | rel20 |
-| static IR drop, bump points | 2% per rail | 1.917% worst rail (13.4 mV) | 1.917% worst rail (13.4 mV) | rel20 |
-| routing | no overflow, no violation | 0 overflow; 2 router violations after routing, 0 after every post-route route; routing check passes | 0 router violations; routing check passes | rel20 |
-| DRC | no class beyond a stock block's | passes (0 judged markers) | passes | rel20 |
-| LVS, equivalence | pass | pass | pass | rel20 |
-| crossings | pass | passes | passes | rel20 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | electrical passes | rel20 |
-| power at TT, workload run | none | 175.6 mW (macros 140.2 mW, estimates) | 175.6 mW (macros 140.2 mW, estimates) | rel20 |
-| utilization, aspect | 52%, 1.5:1 | 53.9% planned from the synthesized areas, 51.1% placed (own script), 51.6% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel20 |
-| SLVT share | at most 35% | 7.8% of 103,718 cells | A0's cells and spares | rel20 |
-| scan | 16 chains within 5% | 16 chains of 726 to 727 flops, regrouped by clock leaf; shift flush on the final netlist passes | A1 keeps A0's chains | rel20 |
-| spare groups | 25 um apart, complete, ungated leaf, in a chain | 94 complete groups, 188 spare flops; largest gap 24.1 um, every row site within 18.7 um | | rel20 |
-| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | | rel20 |
-| A1 changes | at most 30 gates each | | rounding 30 (15 spares and 15 rewired cells), sticky flag 10 (`make check-final-a1-map`) | rel20 |
-| A1 equivalence to the patched RTL | proved | | proved (sign-off equiv on the A1 netlist against the patched RTL) | rel20 |
-| A1 base-layer XOR | empty | | empty (`make check-a1-xor`, 16 layers below V0 equal) | rel20 |
+| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | A1 not run on rel21 at this commit | rel21 |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24), with the tie occasions of `nr_standard`; 12 of 12 at two lanes | not run on rel21 at this commit | rel21; ties and ci36 (cases of 7a063cd) |
+| line and branch coverage | 90% | 99.24%, 98.48% | not run on A1 | rel21 |
+| mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel21 |
+| no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel21 |
+| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 94,846 synthesized, 88,012 logic cells; 104,022 placed | not run on rel21 at this commit | rel21 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-0.85 ps at SS** on 2 endpoints behind `m_axis_result_tready`, 1.19 ps in all (TT +118.7, FF +166.3); shift mode +4.47 ns | not run on rel21 at this commit (rel20: -53.97 ps) | rel21 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.8, +10.7, +3.8 ps | not run on rel21 at this commit | rel21 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 21.4 ps at SS, 42.3 ps at FF (limit 44.4; clocks check passes); the setup miss above is on the results port's tready | not run | rel21 |
+| clock pin slew at TT | 60 ps | 53.3 ps | not run | rel21 |
+| register skew per clock (own script, extracted) | 5% of the period | **clk 66.8 ps**, axi_clk 39.1 ps; SRAM clocks -24.6 to +7.3 ps from the register mean | not run on A1 (A1 keeps A0's tree) | rel21 |
+| static IR drop, bump points | 2% per rail | 1.916% worst rail (13.4 mV) | not run | rel21 |
+| routing | no overflow, no violation | 0 overflow; 2 router violations after detailed routing, 0 after its reroute and after every post-route route; routing check passes | not run | rel21 |
+| DRC | no class beyond a stock block's | passes (0 judged markers) | not run | rel21 |
+| LVS, equivalence | pass | pass | not run | rel21 |
+| crossings | pass | passes | not run | rel21 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not run | rel21 |
+| power at TT, workload run | none | 175.4 mW (macros 140.2 mW, estimates) | not run | rel21 |
+| utilization, aspect | 52%, 1.5:1 | 53.9% planned from the synthesized areas, 51.1% placed (own script), 51.5% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel21 |
+| SLVT share | at most 35% | 8.4% of 104,022 cells | A0's cells and spares | rel21 |
+| scan | 16 chains within 5% | 16 chains of 727 to 728 flops; shift flush on the final netlist passes | A1 keeps A0's chains | rel21 |
+| spare groups | 25 um apart, complete, ungated leaf, in a chain | 102 complete groups (94 on the grid, 8 around the reciprocal), 204 spare flops; largest gap 24.3 um, every row site within 18.7 um | | rel21 |
+| M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | | rel21 |
+| A1 changes | at most 30 gates each | | rounding 30 (15 spares and 15 rewired cells), sticky flag 10, on rel21's final database (`make check-final-a1-map`) | rel21 |
+| A1 equivalence to the patched RTL | proved | | not run | rel21 |
+| A1 base-layer XOR | empty | | not run | rel21 |
 
 Figures in bold miss their target. The last signed-off layout, rel18
 (RTL e5da7b1), had setup +3.04 ps at SS, hold +10.0 ps and a clk register
 skew of 36.0 ps, with SIGNOFF PASS at both levels (runs/rel18.rst).
 
-Run records are in `runs/` (the latest in runs/rel20.rst);
+Run records are in `runs/` (the latest in runs/rel21.rst);
 `runs/README.rst` has the table of runs, and `runs/signoff.csv` holds the
-figures that rel20's `signoff run --record` wrote at both levels.
+figures that `signoff run --record` wrote, for A0 from rel21 and for A1
+from rel20 until rel21's A1 records its own.
 
 ## Closed and open
 
@@ -130,25 +130,23 @@ in CI; the four-state reset check; floorplan at 52% and 1.5:1 with the
 outline fixed at freeze; power grid with the drop under 2%; placement;
 scan stitching with its shift check; global and detailed routing with no
 overflow; the post-route repair stage with no router violation left;
-rel20's final database, netlist and GDS, whose A0 sign-off passes every
-check but slack; A1 on it with every check but slack passing, an empty
-base-layer XOR and the A1 bench passing; the layout picture from rel20's
-final database. rel18
+rel21's final database, netlist and GDS, whose A0 sign-off passes every
+check but slack; the layout picture from rel21's final database. rel18
 (RTL e5da7b1, before the far-lobe change) was signed off at both levels.
 
 Open:
-- A0 of rel21, after three branch rounds, misses setup by 0.60 ps at SS on
-  one endpoint behind `m_axis_result_tready` (`signoff/pending`); the
-  sizing round that follows them is not yet signed off. A0 of rel20 missed
-  setup by 9.66 ps and hold by up to 2.7 ps on port paths.
-- A1 of rel20 misses setup by 53.97 ps at SS on 35 endpoints, the worst
-  from the noise reciprocal's `quotient[12]` through the rounding patch's
-  spares to `remainder[0]` (rel18's A1 +3.17 ps), and keeps A0's hold miss
-  (`signoff/pending`). Its spare map is within 30 gates, its base-layer
-  XOR is empty and its bench passes.
-- The `clk` register skew (own script) reads 88.1 ps on rel20 against
-  44.4 ps (rel18 36.0 ps); it has moved between 36.0 and 88.1 ps over final
-  layouts of the same tree scripts (rel6c, rel9, rel11, rel18, rel20).
+- A0 of rel21 misses setup by 0.85 ps at SS on two endpoints behind
+  `m_axis_result_tready`, with hold met (`signoff/pending`). The post-route
+  stage read +0.72 ps there, and sign-off read 1.3 to 1.6 ps less in both
+  of rel21's sign-offs. The result slice's short and long paths from that
+  port share the data pins, so setup at SS and hold at FF trade against
+  each other there (runs/rel21.rst).
+- A1 of rel21 was being built on its final database when this was written;
+  rel20's A1 missed setup by 53.97 ps in the rounding patch.
+- The `clk` register skew (own script) reads 66.8 ps on rel21 against
+  44.4 ps (rel20 88.1 ps, rel18 36.0 ps); it has moved between 36.0 and
+  88.1 ps over final layouts of the same tree scripts (rel6c, rel9, rel11,
+  rel18, rel20, rel21).
 - The hand-off views (`make views`), the spare map and the integration
   notes' figures (pins, clock offsets, drop, view arcs) are still those of
   rel5, release 1.1, and no release has been cut since.
@@ -157,9 +155,9 @@ Open:
   bench on either RTL, since A1's patch reads `normalized` itself; only the
   A1 netlist uses them, in its gate-level simulation.
 - The post-route stage's hold-buffer removal stops the incremental global
-  route with GRT-0703 (rel11, and again in the first repair round of rel18
-  and rel20); the
-  round then runs again without it. The cause inside the router was not
+  route with GRT-0703 (rel11, the first repair round of rel18 and rel20,
+  and rounds 1, 3 and the last round of rel21); the round then runs again
+  without it. The cause inside the router was not
   found.
 - Standard preambles: a preamble without delay reads timing offset 1 when
   its landing position lies within a few hundredths of a bin of the middle

@@ -204,3 +204,15 @@ the same clone:
    * - clock tree (``scripts/check_clock_tree.tcl``)
      - fail: ``clk`` register skew 66.8 ps against 44.4 ps, SRAM clocks
        -24.6 to +7.3 ps from the registers' mean; ``axi_clk`` 39.1 ps
+
+A1
+==
+
+``make signoff-a1 SIGNOFF_FLAGS=--record NUM_CORES=4`` was started on the
+final database at 06:33, beside the A0 sign-off. On that database the
+spare map takes 30 gates for the rounding patch (15 spares, 14 of them from
+the groups around the remainder register, and 15 rewired cells) and 10 for
+the sticky flag, and the ECO route had 132 violations after its first
+iteration. The chain had not finished when this record was written, so
+A1's layout, sign-off, base-layer XOR and bench on rel21 are not reported
+here.

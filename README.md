@@ -21,7 +21,7 @@ reserved M7 bands in yellow over the cells. The picture is made by
 the far-lobe RTL of rel20 with the single-window mend). Its A0 sign-off
 passes every check but slack, which misses setup by 0.85 ps at SS on two
 endpoints behind `m_axis_result_tready`; hold is met at every corner
-(`signoff/pending`, runs/rel21.rst). A1 of rel21 was being built when this was written. The last signed-off layout
+(`signoff/pending`, runs/rel21.rst). A1 of rel21 was started on that layout and had not finished when this was written, so no A1 figure of rel21 is given. The last signed-off layout
 is run rel18 of RTL e5da7b1 (commit 383d73b, both levels SIGNOFF PASS),
 whose lobe rule reports far lobes of a third preamble of one root and
 whose single window can drop its own peak.
@@ -77,36 +77,37 @@ A0 is the base revision and A1 the metal-only respin built on A0's final
 database. A0 figures come from run rel21 (RTL ebe341f, flow 26dd77a), its
 sign-off `signoff run --record` (SIGNOFF OPEN on slack alone) and its own
 checks, unless the row names another run. A1 figures come from rel21's A1,
-built on that final database by `make signoff-a1`.
+built on that final database by `make signoff-a1`; that chain had not
+finished, so the A1 column is empty but for the spare map.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | A1 not run on rel21 at this commit | rel21 |
-| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24), with the tie occasions of `nr_standard`; 12 of 12 at two lanes | not run on rel21 at this commit | rel21; ties and ci36 (cases of 7a063cd) |
+| throughput, cycles per root | 2,400 | 2,180: the mean spacing of the last ten root completions of the bench's workload case, which start from a partly filled pipeline (a steady state of back-to-back occasions is not measured) | not run on rel21 | rel21 |
+| bench runs against the model | all pass | 12 of 12 runs (16 items) on RTL and on the final netlist from every start (gatesim 24 of 24), with the tie occasions of `nr_standard`; 12 of 12 at two lanes | not run on rel21 | rel21; ties and ci36 (cases of 7a063cd) |
 | line and branch coverage | 90% | 99.24%, 98.48% | not run on A1 | rel21 |
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel21 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel21 |
-| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 94,846 synthesized, 88,012 logic cells; 104,022 placed | not run on rel21 at this commit | rel21 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-0.85 ps at SS** on 2 endpoints behind `m_axis_result_tready`, 1.19 ps in all (TT +118.7, FF +166.3); shift mode +4.47 ns | not run on rel21 at this commit (rel20: -53.97 ps) | rel21 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.8, +10.7, +3.8 ps | not run on rel21 at this commit | rel21 |
-| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 21.4 ps at SS, 42.3 ps at FF (limit 44.4; clocks check passes); the setup miss above is on the results port's tready | not run | rel21 |
-| clock pin slew at TT | 60 ps | 53.3 ps | not run | rel21 |
+| cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 94,846 synthesized, 88,012 logic cells; 104,022 placed | not run on rel21 | rel21 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-0.85 ps at SS** on 2 endpoints behind `m_axis_result_tready`, 1.19 ps in all (TT +118.7, FF +166.3); shift mode +4.47 ns | not run on rel21 (rel20: -53.97 ps) | rel21 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.8, +10.7, +3.8 ps | not run on rel21 | rel21 |
+| port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 21.4 ps at SS, 42.3 ps at FF (limit 44.4; clocks check passes); the setup miss above is on the results port's tready | not run on rel21 | rel21 |
+| clock pin slew at TT | 60 ps | 53.3 ps | not run on rel21 | rel21 |
 | register skew per clock (own script, extracted) | 5% of the period | **clk 66.8 ps**, axi_clk 39.1 ps; SRAM clocks -24.6 to +7.3 ps from the register mean | not run on A1 (A1 keeps A0's tree) | rel21 |
-| static IR drop, bump points | 2% per rail | 1.916% worst rail (13.4 mV) | not run | rel21 |
-| routing | no overflow, no violation | 0 overflow; 2 router violations after detailed routing, 0 after its reroute and after every post-route route; routing check passes | not run | rel21 |
-| DRC | no class beyond a stock block's | passes (0 judged markers) | not run | rel21 |
-| LVS, equivalence | pass | pass | not run | rel21 |
-| crossings | pass | passes | not run | rel21 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not run | rel21 |
-| power at TT, workload run | none | 175.4 mW (macros 140.2 mW, estimates) | not run | rel21 |
+| static IR drop, bump points | 2% per rail | 1.916% worst rail (13.4 mV) | not run on rel21 | rel21 |
+| routing | no overflow, no violation | 0 overflow; 2 router violations after detailed routing, 0 after its reroute and after every post-route route; routing check passes | not run on rel21 | rel21 |
+| DRC | no class beyond a stock block's | passes (0 judged markers) | not run on rel21 | rel21 |
+| LVS, equivalence | pass | pass | not run on rel21 | rel21 |
+| crossings | pass | passes | not run on rel21 | rel21 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not run on rel21 | rel21 |
+| power at TT, workload run | none | 175.4 mW (macros 140.2 mW, estimates) | not run on rel21 | rel21 |
 | utilization, aspect | 52%, 1.5:1 | 53.9% planned from the synthesized areas, 51.1% placed (own script), 51.5% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel21 |
 | SLVT share | at most 35% | 8.4% of 104,022 cells | A0's cells and spares | rel21 |
 | scan | 16 chains within 5% | 16 chains of 727 to 728 flops; shift flush on the final netlist passes | A1 keeps A0's chains | rel21 |
 | spare groups | 25 um apart, complete, ungated leaf, in a chain | 102 complete groups (94 on the grid, 8 around the reciprocal), 204 spare flops; largest gap 24.3 um, every row site within 18.7 um | | rel21 |
 | M7 bands | no block wire in the reserved third | 27 bands (33.7% of the core width), no wire in them | | rel21 |
 | A1 changes | at most 30 gates each | | rounding 30 (15 spares and 15 rewired cells), sticky flag 10, on rel21's final database (`make check-final-a1-map`) | rel21 |
-| A1 equivalence to the patched RTL | proved | | not run | rel21 |
-| A1 base-layer XOR | empty | | not run | rel21 |
+| A1 equivalence to the patched RTL | proved | | not run on rel21 | rel21 |
+| A1 base-layer XOR | empty | | not run on rel21 | rel21 |
 
 Figures in bold miss their target. The last signed-off layout, rel18
 (RTL e5da7b1), had setup +3.04 ps at SS, hold +10.0 ps and a clk register
@@ -141,8 +142,11 @@ Open:
   of rel21's sign-offs. The result slice's short and long paths from that
   port share the data pins, so setup at SS and hold at FF trade against
   each other there (runs/rel21.rst).
-- A1 of rel21 was being built on its final database when this was written;
-  rel20's A1 missed setup by 53.97 ps in the rounding patch.
+- A1 of rel21 had not finished its ECO route when this was written, and
+  its sign-off, base-layer XOR and bench were not run. Its spare map is
+  within 30 gates, with 14 of the rounding patch's 15 spares from the
+  groups around the remainder register. rel20's A1 missed setup by
+  53.97 ps in the rounding patch, with spares up to 46 um away.
 - The `clk` register skew (own script) reads 66.8 ps on rel21 against
   44.4 ps (rel20 88.1 ps, rel18 36.0 ps); it has moved between 36.0 and
   88.1 ps over final layouts of the same tree scripts (rel6c, rel9, rel11,

@@ -212,7 +212,17 @@ A1
 final database at 06:33, beside the A0 sign-off. On that database the
 spare map takes 30 gates for the rounding patch (15 spares, 14 of them from
 the groups around the remainder register, and 15 rewired cells) and 10 for
-the sticky flag, and the ECO route had 132 violations after its first
-iteration. The chain had not finished when this record was written, so
-A1's layout, sign-off, base-layer XOR and bench on rel21 are not reported
-here.
+the sticky flag. The ECO route had 132 violations after its first
+iteration and 0 at its end. The A1 sign-off's slack check reads:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 833 s
+           fail setup/func/SS: -0.000518 ns (at least 0), m_axis_result_tready to u_result_egress.result_tdata[40]$_DFFE_PP_/D; 2 of 24951 endpoints miss, by 0.000528 ns in all
+
+The only miss is A0's own port path. The rounding patch, which cost
+rel20's A1 53.97 ps through spares up to 46 um away, no longer binds.
+Size, placement, structure, grid, crossings, design, frozen, LVS,
+parasitics, electrical and corners passed before this record was written.
+The rest of the A1 sign-off, the base-layer XOR and the A1 bench on the
+A1 netlist had not finished and are not reported here.

@@ -21,7 +21,7 @@ reserved M7 bands in yellow over the cells. The picture is made by
 the far-lobe RTL of rel20 with the single-window mend). Its A0 sign-off
 passes every check but slack, which misses setup by 0.85 ps at SS on two
 endpoints behind `m_axis_result_tready`; hold is met at every corner
-(`signoff/pending`, runs/rel21.rst). A1 of rel21 was started on that layout and had not finished when this was written, so no A1 figure of rel21 is given. The last signed-off layout
+(`signoff/pending`, runs/rel21.rst). A1 of rel21 misses setup by 0.52 ps on the same port path, and its rounding patch no longer binds (rel20's A1 -53.97 ps); the rest of its sign-off, its XOR and its bench had not finished when this was written. The last signed-off layout
 is run rel18 of RTL e5da7b1 (commit 383d73b, both levels SIGNOFF PASS),
 whose lobe rule reports far lobes of a third preamble of one root and
 whose single window can drop its own peak.
@@ -77,8 +77,9 @@ A0 is the base revision and A1 the metal-only respin built on A0's final
 database. A0 figures come from run rel21 (RTL ebe341f, flow 26dd77a), its
 sign-off `signoff run --record` (SIGNOFF OPEN on slack alone) and its own
 checks, unless the row names another run. A1 figures come from rel21's A1,
-built on that final database by `make signoff-a1`; that chain had not
-finished, so the A1 column is empty but for the spare map.
+built on that final database by `make signoff-a1`, whose sign-off had
+reached its slack check when this was written; checks it had not reached
+read not run.
 
 | target | limit | A0 | A1 | run, commit |
 |---|---|---|---|---|
@@ -88,7 +89,7 @@ finished, so the A1 column is empty but for the spare map.
 | mutants caught | 85% of 30, 70% of 20 control | 100%, 95% (the survivor `bin_power`'s last drain word, equivalent) | not run on A1 | rel21 |
 | no control output unknown after reset | none | none (`scripts/check_reset_x.sh`) | not run on A1 | rel21 |
 | cells, `DETECTOR_LANES` = 1 | 88,423 planned (the plan's Size section), at most 100,000 | 94,846 synthesized, 88,012 logic cells; 104,022 placed | not run on rel21 | rel21 |
-| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-0.85 ps at SS** on 2 endpoints behind `m_axis_result_tready`, 1.19 ps in all (TT +118.7, FF +166.3); shift mode +4.47 ns | not run on rel21 (rel20: -53.97 ps) | rel21 |
+| clk 888.9 ps, SS, extracted, 5% OCV, 25 ps uncertainty | setup slack 0 | **-0.85 ps at SS** on 2 endpoints behind `m_axis_result_tready`, 1.19 ps in all (TT +118.7, FF +166.3); shift mode +4.47 ns | **-0.52 ps at SS** on 2 endpoints, A0's `m_axis_result_tready` path; the rounding patch does not bind (rel20: -53.97 ps) | rel21 |
 | hold at SS, TT and FF, 8 ps uncertainty | 0 | +10.8, +10.7, +3.8 ps | not run on rel21 | rel21 |
 | port budgets (tone 355, results 490, AXI4-Lite 890 ps) | as limits | sdc passes; port-register skew 21.4 ps at SS, 42.3 ps at FF (limit 44.4; clocks check passes); the setup miss above is on the results port's tready | not run on rel21 | rel21 |
 | clock pin slew at TT | 60 ps | 53.3 ps | not run on rel21 | rel21 |
@@ -96,9 +97,9 @@ finished, so the A1 column is empty but for the spare map.
 | static IR drop, bump points | 2% per rail | 1.916% worst rail (13.4 mV) | not run on rel21 | rel21 |
 | routing | no overflow, no violation | 0 overflow; 2 router violations after detailed routing, 0 after its reroute and after every post-route route; routing check passes | not run on rel21 | rel21 |
 | DRC | no class beyond a stock block's | passes (0 judged markers) | not run on rel21 | rel21 |
-| LVS, equivalence | pass | pass | not run on rel21 | rel21 |
+| LVS, equivalence | pass | pass | LVS passes; equivalence not reached when this was written | rel21 |
 | crossings | pass | passes | not run on rel21 | rel21 |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | not run on rel21 | rel21 |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | electrical passes | rel21 |
 | power at TT, workload run | none | 175.4 mW (macros 140.2 mW, estimates) | not run on rel21 | rel21 |
 | utilization, aspect | 52%, 1.5:1 | 53.9% planned from the synthesized areas, 51.1% placed (own script), 51.5% (sign-off); core 288.576 x 192.510 um, die 292.896 x 196.830 um (57,651 um2) | same outline | rel21 |
 | SLVT share | at most 35% | 8.4% of 104,022 cells | A0's cells and spares | rel21 |
@@ -142,11 +143,13 @@ Open:
   of rel21's sign-offs. The result slice's short and long paths from that
   port share the data pins, so setup at SS and hold at FF trade against
   each other there (runs/rel21.rst).
-- A1 of rel21 had not finished its ECO route when this was written, and
-  its sign-off, base-layer XOR and bench were not run. Its spare map is
-  within 30 gates, with 14 of the rounding patch's 15 spares from the
-  groups around the remainder register. rel20's A1 missed setup by
-  53.97 ps in the rounding patch, with spares up to 46 um away.
+- A1 of rel21 misses setup by 0.52 ps at SS on A0's port path
+  (`signoff/pending`). Its spare map is within 30 gates, with 14 of the
+  rounding patch's 15 spares from the groups around the remainder
+  register, and the patch no longer binds (rel20's A1 -53.97 ps). Its ECO
+  route ended with 0 violations; frozen, LVS, electrical and corners pass,
+  and the rest of its sign-off, the base-layer XOR and the A1 bench had not
+  finished when this was written.
 - The `clk` register skew (own script) reads 66.8 ps on rel21 against
   44.4 ps (rel20 88.1 ps, rel18 36.0 ps); it has moved between 36.0 and
   88.1 ps over final layouts of the same tree scripts (rel6c, rel9, rel11,

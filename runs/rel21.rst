@@ -223,6 +223,8 @@ iteration and 0 at its end. The A1 sign-off's slack check reads:
 The only miss is A0's own port path. The rounding patch, which cost
 rel20's A1 53.97 ps through spares up to 46 um away, no longer binds.
 Size, placement, structure, grid, crossings, design, frozen, LVS,
-parasitics, electrical and corners passed before this record was written.
-The rest of the A1 sign-off, the base-layer XOR and the A1 bench on the
-A1 netlist had not finished and are not reported here.
+parasitics, electrical, corners, bench (16 of 16 on the patched RTL),
+coverage, power, exceptions, constrained, clocks, sdc, equivalence to the
+patched RTL, rtl, IR drop and routing passed before this record was
+written. Gate-level simulation and DRC of A1, the base-layer XOR and the
+A1 bench target had not finished and are not reported here.
